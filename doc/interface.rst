@@ -1,0 +1,358 @@
+Fruitage-KVA interface
+======================
+
+Fruitage-KVA adds the values of sparse gradient pairs that share an index and
+a job. This page gives what you see at the ports and registers of the engine
+(``kva_top``) and of its bank partition (``kva_bank``), exactly enough to
+build a model or a testbench from it. The plan, with the pipeline, the
+floorplan and the budgets, is in the Fruitage-KVA specification.
+
+Clocks and resets
+-----------------
+
+=============  =========  ======================================================
+Port           Direction  Function
+=============  =========  ======================================================
+``clk``        in         Core clock, 1.111 ns (900 MHz)
+``rst_n``      in         Core reset, active low, asynchronous assertion
+``reg_clk``    in         Register-port clock, 4.0 ns, asynchronous to ``clk``
+``reg_rst_n``  in         Register-port reset, active low, asynchronous assertion
+=============  =========  ======================================================
+
+Each reset is synchronized into its own domain. The logic behind it uses
+synchronous resets, and every port that accepts or offers a transfer is held
+inactive while its domain is in reset.
+
+Minimum reset lengths, with both clocks running:
+
+============  ====================  ============================================
+Reset         Minimum low time      Why
+============  ====================  ============================================
+``rst_n``     8 ``clk`` cycles      two synchronizer stages, the synchronous
+                                    reset of every core register, and the
+                                    flops that carry the reset into the banks
+``reg_rst_n`` 4 ``reg_clk`` cycles  two synchronizer stages on ``reg_clk``,
+                                    and two stages of its copy on ``clk``
+                                    (8 ns against 2.2 ns)
+============  ====================  ============================================
+
+Streams
+-------
+
+Every stream is a valid/ready stream. A word moves on a rising edge of
+``clk`` at which both ``valid`` and ``ready`` are high. A source holds its
+word and ``valid`` until the word moves. The engine never makes an output
+``valid`` depend on the ``ready`` of the same stream, and its ``ready``
+outputs come from flops.
+
+=========================  =========  =========================================
+Port                       Direction  Function
+=========================  =========  =========================================
+``pair0_valid``            in         ingress stream 0
+``pair0_data[127:0]``      in         pair word
+``pair0_ready``            out
+``pair1_valid``            in         ingress stream 1
+``pair1_data[127:0]``      in         pair word
+``pair1_ready``            out
+``spill_valid``            out        pairs that found no room
+``spill_data[127:0]``      out        pair word, as accepted
+``spill_ready``            in
+``emit_valid``             out        finished entries
+``emit_data[191:0]``       out        emit word
+``emit_ready``             in
+=========================  =========  =========================================
+
+Pair word
+~~~~~~~~~
+
+===========  =========  ================================================
+Bits         Field      Meaning
+===========  =========  ================================================
+[31:0]       index      key of the value
+[47:32]      value0     BF16
+[63:48]      value1     BF16
+[79:64]      value2     BF16
+[95:80]      value3     BF16
+[111:96]     worker     worker ID (carried, not interpreted)
+[115:112]    job        job ID
+[127:116]    reserved   carried, returned on spill
+===========  =========  ================================================
+
+Emit word
+~~~~~~~~~
+
+===========  =========  ================================================
+Bits         Field      Meaning
+===========  =========  ================================================
+[31:0]       index      key of the entry
+[63:32]      sum0       FP32 sum of value0
+[95:64]      sum1       FP32 sum of value1
+[127:96]     sum2       FP32 sum of value2
+[159:128]    sum3       FP32 sum of value3
+[171:160]    count      contributors summed
+[175:172]    job        job ID
+[177:176]    bank       bank that held the entry
+[185:178]    set        set that held the entry
+[187:186]    way        way that held the entry
+[191:188]    reserved   zero
+===========  =========  ================================================
+
+Register port
+-------------
+
+=====================  =========  ============================================
+Port                   Direction  Function
+=====================  =========  ============================================
+``reg_req``            in         request, held until ``reg_ack``
+``reg_write``          in         1 for a write
+``reg_addr[5:0]``      in         word address
+``reg_wdata[31:0]``    in         write data
+``reg_ack``            out        high for one ``reg_clk`` cycle per request
+``reg_rdata[31:0]``    out        read data, valid while ``reg_ack`` is high
+=====================  =========  ============================================
+
+All register-port signals are on ``reg_clk``. The requester raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds all
+four until it sees ``reg_ack`` high at a rising edge. It may then lower
+``reg_req`` or present the next request at once. The engine answers each
+request exactly once. A write is acknowledged once its effect is in place,
+as the register table states, and a read returns the value at the time the
+core serves it.
+
+========  ======================  ======  =========================================
+Address   Name                    Access  Function
+========  ======================  ======  =========================================
+0x00-0x0F ``JOB_WORKERS[j]``      RW      [11:0] worker count of job j, reset 0
+0x10      ``HASH_SEED``           RW      [31:0] seed of the hash, reset 0
+0x11      ``STATUS``              RO      [0] init busy, [1] sweep busy,
+                                          [2] engine empty, [3] seed write refused
+0x12      ``PAIRS_ACCEPTED``      RO      pairs moved on both ingress streams
+0x13      ``PAIRS_SPILLED``       RO      words moved on the spill stream
+0x14      ``ENTRIES_EMITTED``     RO      words moved on the emit stream
+========  ======================  ======  =========================================
+
+Unused bits and other addresses read as zero, and writes to them are
+acknowledged and have no effect. The three counters wrap at 2^32 and are
+cleared by ``rst_n``.
+
+The core serves a request only while the synchronized request is high and
+its own acknowledge is low. Reads are served during initialization, so
+``STATUS`` can show it. Writes wait until initialization has ended.
+
+``JOB_WORKERS`` write
+  The core first closes both ``pairN_ready`` and waits until both ingress
+  skid buffers are empty. It then writes the count. If the new count is
+  lower than the old one (zero included), the core also drains the engine
+  and sweeps the job (see Sweep). The write is acknowledged once the count
+  is written. While a sweep runs, the ingress stays closed and any further
+  ``JOB_WORKERS`` write waits unserved until the sweep has ended.
+
+``HASH_SEED`` write
+  The core closes both ``pairN_ready``, waits until the skid buffers are
+  empty, and then writes the seed only if the engine is empty and no sweep
+  runs. Otherwise the write is refused. ``STATUS[3]`` shows whether the last
+  ``HASH_SEED`` write was refused. The write is acknowledged either way.
+
+``STATUS``
+  [0] is high from ``rst_n`` until every bank has cleared its table.
+  [1] is high from a count-lowering write until every bank has finished the
+  sweep. [2] is high while no pair is held anywhere in the engine (skids,
+  dispatch queues, banks, result buffers, spill and emit queues) and every
+  table entry is free.
+
+Function
+--------
+
+Hash
+~~~~
+
+Each accepted pair gets a bank (2 bits) and a set (8 bits) from the 36-bit
+word ``x = {job, index}`` (``x[35:32]`` is the job). Bit ``i`` of the
+10-bit hash ``h`` (``h[1:0]`` is the bank, ``h[9:2]`` the set) is the
+parity of ``x & M[i]``, with the mask
+
+* ``M[i][k] = B[i][k] ^ HASH_SEED[(k + 3*i) mod 32]`` for k = 0 to 35,
+* ``B[i][k] = 1`` where ``k < 32`` and ``k mod 10 == i``, or where
+  ``k >= 32``, ``i >= 6`` and ``k - 32 == i - 6``, and 0 elsewhere.
+
+With the reset seed of zero, the bank is the two low index bits, each set
+bit folds in three or four index bits, and the job moves the top four set
+bits. The hash is computed with the seed in force when the pair is
+dispatched, which equals the seed in force when it was accepted, because a
+seed write waits for empty skids.
+
+Table
+~~~~~
+
+Each of the four banks has 256 sets of four ways. An entry (one way of one
+set) holds a key (index and job), four FP32 sums and a contributor count.
+A count of zero marks a free way. After ``rst_n`` every bank frees all
+entries (about 260 cycles) while ``STATUS[0]`` is high and both
+``pairN_ready`` are low. The data memories keep their contents through a
+reset, but no freed entry is ever read as a sum.
+
+Each pair looks up ``JOB_WORKERS[job]`` (the count ``W``) on its way into a
+bank queue, and is then applied to its set in acceptance order:
+
+1. If ``W`` is zero, the pair is spilled.
+2. If a way holds an open entry with the pair's index and job (a hit), its
+   four sums get the four values added and its count goes up by one.
+3. Otherwise, if a way is free, the lowest-numbered free way is opened with
+   the pair's index and job, sums equal to the values, and a count of one.
+4. Otherwise the set is full and the pair is spilled.
+5. An entry whose count, after steps 2 or 3, is ``W`` or more is emitted
+   with that count and freed in the same step. With ``W`` = 1 a pair is
+   therefore emitted at once.
+
+A spilled pair leaves on the spill stream exactly as it was accepted,
+reserved bits included.
+
+Order
+~~~~~
+
+Pairs are applied in acceptance order. Pairs accepted on both streams in
+the same cycle count stream 0 first. The dispatch never lets a pair pass an
+older pair of the same bank, and a bank never reorders its pairs, so the
+sums of an entry are exactly those of adding its values in acceptance order.
+
+The spill words of one bank leave in the order their pairs were applied,
+and so do the emit words of one bank. The order between banks, and between
+spill and emit words, is free.
+
+FP32 addition
+~~~~~~~~~~~~~
+
+A BF16 value becomes FP32 by appending 16 zero bits. Each sum is the
+FP32 addition of the stored sum and that value, with these rules:
+
+* A subnormal operand is read as zero of its own sign.
+* If either operand is a NaN, or the operands are infinities of opposite
+  sign, the sum is the quiet NaN ``0x7FC00000``.
+* An infinity plus a finite value is that infinity.
+* Otherwise the exact sum is rounded to 24 significant bits, to nearest
+  with ties to even. A rounded magnitude of 2^128 or more gives the infinity
+  of its sign.
+* An exact sum of zero is +0, except that -0 plus -0 is -0.
+* A nonzero exact sum of magnitude below 2^-126 gives zero of its sign.
+  (Such sums are exact, so no rounding precedes this.)
+
+A newly opened entry starts from -0 plus each value, which leaves every
+value unchanged, -0 included, and flushes a subnormal value to zero of its
+sign.
+
+Worker counts, sweep and job close
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pair accepted before ``reg_req`` of a ``JOB_WORKERS`` write rises uses the
+old count, and one accepted after ``reg_ack`` uses the new count. A pair
+accepted in between may use either.
+
+A write that lowers job j's count to ``W'`` drains the engine (no pair in
+skids, queues or banks) and then sweeps: every bank reads each way of each
+set and emits each open entry of job j whose count is ``W'`` or more, and
+frees it. Writing 0 closes job j, so all its entries are emitted and its
+later pairs are spilled. A sweep emit carries the entry's count and sums as
+they stand. Both ``pairN_ready`` stay low until the sweep has ended, so no
+entry opened after the write can be swept. The order of sweep emits is free.
+Raising a count, or writing the same count, starts no sweep. Entries whose
+count is below a raised count stay open and complete on later pairs.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+=============================================  ===============================
+Case                                           Outcome
+=============================================  ===============================
+Same index and job on both streams, one cycle  stream 0 applied first
+Two pairs for one set within six cycles        the later waits for the
+                                               earlier's write; result as in
+                                               acceptance order
+Two misses for one set, one free way           the older opens it, the
+                                               younger hits it (same key) or
+                                               is spilled (other key)
+Spill and emit in the same cycle               both queues are written; the
+                                               order between the streams is
+                                               free
+Results of two banks for one queue             order free
+``JOB_WORKERS`` write and pairs of that job    see Worker counts
+``HASH_SEED`` write with pairs held            refused
+Register read and counter update, one cycle    the read returns the value
+                                               before the update
+=============================================  ===============================
+
+Resets
+~~~~~~
+
+``rst_n`` alone resets every core register: the job table, the seed, the
+status, the counters, the ingress, the dispatch queues, the banks and both
+output queues. Words held in the spill and emit queues are lost. Each bank
+then clears its table. The register side keeps its state, and so do the
+core's acknowledge level and read-data register, which belong to the
+register-port reset. A request pending when ``rst_n`` falls is served once
+after the reset, and one already acknowledged by the core completes
+normally. Its write effect is lost if the core reset follows it.
+
+``reg_rst_n`` alone resets the register side and the core's acknowledge
+level, and leaves every other core register unchanged. From the
+synchronized assertion of ``reg_rst_n`` until the reset has ended and the
+core has seen the request low, the core serves no request, so a held
+request is never served twice and a changing payload is never sampled.
+
+A register transfer cut by a reset, cycle by cycle:
+
+====================================  ==========================================
+Where the reset lands                 Outcome
+====================================  ==========================================
+``reg_rst_n`` before the core serves  not served, no ``reg_ack``
+``reg_rst_n`` after the core served   performed once, no ``reg_ack``
+``reg_rst_n`` in the ``reg_ack``      performed once, ``reg_ack`` may be cut
+cycle                                 short (the requester reissues a read)
+``rst_n`` before the core serves      served once after the reset
+``rst_n`` after the core served       completes with ``reg_ack``; a write's
+                                      effect is lost with the core reset
+both at once                          not served, no ``reg_ack``
+====================================  ==========================================
+
+After either reset ends, the first access (a pair or a request) may come in
+the next cycle. A pair waits behind ``pairN_ready``; a request waits until
+the core is out of reset (writes until initialization ends).
+
+Bank partition ports
+--------------------
+
+Every bank port is driven by a flop and captured by a flop.
+
+=========================  =========  ==========================================
+Port                       Direction  Function
+=========================  =========  ==========================================
+``clk``, ``rst_n``         in         core clock; synchronized reset from the top
+``pair_valid``             in         one pair this cycle (against a credit)
+``pair_data[127:0]``       in         pair word
+``pair_set[7:0]``          in         set from the hash
+``pair_workers[11:0]``     in         ``JOB_WORKERS`` of the pair's job
+``pair_credit``            out        one input buffer entry freed
+``result_valid``           out        one result this cycle (against a credit)
+``result_emit``            out        1 for an emit, 0 for a spill
+``result_data[185:0]``     out        see below
+``result_credit``          in         one merge buffer entry freed
+``sweep_valid``            in         one-cycle start of a sweep
+``sweep_job[3:0]``         in         job to sweep
+``sweep_workers[11:0]``    in         threshold ``W'``
+``idle``                   out        nothing held or running (after
+                                      initialization)
+``table_empty``            out        every entry free
+``scan_en``                in         scan shift enable
+``scan_in[3:0]``           in         scan chain inputs
+``scan_out[3:0]``          out        scan chain outputs
+=========================  =========  ==========================================
+
+The top holds three credits for each bank's input buffer and the bank three
+for the top's merge buffer. A credit is returned by a one-cycle pulse and
+may be used in the cycle in which it is captured.
+
+For an emit, ``result_data`` holds the emit word's bits [175:0] at [175:0],
+the set at [183:176] and the way at [185:184]; the top inserts the bank.
+For a spill, [127:0] is the pair word and [185:128] is zero.
+
+A sweep is started only while the bank is idle. ``idle`` falls within three
+cycles of ``sweep_valid`` and rises when the last sweep emit has left.

@@ -1,0 +1,258 @@
+Fruitage-KVA specification
+==========================
+
+Fruitage-KVA sums sparse gradients inside the switch. Pairs of an index,
+four BF16 values, a worker ID and a job ID arrive on two ingress streams.
+The engine adds the values of pairs with equal index and job into four FP32
+sums, counts the contributors, and emits the entry once every worker of the
+job has contributed. Pairs that find no room leave on a spill stream. The
+engine is closed on ASAP7 at 900 MHz on the approved cell list, in two
+levels: the bank partition ``kva_bank``, hardened once and placed four
+times, and the top ``kva_top``.
+
+What you see at the ports and registers is in the interface specification.
+This page gives the structure, the pipeline, the clocks, the floorplan and
+the budgets from which the scripts are written.
+
+Structure
+---------
+
+.. code-block:: text
+
+   pair0 --> ingress --> hash x2 --+                        +--> spill queue --> spill
+                                   +--> dispatch --> bank 0..3 --> merge x2 --> arbiter
+   pair1 --> ingress --> hash x2 --+      ^                 +--> emit queue  --> emit
+                                     job table
+   reg port (reg_clk) <==handshake==> reg core (clk): counts, seed, status, init, sweep
+
+========================  ======  ==================================================
+Unit                      Level   Function
+========================  ======  ==================================================
+``kva_ingress``           top     two-entry skid buffer per stream, ready from a flop
+``kva_hash``              top     bank and set of one skid entry
+``kva_job_table``         top     sixteen worker counts, two lookup ports
+``kva_dispatch``          top     four bank queues of ``DISPATCH_DEPTH`` entries,
+                                  send registers and credits
+``kva_result_merge``      top     round robin of one bank column's results
+``kva_result_arbiter``    top     spills to the spill queue, emits to the emit queue
+``kva_spill_queue``       top     128 x 128 bits in two ``fakeregfile_128x64``
+``kva_emit_queue``        top     64 x 192 bits in three ``fakeregfile_64x64``
+``kva_reg_port``          top     register port on ``reg_clk``
+``kva_reg_core``          top     registers, counters, initialization and sweep
+``kva_bank_input``        bank    three-entry input buffer and credit return
+``kva_bank_issue``        bank    hazard check, read slot, result admission
+``kva_bank_tag``          bank    key and job compare, way choice and select
+``kva_fp_add``            bank    one FP32 lane (four per bank), three stages
+``kva_bank_update``       bank    count, completion and write words
+``kva_bank_result``       bank    result buffer and boundary handshake
+``kva_bank_sweep``        bank    table clearing and job sweep
+========================  ======  ==================================================
+
+Memories, clock gates and synchronizers sit behind the wrappers
+``kva_sram_1p``, ``kva_sram_2p``, ``kva_clock_gate``, ``kva_sync`` and
+``kva_reset_sync``. ``DISPATCH_DEPTH`` is the one sizing parameter (planned
+3, accepted 2 to 4). It sets the top's size and the throughput on skewed
+keys.
+
+Bank memories
+-------------
+
+============  ==================  ============================================
+Memory        Macro               Word
+============  ==================  ============================================
+key           ``fakeram_256x128`` four 32-bit keys, way w at [32w+31:32w]
+meta          ``fakeram_256x64``  four {job, count}, way w count at
+                                  [16w+11:16w] and job at [16w+15:16w+12]
+acc0 to acc3  ``fakeram_256x128`` one per way: four FP32 sums
+============  ==================  ============================================
+
+The address of every memory is the set. The memories have no write mask, so
+a key or meta write writes the whole word, made from the word read at the
+start of the pipeline with one way replaced. The hazard rule below makes
+that word current.
+
+Pipeline
+--------
+
+===========  =================================================  ======
+Edge         Work                                               Level
+===========  =================================================  ======
+E0           ingress register captures the pair                 top
+E1           hash, job lookup, into the bank queue or send       top
+             register
+E2           bank input buffer captures                         bank
+E3 (R)       hazard check passed, all six memories read         bank
+E4           compare, hit or free way, way select (704 bits)    bank
+E5 to E7     FP32 align, add, normalize; count and completion   bank
+E8 (R+5)     round increment into the write data; accumulator,  bank
+             meta and (on allocation) key written; result
+             buffered
+===========  =================================================  ======
+
+Port to table write is 8 cycles against the limit of 9, which leaves one
+cycle for a boundary retiming stage.
+
+Read slots. A pair reads at R and writes at R+5, and the memories are single
+port. An idle bank reads in the first cycle its head is ready. While a pair
+is in flight, a read issues only an even number of cycles after the previous
+one, so reads and writes keep opposite parities and a write never takes a
+waiting read's slot. A bank therefore takes one pair every two cycles, and
+four banks take two pairs per cycle, 1.8 G pairs/s at 900 MHz.
+
+Set hazard. A pair whose set equals that of a pair between its read and its
+write waits until that write is done. The check compares one 8-bit set
+against the five stage registers E4 to E8 in one cycle. A hot set takes one
+pair every six cycles in its bank.
+
+Admission. Nothing stalls after the read, because read data is valid for one
+cycle only. A pair issues only when the bank's result buffer has room for
+the results of every pair in flight and its own.
+
+Credits. The top holds three credits for each bank's input buffer. The loop
+(send, capture, issue, credit, capture) takes four cycles, so three credits
+keep one cycle of margin at one pair every two cycles. The bank holds three
+credits for its merge buffer at the top.
+
+Clocks and resets
+-----------------
+
+=============  ========  ==================================================
+Clock          Period    Use
+=============  ========  ==================================================
+``clk``        1.111 ns  core, both levels; modes ``func``
+``reg_clk``    4.0 ns    register port, asynchronous to ``clk``
+both           10 ns     scan shift (mode ``shift``, ``scan_en`` = 1)
+=============  ========  ==================================================
+
+``clk`` and ``reg_clk`` cross in one place: the register handshake. The
+request level and the acknowledge level each pass a two-flop synchronizer.
+The address, write flag and write data are held in ``reg_clk`` flops while
+the request level is high, and the read data in a ``clk`` register while the
+acknowledge level is high, so both are sampled only when stable. Each
+crossing has a bounded delay in the constraints of one ``clk`` period.
+
+Each reset has a synchronizer with asynchronous assertion in its own domain,
+and ``reg_rst_n`` has a second one in ``clk`` for the core's acknowledge
+level. These six flops are the only ones with an asynchronous reset and are
+left off the scan chains. The banks take the top's synchronized core reset
+from a flop.
+
+Every stage register group with a valid is clocked through a clock gate
+(``ICGx1_ASAP7_75t_R``) whose test enable is ``scan_en``. Memories are
+clocked by the register tree.
+
+Scan
+----
+
+Every flop but the reset synchronizers is a scan flop (``SDFHx*``). The
+flops are swapped after the floorplan, and the chains are stitched by
+location after a first global placement, one clock per chain, at most
+about 1,000 flops each.
+
+=========  ====================================  ==========================
+Level      Chains                                Ports
+=========  ====================================  ==========================
+bank       four, about 850 flops each            ``scan_in[3:0]``,
+                                                 ``scan_out[3:0]``
+top        16 through the banks (chain 4b+c is   ``scan_in[23:0]``,
+           bank b's chain c), 7 on ``clk``, 1    ``scan_out[23:0]``
+           on ``reg_clk``
+=========  ====================================  ==========================
+
+ASAP7's scan flop has only an inverted output, so chains invert between
+flops. The scan-shift simulation accounts for that.
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+The six memories stand in one row along the north edge as three facing
+pairs (mirrored MY on the left, R0 on the right), so that the pins of both
+face a channel of about 6 um. Key and meta form the middle pair, so the tag
+compare sits by their channel. The memories obstruct M1 to M4, so wires
+leave the channels on M5 and M6 and cross the memories. The datapath lies in
+a band of about 24 um along the south edge, where all bank ports are.
+
+=======================  ======================================  ============
+Figure                   Derivation                              Value
+=======================  ======================================  ============
+Width                    6 x 16.72 um memories + 3 x 6 um        about 118 um
+Height                   84 um memories + 24 um band + margin    about 110 um
+Memory area              5 x 1,404.5 + 702.2 um2                 7,724 um2
+Free area                118 x 110 - 7,724                       about 5,260 um2
+Cell area at 53%         0.53 x free area                        about 2,790 um2
+=======================  ======================================  ============
+
+Utilization is standard-cell area, taps included, over the core area less
+the memories. It is 53% at RTL freeze; the outline follows the cell area.
+
+Top
+~~~
+
+The top is 1.2 times as wide as tall, about 322 by 268 um. The four banks
+form a 2 by 2 array in the west 80% of the width with 10 um channels, all in
+R0, so every bank's ports face south. Bank 0 is north-west, 1 north-east, 2
+south-west and 3 south-east.
+
+A strip of about 30 um along the south edge carries the data from west to
+east. It holds the ingress (south-west corner, pins on the west edge), the
+hash units, the job table, the dispatch queues, and the result merges below
+their bank columns. Only horizontal layers (M2, M4, M6) carry east-going
+wires there, since the banks use M1 to M6. Between the bank columns about
+490 bits run east (one merged result stream and the queues of banks 1 and
+3), and past the array about 380 bits (two merged result streams). The strip
+has about 1,400 horizontal tracks after derating (M2 at 36 nm, M4 at 48 nm
+and M6 at 64 nm pitch over 30 um give about 1,930, derated by 0.7). The
+north banks' buses cross the channel between the rows and run over the
+south banks on M7, about 120 um without buffers.
+
+The north-east corner, 0.2 W by 0.25 H (about 64 by 67 um), is kept out for
+the switch's process monitor: a placement blockage and routing blockages on
+M1 to M7. No partition bus passes under it. The east column below it holds
+the result arbiter, the five two-port memories and the egress, with the
+spill and emit pins on the east edge below the keep-out. The register port
+sits at the middle of the south edge, with the clocks, resets and scan.
+
+Power
+-----
+
+The bank's grid has M1 rails and straps up to M6, with its supply pins on
+M6. The top's grid uses M8 and M9 and drops through M7 into the banks' M6
+straps and the top's cells. The top is fed at bump points on M9 at a 50 um
+pitch. The static drop limit of 3% per rail is split as 1.0% in the bank and
+1.9% at the top, because the drops of the two levels add. Memories count 3.0
+mW for each 256x128, 1.8 mW for each 256x64 and 1.5 mW for each two-port.
+
+Cells
+-----
+
+Every level uses only the approved cell list, which a script derives from
+the installed Liberty files at build time. It removes the full-adder,
+half-adder and majority cells, the AND-OR-invert and OR-AND-invert cells of
+more than four inputs, and the two weakest drives of the two-input XOR and
+XNOR, in every Vt. SLVT is at most 32% of each level's instances.
+
+Budgets
+-------
+
+=================================  ==============================================
+Path                               Budget at SS
+=================================  ==============================================
+Flop to flop                       1,111 ps less 33 ps uncertainty, about 30 ps
+                                   skew, 140 ps scan-flop overhead and 5%
+                                   derate: about 865 ps
+Memory read to select register     240 ps read, 40 ps wire, 130 ps compare,
+                                   60 ps way choice, 90 ps fan-out, 50 ps
+                                   select: about 610 ps
+FP32 add stage                     normalize is the longest, about 500 ps
+Last FP register to write data     round increment about 265 ps plus 50 ps
+                                   memory setup
+Ingress port to first flop         611 ps
+Flop to spill or emit port         551 ps
+Bank boundary, flop to flop        about 200 ps (120 um of M7 and buffers)
+=================================  ==============================================
+
+Cells are estimated at 22,000 per bank and 18,000 at the top. The locked
+cell figures (44,000 and 36,000) are ceilings at twice the estimates.
