@@ -1,0 +1,22 @@
+// Reset synchronizer
+
+module kva_reset_sync (
+    input  logic clk,
+    input  logic rst_n_async,
+    output logic rst_n
+);
+
+    logic meta;
+
+    // Assert at once, release after two edges
+    always_ff @(posedge clk or negedge rst_n_async) begin
+        if (!rst_n_async) begin
+            meta <= 1'b0;
+            rst_n <= 1'b0;
+        end else begin
+            meta <= 1'b1;
+            rst_n <= meta;
+        end
+    end
+
+endmodule
