@@ -1,0 +1,48 @@
+# Placement stage
+
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir setup.tcl]
+source [file join $flow_dir checks.tcl]
+source [file join $flow_dir scan.tcl]
+source [file join $flow_dir .. $design setup.tcl]
+
+# Read the floorplan
+load_design ss 1_floorplan
+set approved [apply_cell_list]
+read_constraints $sdc_func
+set_analysis_conditions
+
+# Place once to stitch the chains by location
+global_placement -density $place_density
+stitch_scan_chains $scan_chain_ports $scan_avoid_last
+check_constraints stitched 1
+
+# Place for timing
+global_placement -skip_initial_place -timing_driven -density $place_density
+
+# Repair slew and load, scan enable included
+# The functional mode holds the scan enable at 0, which would leave its net unbuffered.
+estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+detailed_placement
+
+# Repair setup at the slow corner
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -skip_pin_swap
+detailed_placement
+improve_placement
+estimate_parasitics -placement
+
+# Check and report
+check_placement -verbose -report_file_name [file join $report_dir check_placement.rpt]
+check_macros [dict create]
+check_supplies
+check_constraints placed 1
+report_utilization placed
+report_setup_timing placed
+report_scan_enable $scan_enable_port
+write_scan_chains $scan_chain_ports [file join $build_dir scan_chains.txt]
+check_cell_list $approved
+save_stage 2_place

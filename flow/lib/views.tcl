@@ -1,0 +1,45 @@
+# Partition views
+
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir setup.tcl]
+source [file join $flow_dir checks.tcl]
+source [file join $flow_dir .. $design setup.tcl]
+set corner $::env(VIEW_CORNER)
+
+# Copy the constraints without input drivers
+# The model would otherwise count the driving cell of the clock port into every arc.
+set view_sdc [file join $build_dir ${design}_views.sdc]
+set input [open $sdc_func]
+set output [open $view_sdc w]
+foreach line [split [read $input] \n] {
+  if {![regexp {^\s*set_driving_cell} $line]} {
+    puts $output $line
+  }
+}
+close $input
+close $output
+
+# Read the placed block at one corner
+load_design $corner 2_place
+read_constraints $view_sdc
+source [file join $platform_dir setRC.tcl]
+estimate_parasitics -placement
+
+# Write the timing model
+write_timing_model -library_name ${design}_$corner [file join $build_dir ${design}_$corner.lib]
+puts "Wrote timing model ${design}_$corner.lib"
+
+# Write the abstract once, with every routing layer of the block closed above the cells
+if {$corner eq "ss"} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach layer_name [list M1 M2 M3 M4 M5 M6] {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    if {$layer_name eq $max_routing_layer} {
+      break
+    }
+  }
+  write_abstract_lef -bloat_occupied_layers [file join $build_dir $design.lef]
+  puts "Wrote abstract $design.lef"
+}

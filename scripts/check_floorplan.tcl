@@ -1,0 +1,412 @@
+# Floorplan and scan check
+
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+set design $::env(DESIGN)
+set build_dir [file normalize $::env(PNR_BUILD_DIR)]
+set misses {}
+
+proc miss {message} {
+  global misses
+  lappend misses $message
+  puts "MISS: $message"
+}
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc plain_name {object} {
+  return [string map {\\ ""} [$object getName]]
+}
+
+# Read the flow settings of the level
+proc flow_fail {message} {
+  error $message
+}
+source [file join $project_dir flow $design setup.tcl]
+
+# Read the placed layout
+read_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
+foreach vt {R L SL} {
+  read_lef [file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
+}
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+puts [format "Checking %s: die %.2f x %.2f um" $design $die_width $die_height]
+
+# Sort the instances
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller]} {
+    lappend cells $inst
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {[$inst getPlacementStatus] eq "UNPLACED" || [$inst getPlacementStatus] eq "NONE"} {
+    miss "[plain_name $inst] is not placed"
+  }
+}
+
+# Utilization of the free core area
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+puts [format "Utilization: %.1f%% (%.0f um2 of cells and taps over %.0f um2 of core less %.0f um2 of macros)" \
+  $utilization $cell_area $core_area $macro_area]
+if {$design eq "kva_bank" && ($utilization > 60.0 || $utilization < 45.0)} {
+  miss [format "bank utilization %.1f%% is outside 45%% to 60%% (target 53%%)" $utilization]
+}
+
+# Keep-out of the top
+set keep_out {}
+if {$design eq "kva_top"} {
+  set keep_out [list [expr {[$die xMin] + round(0.8 * [$die dx])}] [expr {[$die yMin] + round(0.75 * [$die dy])}] [$die xMax] [$die yMax]]
+  lassign $keep_out keep_x0 keep_y0 keep_x1 keep_y1
+  puts [format "Keep-out: %.2f %.2f to %.2f %.2f um" [um $keep_x0] [um $keep_y0] [um $keep_x1] [um $keep_y1]]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > $keep_x0 && [$box yMax] > $keep_y0} {
+      miss "[plain_name $inst] lies in the keep-out"
+    }
+  }
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= $keep_x0 && [$box yMin] <= $keep_y0 && [$box xMax] >= $keep_x1 && [$box yMax] >= $keep_y1} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    miss "no placement blockage covers the keep-out"
+  }
+  foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
+    set covered 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq $layer_name && [$box xMin] <= $keep_x0 && [$box yMin] <= $keep_y0
+          && [$box xMax] >= $keep_x1 && [$box yMax] >= $keep_y1} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      miss "no routing blockage on $layer_name covers the keep-out"
+    }
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= 7
+            && [$shape xMax] > $keep_x0 && [$shape yMax] > $keep_y0} {
+          miss "[$net getName] has a [$layer getName] shape in the keep-out"
+          break
+        }
+      }
+    }
+  }
+}
+
+# Pin sides
+proc pin_side {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set sides {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMin] == [$die yMin]} {
+        lappend sides south
+      } elseif {[$box yMax] == [$die yMax]} {
+        lappend sides north
+      } elseif {[$box xMin] == [$die xMin]} {
+        lappend sides west
+      } elseif {[$box xMax] == [$die xMax]} {
+        lappend sides east
+      } else {
+        lappend sides inside
+      }
+    }
+  }
+  return [lsort -unique $sides]
+}
+
+proc pin_box {bterm} {
+  set bpin [lindex [$bterm getBPins] 0]
+  return [lindex [$bpin getBoxes] 0]
+}
+
+set max_level [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]
+set group_spans {}
+foreach bterm [$block getBTerms] {
+  set name [plain_name $bterm]
+  if {[$bterm getSigType] eq "POWER" || [$bterm getSigType] eq "GROUND"} {
+    continue
+  }
+  set sides [pin_side $bterm]
+  if {[llength [$bterm getBPins]] == 0} {
+    miss "pin $name is not placed"
+    continue
+  }
+  set box [pin_box $bterm]
+  if {[[$box getTechLayer] getRoutingLevel] > $max_level} {
+    miss "pin $name is on [[$box getTechLayer] getName], above $max_routing_layer"
+  }
+  if {$design eq "kva_bank"} {
+    set expected south
+    foreach {group pattern} {pair {^pair_} result {^result_} sweep {^(sweep_|idle|table_empty)} scan {^scan_}} {
+      if {[regexp $pattern $name]} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {[dict exists $group_spans $group]} {
+          lassign [dict get $group_spans $group] low high
+          dict set group_spans $group [list [expr {min($low, $x)}] [expr {max($high, $x)}]]
+        } else {
+          dict set group_spans $group [list $x $x]
+        }
+      }
+    }
+  } elseif {[regexp {^pair[01]_} $name]} {
+    set expected west
+  } elseif {[regexp {^(spill|emit)_} $name]} {
+    set expected east
+    if {[$box yMax] > [lindex $keep_out 1]} {
+      miss "pin $name lies beside the keep-out"
+    }
+  } elseif {[regexp {^(reg_|clk$|rst_n$|scan_)} $name]} {
+    set expected south
+  } else {
+    set expected none
+  }
+  if {$sides ne $expected} {
+    miss "pin $name is on the [join $sides ,] edge, expected $expected"
+  }
+}
+
+# Bank ports in data-flow order from west to east
+if {$design eq "kva_bank"} {
+  set previous ""
+  foreach group {pair result sweep scan} {
+    if {![dict exists $group_spans $group]} {
+      miss "no $group pins"
+      continue
+    }
+    if {$previous ne "" && [lindex [dict get $group_spans $group] 0] < [lindex [dict get $group_spans $previous] 1]} {
+      miss "the $group pins are not east of the $previous pins"
+    }
+    set previous $group
+  }
+}
+
+# Macro orientation and channels
+proc box_of {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+if {$design eq "kva_bank"} {
+  set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
+  if {[llength $row] != 6} {
+    miss "the bank holds [llength $row] macros, expected 6"
+  }
+  foreach {left right} $row pair {1 2 3} {
+    if {$left eq "" || $right eq ""} {
+      break
+    }
+    if {[$left getOrient] ne "MY" || [$right getOrient] ne "R0"} {
+      miss "pair $pair is [$left getOrient]/[$right getOrient], expected MY/R0 with pins facing the channel"
+    }
+    set channel [um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
+    if {$channel < 4.0 || $channel > 8.0} {
+      miss [format "pair %d channel is %.2f um, expected about 6" $pair $channel]
+    }
+    foreach inst [list $left $right] {
+      if {[[$inst getBBox] yMax] != [$core yMax]} {
+        miss "[plain_name $inst] does not stand on the north edge of the core"
+      }
+    }
+    if {$pair == 2 && [[$right getMaster] getName] ne "fakeram_256x64" && [[$left getMaster] getName] ne "fakeram_256x64"} {
+      miss "the middle pair does not hold the meta memory"
+    }
+    puts [format "Pair %d: %s %s / %s %s, channel %.2f um" $pair [plain_name $left] [$left getOrient] [plain_name $right] [$right getOrient] $channel]
+  }
+} else {
+  set banks {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "kva_bank"} {
+      lappend banks $inst
+      if {[$inst getOrient] ne "R0"} {
+        miss "[plain_name $inst] is [$inst getOrient], expected R0"
+      }
+    }
+  }
+  if {[llength $banks] != 4} {
+    miss "the top holds [llength $banks] banks, expected 4"
+  }
+
+  # Channels between neighbouring banks
+  foreach first $banks {
+    foreach second $banks {
+      if {$first eq $second} {
+        continue
+      }
+      lassign [box_of $first] ax0 ay0 ax1 ay1
+      lassign [box_of $second] bx0 by0 bx1 by1
+      if {$bx0 >= $ax1 && $by0 < $ay1 && $ay0 < $by1} {
+        set gap [um [expr {$bx0 - $ax1}]]
+      } elseif {$by0 >= $ay1 && $bx0 < $ax1 && $ax0 < $bx1} {
+        set gap [um [expr {$by0 - $ay1}]]
+      } else {
+        continue
+      }
+      puts [format "Channel %s to %s: %.2f um" [plain_name $first] [plain_name $second] $gap]
+      if {$gap > 12.0} {
+        miss [format "channel between %s and %s is %.2f um, over 12" [plain_name $first] [plain_name $second] $gap]
+      }
+    }
+  }
+
+  # Aspect ratio
+  set aspect [expr {$die_width / $die_height}]
+  puts [format "Aspect ratio: %.3f" $aspect]
+  if {abs($aspect - 1.2) > 0.024} {
+    miss [format "aspect ratio %.3f is not within 2%% of 1.2" $aspect]
+  }
+}
+
+# Routing layers of the flow
+set spec_layer [dict get {kva_bank M6 kva_top M7} $design]
+if {$max_routing_layer ne $spec_layer} {
+  miss "the flow routes up to $max_routing_layer, the specification allows $spec_layer"
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {[$shape isVia]} {
+        continue
+      }
+      if {[[$shape getTechLayer] getRoutingLevel] > $max_level} {
+        miss "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+
+# Trace each clock pin back to a port
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [plain_name $bterm]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Follow each chain from its scan input
+source [file join $project_dir flow lib scan.tcl]
+set scan_flops {}
+foreach inst $cells {
+  set master_name [[$inst getMaster] getName]
+  if {[string match SDFH* $master_name]} {
+    dict set scan_flops $inst 0
+  } elseif {[regexp {^(DFFH|DFFL)} $master_name]} {
+    miss "[plain_name $inst] ($master_name) is a plain flop with no reset, so it must be scanned"
+  }
+}
+set chain_count 0
+dict for {clock indices} $scan_chain_ports {
+  foreach index $indices {
+    lassign [trace_scan_chain $index] entries fault
+    if {$fault ne ""} {
+      miss "chain $index: $fault"
+    }
+    set clocks {}
+    set length 0
+    set last ""
+    foreach entry $entries {
+      set inst [lindex $entry 0]
+      if {$inst eq "end"} {
+        continue
+      }
+      if {![dict exists $scan_flops $inst]} {
+        miss "chain $index passes [plain_name $inst], which is no scan flop of this level"
+        continue
+      }
+      if {[dict get $scan_flops $inst]} {
+        miss "[plain_name $inst] is on two chains"
+      }
+      dict set scan_flops $inst 1
+      dict set clocks [clock_source [$inst findITerm CLK]] 1
+      incr length
+      set last $inst
+    }
+    if {$length > 1000} {
+      miss "chain $index holds $length flops, over 1,000"
+    }
+    if {[dict keys $clocks] ne [list $clock]} {
+      miss "chain $index is clocked by '[join [dict keys $clocks] ,]', expected $clock alone"
+    }
+    if {$last ne ""} {
+      foreach pattern $scan_avoid_last {
+        if {[string match $pattern [plain_name $last]]} {
+          miss "chain $index ends on a synchronizer's first stage [plain_name $last]"
+        }
+      }
+    }
+    puts "Chain $index: $length flops on [join [dict keys $clocks] ,]"
+    incr chain_count
+  }
+}
+set off_chain 0
+dict for {inst on_chain} $scan_flops {
+  if {!$on_chain} {
+    incr off_chain
+    if {$off_chain <= 5} {
+      miss "scan flop [plain_name $inst] is on no chain"
+    }
+  }
+}
+if {$off_chain > 5} {
+  miss "[expr {$off_chain - 5}] further scan flops are on no chain"
+}
+puts "Scan: [dict size $scan_flops] scan flops on $chain_count chains"
+
+# Verdict
+if {[llength $misses]} {
+  puts "FLOORPLAN CHECK FAIL: [llength $misses] misses"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASS"
