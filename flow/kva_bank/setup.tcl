@@ -7,7 +7,7 @@ set macro_lefs [list \
 set sram_libs [list \
   [file join $platform_dir lib NLDM fakeram_256x128.lib] \
   [file join $platform_dir lib NLDM fakeram_256x64.lib]]
-set macro_libs [dict create ss $sram_libs ff $sram_libs]
+set macro_libs [dict create ss $sram_libs tt $sram_libs ff $sram_libs]
 
 # Constraints by mode
 set sdc_func [file join $project_dir constraints kva_bank.func.sdc]

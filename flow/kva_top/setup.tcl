@@ -11,6 +11,7 @@ set regfile_libs [list \
   [file join $platform_dir lib NLDM fakeregfile_64x64.lib]]
 set macro_libs [dict create \
   ss [concat $regfile_libs [list [file join $bank_dir kva_bank_ss.lib]]] \
+  tt [concat $regfile_libs [list [file join $bank_dir kva_bank_tt.lib]]] \
   ff [concat $regfile_libs [list [file join $bank_dir kva_bank_ff.lib]]]]
 
 # Constraints by mode

@@ -28,7 +28,7 @@ proc read_physical_views {} {
 # Read Liberty for each corner
 proc read_timing_views {corners} {
   global platform_dir macro_libs
-  set corner_code {ss SS ff FF}
+  set corner_code {ss SS tt TT ff FF}
   define_corners {*}$corners
   foreach corner $corners {
     set code [dict get $corner_code $corner]
