@@ -42,6 +42,7 @@ pnr-shift-%: $(PNR_BUILD)/%/2_place.odb
 # Bank abstract and one timing model per corner, each in its own session
 $(PNR_BUILD)/kva_bank/kva_bank.lef: $(PNR_BUILD)/kva_bank/2_place.odb flow/lib/views.tcl
 	VIEW_CORNER=ff $(call pnr_run,kva_bank,views,_ff)
+	VIEW_CORNER=tt $(call pnr_run,kva_bank,views,_tt)
 	VIEW_CORNER=ss $(call pnr_run,kva_bank,views,_ss)
 
 # Layout pictures
