@@ -28,9 +28,9 @@ Minimum reset lengths, with both clocks running:
 ============  ====================  ============================================
 Reset         Minimum low time      Why
 ============  ====================  ============================================
-``rst_n``     8 ``clk`` cycles      two synchronizer stages, the synchronous
-                                    reset of every core register, and the
-                                    flops that carry the reset into the banks
+``rst_n``     8 ``clk`` cycles      two synchronizer stages at the top and
+                                    two in each bank, and the synchronous
+                                    reset of every register behind them
 ``reg_rst_n`` 4 ``reg_clk`` cycles  two synchronizer stages on ``reg_clk``,
                                     and two stages of its copy on ``clk``
                                     (8 ns against 2.2 ns)
@@ -43,7 +43,7 @@ Every stream is a valid/ready stream. A word moves on a rising edge of
 ``clk`` at which both ``valid`` and ``ready`` are high. A source holds its
 word and ``valid`` until the word moves. The engine never makes an output
 ``valid`` depend on the ``ready`` of the same stream, and its ``ready``
-outputs come from flops.
+outputs come from flops, gated only by the synchronized reset.
 
 =========================  =========  =========================================
 Port                       Direction  Function
@@ -175,9 +175,10 @@ parity of ``x & M[i]``, with the mask
 * ``B[i][k] = 1`` where ``k < 32`` and ``k mod 10 == i``, or where
   ``k >= 32``, ``i >= 6`` and ``k - 32 == i - 6``, and 0 elsewhere.
 
-With the reset seed of zero, the bank is the two low index bits, each set
-bit folds in three or four index bits, and the job moves the top four set
-bits. The hash is computed with the seed in force when the pair is
+With the reset seed of zero, each hash bit folds three or four index bits
+(bit i takes index bits i, i+10, i+20 and i+30 where they exist), and the
+job moves the top four set bits, so that up to four jobs that use the same
+indices share a set. The hash is computed with the seed in force when the pair is
 dispatched, which equals the seed in force when it was accepted, because a
 seed write waits for empty skids.
 
@@ -353,6 +354,11 @@ may be used in the cycle in which it is captured.
 For an emit, ``result_data`` holds the emit word's bits [175:0] at [175:0],
 the set at [183:176] and the way at [185:184]; the top inserts the bank.
 For a spill, [127:0] is the pair word and [185:128] is zero.
+``result_emit`` and ``result_data`` mean nothing while ``result_valid`` is
+low. ``idle`` and ``table_empty`` are low until the bank has cleared its
+table after a reset.
 
 A sweep is started only while the bank is idle. ``idle`` falls within three
 cycles of ``sweep_valid`` and rises when the last sweep emit has left.
+``idle`` also lags a pair sent to the bank by up to three cycles, so the top
+counts a bank as busy for three cycles after each send.

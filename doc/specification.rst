@@ -101,8 +101,10 @@ four banks take two pairs per cycle, 1.8 G pairs/s at 900 MHz.
 
 Set hazard. A pair whose set equals that of a pair between its read and its
 write waits until that write is done. The check compares one 8-bit set
-against the five stage registers E4 to E8 in one cycle. A hot set takes one
-pair every six cycles in its bank.
+against the stage registers of the pairs in flight in one cycle. Because
+reads are two cycles apart, at most two pairs are in flight when a read may
+issue, so two comparators cover the five cycles between a read and its
+write. A hot set takes one pair every six cycles in its bank.
 
 Admission. Nothing stalls after the read, because read data is valid for one
 cycle only. A pair issues only when the bank's result buffer has room for

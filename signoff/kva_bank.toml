@@ -37,3 +37,26 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset input, synchronized in the bank"
+
+# Bank boundary: every port is registered on both sides, so each side gets
+# 35% of the period and the top's wire and buffers the rest
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.389]
+output_ns = [0.0, 0.389]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
