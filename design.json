@@ -73,7 +73,9 @@
       "+test=seed",
       "+test=order",
       "+test=reset_core",
-      "+test=reset_xfer"
+      "+test=reset_xfer +reset=rst_n",
+      "+test=reset_xfer +reset=reg_rst_n +seed=2",
+      "+test=reset_xfer +reset=both +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -157,8 +157,8 @@ its own acknowledge is low. Reads are served during initialization, so
   [0] is high from ``rst_n`` until every bank has cleared its table.
   [1] is high from a count-lowering write until every bank has finished the
   sweep. [2] is high while no pair is held anywhere in the engine (skids,
-  dispatch queues, banks, result buffers, spill and emit queues) and every
-  table entry is free.
+  dispatch queues, banks, result buffers, spill and emit queues), every
+  table entry is free and no sweep runs.
 
 Function
 --------
