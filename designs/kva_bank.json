@@ -53,7 +53,18 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random",
+      "+test=hotset",
+      "+test=spills",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=seed",
+      "+test=order",
+      "+test=reset_core",
+      "+test=reset_xfer +reset=rst_n",
+      "+test=reset_xfer +reset=reg_rst_n +seed=2",
+      "+test=reset_xfer +reset=both +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

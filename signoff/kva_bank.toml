@@ -60,3 +60,12 @@ driver = "BUFx8_ASAP7_75t_R"
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Memories of the top, for the bench that tests the bank where it stands
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
