@@ -1,0 +1,20 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the SS corner in
+the ``func`` mode with the constraints' uncertainty and 5% derate; before
+the clock tree it is taken with ideal clocks. Area is standard-cell area,
+taps included. A dash means that the stage did not produce the figure.
+
+=====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
+Run    Commit      Level      Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC        Cells          Area (um2)
+=====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
+R01    1610326     kva_bank   synthesis    (+5)      -         -          -         -          12,077         1,535
+R01    1610326     kva_top    synthesis    (0)       -         -          -         -          20,631         -
+R02    7e47919     kva_bank   placement    +202.2    0         -          -         -          15,503         2,127
+R02    7e47919     kva_top    placement    +76.4     0         -          -         -          35,012         4,251
+=====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
+
+Synthesis slack in parentheses is the synthesizer's estimate of the layout,
+not a timing run. Placed cell counts include taps, scan-enable buffers and
+repair buffers.
