@@ -102,7 +102,9 @@ module kva_bank (
     // Issue reads
     logic [3:0]   later_valid;
     logic [7:0]   later_set [4];
+    logic [3:0]   later_result;
     logic [2:0]   result_count;
+    logic         result_send;
     logic         read_enable;
     logic [7:0]   read_set;
     logic         read_valid;
@@ -130,7 +132,9 @@ module kva_bank (
         .sweep_take      (operation_take),
         .later_valid     (later_valid),
         .later_set       (later_set),
+        .later_result    (later_result),
         .result_count    (result_count),
+        .result_send     (result_send),
         .read_enable     (read_enable),
         .read_set        (read_set),
         .read_valid      (read_valid),
@@ -268,6 +272,7 @@ module kva_bank (
         .tag_meta_word     (tag_meta_word),
         .stage_valid       (update_valid),
         .stage_set         (update_set),
+        .stage_result      (later_result),
         .write_slot        (write_slot),
         .write_set         (write_set),
         .accumulator_write (accumulator_write),
@@ -299,6 +304,7 @@ module kva_bank (
         .push_emit     (result_push_emit),
         .push_data     (result_push_data),
         .count         (result_count),
+        .send          (result_send),
         .empty         (result_empty),
         .result_credit (result_credit),
         .result_valid  (result_valid),

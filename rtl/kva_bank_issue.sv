@@ -18,7 +18,9 @@ module kva_bank_issue (
     output logic         sweep_take,
     input  logic [3:0]   later_valid,
     input  logic [7:0]   later_set [4],
+    input  logic [3:0]   later_result,
     input  logic [2:0]   result_count,
+    input  logic         result_send,
     output logic         read_enable,
     output logic [7:0]   read_set,
     output logic         read_valid,
@@ -71,11 +73,16 @@ module kva_bank_issue (
 
     assign hazard = (stage_valid[1] && stage_set[1] == candidate_set) || (stage_valid[3] && stage_set[3] == candidate_set);
 
-    // Reserve result space for every pair in flight
-    // In a free slot the pairs in flight are those in E4 and E6.
-    logic result_room;
+    // Reserve result space for the results in flight
+    // Only operations that will push a spill or an emit hold an entry, and a
+    // result sent in this cycle frees its entry before any of them lands.
+    // In a free slot only E4 and E6 can hold an operation. The checks below
+    // also count a read in E3, whose outcome is not known yet.
+    logic [4:0] stage_result;
+    logic       result_room;
 
-    assign result_room = {1'b0, result_count} + {3'b000, stage_valid[1]} + {3'b000, stage_valid[3]} <= 4'd3;
+    assign stage_result = {later_result, read_valid};
+    assign result_room = {1'b0, result_count} - {3'b000, result_send} + {3'b000, stage_result[1]} + {3'b000, stage_result[3]} <= 4'd3;
 
     // Issue at most one read
     assign read_enable = candidate_valid && initialized && !hazard && result_room && slot_free;
@@ -111,26 +118,26 @@ module kva_bank_issue (
 
     // Check the full hazard and room rules at every read
     logic [4:0] set_match;
-    logic [2:0] in_flight;
+    logic [2:0] results_in_flight;
 
     for (genvar stage = 0; stage < 5; stage++) begin : g_set_match
         assign set_match[stage] = stage_valid[stage] && stage_set[stage] == candidate_set;
     end
 
     always_comb begin
-        in_flight = 3'd0;
+        results_in_flight = 3'd0;
         for (int stage = 0; stage < 5; stage++) begin
-            in_flight = in_flight + {2'b00, stage_valid[stage]};
+            results_in_flight = results_in_flight + {2'b00, stage_result[stage]};
         end
     end
 
     read_apart: assert property (@(posedge clk) disable iff (!rst_n) !(read_enable && set_match != 5'b00000));
-    read_room: assert property (@(posedge clk) disable iff (!rst_n) !(read_enable && {1'b0, result_count} + {1'b0, in_flight} > 4'd3));
+    read_room: assert property (@(posedge clk) disable iff (!rst_n) !(read_enable && {1'b0, result_count} - {3'b000, result_send} + {1'b0, results_in_flight} > 4'd3));
 
     // Check that a ready head loses at most one slot
     logic slot_lost;
 
-    assign slot_lost = candidate_valid && initialized && set_match == 5'b00000 && {1'b0, result_count} + {1'b0, in_flight} <= 4'd3 && !slot_free;
+    assign slot_lost = candidate_valid && initialized && set_match == 5'b00000 && {1'b0, result_count} - {3'b000, result_send} + {1'b0, results_in_flight} <= 4'd3 && !slot_free;
 
     slot_not_lost: assert property (@(posedge clk) disable iff (!rst_n) !(slot_lost && $past(slot_lost)));
 

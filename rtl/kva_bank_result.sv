@@ -8,6 +8,7 @@ module kva_bank_result (
     input  logic         push_emit,
     input  logic [185:0] push_data,
     output logic [2:0]   count,
+    output logic         send,
     output logic         empty,
     input  logic         result_credit,
     output logic         result_valid,
@@ -46,7 +47,6 @@ module kva_bank_result (
     // A credit is spent in the cycle after its capture, not a cycle later.
     logic       credit_return;
     logic [1:0] credits;
-    logic       send;
 
     assign send = count != 3'd0 && (credits != 2'd0 || credit_return);
 

@@ -19,6 +19,7 @@ module kva_bank_update (
     input  logic [63:0]  tag_meta_word,
     output logic [2:0]   stage_valid,
     output logic [7:0]   stage_set [3],
+    output logic [3:0]   stage_result,
     output logic         write_slot,
     output logic [7:0]   write_set,
     output logic [3:0]   accumulator_write,
@@ -258,6 +259,12 @@ module kva_bank_update (
     assign stage_set[0] = count_set;
     assign stage_set[1] = word_set;
     assign stage_set[2] = write_set;
+
+    // Report the stages that will push a result
+    assign stage_result[0] = tag_valid && (tag_spill || (tag_sweep ? sweep_done : pair_done));
+    assign stage_result[1] = count_valid && (count_spill || count_emit);
+    assign stage_result[2] = word_valid && word_result;
+    assign stage_result[3] = write_valid && write_result;
 
     // Check that the adders keep pace
     lanes_in_step: assert property (@(posedge clk) disable iff (!rst_n) lane_valid == {4{write_valid}});

@@ -8,6 +8,7 @@ module kva_result_arbiter (
     input  logic [1:0]   column_emit,
     input  logic [1:0]   column_bank [2],
     input  logic [185:0] column_data [2],
+    input  logic [1:0]   column_pressure [2],
     output logic [1:0]   column_taken,
     output logic         spill_write,
     output logic [127:0] spill_word,
@@ -49,10 +50,15 @@ module kva_result_arbiter (
         end
     end
 
+    // Give two emits to the column with the fuller bank buffer
+    // Both columns' buffers then absorb a burst above one emit per cycle.
+    // Equal columns alternate.
     always_comb begin
         emit_grant = 2'b00;
         if (emit_free) begin
-            if (emit_request == 2'b11) begin
+            if (emit_request == 2'b11 && column_pressure[0] != column_pressure[1]) begin
+                emit_grant = column_pressure[1] > column_pressure[0] ? 2'b10 : 2'b01;
+            end else if (emit_request == 2'b11) begin
                 emit_grant = emit_priority ? 2'b10 : 2'b01;
             end else begin
                 emit_grant = emit_request;

@@ -269,6 +269,7 @@ module kva_top #(
     logic [1:0]   column_bank [2];
     logic [185:0] column_data [2];
     logic [1:0]   column_taken;
+    logic [1:0]   column_pressure [2];
     logic [1:0]   merge_busy;
 
     for (genvar c = 0; c < 2; c++) begin : g_merge
@@ -295,6 +296,7 @@ module kva_top #(
             .out_bank     (column_bank[c]),
             .out_data     (column_data[c]),
             .out_taken    (column_taken[c]),
+            .pressure     (column_pressure[c]),
             .busy         (merge_busy[c])
         );
     end
@@ -316,6 +318,7 @@ module kva_top #(
         .column_emit (column_emit),
         .column_bank (column_bank),
         .column_data (column_data),
+        .column_pressure(column_pressure),
         .column_taken(column_taken),
         .spill_write (spill_write),
         .spill_word  (spill_word),
