@@ -32,6 +32,7 @@ module kva_dispatch_queue #(
     logic [1:0]     credits;
     logic           credit_free;
     logic           load;
+    logic [147:0]   head_word;
     logic [147:0]   send_word;
     logic [147:0]   send_register;
     logic [2:0]     recent;
@@ -79,8 +80,18 @@ module kva_dispatch_queue #(
     assign credit_free = credits != 2'd0 || credit_pulse;
     assign load = credit_free && (count != '0 || write_first);
 
+    // Select the head; pointer values past the depth read entry 0, so the word is always defined
+    always_comb begin
+        head_word = entry[0];
+        for (int k = 1; k < DEPTH; k++) begin
+            if (read_pointer == PW'(k)) begin
+                head_word = entry[k];
+            end
+        end
+    end
+
     // Bypass an empty queue straight into the send register
-    assign send_word = count != '0 ? entry[read_pointer] : first_word;
+    assign send_word = count != '0 ? head_word : first_word;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

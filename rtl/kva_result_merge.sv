@@ -15,6 +15,7 @@ module kva_result_merge #(
     output logic [1:0]   out_bank,
     output logic [185:0] out_data,
     input  logic         out_taken,
+    output logic [1:0]   pressure,
     output logic         busy
 );
 
@@ -25,6 +26,7 @@ module kva_result_merge #(
     logic         priority_south;
     logic         out_row;
     logic [186:0] out_word;
+    logic [1:0]   depth [2];
 
     // Three-entry buffer per bank, filled against the bank's credits
     for (genvar r = 0; r < 2; r++) begin : g_buffer
@@ -71,16 +73,28 @@ module kva_result_merge #(
         end
 
         assign buffer_valid[r] = count != 2'd0;
-        assign head_word[r] = entry[read_pointer];
+        assign depth[r] = count;
+        // Select the head; the unused pointer value 3 reads entry 0, so the word is always defined
+        always_comb begin
+            head_word[r] = entry[0];
+            for (int k = 1; k < 3; k++) begin
+                if (read_pointer == 2'(k)) begin
+                    head_word[r] = entry[k];
+                end
+            end
+        end
     end
 
-    // Round robin between the two banks
+    // Serve the fuller bank buffer first, round robin on a tie
+    // A burst from one bank then drains before its credits run out.
     assign out_load = (!out_valid || out_taken) && buffer_valid != 2'b00;
 
     always_comb begin
         grant = 2'b00;
         if (out_load) begin
-            if (buffer_valid == 2'b11) begin
+            if (buffer_valid == 2'b11 && depth[0] != depth[1]) begin
+                grant = depth[1] > depth[0] ? 2'b10 : 2'b01;
+            end else if (buffer_valid == 2'b11) begin
                 grant = priority_south ? 2'b10 : 2'b01;
             end else begin
                 grant = buffer_valid;
@@ -120,6 +134,10 @@ module kva_result_merge #(
     assign out_emit = out_word[186];
     assign out_data = out_word[185:0];
     assign out_bank = {out_row, 1'(COLUMN)};
+
+    // Report the fuller bank buffer
+    assign pressure = depth[1] > depth[0] ? depth[1] : depth[0];
+
     assign busy = buffer_valid != 2'b00 || out_valid;
 
 endmodule
