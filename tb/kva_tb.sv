@@ -691,11 +691,18 @@ module kva_tb;
 
   function automatic pair_t random_pair();
     int pick;
+    bit [31:0] index;
+    bit [3:0] job;
+    bit [15:0] worker;
     if (chance(85)) begin
       pick = random_below(pool_index.size());
       return new_pair(pool_index[pick], pool_job[pick], 16'(random_word()));
     end
-    return new_pair(random_word(), 4'(random_jobs[random_below(random_jobs.size())]), 16'(random_word()));
+    // Draw one value per statement, so that every simulator takes them in one order
+    index = random_word();
+    job = 4'(random_jobs[random_below(random_jobs.size())]);
+    worker = 16'(random_word());
+    return new_pair(index, job, worker);
   endfunction
 
   function automatic pair_t hotset_pair();
@@ -703,8 +710,10 @@ module kva_tb;
     int skewed;
     if (pick < 45)
       return new_pair(hot_index[0], hot_job, 16'(random_word()));
-    if (pick < 65)
-      return new_pair(hot_index[1 + random_below(hot_index.size() - 1)], hot_job, 16'(random_word()));
+    if (pick < 65) begin
+      skewed = 1 + random_below(hot_index.size() - 1);
+      return new_pair(hot_index[skewed], hot_job, 16'(random_word()));
+    end
     skewed = (random_below(64) * random_below(64)) / 64;
     return new_pair(pool_index[skewed], pool_job[skewed], 16'(random_word()));
   endfunction
@@ -715,8 +724,10 @@ module kva_tb;
     int key;
     if (stream == 1 && chance(50))
       return new_pair(order_hot_index, order_hot_job, 16'(random_word()));
-    if (stream == 0 && chance(15))
-      return new_pair(pool_index[random_below(pool_index.size())], pool_job[0], 16'(random_word()));
+    if (stream == 0 && chance(15)) begin
+      key = random_below(pool_index.size());
+      return new_pair(pool_index[key], pool_job[0], 16'(random_word()));
+    end
     for (int lane = 0; lane < 4; lane++)
       values[16 * lane +: 16] = choices[random_below(3)];
     key = random_below(order_index.size());
@@ -1218,8 +1229,11 @@ module kva_tb;
     end
     pool_index.delete();
     pool_job.delete();
-    for (int i = 0; i < 32; i++)
-      pool_index.push_back(index_in(2, random_below(3), random_below(256)));
+    for (int i = 0; i < 32; i++) begin
+      int bank = random_below(3);
+      int set = random_below(256);
+      pool_index.push_back(index_in(2, bank, set));
+    end
     pool_job.push_back(2);
     stream1_blocked_while_stream0_moves = 0;
     run_traffic(GEN_ORDER, 4000);
