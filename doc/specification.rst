@@ -33,8 +33,11 @@ Unit                      Level   Function
 ``kva_job_table``         top     sixteen worker counts, two lookup ports
 ``kva_dispatch``          top     four bank queues of ``DISPATCH_DEPTH`` entries,
                                   send registers and credits
-``kva_result_merge``      top     round robin of one bank column's results
-``kva_result_arbiter``    top     spills to the spill queue, emits to the emit queue
+``kva_result_merge``      top     one bank column's results, fuller buffer
+                                  first, round robin on a tie
+``kva_result_arbiter``    top     spills to the spill queue, emits to the emit
+                                  queue; two emits at once go to the column
+                                  under more pressure
 ``kva_spill_queue``       top     128 x 128 bits in two ``fakeregfile_128x64``
 ``kva_emit_queue``        top     64 x 192 bits in three ``fakeregfile_64x64``
 ``kva_reg_port``          top     register port on ``reg_clk``
@@ -107,8 +110,12 @@ issue, so two comparators cover the five cycles between a read and its
 write. A hot set takes one pair every six cycles in its bank.
 
 Admission. Nothing stalls after the read, because read data is valid for one
-cycle only. A pair issues only when the bank's result buffer has room for
-the results of every pair in flight and its own.
+cycle only. A pair issues only when the bank's result buffer (four entries)
+has room for its own result and for every result still to come from the
+pairs in flight. A pair in flight takes an entry only once its stage knows
+that it will push a spill or an emit, and a result sent in the same cycle
+counts as gone. Reserving an entry for every pair in flight blocked reads at
+two buffered results and lost issue slots on the throughput workload.
 
 Credits. The top holds three credits for each bank's input buffer. The loop
 (send, capture, issue, credit, capture) takes four cycles, so three credits
