@@ -53,9 +53,7 @@ switch -- $level {
         set macros {fakeregfile_128x64 fakeregfile_64x64}
         set boxes {kva_bank}
         set clocks {clk reg_clk}
-        # Let an x of the reference take any value, because the result
-        # buffers read past their three entries (the findings list it)
-        set job_mode [join {{mode: replace} {golden_x: dont_care}} \n]
+        set job_mode [join {{mode: replace} {golden_x: free}} \n]
     }
     default {
         fail "unknown level $level"
