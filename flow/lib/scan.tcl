@@ -128,7 +128,7 @@ proc remove_dead_net {net} {
   }
   set inputs {}
   foreach driver $drivers {
-    if {![regexp {^(TIE|BUF|HB|INV)} [[$driver getMaster] getName]]} {
+    if {![regexp {^(TIE|BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
       return
     }
   }
@@ -216,7 +216,7 @@ proc report_scan_enable {port_name} {
         }
         incr loads
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
           incr buffers
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -262,8 +262,8 @@ proc scan_net_reach {net} {
       set master_name [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master_name]} {
         lappend found [list flop $inst $inversions]
-      } elseif {[regexp {^(BUF|HB|INV)} $master_name]} {
-        set step [string match INV* $master_name]
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
+        set step [regexp {^(INV|CKINV)} $master_name]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet] [expr {$inversions + $step}]
@@ -293,7 +293,11 @@ proc trace_scan_chain {index} {
         lassign $target kind object
         lappend names [expr {$kind eq "port" ? $object : [string map {\\ ""} [$object getName]]}]
       }
-      return [list $flops "the net [$net getName] after [llength $flops] flops reaches [llength $reach] scan inputs or ports ([join $names {, }])"]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ([[[$iterm getInst] getMaster] getName])"
+      }
+      return [list $flops "the net [$net getName] after [llength $flops] flops reaches [llength $reach] scan inputs or ports ([join $names {, }]); its pins: [join $loads {, }]"]
     }
     lassign [lindex $reach 0] kind target inversions
     if {$kind eq "port"} {
