@@ -1,0 +1,70 @@
+# Simulations of the own checks: scan shift on netlists, unknown outputs on the RTL
+
+SIMULATE := tools/simulate
+SIM_SEED ?= 1
+
+# Scan shift files by level
+scan_files_kva_bank = $(CHECK_CELL_MODELS) models/fakeram_256x128.sv models/fakeram_256x64.sv \
+	$(CHECK_NETLIST_kva_bank) tests/scan/kva_bank_scan_dut.sv tests/scan/scan_shift_tb.sv
+scan_files_kva_top = $(CHECK_CELL_MODELS) $(wildcard models/*.sv) $(CHECK_NETLIST_kva_bank) \
+	$(CHECK_NETLIST_kva_top) tests/scan/kva_top_scan_dut.sv tests/scan/scan_shift_tb.sv
+scan_chain_count_kva_bank := 4
+scan_chain_count_kva_top := 24
+scan_bank_chains_kva_top := $(PNR_BUILD)/kva_bank/scan_chains.txt
+
+.PHONY: scan-sim scan-sim-kva_bank scan-sim-kva_top scan-sim-fails
+scan-sim: scan-sim-kva_bank scan-sim-kva_top
+
+# Shift a pattern through every chain of the netlist
+scan-sim-kva_bank scan-sim-kva_top: scan-sim-%: $(CHECK_CELL_MODELS) scripts/scan_expect.tcl
+	@mkdir -p $(CHECKS_BUILD)/scan_$*
+	tclsh scripts/scan_expect.tcl $(CHECKS_BUILD)/scan_$*/expected.txt $(PNR_BUILD)/$*/scan_chains.txt \
+	  $(CHECK_NETLIST_$*) $(scan_bank_chains_$*)
+	printf '%s\n' $(abspath $(scan_files_$*)) > $(CHECKS_BUILD)/scan_$*/files.f
+	$(SIMULATE) $(abspath $(CHECKS_BUILD)/scan_$*/files.f) scan_shift_tb $(abspath $(CHECKS_BUILD)/scan_$*) $(SIM_SEED) \
+	  -nospecify +chains=$(abspath $(CHECKS_BUILD)/scan_$*/expected.txt) +chain_count=$(scan_chain_count_$*) \
+	  > $(CHECKS_BUILD)/scan_$*/sim.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/scan_$*/sim.log; \
+	if test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(CHECKS_BUILD)/scan_$*/sim.log; \
+	then echo "PASS: scan shift of $* ($(CHECK_NETLIST_$*))"; \
+	else echo "FAIL: scan shift of $* ($(CHECK_NETLIST_$*)), simulator exit $$status"; exit 1; fi
+
+# The shift must fail on a bank with one flop taken off chain 1
+scan-sim-fails: $(CHECK_NETLIST_kva_bank)
+	@mkdir -p $(CHECKS_BUILD)/cases
+	tclsh tests/cases/scan_skipped_flop.tcl $(PNR_BUILD)/kva_bank/scan_chains.txt $(CHECK_NETLIST_kva_bank) \
+	  $(CHECKS_BUILD)/cases/kva_bank_skipped_flop.v
+	$(MAKE) --no-print-directory scan-sim-kva_bank CHECKS_BUILD=$(CHECKS_BUILD)/cases \
+	  CHECK_NETLIST_kva_bank=$(CHECKS_BUILD)/cases/kva_bank_skipped_flop.v > $(CHECKS_BUILD)/cases/scan_sim.log 2>&1; \
+	status=$$?; grep -E '^(chain|MISS|SCAN|PASS|FAIL)' $(CHECKS_BUILD)/cases/scan_sim.log; \
+	if test $$status -ne 0 && grep -q '^MISS: chain 1: ' $(CHECKS_BUILD)/cases/scan_sim.log; \
+	then echo "PASS: the scan shift refused a chain with a flop left off"; \
+	else echo "FAIL: the scan shift did not refuse the broken chain"; exit 1; fi
+
+# Unknown-output runs on the RTL
+XCHECK_RTL ?= rtl
+xcheck_files = $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(wildcard models/*.sv) \
+	$(wildcard $(XCHECK_RTL)/*.sv) tests/xcheck/$(1)_xcheck_tb.sv
+
+.PHONY: xcheck xcheck-kva_bank xcheck-kva_top xcheck-fails
+xcheck: xcheck-kva_bank xcheck-kva_top
+
+# Start from unknown state, reset at the minimum length, and run traffic
+xcheck-kva_bank xcheck-kva_top: xcheck-%:
+	@mkdir -p $(CHECKS_BUILD)/xcheck_$*
+	printf '%s\n' $(abspath $(call xcheck_files,$*)) > $(CHECKS_BUILD)/xcheck_$*/files.f
+	$(SIMULATE) $(abspath $(CHECKS_BUILD)/xcheck_$*/files.f) $*_xcheck_tb $(abspath $(CHECKS_BUILD)/xcheck_$*) $(SIM_SEED) \
+	  > $(CHECKS_BUILD)/xcheck_$*/sim.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/xcheck_$*/sim.log; \
+	if test $$status -eq 0 && grep -q '^XCHECK PASS' $(CHECKS_BUILD)/xcheck_$*/sim.log; \
+	then echo "PASS: no unknown control output of $* after reset"; \
+	else echo "FAIL: unknown-output check of $*, simulator exit $$status"; exit 1; fi
+
+# The check must fail on a top whose spill queue valid has no reset
+xcheck-fails:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	tclsh tests/cases/xcheck_unreset_valid.tcl rtl $(CHECKS_BUILD)/cases/rtl_unreset_valid
+	$(MAKE) --no-print-directory xcheck-kva_top CHECKS_BUILD=$(CHECKS_BUILD)/cases \
+	  XCHECK_RTL=$(CHECKS_BUILD)/cases/rtl_unreset_valid > $(CHECKS_BUILD)/cases/xcheck.log 2>&1; \
+	status=$$?; grep -E '^(MISS|XCHECK|PASS|FAIL)' $(CHECKS_BUILD)/cases/xcheck.log; \
+	if test $$status -ne 0 && grep -q '^MISS at cycle .*spill_valid x' $(CHECKS_BUILD)/cases/xcheck.log; \
+	then echo "PASS: the unknown-output check refused an unreset spill_valid"; \
+	else echo "FAIL: the unknown-output check did not refuse the unreset spill_valid"; exit 1; fi
