@@ -47,3 +47,88 @@ ci: lists-check
 # Layout picture of the README
 doc/images/kva_top_placed.png: build/kva_top/kva_top_2_place.png
 	convert build/kva_top/2_place.png -resize 560x $@
+
+# Own checks on the netlists and the RTL
+# Set CHECK_STAGE=final to check the routed netlists.
+CHECKS_BUILD ?= $(BUILD)/checks
+CHECK_STAGE ?= 2_place
+CHECK_NETLIST_kva_bank ?= $(PNR_BUILD)/kva_bank/$(CHECK_STAGE).v
+CHECK_NETLIST_kva_top ?= $(PNR_BUILD)/kva_top/$(CHECK_STAGE).v
+CHECK_LAYOUT_kva_bank ?= $(PNR_BUILD)/kva_bank/$(CHECK_STAGE).def
+CHECK_LAYOUT_kva_top ?= $(PNR_BUILD)/kva_top/$(CHECK_STAGE).def
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_CELL_MODELS := $(foreach vt,R L SL,$(CHECKS_BUILD)/cells/asap7_$(vt).v)
+
+# Gate models, one copy per Vt
+# The kit ships RVT models only, and the Vt does not change the function.
+$(CHECKS_BUILD)/cells/asap7_%.v: tests/scan/scan_cells.sv
+	@mkdir -p $(@D)
+	cat $(addprefix $(KIT_VERILOG)/asap7sc7p5t_,SIMPLE_RVT_TT_201020.v AO_RVT_TT_201020.v OA_RVT_TT_201020.v \
+	  INVBUF_RVT_TT_201020.v) $(KIT_VERILOG)/empty.v $< | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+include tools/checks.mk
+
+# Vt and cell-use report with the SLVT and approved-cell checks
+# The report reads the layout, because a netlist may leave out filler cells.
+SLVT_LIMIT_PCT := 32
+
+.PHONY: cell-report cell-report-kva_bank cell-report-kva_top cell-report-fails
+cell-report: cell-report-kva_bank cell-report-kva_top
+
+cell-report-kva_bank cell-report-kva_top: cell-report-%: scripts/cell_report.tcl lists/approved_cells.txt
+	tclsh scripts/cell_report.tcl $* $(CHECK_LAYOUT_$*) lists/approved_cells.txt signoff/$*.toml \
+	  $(SLVT_LIMIT_PCT) $(PNR_BUILD)/$*/reports/vt_cells.rpt
+
+# The report must fail on a bank with too much SLVT and on one with an unapproved cell
+cell-report-fails: $(CHECK_LAYOUT_kva_bank)
+	@mkdir -p $(CHECKS_BUILD)/cases
+	tclsh tests/cases/cell_report_bad_netlists.tcl $(CHECK_LAYOUT_kva_bank) lists/removed_cells.txt \
+	  $(CHECKS_BUILD)/cases/kva_bank_slvt.def $(CHECKS_BUILD)/cases/kva_bank_unapproved.def
+	tclsh scripts/cell_report.tcl kva_bank $(CHECKS_BUILD)/cases/kva_bank_slvt.def lists/approved_cells.txt \
+	  signoff/kva_bank.toml $(SLVT_LIMIT_PCT) $(CHECKS_BUILD)/cases/vt_cells_slvt.rpt > $(CHECKS_BUILD)/cases/slvt.log; \
+	status=$$?; cat $(CHECKS_BUILD)/cases/slvt.log; \
+	if test $$status -ne 0 && grep -q 'MISS: SLVT is' $(CHECKS_BUILD)/cases/slvt.log; \
+	then echo "PASS: the cell report refused an SLVT share over $(SLVT_LIMIT_PCT)%"; \
+	else echo "FAIL: the cell report did not refuse the SLVT share"; exit 1; fi
+	tclsh scripts/cell_report.tcl kva_bank $(CHECKS_BUILD)/cases/kva_bank_unapproved.def lists/approved_cells.txt \
+	  signoff/kva_bank.toml $(SLVT_LIMIT_PCT) $(CHECKS_BUILD)/cases/vt_cells_unapproved.rpt > $(CHECKS_BUILD)/cases/unapproved.log; \
+	status=$$?; cat $(CHECKS_BUILD)/cases/unapproved.log; \
+	if test $$status -ne 0 && grep -q 'not on the approved list' $(CHECKS_BUILD)/cases/unapproved.log; \
+	then echo "PASS: the cell report refused a cell off the approved list"; \
+	else echo "FAIL: the cell report did not refuse the unapproved cell"; exit 1; fi
+
+# Bank latency and same-set hazard against their limits
+.PHONY: bank-targets bank-targets-fails
+bank-targets:
+	BUILD_DIR=$(abspath $(CHECKS_BUILD)/bank_targets) bash scripts/bank_targets.sh
+
+# The targets must fail on a bank whose hazard check lasts two cycles
+bank-targets-fails:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	tclsh tests/cases/bank_slow_hazard.tcl rtl $(CHECKS_BUILD)/cases/rtl_slow_hazard
+	BUILD_DIR=$(abspath $(CHECKS_BUILD)/cases/bank_slow_hazard) RTL_DIR=$(abspath $(CHECKS_BUILD)/cases/rtl_slow_hazard) \
+	  SEEDS=1 bash scripts/bank_targets.sh > $(CHECKS_BUILD)/cases/bank_targets.log 2>&1; \
+	status=$$?; grep '^bank_targets' $(CHECKS_BUILD)/cases/bank_targets.log; \
+	if test $$status -ne 0 && grep -q 'MISS: hazard check 2 cycles' $(CHECKS_BUILD)/cases/bank_targets.log; \
+	then echo "PASS: the bank targets refused a two-cycle hazard check"; \
+	else echo "FAIL: the bank targets did not refuse the slow hazard check"; exit 1; fi
+
+# All own checks, and each seen to fail on its bad input
+.PHONY: checks checks-fails
+checks:
+	$(MAKE) -k scan-sim xcheck cell-report bank-targets
+
+checks-fails:
+	$(MAKE) -k scan-sim-fails xcheck-fails cell-report-fails bank-targets-fails
+
+# Rebuild both levels to GDS, sign each off in turn, then run the own checks
+# The routed database also writes final.def and final.v beside it.
+SIGNOFF_FINAL_FILES ?= $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.odb $(PNR_BUILD)/$(level)/final.gds)
+
+.PHONY: signoff
+signoff: $(SIGNOFF_FINAL_FILES)
+	status=0; \
+	$(SIGNOFF_CMD) signoff/kva_bank.toml || status=1; \
+	$(SIGNOFF_CMD) signoff/kva_top.toml || status=1; \
+	$(MAKE) checks CHECK_STAGE=final || status=1; \
+	exit $$status
