@@ -128,11 +128,13 @@ module kva_bank_update (
     assign job = count_pair[115:112];
     assign meta_field = {job, count_emit ? 12'h000 : count_value};
 
-    always_comb begin
-        next_meta_word = count_meta_word;
-        next_meta_word[16 * count_way +: 16] = meta_field;
-        next_key_word = count_key_word;
-        next_key_word[32 * count_way +: 32] = index;
+    // Replace the fields of the chosen way
+    // Each way takes its field at a fixed offset. Yosys writes a store at a
+    // variable offset as a select at a negative offset, which Verilator
+    // evaluates wrongly.
+    for (genvar way = 0; way < 4; way++) begin : g_field
+        assign next_meta_word[16 * way +: 16] = count_way == 2'(way) ? meta_field : count_meta_word[16 * way +: 16];
+        assign next_key_word[32 * way +: 32] = count_way == 2'(way) ? index : count_key_word[32 * way +: 32];
     end
 
     assign emit_index = count_sweep ? count_key_word[32 * count_way +: 32] : index;
