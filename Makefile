@@ -32,17 +32,20 @@ bench:
 mutants:
 	for level in $(LEVELS); do $(SIGNOFF_CMD) signoff/$$level.toml --only lock,design,bench,mutants || exit 1; done
 
-# Constraints and taps of both placed levels
-early: pnr-place
-	for level in $(LEVELS); do $(SIGNOFF_CMD) signoff/$$level.toml --early build/$$level/2_place.def || exit 1; done
+# Constraints and taps: the bank on its placed DEF, the top on its synthesized netlist
+# The top is placed on the routed bank's views, which CI does not build.
+early: $(PNR_BUILD)/kva_bank/2_place.odb $(BUILD)/kva_top/synth.v
+	$(SIGNOFF_CMD) signoff/kva_bank.toml --early $(PNR_BUILD)/kva_bank/2_place.def
+	$(SIGNOFF_CMD) signoff/kva_top.toml --early $(BUILD)/kva_top/synth.v
 
-# Landing checks
+# Landing checks: the bench with mutants on both levels, the bank through placement,
+# its equivalence with the RTL, early sign-off runs and the floorplan and scan targets
 ci: lists-check
 	$(MAKE) mutants
-	$(MAKE) pnr-place
+	$(MAKE) $(PNR_BUILD)/kva_bank/2_place.odb
 	$(MAKE) equiv-kva_bank
 	$(MAKE) early
-	$(MAKE) pnr-check
+	$(MAKE) pnr-check-kva_bank
 
 # Layout picture of the README
 doc/images/kva_top_placed.png: build/kva_top/kva_top_2_place.png

@@ -1,7 +1,21 @@
 # Bank clock tree
 
-# Not written yet: no stage sources this file, and it stops if sourced.
-# It will build the clk tree on the placed bank with the clock wires priced on M5,
-# take the six memories' clock pins off the tree builder's macro tree and hang them on
-# the register tree, bound the skew, and then repair hold at the fast corner.
-error "the bank clock tree stage is not written yet"
+# Keep hold margin for the top
+# Flat timing at the top reads hold inside the bank 4 to 6 ps worse than the bank alone.
+set hold_margin 10
+
+# The constraints time hold from the scan inputs in both modes
+set scan_input_clock ""
+
+proc build_clock_trees {} {
+  global clock_buffers clock_root_buffer
+
+  # Take the memories off the macro tree
+  set memory_clock_pins [detach_clock_pins {fakeram_256x128 fakeram_256x64} {clk}]
+
+  # Build the clk tree with bounded skew
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew 25 -max_slew 50
+
+  # Hang the memories on the register tree
+  hang_clock_pins $memory_clock_pins
+}

@@ -45,6 +45,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 
 # Place the memories as facing pairs along the north edge
 # The left memory of each pair is mirrored so that both pin edges face the channel.
+# place_macro puts the pins on the routing tracks, which the router needs to reach them.
 set macro_top [expr {$core_margin + $core_height}]
 set pair_order [list $accumulator(0) $accumulator(1) $key $meta $accumulator(2) $accumulator(3)]
 set macro_orient {}
@@ -52,8 +53,7 @@ set x $core_margin
 foreach {left right} $pair_order {
   foreach inst [list $left $right] orient {MY R0} {
     set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-    $inst setOrient $orient
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round(($macro_top - $height) * $dbu)}]
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$macro_top - $height}]] -orientation $orient
     $inst setPlacementStatus FIRM
     dict set macro_orient [$inst getName] $orient
     set x [expr {$x + $macro_width + ($orient eq "MY" ? $channel_width : 0)}]

@@ -78,11 +78,15 @@ set east_x [expr {$west_margin + $bank_width + $bank_channel}]
 puts [format "South strip: %.2f um" [expr {$south_y - $core_margin}]]
 set macro_orient {}
 foreach inst $banks location [list [list $west_margin $north_y] [list $east_x $north_y] [list $west_margin $south_y] [list $east_x $south_y]] {
-  $inst setOrient R0
-  $inst setLocation [dbu [lindex $location 0]] [dbu [lindex $location 1]]
+  place_macro -macro_name [$inst getName] -location $location -orientation R0
   $inst setPlacementStatus FIRM
   dict set macro_orient [$inst getName] R0
 }
+# Keep cells out of the strip west of the bank array, between the end caps of its short rows
+# The router can't reach a cell there, since the banks take every layer up to M6 beside it.
+set end_cap_width 0.108
+odb::dbBlockage_create $block [dbu [expr {$core_margin + $end_cap_width}]] [dbu $south_y] \
+  [dbu [expr {$west_margin - 1.08 - $end_cap_width}]] [dbu [expr {$north_y + $bank_height}]]
 if {$east_x + $bank_width > $keep_out_x} {
   flow_fail "the bank array reaches past the west 80% of the die"
 }
@@ -94,8 +98,7 @@ set memory_x [expr {$core_margin + $core_width - $egress_gap - 8.36}]
 set memory_y 30.0
 foreach inst [concat $spill_memories $emit_memories] {
   set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-  $inst setOrient R0
-  $inst setLocation [dbu $memory_x] [dbu $memory_y]
+  place_macro -macro_name [$inst getName] -location [list $memory_x $memory_y] -orientation R0
   $inst setPlacementStatus FIRM
   dict set macro_orient [$inst getName] R0
   set memory_y [expr {$memory_y + $height + 2.16}]
@@ -166,8 +169,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 8.64 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 10.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -64,7 +64,7 @@ proc scan_port_endpoint {name} {
     }
     set driver ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
         set driver [$iterm getInst]
       }
     }
@@ -225,4 +225,27 @@ proc report_setup_timing {label} {
   set channel [open [file join $report_dir summary_$label.rpt] w]
   puts $channel $line
   close $channel
+}
+
+# Fail on overflow in the global route's congestion report
+proc check_global_route {route_log} {
+  if {![regexp -line {^Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+([0-9]+)\s*/\s*([0-9]+)\s*/\s*([0-9]+)} $route_log -> horizontal vertical overflow]} {
+    flow_fail "could not read the overflow from the global route's congestion report"
+  }
+  puts "Global route: overflow $overflow ($horizontal horizontal, $vertical vertical)"
+  if {$overflow > 0} {
+    flow_fail "global route left an overflow of $overflow"
+  }
+}
+
+# Count the violations in the router's report
+proc count_route_violations {drc_report} {
+  if {![file exists $drc_report]} {
+    flow_fail "the router wrote no violation report $drc_report"
+  }
+  set channel [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  puts "Detailed route: $violations violations"
+  return $violations
 }

@@ -19,11 +19,13 @@ foreach line [split [read $input] \n] {
 close $input
 close $output
 
-# Read the placed block at one corner
-load_design $corner 2_place
+# Read the routed block at one corner with its extracted wires
+load_design $corner 4_route
+set ::clock_tree_built 1
 read_constraints $view_sdc
+set_propagated_clock [all_clocks]
 source [file join $platform_dir setRC.tcl]
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
 
 # Write the timing model
 write_timing_model -library_name ${design}_$corner [file join $build_dir ${design}_$corner.lib]

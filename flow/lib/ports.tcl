@@ -1,0 +1,63 @@
+# Port buffers
+
+# Put a buffer between each data input port and its logic, and keep every port buffer
+# Later repairs remove buffers that timing does not need, so each kept one is set dont_touch.
+proc buffer_input_ports {buffer_cell} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inserted 0
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [llength $loads] == 1 && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        [$driver getInst] setDoNotTouch 1
+        incr kept
+      }
+      continue
+    }
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      [[lindex $loads 0] getInst] setDoNotTouch 1
+      incr kept
+      continue
+    }
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell -buffer_name port_buffer -net_name port_net
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+    }
+    incr inserted
+  }
+  puts "Port buffers: $inserted inserted, $kept kept"
+}
+
+# Time the scan paths for hold repair as scan shift does
+# The functional mode holds the scan enable low and may skip hold from the scan inputs, which shift times
+# against the mean clock arrival, so both are lifted for the repair and put back after it.
+proc free_scan_paths {enable_port scan_input_clock} {
+  unset_case_analysis [get_ports $enable_port]
+  if {$scan_input_clock ne ""} {
+    set scan_inputs [get_ports scan_in*]
+    unset_path_exceptions -hold -from $scan_inputs
+    set_input_delay {*}[at_mean_arrival $scan_input_clock] -min 0 $scan_inputs
+  }
+}
+
+proc hold_scan_paths {enable_port scan_input_clock} {
+  set_case_analysis 0 [get_ports $enable_port]
+  if {$scan_input_clock ne ""} {
+    set_false_path -hold -from [get_ports scan_in*]
+  }
+}
