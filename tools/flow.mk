@@ -14,9 +14,12 @@ image_lefs_kva_bank := $(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/faker
 image_lefs_kva_top := $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef \
 	$(PNR_BUILD)/kva_bank/kva_bank.lef
 
-.PHONY: pnr-place pnr-views pnr-images pnr-check pnr-check-fails
-.PRECIOUS: $(PNR_BUILD)/%/1_floorplan.odb $(PNR_BUILD)/%/2_place.odb
+.PHONY: pnr-place pnr-cts pnr-route pnr-gds pnr-views pnr-images pnr-check pnr-check-fails
+.PRECIOUS: $(PNR_BUILD)/%/1_floorplan.odb $(PNR_BUILD)/%/2_place.odb $(PNR_BUILD)/%/3_cts.odb $(PNR_BUILD)/%/final.odb
 pnr-place: $(PNR_BUILD)/kva_bank/2_place.odb $(PNR_BUILD)/kva_top/2_place.odb
+pnr-cts: $(PNR_BUILD)/kva_bank/3_cts.odb $(PNR_BUILD)/kva_top/3_cts.odb
+pnr-route: $(PNR_BUILD)/kva_bank/final.odb $(PNR_BUILD)/kva_top/final.odb
+pnr-gds: $(PNR_BUILD)/kva_bank/final.gds $(PNR_BUILD)/kva_top/final.gds
 pnr-views: $(PNR_BUILD)/kva_bank/kva_bank.lef
 pnr-images: $(PNR_BUILD)/kva_bank/2_place.png $(PNR_BUILD)/kva_top/2_place.png
 pnr-check: pnr-check-kva_bank pnr-check-kva_top
@@ -39,8 +42,36 @@ $(PNR_BUILD)/%/2_place.odb: $(PNR_BUILD)/%/1_floorplan.odb flow/lib/place.tcl $(
 pnr-shift-%: $(PNR_BUILD)/%/2_place.odb
 	$(call pnr_run,$*,shift)
 
-# Bank abstract and one timing model per corner, each in its own session
-$(PNR_BUILD)/kva_bank/kva_bank.lef: $(PNR_BUILD)/kva_bank/2_place.odb flow/lib/views.tcl
+# Clock trees, then setup repair at SS and hold repair at FF
+$(PNR_BUILD)/%/3_cts.odb: $(PNR_BUILD)/%/2_place.odb flow/lib/cts.tcl flow/lib/clocks.tcl flow/lib/ports.tcl flow/%/clock.tcl $(flow_library)
+	$(call pnr_run,$*,cts)
+
+# Global and detailed route with fill; final.odb and final.def are the layout that sign-off reads
+$(PNR_BUILD)/%/final.odb: $(PNR_BUILD)/%/3_cts.odb flow/lib/route.tcl flow/lib/clocks.tcl flow/lib/ports.tcl flow/%/clock.tcl $(flow_library)
+	$(call pnr_run,$*,route)
+
+# GDS: the kit's cells merged into the routed layout, the bank's own GDS into the top's
+STREAM_TOOL ?= klayout
+stream_lefs_kva_bank := $(image_lefs_kva_bank)
+stream_lefs_kva_top := $(image_lefs_kva_top)
+stream_gds_kva_top := $(PNR_BUILD)/kva_bank/final.gds
+
+$(PNR_BUILD)/%/final.gds: $(PNR_BUILD)/%/final.odb flow/lib/stream.py
+	$(STREAM_TOOL) -b -zz -r flow/lib/stream.py -rd design=$* -rd def=$(PNR_BUILD)/$*/final.def \
+	  -rd lefs="$(stream_lefs_$*)" -rd gds="$(stream_gds_$*)" -rd out=$@ > $(PNR_BUILD)/$*/stream.log 2>&1 \
+	  || { tail -20 $(PNR_BUILD)/$*/stream.log; exit 1; }
+	tail -3 $(PNR_BUILD)/$*/stream.log
+
+$(PNR_BUILD)/kva_top/final.gds: $(PNR_BUILD)/kva_bank/final.gds
+
+# Supply bump points of the top for the drop analysis, pasted into the top's sign-off configuration
+.PHONY: pnr-bumps
+pnr-bumps: $(PNR_BUILD)/kva_top/final.odb flow/lib/bumps.tcl
+	BUMP_PITCH=50 BUMP_PAD=16 BUMP_LAYER=M9 BUMP_LEFS="$(image_lefs_kva_top)" BUMP_DEF=$(PNR_BUILD)/kva_top/final.def \
+	BUMP_OUT=$(PNR_BUILD)/kva_top/bumps.toml $(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/lib/bumps.tcl
+
+# Bank abstract and one timing model per corner from the routed bank, each in its own session
+$(PNR_BUILD)/kva_bank/kva_bank.lef: $(PNR_BUILD)/kva_bank/final.odb flow/lib/views.tcl
 	VIEW_CORNER=ff $(call pnr_run,kva_bank,views,_ff)
 	VIEW_CORNER=tt $(call pnr_run,kva_bank,views,_tt)
 	VIEW_CORNER=ss $(call pnr_run,kva_bank,views,_ss)
@@ -74,3 +105,19 @@ pnr-check-fails: $(PNR_BUILD)/kva_bank/2_place.odb
 pnr-checks-fail: $(PNR_BUILD)/kva_bank/1_floorplan.odb
 	DESIGN=kva_bank PNR_BUILD_DIR=$(PNR_BUILD)/kva_bank \
 	$(PLACE_TOOL) -threads $(PNR_THREADS) -exit tests/cases/flow_checks_fail.tcl
+
+# The route checks must stop on an overflowing global route and count the router's own violations
+.PHONY: pnr-route-fails
+pnr-route-fails: $(PNR_BUILD)/kva_bank/3_cts.odb
+	DESIGN=kva_bank PNR_BUILD_DIR=$(PNR_BUILD)/kva_bank \
+	$(PLACE_TOOL) -threads $(PNR_THREADS) -exit tests/cases/route_checks_fail.tcl
+
+# The GDS merge must refuse a top whose bank has no layout
+.PHONY: pnr-gds-fails
+pnr-gds-fails: $(PNR_BUILD)/kva_top/final.odb flow/lib/stream.py
+	$(STREAM_TOOL) -b -zz -r flow/lib/stream.py -rd design=kva_top -rd def=$(PNR_BUILD)/kva_top/final.def \
+	  -rd lefs="$(stream_lefs_kva_top)" -rd gds="" -rd out=$(PNR_BUILD)/kva_top/no_bank.gds \
+	  > $(PNR_BUILD)/kva_top/no_bank.log 2>&1; status=$$?; tail -2 $(PNR_BUILD)/kva_top/no_bank.log; \
+	if test $$status -ne 0 && grep -q "STREAM FAIL: .* cells have no layout" $(PNR_BUILD)/kva_top/no_bank.log; \
+	then echo "PASS: the GDS merge refused a top without the bank's layout"; \
+	else echo "FAIL: the GDS merge accepted a top without the bank's layout"; exit 1; fi
