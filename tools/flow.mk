@@ -121,3 +121,8 @@ pnr-gds-fails: $(PNR_BUILD)/kva_top/final.odb flow/lib/stream.py
 	if test $$status -ne 0 && grep -q "STREAM FAIL: .* cells have no layout" $(PNR_BUILD)/kva_top/no_bank.log; \
 	then echo "PASS: the GDS merge refused a top without the bank's layout"; \
 	else echo "FAIL: the GDS merge accepted a top without the bank's layout"; exit 1; fi
+
+# Parasitics of a routed level for the hand-off
+$(PNR_BUILD)/%/spef.done: $(PNR_BUILD)/%/final.odb flow/lib/spef.tcl
+	$(call pnr_run,$*,spef)
+	touch $@
