@@ -48,8 +48,10 @@ ci: lists-check
 	$(MAKE) pnr-check-kva_bank
 
 # Layout picture of the README
-doc/images/kva_top_placed.png: build/kva_top/kva_top_2_place.png
-	convert build/kva_top/2_place.png -resize 560x $@
+doc/images/kva_top_routed.png: $(PNR_BUILD)/kva_top/final.odb flow/lib/image.tcl
+	QT_QPA_PLATFORM=offscreen DESIGN=kva_top PNR_BUILD_DIR=$(PNR_BUILD)/kva_top IMAGE_STAGE=final IMAGE_RESOLUTION=0.25 \
+	  IMAGE_LEFS="$(image_lefs_kva_top)" $(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/lib/image.tcl
+	convert $(PNR_BUILD)/kva_top/final.png -resize 560x $@
 
 # Own checks on the netlists and the RTL
 # Set CHECK_STAGE=final to check the routed netlists.
@@ -135,3 +137,23 @@ signoff: $(SIGNOFF_FINAL_FILES)
 	$(SIGNOFF_CMD) signoff/kva_top.toml || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	exit $$status
+
+# Hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/$(level)/spef.done) \
+  $(PNR_BUILD)/kva_bank/kva_bank.lef
+	$(MAKE) cell-report CHECK_STAGE=final
+	mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+	  cp $(PNR_BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; \
+	  cp $(PNR_BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
+	  cp $(PNR_BUILD)/$$level/$$level.spef $(HANDOFF)/$$level.spef; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/; \
+	  cp $(PNR_BUILD)/$$level/reports/vt_cells.rpt $(HANDOFF)/vt_cells_$$level.rpt; \
+	done
+	cp $(PNR_BUILD)/kva_bank/kva_bank.lef $(PNR_BUILD)/kva_bank/kva_bank_ss.lib $(PNR_BUILD)/kva_bank/kva_bank_tt.lib \
+	  $(PNR_BUILD)/kva_bank/kva_bank_ff.lib $(HANDOFF)/
+	cp lists/approved_cells.txt lists/removed_cells.txt scripts/cell_list.tcl $(HANDOFF)/
+	ls -l $(HANDOFF)

@@ -29,12 +29,12 @@ DR-6    medium    An XOR fold with an XOR seed keeps the      Each hash bit is t
 DR-7    high      A core reset during a register transfer     The core's acknowledge and read data are    ``reset_xfer`` (each reset in each cycle of
                   cuts the acknowledge or repeats a write     reset by the register reset only; service   a transfer, alone and together)
                                                               only with request high and acknowledge low
-DR-8    high      Result buses of four banks overflow the     One result port per bank, a merge per       top global route (not run yet)
+DR-8    high      Result buses of four banks overflow the     One result port per bank, a merge per       top global route with no overflow (run R04)
                   south strip                                 column, a strip of about 30 um
 DR-9    high      Random sets leave no margin on the          The throughput workload is defined; random  ``workload`` and ``random`` (their
                   throughput goal                             keys get their own recorded figure          ``FIGURE`` lines)
-DR-10   medium    The flop overhead in the stage budget was   The round increment moves into the write    placed timing of the bank at SS
-                  too small for normalize and round           path
+DR-10   medium    The flop overhead in the stage budget was   The round increment moves into the write    bank timing at SS, placed (+202 ps, R02)
+                  too small for normalize and round           path                                        and signed off (+114 ps, R03)
 DR-11   none      The locked cell counts are twice the        None: the lock is a ceiling; the estimates  cell counts at the first synthesis, in the
                   estimates                                   are held by counting cells                  run table
 ======  ========  ==========================================  ==========================================  ==========================================

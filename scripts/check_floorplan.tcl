@@ -231,7 +231,8 @@ if {$design eq "kva_bank"} {
       miss [format "pair %d channel is %.2f um, expected about 6" $pair $channel]
     }
     foreach inst [list $left $right] {
-      if {[[$inst getBBox] yMax] != [$core yMax]} {
+      # The pin snap onto routing tracks may move a memory by less than a track.
+      if {abs([um [expr {[[$inst getBBox] yMax] - [$core yMax]}]]) > 0.1} {
         miss "[plain_name $inst] does not stand on the north edge of the core"
       }
     }

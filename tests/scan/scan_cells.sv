@@ -46,3 +46,111 @@ module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
 
     assign GCLK = CLK & enable;
 endmodule
+
+module ICGx2_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
+    logic enable;
+
+    always_latch begin
+        if (!CLK) begin
+            enable = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule
+
+module ICGx2p67DC_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
+    logic enable;
+
+    always_latch begin
+        if (!CLK) begin
+            enable = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule
+
+module ICGx3_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
+    logic enable;
+
+    always_latch begin
+        if (!CLK) begin
+            enable = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule
+
+module ICGx4_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
+    logic enable;
+
+    always_latch begin
+        if (!CLK) begin
+            enable = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule
+
+module ICGx4DC_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
+    logic enable;
+
+    always_latch begin
+        if (!CLK) begin
+            enable = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule
+
+module ICGx5_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
+    logic enable;
+
+    always_latch begin
+        if (!CLK) begin
+            enable = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule
+
+module ICGx5p33DC_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
+    logic enable;
+
+    always_latch begin
+        if (!CLK) begin
+            enable = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule
+
+module ICGx6p67DC_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
+    logic enable;
+
+    always_latch begin
+        if (!CLK) begin
+            enable = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule
+
+module ICGx8DC_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
+    logic enable;
+
+    always_latch begin
+        if (!CLK) begin
+            enable = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule

@@ -10,45 +10,59 @@ restricted cell list, in two levels: the bank partition `kva_bank`
 (hardened once, placed four times, six SRAMs each) and the top `kva_top`
 (five two-port SRAMs).
 
-![kva_top after placement: four banks, the south strip, the east column and the north-east keep-out](doc/images/kva_top_placed.png)
+![kva_top after routing: four banks, the south strip, the east column and the north-east keep-out](doc/images/kva_top_routed.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size and meet setup at SS before the clock tree. Clock tree, routing, GDS
-and the whole sign-off run have not been done yet.
+**Status: not signed off.** `kva_bank` gives SIGNOFF PASS (run R03). `kva_top`
+is routed and passes setup, hold, DRC, LVS and the other checks, but fails
+two: the static drop on VDD (2.38% against its 1.9% share) and a gate-level
+simulation from some random start states, where a bank assertion fires
+before the bank's reset has acted (run R04). Both stand in
+`signoff/pending` with their figures. RTL freeze is declared at the commit
+that holds this README (see `runs/runs.rst`); later RTL changes name their
+reason.
 
 ## Targets
 
-Figures name the run in `runs/` and the commit that made them.
+Figures name the run in `runs/` and its commit.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, even keys (`FIGURE pairs_per_kcycle`) | at least 2,000 | 2,000 | bench `+test=workload`, bc9c8f8 |
-| Throughput, random keys | recorded | 1,511 | bench `+test=random`, bc9c8f8 |
-| Bank cells (estimate 22,000, ceiling 44,000) | 44,000 | 12,077 synthesized, 15,503 placed | R01, R02 |
-| Top cells (estimate 18,000, ceiling 36,000) | 36,000 | 20,631 synthesized (`DISPATCH_DEPTH` 2) | R01 |
-| Setup at SS, 900 MHz, placed, ideal clocks | WNS at least 0 | bank +202.2 ps, top +76.4 ps | R02, 7e47919 |
-| Partition utilization at RTL freeze | 53% | 53.6% placed | R02 |
-| Top aspect ratio | 1.2 | 1.200 (318 x 265 um) | R02 |
-| Channels between partitions | at most 12 um | 10 um | R02 |
-| Bank latency, port to table write | at most 9 cycles | 8 (6 in the bank unit test) | `tests/bank` |
-| Same-set hazard check | one cycle | one cycle (bank unit test) | `tests/bank` |
-| SLVT share per level | at most 32% | not measured on a final netlist | - |
-| Static IR drop (bank 1.0%, top 1.9%) | 3% per rail | not run | - |
-| Approved cells only in final netlists | none off the list | checked on the placed netlists | R02 |
-| Sign-off | SIGNOFF PASS | not run in full | - |
+| Throughput, even keys (`FIGURE pairs_per_kcycle`) | at least 2,000 | 2,000 | bench `+test=workload`, R03 and R04 |
+| Throughput, random keys | recorded | 1,499 | bench `+test=random`, R03 |
+| Bank cells (estimate 22,000, ceiling 44,000) | 44,000 | 12,042 synthesized, 16,463 placed | R03 |
+| Top cells (estimate 18,000, ceiling 36,000) | 36,000 | 20,589 synthesized (`DISPATCH_DEPTH` 2) | R01, R04 |
+| Setup at SS, 900 MHz, extracted | slack at least 0 | bank +114.4 ps, top +78.3 ps | R03, R04 |
+| Hold at FF and SS | slack at least 0 | bank +6.3 ps, top +7.0 ps | R03, R04 |
+| Partition utilization at RTL freeze | 53% | 53.4% placed, 60.7% routed (cells and taps, fill left out) | R03 |
+| Bank and top die | - | 120.5 x 101.0 um (12,171 um2); 318 x 265 um (84,270 um2) | R03, R04 |
+| Top aspect ratio | 1.2 | 1.200 | R04 |
+| Channels between partitions | at most 12 um | 10 um | R04 |
+| Routing layers | bank M1-M6, top M1-M7, power M8-M9 | as required | R03, R04 |
+| Bank latency, port to table write | at most 9 cycles | 8 (6 in the bank) | `make bank-targets` |
+| Same-set hazard check | one cycle | one cycle | `make bank-targets` |
+| SLVT share per level | at most 32% | about 1% of cells on both levels | `make cell-report`, R03, R04 |
+| Static IR drop, bank 1.0%, top 1.9% | 3% per rail | bank 0.49%; top VDD 2.38% (open), VSS under 1.9% | R03, R04 |
+| Approved cells only | none off the list | none, fill and tap cells included | `make cell-report` |
+| Sign-off | SIGNOFF PASS | bank PASS; top FAIL (two open items) | R03, R04 |
+
+The bank came out far below its cell estimate; no logic was added to reach
+a size (run R01).
 
 ## Using the repository
 
 The project needs the installed tools named in `tools/README.rst`
 (synthesis, place and route, simulation, equivalence) and the `signoff`
-command, which is the project's sign-off. `build/` holds every result and
+command, which is the project's sign-off. Only SIGNOFF PASS counts as
+signed off. `build/` holds every result and
 may be a link to a scratch disk.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks (the test command): the cell list, the bench with mutants on both levels, both levels through placement, equivalence of the placed bank with its RTL, early sign-off runs and the floorplan check |
+| `make ci` | The landing checks (the test command): the cell list, the bench with mutants on both levels, the bank through placement, equivalence of its placed netlist with the RTL, early sign-off runs and the floorplan and scan targets |
 | `make synth` | Synthesis of both levels |
-| `make place` | Floorplan, scan, power grid and placement of both levels, with the bank's abstract and timing models |
+| `make pnr-route pnr-gds` | Both levels to GDS: the bank first, then the top on the routed bank's views |
+| `make signoff` | Both levels rebuilt to GDS, the sign-off command on each, then the own checks on the final netlists |
+| `make checks` | The own checks: scan shift through every chain, four-state reset check, Vt and cell-use report, bank latency and hazard |
 | `make bench` | The testbench on the RTL through the sign-off command |
 | `make pnr-check` | The floorplan and scan targets on the placed levels |
 | `tests/fp_add/run.sh`, `tests/bank/run.sh` | Unit tests of the FP32 lane and the bank pipeline |
@@ -58,6 +72,7 @@ may be a link to a scratch disk.
 - `doc/specification.rst`: the plan, with pipeline, clocks, floorplan and budgets
 - `doc/interface.rst`: ports, words, registers and behaviour, with every ordering and reset outcome
 - `doc/design_review.rst`: the review findings and what covers each
+- `doc/integration.rst`: what chip integration needs: views, boundary budgets, scan and power
 - `tb/README.rst`: the testbench runs
 - `runs/runs.rst`: the table of runs, with a record of each
 - `tools/README.rst`: the tools and their versions
