@@ -872,7 +872,74 @@ module kva_tb;
     set_workers(9, 3);
     wait_cycles(600);
     drain("random");
+
+    note("random: exact zero sums of both signs in every bank and lane");
+    check_zero_sums();
     final_checks("random");
+  endtask
+
+  // Two values per lane whose exact sum is zero, with the expected sign of the sum
+  localparam int ZERO_CASES = 8;
+  localparam bit [15:0] ZERO_FIRST [ZERO_CASES] = '{16'h8000, 16'h8000, 16'h8001, 16'h8045, 16'h8000, 16'h0000,
+                                                    16'h8001, 16'hBF80};
+  localparam bit [15:0] ZERO_SECOND [ZERO_CASES] = '{16'h8000, 16'h8001, 16'h8000, 16'h807F, 16'h0000, 16'h8000,
+                                                     16'h0001, 16'h3F80};
+  localparam bit [31:0] ZERO_SUM [ZERO_CASES] = '{32'h8000_0000, 32'h8000_0000, 32'h8000_0000, 32'h8000_0000,
+                                                  32'h0000_0000, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000};
+
+  // Set of a bank with no open entry, left open by the traffic before
+  function automatic int free_set(int bank);
+    int set;
+    bit used;
+    do begin
+      set = random_below(256);
+      used = 0;
+      for (int way = 0; way < 4; way++)
+        used |= model.entry_count[bank][set][way] != 0;
+    end while (used);
+    return set;
+  endfunction
+
+  task automatic check_zero_sums();
+    localparam bit [3:0] JOB = 12;
+    bit [31:0] keys [4][ZERO_CASES];
+    bit [63:0] first;
+    bit [63:0] second;
+    int found;
+
+    set_workers(JOB, 2);
+    emit_log.delete();
+    log_outputs = 1;
+
+    // Rotate the cases over the lanes, so that each bank sees every case in every lane
+    for (int bank = 0; bank < 4; bank++)
+      for (int key = 0; key < ZERO_CASES; key++) begin
+        keys[bank][key] = index_in(JOB, bank, free_set(bank));
+        for (int lane = 0; lane < 4; lane++) begin
+          first[16 * lane +: 16] = ZERO_FIRST[(key + lane) % ZERO_CASES];
+          second[16 * lane +: 16] = ZERO_SECOND[(key + lane) % ZERO_CASES];
+        end
+        send(0, make_pair(keys[bank][key], JOB, first, 16'(key), 12'(random_word())));
+        send(1, make_pair(keys[bank][key], JOB, second, 16'(key), 12'(random_word())));
+      end
+    drain("zero sums");
+    log_outputs = 0;
+
+    // Check each sum against the table as well as the model
+    found = 0;
+    foreach (emit_log[i])
+      for (int bank = 0; bank < 4; bank++)
+        for (int key = 0; key < ZERO_CASES; key++)
+          if (emit_log[i][31:0] == keys[bank][key] && emit_log[i][175:172] == JOB) begin
+            found++;
+            for (int lane = 0; lane < 4; lane++)
+              if (emit_log[i][32 + 32 * lane +: 32] != ZERO_SUM[(key + lane) % ZERO_CASES])
+                fail($sformatf("zero sum of %h and %h in bank %0d lane %0d is %h, expected %h",
+                               ZERO_FIRST[(key + lane) % ZERO_CASES], ZERO_SECOND[(key + lane) % ZERO_CASES], bank,
+                               lane, emit_log[i][32 + 32 * lane +: 32], ZERO_SUM[(key + lane) % ZERO_CASES]));
+          end
+    if (found != 4 * ZERO_CASES)
+      fail($sformatf("%0d zero-sum entries emitted, expected %0d", found, 4 * ZERO_CASES));
   endtask
 
   task automatic test_hotset();
@@ -1008,6 +1075,16 @@ module kva_tb;
     final_checks("backpressure");
   endtask
 
+  // Emits that the top can hold beyond the banks (emit queue and merge buffers), with a margin
+  localparam int SWEEP_BACKLOG = 90;
+
+  function automatic int open_of_job(bit [3:0] job);
+    int total = 0;
+    foreach (model.entry_count[b, s, w])
+      total += model.entry_count[b][s][w] != 0 && model.entry_job[b][s][w] == job;
+    return total;
+  endfunction
+
   task automatic test_registers();
     bit [31:0] value;
     bit [31:0] written [16];
@@ -1112,6 +1189,50 @@ module kva_tb;
     set_workers(6, 2);
     drain("count lowered behind a blocked head");
 
+    note("registers: a threshold with bit 2 set, and a second lowering write behind a stalled sweep");
+    set_workers(10, 9);
+    set_workers(11, 200);
+    for (int bank = 0; bank < 4; bank++)
+      for (int count = 1; count <= 8; count++) begin
+        keys[0] = index_in(10, bank, 100 + 8 * bank + count);
+        for (int n = 0; n < count; n++)
+          send(n % 2, new_pair(keys[0], 10, 16'(n)));
+      end
+    @(negedge clk);
+    for (int set = 226; set < 256; set++)
+      for (int way = 0; way < 4; way++)
+        feed[way % 2].push_back(new_pair(index_in(11, 0, set), 11, 16'(way)));
+    for (int way = 0; way < 4; way++)
+      feed[way % 2].push_back(new_pair(index_in(11, 1, 255), 11, 16'(way)));
+    drain("entries for two sweeps");
+
+    // Hold the emit stream so that the sweep of job 11 backs up into bank 0, then let them out a few at a time
+    emit_hold = 1;
+    fork
+      begin
+        set_workers(11, 0);
+        read_reg(ADDR_STATUS, value);
+        if (model.pending() <= SWEEP_BACKLOG)
+          fail($sformatf("only %0d sweep emits held back after the close, too few to keep bank 0 busy",
+                         model.pending()));
+        else if (value[2:1] != 2'b01)
+          fail($sformatf("STATUS %h with %0d sweep emits held back, expected sweep busy and not empty", value,
+                         model.pending()));
+        set_workers(10, 5);
+      end
+      begin
+        wait_cycles(3000);
+        emit_hold = 0;
+        emit_ready_percent = 3;
+        wait_cycles(4000);
+        emit_ready_percent = 100;
+      end
+    join
+    drain("sweeps behind a held emit stream");
+    if (open_of_job(10) != 16)
+      fail($sformatf("the model holds %0d entries of job 10 after lowering its count to 5, so the setup is wrong",
+                     open_of_job(10)));
+
     note("registers: write and read back");
     for (int j = 0; j < 16; j++) begin
       written[j] = random_word();
@@ -1208,6 +1329,16 @@ module kva_tb;
     configure_random_jobs();
     run_traffic(GEN_RANDOM, 2000);
     drain("traffic under the new seed");
+
+    // Invert the seed, so that every mask bit is also used with its other seed bit
+    note("seed: all jobs closed, then random traffic under the inverted seed");
+    for (int j = 0; j < 10; j++)
+      set_workers(j, 0);
+    drain("jobs closed");
+    write_seed(~seed_value, 0);
+    configure_random_jobs();
+    run_traffic(GEN_RANDOM, 2000);
+    drain("traffic under the inverted seed");
     final_checks("seed");
   endtask
 
