@@ -156,7 +156,7 @@ its own acknowledge is low. Reads are served during initialization, so
 ``STATUS``
   [0] is high from ``rst_n`` until every bank has cleared its table.
   [1] is high from a count-lowering write until every bank has finished the
-  sweep. [2] is high while no pair is held anywhere in the engine (skids,
+  sweep and its sweep emits have left the bank for the emit queue. [2] is high while no pair is held anywhere in the engine (skids,
   dispatch queues, banks, result buffers, spill and emit queues), every
   table entry is free and no sweep runs.
 
