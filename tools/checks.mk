@@ -68,3 +68,48 @@ xcheck-fails:
 	if test $$status -ne 0 && grep -q '^MISS at cycle .*spill_valid x' $(CHECKS_BUILD)/cases/xcheck.log; \
 	then echo "PASS: the unknown-output check refused an unreset spill_valid"; \
 	else echo "FAIL: the unknown-output check did not refuse the unreset spill_valid"; exit 1; fi
+
+# Flat timing of the top with the banks' netlists and parasitics, one corner a session
+FLAT_BUILD ?= $(BUILD)/flat
+FLAT_TOP_NETLIST ?= $(PNR_BUILD)/kva_top/final.v
+FLAT_BANK_NETLIST ?= $(PNR_BUILD)/kva_bank/final.v
+FLAT_TOP_SPEF ?= $(PNR_BUILD)/kva_top/kva_top.spef
+FLAT_BANK_SPEF ?= $(PNR_BUILD)/kva_bank/kva_bank.spef
+FLAT_SDC_func ?= constraints/kva_top.func.sdc
+FLAT_SDC_shift ?= constraints/kva_top.shift.sdc
+FLAT_SESSIONS := func-ss func-ff shift-ss shift-ff
+
+.PHONY: flat-timing flat-timing-fails $(addprefix flat-timing-,$(FLAT_SESSIONS))
+flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
+
+# Setup at SS and hold at FF, in each mode
+$(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%: $(PNR_BUILD)/kva_top/spef.done $(PNR_BUILD)/kva_bank/spef.done scripts/flat_timing.tcl
+	@mkdir -p $(FLAT_BUILD)/$*
+	mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); start=$$SECONDS; \
+	DESIGN=kva_top PNR_BUILD_DIR=$(FLAT_BUILD)/$* FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) FLAT_SDC=$(FLAT_SDC_$(word 1,$(subst -, ,$*))) \
+	$(PLACE_TOOL) -threads $(PNR_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$*/flat.log 2>&1; \
+	status=$$?; grep -v -E '^(read |wrote |generated-by)|STA-0198' $(FLAT_BUILD)/$*/flat.log; \
+	echo "Session took $$((SECONDS - start)) s"; \
+	if test $$status -eq 0 && grep -q '^FLAT TIMING PASS' $(FLAT_BUILD)/$*/flat.log; \
+	then echo "PASS: flat timing, $$mode mode at $$corner"; \
+	else echo "FAIL: flat timing, $$mode mode at $$corner, exit $$status"; exit 1; fi
+
+# The check must fail on a faster clock, untimed outputs, a bank with one net of parasitics,
+# a missing file and an unknown cell
+flat_cases = $(FLAT_BUILD)/cases
+flat_case_run = $(MAKE) --no-print-directory flat-timing-$(1) FLAT_BUILD=$(flat_cases)/$(2) $(3) \
+	> $(flat_cases)/$(2).log 2>&1; status=$$?; grep -E '^(MISS|FLOW FAIL|FLAT|PASS|FAIL)' $(flat_cases)/$(2).log; \
+	if test $$status -ne 0 && grep -q -- '$(4)' $(flat_cases)/$(2).log; \
+	then echo "PASS: flat timing refused $(5)"; \
+	else echo "FAIL: flat timing did not refuse $(5)"; exit 1; fi
+
+flat-timing-fails: $(PNR_BUILD)/kva_top/spef.done $(PNR_BUILD)/kva_bank/spef.done
+	@mkdir -p $(flat_cases)
+	tclsh tests/cases/flat_timing_bad_inputs.tcl $(FLAT_SDC_func) $(FLAT_BANK_SPEF) $(FLAT_BANK_NETLIST) $(flat_cases)
+	$(call flat_case_run,func-ss,fast_clock,FLAT_SDC_func=$(flat_cases)/kva_top_fast_clock.sdc,^MISS: setup slack is negative,a 1000 ps clk)
+	$(call flat_case_run,func-ss,no_egress_delay,FLAT_SDC_func=$(flat_cases)/kva_top_no_egress_delay.sdc,^FLOW FAIL: untimed endpoint [a-z_]*\[,untimed egress outputs)
+	$(call flat_case_run,func-ss,bank_one_net,FLAT_BANK_SPEF=$(flat_cases)/kva_bank_one_net.spef,^MISS: [1-9][0-9]* unannotated,bank parasitics of one net)
+	$(call flat_case_run,func-ss,missing_spef,FLAT_TOP_SPEF=$(flat_cases)/missing.spef,top parasitics .* can.t be read,a missing top parasitics file)
+	$(call flat_case_run,func-ss,unknown_cell,FLAT_BANK_NETLIST=$(flat_cases)/kva_bank_unknown_cell.v,INVx1_ASAP7_75t_UNKNOWN has neither,a bank cell without a view)
