@@ -121,10 +121,10 @@ bank-targets-fails:
 # All own checks, and each seen to fail on its bad input
 .PHONY: checks checks-fails
 checks:
-	$(MAKE) -k scan-sim xcheck cell-report bank-targets
+	$(MAKE) -k scan-sim xcheck cell-report bank-targets flat-timing
 
 checks-fails:
-	$(MAKE) -k scan-sim-fails xcheck-fails cell-report-fails bank-targets-fails
+	$(MAKE) -k scan-sim-fails xcheck-fails cell-report-fails bank-targets-fails flat-timing-fails
 
 # Rebuild both levels to GDS, sign each off in turn, then run the own checks
 # The routed database also writes final.def and final.v beside it.

@@ -62,7 +62,7 @@ may be a link to a scratch disk.
 | `make synth` | Synthesis of both levels |
 | `make pnr-route pnr-gds` | Both levels to GDS: the bank first, then the top on the routed bank's views |
 | `make signoff` | Both levels rebuilt to GDS, the sign-off command on each, then the own checks on the final netlists |
-| `make checks` | The own checks: scan shift through every chain, four-state reset check, Vt and cell-use report, bank latency and hazard |
+| `make checks` | The own checks: scan shift through every chain, four-state reset check, Vt and cell-use report, bank latency and hazard, flat timing of the top with the banks' netlists |
 | `make bench` | The testbench on the RTL through the sign-off command |
 | `make pnr-check` | The floorplan and scan targets on the placed levels |
 | `tests/fp_add/run.sh`, `tests/bank/run.sh` | Unit tests of the FP32 lane and the bank pipeline |
