@@ -9,48 +9,48 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
 First review
 ------------
 
-======  ========  ==========================================  ==========================================  ==========================================
-Ref     Severity  Failing case                                Fix                                         Covered by
-======  ========  ==========================================  ==========================================  ==========================================
-DR-1    high      Reads free to issue next to writes, two     Reads issue an even number of cycles apart  ``workload`` (bank pattern (0,1), (2,3),
-                  credits: bank pattern (0,1), (2,3), (2,3),  while a pair is in flight; three credits,   (2,3), (0,1); ``FIGURE pairs_per_kcycle``
-                  (0,1) settles at 6 pairs in 14 cycles       used in the cycle they arrive               at least 2,000); the issue assertion that a
-                                                                                                          ready head is never passed over twice
-DR-2    high      A blocked head on stream 1 lets a younger   A head enters bank b's queue only if no     ``order`` (cancelling values on both
-                  same-key pair on stream 0 pass it           older pair for bank b waits in either skid  streams, compared exactly)
-DR-3    medium    A count write reaches pairs accepted        A ``JOB_WORKERS`` write closes the ingress  ``registers`` (counts written while pairs
-                  before it                                   and takes effect once both skids are empty  wait behind a blocked head)
-DR-4    medium    Lowering a count leaves complete entries    A lowering write drains and sweeps the job  ``registers`` (count lowered mid-job, emits
-                  in the table                                                                            expected with no further pairs)
-DR-5    medium    The hash ignores the job, so eight jobs on  Bank and set hash {index, job}              ``spills`` (eight jobs on indices 0 to 255,
-                  shared indices overflow their sets                                                      no spill)
-DR-6    medium    An XOR fold with an XOR seed keeps the      Each hash bit is the parity of {index, job} ``seed`` (a colliding pair separates under
-                  same collisions under every seed            under a mask derived from the seed          another seed)
-DR-7    high      A core reset during a register transfer     The core's acknowledge and read data are    ``reset_xfer`` (each reset in each cycle of
-                  cuts the acknowledge or repeats a write     reset by the register reset only; service   a transfer, alone and together)
+======  ========  ==========================================  ===========================================  ===========================================
+Ref     Severity  Failing case                                Fix                                          Covered by
+======  ========  ==========================================  ===========================================  ===========================================
+DR-1    high      Reads free to issue next to writes, two     Reads issue an even number of cycles apart   ``workload`` (bank pattern (0,1), (2,3),
+                  credits: bank pattern (0,1), (2,3), (2,3),  while a pair is in flight; three credits,    (2,3), (0,1); ``FIGURE pairs_per_kcycle``
+                  (0,1) settles at 6 pairs in 14 cycles       used in the cycle they arrive                at least 2,000); the issue assertion that a
+                                                                                                           ready head is never passed over twice
+DR-2    high      A blocked head on stream 1 lets a younger   A head enters bank b's queue only if no      ``order`` (cancelling values on both
+                  same-key pair on stream 0 pass it           older pair for bank b waits in either skid   streams, compared exactly)
+DR-3    medium    A count write reaches pairs accepted        A ``JOB_WORKERS`` write closes the ingress   ``registers`` (counts written while pairs
+                  before it                                   and takes effect once both skids are empty   wait behind a blocked head)
+DR-4    medium    Lowering a count leaves complete entries    A lowering write drains and sweeps the job   ``registers`` (count lowered mid-job, emits
+                  in the table                                                                             expected with no further pairs)
+DR-5    medium    The hash ignores the job, so eight jobs on  Bank and set hash {index, job}               ``spills`` (eight jobs on indices 0 to 255,
+                  shared indices overflow their sets                                                       no spill)
+DR-6    medium    An XOR fold with an XOR seed keeps the      Each hash bit is the parity of {index, job}  ``seed`` (a colliding pair separates under
+                  same collisions under every seed            under a mask derived from the seed           another seed)
+DR-7    high      A core reset during a register transfer     The core's acknowledge and read data are     ``reset_xfer`` (each reset in each cycle of
+                  cuts the acknowledge or repeats a write     reset by the register reset only; service    a transfer, alone and together)
                                                               only with request high and acknowledge low
-DR-8    high      Result buses of four banks overflow the     One result port per bank, a merge per       top global route with no overflow (run R04)
+DR-8    high      Result buses of four banks overflow the     One result port per bank, a merge per        top global route with no overflow (run R04)
                   south strip                                 column, a strip of about 30 um
-DR-9    high      Random sets leave no margin on the          The throughput workload is defined; random  ``workload`` and ``random`` (their
-                  throughput goal                             keys get their own recorded figure          ``FIGURE`` lines)
-DR-10   medium    The flop overhead in the stage budget was   The round increment moves into the write    bank timing at SS, placed (+202 ps, R02)
-                  too small for normalize and round           path                                        and signed off (+114 ps, R03)
-DR-11   none      The locked cell counts are twice the        None: the lock is a ceiling; the estimates  cell counts at the first synthesis, in the
-                  estimates                                   are held by counting cells                  run table
-======  ========  ==========================================  ==========================================  ==========================================
+DR-9    high      Random sets leave no margin on the          The throughput workload is defined; random   ``workload`` and ``random`` (their
+                  throughput goal                             keys get their own recorded figure           ``FIGURE`` lines)
+DR-10   medium    The flop overhead in the stage budget was   The round increment moves into the write     bank timing at SS, placed (+202 ps, R02)
+                  too small for normalize and round           path                                         and signed off (+114 ps, R03)
+DR-11   none      The locked cell counts are twice the        None: the lock is a ceiling; the estimates   cell counts at the first synthesis, in the
+                  estimates                                   are held by counting cells                   run table
+======  ========  ==========================================  ===========================================  ===========================================
 
 Second review
 -------------
 
-======  ========  ==========================================  ==========================================  ==========================================
-Ref     Severity  Failing case                                Fix                                         Covered by
-======  ========  ==========================================  ==========================================  ==========================================
-R2-1    high      A close (write 0) is acknowledged before    Both ``pairN_ready`` stay low from a        ``registers`` (close, reopen during the
-                  its sweep ends; a reopen then lets a new    lowering write until every bank has ended   sweep, and a pair right after the reopen)
+======  ========  ==========================================  ===========================================  ==========================================
+Ref     Severity  Failing case                                Fix                                          Covered by
+======  ========  ==========================================  ===========================================  ==========================================
+R2-1    high      A close (write 0) is acknowledged before    Both ``pairN_ready`` stay low from a         ``registers`` (close, reopen during the
+                  its sweep ends; a reopen then lets a new    lowering write until every bank has ended    sweep, and a pair right after the reopen)
                   entry open mid-sweep, and the sweep emits   its sweep, and later ``JOB_WORKERS`` writes
                   it as a partial sum                         wait until then
-R2-2    high      ``reg_rst_n`` clears the core's             From the synchronized ``reg_rst_n`` the     ``reset_xfer`` (``reg_rst_n`` while the
-                  acknowledge while the request is still      core serves nothing until the reset has     acknowledge and the request are high)
+R2-2    high      ``reg_rst_n`` clears the core's             From the synchronized ``reg_rst_n`` the      ``reset_xfer`` (``reg_rst_n`` while the
+                  acknowledge while the request is still      core serves nothing until the reset has      acknowledge and the request are high)
                   high, so the core serves the held request   ended and it has seen the request low
                   again with a changing payload
-======  ========  ==========================================  ==========================================  ==========================================
+======  ========  ==========================================  ===========================================  ==========================================

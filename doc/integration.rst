@@ -48,14 +48,15 @@ only power; feed them at bumps on a 50 um pitch.
 Timing at the boundary
 ----------------------
 
-=====================  ===================  =========================================
-Interface              Budget outside       Clock
-=====================  ===================  =========================================
-``pair0_*``, ``pair1_*``  500 ps in and out  ``clk``, from the mean clock arrival
-``spill_*``, ``emit_*``   560 ps in and out  ``clk``
-``reg_*``              1.6 ns in and out    ``reg_clk``
-``scan_*``             3.0 ns in and out    either clock at 10 ns, ``scan_en`` high
-=====================  ===================  =========================================
+==========================  ===================  ======================================
+Interface                   Budget outside       Clock
+==========================  ===================  ======================================
+``pair0_*``, ``pair1_*``    500 ps in and out    ``clk``, from the mean clock arrival
+``spill_*``, ``emit_*``     560 ps in and out    ``clk``
+``reg_*``                   1.6 ns in and out    ``reg_clk``
+``scan_*``                  3.0 ns in and out    either clock at 10 ns, ``scan_en``
+                                                 high
+==========================  ===================  ======================================
 
 Inputs are characterized with a ``BUFx2_ASAP7_75t_R`` driver (clocks with
 ``BUFx8_ASAP7_75t_R``) and outputs with 4 fF. ``clk`` and ``reg_clk`` are

@@ -10,14 +10,14 @@ floorplan and the budgets, is in the Fruitage-KVA specification.
 Clocks and resets
 -----------------
 
-=============  =========  ======================================================
+=============  =========  =======================================================
 Port           Direction  Function
-=============  =========  ======================================================
+=============  =========  =======================================================
 ``clk``        in         Core clock, 1.111 ns (900 MHz)
 ``rst_n``      in         Core reset, active low, asynchronous assertion
 ``reg_clk``    in         Register-port clock, 4.0 ns, asynchronous to ``clk``
 ``reg_rst_n``  in         Register-port reset, active low, asynchronous assertion
-=============  =========  ======================================================
+=============  =========  =======================================================
 
 Each reset is synchronized into its own domain. The logic behind it uses
 synchronous resets, and every port that accepts or offers a transfer is held
@@ -25,16 +25,16 @@ inactive while its domain is in reset.
 
 Minimum reset lengths, with both clocks running:
 
-============  ====================  ============================================
-Reset         Minimum low time      Why
-============  ====================  ============================================
-``rst_n``     8 ``clk`` cycles      two synchronizer stages at the top and
-                                    two in each bank, and the synchronous
-                                    reset of every register behind them
-``reg_rst_n`` 4 ``reg_clk`` cycles  two synchronizer stages on ``reg_clk``,
-                                    and two stages of its copy on ``clk``
-                                    (8 ns against 2.2 ns)
-============  ====================  ============================================
+=============  ====================  ============================================
+Reset          Minimum low time      Why
+=============  ====================  ============================================
+``rst_n``      8 ``clk`` cycles      two synchronizer stages at the top and
+                                     two in each bank, and the synchronous
+                                     reset of every register behind them
+``reg_rst_n``  4 ``reg_clk`` cycles  two synchronizer stages on ``reg_clk``,
+                                     and two stages of its copy on ``clk``
+                                     (8 ns against 2.2 ns)
+=============  ====================  ============================================
 
 Streams
 -------
@@ -119,17 +119,17 @@ request exactly once. A write is acknowledged once its effect is in place,
 as the register table states, and a read returns the value at the time the
 core serves it.
 
-========  ======================  ======  =========================================
-Address   Name                    Access  Function
-========  ======================  ======  =========================================
-0x00-0x0F ``JOB_WORKERS[j]``      RW      [11:0] worker count of job j, reset 0
-0x10      ``HASH_SEED``           RW      [31:0] seed of the hash, reset 0
-0x11      ``STATUS``              RO      [0] init busy, [1] sweep busy,
-                                          [2] engine empty, [3] seed write refused
-0x12      ``PAIRS_ACCEPTED``      RO      pairs moved on both ingress streams
-0x13      ``PAIRS_SPILLED``       RO      words moved on the spill stream
-0x14      ``ENTRIES_EMITTED``     RO      words moved on the emit stream
-========  ======================  ======  =========================================
+=========  ======================  ======  =========================================
+Address    Name                    Access  Function
+=========  ======================  ======  =========================================
+0x00-0x0F  ``JOB_WORKERS[j]``      RW      [11:0] worker count of job j, reset 0
+0x10       ``HASH_SEED``           RW      [31:0] seed of the hash, reset 0
+0x11       ``STATUS``              RO      [0] init busy, [1] sweep busy,
+                                           [2] engine empty, [3] seed write refused
+0x12       ``PAIRS_ACCEPTED``      RO      pairs moved on both ingress streams
+0x13       ``PAIRS_SPILLED``       RO      words moved on the spill stream
+0x14       ``ENTRIES_EMITTED``     RO      words moved on the emit stream
+=========  ======================  ======  =========================================
 
 Unused bits and other addresses read as zero, and writes to them are
 acknowledged and have no effect. The three counters wrap at 2^32 and are
@@ -323,9 +323,9 @@ Bank partition ports
 
 Every bank port is driven by a flop and captured by a flop.
 
-=========================  =========  ==========================================
+=========================  =========  ===========================================
 Port                       Direction  Function
-=========================  =========  ==========================================
+=========================  =========  ===========================================
 ``clk``, ``rst_n``         in         core clock; synchronized reset from the top
 ``pair_valid``             in         one pair this cycle (against a credit)
 ``pair_data[127:0]``       in         pair word
@@ -345,7 +345,7 @@ Port                       Direction  Function
 ``scan_en``                in         scan shift enable
 ``scan_in[3:0]``           in         scan chain inputs
 ``scan_out[3:0]``          out        scan chain outputs
-=========================  =========  ==========================================
+=========================  =========  ===========================================
 
 The top holds three credits for each bank's input buffer and the bank three
 for the top's merge buffer. A credit is returned by a one-cycle pulse and

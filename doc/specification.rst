@@ -25,9 +25,9 @@ Structure
                                      job table
    reg port (reg_clk) <==handshake==> reg core (clk): counts, seed, status, init, sweep
 
-========================  ======  ==================================================
+========================  ======  ===================================================
 Unit                      Level   Function
-========================  ======  ==================================================
+========================  ======  ===================================================
 ``kva_ingress``           top     two-entry skid buffer per stream, ready from a flop
 ``kva_hash``              top     bank and set of one skid entry
 ``kva_job_table``         top     sixteen worker counts, two lookup ports
@@ -49,7 +49,7 @@ Unit                      Level   Function
 ``kva_bank_update``       bank    count, completion and write words
 ``kva_bank_result``       bank    result buffer and boundary handshake
 ``kva_bank_sweep``        bank    table clearing and job sweep
-========================  ======  ==================================================
+========================  ======  ===================================================
 
 Memories, clock gates and synchronizers sit behind the wrappers
 ``kva_sram_1p``, ``kva_sram_2p``, ``kva_clock_gate``, ``kva_sync`` and
@@ -60,14 +60,14 @@ keys.
 Bank memories
 -------------
 
-============  ==================  ============================================
-Memory        Macro               Word
-============  ==================  ============================================
-key           ``fakeram_256x128`` four 32-bit keys, way w at [32w+31:32w]
-meta          ``fakeram_256x64``  four {job, count}, way w count at
-                                  [16w+11:16w] and job at [16w+15:16w+12]
-acc0 to acc3  ``fakeram_256x128`` one per way: four FP32 sums
-============  ==================  ============================================
+============  ===================  ============================================
+Memory        Macro                Word
+============  ===================  ============================================
+key           ``fakeram_256x128``  four 32-bit keys, way w at [32w+31:32w]
+meta          ``fakeram_256x64``   four {job, count}, way w count at
+                                   [16w+11:16w] and job at [16w+15:16w+12]
+acc0 to acc3  ``fakeram_256x128``  one per way: four FP32 sums
+============  ===================  ============================================
 
 The address of every memory is the set. The memories have no write mask, so
 a key or meta write writes the whole word, made from the word read at the
@@ -184,15 +184,15 @@ compare sits by their channel. The memories obstruct M1 to M4, so wires
 leave the channels on M5 and M6 and cross the memories. The datapath lies in
 a band of about 24 um along the south edge, where all bank ports are.
 
-=======================  ======================================  ============
+=======================  ======================================  ===============
 Figure                   Derivation                              Value
-=======================  ======================================  ============
+=======================  ======================================  ===============
 Width                    6 x 16.72 um memories + 3 x 6 um        about 118 um
 Height                   84 um memories + 24 um band + margin    about 110 um
 Memory area              5 x 1,404.5 + 702.2 um2                 7,724 um2
 Free area                118 x 110 - 7,724                       about 5,260 um2
 Cell area at 53%         0.53 x free area                        about 2,790 um2
-=======================  ======================================  ============
+=======================  ======================================  ===============
 
 Utilization is standard-cell area, taps included, over the core area less
 the memories. It is 53% at RTL freeze; the outline follows the cell area.

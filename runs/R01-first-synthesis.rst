@@ -4,13 +4,13 @@ R01: first synthesis of both levels
 Commit 1610326. Synthesis at the SS corner on the approved list, LVT and
 RVT, registers kept, 4 threads. The run decided ``DISPATCH_DEPTH``.
 
-===========  ==============  ========  =======  ============================
+===========  ==============  ========  =======  =============================
 Level        Depth           Cells     Flops    Synthesizer's layout estimate
-===========  ==============  ========  =======  ============================
+===========  ==============  ========  =======  =============================
 kva_bank     -               12,077    3,783    met by 5 ps
 kva_top      3               22,052    7,123    met by 0 ps
 kva_top      2               20,631    6,523    met
-===========  ==============  ========  =======  ============================
+===========  ==============  ========  =======  =============================
 
 The top came out 4,052 cells over its estimate of 18,000 at depth 3, and
 1,423 fewer at depth 2, so ``DISPATCH_DEPTH`` is 2, the depth nearest the

@@ -7,18 +7,18 @@ setup at SS, detailed placement. Timing is with ideal clocks, the ``func``
 constraints, 33.3 ps setup uncertainty and 5% derate, scan flops and clock
 gates in.
 
-===========================  ==============  ==============
-Figure                       kva_bank        kva_top
-===========================  ==============  ==============
-Die                          120.53 x 100.98 318.00 x 265.00
-Utilization (placed)         53.6%           12.9%
-Worst setup slack            +202.2 ps       +76.4 ps
-TNS                          0               0
-Shift mode worst slack       +1,051 ps       +1,096 ps
-Scan chains                  4 of 945-946    7 of 920-921 on clk,
-                                             1 of 75 on reg_clk
-Floorplan check              pass            pass
-===========================  ==============  ==============
+===========================  ===============  ====================
+Figure                       kva_bank         kva_top
+===========================  ===============  ====================
+Die                          120.53 x 100.98  318.00 x 265.00
+Utilization (placed)         53.6%            12.9%
+Worst setup slack            +202.2 ps        +76.4 ps
+TNS                          0                0
+Shift mode worst slack       +1,051 ps        +1,096 ps
+Scan chains                  4 of 945-946     7 of 920-921 on clk,
+                                              1 of 75 on reg_clk
+Floorplan check              pass             pass
+===========================  ===============  ====================
 
 The bank's worst path runs from the tag stage's selected sums into the FP32
 align stage (``u_tag.tag_sums[90]`` to ``u_update.g_lane[2].u_add.align_small[0]``,
