@@ -231,8 +231,11 @@ The bank's grid has M1 rails and straps up to M6, with its supply pins on
 M6. The top's grid uses M8 and M9 and drops through M7 into the banks' M6
 straps and the top's cells. Its M8 and M9 straps are 2.0 um wide at a
 10 um pitch. The top is fed at bump points on M9 at a 50 um pitch, each
-taken as a 16 um pad on the straps under it, with each rail on its own
-lattice and the VSS lattice offset by half a pitch in both directions. The static drop limit of 3% per rail is split as 1.0% in the bank and
+taken as a 16 um pad on the straps under it. Each rail has its own
+lattice, offset from the other by half a pitch in both directions, and the
+columns of both are centred on the die with VSS on the outer ones, so that
+both rails have a column over the east memory column. No pad overhangs the
+die. The static drop limit of 3% per rail is split as 1.0% in the bank and
 1.9% at the top, because the drops of the two levels add. Memories count 3.0
 mW for each 256x128, 1.8 mW for each 256x64 and 1.5 mW for each two-port.
 

@@ -16,9 +16,11 @@ R02    7e47919     kva_top    placement    +76.4     0         -          -     
 R03    6fa7d8b     kva_bank   sign-off     +114.4    0         +6.3       0         0          16,463         2,296
 R04    6fa7d8b     kva_top    sign-off     +78.3     0         +7.0       0         0          48,456         5,252
 R05    838495f     both       sign-off     -         -         -          -         -          -              -
+R06    see R06     kva_top    drop         -         -         -          -         -          -              -
 =====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
 
-R05 rebuilt both levels from a clean checkout with ``make signoff`` and
+R06 moved the top's bump lattices and took its VDD drop from 2.38% to
+1.92% against 1.9%. R05 rebuilt both levels from a clean checkout with ``make signoff`` and
 gave the figures and verdicts of R03 and R04. R03 and R04 take slack from the sign-off run (extracted parasitics, both
 corners, 5% derate); their cell counts are placed cells with fill left out
 for the bank and flow cells for the top. Synthesis slack in parentheses is the synthesizer's estimate of the layout,

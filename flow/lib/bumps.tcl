@@ -34,17 +34,27 @@ proc straps {net_name} {
 # Put each rail's bumps on a square grid of the bump pitch, the VSS grid half a pitch off the VDD grid in x and y
 # A bump feeds every strap of its rail under its pad, each with five points spread over the pad.
 set step [expr {round($pitch * $dbu)}]
+set half [expr {$step / 2}]
 set pad [expr {round($::env(BUMP_PAD) * $dbu)}]
+
+# Centre the columns of both rails on the die, with VSS on the outer ones
+# The east memory column sets the worst drop, so both rails need a column close to it. Centred, VDD lies 12 um west of it and VSS 4 um east.
+set width [expr {[$die xMax] - [$die xMin]}]
+set span [expr {(($width - $pad) / $half) * $half}]
+set first [expr {[$die xMin] + ($width - $span) / 2}]
+set columns [dict create VSS $first VDD [expr {$first + $half}]]
+set rows [dict create VDD [expr {[$die yMin] + $half}] VSS [expr {[$die yMin] + $step}]]
+
 set lines {}
-foreach net {VDD VSS} origin [list [expr {$step / 2}] $step] {
+foreach net {VDD VSS} {
   set boxes [straps $net]
   if {![llength $boxes]} {
     error "$net has no straps on $layer_name"
   }
   set points {}
   set bumps 0
-  for {set column [expr {[$die xMin] + $origin}]} {$column < [$die xMax]} {incr column $step} {
-    for {set row [expr {[$die yMin] + $origin}]} {$row < [$die yMax]} {incr row $step} {
+  for {set column [dict get $columns $net]} {$column + $pad / 2 <= [$die xMax]} {incr column $step} {
+    for {set row [dict get $rows $net]} {$row + $pad / 2 <= [$die yMax]} {incr row $step} {
       set fed 0
       foreach box $boxes {
         lassign $box x0 y0 x1 y1

@@ -14,7 +14,7 @@ restricted cell list, in two levels: the bank partition `kva_bank`
 
 **Status: not signed off.** `kva_bank` gives SIGNOFF PASS (run R03). `kva_top`
 is routed and passes setup, hold, DRC, LVS and the other checks, but fails
-two: the static drop on VDD (2.38% against its 1.9% share) and a gate-level
+two: the static drop on VDD (1.92% against its 1.9% share, run R06) and a gate-level
 simulation from some random start states, where a bank assertion fires
 before the bank's reset has acted (run R04). Both stand in
 `signoff/pending` with their figures. RTL freeze is declared at the commit
@@ -33,6 +33,7 @@ Figures name the run in `runs/` and its commit.
 | Top cells (estimate 18,000, ceiling 36,000) | 36,000 | 20,589 synthesized (`DISPATCH_DEPTH` 2) | R01, R04 |
 | Setup at SS, 900 MHz, extracted | slack at least 0 | bank +114.4 ps, top +78.3 ps | R03, R04 |
 | Hold at FF and SS | slack at least 0 | bank +6.3 ps, top +7.0 ps | R03, R04 |
+| Flat timing, top with the banks' netlists | slack at least 0 | setup +86.4 ps; hold -1.6 ps (func), -7.9 ps (shift), open | `make flat-timing` |
 | Partition utilization at RTL freeze | 53% | 53.4% placed, 60.7% routed (cells and taps, fill left out) | R03 |
 | Bank and top die | - | 120.5 x 101.0 um (12,171 um2); 318 x 265 um (84,270 um2) | R03, R04 |
 | Top aspect ratio | 1.2 | 1.200 | R04 |
@@ -41,9 +42,9 @@ Figures name the run in `runs/` and its commit.
 | Bank latency, port to table write | at most 9 cycles | 8 (6 in the bank) | `make bank-targets` |
 | Same-set hazard check | one cycle | one cycle | `make bank-targets` |
 | SLVT share per level | at most 32% | about 1% of cells on both levels | `make cell-report`, R03, R04 |
-| Static IR drop, bank 1.0%, top 1.9% | 3% per rail | bank 0.49%; top VDD 2.38% (open), VSS under 1.9% | R03, R04 |
+| Static IR drop, bank 1.0%, top 1.9% | 3% per rail | bank 0.49%; top VDD 1.916% (open), VSS 1.435% | R03, R06 |
 | Approved cells only | none off the list | none, fill and tap cells included | `make cell-report` |
-| Sign-off | SIGNOFF PASS | bank PASS; top FAIL (two open items) | R03, R04 |
+| Sign-off | SIGNOFF PASS | bank PASS; top OPEN (gatesim, ir, record) | R03, R05 |
 
 The bank came out far below its cell estimate; no logic was added to reach
 a size (run R01).
