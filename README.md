@@ -12,14 +12,16 @@ restricted cell list, in two levels: the bank partition `kva_bank`
 
 ![kva_top after routing: four banks, the south strip, the east column and the north-east keep-out](doc/images/kva_top_routed.png)
 
-**Status: not signed off.** `kva_bank` gives SIGNOFF PASS (run R03). `kva_top`
-is routed and passes setup, hold, DRC, LVS and the other checks, but fails
-two: the static drop on VDD (1.92% against its 1.9% share, run R06) and a gate-level
-simulation from some random start states, where a bank assertion fires
-before the bank's reset has acted (run R04). Both stand in
-`signoff/pending` with their figures. RTL freeze is declared at the commit
-that holds this README (see `runs/runs.rst`); later RTL changes name their
-reason.
+**Status: not signed off.** `kva_bank` gives SIGNOFF PASS (runs R03 and
+R05). `kva_top` is routed and passes setup, hold, DRC, LVS and the other
+checks, and reads SIGNOFF OPEN: the static drop on VDD is 1.92% against its
+1.9% share (run R06), and the gate-level simulation fails from some random
+start states, where a bank assertion fires before the bank's reset has
+acted (run R04). The project's flat timing check also misses hold by
+1.6 ps (func) and 7.9 ps (shift) on input ports. All three stand in
+`signoff/pending` with their figures and causes.
+
+RTL freeze is at commit 838495f; later RTL changes name their reason.
 
 ## Targets
 
