@@ -64,12 +64,16 @@ CHECK_LAYOUT_kva_top ?= $(PNR_BUILD)/kva_top/$(CHECK_STAGE).def
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_CELL_MODELS := $(foreach vt,R L SL,$(CHECKS_BUILD)/cells/asap7_$(vt).v)
 
-# Gate models, one copy per Vt
+# Gate models, one copy per Vt, with every clock-gate drive that the tree may use
+CLOCK_GATE_DRIVES := x2 x2p67DC x3 x4 x4DC x5 x5p33DC x6p67DC x8DC
 # The kit ships RVT models only, and the Vt does not change the function.
 $(CHECKS_BUILD)/cells/asap7_%.v: tests/scan/scan_cells.sv
 	@mkdir -p $(@D)
 	cat $(addprefix $(KIT_VERILOG)/asap7sc7p5t_,SIMPLE_RVT_TT_201020.v AO_RVT_TT_201020.v OA_RVT_TT_201020.v \
 	  INVBUF_RVT_TT_201020.v) $(KIT_VERILOG)/empty.v $< | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+	for drive in $(CLOCK_GATE_DRIVES); do \
+	  sed -n '/^module ICGx1_ASAP7_75t_R/,/^endmodule/p' $< | sed "s/ICGx1_ASAP7_75t_R/ICG$${drive}_ASAP7_75t_$*/" >> $@; \
+	done
 
 include tools/checks.mk
 
