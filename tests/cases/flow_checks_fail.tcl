@@ -5,22 +5,7 @@ set flow_dir [file join $project_dir flow lib]
 source [file join $flow_dir setup.tcl]
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir .. $design setup.tcl]
-set passed 0
-set failed 0
-
-# Run one check that must stop the flow with the expected message
-proc expect_refusal {label pattern script} {
-  if {![catch {uplevel #0 $script} message]} {
-    puts "FAIL: $label was accepted"
-    incr ::failed
-  } elseif {![regexp $pattern $message]} {
-    puts "FAIL: $label stopped for another reason ($message)"
-    incr ::failed
-  } else {
-    puts "PASS: $label refused ($message)"
-    incr ::passed
-  }
-}
+source [file join $project_dir tests cases expect_refusal.tcl]
 
 # Read the bank floorplan
 load_design ss 1_floorplan
