@@ -113,3 +113,62 @@ flat-timing-fails: $(PNR_BUILD)/kva_top/spef.done $(PNR_BUILD)/kva_bank/spef.don
 	$(call flat_case_run,func-ss,bank_one_net,FLAT_BANK_SPEF=$(flat_cases)/kva_bank_one_net.spef,^MISS: [1-9][0-9]* unannotated,bank parasitics of one net)
 	$(call flat_case_run,func-ss,missing_spef,FLAT_TOP_SPEF=$(flat_cases)/missing.spef,top parasitics .* can.t be read,a missing top parasitics file)
 	$(call flat_case_run,func-ss,unknown_cell,FLAT_BANK_NETLIST=$(flat_cases)/kva_bank_unknown_cell.v,INVx1_ASAP7_75t_UNKNOWN has neither,a bank cell without a view)
+
+# Timing across the bank edge, the top on the bank's timing model against the flat netlists, one corner a session
+BOUNDARY_BUILD ?= $(BUILD)/boundary
+BOUNDARY_TOP_NETLIST ?= $(PNR_BUILD)/kva_top/final.v
+BOUNDARY_TOP_SPEF ?= $(PNR_BUILD)/kva_top/kva_top.spef
+BOUNDARY_BANK_NETLIST ?= $(PNR_BUILD)/kva_bank/final.v
+BOUNDARY_BANK_SPEF ?= $(PNR_BUILD)/kva_bank/kva_bank.spef
+BOUNDARY_BANK_LIB ?= $(PNR_BUILD)/kva_bank/kva_bank_CORNER.lib
+BOUNDARY_BANK_LATENCY ?= $(PNR_BUILD)/kva_bank/kva_bank_CORNER.latency
+BOUNDARY_SDC ?= constraints/kva_top.func.sdc
+BOUNDARY_SESSIONS := model-ss model-ff flat-ss flat-ff
+
+.PHONY: boundary-timing boundary-timing-fails $(addprefix boundary-timing-,$(BOUNDARY_SESSIONS))
+
+# Join the four tables into one report of the differences
+boundary-timing: $(addprefix boundary-timing-,$(BOUNDARY_SESSIONS)) scripts/boundary_compare.tcl
+	tclsh scripts/boundary_compare.tcl $(BOUNDARY_BUILD) $(BOUNDARY_BANK_LIB) $(BOUNDARY_BANK_LATENCY)
+
+# Setup at SS and hold at FF, in each view
+$(addprefix boundary-timing-,$(BOUNDARY_SESSIONS)): boundary-timing-%: $(PNR_BUILD)/kva_top/spef.done \
+  $(PNR_BUILD)/kva_bank/spef.done $(PNR_BUILD)/kva_bank/kva_bank.lef scripts/boundary_timing.tcl
+	@mkdir -p $(BOUNDARY_BUILD)/$*
+	view=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); start=$$SECONDS; \
+	DESIGN=kva_top PNR_BUILD_DIR=$(BOUNDARY_BUILD)/$* BOUNDARY_VIEW=$$view BOUNDARY_CORNER=$$corner \
+	BOUNDARY_TOP_NETLIST=$(BOUNDARY_TOP_NETLIST) BOUNDARY_TOP_SPEF=$(BOUNDARY_TOP_SPEF) \
+	BOUNDARY_BANK_NETLIST=$(BOUNDARY_BANK_NETLIST) BOUNDARY_BANK_SPEF=$(BOUNDARY_BANK_SPEF) \
+	BOUNDARY_BANK_LIB=$(subst CORNER,$(word 2,$(subst -, ,$*)),$(BOUNDARY_BANK_LIB)) BOUNDARY_SDC=$(BOUNDARY_SDC) \
+	$(PLACE_TOOL) -threads $(PNR_THREADS) -exit scripts/boundary_timing.tcl > $(BOUNDARY_BUILD)/$*/boundary.log 2>&1; \
+	status=$$?; grep -v -E '^(read |wrote |generated-by)|STA-0198' $(BOUNDARY_BUILD)/$*/boundary.log; \
+	echo "Session took $$((SECONDS - start)) s"; \
+	if test $$status -eq 0 && grep -q '^BOUNDARY TIMING DONE' $(BOUNDARY_BUILD)/$*/boundary.log; \
+	then echo "PASS: boundary timing, $$view view at $$corner"; \
+	else echo "FAIL: boundary timing, $$view view at $$corner, exit $$status"; exit 1; fi
+
+# The check must refuse a missing or renamed bank model, a top netlist that carries the bank's module,
+# a bank netlist without it, constraints that cut every path through the banks and a table line out of form
+boundary_cases = $(BOUNDARY_BUILD)/cases
+boundary_case_run = $(MAKE) --no-print-directory boundary-timing-$(1) BOUNDARY_BUILD=$(boundary_cases)/$(2) $(3) \
+	> $(boundary_cases)/$(2).log 2>&1; status=$$?; grep -E '^(FLOW FAIL|BOUNDARY (TIMING|FAIL)|PASS|FAIL)' $(boundary_cases)/$(2).log; \
+	if test $$status -ne 0 && grep -q -- '$(4)' $(boundary_cases)/$(2).log; \
+	then echo "PASS: boundary timing refused $(5)"; \
+	else echo "FAIL: boundary timing did not refuse $(5)"; exit 1; fi
+
+boundary-timing-fails: $(PNR_BUILD)/kva_top/spef.done $(PNR_BUILD)/kva_bank/spef.done $(PNR_BUILD)/kva_bank/kva_bank.lef
+	@mkdir -p $(boundary_cases)
+	$(MAKE) --no-print-directory $(addprefix boundary-timing-,$(BOUNDARY_SESSIONS)) BOUNDARY_BUILD=$(boundary_cases)/broken_table \
+	  > $(boundary_cases)/broken_table_sessions.log 2>&1 || { grep -E '^(FLOW FAIL|PASS|FAIL)' $(boundary_cases)/broken_table_sessions.log; exit 1; }
+	tclsh tests/cases/boundary_bad_inputs.tcl $(subst CORNER,ss,$(BOUNDARY_BANK_LIB)) $(BOUNDARY_BANK_NETLIST) \
+	  $(BOUNDARY_TOP_NETLIST) $(BOUNDARY_SDC) $(boundary_cases)/broken_table/flat-ff/boundary.tsv $(boundary_cases)
+	$(call boundary_case_run,model-ss,missing_model,BOUNDARY_BANK_LIB=$(boundary_cases)/missing_CORNER.lib,bank timing model .* can.t be read,a missing bank model)
+	$(call boundary_case_run,model-ss,unlinked_model,BOUNDARY_BANK_LIB=$(boundary_cases)/kva_bank_CORNER_unlinked.lib,holds no cell kva_bank_ss/kva_bank,a bank model whose cell the top does not name)
+	$(call boundary_case_run,model-ss,model_with_netlist,BOUNDARY_TOP_NETLIST=$(boundary_cases)/kva_top_with_bank.v,u_bank0 is not linked to the Liberty cell,a model view whose banks link to a netlist)
+	$(call boundary_case_run,flat-ss,unlinked_flat,BOUNDARY_BANK_NETLIST=$(boundary_cases)/kva_bank_unlinked.v,u_bank0 is not linked to the bank.s netlist,a flat view without the bank's module)
+	$(call boundary_case_run,flat-ss,no_boundary,BOUNDARY_SDC=$(boundary_cases)/kva_top_no_boundary.sdc,no setup path crosses a bank edge,constraints without a path across the banks)
+	tclsh scripts/boundary_compare.tcl $(boundary_cases)/broken_table $(BOUNDARY_BANK_LIB) $(BOUNDARY_BANK_LATENCY) \
+	  > $(boundary_cases)/broken_table.log 2>&1; status=$$?; grep -E '^BOUNDARY' $(boundary_cases)/broken_table.log; \
+	if test $$status -ne 0 && grep -q 'line [0-9]* of .*flat-ff/boundary.tsv can.t be parsed' $(boundary_cases)/broken_table.log; \
+	then echo "PASS: the boundary report refused a table line out of form"; \
+	else echo "FAIL: the boundary report did not refuse the broken table line"; exit 1; fi
