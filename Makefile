@@ -80,31 +80,50 @@ include tools/checks.mk
 # Vt and cell-use report with the SLVT and approved-cell checks
 # The report reads the layout, because a netlist may leave out filler cells.
 SLVT_LIMIT_PCT := 32
+CELL_REPORT_BUILD ?= $(PNR_BUILD)
+
+# Sizes from the kit's cell and memory LEFs and the bank's abstract
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CHECK_BANK_LEF ?= $(PNR_BUILD)/kva_bank/kva_bank.lef
+CELL_LEFS := $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+cell_report_lefs_kva_bank := $(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef
+cell_report_lefs_kva_top := $(CELL_LEFS) $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeregfile_64x64.lef $(CHECK_BANK_LEF)
 
 .PHONY: cell-report cell-report-kva_bank cell-report-kva_top cell-report-fails
 cell-report: cell-report-kva_bank cell-report-kva_top
 
 cell-report-kva_bank cell-report-kva_top: cell-report-%: scripts/cell_report.tcl lists/approved_cells.txt
 	tclsh scripts/cell_report.tcl $* $(CHECK_LAYOUT_$*) lists/approved_cells.txt signoff/$*.toml \
-	  $(SLVT_LIMIT_PCT) $(PNR_BUILD)/$*/reports/vt_cells.rpt
+	  $(SLVT_LIMIT_PCT) $(CELL_REPORT_BUILD)/$*/reports/vt_cells.rpt $(cell_report_lefs_$*)
 
-# The report must fail on a bank with too much SLVT and on one with an unapproved cell
+# The report must fail on a bank with too much SLVT, with an unapproved cell and with a cell of no LEF size
 cell-report-fails: $(CHECK_LAYOUT_kva_bank)
 	@mkdir -p $(CHECKS_BUILD)/cases
 	tclsh tests/cases/cell_report_bad_netlists.tcl $(CHECK_LAYOUT_kva_bank) lists/removed_cells.txt \
-	  $(CHECKS_BUILD)/cases/kva_bank_slvt.def $(CHECKS_BUILD)/cases/kva_bank_unapproved.def
+	  $(CHECKS_BUILD)/cases/kva_bank_slvt.def $(CHECKS_BUILD)/cases/kva_bank_unapproved.def \
+	  lists/approved_cells.txt $(CHECKS_BUILD)/cases/kva_bank_unsized.def $(cell_report_lefs_kva_bank)
 	tclsh scripts/cell_report.tcl kva_bank $(CHECKS_BUILD)/cases/kva_bank_slvt.def lists/approved_cells.txt \
-	  signoff/kva_bank.toml $(SLVT_LIMIT_PCT) $(CHECKS_BUILD)/cases/vt_cells_slvt.rpt > $(CHECKS_BUILD)/cases/slvt.log; \
+	  signoff/kva_bank.toml $(SLVT_LIMIT_PCT) $(CHECKS_BUILD)/cases/vt_cells_slvt.rpt $(cell_report_lefs_kva_bank) \
+	  > $(CHECKS_BUILD)/cases/slvt.log; \
 	status=$$?; cat $(CHECKS_BUILD)/cases/slvt.log; \
 	if test $$status -ne 0 && grep -q 'MISS: SLVT is' $(CHECKS_BUILD)/cases/slvt.log; \
 	then echo "PASS: the cell report refused an SLVT share over $(SLVT_LIMIT_PCT)%"; \
 	else echo "FAIL: the cell report did not refuse the SLVT share"; exit 1; fi
 	tclsh scripts/cell_report.tcl kva_bank $(CHECKS_BUILD)/cases/kva_bank_unapproved.def lists/approved_cells.txt \
-	  signoff/kva_bank.toml $(SLVT_LIMIT_PCT) $(CHECKS_BUILD)/cases/vt_cells_unapproved.rpt > $(CHECKS_BUILD)/cases/unapproved.log; \
+	  signoff/kva_bank.toml $(SLVT_LIMIT_PCT) $(CHECKS_BUILD)/cases/vt_cells_unapproved.rpt $(cell_report_lefs_kva_bank) \
+	  > $(CHECKS_BUILD)/cases/unapproved.log; \
 	status=$$?; cat $(CHECKS_BUILD)/cases/unapproved.log; \
 	if test $$status -ne 0 && grep -q 'not on the approved list' $(CHECKS_BUILD)/cases/unapproved.log; \
 	then echo "PASS: the cell report refused a cell off the approved list"; \
 	else echo "FAIL: the cell report did not refuse the unapproved cell"; exit 1; fi
+	tclsh scripts/cell_report.tcl kva_bank $(CHECKS_BUILD)/cases/kva_bank_unsized.def lists/approved_cells.txt \
+	  signoff/kva_bank.toml $(SLVT_LIMIT_PCT) $(CHECKS_BUILD)/cases/vt_cells_unsized.rpt $(cell_report_lefs_kva_bank) \
+	  > $(CHECKS_BUILD)/cases/unsized.log; \
+	status=$$?; cat $(CHECKS_BUILD)/cases/unsized.log; \
+	if test $$status -ne 0 && grep -q 'has no SIZE in the LEFs given' $(CHECKS_BUILD)/cases/unsized.log \
+	  && ! grep -q 'not on the approved list' $(CHECKS_BUILD)/cases/unsized.log; \
+	then echo "PASS: the cell report refused an approved cell with no LEF size"; \
+	else echo "FAIL: the cell report did not refuse the cell with no LEF size"; exit 1; fi
 
 # Bank latency and same-set hazard against their limits
 .PHONY: bank-targets bank-targets-fails
@@ -128,19 +147,24 @@ checks:
 	$(MAKE) -k scan-sim xcheck cell-report bank-targets flat-timing
 
 checks-fails:
-	$(MAKE) -k scan-sim-fails xcheck-fails cell-report-fails bank-targets-fails flat-timing-fails
+	$(MAKE) -k scan-sim-fails xcheck-fails cell-report-fails bank-targets-fails flat-timing-fails boundary-timing-fails
 
 # Rebuild both levels to GDS, sign each off in turn, then run the own checks
 # The routed database also writes final.def and final.v beside it.
 SIGNOFF_FINAL_FILES ?= $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.odb $(PNR_BUILD)/$(level)/final.gds)
 
-.PHONY: signoff
+.PHONY: signoff release
 signoff: $(SIGNOFF_FINAL_FILES)
 	status=0; \
-	$(SIGNOFF_CMD) signoff/kva_bank.toml || status=1; \
-	$(SIGNOFF_CMD) signoff/kva_top.toml || status=1; \
+	$(SIGNOFF_CMD) signoff/kva_bank.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_CMD) signoff/kva_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	exit $$status
+
+# Release: the sign-off with its release bars, then the hand-off views
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) handoff
 
 # Hand-off views of both levels
 HANDOFF := $(BUILD)/handoff
@@ -149,6 +173,8 @@ HANDOFF := $(BUILD)/handoff
 handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/$(level)/spef.done) \
   $(PNR_BUILD)/kva_bank/kva_bank.lef
 	$(MAKE) cell-report CHECK_STAGE=final
+	$(MAKE) boundary-timing
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
 	  cp $(PNR_BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; \
@@ -161,4 +187,5 @@ handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/
 	  $(PNR_BUILD)/kva_bank/kva_bank_ff.lib $(PNR_BUILD)/kva_bank/kva_bank_ss.latency \
 	  $(PNR_BUILD)/kva_bank/kva_bank_tt.latency $(PNR_BUILD)/kva_bank/kva_bank_ff.latency $(HANDOFF)/
 	cp lists/approved_cells.txt lists/removed_cells.txt scripts/cell_list.tcl $(HANDOFF)/
+	cp $(BOUNDARY_BUILD)/boundary_timing.rpt $(HANDOFF)/
 	ls -l $(HANDOFF)
