@@ -163,11 +163,12 @@ foreach instance $bank_instances {
 }
 
 # Gather the clock arrival at each register, midway between early and late
-# Macros are left out, because their clock pins are not sinks of the register trees.
+# Memories are left out, because their clock pins are not sinks of the register trees.
+# No LEF is read here, so a memory is told by its Liberty cell.
 proc register_arrivals {clock corner} {
   set found {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} {
+    if {[get_property [get_lib_cells -of_objects [$pin instance]] is_memory]} {
       continue
     }
     lappend found [get_full_name $pin] [clock_arrival $pin $clock $corner]
