@@ -220,6 +220,9 @@ module kva_tb;
         if (moved[s]) begin
           model.accept(source_data[s]);
           accepted_total++;
+          if (generator == GEN_HOTSET
+              && model.place(pair_index(source_data[s]), pair_job(source_data[s])) == hot_place)
+            hot_accepted++;
         end
       if (moved[0] && !pair1_ready && source_valid[1])
         stream1_blocked_while_stream0_moves++;
@@ -621,6 +624,8 @@ module kva_tb;
   // Hot set keys
   bit [31:0] hot_index [$];
   bit [3:0] hot_job;
+  bit [9:0] hot_place;
+  longint hot_accepted = 0;
 
   // Order keys
   bit [31:0] order_index [$];
@@ -945,6 +950,12 @@ module kva_tb;
   task automatic test_hotset();
     bit [1:0] hot_bank;
     bit [7:0] hot_set;
+    int window_cycles = 8000;
+    longint start_count;
+    longint start_hot;
+    longint window_pairs;
+    longint window_hot;
+    int figure;
     note("hotset: one hot key and five more keys in its set, skewed keys elsewhere");
     hot_job = 3;
     set_workers(hot_job, 40);
@@ -961,10 +972,33 @@ module kva_tb;
       pool_index.push_back(random_word());
       pool_job.push_back(4'(random_below(3)));
     end
+    hot_place = {hot_set, hot_bank};
     special_values = 1;
     emit_ready_percent = 90;
     spill_ready_percent = 90;
-    run_traffic(GEN_HOTSET, 5000);
+    generator = GEN_HOTSET;
+    wait_cycles(300);
+
+    // Count accepted pairs over a window with both streams always valid
+    start_count = accepted_total;
+    start_hot = hot_accepted;
+    window_open = 1;
+    wait_cycles(window_cycles);
+    window_open = 0;
+    window_pairs = accepted_total - start_count;
+    window_hot = hot_accepted - start_hot;
+    generator = GEN_NONE;
+    figure = int'(window_pairs * 1000 / window_cycles);
+    note($sformatf("%0d pairs accepted in a window of %0d cycles, %0d of them (%0d%%) for the hot set",
+                   window_pairs, window_cycles, window_hot, window_hot * 100 / window_pairs));
+    note($sformatf("hot set takes a pair every %0.2f cycles, %0d cycles with a stream waiting",
+                   real'(window_cycles) / window_hot, window_stalls));
+    $display("FIGURE hotset_pairs_per_kcycle %0d", figure);
+
+    // Fail below 240, between the hot set taking a pair every six cycles (1000 / (6 x 0.65) = 256)
+    // and every seven (220), because 65% of the offered pairs go to the hot set.
+    if (figure < 240)
+      fail($sformatf("hot-set throughput %0d pairs per kcycle, below 240", figure));
     drain("hotset");
     if (model.spills_predicted == 0)
       fail("the hot set never filled");
