@@ -53,9 +53,9 @@ Unit                      Level   Function
 
 Memories, clock gates and synchronizers sit behind the wrappers
 ``kva_sram_1p``, ``kva_sram_2p``, ``kva_clock_gate``, ``kva_sync`` and
-``kva_reset_sync``. ``DISPATCH_DEPTH`` is the one sizing parameter (planned
-3, accepted 2 to 4). It sets the top's size and the throughput on skewed
-keys.
+``kva_reset_sync``. ``DISPATCH_DEPTH`` is the one sizing parameter
+(accepted 2 to 4). It sets the top's size, and it is 2 in this design (see
+Size below).
 
 Bank memories
 -------------
@@ -108,6 +108,24 @@ against the stage registers of the pairs in flight in one cycle. Because
 reads are two cycles apart, at most two pairs are in flight when a read may
 issue, so two comparators cover the five cycles between a read and its
 write. A hot set takes one pair every six cycles in its bank.
+
+Skewed keys. The buffers in front of a bank pass the stall of a hot set back
+to the ingress. The bank's input buffer holds three pairs (the top's three
+credits), the send register one and the bank queue ``DISPATCH_DEPTH`` pairs,
+six in all at a depth of 2. When they are full, the next pair for the bank
+stays in the hash stage, and its stream stops behind it whatever the bank of
+the later pairs, because each stream is taken in order. The skid buffer then
+fills and ``pairN_ready`` falls. While the six stay full, the engine runs at
+the hot set's rate divided by the share *h* of the pairs that go to the hot
+set, 1000 / (6 *h*) pairs per kcycle. Pairs for other sets of the hot bank
+take the two free read slots of each six-cycle wait and cost nothing while
+no more than two follow a hot-set pair. The testbench's ``hotset`` run
+sends 65% of its pairs to one set, which gives 1000 / (6 x 0.65) = 256
+pairs per kcycle. Six waiting pairs cover the four-cycle credit loop many
+times over at this rate, so a steady hot set gives the same figure at any
+depth from 2 to 4. A deeper queue helps only where hot pairs come in bursts
+that it can absorb before the stream stops. That case is derived here and
+not measured, because the testbench runs the design at its one depth.
 
 Admission. Nothing stalls after the read, because read data is valid for one
 cycle only. A pair issues only when the bank's result buffer (four entries)
@@ -279,5 +297,34 @@ Flop to spill or emit port         551 ps
 Bank boundary, flop to flop        about 200 ps (120 um of M7 and buffers)
 =================================  ==============================================
 
-Cells are estimated at 22,000 per bank and 18,000 at the top. The locked
-cell figures (44,000 and 36,000) are ceilings at twice the estimates.
+Size
+----
+
+The requirements estimate 22,000 cells per bank and 18,000 at the top,
+about 106,000 placed cells in all. The first synthesis (run R01) gave
+about 12,000 cells per bank (12,077) and 20,600 at the top with
+``DISPATCH_DEPTH`` 2 (20,631, and 22,052 at a depth of 3), so the depth is
+2, the one nearest the estimate. The bank's logic is the
+704-bit compare and select, four FP32 lanes and about 3,800 flops, and no
+more is needed. Layout then adds scan-enable and port buffers, the clock
+trees, hold cells and repair buffers, which bring the engine to the
+requirements' total.
+
+The signed-off layout (release run R11) holds these counts:
+
+=====================================  =========  ============  ===========
+Figure                                 Estimate   Synthesized   Placed
+=====================================  =========  ============  ===========
+``kva_bank``, each                     22,000     12,042        17,329
+``kva_top`` without the banks          18,000     20,589        37,638
+Engine (four banks and the top)        106,000    68,757        106,954
+=====================================  =========  ============  ===========
+
+Placed counts leave out fill, decap and tap cells, as the sign-off command
+counts them. Of the bank's placed cells, 3,780 are hold and delay cells,
+and of the top's 11,277 are repair buffers on the buses between the banks,
+the strip and the east column. The sign-off command's ``all_levels_cells``
+figure counts the synthesized logic of every level without buffers and tie
+cells, 68,723 (12,036 per bank and 20,579 at the top). Nothing was added to
+reach an estimate and nothing was cut. The locked cell figures (44,000 and
+36,000) are ceilings at twice the estimates.

@@ -1,5 +1,6 @@
 name,figure,value
 kva_bank,bench_cycles,10977
+kva_bank,bench_hotset_pairs_per_kcycle,252
 kva_bank,bench_pairs_per_kcycle,2000
 kva_bank,bench_random_pairs_per_kcycle,1499
 kva_bank,cell_area_um2,2346.48
@@ -16,6 +17,7 @@ kva_bank,synth_cells,12042
 kva_bank,timed_endpoints,17034
 kva_bank,wire_length_um,122597
 kva_top,bench_cycles,10977
+kva_top,bench_hotset_pairs_per_kcycle,252
 kva_top,bench_pairs_per_kcycle,2000
 kva_top,bench_random_pairs_per_kcycle,1499
 kva_top,cell_area_um2,4817.49
