@@ -88,6 +88,23 @@ pnr-check-%: $(PNR_BUILD)/%/2_place.odb
 	DESIGN=$* PNR_BUILD_DIR=$(PNR_BUILD)/$* CHECK_DEF=$(PNR_BUILD)/$*/2_place.def CHECK_LEFS="$(image_lefs_$*)" \
 	$(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit scripts/check_floorplan.tcl
 
+# Floorplan, keep-out, routing-layer and scan targets on the routed DEF
+.PHONY: pnr-check-final pnr-check-final-fails
+pnr-check-final: pnr-check-final-kva_bank pnr-check-final-kva_top
+pnr-check-final-%: $(PNR_BUILD)/%/final.odb
+	CHECK_STAGE=final DESIGN=$* PNR_BUILD_DIR=$(PNR_BUILD)/$* CHECK_DEF=$(PNR_BUILD)/$*/final.def \
+	CHECK_LEFS="$(image_lefs_$*)" $(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit scripts/check_floorplan.tcl
+
+# The routed check must fail on a top with a signal wire in the keep-out
+pnr-check-final-fails: $(PNR_BUILD)/kva_top/final.odb
+	tclsh tests/cases/floorplan_keepout_wire.tcl $(PNR_BUILD)/kva_top/final.def $(PNR_BUILD)/kva_top/keepout_wire.def
+	CHECK_STAGE=final DESIGN=kva_top PNR_BUILD_DIR=$(PNR_BUILD)/kva_top CHECK_DEF=$(PNR_BUILD)/kva_top/keepout_wire.def \
+	  CHECK_LEFS="$(image_lefs_kva_top)" $(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(PNR_BUILD)/kva_top/keepout_wire.log 2>&1; status=$$?; grep -E '^(MISS|FLOORPLAN)' $(PNR_BUILD)/kva_top/keepout_wire.log; \
+	if test $$status -ne 0 && grep -q "MISS: net .* has a wire on routing level 4 in the keep-out" $(PNR_BUILD)/kva_top/keepout_wire.log; \
+	then echo "PASS: the floorplan check refused a wire in the keep-out"; \
+	else echo "FAIL: the floorplan check did not refuse the wire in the keep-out"; exit 1; fi
+
 # The check must fail on a bank with one pin moved off the south edge
 pnr-check-fails: $(PNR_BUILD)/kva_bank/2_place.odb
 	DESIGN=kva_bank PNR_BUILD_DIR=$(PNR_BUILD)/kva_bank CHECK_LEFS="$(image_lefs_kva_bank)" \
