@@ -142,12 +142,13 @@ bank-targets-fails:
 	else echo "FAIL: the bank targets did not refuse the slow hazard check"; exit 1; fi
 
 # All own checks, and each seen to fail on its bad input
+# On the final layouts the floorplan check also reads the routed wires.
 .PHONY: checks checks-fails
 checks:
-	$(MAKE) -k scan-sim xcheck cell-report bank-targets flat-timing
+	$(MAKE) -k scan-sim xcheck cell-report bank-targets flat-timing $(if $(filter final,$(CHECK_STAGE)),pnr-check-final)
 
 checks-fails:
-	$(MAKE) -k scan-sim-fails xcheck-fails cell-report-fails bank-targets-fails flat-timing-fails boundary-timing-fails
+	$(MAKE) -k scan-sim-fails xcheck-fails cell-report-fails bank-targets-fails flat-timing-fails boundary-timing-fails pnr-check-final-fails
 
 # Rebuild both levels to GDS, sign each off in turn, then run the own checks
 # The routed database also writes final.def and final.v beside it.

@@ -20,6 +20,25 @@ proc plain_name {object} {
   return [string map {\\ ""} [$object getName]]
 }
 
+# List the points of a routed net as routing level, x and y
+# Every wire segment starts and ends on a point, so a wire that reaches into a corner region has a point there.
+proc wire_points {net} {
+  set points {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $points
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      lappend points [[$decoder getLayer] getRoutingLevel] $x $y
+    }
+  }
+  return $points
+}
+
 # Read the flow settings of the level
 proc flow_fail {message} {
   error $message
@@ -67,7 +86,10 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 puts [format "Utilization: %.1f%% (%.0f um2 of cells and taps over %.0f um2 of core less %.0f um2 of macros)" \
   $utilization $cell_area $core_area $macro_area]
-if {$design eq "kva_bank" && ($utilization > 60.0 || $utilization < 45.0)} {
+set check_stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "2_place"}]
+if {$check_stage ne "2_place"} {
+  puts "Utilization target not judged at stage $check_stage, because it holds at placement"
+} elseif {$design eq "kva_bank" && ($utilization > 60.0 || $utilization < 45.0)} {
   miss [format "bank utilization %.1f%% is outside 45%% to 60%% (target 53%%)" $utilization]
 }
 
@@ -109,8 +131,16 @@ if {$design eq "kva_top"} {
   foreach net [$block getNets] {
     foreach swire [$net getSWires] {
       foreach shape [$swire getWires] {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= 7
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getBlockVia]
+          }
+          set layer [$via getBottomLayer]
+        } else {
+          set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= 7
             && [$shape xMax] > $keep_x0 && [$shape yMax] > $keep_y0} {
           miss "[$net getName] has a [$layer getName] shape in the keep-out"
           break
@@ -118,6 +148,23 @@ if {$design eq "kva_top"} {
       }
     }
   }
+
+  # Refuse signal wires below M8 in the keep-out, with half a wide wire of margin
+  set margin [expr {round(0.25 * [$block getDbUnitsPerMicron])}]
+  set wired 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    foreach {level x y} [wire_points $net] {
+      incr wired
+      if {$level <= 7 && $x > $keep_x0 - $margin && $y > $keep_y0 - $margin} {
+        miss "net [$net getName] has a wire on routing level $level in the keep-out"
+        break
+      }
+    }
+  }
+  puts "Keep-out: $wired signal wire points read"
 }
 
 # Pin sides
@@ -294,16 +341,10 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
-        continue
-      }
-      if {[[$shape getTechLayer] getRoutingLevel] > $max_level} {
-        miss "net [$net getName] is routed on [[$shape getTechLayer] getName]"
-        break
-      }
+  foreach {level x y} [wire_points $net] {
+    if {$level > $max_level} {
+      miss "net [$net getName] is routed on routing level $level"
+      break
     }
   }
 }
