@@ -2,75 +2,119 @@ Integration notes
 =================
 
 This page is for you if you place Fruitage-KVA in the switch. Each of the
-eight packet pipelines gets one copy of ``kva_top``. The ports, words and
-register map are in the interface specification; the figures that your
-floorplan and timing must honour are below.
+eight packet pipelines gets one copy of ``kva_top``, a hard macro that
+holds four placed copies of the bank partition ``kva_bank``. The ports,
+words and register map are in the interface specification. The figures
+below are those of the signed-off layout (release run R12, see the table
+of runs) unless a row names another run.
 
-Views
------
+Hand-off views
+--------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``:
+``make handoff`` builds every view from a clean checkout and copies it to
+``build/handoff/``. It needs the routed layouts, so it runs the flow first
+where they are missing. ``make release`` runs the sign-off first, with the
+sign-off command's release bars, and writes the views only if both levels
+pass.
 
 =============================  ===============================================
 File                           Content
 =============================  ===============================================
-``kva_top.gds``                the top with the four banks merged in
-``kva_top.v``                  the final netlist, banks as instances
-``kva_top.MODE.sdc``           the ``func`` and ``shift`` constraints
-``kva_top.spef``               parasitics of the top (the kit has one set of
-                               extraction rules for every corner)
+``kva_top.gds``                the top, with the four banks merged in
+``kva_top.v``                  the top's final netlist, banks as instances
+``kva_top.func.sdc``,          the top's constraints by mode
+``kva_top.shift.sdc``
+``kva_top.spef``               the top's parasitics, banks as instances
 ``kva_bank.gds``               the bank partition
 ``kva_bank.lef``               the bank's abstract
-``kva_bank_CORNER.lib``        the bank's timing model (SS, TT, FF)
+``kva_bank_ss.lib``,           the bank's timing model at each corner
+``kva_bank_tt.lib``,
+``kva_bank_ff.lib``
 ``kva_bank_CORNER.latency``    the mean clock latency of the bank's
-                               registers (SS, TT, FF)
+                               registers at each corner
 ``kva_bank.v``                 the bank's final netlist
-``kva_bank.MODE.sdc``          the bank's constraints
-``kva_bank.spef``              parasitics of the bank
-``approved_cells.txt``         the approved cell list, its removals and the
-                               script that derives them
+``kva_bank.func.sdc``,         the bank's constraints by mode
+``kva_bank.shift.sdc``
+``kva_bank.spef``              the bank's parasitics
+``cell_list.tcl``,             the script that derives the approved cell
+``approved_cells.txt``,        list from the installed libraries, and the
+``removed_cells.txt``          lists it wrote
 ``vt_cells_LEVEL.rpt``         the Vt and cell-use report of each level
+``boundary_timing.rpt``        the bank's timing model against flat timing
 =============================  ===============================================
 
-The timing models are written from the routed bank, one session for each
-corner, from constraints without driving cells, so they carry no clock-port
-driver in their arcs.
+The kit has one set of extraction rules for every corner, so one SPEF of
+each level serves SS, TT and FF. The timing models are written from the
+routed bank, one session for each corner, from constraints without driving
+cells, so that no clock-port driver is counted into their arcs.
 
-A timing model gives only the earliest and the latest register's clock
-latency (136 and 229 ps at SS), while most registers sit near the
-earliest, with a mean of 151 ps. A tree builder that balances the bank by
-its latest register clocks the bank's registers well ahead of the parent's.
-Balance the parent's tree so that each bank's ``clk`` pin leads the
-parent's mean register arrival by the latency in ``kva_bank_ss.latency``.
-The top here adds clock buffers in front of each bank's pin to do so.
+Outline and keep-out
+--------------------
 
-Placement
----------
+The top is 318.0 by 265.0 um (84,270 um2), 1.2 times as wide as tall, with
+its origin at the south-west corner. Its north-east corner, from x = 254.4
+um and y = 198.75 um to the die's corner (63.6 by 66.25 um), is kept out for
+the process monitor. A placement blockage and routing blockages on M1 to
+M7 cover it, and only the M8 and M9 supply straps and the vias between them
+cross it, so your monitor can use M1 to M7 there. The floorplan check of
+``make checks`` reads every wire of the routed top to hold it so.
 
-The top is 318 by 265 um (1.2 to 1). Its north-east corner, 20% of the
-width by 25% of the height, holds no cells and no M1 to M7 wiring, so the
-process monitor can sit there. Ingress pins are on the west edge near the
-south, spill and emit pins on the east edge below the keep-out, and the
-register port, clocks, resets and scan on the south edge. M8 and M9 carry
-only power; feed them at bumps on a 50 um pitch.
+=========================  ====================  ===========  ===========
+Macro                      Instances             x (um)       y (um)
+=========================  ====================  ===========  ===========
+``kva_bank``, north row    ``u_bank0``,          3.02,        159.81
+                           ``u_bank1``           133.54
+``kva_bank``, south row    ``u_bank2``,          3.02,        48.83
+                           ``u_bank3``           133.54
+``fakeregfile_128x64``     spill queue, two      296.51       30.0, 65.76
+``fakeregfile_64x64``      emit queue, three     296.51       101.52,
+                                                              131.71,
+                                                              161.86
+=========================  ====================  ===========  ===========
 
-Timing at the boundary
-----------------------
+Every macro is in R0. The south strip below the banks carries the ingress,
+hash, dispatch and result merges, and the east column below the keep-out
+holds the memories and the egress.
 
-==========================  ===================  ======================================
-Interface                   Budget outside       Clock
-==========================  ===================  ======================================
-``pair0_*``, ``pair1_*``    500 ps in and out    ``clk``
-``spill_*``, ``emit_*``     560 ps in and out    ``clk``
-``reg_*``                   1.6 ns in and out    ``reg_clk``
-``scan_*``                  3.0 ns in and out    either clock at 10 ns, ``scan_en``
-                                                 high
-==========================  ===================  ======================================
+The top routes signals on M1 to M7. M8 and M9 carry only power, in straps
+2.0 um wide at a 10 um pitch in both directions. The bank is 120.5 by
+101.0 um, routes on M1 to M6, and has its supply pins on M6.
 
-Every budget counts from the mean clock arrival at the top's own registers
-(the banks' registers and the memories left out). In the signed-off layout
-(run R07) that arrival is as follows.
+Pins
+----
+
+==================================  =====  =====  ==================================
+Ports                               Edge   Layer  Position
+==================================  =====  =====  ==================================
+``pair0_*``, ``pair1_*``            west   M4     y = 2.0 to 47.8 um, along the
+                                                  south strip
+``spill_*``                         east   M4     from y = 2.0 um, below the emit
+                                                  pins
+``emit_*``                          east   M4     up to y = 196.75 um, 2 um below
+                                                  the keep-out
+``reg_*``, ``reg_clk``,             south  M5     within 15 um of the middle
+``reg_rst_n``
+``clk``, ``rst_n``                  south  M5     20 to 25 um west of the middle
+``scan_en``, ``scan_in[23:0]``,     south  M5     20 to 40 um east of the middle
+``scan_out[23:0]``
+==================================  =====  =====  ==================================
+
+Pins are spread evenly over their span in the order of the table, bit 0
+first from the south or the west. Each bank has 369 ports, all on its
+south edge on M5, so 1,476 bank pins face the south strip and the channel
+between the bank rows.
+
+Clocks
+------
+
+``clk`` and ``reg_clk`` are asynchronous to each other, and the engine
+synchronizes everything that crosses. Both are driven at the ports through a
+``BUFx8_ASAP7_75t_R`` in the constraints. In ``shift`` mode both run at
+10 ns with ``scan_en`` high.
+
+The top's clock trees are built and routed. The mean clock arrival at the
+top's own registers (the banks' registers and the memories left out) is the
+reference of every port budget:
 
 =======  ===============  ===================
 Corner   ``clk`` (ps)     ``reg_clk`` (ps)
@@ -80,26 +124,211 @@ TT       257.4            40.7
 FF       204.6            32.8
 =======  ===============  ===================
 
-Inputs are characterized with a ``BUFx2_ASAP7_75t_R`` driver (clocks with
-``BUFx8_ASAP7_75t_R``) and outputs with 4 fF. ``clk`` and ``reg_clk`` are
-asynchronous to each other; the engine synchronizes everything that crosses.
-``rst_n`` and ``reg_rst_n`` may fall at any time and must rise with their
-clocks running; the minimum lengths are in the interface specification.
+Port budgets
+------------
 
-Test
+Every budget is the time outside the top, counted from the mean arrival
+above. Inputs are characterized with a ``BUFx2_ASAP7_75t_R`` driver and
+outputs with a 4 fF load.
+
+=========================  ================  ================  ==============
+Ports                      ``func``          ``shift``         Clock
+=========================  ================  ================  ==============
+``pair0_*``, ``pair1_*``   500 ps in, out    3.0 ns in, out    ``clk``
+``spill_*``, ``emit_*``    560 ps in, out    3.0 ns in, out    ``clk``
+``reg_*``                  1.6 ns in, out    3.0 ns in, out    ``reg_clk``
+``scan_in``, ``scan_out``  at most 1,111 ps  3.0 ns in, out    ``clk`` or
+                           between port and                    ``reg_clk``
+                           flop, no hold
+``rst_n``, ``reg_rst_n``   at most 1,111 ps  at most 1,111 ps  asynchronous
+                           port to           port to
+                           synchronizer      synchronizer
+=========================  ================  ================  ==============
+
+Hold is checked against a zero minimum delay on every port with a budget.
+
+Resets
+------
+
+Both resets are active low, assert asynchronously and must rise with their
+clocks running. After either reset ends, the first pair or register
+request may come in the next cycle.
+
+=============  ====================  ==============================================
+Reset          Minimum low time      What it clears
+=============  ====================  ==============================================
+``rst_n``      8 ``clk`` cycles      every core register (job table, hash seed,
+                                     status, counters, ingress, dispatch queues,
+                                     banks, spill and emit queues, whose words
+                                     are lost), then each bank clears its table
+``reg_rst_n``  4 ``reg_clk`` cycles  the register side and the core's
+                                     acknowledge level, and nothing else
+=============  ====================  ==============================================
+
+The interface specification (section Resets) gives the outcome of a
+register transfer cut by either reset, cycle by cycle.
+
+Scan
 ----
 
-Scan has 24 chains. Chains 0 to 15 run through the banks (chain 4b+c is bank
-b's chain c), chains 16 to 22 hold the top's ``clk`` flops and chain 23 its
-``reg_clk`` flops. ASAP7's scan flop has only an inverted output, so a chain
-inverts once for each flop; ``build/LEVEL/scan_chains.txt`` lists each
-chain's order and inversions for the pattern generator. In shift mode both
-clocks run at 10 ns with ``scan_en`` high. The six reset-synchronizer flops
-have asynchronous resets and are not on the chains.
+============================  ================================================
+Item                          Value
+============================  ================================================
+Chains                        24: chains 0 to 15 through the banks (chain
+                              4b+c is bank b's chain c), 16 to 22 on ``clk``
+                              and 23 on ``reg_clk`` at the top
+Longest chain                 946 flops (chain 3 of each bank)
+Ports                         ``scan_en``, ``scan_in[23:0]``,
+                              ``scan_out[23:0]``
+Shift                         10 ns on both clocks with ``scan_en`` high,
+                              9.46 us for one load of the longest chain
+Off the chains                the reset-synchronizer flops (six at the top,
+                              two in each bank), which have asynchronous
+                              resets
+============================  ================================================
+
+ASAP7's scan flop has only an inverted output, so a chain inverts once for
+each flop. ``build/LEVEL/scan_chains.txt`` lists each chain's order and its
+inversions for your pattern generator.
+
+Bank timing model
+-----------------
+
+The bank's timing model gives the earliest and the latest clock insertion
+at its ``clk`` pin, and the latency file gives the mean over its registers.
+The latest insertion in the model is that of the memories' clock pins, not
+of a register.
+
+=======  ===============  ===============  ==================
+Corner   Model min (ps)   Model max (ps)   Register mean (ps)
+=======  ===============  ===============  ==================
+SS       135.4            228.4            150.7
+TT       100.9            165.3            112.8
+FF       80.8             130.0            91.9
+=======  ===============  ===============  ==================
+
+Most registers sit near the earliest insertion. A tree builder that
+balances the bank by its latest insertion clocks the bank's registers well
+ahead of the parent's. Balance your tree so that each bank's ``clk`` pin
+leads the parent's mean register arrival by the register mean above. The
+top here adds clock buffers in front of each bank's pin to do so, and its
+pins are clocked at 193 to 205 ps at SS and 114 to 124 ps at FF.
+
+``make boundary-timing`` times every path across the bank edge twice in
+the ``func`` mode, once through the model and once flat, with the banks'
+netlists and parasitics (``boundary_timing.rpt``). On every functional
+path the two agree within 2.5 ps:
+
+=====================  ==========  ==========  ==========  ==========
+Direction              SS model    SS flat     FF model    FF flat
+                       setup (ps)  setup (ps)  hold (ps)   hold (ps)
+=====================  ==========  ==========  ==========  ==========
+top register to bank   191.0       189.7       38.2        39.9
+bank to top register   148.5       150.3       48.1        46.7
+=====================  ==========  ==========  ==========  ==========
+
+The figures are the worst over the four banks. Three kinds of path differ:
+
+- The scan ports of the banks are bounded by a maximum delay that ignores
+  clock latency. The model has already taken the bank's internal clock
+  latency into its arcs, so it reads 140 ps more slack than flat timing on
+  ``scan_in`` and 175 to 180 ps less on ``scan_out``. Judge these paths
+  flat.
+- The bank's ``rst_n`` input has no hold arc in the model, because the
+  bank's constraints exclude the reset's removal check. Flat timing checks
+  it, with 39.9 ps of slack at FF, so check the removal of the reset into
+  each bank flat (``make flat-timing`` does so for this top).
+- Flat timing takes a bank pin's clock arrival at the driver of its net,
+  about 3 ps before the model does.
+
+Estimates
+---------
+
+The kit's memories (``fakeram_256x128``, ``fakeram_256x64``,
+``fakeregfile_128x64`` and ``fakeregfile_64x64``) have a typical timing view
+only, which the constraints derate by 10% at every corner. Figures that rest
+on them are estimates:
+
+- every path into or out of a memory at both levels, in the sign-off timing
+  and in flat timing (the bank's read path to its select register is the
+  longest of them);
+- the bank's timing models at SS and FF where they depend on the memories,
+  which is the latest clock insertion (the memories' clock pins) and no
+  boundary arc, since every bank port is driven and captured by a flop;
+- power and static drop at both levels, since the memories count only the
+  power that their Liberty and the figures above give.
+
+The GDS, LEF, netlists, SPEF and constraints do not depend on these views.
+
+Vt and cell use
+---------------
+
+``make cell-report CHECK_STAGE=final`` writes ``vt_cells_LEVEL.rpt`` from
+each level's final layout with ``scripts/cell_report.tcl``. It classes each
+instance by the name that the flow gives inserted cells (clock tree, hold,
+repair and port buffers), and otherwise by its master. An excerpt of the
+release run R12 follows, with the top's figures for the top alone (each bank
+is one macro there).
+
+=====================  ================  ================
+Vt                     ``kva_bank``      ``kva_top``
+=====================  ================  ================
+RVT                    29,382            126,021
+LVT                    1,729             9,369
+SLVT                   849 (2.66%)       6,478 (4.57%)
+SLVT without tap,      3.23% of 17,329   5.41% of 37,638
+fill and decap
+SLVT by area           2.24%             4.02%
+=====================  ================  ================
+
+======================  ==========  ============  ==========  ============
+Kind                    Bank cells  Bank (um2)    Top cells   Top (um2)
+======================  ==========  ============  ==========  ============
+Flops                   2           0.8           6           2.3
+Scan flops              3,781       1,379.3       6,517       2,386.3
+Clock gates             25          16.7          36          24.0
+Clock-tree buffers      198         29.4          624         94.4
+Hold and delay cells    3,780       237.9         4,829       296.4
+Repair buffers          1,352       99.9          11,277      916.7
+Tie cells               34          1.5           329         14.4
+Other logic             8,157       581.1         14,020      1,083.1
+Taps and end caps       2,202       64.2          7,820       228.0
+Fill and decap          12,429      886.6         96,410      21,215.0
+Macros                  6           7,724.6       9           49,947.7
+======================  ==========  ============  ==========  ============
+
+The SLVT limit is 32% of the instances of each level. Both reports end with
+the statement that every instance is an approved cell or a declared macro.
+The plain flops are the reset synchronizers.
 
 Power
 -----
 
-The SRAMs are counted at 3.0 mW for each 256x128, 1.8 mW for each 256x64
-and 1.5 mW for each two-port memory. The static drop is held to 1.0% inside
-a bank and 1.9% at the top, so that together they stay under 3% per rail.
+The top is fed at supply bumps on M9, on a 50 um lattice for each rail:
+30 VDD bumps in six columns and 35 VSS bumps in seven, the VSS lattice half
+a pitch off the VDD lattice in both directions. Each bump is taken as a
+16 um pad on the M9 straps under it. Below M9, the M8 straps, the M7
+straps (two VDD and one VSS in each 8.64 um pitch) and the banks' M6
+supply pins carry the current down.
+
+The static drop limit of 3% of 0.7 V per rail is shared between the levels,
+since their drops add: 1.0% inside a bank and 1.9% at the top.
+
+=======  ===================  ===================  ================
+Rail     Bank (limit 1.0%)    Top (limit 1.9%)     Sum (limit 3%)
+=======  ===================  ===================  ================
+VDD      0.488%               1.674%               2.16%
+VSS      0.494%               1.435%               1.93%
+=======  ===================  ===================  ================
+
+The memories count 3.0 mW for each 256x128, 1.8 mW for each 256x64 and
+1.5 mW for each two-port memory. Power at TT on the throughput workload
+(two pairs per cycle), with activity from the simulation without delays:
+
+=========================  =============  ==============================
+Level                      Power          Of which
+=========================  =============  ==============================
+``kva_bank``               36.6 mW        32.4 mW memories, 0.78 mW
+                                          leakage
+``kva_top``                188.8 mW       146.6 mW in the four banks
+=========================  =============  ==============================

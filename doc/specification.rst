@@ -310,7 +310,7 @@ more is needed. Layout then adds scan-enable and port buffers, the clock
 trees, hold cells and repair buffers, which bring the engine to the
 requirements' total.
 
-The signed-off layout (release run R11) holds these counts:
+The signed-off layout (release run R12) holds these counts:
 
 =====================================  =========  ============  ===========
 Figure                                 Estimate   Synthesized   Placed

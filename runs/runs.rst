@@ -21,6 +21,9 @@ R07    cf0bac2     kva_top    sign-off     +83.3     0         +2.6       0     
 R08    6d393c1     both       sign-off     -         -         -          -         -          -              -
 R09    3d98a67     both       sign-off     -         -         -          -         -          -              -
 R10    3c3d7a2     both       sign-off     -         -         -          -         -          -              -
+R11    29b62a8     both       release      -         -         -          -         -          -              -
+R12    abd22e3     kva_bank   release      +114.4    0         +6.3       0         0          17,329         2,346
+R12    abd22e3     kva_top    release      +83.3     0         +2.6       0         0          37,638         4,817
 =====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
 
 R06 moved the top's bump lattices and took its VDD drop from 2.38% to
@@ -30,7 +33,12 @@ gave the top SIGNOFF PASS. R08 rebuilt both levels from a clean checkout
 with ``make signoff``: both gave SIGNOFF PASS with the figures of R03 and
 R07, and every own check passed. R09 repeated that at the commit that moved
 the clock arrival reader, and R10 at the commit that made the hold repair
-one procedure, both with the same figures. R05 rebuilt both levels from a clean checkout with ``make signoff`` and
+one procedure, both with the same figures. R11 ran ``make release`` (the
+sign-off with its release bars, then the hand-off views) from a clean
+checkout and passed, and R12 repeated it as the release run of 1.0 after
+the floorplan check learnt to read routed wires. Both gave the figures of
+R10. R12's cell counts are placed cells without fill, decap and taps, and
+its area is their cell area, as the sign-off command counts them. R05 rebuilt both levels from a clean checkout with ``make signoff`` and
 gave the figures and verdicts of R03 and R04. R03 and R04 take slack from the sign-off run (extracted parasitics, both
 corners, 5% derate); their cell counts are placed cells with fill left out
 for the bank and flow cells for the top. Synthesis slack in parentheses is the synthesizer's estimate of the layout,
