@@ -7,18 +7,7 @@ if {[llength $argv] != 6} {
 lassign $argv liberty_file netlist_file top_netlist_file sdc_file table_file out_dir
 file mkdir $out_dir
 
-proc read_text {path} {
-    set channel [open $path]
-    set text [read $channel]
-    close $channel
-    return $text
-}
-
-proc write_text {path text} {
-    set channel [open $path w]
-    puts -nonewline $channel $text
-    close $channel
-}
+source [file join [file dirname [info script]] text_files.tcl]
 
 # Rename the model's cell, so that the top's banks link to nothing
 set count [regsub -line {^(\s*cell\s*\(\s*"?)kva_bank("?\s*\))} [read_text $liberty_file] {\1kva_bank_spare\2} text]

@@ -7,18 +7,7 @@ if {[llength $argv] != 4} {
 lassign $argv sdc_file spef_file netlist_file out_dir
 file mkdir $out_dir
 
-proc read_text {path} {
-    set channel [open $path]
-    set text [read $channel]
-    close $channel
-    return $text
-}
-
-proc write_text {path text} {
-    set channel [open $path w]
-    puts -nonewline $channel $text
-    close $channel
-}
+source [file join [file dirname [info script]] text_files.tcl]
 
 # Run the core clock at 1.0 ns instead of 1.111 ns
 set count [regsub -line {^(create_clock -name clk -period )1111 } [read_text $sdc_file] {\11000 } text]
