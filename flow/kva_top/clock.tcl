@@ -1,7 +1,8 @@
 # Top clock tree
 
 # Hold margin at the fast corner
-set hold_margin 5
+# Sign-off's extraction reads hold about 4 ps worse than the router's own, so 5 ps left only 2.6 ps.
+set hold_margin 10
 
 # Hold from the scan inputs is timed in shift only, on clk
 set scan_input_clock clk
