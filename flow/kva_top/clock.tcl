@@ -1,7 +1,7 @@
 # Top clock tree
 
 # Hold margin at the fast corner
-# Sign-off's extraction reads hold about 4 ps worse than the router's own, so 5 ps left only 2.6 ps.
+# With 5 ps, hold repair after routing stopped at 3.5 ps and sign-off read 2.6 ps.
 set hold_margin 10
 
 # Hold from the scan inputs is timed in shift only, on clk
