@@ -5,7 +5,7 @@ This page is for you if you place Fruitage-KVA in the switch. Each of the
 eight packet pipelines gets one copy of ``kva_top``, a hard macro that
 holds four placed copies of the bank partition ``kva_bank``. The ports,
 words and register map are in the interface specification. The figures
-below are those of the signed-off layout (release run R12, see the table
+below are those of the signed-off layout (release run R13, see the table
 of runs) unless a row names another run.
 
 Hand-off views
@@ -119,9 +119,9 @@ reference of every port budget:
 =======  ===============  ===================
 Corner   ``clk`` (ps)     ``reg_clk`` (ps)
 =======  ===============  ===================
-SS       351.7            55.0
-TT       257.4            40.7
-FF       204.6            32.8
+SS       353.4            54.9
+TT       258.7            40.6
+FF       205.7            32.8
 =======  ===============  ===================
 
 Port budgets
@@ -212,19 +212,19 @@ balances the bank by its latest insertion clocks the bank's registers well
 ahead of the parent's. Balance your tree so that each bank's ``clk`` pin
 leads the parent's mean register arrival by the register mean above. The
 top here adds clock buffers in front of each bank's pin to do so, and its
-pins are clocked at 193 to 205 ps at SS and 114 to 124 ps at FF.
+pins are clocked at 194 to 205 ps at SS and 114 to 124 ps at FF.
 
 ``make boundary-timing`` times every path across the bank edge twice in
 the ``func`` mode, once through the model and once flat, with the banks'
 netlists and parasitics (``boundary_timing.rpt``). On every functional
-path the two agree within 2.5 ps:
+path the two agree within 2.6 ps:
 
 =====================  ==========  ==========  ==========  ==========
 Direction              SS model    SS flat     FF model    FF flat
                        setup (ps)  setup (ps)  hold (ps)   hold (ps)
 =====================  ==========  ==========  ==========  ==========
-top register to bank   191.0       189.7       38.2        39.9
-bank to top register   148.5       150.3       48.1        46.7
+top register to bank   178.6       177.3       38.2        38.6
+bank to top register   144.4       146.2       47.2        45.7
 =====================  ==========  ==========  ==========  ==========
 
 The figures are the worst over the four banks. Three kinds of path differ:
@@ -236,7 +236,7 @@ The figures are the worst over the four banks. Three kinds of path differ:
   flat.
 - The bank's ``rst_n`` input has no hold arc in the model, because the
   bank's constraints exclude the reset's removal check. Flat timing checks
-  it, with 39.9 ps of slack at FF, so check the removal of the reset into
+  it, with 38.6 ps of slack at FF, so check the removal of the reset into
   each bank flat (``make flat-timing`` does so for this top).
 - Flat timing takes a bank pin's clock arrival at the driver of its net,
   about 3 ps before the model does.
@@ -267,33 +267,33 @@ Vt and cell use
 each level's final layout with ``scripts/cell_report.tcl``. It classes each
 instance by the name that the flow gives inserted cells (clock tree, hold,
 repair and port buffers), and otherwise by its master. An excerpt of the
-release run R12 follows, with the top's figures for the top alone (each bank
+release run R13 follows, with the top's figures for the top alone (each bank
 is one macro there).
 
 =====================  ================  ================
 Vt                     ``kva_bank``      ``kva_top``
 =====================  ================  ================
-RVT                    29,382            126,021
-LVT                    1,729             9,369
-SLVT                   849 (2.66%)       6,478 (4.57%)
-SLVT without tap,      3.23% of 17,329   5.41% of 37,638
+RVT                    29,382            126,576
+LVT                    1,729             9,275
+SLVT                   849 (2.66%)       6,335 (4.46%)
+SLVT without tap,      3.23% of 17,329   5.18% of 37,965
 fill and decap
-SLVT by area           2.24%             4.02%
+SLVT by area           2.24%             3.96%
 =====================  ================  ================
 
 ======================  ==========  ============  ==========  ============
 Kind                    Bank cells  Bank (um2)    Top cells   Top (um2)
 ======================  ==========  ============  ==========  ============
 Flops                   2           0.8           6           2.3
-Scan flops              3,781       1,379.3       6,517       2,386.3
+Scan flops              3,781       1,379.3       6,517       2,386.4
 Clock gates             25          16.7          36          24.0
 Clock-tree buffers      198         29.4          624         94.4
-Hold and delay cells    3,780       237.9         4,829       296.4
-Repair buffers          1,352       99.9          11,277      916.7
+Hold and delay cells    3,780       237.9         5,079       311.6
+Repair buffers          1,352       99.9          11,354      924.9
 Tie cells               34          1.5           329         14.4
-Other logic             8,157       581.1         14,020      1,083.1
+Other logic             8,157       581.1         14,020      1,085.8
 Taps and end caps       2,202       64.2          7,820       228.0
-Fill and decap          12,429      886.6         96,410      21,215.0
+Fill and decap          12,429      886.6         96,401      21,188.8
 Macros                  6           7,724.6       9           49,947.7
 ======================  ==========  ============  ==========  ============
 

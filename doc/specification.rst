@@ -310,19 +310,19 @@ more is needed. Layout then adds scan-enable and port buffers, the clock
 trees, hold cells and repair buffers, which bring the engine to the
 requirements' total.
 
-The signed-off layout (release run R12) holds these counts:
+The signed-off layout (release run R13) holds these counts:
 
 =====================================  =========  ============  ===========
 Figure                                 Estimate   Synthesized   Placed
 =====================================  =========  ============  ===========
 ``kva_bank``, each                     22,000     12,042        17,329
-``kva_top`` without the banks          18,000     20,589        37,638
-Engine (four banks and the top)        106,000    68,757        106,954
+``kva_top`` without the banks          18,000     20,589        37,965
+Engine (four banks and the top)        106,000    68,757        107,281
 =====================================  =========  ============  ===========
 
 Placed counts leave out fill, decap and tap cells, as the sign-off command
 counts them. Of the bank's placed cells, 3,780 are hold and delay cells,
-and of the top's 11,277 are repair buffers on the buses between the banks,
+and of the top's 11,354 are repair buffers on the buses between the banks,
 the strip and the east column. The sign-off command's ``all_levels_cells``
 figure counts the synthesized logic of every level without buffers and tie
 cells, 68,723 (12,036 per bank and 20,579 at the top). Nothing was added to

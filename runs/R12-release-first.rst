@@ -1,5 +1,5 @@
-R12: release 1.0
-================
+R12: release run at the first release commit
+============================================
 
 Commit abd22e3. The repository was cloned afresh with an empty build folder
 and an empty ``HOME`` and built with ``make release``: ``make signoff``
@@ -51,6 +51,9 @@ Hot-set throughput         252 pairs per kcycle
 
 Every figure equals R10 and R11. ``make checks-fails`` then ran in the same
 checkout and every check refused its bad inputs.
+
+Its top hold slack of +2.6 ps, 2.4 ps under the flow's own margin of 5 ps,
+led to the change that R13 released (see R13).
 
 Not covered by the release: flat timing at TT, current density in the
 power straps (the kit gives no limit) and the four surviving mutants listed

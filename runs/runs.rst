@@ -24,6 +24,8 @@ R10    3c3d7a2     both       sign-off     -         -         -          -     
 R11    29b62a8     both       release      -         -         -          -         -          -              -
 R12    abd22e3     kva_bank   release      +114.4    0         +6.3       0         0          17,329         2,346
 R12    abd22e3     kva_top    release      +83.3     0         +2.6       0         0          37,638         4,817
+R13    86c5401     kva_bank   release      +114.4    0         +6.3       0         0          17,329         2,346
+R13    86c5401     kva_top    release      +90.1     0         +7.1       0         0          37,965         4,844
 =====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
 
 R06 moved the top's bump lattices and took its VDD drop from 2.38% to
@@ -35,10 +37,12 @@ R07, and every own check passed. R09 repeated that at the commit that moved
 the clock arrival reader, and R10 at the commit that made the hold repair
 one procedure, both with the same figures. R11 ran ``make release`` (the
 sign-off with its release bars, then the hand-off views) from a clean
-checkout and passed, and R12 repeated it as the release run of 1.0 after
+checkout and passed, and R12 repeated it after
 the floorplan check learnt to read routed wires. Both gave the figures of
-R10. R12's cell counts are placed cells without fill, decap and taps, and
-its area is their cell area, as the sign-off command counts them. R05 rebuilt both levels from a clean checkout with ``make signoff`` and
+R10. R13 is the release run of 1.0, after the top's hold margin was raised
+from 5 to 10 ps, which took its hold slack from +2.6 to +7.1 ps. The cell
+counts of R12 and R13 are placed cells without fill, decap and taps, and
+their area is those cells' area, as the sign-off command counts them. R05 rebuilt both levels from a clean checkout with ``make signoff`` and
 gave the figures and verdicts of R03 and R04. R03 and R04 take slack from the sign-off run (extracted parasitics, both
 corners, 5% derate); their cell counts are placed cells with fill left out
 for the bank and flow cells for the top. Synthesis slack in parentheses is the synthesizer's estimate of the layout,

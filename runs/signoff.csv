@@ -20,16 +20,16 @@ kva_top,bench_cycles,10977
 kva_top,bench_hotset_pairs_per_kcycle,252
 kva_top,bench_pairs_per_kcycle,2000
 kva_top,bench_random_pairs_per_kcycle,1499
-kva_top,cell_area_um2,4817.49
+kva_top,cell_area_um2,4843.72
 kva_top,core_area_um2,82961.7
 kva_top,die_area_um2,84270
 kva_top,excepted_endpoints,420
 kva_top,exceptions,18
-kva_top,hold_slack_ns,0.002571
+kva_top,hold_slack_ns,0.007063
 kva_top,max_delays_ns,11.111
 kva_top,period_ns,1.111
-kva_top,power_mw,188.807
-kva_top,setup_slack_ns,0.083305
+kva_top,power_mw,188.832
+kva_top,setup_slack_ns,0.090141
 kva_top,synth_cells,20589
 kva_top,timed_endpoints,29076
-kva_top,wire_length_um,381008
+kva_top,wire_length_um,381593
