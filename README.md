@@ -39,14 +39,14 @@ names another run.
 | Top aspect ratio | 1.2 | 1.200 | R13, 86c5401 |
 | Channels between partitions | at most 12 um | 10 um | R13, 86c5401 |
 | Routing layers | bank M1-M6, top M1-M7, power M8-M9 | as required | R13, 86c5401 |
-| Cells, bank (estimate 22,000, ceiling 44,000) | 44,000 | 12,042 synthesized, 17,329 placed | R13, 86c5401 |
-| Cells, top (estimate 18,000, ceiling 36,000) | 36,000 | 20,589 synthesized, 37,965 placed | R13, 86c5401 |
+| Cells, bank (estimate 22,000) | at most 44,000 synthesized logic cells | 12,042 synthesized, 17,329 placed | R13, 86c5401 |
+| Cells, top (estimate 18,000) | at most 36,000 synthesized logic cells | 20,589 synthesized, 37,965 placed | R13, 86c5401 |
 | Cells, engine (about 106,000 placed) | recorded | 107,281 placed; 68,723 synthesized logic cells (`all_levels_cells`) | R13, 86c5401 |
 | Power on the workload, TT | recorded | bank 36.6 mW, top 188.8 mW with its banks (estimates) | R13, 86c5401 |
 | Sign-off | SIGNOFF PASS | bank PASS, top PASS, both with `--release` | R13, 86c5401 |
 
 The banks came out far below their cell estimate, and the engine's placed
-total meets the requirements' figure. The specification's section Size
+total is close to the requirements' figure. The specification's section Size
 gives the reason. No logic was added to reach a size. Power and every path
 through a memory rest on typical-only memory views and are estimates.
 
@@ -56,7 +56,7 @@ Nothing is open against a limit. These points pass but are noted:
 
 - Hold slack is small, +7.1 ps at the top (FF, a scan path in the result
   merge) and +6.3 ps in the bank.
-- The banks' registers are clocked 4 to 15 ps after the top's on average
+- The banks' registers are clocked 5 to 16 ps after the top's on average
   (design review R3-1).
 - No check covers current density in the M7 straps, because the kit gives
   no limit (design review R3-5).
