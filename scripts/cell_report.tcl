@@ -397,22 +397,29 @@ puts $channel [format "SLVT share by area: %.2f%% of %.1f um2, %.2f%% of %.1f um
     $slvt_area_share $vt_area $logic_area_share $logic_area]
 puts $channel "The limit applies to the share of instances."
 puts $channel ""
-puts $channel "By kind, instances"
-puts $channel ""
-puts $channel [format "%-22s %10s %10s %10s %10s" Kind RVT LVT SLVT Total]
-dict for {kind label} $kind_labels {
+# Split one kind's figures into its Vt columns and their sum
+# Macros have no Vt, so their columns are dashes and only the sum counts.
+proc kind_row {figures kind number_format} {
     set row {}
     set sum 0
-    foreach vt [concat $vts none] {
-        set count [dict get $kind_counts $kind $vt]
+    foreach vt [concat $::vts none] {
+        set value [dict get $figures $kind $vt]
         if {$vt ne "none"} {
-            lappend row $count
+            lappend row [format $number_format $value]
         }
-        incr sum $count
+        set sum [expr {$sum + $value}]
     }
     if {$kind eq "macro"} {
         set row {- - -}
     }
+    return [list $row $sum]
+}
+
+puts $channel "By kind, instances"
+puts $channel ""
+puts $channel [format "%-22s %10s %10s %10s %10s" Kind RVT LVT SLVT Total]
+dict for {kind label} $kind_labels {
+    lassign [kind_row $kind_counts $kind %d] row sum
     puts $channel [format "%-22s %10s %10s %10s %10d" $label {*}$row $sum]
 }
 puts $channel [format "%-22s %10s %10s %10s %10d" Total [dict get $by_vt R] [dict get $by_vt L] [dict get $by_vt SL] $kind_total]
@@ -421,18 +428,7 @@ puts $channel "By kind, area in um2"
 puts $channel ""
 puts $channel [format "%-22s %10s %10s %10s %10s %8s" Kind RVT LVT SLVT Total Die]
 dict for {kind label} $kind_labels {
-    set row {}
-    set sum 0.0
-    foreach vt [concat $vts none] {
-        set area [dict get $kind_areas $kind $vt]
-        if {$vt ne "none"} {
-            lappend row [format %.1f $area]
-        }
-        set sum [expr {$sum + $area}]
-    }
-    if {$kind eq "macro"} {
-        set row {- - -}
-    }
+    lassign [kind_row $kind_areas $kind %.1f] row sum
     puts $channel [format "%-22s %10s %10s %10s %10.1f %8s" $label {*}$row $sum [share $sum $die_area]]
 }
 puts $channel [format "%-22s %10.1f %10.1f %10.1f %10.1f %8s" Total [dict get $area_by_vt R] [dict get $area_by_vt L] [dict get $area_by_vt SL] \
