@@ -1,0 +1,59 @@
+# Release 1.1 ECO: the patched sources, their synthesis and the ECO stage on the routed 1.0 top
+
+ECO_BUILD := $(BUILD)/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_START := $(BUILD)
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb models constraints lists tools design.json
+
+# Copy the sources and apply the patches
+# The copy's design file names the copy's RTL, bench and model, so that sign-off reads the patched files.
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(RTL_SOURCES) $(wildcard tb/*.sv) design.json tools/synth.tcl
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do echo "Applying $$patch"; patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	sed -i -e 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json
+	touch $@
+
+.PHONY: eco-src
+eco-src:
+	rm -f $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory $(ECO_SRC)/applied
+
+# Synthesize the patched top as the 1.0 top was
+$(ECO_BUILD)/kva_top/synth.v: $(ECO_SRC)/applied
+	mkdir -p $(@D)
+	SYNTH_VTS="$(SYNTH_VTS)" SYNTH_EFFORT="$(SYNTH_EFFORT)" BANK_LIB="$(BANK_LIB)" \
+	  $(GATESYN) $(ECO_SRC)/tools/synth.tcl kva_top $(@D) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -E '^(synth: |Note: \[FLOW-04[0-6]\])' $(@D)/synth.log
+
+# The bank is not patched, so the ECO build sees the 1.0 bank
+$(ECO_BUILD)/kva_bank:
+	mkdir -p $(ECO_BUILD)
+	ln -sfn ../kva_bank $@
+
+# ECO stage on the routed and extracted 1.0 top
+eco_run = DESIGN=$(1) PNR_BUILD_DIR=$(ECO_BUILD)/$(1) ECO_START_DIR=$(ECO_START)/$(1) ECO_NETLIST=$(2) \
+	$(LAYPNR) -threads $(PNR_THREADS) -log $(ECO_BUILD)/$(1)/$(3).log -exit flow/lib/$(3).tcl
+
+$(ECO_BUILD)/kva_top/final.odb: $(ECO_START)/kva_top/final.odb $(ECO_START)/kva_top/spef.done \
+  $(ECO_BUILD)/kva_top/synth.v flow/lib/eco.tcl flow/lib/eco_patch.tcl flow/kva_top/eco.tcl $(flow_library) | $(ECO_BUILD)/kva_bank
+	$(call eco_run,kva_top,$(ECO_BUILD)/kva_top/synth.v,eco)
+
+$(ECO_BUILD)/kva_top/spef.done: $(ECO_BUILD)/kva_top/final.odb flow/lib/spef.tcl
+	$(call eco_run,kva_top,,spef)
+	touch $@
+
+$(ECO_BUILD)/kva_top/final.gds: $(ECO_BUILD)/kva_top/final.odb $(ECO_START)/kva_bank/final.gds flow/lib/stream.py
+	$(STREAM_TOOL) -b -zz -r flow/lib/stream.py -rd design=kva_top -rd def=$(ECO_BUILD)/kva_top/final.def \
+	  -rd lefs="$(stream_lefs_kva_top)" -rd gds="$(ECO_START)/kva_bank/final.gds" -rd out=$@ > $(ECO_BUILD)/kva_top/stream.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/kva_top/stream.log; exit 1; }
+	tail -3 $(ECO_BUILD)/kva_top/stream.log
+
+# The bank needs nothing: the stage says so and writes no layout
+.PHONY: eco-kva_bank
+eco-kva_bank: $(ECO_START)/kva_bank/final.odb | $(ECO_BUILD)/kva_bank
+	mkdir -p $(ECO_BUILD)/reports
+	DESIGN=kva_bank PNR_BUILD_DIR=$(ECO_BUILD)/reports/kva_bank ECO_START_DIR=$(ECO_START)/kva_bank ECO_NETLIST= \
+	  $(LAYPNR) -threads $(PNR_THREADS) -exit flow/lib/eco.tcl
