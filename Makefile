@@ -6,6 +6,7 @@ SHELL := bash
 include tools/tools.mk
 include tools/flow.mk
 include tools/equiv.mk
+include tools/eco.mk
 
 .PHONY: place lists lists-check
 
@@ -28,9 +29,14 @@ LEVELS := kva_bank kva_top
 bench:
 	for level in $(LEVELS); do $(SIGNOFF_CMD) signoff/$$level.toml --only lock,design,bench || exit 1; done
 
-# Testbench with mutants
+# Testbench with coverage and mutants
 mutants:
-	for level in $(LEVELS); do $(SIGNOFF_CMD) signoff/$$level.toml --only lock,design,bench,mutants || exit 1; done
+	for level in $(LEVELS); do $(SIGNOFF_CMD) signoff/$$level.toml --only lock,design,bench,coverage,mutants || exit 1; done
+
+# The same on the ECO's patched sources
+.PHONY: eco-mutants
+eco-mutants: $(ECO_SRC)/applied
+	$(SIGNOFF_CMD) signoff/kva_top_eco.toml --only lock,design,bench,coverage,mutants
 
 # Constraints and taps: the bank on its placed DEF, the top on its synthesized netlist
 # The top is placed on the routed bank's views, which CI does not build.
@@ -42,6 +48,7 @@ early: $(PNR_BUILD)/kva_bank/2_place.odb $(BUILD)/kva_top/synth.v
 # its equivalence with the RTL, early sign-off runs and the floorplan and scan targets
 ci: lists-check
 	$(MAKE) mutants
+	$(MAKE) eco-mutants
 	$(MAKE) $(PNR_BUILD)/kva_bank/2_place.odb
 	$(MAKE) equiv-kva_bank
 	$(MAKE) early
@@ -150,16 +157,34 @@ checks:
 checks-fails:
 	$(MAKE) -k scan-sim-fails xcheck-fails cell-report-fails bank-targets-fails flat-timing-fails boundary-timing-fails pnr-check-final-fails
 
-# Rebuild both levels to GDS, sign each off in turn, then run the own checks
+# Own checks of the top on the ECO'd layout
+.PHONY: eco-checks
+eco-checks:
+	$(MAKE) -k scan-sim-kva_top xcheck-kva_top cell-report-kva_top flat-timing pnr-check-final-kva_top CHECK_STAGE=final \
+	  PNR_BUILD=$(ECO_BUILD) CHECKS_BUILD=$(ECO_BUILD)/checks FLAT_BUILD=$(ECO_BUILD)/flat XCHECK_RTL=$(ECO_SRC)/rtl
+
+# Three worst setup and hold paths of each level, mode and corner, from the sign-off reports
+.PHONY: worst-paths
+worst-paths:
+	tclsh scripts/worst_paths.tcl 3 $(BUILD)/signoff/kva_bank $(BUILD)/signoff/kva_top $(BUILD)/signoff/kva_top_eco \
+	  > $(BUILD)/worst_paths.rpt || { cat $(BUILD)/worst_paths.rpt; exit 1; }
+	cat $(BUILD)/worst_paths.rpt
+
+# Rebuild both levels to GDS and the ECO'd top, sign each off in turn, then run the own checks
 # The routed database also writes final.def and final.v beside it.
-SIGNOFF_FINAL_FILES ?= $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.odb $(PNR_BUILD)/$(level)/final.gds)
+SIGNOFF_FINAL_FILES ?= $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.odb $(PNR_BUILD)/$(level)/final.gds) \
+	$(ECO_BUILD)/kva_top/final.gds $(ECO_BUILD)/kva_top/spef.done
 
 .PHONY: signoff release
 signoff: $(SIGNOFF_FINAL_FILES)
 	status=0; \
 	$(SIGNOFF_CMD) signoff/kva_bank.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_CMD) signoff/kva_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_CMD) signoff/kva_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-kva_bank || status=1; \
+	$(MAKE) worst-paths || status=1; \
 	exit $$status
 
 # Release: the sign-off with its release bars, then the hand-off views
@@ -172,8 +197,9 @@ HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/$(level)/spef.done) \
-  $(PNR_BUILD)/kva_bank/kva_bank.lef
+  $(PNR_BUILD)/kva_bank/kva_bank.lef $(ECO_BUILD)/kva_top/final.gds $(ECO_BUILD)/kva_top/spef.done
 	$(MAKE) cell-report CHECK_STAGE=final
+	$(MAKE) cell-report-kva_top CHECK_STAGE=final PNR_BUILD=$(ECO_BUILD)
 	$(MAKE) boundary-timing
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
@@ -189,4 +215,9 @@ handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/
 	  $(PNR_BUILD)/kva_bank/kva_bank_tt.latency $(PNR_BUILD)/kva_bank/kva_bank_ff.latency $(HANDOFF)/
 	cp lists/approved_cells.txt lists/removed_cells.txt scripts/cell_list.tcl $(HANDOFF)/
 	cp $(BOUNDARY_BUILD)/boundary_timing.rpt $(HANDOFF)/
+	cp $(ECO_BUILD)/kva_top/final.gds $(HANDOFF)/kva_top_eco.gds
+	cp $(ECO_BUILD)/kva_top/final.v $(HANDOFF)/kva_top_eco.v
+	cp $(ECO_BUILD)/kva_top/kva_top.spef $(HANDOFF)/kva_top_eco.spef
+	cp $(ECO_BUILD)/kva_top/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_top_eco.rpt
+	cp $(ECO_BUILD)/kva_top/reports/eco_changes.rpt $(HANDOFF)/
 	ls -l $(HANDOFF)

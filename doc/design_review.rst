@@ -1,11 +1,13 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by
-reviewers who had no part in it, a second time later, and a third time
-for the clock balance of the banks and the M7 straps of the top. Each row gives the
-failing case, its severity, the fix now in the specification, and the test
-or run that covers it. Bench runs are named by their ``+test`` argument.
+The plan was read against the requirements before design work, in
+independent reads that started from the requirements and the plan alone
+and worked concrete cases through it. It was read again later, a third time
+for the clock balance of the banks and the M7 straps of the top, and once
+more for the change of release 1.1. Each row gives the failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. Bench runs are named by their ``+test`` argument.
 
 First review
 ------------

@@ -129,11 +129,14 @@ Address    Name                    Access  Function
 0x12       ``PAIRS_ACCEPTED``      RO      pairs moved on both ingress streams
 0x13       ``PAIRS_SPILLED``       RO      words moved on the spill stream
 0x14       ``ENTRIES_EMITTED``     RO      words moved on the emit stream
+0x15       ``INGRESS_STALLS``      RO      ``clk`` cycles in which a stream is
+                                           refused (release 1.1 on)
 =========  ======================  ======  =========================================
 
 Unused bits and other addresses read as zero, and writes to them are
-acknowledged and have no effect. The three counters wrap at 2^32 and are
-cleared by ``rst_n``.
+acknowledged and have no effect. The four counters wrap at 2^32 and are
+cleared by ``rst_n``. Release 1.0 has no ``INGRESS_STALLS``, so 0x15 reads
+as zero there.
 
 The core serves a request only while the synchronized request is high and
 its own acknowledge is low. Reads are served during initialization, so
@@ -152,6 +155,20 @@ its own acknowledge is low. Reads are served during initialization, so
   empty, and then writes the seed only if the engine is empty and no sweep
   runs. Otherwise the write is refused. ``STATUS[3]`` shows whether the last
   ``HASH_SEED`` write was refused. The write is acknowledged either way.
+
+``INGRESS_STALLS``
+  Counts the ``clk`` cycles in which at least one stream holds
+  ``pairN_valid`` high while its ``pairN_ready`` is low. The switch's
+  software reads it to see when skewed keys throttle the ingress, and can
+  then choose a new ``HASH_SEED``. Number the rising ``clk`` edges after ``rst_n`` rises E1,
+  E2 and so on, E1 being the first edge at which the core's reset
+  synchronizer sees ``rst_n`` high, and call the cycle from edge Ek to
+  Ek+1 cycle k. Cycle 2 is the first cycle that counts. The ports show
+  ``pairN_ready`` low in cycle 1 and before, but those cycles never count,
+  because the counter's clear and ``pairN_ready`` both follow the
+  synchronized reset. A read returns every stall cycle that ended before
+  ``reg_req`` rose and none after ``reg_ack`` is seen (see Where requests
+  meet).
 
 ``STATUS``
   [0] is high from ``rst_n`` until every bank has cleared its table.
@@ -279,6 +296,12 @@ Results of two banks for one queue             order free
 ``HASH_SEED`` write with pairs held            refused
 Register read and counter update, one cycle    the read returns the value
                                                before the update
+``INGRESS_STALLS`` read while a stream stalls  a count from the stall cycles
+                                               before ``reg_req`` rose to
+                                               those before ``reg_ack`` is
+                                               seen, and exactly the count
+                                               at ``reg_req`` if no stream
+                                               stalls until ``reg_ack``
 =============================================  ===============================
 
 Resets

@@ -1,6 +1,6 @@
 # Bank ECO
 
-# Not written yet: no stage sources this file, and it stops if sourced.
-# It will hold changes made on the frozen bank database after sign-off,
-# each applied to a copy of that database so that the flow still rebuilds it.
-error "the bank ECO stage is not written yet"
+# Release 1.1 changes nothing in the bank
+set eco_patched 0
+set eco_changed_registers {}
+set eco_skew_budget 30.0

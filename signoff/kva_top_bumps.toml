@@ -1,0 +1,657 @@
+# Supply bumps on M9 at a 50 um pitch for each rail, each a 16 um pad over the straps of its rail,
+# written by flow/lib/bumps.tcl (make pnr-bumps)
+[power]
+sources.VDD = [
+  ["M9", 29.080, 17.000],
+  ["M9", 29.080, 21.000],
+  ["M9", 29.080, 25.000],
+  ["M9", 29.080, 29.000],
+  ["M9", 29.080, 33.000],
+  ["M9", 39.080, 17.000],
+  ["M9", 39.080, 21.000],
+  ["M9", 39.080, 25.000],
+  ["M9", 39.080, 29.000],
+  ["M9", 39.080, 33.000],
+  ["M9", 29.080, 67.000],
+  ["M9", 29.080, 71.000],
+  ["M9", 29.080, 75.000],
+  ["M9", 29.080, 79.000],
+  ["M9", 29.080, 83.000],
+  ["M9", 39.080, 67.000],
+  ["M9", 39.080, 71.000],
+  ["M9", 39.080, 75.000],
+  ["M9", 39.080, 79.000],
+  ["M9", 39.080, 83.000],
+  ["M9", 29.080, 117.000],
+  ["M9", 29.080, 121.000],
+  ["M9", 29.080, 125.000],
+  ["M9", 29.080, 129.000],
+  ["M9", 29.080, 133.000],
+  ["M9", 39.080, 117.000],
+  ["M9", 39.080, 121.000],
+  ["M9", 39.080, 125.000],
+  ["M9", 39.080, 129.000],
+  ["M9", 39.080, 133.000],
+  ["M9", 29.080, 167.000],
+  ["M9", 29.080, 171.000],
+  ["M9", 29.080, 175.000],
+  ["M9", 29.080, 179.000],
+  ["M9", 29.080, 183.000],
+  ["M9", 39.080, 167.000],
+  ["M9", 39.080, 171.000],
+  ["M9", 39.080, 175.000],
+  ["M9", 39.080, 179.000],
+  ["M9", 39.080, 183.000],
+  ["M9", 29.080, 217.000],
+  ["M9", 29.080, 221.000],
+  ["M9", 29.080, 225.000],
+  ["M9", 29.080, 229.000],
+  ["M9", 29.080, 233.000],
+  ["M9", 39.080, 217.000],
+  ["M9", 39.080, 221.000],
+  ["M9", 39.080, 225.000],
+  ["M9", 39.080, 229.000],
+  ["M9", 39.080, 233.000],
+  ["M9", 79.080, 17.000],
+  ["M9", 79.080, 21.000],
+  ["M9", 79.080, 25.000],
+  ["M9", 79.080, 29.000],
+  ["M9", 79.080, 33.000],
+  ["M9", 89.080, 17.000],
+  ["M9", 89.080, 21.000],
+  ["M9", 89.080, 25.000],
+  ["M9", 89.080, 29.000],
+  ["M9", 89.080, 33.000],
+  ["M9", 79.080, 67.000],
+  ["M9", 79.080, 71.000],
+  ["M9", 79.080, 75.000],
+  ["M9", 79.080, 79.000],
+  ["M9", 79.080, 83.000],
+  ["M9", 89.080, 67.000],
+  ["M9", 89.080, 71.000],
+  ["M9", 89.080, 75.000],
+  ["M9", 89.080, 79.000],
+  ["M9", 89.080, 83.000],
+  ["M9", 79.080, 117.000],
+  ["M9", 79.080, 121.000],
+  ["M9", 79.080, 125.000],
+  ["M9", 79.080, 129.000],
+  ["M9", 79.080, 133.000],
+  ["M9", 89.080, 117.000],
+  ["M9", 89.080, 121.000],
+  ["M9", 89.080, 125.000],
+  ["M9", 89.080, 129.000],
+  ["M9", 89.080, 133.000],
+  ["M9", 79.080, 167.000],
+  ["M9", 79.080, 171.000],
+  ["M9", 79.080, 175.000],
+  ["M9", 79.080, 179.000],
+  ["M9", 79.080, 183.000],
+  ["M9", 89.080, 167.000],
+  ["M9", 89.080, 171.000],
+  ["M9", 89.080, 175.000],
+  ["M9", 89.080, 179.000],
+  ["M9", 89.080, 183.000],
+  ["M9", 79.080, 217.000],
+  ["M9", 79.080, 221.000],
+  ["M9", 79.080, 225.000],
+  ["M9", 79.080, 229.000],
+  ["M9", 79.080, 233.000],
+  ["M9", 89.080, 217.000],
+  ["M9", 89.080, 221.000],
+  ["M9", 89.080, 225.000],
+  ["M9", 89.080, 229.000],
+  ["M9", 89.080, 233.000],
+  ["M9", 129.080, 17.000],
+  ["M9", 129.080, 21.000],
+  ["M9", 129.080, 25.000],
+  ["M9", 129.080, 29.000],
+  ["M9", 129.080, 33.000],
+  ["M9", 139.080, 17.000],
+  ["M9", 139.080, 21.000],
+  ["M9", 139.080, 25.000],
+  ["M9", 139.080, 29.000],
+  ["M9", 139.080, 33.000],
+  ["M9", 129.080, 67.000],
+  ["M9", 129.080, 71.000],
+  ["M9", 129.080, 75.000],
+  ["M9", 129.080, 79.000],
+  ["M9", 129.080, 83.000],
+  ["M9", 139.080, 67.000],
+  ["M9", 139.080, 71.000],
+  ["M9", 139.080, 75.000],
+  ["M9", 139.080, 79.000],
+  ["M9", 139.080, 83.000],
+  ["M9", 129.080, 117.000],
+  ["M9", 129.080, 121.000],
+  ["M9", 129.080, 125.000],
+  ["M9", 129.080, 129.000],
+  ["M9", 129.080, 133.000],
+  ["M9", 139.080, 117.000],
+  ["M9", 139.080, 121.000],
+  ["M9", 139.080, 125.000],
+  ["M9", 139.080, 129.000],
+  ["M9", 139.080, 133.000],
+  ["M9", 129.080, 167.000],
+  ["M9", 129.080, 171.000],
+  ["M9", 129.080, 175.000],
+  ["M9", 129.080, 179.000],
+  ["M9", 129.080, 183.000],
+  ["M9", 139.080, 167.000],
+  ["M9", 139.080, 171.000],
+  ["M9", 139.080, 175.000],
+  ["M9", 139.080, 179.000],
+  ["M9", 139.080, 183.000],
+  ["M9", 129.080, 217.000],
+  ["M9", 129.080, 221.000],
+  ["M9", 129.080, 225.000],
+  ["M9", 129.080, 229.000],
+  ["M9", 129.080, 233.000],
+  ["M9", 139.080, 217.000],
+  ["M9", 139.080, 221.000],
+  ["M9", 139.080, 225.000],
+  ["M9", 139.080, 229.000],
+  ["M9", 139.080, 233.000],
+  ["M9", 179.080, 17.000],
+  ["M9", 179.080, 21.000],
+  ["M9", 179.080, 25.000],
+  ["M9", 179.080, 29.000],
+  ["M9", 179.080, 33.000],
+  ["M9", 189.080, 17.000],
+  ["M9", 189.080, 21.000],
+  ["M9", 189.080, 25.000],
+  ["M9", 189.080, 29.000],
+  ["M9", 189.080, 33.000],
+  ["M9", 179.080, 67.000],
+  ["M9", 179.080, 71.000],
+  ["M9", 179.080, 75.000],
+  ["M9", 179.080, 79.000],
+  ["M9", 179.080, 83.000],
+  ["M9", 189.080, 67.000],
+  ["M9", 189.080, 71.000],
+  ["M9", 189.080, 75.000],
+  ["M9", 189.080, 79.000],
+  ["M9", 189.080, 83.000],
+  ["M9", 179.080, 117.000],
+  ["M9", 179.080, 121.000],
+  ["M9", 179.080, 125.000],
+  ["M9", 179.080, 129.000],
+  ["M9", 179.080, 133.000],
+  ["M9", 189.080, 117.000],
+  ["M9", 189.080, 121.000],
+  ["M9", 189.080, 125.000],
+  ["M9", 189.080, 129.000],
+  ["M9", 189.080, 133.000],
+  ["M9", 179.080, 167.000],
+  ["M9", 179.080, 171.000],
+  ["M9", 179.080, 175.000],
+  ["M9", 179.080, 179.000],
+  ["M9", 179.080, 183.000],
+  ["M9", 189.080, 167.000],
+  ["M9", 189.080, 171.000],
+  ["M9", 189.080, 175.000],
+  ["M9", 189.080, 179.000],
+  ["M9", 189.080, 183.000],
+  ["M9", 179.080, 217.000],
+  ["M9", 179.080, 221.000],
+  ["M9", 179.080, 225.000],
+  ["M9", 179.080, 229.000],
+  ["M9", 179.080, 233.000],
+  ["M9", 189.080, 217.000],
+  ["M9", 189.080, 221.000],
+  ["M9", 189.080, 225.000],
+  ["M9", 189.080, 229.000],
+  ["M9", 189.080, 233.000],
+  ["M9", 229.080, 17.000],
+  ["M9", 229.080, 21.000],
+  ["M9", 229.080, 25.000],
+  ["M9", 229.080, 29.000],
+  ["M9", 229.080, 33.000],
+  ["M9", 239.080, 17.000],
+  ["M9", 239.080, 21.000],
+  ["M9", 239.080, 25.000],
+  ["M9", 239.080, 29.000],
+  ["M9", 239.080, 33.000],
+  ["M9", 229.080, 67.000],
+  ["M9", 229.080, 71.000],
+  ["M9", 229.080, 75.000],
+  ["M9", 229.080, 79.000],
+  ["M9", 229.080, 83.000],
+  ["M9", 239.080, 67.000],
+  ["M9", 239.080, 71.000],
+  ["M9", 239.080, 75.000],
+  ["M9", 239.080, 79.000],
+  ["M9", 239.080, 83.000],
+  ["M9", 229.080, 117.000],
+  ["M9", 229.080, 121.000],
+  ["M9", 229.080, 125.000],
+  ["M9", 229.080, 129.000],
+  ["M9", 229.080, 133.000],
+  ["M9", 239.080, 117.000],
+  ["M9", 239.080, 121.000],
+  ["M9", 239.080, 125.000],
+  ["M9", 239.080, 129.000],
+  ["M9", 239.080, 133.000],
+  ["M9", 229.080, 167.000],
+  ["M9", 229.080, 171.000],
+  ["M9", 229.080, 175.000],
+  ["M9", 229.080, 179.000],
+  ["M9", 229.080, 183.000],
+  ["M9", 239.080, 167.000],
+  ["M9", 239.080, 171.000],
+  ["M9", 239.080, 175.000],
+  ["M9", 239.080, 179.000],
+  ["M9", 239.080, 183.000],
+  ["M9", 229.080, 217.000],
+  ["M9", 229.080, 221.000],
+  ["M9", 229.080, 225.000],
+  ["M9", 229.080, 229.000],
+  ["M9", 229.080, 233.000],
+  ["M9", 239.080, 217.000],
+  ["M9", 239.080, 221.000],
+  ["M9", 239.080, 225.000],
+  ["M9", 239.080, 229.000],
+  ["M9", 239.080, 233.000],
+  ["M9", 279.080, 17.000],
+  ["M9", 279.080, 21.000],
+  ["M9", 279.080, 25.000],
+  ["M9", 279.080, 29.000],
+  ["M9", 279.080, 33.000],
+  ["M9", 289.080, 17.000],
+  ["M9", 289.080, 21.000],
+  ["M9", 289.080, 25.000],
+  ["M9", 289.080, 29.000],
+  ["M9", 289.080, 33.000],
+  ["M9", 279.080, 67.000],
+  ["M9", 279.080, 71.000],
+  ["M9", 279.080, 75.000],
+  ["M9", 279.080, 79.000],
+  ["M9", 279.080, 83.000],
+  ["M9", 289.080, 67.000],
+  ["M9", 289.080, 71.000],
+  ["M9", 289.080, 75.000],
+  ["M9", 289.080, 79.000],
+  ["M9", 289.080, 83.000],
+  ["M9", 279.080, 117.000],
+  ["M9", 279.080, 121.000],
+  ["M9", 279.080, 125.000],
+  ["M9", 279.080, 129.000],
+  ["M9", 279.080, 133.000],
+  ["M9", 289.080, 117.000],
+  ["M9", 289.080, 121.000],
+  ["M9", 289.080, 125.000],
+  ["M9", 289.080, 129.000],
+  ["M9", 289.080, 133.000],
+  ["M9", 279.080, 167.000],
+  ["M9", 279.080, 171.000],
+  ["M9", 279.080, 175.000],
+  ["M9", 279.080, 179.000],
+  ["M9", 279.080, 183.000],
+  ["M9", 289.080, 167.000],
+  ["M9", 289.080, 171.000],
+  ["M9", 289.080, 175.000],
+  ["M9", 289.080, 179.000],
+  ["M9", 289.080, 183.000],
+  ["M9", 279.080, 217.000],
+  ["M9", 279.080, 221.000],
+  ["M9", 279.080, 225.000],
+  ["M9", 279.080, 229.000],
+  ["M9", 279.080, 233.000],
+  ["M9", 289.080, 217.000],
+  ["M9", 289.080, 221.000],
+  ["M9", 289.080, 225.000],
+  ["M9", 289.080, 229.000],
+  ["M9", 289.080, 233.000],
+]
+sources.VSS = [
+  ["M9", 6.080, 42.000],
+  ["M9", 6.080, 46.000],
+  ["M9", 6.080, 50.000],
+  ["M9", 6.080, 54.000],
+  ["M9", 6.080, 58.000],
+  ["M9", 16.080, 42.000],
+  ["M9", 16.080, 46.000],
+  ["M9", 16.080, 50.000],
+  ["M9", 16.080, 54.000],
+  ["M9", 16.080, 58.000],
+  ["M9", 6.080, 92.000],
+  ["M9", 6.080, 96.000],
+  ["M9", 6.080, 100.000],
+  ["M9", 6.080, 104.000],
+  ["M9", 6.080, 108.000],
+  ["M9", 16.080, 92.000],
+  ["M9", 16.080, 96.000],
+  ["M9", 16.080, 100.000],
+  ["M9", 16.080, 104.000],
+  ["M9", 16.080, 108.000],
+  ["M9", 6.080, 142.000],
+  ["M9", 6.080, 146.000],
+  ["M9", 6.080, 150.000],
+  ["M9", 6.080, 154.000],
+  ["M9", 6.080, 158.000],
+  ["M9", 16.080, 142.000],
+  ["M9", 16.080, 146.000],
+  ["M9", 16.080, 150.000],
+  ["M9", 16.080, 154.000],
+  ["M9", 16.080, 158.000],
+  ["M9", 6.080, 192.000],
+  ["M9", 6.080, 196.000],
+  ["M9", 6.080, 200.000],
+  ["M9", 6.080, 204.000],
+  ["M9", 6.080, 208.000],
+  ["M9", 16.080, 192.000],
+  ["M9", 16.080, 196.000],
+  ["M9", 16.080, 200.000],
+  ["M9", 16.080, 204.000],
+  ["M9", 16.080, 208.000],
+  ["M9", 6.080, 242.000],
+  ["M9", 6.080, 246.000],
+  ["M9", 6.080, 250.000],
+  ["M9", 6.080, 254.000],
+  ["M9", 6.080, 258.000],
+  ["M9", 16.080, 242.000],
+  ["M9", 16.080, 246.000],
+  ["M9", 16.080, 250.000],
+  ["M9", 16.080, 254.000],
+  ["M9", 16.080, 258.000],
+  ["M9", 56.080, 42.000],
+  ["M9", 56.080, 46.000],
+  ["M9", 56.080, 50.000],
+  ["M9", 56.080, 54.000],
+  ["M9", 56.080, 58.000],
+  ["M9", 66.080, 42.000],
+  ["M9", 66.080, 46.000],
+  ["M9", 66.080, 50.000],
+  ["M9", 66.080, 54.000],
+  ["M9", 66.080, 58.000],
+  ["M9", 56.080, 92.000],
+  ["M9", 56.080, 96.000],
+  ["M9", 56.080, 100.000],
+  ["M9", 56.080, 104.000],
+  ["M9", 56.080, 108.000],
+  ["M9", 66.080, 92.000],
+  ["M9", 66.080, 96.000],
+  ["M9", 66.080, 100.000],
+  ["M9", 66.080, 104.000],
+  ["M9", 66.080, 108.000],
+  ["M9", 56.080, 142.000],
+  ["M9", 56.080, 146.000],
+  ["M9", 56.080, 150.000],
+  ["M9", 56.080, 154.000],
+  ["M9", 56.080, 158.000],
+  ["M9", 66.080, 142.000],
+  ["M9", 66.080, 146.000],
+  ["M9", 66.080, 150.000],
+  ["M9", 66.080, 154.000],
+  ["M9", 66.080, 158.000],
+  ["M9", 56.080, 192.000],
+  ["M9", 56.080, 196.000],
+  ["M9", 56.080, 200.000],
+  ["M9", 56.080, 204.000],
+  ["M9", 56.080, 208.000],
+  ["M9", 66.080, 192.000],
+  ["M9", 66.080, 196.000],
+  ["M9", 66.080, 200.000],
+  ["M9", 66.080, 204.000],
+  ["M9", 66.080, 208.000],
+  ["M9", 56.080, 242.000],
+  ["M9", 56.080, 246.000],
+  ["M9", 56.080, 250.000],
+  ["M9", 56.080, 254.000],
+  ["M9", 56.080, 258.000],
+  ["M9", 66.080, 242.000],
+  ["M9", 66.080, 246.000],
+  ["M9", 66.080, 250.000],
+  ["M9", 66.080, 254.000],
+  ["M9", 66.080, 258.000],
+  ["M9", 106.080, 42.000],
+  ["M9", 106.080, 46.000],
+  ["M9", 106.080, 50.000],
+  ["M9", 106.080, 54.000],
+  ["M9", 106.080, 58.000],
+  ["M9", 116.080, 42.000],
+  ["M9", 116.080, 46.000],
+  ["M9", 116.080, 50.000],
+  ["M9", 116.080, 54.000],
+  ["M9", 116.080, 58.000],
+  ["M9", 106.080, 92.000],
+  ["M9", 106.080, 96.000],
+  ["M9", 106.080, 100.000],
+  ["M9", 106.080, 104.000],
+  ["M9", 106.080, 108.000],
+  ["M9", 116.080, 92.000],
+  ["M9", 116.080, 96.000],
+  ["M9", 116.080, 100.000],
+  ["M9", 116.080, 104.000],
+  ["M9", 116.080, 108.000],
+  ["M9", 106.080, 142.000],
+  ["M9", 106.080, 146.000],
+  ["M9", 106.080, 150.000],
+  ["M9", 106.080, 154.000],
+  ["M9", 106.080, 158.000],
+  ["M9", 116.080, 142.000],
+  ["M9", 116.080, 146.000],
+  ["M9", 116.080, 150.000],
+  ["M9", 116.080, 154.000],
+  ["M9", 116.080, 158.000],
+  ["M9", 106.080, 192.000],
+  ["M9", 106.080, 196.000],
+  ["M9", 106.080, 200.000],
+  ["M9", 106.080, 204.000],
+  ["M9", 106.080, 208.000],
+  ["M9", 116.080, 192.000],
+  ["M9", 116.080, 196.000],
+  ["M9", 116.080, 200.000],
+  ["M9", 116.080, 204.000],
+  ["M9", 116.080, 208.000],
+  ["M9", 106.080, 242.000],
+  ["M9", 106.080, 246.000],
+  ["M9", 106.080, 250.000],
+  ["M9", 106.080, 254.000],
+  ["M9", 106.080, 258.000],
+  ["M9", 116.080, 242.000],
+  ["M9", 116.080, 246.000],
+  ["M9", 116.080, 250.000],
+  ["M9", 116.080, 254.000],
+  ["M9", 116.080, 258.000],
+  ["M9", 156.080, 42.000],
+  ["M9", 156.080, 46.000],
+  ["M9", 156.080, 50.000],
+  ["M9", 156.080, 54.000],
+  ["M9", 156.080, 58.000],
+  ["M9", 166.080, 42.000],
+  ["M9", 166.080, 46.000],
+  ["M9", 166.080, 50.000],
+  ["M9", 166.080, 54.000],
+  ["M9", 166.080, 58.000],
+  ["M9", 156.080, 92.000],
+  ["M9", 156.080, 96.000],
+  ["M9", 156.080, 100.000],
+  ["M9", 156.080, 104.000],
+  ["M9", 156.080, 108.000],
+  ["M9", 166.080, 92.000],
+  ["M9", 166.080, 96.000],
+  ["M9", 166.080, 100.000],
+  ["M9", 166.080, 104.000],
+  ["M9", 166.080, 108.000],
+  ["M9", 156.080, 142.000],
+  ["M9", 156.080, 146.000],
+  ["M9", 156.080, 150.000],
+  ["M9", 156.080, 154.000],
+  ["M9", 156.080, 158.000],
+  ["M9", 166.080, 142.000],
+  ["M9", 166.080, 146.000],
+  ["M9", 166.080, 150.000],
+  ["M9", 166.080, 154.000],
+  ["M9", 166.080, 158.000],
+  ["M9", 156.080, 192.000],
+  ["M9", 156.080, 196.000],
+  ["M9", 156.080, 200.000],
+  ["M9", 156.080, 204.000],
+  ["M9", 156.080, 208.000],
+  ["M9", 166.080, 192.000],
+  ["M9", 166.080, 196.000],
+  ["M9", 166.080, 200.000],
+  ["M9", 166.080, 204.000],
+  ["M9", 166.080, 208.000],
+  ["M9", 156.080, 242.000],
+  ["M9", 156.080, 246.000],
+  ["M9", 156.080, 250.000],
+  ["M9", 156.080, 254.000],
+  ["M9", 156.080, 258.000],
+  ["M9", 166.080, 242.000],
+  ["M9", 166.080, 246.000],
+  ["M9", 166.080, 250.000],
+  ["M9", 166.080, 254.000],
+  ["M9", 166.080, 258.000],
+  ["M9", 206.080, 42.000],
+  ["M9", 206.080, 46.000],
+  ["M9", 206.080, 50.000],
+  ["M9", 206.080, 54.000],
+  ["M9", 206.080, 58.000],
+  ["M9", 216.080, 42.000],
+  ["M9", 216.080, 46.000],
+  ["M9", 216.080, 50.000],
+  ["M9", 216.080, 54.000],
+  ["M9", 216.080, 58.000],
+  ["M9", 206.080, 92.000],
+  ["M9", 206.080, 96.000],
+  ["M9", 206.080, 100.000],
+  ["M9", 206.080, 104.000],
+  ["M9", 206.080, 108.000],
+  ["M9", 216.080, 92.000],
+  ["M9", 216.080, 96.000],
+  ["M9", 216.080, 100.000],
+  ["M9", 216.080, 104.000],
+  ["M9", 216.080, 108.000],
+  ["M9", 206.080, 142.000],
+  ["M9", 206.080, 146.000],
+  ["M9", 206.080, 150.000],
+  ["M9", 206.080, 154.000],
+  ["M9", 206.080, 158.000],
+  ["M9", 216.080, 142.000],
+  ["M9", 216.080, 146.000],
+  ["M9", 216.080, 150.000],
+  ["M9", 216.080, 154.000],
+  ["M9", 216.080, 158.000],
+  ["M9", 206.080, 192.000],
+  ["M9", 206.080, 196.000],
+  ["M9", 206.080, 200.000],
+  ["M9", 206.080, 204.000],
+  ["M9", 206.080, 208.000],
+  ["M9", 216.080, 192.000],
+  ["M9", 216.080, 196.000],
+  ["M9", 216.080, 200.000],
+  ["M9", 216.080, 204.000],
+  ["M9", 216.080, 208.000],
+  ["M9", 206.080, 242.000],
+  ["M9", 206.080, 246.000],
+  ["M9", 206.080, 250.000],
+  ["M9", 206.080, 254.000],
+  ["M9", 206.080, 258.000],
+  ["M9", 216.080, 242.000],
+  ["M9", 216.080, 246.000],
+  ["M9", 216.080, 250.000],
+  ["M9", 216.080, 254.000],
+  ["M9", 216.080, 258.000],
+  ["M9", 256.080, 42.000],
+  ["M9", 256.080, 46.000],
+  ["M9", 256.080, 50.000],
+  ["M9", 256.080, 54.000],
+  ["M9", 256.080, 58.000],
+  ["M9", 266.080, 42.000],
+  ["M9", 266.080, 46.000],
+  ["M9", 266.080, 50.000],
+  ["M9", 266.080, 54.000],
+  ["M9", 266.080, 58.000],
+  ["M9", 256.080, 92.000],
+  ["M9", 256.080, 96.000],
+  ["M9", 256.080, 100.000],
+  ["M9", 256.080, 104.000],
+  ["M9", 256.080, 108.000],
+  ["M9", 266.080, 92.000],
+  ["M9", 266.080, 96.000],
+  ["M9", 266.080, 100.000],
+  ["M9", 266.080, 104.000],
+  ["M9", 266.080, 108.000],
+  ["M9", 256.080, 142.000],
+  ["M9", 256.080, 146.000],
+  ["M9", 256.080, 150.000],
+  ["M9", 256.080, 154.000],
+  ["M9", 256.080, 158.000],
+  ["M9", 266.080, 142.000],
+  ["M9", 266.080, 146.000],
+  ["M9", 266.080, 150.000],
+  ["M9", 266.080, 154.000],
+  ["M9", 266.080, 158.000],
+  ["M9", 256.080, 192.000],
+  ["M9", 256.080, 196.000],
+  ["M9", 256.080, 200.000],
+  ["M9", 256.080, 204.000],
+  ["M9", 256.080, 208.000],
+  ["M9", 266.080, 192.000],
+  ["M9", 266.080, 196.000],
+  ["M9", 266.080, 200.000],
+  ["M9", 266.080, 204.000],
+  ["M9", 266.080, 208.000],
+  ["M9", 256.080, 242.000],
+  ["M9", 256.080, 246.000],
+  ["M9", 256.080, 250.000],
+  ["M9", 256.080, 254.000],
+  ["M9", 256.080, 258.000],
+  ["M9", 266.080, 242.000],
+  ["M9", 266.080, 246.000],
+  ["M9", 266.080, 250.000],
+  ["M9", 266.080, 254.000],
+  ["M9", 266.080, 258.000],
+  ["M9", 306.080, 42.000],
+  ["M9", 306.080, 46.000],
+  ["M9", 306.080, 50.000],
+  ["M9", 306.080, 54.000],
+  ["M9", 306.080, 58.000],
+  ["M9", 316.080, 42.000],
+  ["M9", 316.080, 46.000],
+  ["M9", 316.080, 50.000],
+  ["M9", 316.080, 54.000],
+  ["M9", 316.080, 58.000],
+  ["M9", 306.080, 92.000],
+  ["M9", 306.080, 96.000],
+  ["M9", 306.080, 100.000],
+  ["M9", 306.080, 104.000],
+  ["M9", 306.080, 108.000],
+  ["M9", 316.080, 92.000],
+  ["M9", 316.080, 96.000],
+  ["M9", 316.080, 100.000],
+  ["M9", 316.080, 104.000],
+  ["M9", 316.080, 108.000],
+  ["M9", 306.080, 142.000],
+  ["M9", 306.080, 146.000],
+  ["M9", 306.080, 150.000],
+  ["M9", 306.080, 154.000],
+  ["M9", 306.080, 158.000],
+  ["M9", 316.080, 142.000],
+  ["M9", 316.080, 146.000],
+  ["M9", 316.080, 150.000],
+  ["M9", 316.080, 154.000],
+  ["M9", 316.080, 158.000],
+  ["M9", 306.080, 192.000],
+  ["M9", 306.080, 196.000],
+  ["M9", 306.080, 200.000],
+  ["M9", 306.080, 204.000],
+  ["M9", 306.080, 208.000],
+  ["M9", 316.080, 192.000],
+  ["M9", 316.080, 196.000],
+  ["M9", 316.080, 200.000],
+  ["M9", 316.080, 204.000],
+  ["M9", 316.080, 208.000],
+  ["M9", 306.080, 242.000],
+  ["M9", 306.080, 246.000],
+  ["M9", 306.080, 250.000],
+  ["M9", 306.080, 254.000],
+  ["M9", 306.080, 258.000],
+  ["M9", 316.080, 242.000],
+  ["M9", 316.080, 246.000],
+  ["M9", 316.080, 250.000],
+  ["M9", 316.080, 254.000],
+  ["M9", 316.080, 258.000],
+]
