@@ -58,6 +58,21 @@ xcheck-kva_bank xcheck-kva_top: xcheck-%:
 	then echo "PASS: no unknown control output of $* after reset"; \
 	else echo "FAIL: unknown-output check of $*, simulator exit $$status"; exit 1; fi
 
+# The same run on the routed top netlist with the bank's, from unknown state
+xcheck_netlist_files = $(CHECK_CELL_MODELS) $(wildcard models/*.sv) $(CHECK_NETLIST_kva_bank) $(CHECK_NETLIST_kva_top) \
+	tests/xcheck/kva_top_xcheck_tb.sv
+
+.PHONY: xcheck-netlist-kva_top
+xcheck-netlist-kva_top: $(CHECK_CELL_MODELS)
+	@mkdir -p $(CHECKS_BUILD)/xcheck_netlist_kva_top
+	printf '%s\n' $(abspath $(xcheck_netlist_files)) > $(CHECKS_BUILD)/xcheck_netlist_kva_top/files.f
+	$(SIMULATE) $(abspath $(CHECKS_BUILD)/xcheck_netlist_kva_top/files.f) kva_top_xcheck_tb \
+	  $(abspath $(CHECKS_BUILD)/xcheck_netlist_kva_top) $(SIM_SEED) -nospecify \
+	  > $(CHECKS_BUILD)/xcheck_netlist_kva_top/sim.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/xcheck_netlist_kva_top/sim.log; \
+	if test $$status -eq 0 && grep -q '^XCHECK PASS' $(CHECKS_BUILD)/xcheck_netlist_kva_top/sim.log; \
+	then echo "PASS: no unknown control output of the kva_top netlist after reset ($(CHECK_NETLIST_kva_top))"; \
+	else echo "FAIL: unknown-output check of the kva_top netlist, simulator exit $$status"; exit 1; fi
+
 # The check must fail on a top whose spill queue valid has no reset
 xcheck-fails:
 	@mkdir -p $(CHECKS_BUILD)/cases
