@@ -160,7 +160,7 @@ checks-fails:
 # Own checks of the top on the ECO'd layout
 .PHONY: eco-checks
 eco-checks:
-	$(MAKE) -k scan-sim-kva_top xcheck-kva_top cell-report-kva_top flat-timing pnr-check-final-kva_top CHECK_STAGE=final \
+	$(MAKE) -k scan-sim-kva_top xcheck-kva_top xcheck-netlist-kva_top cell-report-kva_top flat-timing pnr-check-final-kva_top CHECK_STAGE=final \
 	  PNR_BUILD=$(ECO_BUILD) CHECKS_BUILD=$(ECO_BUILD)/checks FLAT_BUILD=$(ECO_BUILD)/flat XCHECK_RTL=$(ECO_SRC)/rtl
 
 # Three worst setup and hold paths of each level, mode and corner, from the sign-off reports
