@@ -88,3 +88,41 @@ R3-5    low       With two VDD straps a pitch, each VSS       None. Current dens
                   kit gives no current limit, so no check
                   applies.
 ======  ========  ==========================================  ===========================================  ==========================================
+
+Change review, release 1.1
+--------------------------
+
+The ``INGRESS_STALLS`` change and the way it is made as an ECO were read
+once against the requirements, the interface specification and the
+sign-off command's help.
+
+======  ========  ==========================================  ===========================================  ==========================================
+Ref     Severity  Failing case                                Fix                                          Covered by
+======  ========  ==========================================  ===========================================  ==========================================
+E-1     high      The counter committed straight into the     Release 1.0's RTL, scripts and sign-off      ``make signoff`` signs off the bank, the
+                  RTL makes the rebuilt 1.0 top hold it, so   configurations stay as they are. The RTL,    1.0 top and the ECO'd top (R15), and sign-
+                  there is nothing to patch and 1.0 can no    model and bench change is a patch in         off's ``record`` holds the 1.0 figures to
+                  longer be rebuilt or signed off             ``eco/`` applied to a copy, and the ECO      2% of the recorded ones
+                                                              runs on the rebuilt 1.0 database with a
+                                                              sign-off configuration of its own
+E-2     high      With a stream valid through an ``rst_n``    The interface specification gives cycle 2    ``reset_core`` (``rst_n`` while stream 1
+                  pulse, the ports show stalls for two edges  after ``rst_n`` rises as the first counted   alone, then stream 0 alone, waits, each
+                  that the cleared counter does not count,    cycle                                        followed by an exact read), and a copy
+                  so "cleared by rst_n" leaves the first                                                   that counts one cycle early fails it
+                  counted cycle open
+E-3     high      Placing new cells before repair leaves      The stage patches, gives the leaf, repairs   The stage's change report (cells moved 0)
+                  repair cells unplaced, and legalizing       with start cells dont_touch and locked,      and sign-off ``frozen`` with
+                  later moves locked neighbours               legalizes with start cells locked, then      ``cells_moved`` at most 0 (R14, R15)
+                                                              routes. Excepted start cells are listed
+                                                              with the reason
+E-4     high      The new flops taken from the new synthesis  The new flops get a copy of the register     The stage's clock report (new leaf 7.4 ps
+                  hang on the clock root, about 300 ps ahead  core's leaf driver, fed from its parent and  ahead of the register core's mean at SS,
+                  of the leaves, or double one leaf's load    placed among them, with latency and slew     against 30 ps), sign-off ``clocks`` and
+                                                              reported against the skew budget             flat timing on the ECO'd top (R14, R15)
+E-5     medium    A read during a stall crosses the register  The bench checks exactly only reads during   Reads in ``hotset``, ``backpressure``,
+                  port's synchronizers while the counter      which no stream stalls, and bounds during a  ``registers`` (count writes that close the
+                  moves, so an exact check cannot pass        stall. The specification's table of meeting  ingress) and ``reset_core``, and the ECO
+                                                              cases gives that case                        configuration's faults (a counter that
+                                                                                                           sees stream 0 only, one that keeps its
+                                                                                                           count through ``rst_n``)
+======  ========  ==========================================  ===========================================  ==========================================

@@ -14,8 +14,13 @@ Hand-off views
 ``make handoff`` builds every view from a clean checkout and copies it to
 ``build/handoff/``. It needs the routed layouts, so it runs the flow first
 where they are missing. ``make release`` runs the sign-off first, with the
-sign-off command's release bars, and writes the views only if both levels
-pass.
+sign-off command's release bars, and writes the views only if the bank,
+the 1.0 top and the ECO'd top pass.
+
+Release 1.1 is the 1.0 top with the ``INGRESS_STALLS`` counter added by an
+ECO on its routed layout. The bank is the same in both releases, and so are
+the top's outline, pins and every 1.0 cell that the ECO did not replace.
+Take the ``kva_top_eco`` files for 1.1 and the ``kva_top`` files for 1.0.
 
 =============================  ===============================================
 File                           Content
@@ -41,6 +46,11 @@ File                           Content
 ``removed_cells.txt``          lists it wrote
 ``vt_cells_LEVEL.rpt``         the Vt and cell-use report of each level
 ``boundary_timing.rpt``        the bank's timing model against flat timing
+``kva_top_eco.gds``,           the release 1.1 top: layout, final netlist and
+``kva_top_eco.v``,             parasitics
+``kva_top_eco.spef``
+``vt_cells_kva_top_eco.rpt``   the Vt and cell-use report of the 1.1 top
+``eco_changes.rpt``            the cells, nets and slack that the ECO changed
 =============================  ===============================================
 
 The kit has one set of extraction rules for every corner, so one SPEF of

@@ -33,6 +33,19 @@ max = 0
 figure = "cells_added"
 max = 700
 
+# The bench must catch a stall counter that misses stream 1 or keeps its count through a core reset
+[[fault]]
+name = "stall_counter_one_stream"
+patch = "tests/cases/eco_stalls_one_stream.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+name = "stall_counter_not_cleared"
+patch = "tests/cases/eco_stalls_not_cleared.patch"
+build = "make eco-src"
+fails = "bench"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kva_top.func.sdc"]

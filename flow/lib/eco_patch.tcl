@@ -738,6 +738,11 @@ proc eco_report_changes {start before after report seconds} {
       dict incr added [[$inst getMaster] getName]
     }
   }
+  set channel [open [file join [file dirname $report] .. eco_cells.txt] w]
+  foreach inst [eco_new_insts $start] {
+    puts $channel [string map {\\ ""} [$inst getName]]
+  }
+  close $channel
   set removed {}
   set resized {}
   dict for {name entry} $cells {

@@ -1,0 +1,58 @@
+# Layout picture of an ECO
+
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+set build_dir [file normalize $::env(PNR_BUILD_DIR)]
+
+# Read the views and the ECO'd layout
+read_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
+foreach vt {R L SL} {
+  read_lef [file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
+}
+foreach lef $::env(IMAGE_LEFS) {
+  read_lef $lef
+}
+read_def [file join $build_dir final.def]
+
+# Find the cells that the ECO added
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set channel [open [file join $build_dir eco_cells.txt]]
+set boxes {}
+foreach name [split [string trim [read $channel]] \n] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts "ECO IMAGE FAIL: ECO cell $name is not in the layout"
+    exit 1
+  }
+  set box [$inst getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+close $channel
+if {![llength $boxes]} {
+  puts "ECO IMAGE FAIL: the ECO added no cell"
+  exit 1
+}
+
+# Frame them with a margin of 15 um
+set margin [expr {15 * $dbu}]
+set left [expr {double([tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] - $margin) / $dbu}]
+set bottom [expr {double([tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] - $margin) / $dbu}]
+set right [expr {double([tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] + $margin) / $dbu}]
+set top [expr {double([tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + $margin) / $dbu}]
+set resolution $::env(IMAGE_RESOLUTION)
+set image [file join $build_dir eco_area.png]
+save_image -area [list $left $bottom $right $top] -resolution $resolution \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} $image
+
+# Write a box over each ECO cell, in pixels of the picture, for the marking step
+set channel [open [file join $build_dir eco_area.draw] w]
+foreach box $boxes {
+  lassign $box x0 y0 x1 y1
+  set px0 [expr {round((double($x0) / $dbu - $left) / $resolution) - 2}]
+  set px1 [expr {round((double($x1) / $dbu - $left) / $resolution) + 2}]
+  set py0 [expr {round(($top - double($y1) / $dbu) / $resolution) - 2}]
+  set py1 [expr {round(($top - double($y0) / $dbu) / $resolution) + 2}]
+  puts $channel "rectangle $px0,$py0 $px1,$py1"
+}
+close $channel
+puts [format "Saved %s, %d ECO cells in %.1f x %.1f um" $image [llength $boxes] [expr {$right - $left}] [expr {$top - $bottom}]]
