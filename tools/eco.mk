@@ -7,13 +7,14 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb models constraints lists tools design.json
 
 # Copy the sources and apply the patches
-# The copy's design file names the copy's RTL, bench and model, so that sign-off reads the patched files.
+# The copy's design file names the patched files in the copy and every other file where it stands.
 $(ECO_SRC)/applied: $(ECO_PATCHES) $(RTL_SOURCES) $(wildcard tb/*.sv) design.json tools/synth.tcl
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do echo "Applying $$patch"; patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
-	sed -i -e 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json
+	for file in $$(sed -n 's#^+++ b/\([^\t ]*\).*#\1#p' $(ECO_PATCHES)); do \
+	  sed -i -e "s#\"$$file\"#\"$(ECO_SRC)/$$file\"#" $(ECO_SRC)/design.json; done
 	touch $@
 
 .PHONY: eco-src
