@@ -66,7 +66,7 @@ runs/images/eco_cells.png: $(ECO_BUILD)/kva_top/final.odb flow/lib/eco_image.tcl
 	QT_QPA_PLATFORM=offscreen PNR_BUILD_DIR=$(ECO_BUILD)/kva_top IMAGE_RESOLUTION=0.02 IMAGE_LEFS="$(image_lefs_kva_top)" \
 	  $(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/lib/eco_image.tcl
 	convert $(ECO_BUILD)/kva_top/eco_area.png -fill none -stroke yellow -strokewidth 3 \
-	  -draw @$(ECO_BUILD)/kva_top/eco_area.draw -resize 1200x $@
+	  -draw "$$(cat $(ECO_BUILD)/kva_top/eco_area.draw)" -resize 1000x -colors 64 $@
 
 # Own checks on the netlists and the RTL
 # Set CHECK_STAGE=final to check the routed netlists.

@@ -21,6 +21,9 @@ set boxes {}
 foreach name [split [string trim [read $channel]] \n] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+  }
+  if {$inst eq "NULL"} {
     puts "ECO IMAGE FAIL: ECO cell $name is not in the layout"
     exit 1
   }
