@@ -33,3 +33,20 @@ kva_top,setup_slack_ns,0.090141
 kva_top,synth_cells,20589
 kva_top,timed_endpoints,29076
 kva_top,wire_length_um,381593
+kva_top_eco,bench_cycles,11002
+kva_top_eco,bench_hotset_pairs_per_kcycle,252
+kva_top_eco,bench_pairs_per_kcycle,2000
+kva_top_eco,bench_random_pairs_per_kcycle,1499
+kva_top_eco,cell_area_um2,4883.29
+kva_top_eco,core_area_um2,82961.7
+kva_top_eco,die_area_um2,84270
+kva_top_eco,excepted_endpoints,420
+kva_top_eco,exceptions,18
+kva_top_eco,hold_slack_ns,0.007064
+kva_top_eco,max_delays_ns,11.111
+kva_top_eco,period_ns,1.111
+kva_top_eco,power_mw,188.869
+kva_top_eco,setup_slack_ns,0.073738
+kva_top_eco,synth_cells,21274
+kva_top_eco,timed_endpoints,29208
+kva_top_eco,wire_length_um,392612
