@@ -73,6 +73,18 @@ xcheck-netlist-kva_top: $(CHECK_CELL_MODELS)
 	then echo "PASS: no unknown control output of the kva_top netlist after reset ($(CHECK_NETLIST_kva_top))"; \
 	else echo "FAIL: unknown-output check of the kva_top netlist, simulator exit $$status"; exit 1; fi
 
+# The netlist run must fail on a top whose spill queue valid flop never sees its reset
+.PHONY: xcheck-netlist-fails
+xcheck-netlist-fails: $(CHECK_NETLIST_kva_top)
+	@mkdir -p $(CHECKS_BUILD)/cases
+	tclsh tests/cases/xcheck_netlist_unreset_valid.tcl $(CHECK_NETLIST_kva_top) $(CHECKS_BUILD)/cases/kva_top_unreset_valid.v
+	$(MAKE) --no-print-directory xcheck-netlist-kva_top CHECKS_BUILD=$(CHECKS_BUILD)/cases \
+	  CHECK_NETLIST_kva_top=$(CHECKS_BUILD)/cases/kva_top_unreset_valid.v > $(CHECKS_BUILD)/cases/xcheck_netlist.log 2>&1; \
+	status=$$?; grep -E '^(MISS|XCHECK|PASS|FAIL)' $(CHECKS_BUILD)/cases/xcheck_netlist.log; \
+	if test $$status -ne 0 && grep -q '^MISS at cycle .*spill_valid x' $(CHECKS_BUILD)/cases/xcheck_netlist.log; \
+	then echo "PASS: the netlist unknown-output check refused an unreset spill_valid"; \
+	else echo "FAIL: the netlist unknown-output check did not refuse the unreset spill_valid"; exit 1; fi
+
 # The check must fail on a top whose spill queue valid has no reset
 xcheck-fails:
 	@mkdir -p $(CHECKS_BUILD)/cases
