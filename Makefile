@@ -163,7 +163,7 @@ checks:
 	$(MAKE) -k scan-sim xcheck cell-report bank-targets flat-timing $(if $(filter final,$(CHECK_STAGE)),pnr-check-final)
 
 checks-fails:
-	$(MAKE) -k scan-sim-fails xcheck-fails cell-report-fails bank-targets-fails flat-timing-fails boundary-timing-fails pnr-check-final-fails
+	$(MAKE) -k scan-sim-fails xcheck-fails xcheck-netlist-fails cell-report-fails bank-targets-fails flat-timing-fails boundary-timing-fails pnr-check-final-fails
 
 # Own checks of the top on the ECO'd layout
 .PHONY: eco-checks
