@@ -6,7 +6,10 @@ eight packet pipelines gets one copy of ``kva_top``, a hard macro that
 holds four placed copies of the bank partition ``kva_bank``. The ports,
 words and register map are in the interface specification. The figures
 below are those of the signed-off layout (release run R13, see the table
-of runs) unless a row names another run.
+of runs, and repeated by the release 1.1 run R15) unless a row names
+another run. The ECO'd top of release 1.1 has the same outline, pins,
+clocks, port budgets and drop. Its cell counts and slack are in the
+README's table of targets.
 
 Hand-off views
 --------------

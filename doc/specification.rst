@@ -328,3 +328,10 @@ figure counts the synthesized logic of every level without buffers and tie
 cells, 68,723 (12,036 per bank and 20,579 at the top). Nothing was added to
 reach an estimate and nothing was cut. The locked cell figures (44,000 and
 36,000) are ceilings at twice the estimates.
+
+Release 1.1 adds ``INGRESS_STALLS`` to the top by an ECO (run R14). Its
+synthesis gives 21,274 cells at the top, and the ECO'd top has 38,273
+placed cells: 531 added (432 gates of the new cones, 33 scan flops, two
+leaf drivers and 64 repair cells) and 223 of the old read-data cone
+removed. The engine then holds 107,589 placed cells, and
+``all_levels_cells`` is 69,408.

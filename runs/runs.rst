@@ -26,6 +26,10 @@ R12    abd22e3     kva_bank   release      +114.4    0         +6.3       0     
 R12    abd22e3     kva_top    release      +83.3     0         +2.6       0         0          37,638         4,817
 R13    86c5401     kva_bank   release      +114.4    0         +6.3       0         0          17,329         2,346
 R13    86c5401     kva_top    release      +90.1     0         +7.1       0         0          37,965         4,844
+R14    cb15cae     kva_top    ECO          +73.7     0         +7.1       -         0          38,273         4,883
+R15    cb15cae     kva_bank   release      +114.4    0         +6.3       0         0          17,329         2,346
+R15    cb15cae     kva_top    release      +90.1     0         +7.1       0         0          37,965         4,844
+R15    cb15cae     ECO'd top  release      +73.7     0         +7.1       -         0          38,273         4,883
 =====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
 
 R06 moved the top's bump lattices and took its VDD drop from 2.38% to
@@ -40,7 +44,12 @@ sign-off with its release bars, then the hand-off views) from a clean
 checkout and passed, and R12 repeated it after
 the floorplan check learnt to read routed wires. Both gave the figures of
 R10. R13 is the release run of 1.0, after the top's hold margin was raised
-from 5 to 10 ps, which took its hold slack from +2.6 to +7.1 ps. The cell
+from 5 to 10 ps, which took its hold slack from +2.6 to +7.1 ps. R14 is
+the first ECO of the routed 1.0 top (release 1.1, the ``INGRESS_STALLS``
+counter), signed off with its own configuration; the ECO routes only the
+touched nets, so it has no global route overflow of its own. R15 is the
+release run of 1.1, which rebuilt and signed off the bank, the 1.0 top and
+the ECO'd top from a clean checkout. The cell
 counts of R12 and R13 are placed cells without fill, decap and taps, and
 their area is those cells' area, as the sign-off command counts them. R05 rebuilt both levels from a clean checkout with ``make signoff`` and
 gave the figures and verdicts of R03 and R04. R03 and R04 take slack from the sign-off run (extracted parasitics, both
