@@ -357,8 +357,6 @@ proc eco_copy_leaf {reference pin flops name} {
 
 # Place new cells near what they connect to, then legalize them with every start cell locked
 proc eco_place_new {insts start} {
-  set block [ord::get_db_block]
-  set cells [dict get $start cells]
 
   # Put each unplaced cell at the mean place of its placed neighbours
   for {set pass 0} {$pass < 4} {incr pass} {
@@ -415,20 +413,25 @@ proc eco_lock_start {start on} {
   }
 }
 
-proc eco_moved_cells {start} {
+# Sort the start cells that are gone, or have another master or place, by kind of change
+proc eco_start_changes {start} {
   set block [ord::get_db_block]
-  set moved {}
+  set changes [dict create removed {} resized {} moved {}]
   dict for {name entry} [dict get $start cells] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
+      dict lappend changes removed $name
       continue
     }
     lassign $entry master_name x y orient
+    if {[[$inst getMaster] getName] ne $master_name} {
+      dict lappend changes resized $name
+    }
     if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
-      lappend moved $name
+      dict lappend changes moved $name
     }
   }
-  return $moved
+  return $changes
 }
 
 proc eco_new_insts {start} {
@@ -464,22 +467,18 @@ proc eco_hold_start {start on} {
   puts "ECO: dont_touch and lock [expr {$on ? "set on" : "cleared from"}] every start cell and net, [llength $new_cells] new cells and [llength $new_nets] new nets free"
 }
 
-# Fail on a start cell whose master or place has changed
+# Fail on a start cell that moved, has another master, or is gone without being swept
 proc eco_check_start {start} {
-  set block [ord::get_db_block]
+  set changes [eco_start_changes $start]
   set faults {}
-  dict for {name entry} [dict get $start cells] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      if {[lsearch -exact $::eco_removed $name] < 0} {
-        lappend faults "$name was removed"
-      }
-      continue
+  foreach name [dict get $changes removed] {
+    if {[lsearch -exact $::eco_removed $name] < 0} {
+      lappend faults "$name was removed"
     }
-    lassign $entry master_name x y orient
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {$now ne [list $master_name $x $y $orient]} {
-      lappend faults "$name was $master_name at $x $y $orient, is [join $now { }]"
+  }
+  foreach kind {resized moved} {
+    foreach name [dict get $changes $kind] {
+      lappend faults "$name was $kind"
     }
   }
   if {[llength $faults]} {
@@ -694,13 +693,7 @@ proc eco_refill {start} {
 
 # Write the start cells that the ECO removes, and the cells that it adds to the clock tree, as frozen exceptions
 proc eco_write_exceptions {start clock_cells path} {
-  set block [ord::get_db_block]
-  set names {}
-  dict for {name entry} [dict get $start cells] {
-    if {[$block findInst $name] eq "NULL"} {
-      lappend names [string map {\\ ""} $name]
-    }
-  }
+  set names [lmap name [dict get [eco_start_changes $start] removed] {string map {\\ ""} $name}]
   foreach inst $clock_cells {
     lappend names [string map {\\ ""} [$inst getName]]
   }
@@ -743,17 +736,10 @@ proc eco_report_changes {start before after report seconds} {
     puts $channel [string map {\\ ""} [$inst getName]]
   }
   close $channel
-  set removed {}
-  set resized {}
-  dict for {name entry} $cells {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      lappend removed $name
-    } elseif {[[$inst getMaster] getName] ne [lindex $entry 0]} {
-      lappend resized $name
-    }
-  }
-  set moved [eco_moved_cells $start]
+  set changes [eco_start_changes $start]
+  set removed [dict get $changes removed]
+  set resized [dict get $changes resized]
+  set moved [dict get $changes moved]
   set new_nets 0
   foreach net [$block getNets] {
     if {![dict exists [dict get $start nets] [$net getName]]} {
