@@ -163,7 +163,7 @@ checks:
 	$(MAKE) -k scan-sim xcheck cell-report bank-targets flat-timing $(if $(filter final,$(CHECK_STAGE)),pnr-check-final)
 
 checks-fails:
-	$(MAKE) -k scan-sim-fails xcheck-fails xcheck-netlist-fails cell-report-fails bank-targets-fails flat-timing-fails boundary-timing-fails pnr-check-final-fails
+	$(MAKE) -k scan-sim-fails xcheck-fails xcheck-netlist-fails cell-report-fails bank-targets-fails flat-timing-fails boundary-timing-fails pnr-check-final-fails worst-paths-fails
 
 # Own checks of the top on the ECO'd layout
 .PHONY: eco-checks
@@ -177,6 +177,19 @@ worst-paths:
 	tclsh scripts/worst_paths.tcl 3 $(BUILD)/signoff/kva_bank $(BUILD)/signoff/kva_top $(BUILD)/signoff/kva_top_eco \
 	  > $(BUILD)/worst_paths.rpt || { cat $(BUILD)/worst_paths.rpt; exit 1; }
 	cat $(BUILD)/worst_paths.rpt
+
+# The list must fail on a sign-off report with a path whose slack line is gone
+.PHONY: worst-paths-fails
+worst-paths-fails:
+	rm -rf $(CHECKS_BUILD)/cases/worst_paths
+	mkdir -p $(CHECKS_BUILD)/cases/worst_paths/kva_bank
+	cp -r $(BUILD)/signoff/kva_bank/timing $(CHECKS_BUILD)/cases/worst_paths/kva_bank/
+	sed -i '0,/slack (MET)/{/slack (MET)/d}' $(CHECKS_BUILD)/cases/worst_paths/kva_bank/timing/func/SS/setup.rpt
+	tclsh scripts/worst_paths.tcl 3 $(CHECKS_BUILD)/cases/worst_paths/kva_bank > $(CHECKS_BUILD)/cases/worst_paths.log; \
+	status=$$?; grep '^WORST' $(CHECKS_BUILD)/cases/worst_paths.log; \
+	if test $$status -ne 0 && grep -q "^WORST PATHS FAIL: a path of .*func/SS/setup.rpt can't be parsed" $(CHECKS_BUILD)/cases/worst_paths.log; \
+	then echo "PASS: the worst-path list refused a report with a path that has no slack"; \
+	else echo "FAIL: the worst-path list did not refuse the broken report"; exit 1; fi
 
 # Rebuild both levels to GDS and the ECO'd top, sign each off in turn, then run the own checks
 # The routed database also writes final.def and final.v beside it.
