@@ -17,8 +17,9 @@ restricted cell list, in two levels: the bank partition `kva_bank`
 ingress refuses a pair, so that the switch's software can see skewed keys
 throttle the engine and choose a new hash seed. It was made as an ECO on
 the routed release 1.0 top: the RTL and bench change is a patch in `eco/`,
-and a script on the 1.0 database copies the changed registers' logic in,
-with the start's cells, places and clock tree left as they were. The
+and a script on the 1.0 database copies the changed registers' logic in
+and sweeps the logic that it replaces, with every other cell of the 1.0 top
+left where it was. The
 release run R15 rebuilt the bank, the 1.0 top and the ECO'd top from a
 clean checkout of commit cb15cae with `make release`. The sign-off command
 gave SIGNOFF PASS on all three with its release bars (`--release`), every
@@ -89,7 +90,8 @@ and route, simulation, equivalence) and the `signoff` command, which is the
 project's sign-off. Only SIGNOFF PASS counts as signed off. `build/` holds
 every result and may be a link to a scratch disk. A full rebuild with
 `make release` took 36 minutes on 15 cores (run R15), and the sign-off
-command needs up to 36 GB of memory.
+command needs up to 36 GB of memory. CI runs `make ci` from a clean clone
+through `.ci/run`, which took 7 minutes 52 seconds at commit 1f7ff8a.
 
 | Command | What it does |
 |---|---|
