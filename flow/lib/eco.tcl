@@ -96,6 +96,11 @@ for {set call 1} {$call <= 3} {incr call} {
   set violations $left
 }
 
+# Stop before saving, so that make keeps no routed database with violations
+if {$violations > 0} {
+  flow_fail "detailed route left $violations violations, see $drc_report"
+}
+
 # Check and save
 check_supplies
 check_cell_list $approved
@@ -111,6 +116,3 @@ report_corner_timing eco_after $corners
 set after [eco_slack_summary $corners]
 eco_report_changes $start $before $after $change_report [expr {[clock seconds] - $stage_start}]
 eco_write_exceptions $start [concat $new_flops [list $clock_leaf]] [file join $build_dir frozen_except.toml]
-if {$violations > 0} {
-  flow_fail "detailed route left $violations violations, see $drc_report"
-}
