@@ -35,7 +35,7 @@ $(ECO_BUILD)/kva_bank:
 	ln -sfn ../kva_bank $@
 
 # ECO stage on the routed and extracted 1.0 top
-eco_run = DESIGN=$(1) PNR_BUILD_DIR=$(ECO_BUILD)/$(1) ECO_START_DIR=$(ECO_START)/$(1) ECO_NETLIST=$(2) \
+eco_run = DESIGN=$(1) PNR_BUILD_DIR=$(ECO_BUILD)/$(1) ECO_START_DIR=$(ECO_START)/$(1) ECO_NETLIST=$(2) PNR_SETTINGS=$(PNR_SETTINGS) \
 	$(LAYPNR) -threads $(PNR_THREADS) -log $(ECO_BUILD)/$(1)/$(3).log -exit flow/lib/$(3).tcl
 
 $(ECO_BUILD)/kva_top/final.odb: $(ECO_START)/kva_top/final.odb $(ECO_START)/kva_top/spef.done \

@@ -7,7 +7,9 @@ PLACE_TOOL ?= laypnr
 VIEW_TOOL ?= openroad
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
-pnr_run = DESIGN=$(1) PNR_BUILD_DIR=$(PNR_BUILD)/$(1) NETLIST=$(SYNTH_BUILD)/$(1)/synth.v \
+PNR_SETTINGS ?= tools/pnr_settings.tcl
+
+pnr_run = DESIGN=$(1) PNR_BUILD_DIR=$(PNR_BUILD)/$(1) NETLIST=$(SYNTH_BUILD)/$(1)/synth.v PNR_SETTINGS=$(PNR_SETTINGS) \
 	$(PLACE_TOOL) -threads $(PNR_THREADS) -log $(PNR_BUILD)/$(1)/$(2)$(3).log -exit flow/lib/$(2).tcl
 
 image_lefs_kva_bank := $(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeram_256x64.lef
@@ -25,7 +27,7 @@ pnr-images: $(PNR_BUILD)/kva_bank/2_place.png $(PNR_BUILD)/kva_top/2_place.png
 pnr-check: pnr-check-kva_bank pnr-check-kva_top
 
 # Floorplan, scan swap and grid
-flow_library := flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/scan.tcl
+flow_library := flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/scan.tcl $(PNR_SETTINGS)
 
 $(PNR_BUILD)/%/1_floorplan.odb: $(SYNTH_BUILD)/%/synth.v flow/lib/floorplan.tcl flow/%/floorplan.tcl flow/%/setup.tcl $(flow_library)
 	@mkdir -p $(PNR_BUILD)/$*

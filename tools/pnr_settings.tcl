@@ -1,0 +1,22 @@
+# Router settings of the layout stages
+
+# Leave out the router's crosstalk cures
+# Sign-off reads no crosstalk, and at the top these cures put 5,629 buffers on nets into and over the
+# banks for edges of 71 ps, where the cells' limit is 320 ps. The slew and load repairs stay as they were.
+set_signoff_parts -noise_cures 0
+
+# Estimate wires from the extraction rules
+# Without the rules the estimates take one average layer, and placement buffered buses that the
+# global route puts on faster layers.
+set_extraction_rules_file [file join $::platform_dir rcx_patterns.rules]
+
+# Repair hold up to the flow's margin and no further
+# The router otherwise pads ends that already meet the margin, for coupling that sign-off does not read.
+set ::hold_repair_options {-hold_missed_only}
+
+# Repair hold on the extracted routes, then route and extract the new cells
+proc repair_routed_hold {margin} {
+  global platform_dir
+  repair_routed_timing -rounds 2 -hold_margin $margin -skip_design -hold_args $::hold_repair_options \
+    -extract_args [list -exact -ext_model_file [file join $platform_dir rcx_patterns.rules]]
+}
