@@ -44,10 +44,8 @@ repair_design -slew_margin 20 -cap_margin 10 -case_ports
 repair_timing -setup -skip_pin_swap
 detailed_placement
 
-# Repair hold with the scan paths timed as in shift
-estimate_parasitics -placement
-repair_hold $scan_enable_port $scan_input_clock $hold_margin
-detailed_placement
+# Hold is repaired once, after global routing
+# Repaired here on placement estimates, the top needed 2,706 more hold cells on the global routes.
 estimate_parasitics -placement
 
 # Check and report

@@ -67,8 +67,8 @@ proc hold_scan_paths {enable_port scan_input_clock} {
 # stays free through it, or its buffer tree counts as constant and keeps its slow edges.
 proc repair_hold {enable_port scan_input_clock margin} {
   free_scan_paths $enable_port $scan_input_clock
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
   repair_design -slew_margin 20 -cap_margin 10
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
   hold_scan_paths $enable_port $scan_input_clock
 }

@@ -86,7 +86,7 @@ proc read_constraints {sdc_file} {
   }
 }
 
-# Set wire RC
+# Set wire RC and the router's own settings
 # The 5% derate and the uncertainty come with each mode's constraints.
 # The kit gives M8 and M9 no resistance, so they get the extraction rules' values.
 proc set_analysis_conditions {} {
@@ -94,7 +94,13 @@ proc set_analysis_conditions {} {
   source [file join $platform_dir setRC.tcl]
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+  if {[info exists ::env(PNR_SETTINGS)]} {
+    source $::env(PNR_SETTINGS)
+  }
 }
+
+# Options of hold repair that the router settings may add
+set hold_repair_options {}
 
 # Load a netlist or a saved stage
 proc load_design {corners {stage ""}} {
