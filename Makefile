@@ -163,7 +163,7 @@ checks:
 	$(MAKE) -k scan-sim xcheck cell-report bank-targets flat-timing $(if $(filter final,$(CHECK_STAGE)),pnr-check-final)
 
 checks-fails:
-	$(MAKE) -k scan-sim-fails xcheck-fails xcheck-netlist-fails cell-report-fails bank-targets-fails flat-timing-fails boundary-timing-fails pnr-check-final-fails worst-paths-fails
+	$(MAKE) -k scan-sim-fails xcheck-fails xcheck-netlist-fails cell-report-fails bank-targets-fails flat-timing-fails boundary-timing-fails pnr-check-final-fails worst-paths-fails power-breakdown-fails
 
 # Own checks of the top on the ECO'd layout
 .PHONY: eco-checks
@@ -191,6 +191,32 @@ worst-paths-fails:
 	then echo "PASS: the worst-path list refused a report with a path that has no slack"; \
 	else echo "FAIL: the worst-path list did not refuse the broken report"; exit 1; fi
 
+# Power and area of each level by cell group, from its sign-off run's per-instance power
+BREAKDOWN_LEFS := $(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef \
+	$(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeregfile_64x64.lef $(PNR_BUILD)/kva_bank/kva_bank.lef
+breakdown_run = python3 scripts/power_breakdown.py --level $(1) --def $(2) --signoff $(BUILD)/signoff/$(3) --lef $(BREAKDOWN_LEFS)
+
+.PHONY: power-breakdown power-breakdown-fails
+power-breakdown:
+	{ $(call breakdown_run,kva_bank,$(PNR_BUILD)/kva_bank/final.def,kva_bank) && echo && \
+	  $(call breakdown_run,kva_top,$(PNR_BUILD)/kva_top/final.def,kva_top) && echo && \
+	  $(call breakdown_run,kva_top,$(ECO_BUILD)/kva_top/final.def,kva_top_eco); } > $(BUILD)/power_breakdown.rpt \
+	  || { cat $(BUILD)/power_breakdown.rpt; exit 1; }
+	cat $(BUILD)/power_breakdown.rpt
+
+# The breakdown must fail on a per-instance power table that lacks a cell
+power-breakdown-fails:
+	rm -rf $(CHECKS_BUILD)/cases/breakdown
+	mkdir -p $(CHECKS_BUILD)/cases/breakdown/power
+	cp $(BUILD)/signoff/kva_bank/report.json $(CHECKS_BUILD)/cases/breakdown/
+	grep -v '^hold' $(BUILD)/signoff/kva_bank/power/instances.tsv > $(CHECKS_BUILD)/cases/breakdown/power/instances.tsv
+	python3 scripts/power_breakdown.py --level kva_bank --def $(PNR_BUILD)/kva_bank/final.def \
+	  --signoff $(CHECKS_BUILD)/cases/breakdown --lef $(BREAKDOWN_LEFS) > $(CHECKS_BUILD)/cases/breakdown.log; \
+	status=$$?; cat $(CHECKS_BUILD)/cases/breakdown.log; \
+	if test $$status -ne 0 && grep -q "^BREAKDOWN FAIL: .* cells have no row in the per-instance power" $(CHECKS_BUILD)/cases/breakdown.log; \
+	then echo "PASS: the breakdown refused a power table without the hold cells"; \
+	else echo "FAIL: the breakdown did not refuse the incomplete power table"; exit 1; fi
+
 # Rebuild both levels to GDS and the ECO'd top, sign each off in turn, then run the own checks
 # The routed database also writes final.def and final.v beside it.
 SIGNOFF_FINAL_FILES ?= $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.odb $(PNR_BUILD)/$(level)/final.gds) \
@@ -206,6 +232,7 @@ signoff: $(SIGNOFF_FINAL_FILES)
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-kva_bank || status=1; \
 	$(MAKE) worst-paths || status=1; \
+	$(MAKE) power-breakdown || status=1; \
 	exit $$status
 
 # Release: the sign-off with its release bars, then the hand-off views
