@@ -30,3 +30,7 @@ set place_density 0.62
 set scan_enable_port scan_en
 set scan_chain_ports {clk {0 1 2 3}}
 set scan_avoid_last {*_sync.meta*}
+
+# Port buffers
+# Each output is driven by a flop or a kept buffer, so no output buffer is added.
+set buffer_output_ports 0

@@ -35,7 +35,7 @@ check_constraints clock_tree 1
 report_corner_timing clock_tree $corners
 
 # Buffer the ports and keep their buffers
-buffer_input_ports BUFx2_ASAP7_75t_R
+buffer_input_ports BUFx2_ASAP7_75t_R $buffer_output_ports
 detailed_placement
 
 # Repair slew and load, and then setup

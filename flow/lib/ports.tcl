@@ -1,8 +1,9 @@
 # Port buffers
 
 # Put a buffer between each data input port and its logic, and keep every port buffer
+# With buffer_outputs set, an output driven by a gate, or by a flop that also drives logic, gets one too.
 # Later repairs remove buffers that timing does not need, so each kept one is set dont_touch.
-proc buffer_input_ports {buffer_cell} {
+proc buffer_input_ports {buffer_cell buffer_outputs} {
   set block [ord::get_db_block]
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -20,10 +21,23 @@ proc buffer_input_ports {buffer_cell} {
     set loads [$net getITerms]
     if {[$bterm getIoType] eq "OUTPUT"} {
       set driver [$net getFirstOutput]
-      if {$driver ne "NULL" && [llength $loads] == 1 && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set master_name [[[$driver getInst] getMaster] getName]
+      if {[llength $loads] == 1 && [regexp {^BUF} $master_name]} {
         [$driver getInst] setDoNotTouch 1
         incr kept
+        continue
       }
+      if {!$buffer_outputs || [regexp {^(BUF|HB|INV)} $master_name] || ([llength $loads] == 1 && [regexp {^(SDFH|DFF)} $master_name])} {
+        continue
+      }
+
+      # Give an output that meets logic a buffer of its own
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports [$bterm getName]] -buffer_name port_buffer -net_name port_net
+      [[[$bterm getNet] getFirstOutput] getInst] setDoNotTouch 1
+      incr inserted
       continue
     }
     if {[$bterm getIoType] ne "INPUT"} {
