@@ -13,10 +13,6 @@ load_design $corners 2_place
 set approved [apply_cell_list]
 read_constraints $sdc_func
 set_analysis_conditions
-
-# Price clock wires on M5
-# The platform's clock estimate is that of thin low layers, about 2.7 times M5's resistance.
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Build the trees

@@ -16,7 +16,6 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 set_analysis_conditions
-set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # Route globally and stop on any overflow

@@ -89,11 +89,14 @@ proc read_constraints {sdc_file} {
 # Set wire RC and the router's own settings
 # The 5% derate and the uncertainty come with each mode's constraints.
 # The kit gives M8 and M9 no resistance, so they get the extraction rules' values.
+# Clock wires are priced on M5, whose resistance is about a third of the platform's clock estimate.
+# The router's settings come last, since a later wire RC would replace their estimates.
 proc set_analysis_conditions {} {
   global platform_dir
   source [file join $platform_dir setRC.tcl]
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+  set_wire_rc -clock -layer M5
   if {[info exists ::env(PNR_SETTINGS)]} {
     source $::env(PNR_SETTINGS)
   }
