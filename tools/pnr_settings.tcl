@@ -14,9 +14,13 @@ set_extraction_rules_file [file join $::platform_dir rcx_patterns.rules]
 # The router otherwise pads ends that already meet the margin, for coupling that sign-off does not read.
 set ::hold_repair_options {-hold_missed_only}
 
-# Repair hold on the extracted routes, then route and extract the new cells
-proc repair_routed_hold {margin} {
+# Repair hold on the extracted routes, and slew over 80% of the cells' 320 ps limit,
+# then route and extract the new cells
+# The routed repair mends only broken limits, so the flow's 20% slew margin is given as the limit here.
+# Sign-off's extraction read one enable net at 327 ps where the router's read 307 ps.
+proc repair_routed {margin} {
   global platform_dir
-  repair_routed_timing -rounds 2 -hold_margin $margin -skip_design -hold_args $::hold_repair_options \
+  set_max_transition 256 [current_design]
+  repair_routed_timing -rounds 2 -hold_margin $margin -hold_args $::hold_repair_options \
     -extract_args [list -exact -ext_model_file [file join $platform_dir rcx_patterns.rules]]
 }
