@@ -61,11 +61,11 @@ for {set call 1} {$call <= 3} {incr call} {
   set violations $left
 }
 
-# Repair the hold that the extracted routes still miss, with the scan paths timed as in shift
+# Repair the hold and slew that the extracted routes still miss, with the scan paths timed as in shift
 # Hold repaired on the global routes meets the margin there, and some ends lose up to 10 ps once routed.
 if {$violations == 0} {
   free_scan_paths $scan_enable_port $scan_input_clock
-  repair_routed_hold $hold_margin
+  repair_routed $hold_margin
   hold_scan_paths $scan_enable_port $scan_input_clock
   detailed_route -check_only -output_drc $drc_report -verbose 0
   set violations [count_route_violations $drc_report]
