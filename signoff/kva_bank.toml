@@ -8,6 +8,21 @@ synth = "build/kva_bank/synth.v"
 def = "build/kva_bank/final.def"
 gds = "build/kva_bank/final.gds"
 
+# Power and area of release 1.2, none above release 1.1 (R15)
+# Logic power is the level's own: the total less its memories and, at the top, its banks.
+[[goal]]
+figure = "power_mw"
+max = 36.6434  # R15: 36.6434
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 4.2799  # R15: 4.2799
+
+[[goal]]
+figure = "cell_area_um2"
+max = 2346.48  # R15: 2346.48
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kva_bank.func.sdc"]

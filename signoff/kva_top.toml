@@ -670,6 +670,21 @@ sources.VSS = [
   ["M9", 316.080, 258.000],
 ]
 
+# Power and area of release 1.2, none above release 1.1 (R15)
+# Logic power is the level's own: the total less its memories and, at the top, its banks.
+[[goal]]
+figure = "power_mw"
+max = 188.832  # R15: 188.832
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 9.8323  # R15: 9.8323
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4843.72  # R15: 4843.72
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kva_top.func.sdc"]

@@ -1,4 +1,4 @@
-# Fruitage-KVA engine top, release 1.1 ECO
+# Fruitage-KVA engine top with the INGRESS_STALLS ECO
 include = ["signoff/kva_top.limits.toml", "signoff/kva_top_bumps.toml", "signoff/kva_top_eco_except.toml"]
 design = "build/eco/src/design.json"
 patience = 4
@@ -13,11 +13,11 @@ synth = "build/eco/kva_top/synth.v"
 def = "build/eco/kva_top/final.def"
 gds = "build/eco/kva_top/final.gds"
 
-# The routed 1.0 top is the start
+# The routed top without the ECO is the start
 [frozen]
 start = "build/kva_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECO adds the INGRESS_STALLS counter to the routed release 1.0 top; the excepted cells are the old read-data cone that the new one replaces, and the new flops with their clock leaf"
+reason = "the ECO adds the INGRESS_STALLS counter to the routed top of release 1.2, whose flow recovers power and area; the excepted cells are its 193 cells of the old read-data cone that the new one replaces, and the 33 new flops with their clock leaf"
 
 # The committed exceptions must be those that the ECO stage writes
 [[rebuilt]]
@@ -32,6 +32,21 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 700
+
+# Power and area of release 1.2 against release 1.1 (R15)
+# Logic power is the top's own: the total less its memories and its four banks.
+[[goal]]
+figure = "power_mw"
+max = 188.869  # R15: 188.869
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 8.8831  # R15: 9.8702, less 10%
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4400  # R15: 4883.29, less 10%
 
 # The bench must catch a stall counter that misses stream 1 or keeps its count through a core reset
 [[fault]]

@@ -151,81 +151,51 @@ except = [
   "_23973_",
   "_23974_",
   "_23975_",
+  "_31124_",
+  "_31126_",
+  "_31130_",
   "eco_clock_leaf",
-  "load_slew12463",
-  "load_slew12886",
-  "load_slew13646",
-  "load_slew13649",
-  "load_slew13925",
-  "load_slew14365",
-  "load_slew14366",
-  "load_slew14531",
-  "load_slew14532",
-  "load_slew14608",
-  "load_slew14609",
-  "load_slew14610",
-  "load_slew14611",
-  "load_slew14612",
-  "load_slew14613",
-  "load_slew14614",
-  "load_slew14615",
-  "load_slew14666",
-  "load_slew14690",
-  "load_slew14691",
-  "load_slew14706",
-  "load_slew14707",
-  "load_slew14719",
-  "load_slew14720",
-  "load_slew14721",
-  "load_slew14722",
-  "load_slew14732",
-  "load_slew14734",
-  "load_slew14735",
-  "load_slew14736",
-  "load_slew14737",
-  "load_slew14764",
-  "load_slew14771",
-  "load_slew14772",
-  "load_slew14773",
-  "load_slew14774",
-  "load_slew14775",
-  "load_slew14776",
-  "load_slew14777",
-  "load_slew14939",
-  "load_slew15108",
-  "load_slew15184",
-  "load_slew19264",
-  "rebuffer4537",
-  "rebuffer4538",
-  "rebuffer4539",
-  "rebuffer4540",
-  "rebuffer4541",
-  "rebuffer4688",
-  "rebuffer4689",
-  "rebuffer4690",
-  "rebuffer4737",
-  "rebuffer4768",
-  "rebuffer4769",
-  "rebuffer4770",
-  "rebuffer4771",
-  "rebuffer4772",
-  "rebuffer4773",
-  "rebuffer4774",
-  "rebuffer5222",
-  "rebuffer5223",
-  "rebuffer5324",
-  "rebuffer5325",
-  "rebuffer7765",
-  "rebuffer7766",
-  "rebuffer7769",
-  "rebuffer7771",
-  "rebuffer7772",
-  "rebuffer7781",
-  "rebuffer7782",
-  "rebuffer7784",
-  "rebuffer7786",
-  "rebuffer7788",
-  "rebuffer7790",
+  "load_slew6810",
+  "rebuffer2601",
+  "rebuffer2603",
+  "rebuffer2604",
+  "rebuffer2605",
+  "rebuffer2606",
+  "rebuffer2676",
+  "rebuffer2696",
+  "rebuffer2697",
+  "rebuffer2698",
+  "rebuffer3056",
+  "rebuffer3088",
+  "rebuffer3089",
+  "rebuffer5854",
+  "rebuffer5917",
+  "rebuffer5918",
+  "rebuffer5920",
+  "rebuffer5921",
+  "rebuffer5922",
+  "rebuffer5923",
+  "rebuffer5924",
+  "rebuffer5925",
+  "rebuffer5926",
+  "rebuffer5927",
+  "rebuffer5930",
+  "rebuffer5931",
+  "rebuffer5932",
+  "rebuffer5933",
+  "rebuffer5934",
+  "rebuffer5935",
+  "rebuffer5936",
+  "rebuffer5937",
+  "rebuffer5938",
+  "rebuffer5939",
+  "rebuffer5940",
+  "rebuffer5941",
+  "rebuffer5942",
+  "rebuffer5943",
+  "rebuffer5944",
+  "rebuffer5945",
+  "rebuffer6286",
   "u_reg_core.ingress_stalls[0]$_DFF_P_",
   "u_reg_core.ingress_stalls[10]$_DFF_P_",
   "u_reg_core.ingress_stalls[11]$_DFF_P_",
