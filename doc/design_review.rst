@@ -5,7 +5,7 @@ The plan was read against the requirements before design work, in
 independent reads that started from the requirements and the plan alone
 and worked concrete cases through it. It was read again later, a third time
 for the clock balance of the banks and the M7 straps of the top, and once
-more for the change of release 1.1. Each row gives the failing case, its
+each for the changes of releases 1.1 and 1.2. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Bench runs are named by their ``+test`` argument.
 
@@ -125,4 +125,37 @@ E-5     medium    A read during a stall crosses the register  The bench checks e
                                                               cases gives that case                        configuration's faults (a counter that
                                                                                                            sees stream 0 only, one that keeps its
                                                                                                            count through ``rst_n``)
+======  ========  ==========================================  ===========================================  ==========================================
+
+Change review, release 1.2
+--------------------------
+
+The power and area recovery of release 1.2 was read once against the
+requirements, the plan's budgets and the R15 figures.
+
+======  ========  ==========================================  ===========================================  ==========================================
+Ref     Severity  Failing case                                Fix                                          Covered by
+======  ========  ==========================================  ===========================================  ==========================================
+P-1     high      A goal of 170.0 mW for the whole engine     The goal is on the shipping top's own logic  The breakdown of R16, and the goal
+                  took 16.8 mW of memories per bank. A bank   power (``power_mw`` less                     ``logic_power_mw`` of the ECO'd top at
+                  draws 32.4 of its 36.6 mW in its memories,  ``macro_power_mw``, which holds the banks    most 8.883 mW (R17, R18)
+                  so the cut is more than all the banks'      and the queue memories), at least 10% below
+                  logic together                              R15's 9.870 mW
+P-2     medium    A goal of 4,000 um2 needs 71% of the hold   The goal is 4,400 um2, 10% below R15         The goal ``cell_area_um2`` of the ECO'd
+                  and repair area removed, and the first                                                   top, and the cell groups before (R16) and
+                  placement was already 4,023 um2                                                          after (R17)
+P-3     high      Gating ``read_data``, a register loaded     Release 1.2 changes the flow alone. The      The ECO's ``gatesim``, ``equiv`` and
+                  only on reads, makes the ECO copy a clock   RTL and the patch stay as released           ``rtl`` on the recovered top, and the
+                  gate as the new flops' leaf, so the                                                      bench's counter checks with both planted
+                  counter counts only on reads                                                             faults (R17, R18)
+P-4     medium    The committed ECO exceptions name cells of  The stage writes the list from the           ``frozen`` and ``rebuilt`` on the ECO'd
+                  the 1.0 top, which a recovered start names  recovered start. It holds the 193 cells of   recovered top (R17, R18)
+                  otherwise, so ``rebuilt`` fails             the old read-data cone and the 33 new flops
+                                                              with their leaf, and is committed with a
+                                                              new reason
+P-5     medium    East-going bus bits spill from M6 to M4     Estimates follow the extraction rules, so    Setup at global route in each trial and
+                  and M2, and repair priced on an M5 to M7    repair is priced as the routed layers are.   at sign-off (R16, R17). The trial with the
+                  model leaves them unbuffered                Each idea was judged after global route. A   buses on M4 to M7 gave 355 more repair
+                                                              layer range on the buses was tried and       buffers than without it (R16)
+                                                              dropped
 ======  ========  ==========================================  ===========================================  ==========================================
