@@ -17,19 +17,19 @@ Each bank counts at the top with the power of its own run, and a queue
 memory with its Liberty power and the 1.5 mW of the specification, so the
 top's own logic power is ``power_mw`` less ``macro_power_mw``.
 
-=========================  =========  ============  ===========
-Figure (mW)                kva_bank   kva_top       ECO'd top
-=========================  =========  ============  ===========
-``power_mw``               36.643     188.832       188.869
-``macro_power_mw``         32.364     178.999       178.999
-Logic power                4.280      9.832         9.870
-``clock_power_mw``         0.980      1.827         1.841
-``sequential_power_mw``    2.094      3.293         3.324
-``combinational_power_mw`` 1.206      4.713         4.705
-``internal_power_mw``      17.170     29.566        29.595
-``switching_power_mw``     1.894      4.517         4.525
-``leakage_power_mw``       0.780      0.674         0.675
-=========================  =========  ============  ===========
+============================  =========  ============  ===========
+Figure (mW)                   kva_bank   kva_top       ECO'd top
+============================  =========  ============  ===========
+``power_mw``                  36.643     188.832       188.869
+``macro_power_mw``            32.364     178.999       178.999
+Logic power                   4.280      9.832         9.870
+``clock_power_mw``            0.980      1.827         1.841
+``sequential_power_mw``       2.094      3.293         3.324
+``combinational_power_mw``    1.206      4.713         4.705
+``internal_power_mw``         17.170     29.566        29.595
+``switching_power_mw``        1.894      4.517         4.525
+``leakage_power_mw``          0.780      0.674         0.675
+============================  =========  ============  ===========
 
 By cell group (ECO'd top and one bank):
 
@@ -72,16 +72,16 @@ Timing-driven placement added 585 um2 (+16.9%) of buffers and sizes
 one average layer (EST-0322), while the global route puts most of the long
 nets of the buses on M4 to M7. By bus (top, first driver to last loads):
 
-==============  ======  ==========  =====  ======  ======  ======  ======  ======  ======
-Bus             Buffers Area (um2)  mW     M2      M3      M4      M5      M6      M7
-==============  ======  ==========  =====  ======  ======  ======  ======  ======  ======
-Bank inputs     2,365   214.7       0.511  7,723   17,529  12,705  11,791  7,182   12,761
-Bank results    2,841   221.9       0.385  9,645   21,519  20,033  22,008  10,520  7,729
-Ingress         339     24.5        0.193  2,903   981     5,186   364     1,228   24
-Egress          281     18.4        0.041  398     488     162     45      54      72
-Register port   95      6.6         0.000  165     296     260     49      18      0
-Internal        5,423   437.8       2.226  24,365  27,345  48,669  15,134  26,766  2,819
-==============  ======  ==========  =====  ======  ======  ======  ======  ======  ======
+==============  =======  ==========  =====  ======  ======  ======  ======  ======  ======
+Bus             Buffers  Area (um2)  mW     M2      M3      M4      M5      M6      M7
+==============  =======  ==========  =====  ======  ======  ======  ======  ======  ======
+Bank inputs     2,365    214.7       0.511  7,723   17,529  12,705  11,791  7,182   12,761
+Bank results    2,841    221.9       0.385  9,645   21,519  20,033  22,008  10,520  7,729
+Ingress         339      24.5        0.193  2,903   981     5,186   364     1,228   24
+Egress          281      18.4        0.041  398     488     162     45      54      72
+Register port   95       6.6         0.000  165     296     260     49      18      0
+Internal        5,423    437.8       2.226  24,365  27,345  48,669  15,134  26,766  2,819
+==============  =======  ==========  =====  ======  ======  ======  ======  ======  ======
 
 The wire columns are um of routed wire on each layer. Of the internal
 buffers, 3,095 (1.634 mW) sit behind synthesized gates, 1,006 behind the

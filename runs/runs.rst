@@ -30,6 +30,15 @@ R14    cb15cae     kva_top    ECO          +73.7     0         +7.1       -     
 R15    cb15cae     kva_bank   release      +114.4    0         +6.3       0         0          17,329         2,346
 R15    cb15cae     kva_top    release      +90.1     0         +7.1       0         0          37,965         4,844
 R15    cb15cae     ECO'd top  release      +73.7     0         +7.1       -         0          38,273         4,883
+R16    cb15cae     kva_bank   breakdown    +114.4    0         +6.3       0         0          17,329         2,346
+R16    cb15cae     kva_top    breakdown    +90.1     0         +7.1       0         0          37,965         4,844
+R16    cb15cae     ECO'd top  breakdown    +73.7     0         +7.1       -         0          38,273         4,883
+R17    f45ba08     kva_bank   sign-off     +145.7    0         +5.5       0         0          14,855         2,204
+R17    f45ba08     kva_top    sign-off     +103.0    0         +3.1       0         0          28,534         4,076
+R17    f45ba08     ECO'd top  sign-off     +79.8     0         +5.1       -         0          28,897         4,118
+R18    120e10a     kva_bank   release      +145.7    0         +5.5       0         0          14,855         2,204
+R18    120e10a     kva_top    release      +103.0    0         +3.1       0         0          28,534         4,076
+R18    120e10a     ECO'd top  release      +79.8     0         +5.1       -         0          28,897         4,118
 =====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
 
 R06 moved the top's bump lattices and took its VDD drop from 2.38% to
@@ -49,7 +58,10 @@ the first ECO of the routed 1.0 top (release 1.1, the ``INGRESS_STALLS``
 counter), signed off with its own configuration; the ECO routes only the
 touched nets, so it has no global route overflow of its own. R15 is the
 release run of 1.1, which rebuilt and signed off the bank, the 1.0 top and
-the ECO'd top from a clean checkout. The cell
+the ECO'd top from a clean checkout. R16 rebuilt 1.1 from a clean checkout
+with its figures and broke its power and area down by cell group, and R17
+signed off the recovery flow of release 1.2 with ``--record``. R18 is the
+release run of 1.2. The cell
 counts of R12 and R13 are placed cells without fill, decap and taps, and
 their area is those cells' area, as the sign-off command counts them. R05 rebuilt both levels from a clean checkout with ``make signoff`` and
 gave the figures and verdicts of R03 and R04. R03 and R04 take slack from the sign-off run (extracted parasitics, both
