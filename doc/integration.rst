@@ -5,11 +5,10 @@ This page is for you if you place Fruitage-KVA in the switch. Each of the
 eight packet pipelines gets one copy of ``kva_top``, a hard macro that
 holds four placed copies of the bank partition ``kva_bank``. The ports,
 words and register map are in the interface specification. The figures
-below are those of the signed-off layout (release run R13, see the table
-of runs, and repeated by the release 1.1 run R15) unless a row names
-another run. The ECO'd top of release 1.1 has the same outline, pins,
-clocks, port budgets and drop. Its cell counts and slack are in the
-README's table of targets.
+below are those of release 1.2 (release run R18, see the table of runs)
+where a section names it, and otherwise those of the layout of release 1.0
+(release run R13). Release 1.2 keeps the outline, pins, clocks, port
+budgets and scan of 1.0 and 1.1, and spends less power and cell area.
 
 Hand-off views
 --------------
@@ -18,12 +17,13 @@ Hand-off views
 ``build/handoff/``. It needs the routed layouts, so it runs the flow first
 where they are missing. ``make release`` runs the sign-off first, with the
 sign-off command's release bars, and writes the views only if the bank,
-the 1.0 top and the ECO'd top pass.
+the top and the ECO'd top pass.
 
-Release 1.1 is the 1.0 top with the ``INGRESS_STALLS`` counter added by an
-ECO on its routed layout. The bank is the same in both releases, and so are
-the top's outline, pins and every 1.0 cell that the ECO did not replace.
-Take the ``kva_top_eco`` files for 1.1 and the ``kva_top`` files for 1.0.
+The shipping top is ``kva_top_eco``: the top with the ``INGRESS_STALLS``
+counter added by an ECO on its routed layout, which keeps the top's
+outline, pins and every cell that the ECO did not replace. Take the
+``kva_top_eco`` files. The ``kva_top`` files are the same top without the
+counter, which reads 0 at register 0x15.
 
 =============================  ===============================================
 File                           Content
@@ -49,10 +49,10 @@ File                           Content
 ``removed_cells.txt``          lists it wrote
 ``vt_cells_LEVEL.rpt``         the Vt and cell-use report of each level
 ``boundary_timing.rpt``        the bank's timing model against flat timing
-``kva_top_eco.gds``,           the release 1.1 top: layout, final netlist and
+``kva_top_eco.gds``,           the shipping top: layout, final netlist and
 ``kva_top_eco.v``,             parasitics
 ``kva_top_eco.spef``
-``vt_cells_kva_top_eco.rpt``   the Vt and cell-use report of the 1.1 top
+``vt_cells_kva_top_eco.rpt``   the Vt and cell-use report of the shipping top
 ``eco_changes.rpt``            the cells, nets and slack that the ECO changed
 =============================  ===============================================
 
@@ -126,15 +126,15 @@ synchronizes everything that crosses. Both are driven at the ports through a
 10 ns with ``scan_en`` high.
 
 The top's clock trees are built and routed. The mean clock arrival at the
-top's own registers (the banks' registers and the memories left out) is the
-reference of every port budget:
+top's port registers is the reference of every port budget. In release 1.2
+(release run R18, shipping top, as the sign-off run reads it):
 
 =======  ===============  ===================
 Corner   ``clk`` (ps)     ``reg_clk`` (ps)
 =======  ===============  ===================
-SS       353.4            54.9
-TT       258.7            40.6
-FF       205.7            32.8
+SS       332.6            53.1
+TT       246.4            39.4
+FF       198.7            31.9
 =======  ===============  ===================
 
 Port budgets
@@ -209,50 +209,53 @@ Bank timing model
 
 The bank's timing model gives the earliest and the latest clock insertion
 at its ``clk`` pin, and the latency file gives the mean over its registers.
+The figures below are those of release 1.2 (release run R18).
 The latest insertion in the model is that of the memories' clock pins, not
 of a register.
 
 =======  ===============  ===============  ==================
 Corner   Model min (ps)   Model max (ps)   Register mean (ps)
 =======  ===============  ===============  ==================
-SS       135.4            228.4            150.7
-TT       100.9            165.3            112.8
-FF       80.8             130.0            91.9
+SS       126.3            203.7            156.3
+TT       95.1             159.9            118.3
+FF       77.9             135.2            97.2
 =======  ===============  ===============  ==================
 
 Most registers sit near the earliest insertion. A tree builder that
 balances the bank by its latest insertion clocks the bank's registers well
 ahead of the parent's. Balance your tree so that each bank's ``clk`` pin
 leads the parent's mean register arrival by the register mean above. The
-top here adds clock buffers in front of each bank's pin to do so, and its
-pins are clocked at 194 to 205 ps at SS and 114 to 124 ps at FF.
+top here adds one or two clock buffers in front of each bank's pin to do
+so. In release 1.2 (release run R18, flat timing of the shipping top) the
+banks' registers then arrive 4.2 ps before to 9.4 ps after the top's at
+SS (mean 327.6 ps), and 2.9 to 10.1 ps after them at FF (mean 194.9 ps).
 
 ``make boundary-timing`` times every path across the bank edge twice in
 the ``func`` mode, once through the model and once flat, with the banks'
-netlists and parasitics (``boundary_timing.rpt``). On every functional
-path the two agree within 2.6 ps:
+netlists and parasitics (``boundary_timing.rpt``). In release 1.2 (release
+run R18), on every functional path the two agree within 5.6 ps:
 
 =====================  ==========  ==========  ==========  ==========
 Direction              SS model    SS flat     FF model    FF flat
                        setup (ps)  setup (ps)  hold (ps)   hold (ps)
 =====================  ==========  ==========  ==========  ==========
-top register to bank   178.6       177.3       38.2        38.6
-bank to top register   144.4       146.2       47.2        45.7
+top register to bank   164.3       161.9       45.6        48.1
+bank to top register   201.9       205.4       23.8        21.7
 =====================  ==========  ==========  ==========  ==========
 
 The figures are the worst over the four banks. Three kinds of path differ:
 
 - The scan ports of the banks are bounded by a maximum delay that ignores
   clock latency. The model has already taken the bank's internal clock
-  latency into its arcs, so it reads 140 ps more slack than flat timing on
-  ``scan_in`` and 175 to 180 ps less on ``scan_out``. Judge these paths
+  latency into its arcs, so it reads 150 ps more slack than flat timing on
+  ``scan_in`` and 169 to 179 ps less on ``scan_out``. Judge these paths
   flat.
 - The bank's ``rst_n`` input has no hold arc in the model, because the
   bank's constraints exclude the reset's removal check. Flat timing checks
-  it, with 38.6 ps of slack at FF, so check the removal of the reset into
+  it, with 16.4 ps of slack at FF, so check the removal of the reset into
   each bank flat (``make flat-timing`` does so for this top).
 - Flat timing takes a bank pin's clock arrival at the driver of its net,
-  about 3 ps before the model does.
+  about 4.4 ps before the model does.
 
 Estimates
 ---------
@@ -280,33 +283,33 @@ Vt and cell use
 each level's final layout with ``scripts/cell_report.tcl``. It classes each
 instance by the name that the flow gives inserted cells (clock tree, hold,
 repair and port buffers), and otherwise by its master. An excerpt of the
-release run R13 follows, with the top's figures for the top alone (each bank
-is one macro there).
+release run R18 follows, for the bank and the shipping top, with the top's
+figures for the top alone (each bank is one macro there).
 
 =====================  ================  ================
-Vt                     ``kva_bank``      ``kva_top``
+Vt                     ``kva_bank``      ``kva_top_eco``
 =====================  ================  ================
-RVT                    29,382            126,576
-LVT                    1,729             9,275
-SLVT                   849 (2.66%)       6,335 (4.46%)
-SLVT without tap,      3.23% of 17,329   5.18% of 37,965
+RVT                    28,995            127,385
+LVT                    856               4,146
+SLVT                   321 (1.06%)       1,141 (0.86%)
+SLVT without tap,      1.32% of 14,855   1.58% of 28,897
 fill and decap
-SLVT by area           2.24%             3.96%
+SLVT by area           0.93%             0.67%
 =====================  ================  ================
 
 ======================  ==========  ============  ==========  ============
 Kind                    Bank cells  Bank (um2)    Top cells   Top (um2)
 ======================  ==========  ============  ==========  ============
 Flops                   2           0.8           6           2.3
-Scan flops              3,781       1,379.3       6,517       2,386.4
-Clock gates             25          16.7          36          24.0
-Clock-tree buffers      198         29.4          624         94.4
-Hold and delay cells    3,780       237.9         5,079       311.6
-Repair buffers          1,352       99.9          11,354      924.9
+Scan flops              3,781       1,380.9       6,550       2,402.7
+Clock gates             25          17.1          36          24.8
+Clock-tree buffers      158         26.6          593         89.7
+Hold and delay cells    1,419       96.2          2,458       164.0
+Repair buffers          1,293       96.6          4,759       316.5
 Tie cells               34          1.5           329         14.4
-Other logic             8,157       581.1         14,020      1,085.8
+Other logic             8,143       584.3         14,166      1,103.8
 Taps and end caps       2,202       64.2          7,820       228.0
-Fill and decap          12,429      886.6         96,401      21,188.8
+Fill and decap          13,115      1,029.1       95,955      21,914.4
 Macros                  6           7,724.6       9           49,947.7
 ======================  ==========  ============  ==========  ============
 
@@ -325,23 +328,34 @@ straps (two VDD and one VSS in each 8.64 um pitch) and the banks' M6
 supply pins carry the current down.
 
 The static drop limit of 3% of 0.7 V per rail is shared between the levels,
-since their drops add: 1.0% inside a bank and 1.9% at the top.
+since their drops add: 1.0% inside a bank and 1.9% at the top. Release 1.2
+(release run R18):
 
 =======  ===================  ===================  ================
 Rail     Bank (limit 1.0%)    Top (limit 1.9%)     Sum (limit 3%)
 =======  ===================  ===================  ================
-VDD      0.488%               1.674%               2.16%
-VSS      0.494%               1.435%               1.93%
+VDD      0.293%               1.672%               1.97%
+VSS      0.503%               1.429%               1.93%
 =======  ===================  ===================  ================
 
 The memories count 3.0 mW for each 256x128, 1.8 mW for each 256x64 and
 1.5 mW for each two-port memory. Power at TT on the throughput workload
-(two pairs per cycle), with activity from the simulation without delays:
+(two pairs per cycle), with activity from the simulation without delays,
+in release 1.2 (release run R18) and 1.1 (R15):
 
-=========================  =============  ==============================
-Level                      Power          Of which
-=========================  =============  ==============================
-``kva_bank``               36.6 mW        32.4 mW memories, 0.78 mW
-                                          leakage
-``kva_top``                188.8 mW       146.6 mW in the four banks
-=========================  =============  ==============================
+=========================  =============  =============  ==============================
+Level                      1.2            1.1            Of which, in 1.2
+=========================  =============  =============  ==============================
+``kva_bank``               36.51 mW       36.64 mW       32.36 mW memories, 4.15 mW
+                                                         logic, 0.78 mW leakage
+``kva_top_eco``            187.19 mW      188.87 mW      146.03 mW in the four banks,
+                                                         32.43 mW in the queue
+                                                         memories, 8.73 mW logic
+=========================  =============  =============  ==============================
+
+Logic power is the sign-off command's ``power_mw`` less its
+``macro_power_mw``, which counts each bank at the power of its own run and
+each queue memory at its Liberty power and 1.5 mW. By cell group
+(``make power-breakdown``), the shipping top's 8.73 mW are 3.58 mW in its
+flops, 1.99 mW in repair buffers, 1.70 mW in the clock tree, 1.21 mW in
+other logic, 0.15 mW in hold cells and 0.11 mW in clock gates.

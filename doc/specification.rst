@@ -268,6 +268,14 @@ die. The static drop limit of 3% per rail is split as 1.0% in the bank and
 1.9% at the top, because the drops of the two levels add. Memories count 3.0
 mW for each 256x128, 1.8 mW for each 256x64 and 1.5 mW for each two-port.
 
+A level's logic power is the sign-off run's ``power_mw`` less its
+``macro_power_mw``. In the bank, ``macro_power_mw`` holds the six memories.
+At the top it holds the five queue memories and the four banks, each bank
+counted at the ``power_mw`` of its own sign-off run, so the top's logic
+power is its own cells' alone. Release 1.2 holds the shipping top's logic
+power at least 10% below release 1.1's 9.870 mW, and its cell area at most
+4,400 um2, as goals of its sign-off configuration.
+
 Cells
 -----
 
@@ -310,28 +318,37 @@ more is needed. Layout then adds scan-enable and port buffers, the clock
 trees, hold cells and repair buffers, which bring the engine to the
 requirements' total.
 
-The signed-off layout (release run R13) holds these counts:
+Release 1.2 (release run R18) holds these counts, with release 1.1
+(release run R15) beside it:
 
-=====================================  =========  ============  ===========
-Figure                                 Estimate   Synthesized   Placed
-=====================================  =========  ============  ===========
-``kva_bank``, each                     22,000     12,042        17,329
-``kva_top`` without the banks          18,000     20,589        37,965
-Engine (four banks and the top)        106,000    68,757        107,281
-=====================================  =========  ============  ===========
+=====================================  =========  ============  ===========  ===========
+Figure                                 Estimate   Synthesized   Placed, 1.1  Placed, 1.2
+=====================================  =========  ============  ===========  ===========
+``kva_bank``, each                     22,000     12,042        17,329       14,855
+``kva_top`` with the ECO, banks        18,000     21,274        38,273       28,897
+left out
+Engine (four banks and the top)        106,000    69,442        107,589      88,317
+=====================================  =========  ============  ===========  ===========
 
 Placed counts leave out fill, decap and tap cells, as the sign-off command
-counts them. Of the bank's placed cells, 3,780 are hold and delay cells,
-and of the top's 11,354 are repair buffers on the buses between the banks,
-the strip and the east column. The sign-off command's ``all_levels_cells``
-figure counts the synthesized logic of every level without buffers and tie
-cells, 68,723 (12,036 per bank and 20,579 at the top). Nothing was added to
-reach an estimate and nothing was cut. The locked cell figures (44,000 and
-36,000) are ceilings at twice the estimates.
+counts them. The sign-off command's ``all_levels_cells`` figure counts the
+synthesized logic of every level without buffers and tie cells, 69,408
+(12,036 per bank and 21,264 at the top). Nothing was added to reach an
+estimate. The locked cell figures (44,000 and 36,000) are ceilings at twice
+the estimates.
 
-Release 1.1 adds ``INGRESS_STALLS`` to the top by an ECO (run R14). Its
-synthesis gives 21,274 cells at the top, and the ECO'd top has 38,273
-placed cells: 531 added (432 gates of the new cones, 33 scan flops, two
-leaf drivers and 64 repair cells) and 223 of the old read-data cone
-removed. The engine then holds 107,589 placed cells, and
-``all_levels_cells`` is 69,408.
+The synthesized logic is the same in both releases. Release 1.1 placed
+19,272 more cells: at the top 5,623 buffers of the router's crosstalk
+repair, 5,307 buffers of timing-driven placement and 5,079 hold cells, and
+3,780 hold cells in each bank (run R16). Release 1.2 turns that crosstalk
+repair off, estimates wires from the extraction rules and repairs hold only
+on the global and the extracted routes (run R17), which leaves 4,759
+repair buffers and 2,458 hold cells at the top and 1,419 hold cells in
+each bank.
+The engine therefore places about 17,700 cells fewer than the requirements'
+estimate of 106,000.
+
+Release 1.1 added ``INGRESS_STALLS`` to the top by an ECO (run R14), and
+release 1.2 applies the same ECO to its recovered top: 556 cells added (the
+new cones, 33 scan flops and their leaf driver, and repair cells) and 193
+cells of the old read-data cone removed.
