@@ -161,19 +161,17 @@ def main():
     def is_repeater(inst):
         return inst != "PIN" and REPEATER.match(instances[inst]) is not None and not inst.startswith("_")
 
-    def output_net(inst):
-        master = instances[inst]
-        for pin, direction in macros[master]["pins"].items():
-            if direction == "OUTPUT" and (inst, pin) in net_of:
+    def pin_net(inst, wanted):
+        for pin, direction in macros[instances[inst]]["pins"].items():
+            if direction == wanted and (inst, pin) in net_of:
                 return net_of[(inst, pin)]
         return None
 
+    def output_net(inst):
+        return pin_net(inst, "OUTPUT")
+
     def input_net(inst):
-        master = instances[inst]
-        for pin, direction in macros[master]["pins"].items():
-            if direction == "INPUT" and (inst, pin) in net_of:
-                return net_of[(inst, pin)]
-        return None
+        return pin_net(inst, "INPUT")
 
     # Follow a net back through inserted repeaters to its first driver, and forward to its last loads
     def root_driver(net):
