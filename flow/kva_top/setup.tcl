@@ -39,6 +39,6 @@ set scan_chain_ports {clk {16 17 18 19 20 21 22} reg_clk {23}}
 set scan_avoid_last {*_sync.meta*}
 
 # Port buffers
-# An output that a gate drives or that shares its net gets a buffer of its own, since sign-off's
-# port check refuses a port that meets logic directly.
+# An output driven by a gate, or by a flop that also drives logic, gets a buffer of its own, since
+# sign-off's port check refuses a port that meets logic directly.
 set buffer_output_ports 1

@@ -40,7 +40,7 @@ repair_design -slew_margin 20 -cap_margin 10 -case_ports
 repair_timing -setup -skip_pin_swap
 detailed_placement
 
-# Hold is repaired once, after global routing
+# Leave hold to the route stage
 # Repaired here on placement estimates, the top needed 2,706 more hold cells on the global routes.
 estimate_parasitics -placement
 
