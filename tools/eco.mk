@@ -1,4 +1,4 @@
-# Release 1.1 ECO: the patched sources, their synthesis and the ECO stage on the routed 1.0 top
+# INGRESS_STALLS ECO: the patched sources, their synthesis and the ECO stage on the routed top
 
 ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
@@ -22,19 +22,19 @@ eco-src:
 	rm -f $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory $(ECO_SRC)/applied
 
-# Synthesize the patched top as the 1.0 top was
+# Synthesize the patched top as the top is synthesized
 $(ECO_BUILD)/kva_top/synth.v: $(ECO_SRC)/applied
 	mkdir -p $(@D)
 	SYNTH_VTS="$(SYNTH_VTS)" SYNTH_EFFORT="$(SYNTH_EFFORT)" BANK_LIB="$(BANK_LIB)" \
 	  $(GATESYN) $(ECO_SRC)/tools/synth.tcl kva_top $(@D) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	grep -E '^(synth: |Note: \[FLOW-04[0-6]\])' $(@D)/synth.log
 
-# The bank is not patched, so the ECO build sees the 1.0 bank
+# The bank is not patched, so the ECO build sees the same bank
 $(ECO_BUILD)/kva_bank:
 	mkdir -p $(ECO_BUILD)
 	ln -sfn ../kva_bank $@
 
-# ECO stage on the routed and extracted 1.0 top
+# ECO stage on the routed and extracted top
 eco_run = DESIGN=$(1) PNR_BUILD_DIR=$(ECO_BUILD)/$(1) ECO_START_DIR=$(ECO_START)/$(1) ECO_NETLIST=$(2) PNR_SETTINGS=$(PNR_SETTINGS) \
 	$(LAYPNR) -threads $(PNR_THREADS) -log $(ECO_BUILD)/$(1)/$(3).log -exit flow/lib/$(3).tcl
 

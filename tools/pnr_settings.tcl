@@ -6,8 +6,8 @@
 set_signoff_parts -noise_cures 0
 
 # Estimate wires from the extraction rules
-# Without the rules the estimates take one average layer, and placement buffered buses that the
-# global route puts on faster layers.
+# Without the rules the estimates take one average wire for every layer, unlike the extraction that
+# sign-off reads.
 set_extraction_rules_file [file join $::platform_dir rcx_patterns.rules]
 
 # Repair hold up to the flow's margin and no further
