@@ -89,10 +89,11 @@ drive the wires that the removed buffers drove. The bank's scan hold
 cells fell from 1,705 to 773 and the top's from 2,710 to 1,644.
 
 Of the 4,711 repair buffers left at the top, 4,209 are placement's
-``rebuffer`` cells. They stand on the long nets from the north banks'
-result pins, in the channel between the bank rows, to the merge buffers,
-which placement spreads between the channel and the south strip. Moving
-those registers is a floorplan change that this release does not make.
+``rebuffer`` cells. By bus, 1,394 stand on the banks' result buses, 1,071
+on their inputs and the rest inside the top. Each result merge serves one
+column, a north and a south bank, so one of its two 186-bit result buses
+always spans the south bank, about 110 um. Shortening them needs a change
+of the RTL's structure, which this release does not make.
 
 Hold margins are smaller than in release 1.1 (top +3.1 ps, bank
 +5.5 ps), since no end is now padded past the 10 ps margin, and

@@ -103,9 +103,12 @@ Nothing is open against a limit. These points pass but are noted:
   an ingress port into its register) and +5.5 ps in the bank. Release 1.2
   repairs hold up to the flow's 10 ps margin and no further, and sign-off's
   extraction reads up to 7 ps less hold than the router's (run R17).
-- At the top 4,200 buffers of timing-driven placement remain, mostly on the
-  long nets from the north banks' result pins to the merge buffers, which
-  placement spreads between the channel and the south strip (run R17).
+- At the ECO'd top 4,759 repair buffers remain, 4,200 of them from
+  timing-driven placement: 1,394 on the banks' result buses, 1,071 on
+  their inputs and the rest inside the top. Each result merge serves a
+  north and a south bank, so one of its two buses always spans a south
+  bank (runs R17 and R18).
+- Crosstalk is read neither by sign-off nor, in release 1.2, by the flow.
 - The banks' registers are clocked 4 ps before to 10 ps after the top's
   on average (design review R3-1).
 - No check covers current density in the M7 straps, because the kit gives
