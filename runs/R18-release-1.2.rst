@@ -16,7 +16,10 @@ passed against the rows that R17 recorded. The ECO's
 ``frozen``, ``rebuilt``, ``equiv``, ``rtl``, ``gatesim`` and both planted
 counter faults passed on the recovered top. From the build folder's time
 stamps, the top took 75 seconds from synthesis to the routed database, and
-the ECO stage 13 seconds.
+the ECO stage 13 seconds. A second ``make release`` from a clean clone of
+3f7e1ab, whose flow files differ from 120e10a in comments only, passed in
+28 minutes 25 seconds with the same figures and the same power breakdown,
+line for line.
 
 ===============================  ===================  ===================
 Shipping top (``kva_top_eco``)   1.1 (R15)            1.2 (R18)
