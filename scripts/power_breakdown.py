@@ -182,9 +182,10 @@ def main():
             net = input_net(source[0])
         fail(f"net {net} has a driver chain of over 200 repeaters")
 
-    def final_loads(net):
+    # Walk forward from nets through the cells that pass, to the loads that don't
+    def walk_forward(nets, passes):
         found = []
-        pending = [net]
+        pending = list(nets)
         seen = set()
         while pending:
             current = pending.pop()
@@ -192,32 +193,22 @@ def main():
                 continue
             seen.add(current)
             for inst, pin in loads.get(current, []):
-                if is_repeater(inst) and output_net(inst):
-                    pending.append(output_net(inst))
+                following = output_net(inst) if inst != "PIN" and passes(inst, pin) else None
+                if following:
+                    pending.append(following)
                 else:
                     found.append((inst, pin))
         return found, seen
 
+    def final_loads(net):
+        return walk_forward([net], lambda inst, pin: is_repeater(inst))
+
     # Clock nets: everything reached from the clock ports through repeaters and clock gates
-    clock_nets = set()
-    pending = [net_of[("PIN", port)] for port in ("clk", "reg_clk") if ("PIN", port) in net_of]
-    if not pending:
+    starts = [net_of[("PIN", port)] for port in ("clk", "reg_clk") if ("PIN", port) in net_of]
+    if not starts:
         fail("no clock port found")
-    while pending:
-        current = pending.pop()
-        if current in clock_nets:
-            continue
-        clock_nets.add(current)
-        for inst, pin in loads.get(current, []):
-            if inst == "PIN":
-                continue
-            master = instances[inst]
-            if REPEATER.match(master) or master.startswith("ICG"):
-                if master.startswith("ICG") and pin != "CLK":
-                    continue
-                following = output_net(inst)
-                if following:
-                    pending.append(following)
+    _, clock_nets = walk_forward(starts, lambda inst, pin: REPEATER.match(instances[inst]) is not None
+                                 or (instances[inst].startswith("ICG") and pin == "CLK"))
 
     def bus_of(net):
         source, first_net = root_driver(net)
@@ -230,8 +221,7 @@ def main():
                 return "egress"
             if inst == "PIN" and re.match(r"^reg_", pin):
                 return "register port"
-        if source and source[0] != "PIN" and macros[instances[source[0]]]["class"] == "BLOCK" \
-                and instances[source[0]] == "kva_bank":
+        if source and source[0] != "PIN" and instances[source[0]] == "kva_bank":
             return "bank results"
         for inst, pin in ends:
             if inst != "PIN" and instances[inst] == "kva_bank":
@@ -272,7 +262,6 @@ def main():
             group = "clock tree"
         elif inst.startswith("hold"):
             group = "hold cells"
-            _, first_net = root_driver(input_net(inst))
             ends, _ = final_loads(out)
             kind = "scan shift" if any(pin == "SI" for _, pin in ends) else "functional"
             hold[kind][0] += 1
