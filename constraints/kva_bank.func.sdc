@@ -1,7 +1,8 @@
 # Bank partition, functional mode
 
-# Core clock
-create_clock -name clk -period 1111 [get_ports clk]
+# Core clock: 1 GHz, the period in ps from which every bound below is derived
+set clk_period 1000
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 33.3 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -28,20 +29,21 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# Give each side of the boundary 389 ps (35% of the period).
+# Give each side of the boundary 35% of the period (350 ps at 1 GHz).
 # Every bank port has a flop behind it in the bank and another at the top,
 # scan ports included once the chains are stitched, so the top's
 # clock-to-output and about 120 um of wire with its buffers fit in that
 # budget, and the bank keeps the remaining 30% for its own side.
 set bank_inputs [get_ports {pair_valid pair_data[*] pair_set[*] pair_workers[*] result_credit sweep_valid sweep_job[*] sweep_workers[*] scan_in[*]}]
 set bank_outputs [get_ports {pair_credit result_valid result_emit result_data[*] idle table_empty scan_out[*]}]
-set_input_delay {*}$core -max 389 $bank_inputs
+set boundary_budget [expr {0.35 * $clk_period}]
+set_input_delay {*}$core -max $boundary_budget $bank_inputs
 set_input_delay {*}$core -min 0 $bank_inputs
-set_output_delay {*}$core -max 389 $bank_outputs
+set_output_delay {*}$core -max $boundary_budget $bank_outputs
 set_output_delay {*}$core -min 0 $bank_outputs
 
 # Bound the asynchronous reset to one period and skip its removal check.
 # rst_n only enters the bank's reset synchronizer, whose second stage absorbs
 # a late or metastable release.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -1,5 +1,8 @@
 # Bank partition, scan shift mode
 
+# Functional clk period in ps (1 GHz), which bounds the asynchronous resets
+set functional_period 1000
+
 # Shift clock
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 300 [get_clocks clk]
@@ -39,5 +42,5 @@ set_output_delay {*}$shift -min 0 $shift_outputs
 # Bound the asynchronous reset to one functional period and skip its removal check.
 # rst_n only enters the bank's reset synchronizer, whose second stage absorbs
 # a late or metastable release.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $functional_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -1,7 +1,8 @@
 # Engine top level, functional mode
 
-# Core clock
-create_clock -name clk -period 1111 [get_ports clk]
+# Core clock: 1 GHz, the period in ps from which every one-period bound below is derived
+set clk_period 1000
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 33.3 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -62,21 +63,21 @@ set_output_delay {*}$register_side -min 0 $register_outputs
 # Request and acknowledge pass two-flop synchronizers, and the address, data
 # and read data are held from request to acknowledge, so only the skew
 # between the held word and its synchronized strobe needs a limit.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Bound the asynchronous resets to one clk period and skip their removal checks.
 # Each reset only enters reset synchronizers, whose second stage absorbs a
 # late or metastable release.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Bound the scan ports to one clk period and skip their hold checks.
 # With scan_en low no flop takes scan data and no chain tail is read, so the
 # chains that these ports join need only a limit on the wire, not a port budget.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports scan_in[*]]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_in[*]]
 set_false_path -hold -from [get_ports scan_in[*]]
-set_max_delay 1111 -ignore_clock_latency -to [get_ports scan_out[*]]
+set_max_delay $clk_period -ignore_clock_latency -to [get_ports scan_out[*]]
 set_false_path -hold -to [get_ports scan_out[*]]

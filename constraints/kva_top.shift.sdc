@@ -1,5 +1,8 @@
 # Engine top level, scan shift mode
 
+# Functional clk period in ps (1 GHz), which bounds the asynchronous resets
+set functional_period 1000
+
 # Shift clocks
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 300 [get_clocks clk]
@@ -59,5 +62,5 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # Bound the asynchronous resets to one functional clk period and skip their removal checks.
 # Each reset only enters reset synchronizers, whose second stage absorbs a
 # late or metastable release.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $functional_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

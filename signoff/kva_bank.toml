@@ -58,8 +58,8 @@ reason = "asynchronous reset input, synchronized in the bank"
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.389]
-output_ns = [0.0, 0.389]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
 
 [[timing.port]]
 name = ["*"]
