@@ -23,6 +23,28 @@ max = 4.2799  # R15: 4.2799
 figure = "cell_area_um2"
 max = 2346.48  # R15: 2346.48
 
+
+# Crossing and reset runs at the clk period and at the other 0.5% step.
+# At four clk cycles per reg_clk cycle every reg_clk edge of a run at 1.000 ns
+# lands at one offset in the clk cycle, so the bench's own runs of these tests
+# use 0.995 or 1.005 ns, and these runs give each test the other periods.
+[[extra_bench]]
+top = "kva_tb"
+files = ["rtl/kva_dispatch.sv", "rtl/kva_dispatch_queue.sv", "rtl/kva_emit_queue.sv", "rtl/kva_hash.sv", "rtl/kva_ingress.sv", "rtl/kva_job_table.sv", "rtl/kva_reg_core.sv", "rtl/kva_reg_port.sv", "rtl/kva_result_arbiter.sv", "rtl/kva_result_merge.sv", "rtl/kva_sequencer.sv", "rtl/kva_spill_queue.sv", "rtl/kva_sram_2p.sv", "rtl/kva_top.sv", "tb/kva_model.sv", "tb/kva_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=registers",
+  "+test=registers +period_ns=0.995",
+  "+test=reset_core",
+  "+test=reset_core +period_ns=1.005",
+  "+test=reset_xfer +reset=rst_n",
+  "+test=reset_xfer +reset=rst_n +period_ns=0.995",
+  "+test=reset_xfer +reset=reg_rst_n +seed=2",
+  "+test=reset_xfer +reset=reg_rst_n +seed=2 +period_ns=1.005",
+  "+test=reset_xfer +reset=both +seed=3",
+  "+test=reset_xfer +reset=both +seed=3 +period_ns=0.995",
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kva_bank.func.sdc"]
