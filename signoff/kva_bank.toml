@@ -8,16 +8,22 @@ synth = "build/kva_bank/synth.v"
 def = "build/kva_bank/final.def"
 gds = "build/kva_bank/final.gds"
 
-# Power and area of release 1.2, none above release 1.1 (R15)
+# Speed, power and area of release 2.0 at 1 GHz
+# Area stays within release 1.1 (R15), and power within its energy per cycle,
+# the R15 figure times 1000/900.
 # Logic power is the level's own: the total less its memories and, at the top, its banks.
 [[goal]]
+figure = "period_ns"
+max = 1.0  # R18: 1.111
+
+[[goal]]
 figure = "power_mw"
-max = 36.6434  # R15: 36.6434
+max = 40.7149  # R15: 36.6434
 
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
-max = 4.2799  # R15: 4.2799
+max = 4.7554  # R15: 4.2799
 
 [[goal]]
 figure = "cell_area_um2"

@@ -670,16 +670,22 @@ sources.VSS = [
   ["M9", 316.080, 258.000],
 ]
 
-# Power and area of release 1.2, none above release 1.1 (R15)
+# Speed, power and area of release 2.0 at 1 GHz
+# Area stays within release 1.1 (R15), and power within its energy per cycle,
+# the R15 figure times 1000/900.
 # Logic power is the level's own: the total less its memories and, at the top, its banks.
 [[goal]]
+figure = "period_ns"
+max = 1.0  # R18: 1.111
+
+[[goal]]
 figure = "power_mw"
-max = 188.832  # R15: 188.832
+max = 209.8133  # R15: 188.832
 
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
-max = 9.8323  # R15: 9.8323
+max = 10.9248  # R15: 9.8323
 
 [[goal]]
 figure = "cell_area_um2"

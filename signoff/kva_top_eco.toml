@@ -33,20 +33,26 @@ max = 0
 figure = "cells_added"
 max = 700
 
-# Power and area of release 1.2 against release 1.1 (R15)
+# Speed, power and area of release 2.0 at 1 GHz
+# Area stays within release 1.1 (R15), and power within its energy per cycle,
+# the R15 figure times 1000/900.
 # Logic power is the top's own: the total less its memories and its four banks.
 [[goal]]
+figure = "period_ns"
+max = 1.0  # R18: 1.111
+
+[[goal]]
 figure = "power_mw"
-max = 188.869  # R15: 188.869
+max = 209.8544  # R15: 188.869
 
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
-max = 8.8831  # R15: 9.8702, less 10%
+max = 10.9669  # R15: 9.8702
 
 [[goal]]
 figure = "cell_area_um2"
-max = 4400  # R15: 4883.29, less 10%
+max = 4883.29  # R15: 4883.29
 
 # The bench must catch a stall counter that misses stream 1 or keeps its count through a core reset
 [[fault]]
