@@ -17,7 +17,7 @@ gds = "build/eco/kva_top/final.gds"
 [frozen]
 start = "build/kva_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECO adds the INGRESS_STALLS counter to the routed top of release 1.2, whose flow recovers power and area; the excepted cells are its 193 cells of the old read-data cone that the new one replaces, and the 33 new flops with their clock leaf"
+reason = "the ECO adds the INGRESS_STALLS counter to the routed top of release 2.0, closed at 1 GHz; the excepted cells are its 192 cells of the old read-data cone that the new one replaces, and the 33 new flops with their clock leaf"
 
 # The committed exceptions must be those that the ECO stage writes
 [[rebuilt]]

@@ -2,200 +2,199 @@
 # Written by flow/lib/eco.tcl from the ECO'd top; the sign-off run compares it with the one built.
 [frozen]
 except = [
-  "_23694_",
-  "_23698_",
-  "_23699_",
-  "_23700_",
-  "_23701_",
-  "_23702_",
-  "_23703_",
-  "_23704_",
-  "_23705_",
-  "_23706_",
-  "_23707_",
-  "_23708_",
-  "_23711_",
-  "_23712_",
-  "_23713_",
-  "_23726_",
-  "_23727_",
-  "_23728_",
-  "_23729_",
-  "_23730_",
-  "_23731_",
-  "_23732_",
-  "_23743_",
-  "_23744_",
-  "_23745_",
-  "_23746_",
-  "_23747_",
-  "_23758_",
-  "_23759_",
-  "_23760_",
-  "_23761_",
-  "_23762_",
-  "_23763_",
-  "_23775_",
-  "_23776_",
-  "_23777_",
-  "_23778_",
-  "_23788_",
-  "_23790_",
-  "_23791_",
-  "_23792_",
-  "_23804_",
-  "_23806_",
-  "_23807_",
-  "_23808_",
-  "_23809_",
-  "_23819_",
-  "_23821_",
-  "_23822_",
-  "_23823_",
-  "_23835_",
-  "_23836_",
-  "_23837_",
-  "_23838_",
-  "_23839_",
-  "_23850_",
-  "_23852_",
-  "_23853_",
-  "_23854_",
-  "_23865_",
-  "_23866_",
-  "_23867_",
-  "_23868_",
-  "_23869_",
-  "_23881_",
-  "_23882_",
-  "_23883_",
-  "_23884_",
-  "_23885_",
-  "_23887_",
-  "_23888_",
-  "_23889_",
-  "_23890_",
-  "_23891_",
-  "_23892_",
-  "_23893_",
-  "_23894_",
-  "_23895_",
-  "_23896_",
-  "_23897_",
-  "_23898_",
-  "_23899_",
-  "_23900_",
-  "_23901_",
-  "_23902_",
-  "_23904_",
-  "_23905_",
-  "_23906_",
-  "_23907_",
-  "_23909_",
-  "_23910_",
-  "_23911_",
-  "_23912_",
-  "_23913_",
-  "_23914_",
-  "_23915_",
-  "_23916_",
-  "_23918_",
-  "_23919_",
-  "_23920_",
-  "_23921_",
-  "_23923_",
-  "_23924_",
-  "_23925_",
-  "_23926_",
-  "_23928_",
-  "_23929_",
-  "_23930_",
-  "_23931_",
-  "_23933_",
-  "_23934_",
-  "_23935_",
-  "_23936_",
-  "_23937_",
-  "_23938_",
-  "_23939_",
-  "_23940_",
-  "_23942_",
-  "_23943_",
-  "_23944_",
-  "_23945_",
-  "_23947_",
-  "_23948_",
-  "_23949_",
-  "_23950_",
-  "_23951_",
-  "_23952_",
-  "_23953_",
-  "_23954_",
-  "_23955_",
-  "_23956_",
-  "_23957_",
-  "_23958_",
-  "_23960_",
-  "_23961_",
-  "_23962_",
-  "_23963_",
-  "_23964_",
-  "_23965_",
-  "_23966_",
-  "_23967_",
-  "_23968_",
-  "_23969_",
-  "_23970_",
-  "_23971_",
-  "_23972_",
-  "_23973_",
-  "_23974_",
-  "_23975_",
-  "_31124_",
-  "_31126_",
-  "_31130_",
+  "_23035_",
+  "_23133_",
+  "_24031_",
+  "_24035_",
+  "_24036_",
+  "_24037_",
+  "_24038_",
+  "_24039_",
+  "_24040_",
+  "_24041_",
+  "_24042_",
+  "_24043_",
+  "_24044_",
+  "_24045_",
+  "_24050_",
+  "_24061_",
+  "_24062_",
+  "_24063_",
+  "_24064_",
+  "_24065_",
+  "_24067_",
+  "_24068_",
+  "_24069_",
+  "_24080_",
+  "_24081_",
+  "_24082_",
+  "_24083_",
+  "_24084_",
+  "_24095_",
+  "_24096_",
+  "_24097_",
+  "_24098_",
+  "_24099_",
+  "_24111_",
+  "_24112_",
+  "_24113_",
+  "_24114_",
+  "_24125_",
+  "_24126_",
+  "_24127_",
+  "_24128_",
+  "_24129_",
+  "_24141_",
+  "_24142_",
+  "_24143_",
+  "_24144_",
+  "_24154_",
+  "_24155_",
+  "_24156_",
+  "_24158_",
+  "_24159_",
+  "_24160_",
+  "_24173_",
+  "_24174_",
+  "_24175_",
+  "_24176_",
+  "_24188_",
+  "_24189_",
+  "_24190_",
+  "_24191_",
+  "_24192_",
+  "_24203_",
+  "_24204_",
+  "_24205_",
+  "_24206_",
+  "_24207_",
+  "_24208_",
+  "_24220_",
+  "_24221_",
+  "_24222_",
+  "_24223_",
+  "_24224_",
+  "_24225_",
+  "_24226_",
+  "_24227_",
+  "_24228_",
+  "_24230_",
+  "_24231_",
+  "_24232_",
+  "_24233_",
+  "_24234_",
+  "_24235_",
+  "_24236_",
+  "_24237_",
+  "_24239_",
+  "_24240_",
+  "_24241_",
+  "_24242_",
+  "_24244_",
+  "_24245_",
+  "_24246_",
+  "_24247_",
+  "_24249_",
+  "_24250_",
+  "_24251_",
+  "_24252_",
+  "_24253_",
+  "_24254_",
+  "_24255_",
+  "_24256_",
+  "_24258_",
+  "_24259_",
+  "_24260_",
+  "_24261_",
+  "_24262_",
+  "_24263_",
+  "_24264_",
+  "_24265_",
+  "_24266_",
+  "_24267_",
+  "_24268_",
+  "_24269_",
+  "_24271_",
+  "_24272_",
+  "_24273_",
+  "_24274_",
+  "_24276_",
+  "_24277_",
+  "_24278_",
+  "_24279_",
+  "_24280_",
+  "_24281_",
+  "_24282_",
+  "_24283_",
+  "_24284_",
+  "_24285_",
+  "_24286_",
+  "_24287_",
+  "_24288_",
+  "_24290_",
+  "_24291_",
+  "_24292_",
+  "_24293_",
+  "_24294_",
+  "_24295_",
+  "_24296_",
+  "_24297_",
+  "_24298_",
+  "_24299_",
+  "_24300_",
+  "_24301_",
+  "_24302_",
+  "_24303_",
+  "_24304_",
+  "_24305_",
+  "_24306_",
+  "_24308_",
+  "_24309_",
+  "_24310_",
+  "_24311_",
+  "_24312_",
+  "_24313_",
+  "_24314_",
+  "_24315_",
   "eco_clock_leaf",
-  "load_slew6810",
-  "rebuffer2601",
-  "rebuffer2603",
-  "rebuffer2604",
-  "rebuffer2605",
-  "rebuffer2606",
-  "rebuffer2676",
-  "rebuffer2696",
-  "rebuffer2697",
-  "rebuffer2698",
-  "rebuffer3056",
-  "rebuffer3088",
-  "rebuffer3089",
-  "rebuffer5854",
-  "rebuffer5917",
-  "rebuffer5918",
-  "rebuffer5920",
-  "rebuffer5921",
-  "rebuffer5922",
-  "rebuffer5923",
-  "rebuffer5924",
-  "rebuffer5925",
-  "rebuffer5926",
-  "rebuffer5927",
-  "rebuffer5930",
-  "rebuffer5931",
-  "rebuffer5932",
-  "rebuffer5933",
-  "rebuffer5934",
-  "rebuffer5935",
-  "rebuffer5936",
-  "rebuffer5937",
-  "rebuffer5938",
-  "rebuffer5939",
-  "rebuffer5940",
-  "rebuffer5941",
-  "rebuffer5942",
-  "rebuffer5943",
-  "rebuffer5944",
-  "rebuffer5945",
-  "rebuffer6286",
+  "rebuffer2562",
+  "rebuffer2646",
+  "rebuffer2648",
+  "rebuffer2649",
+  "rebuffer2650",
+  "rebuffer2651",
+  "rebuffer2713",
+  "rebuffer2723",
+  "rebuffer2914",
+  "rebuffer2915",
+  "rebuffer2916",
+  "rebuffer3176",
+  "rebuffer3177",
+  "rebuffer4656",
+  "rebuffer4713",
+  "rebuffer5801",
+  "rebuffer5802",
+  "rebuffer5803",
+  "rebuffer5804",
+  "rebuffer5805",
+  "rebuffer5806",
+  "rebuffer5807",
+  "rebuffer5808",
+  "rebuffer5809",
+  "rebuffer5812",
+  "rebuffer5813",
+  "rebuffer5814",
+  "rebuffer5815",
+  "rebuffer5820",
+  "rebuffer5821",
+  "rebuffer5822",
+  "rebuffer5823",
+  "rebuffer5824",
+  "rebuffer5825",
+  "rebuffer5826",
+  "rebuffer7991",
+  "rebuffer8029",
+  "rebuffer809",
   "u_reg_core.ingress_stalls[0]$_DFF_P_",
   "u_reg_core.ingress_stalls[10]$_DFF_P_",
   "u_reg_core.ingress_stalls[11]$_DFF_P_",

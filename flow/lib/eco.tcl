@@ -95,6 +95,22 @@ for {set call 1} {$call <= 3} {incr call} {
   set violations $left
 }
 
+# Repair setup, hold and slew on the extracted routes, with no start cell moved or resized
+# Placement estimates read the patch's paths up to 97 ps worse than the extraction does. The start's
+# nets stay free for buffers, because rerouting the nets that the patch touches slows start paths
+# too, such as the core reset into the ready outputs.
+if {$violations == 0} {
+  eco_hold_start $start 1
+  eco_free_start_nets
+  free_scan_paths $scan_enable_port $scan_input_clock
+  repair_routed $hold_margin
+  hold_scan_paths $scan_enable_port $scan_input_clock
+  eco_hold_start $start 0
+  eco_check_start $start
+  detailed_route -check_only -output_drc $drc_report -verbose 0
+  set violations [count_route_violations $drc_report]
+}
+
 # Stop before saving, so that make keeps no routed database with violations
 if {$violations > 0} {
   flow_fail "detailed route left $violations violations, see $drc_report"

@@ -467,6 +467,19 @@ proc eco_hold_start {start on} {
   puts "ECO: dont_touch and lock [expr {$on ? "set on" : "cleared from"}] every start cell and net, [llength $new_cells] new cells and [llength $new_nets] new nets free"
 }
 
+# Free the start's signal nets for buffering, with its cells and clock nets still held
+proc eco_free_start_nets {} {
+  set freed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    unset_dont_touch [get_nets [$net getName]]
+    incr freed
+  }
+  puts "ECO: $freed signal nets free for buffers, cells and clock nets still held"
+}
+
 # Fail on a start cell that moved, has another master, or is gone without being swept
 proc eco_check_start {start} {
   set changes [eco_start_changes $start]
