@@ -112,17 +112,18 @@ cell-report-kva_bank cell-report-kva_top: cell-report-%: scripts/cell_report.tcl
 	  $(SLVT_LIMIT_PCT) $(CELL_REPORT_BUILD)/$*/reports/vt_cells.rpt $(cell_report_lefs_$*)
 
 # The report must fail on a bank with too much SLVT, with an unapproved cell and with a cell of no LEF size
+# The SLVT case is over the limit on logic instances only, and under it on all instances.
 cell-report-fails: $(CHECK_LAYOUT_kva_bank)
 	@mkdir -p $(CHECKS_BUILD)/cases
 	tclsh tests/cases/cell_report_bad_netlists.tcl $(CHECK_LAYOUT_kva_bank) lists/removed_cells.txt \
-	  $(CHECKS_BUILD)/cases/kva_bank_slvt.def $(CHECKS_BUILD)/cases/kva_bank_unapproved.def \
+	  $(CHECKS_BUILD)/cases/kva_bank_slvt.def $(SLVT_LIMIT_PCT) $(CHECKS_BUILD)/cases/kva_bank_unapproved.def \
 	  lists/approved_cells.txt $(CHECKS_BUILD)/cases/kva_bank_unsized.def $(cell_report_lefs_kva_bank)
 	tclsh scripts/cell_report.tcl kva_bank $(CHECKS_BUILD)/cases/kva_bank_slvt.def lists/approved_cells.txt \
 	  signoff/kva_bank.toml $(SLVT_LIMIT_PCT) $(CHECKS_BUILD)/cases/vt_cells_slvt.rpt $(cell_report_lefs_kva_bank) \
 	  > $(CHECKS_BUILD)/cases/slvt.log; \
 	status=$$?; cat $(CHECKS_BUILD)/cases/slvt.log; \
-	if test $$status -ne 0 && grep -q 'MISS: SLVT is' $(CHECKS_BUILD)/cases/slvt.log; \
-	then echo "PASS: the cell report refused an SLVT share over $(SLVT_LIMIT_PCT)%"; \
+	if test $$status -ne 0 && grep -q 'MISS: SLVT is [0-9.]*% of the [0-9]* logic instances, over' $(CHECKS_BUILD)/cases/slvt.log; \
+	then echo "PASS: the cell report refused an SLVT share over $(SLVT_LIMIT_PCT)% of the logic instances"; \
 	else echo "FAIL: the cell report did not refuse the SLVT share"; exit 1; fi
 	tclsh scripts/cell_report.tcl kva_bank $(CHECKS_BUILD)/cases/kva_bank_unapproved.def lists/approved_cells.txt \
 	  signoff/kva_bank.toml $(SLVT_LIMIT_PCT) $(CHECKS_BUILD)/cases/vt_cells_unapproved.rpt $(cell_report_lefs_kva_bank) \
@@ -163,7 +164,8 @@ checks:
 	$(MAKE) -k scan-sim xcheck cell-report bank-targets flat-timing $(if $(filter final,$(CHECK_STAGE)),pnr-check-final)
 
 checks-fails:
-	$(MAKE) -k scan-sim-fails xcheck-fails xcheck-netlist-fails cell-report-fails bank-targets-fails flat-timing-fails boundary-timing-fails pnr-check-final-fails worst-paths-fails power-breakdown-fails
+	$(MAKE) -k scan-sim-fails xcheck-fails xcheck-netlist-fails cell-report-fails bank-targets-fails flat-timing-fails boundary-timing-fails \
+	  pnr-check-final-fails worst-paths-fails power-breakdown-fails phase-sweep-fails drop-bound-fails coupling-report-fails
 
 # Own checks of the top on the ECO'd layout
 .PHONY: eco-checks
@@ -217,7 +219,116 @@ power-breakdown-fails:
 	then echo "PASS: the breakdown refused a power table without the hold cells"; \
 	else echo "FAIL: the breakdown did not refuse the incomplete power table"; exit 1; fi
 
-# Rebuild both levels to GDS and the ECO'd top, sign each off in turn, then run the own checks
+# Static drop bound of the 1 GHz grade from the bank's and the top's sign-off runs
+DROP_BOUND_RUNS ?= $(BUILD)/signoff
+
+.PHONY: drop-bound drop-bound-fails
+drop-bound:
+	@mkdir -p $(BUILD)
+	python3 scripts/drop_bound.py $(DROP_BOUND_RUNS)/kva_bank $(DROP_BOUND_RUNS)/kva_top > $(BUILD)/drop_bound.rpt \
+	  || { cat $(BUILD)/drop_bound.rpt; exit 1; }
+	cat $(BUILD)/drop_bound.rpt
+
+# The bound must fail on a top run with no VSS drop, with a VDD drop it cannot parse and with a VDD drop over the bound
+drop-bound-fails:
+	@mkdir -p $(CHECKS_BUILD)/cases/drop_bound
+	python3 tests/cases/drop_bound_bad_runs.py $(DROP_BOUND_RUNS)/kva_top $(CHECKS_BUILD)/cases/drop_bound
+	python3 scripts/drop_bound.py $(DROP_BOUND_RUNS)/kva_bank $(CHECKS_BUILD)/cases/drop_bound/no_vss \
+	  > $(CHECKS_BUILD)/cases/drop_bound/no_vss.log; \
+	status=$$?; cat $(CHECKS_BUILD)/cases/drop_bound/no_vss.log; \
+	if test $$status -ne 0 && grep -q '^DROP BOUND FAIL: kva_top gives no drop for VSS$$' $(CHECKS_BUILD)/cases/drop_bound/no_vss.log; \
+	then echo "PASS: the drop bound refused a top run without its VSS drop"; \
+	else echo "FAIL: the drop bound did not refuse the missing VSS drop"; exit 1; fi
+	python3 scripts/drop_bound.py $(DROP_BOUND_RUNS)/kva_bank $(CHECKS_BUILD)/cases/drop_bound/garbled_vdd \
+	  > $(CHECKS_BUILD)/cases/drop_bound/garbled_vdd.log; \
+	status=$$?; cat $(CHECKS_BUILD)/cases/drop_bound/garbled_vdd.log; \
+	if test $$status -ne 0 && grep -q "^DROP BOUND FAIL: kva_top's drop for VDD can't be parsed" $(CHECKS_BUILD)/cases/drop_bound/garbled_vdd.log; \
+	then echo "PASS: the drop bound refused a top run whose VDD drop has no number"; \
+	else echo "FAIL: the drop bound did not refuse the garbled VDD drop"; exit 1; fi
+	python3 scripts/drop_bound.py $(DROP_BOUND_RUNS)/kva_bank $(CHECKS_BUILD)/cases/drop_bound/high_vdd \
+	  > $(CHECKS_BUILD)/cases/drop_bound/high_vdd.log; \
+	status=$$?; cat $(CHECKS_BUILD)/cases/drop_bound/high_vdd.log; \
+	if test $$status -ne 0 && grep -q '^DROP BOUND FAIL: VDD sums to [0-9.]*%, at or over the limit of 3%$$' $(CHECKS_BUILD)/cases/drop_bound/high_vdd.log \
+	  && ! grep -q '^DROP BOUND FAIL: VSS' $(CHECKS_BUILD)/cases/drop_bound/high_vdd.log; \
+	then echo "PASS: the drop bound refused a top run whose VDD drop breaks the bound"; \
+	else echo "FAIL: the drop bound did not refuse the high VDD drop"; exit 1; fi
+
+# Offsets of reg_clk's rising edges in the clk cycle, run by run, from the top's bench runs
+PHASE_SWEEP_SIGNOFF ?= $(BUILD)/signoff/kva_top
+PHASE_SWEEP_CASES := $(CHECKS_BUILD)/cases/phase_sweep
+
+.PHONY: phase-sweep phase-sweep-fails
+phase-sweep:
+	python3 scripts/phase_sweep.py $(PHASE_SWEEP_SIGNOFF)
+
+# The sweep must fail on a run without its reg_clk line, and on runs all at the design's clk period
+phase-sweep-fails:
+	rm -rf $(PHASE_SWEEP_CASES)
+	mkdir -p $(PHASE_SWEEP_CASES)/no_line/bench $(PHASE_SWEEP_CASES)/one_period/bench
+	cp $(PHASE_SWEEP_SIGNOFF)/bench/run.*.log $(PHASE_SWEEP_SIGNOFF)/bench/run.*.log.cmd $(PHASE_SWEEP_CASES)/no_line/bench/
+	sed -i '/^SIGNOFF clock reg_clk /d' '$(PHASE_SWEEP_CASES)/no_line/bench/run.test=registers,period_ns=1.005.log'
+	python3 scripts/phase_sweep.py $(PHASE_SWEEP_CASES)/no_line > $(PHASE_SWEEP_CASES)/no_line.log; \
+	status=$$?; grep -E '^(MISS|PHASE)' $(PHASE_SWEEP_CASES)/no_line.log; \
+	if test $$status -ne 0 && grep -q '^PHASE SWEEP FAIL: run test=registers,period_ns=1.005 has no SIGNOFF clock line for reg_clk' \
+	  $(PHASE_SWEEP_CASES)/no_line.log; \
+	then echo "PASS: the phase sweep refused a run without its reg_clk line"; \
+	else echo "FAIL: the phase sweep did not refuse the run without its reg_clk line"; exit 1; fi
+	cp $(PHASE_SWEEP_SIGNOFF)/bench/run.*.log $(PHASE_SWEEP_SIGNOFF)/bench/run.*.log.cmd $(PHASE_SWEEP_CASES)/one_period/bench/
+	rm $(PHASE_SWEEP_CASES)/one_period/bench/run.*period_ns=*
+	python3 scripts/phase_sweep.py $(PHASE_SWEEP_CASES)/one_period > $(PHASE_SWEEP_CASES)/one_period.log; \
+	status=$$?; grep -E '^(MISS|PHASE)' $(PHASE_SWEEP_CASES)/one_period.log; \
+	if test $$status -ne 0 && test $$(grep -c '^MISS: no run of +test=' $(PHASE_SWEEP_CASES)/one_period.log) -eq 3 \
+	  && grep -q '^PHASE SWEEP FAIL: 3 crossing cases have no run' $(PHASE_SWEEP_CASES)/one_period.log; \
+	then echo "PASS: the phase sweep refused crossing runs that all keep one reg_clk offset"; \
+	else echo "FAIL: the phase sweep did not refuse the runs at one clk period"; exit 1; fi
+
+# Coupling share of the nets on each level's 100 worst setup paths, from its sign-off extraction
+# Sign-off reads no crosstalk, so this is a record: nets over the limits are listed and counted, and fail nothing.
+# The levels run one after another, because each loads its own layout into the timer.
+COUPLING_SIGNOFF ?= $(BUILD)/signoff
+COUPLING_TIMER ?= openroad
+COUPLING_LEVELS := kva_bank kva_top kva_top_eco
+coupling_layout_kva_bank := $(PNR_BUILD)/kva_bank/final.def
+coupling_layout_kva_top := $(PNR_BUILD)/kva_top/final.def
+coupling_layout_kva_top_eco := $(ECO_BUILD)/kva_top/final.def
+coupling_sdc_kva_bank := constraints/kva_bank.func.sdc
+coupling_sdc_kva_top := constraints/kva_top.func.sdc
+coupling_sdc_kva_top_eco := constraints/kva_top.func.sdc
+coupling_libs_kva_top := $(PNR_BUILD)/kva_bank/kva_bank_ss.lib
+coupling_libs_kva_top_eco := $(PNR_BUILD)/kva_bank/kva_bank_ss.lib
+coupling_run = python3 scripts/coupling_report.py --level $(1) --signoff $(2) --def $(coupling_layout_$(1)) \
+	--sdc $(coupling_sdc_$(1)) --lib $(coupling_libs_$(1)) --timer "$(COUPLING_TIMER)" --work $(3) --output $(4)
+coupling_level_run = $(call coupling_run,$(1),$(COUPLING_SIGNOFF)/$(1),$(BUILD)/coupling/$(1),$(BUILD)/coupling_$(1).rpt)
+
+.PHONY: coupling-report coupling-report-fails $(addprefix coupling-report-,$(COUPLING_LEVELS))
+coupling-report:
+	status=0; \
+	$(foreach level,$(COUPLING_LEVELS),$(call coupling_level_run,$(level)) || status=1;) \
+	exit $$status
+
+$(addprefix coupling-report-,$(COUPLING_LEVELS)): coupling-report-%:
+	$(call coupling_level_run,$*)
+
+# The record must refuse a net whose coupling entries are gone but not its total, a net on the worst paths
+# without a *CAP section, parasitics without any coupling and a truncated file
+coupling_cases = $(CHECKS_BUILD)/cases/coupling
+coupling_case_run = $(call coupling_run,kva_bank,$(coupling_cases)/$(1),$(coupling_cases)/$(1)/work,$(coupling_cases)/$(1).rpt) \
+	> $(coupling_cases)/$(1).log; status=$$?; grep '^COUPLING' $(coupling_cases)/$(1).log; \
+	if test $$status -ne 0 && grep -q "$(2)" $(coupling_cases)/$(1).log; \
+	then echo "PASS: the coupling record refused $(3)"; \
+	else echo "FAIL: the coupling record did not refuse $(3)"; exit 1; fi
+
+coupling-report-fails:
+	rm -rf $(coupling_cases)
+	mkdir -p $(coupling_cases)
+	$(call coupling_run,kva_bank,$(COUPLING_SIGNOFF)/kva_bank,$(coupling_cases)/clean/work,$(coupling_cases)/clean.rpt)
+	python3 tests/cases/coupling_bad_spef.py $(COUPLING_SIGNOFF)/kva_bank $(coupling_cases)/clean/work/paths.tsv $(coupling_cases)
+	$(call coupling_case_run,stripped,^COUPLING FAIL: .*: the \*CAP entries of net .* add up to,a net whose coupling entries are gone and its total is not)
+	$(call coupling_case_run,no_cap,^COUPLING FAIL: net .* on the worst paths has no \*CAP section,a net on the worst paths without a *CAP section)
+	$(call coupling_case_run,no_coupling,^COUPLING FAIL: .*SS.spef holds no coupling capacitance,parasitics without coupling)
+	$(call coupling_case_run,truncated,^COUPLING FAIL: .*SS.spef line [0-9]* can't be parsed,a truncated parasitics file)
+
+# Rebuild both levels to GDS and the ECO'd top, sign each off in turn, then run the own checks and records
 # The routed database also writes final.def and final.v beside it.
 SIGNOFF_FINAL_FILES ?= $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.odb $(PNR_BUILD)/$(level)/final.gds) \
 	$(ECO_BUILD)/kva_top/final.gds $(ECO_BUILD)/kva_top/spef.done
@@ -233,6 +344,9 @@ signoff: $(SIGNOFF_FINAL_FILES)
 	$(MAKE) eco-kva_bank || status=1; \
 	$(MAKE) worst-paths || status=1; \
 	$(MAKE) power-breakdown || status=1; \
+	$(MAKE) drop-bound || status=1; \
+	$(MAKE) phase-sweep || status=1; \
+	$(MAKE) coupling-report || status=1; \
 	exit $$status
 
 # Release: the sign-off with its release bars, then the hand-off views

@@ -162,6 +162,7 @@ set name_kinds {
     split repair
     port_buffer repair
 }
+set physical_pattern {^(TAPCELL|FILLER|DECAP)}
 set master_kinds {
     ^SDF scan_flop
     ^DFF flop
@@ -288,7 +289,7 @@ dict for {master count} $counts {
     }
     if {[regexp {^(.+)_ASAP7_75t_(R|L|SL)$} $master -> cell vt]} {
         dict incr by_vt $vt $count
-        set physical [regexp {^(TAPCELL|FILLER|DECAP)} $cell]
+        set physical [regexp $physical_pattern $cell]
         if {!$physical} {
             dict incr logic_by_vt $vt $count
         }
@@ -321,12 +322,19 @@ set logic_area [expr {[dict get $logic_area_by_vt R] + [dict get $logic_area_by_
 if {$with_vt == 0} {
     fail "no standard cell found in $layout_file"
 }
+if {$logic_total == 0} {
+    fail "no logic cell found in $layout_file, only tap, filler and decap cells"
+}
 set slvt_share [expr {100.0 * [dict get $by_vt SL] / $with_vt}]
-set logic_share [expr {$logic_total ? 100.0 * [dict get $logic_by_vt SL] / $logic_total : 0.0}]
+set logic_share [expr {100.0 * [dict get $logic_by_vt SL] / $logic_total}]
 set slvt_area_share [expr {$vt_area > 0 ? 100.0 * [dict get $area_by_vt SL] / $vt_area : 0.0}]
 set logic_area_share [expr {$logic_area > 0 ? 100.0 * [dict get $logic_area_by_vt SL] / $logic_area : 0.0}]
-if {$slvt_share > $slvt_limit} {
-    miss [format "SLVT is %.2f%% of the instances, over %s%%" $slvt_share $slvt_limit]
+
+# Judge the SLVT limit on the logic instances
+# Tap, filler and decap cells are left out, because their number follows the row area rather
+# than the logic and would dilute the share.
+if {$logic_share > $slvt_limit} {
+    miss [format "SLVT is %.2f%% of the %d logic instances, over %s%%" $logic_share $logic_total $slvt_limit]
 }
 
 # Check the kind totals against the instances and the area
@@ -372,8 +380,10 @@ puts $channel "Vt and cell use of $level"
 puts $channel "Read from: $layout_file"
 puts $channel "Sizes from: [join $lef_files "\n            "]"
 puts $channel ""
-puts $channel "Every component of the layout is counted, tap, filler and decap cells included."
-puts $channel "Macros have no Vt and are listed apart. Areas are the LEF sizes of the masters."
+puts $channel "The tables count every component of the layout, tap, filler and decap cells included."
+puts $channel "The SLVT limit is judged on the logic instances, which are the standard cells other than"
+puts $channel "TAPCELL*, FILLER* and DECAP* masters. Macros have no Vt and are listed apart."
+puts $channel "Areas are the LEF sizes of the masters."
 puts $channel ""
 puts $channel "An instance named by a flow step is counted by its name: clkbuf*, macro_clkbuf* and bank_clock_delay* are"
 puts $channel "clock-tree buffers, hold* are hold cells, and rebuffer*, load_slew*, max_length*, wire*, split* and port_buffer*"
@@ -391,11 +401,12 @@ foreach vt $vts {
 puts $channel [format "%-8s %10d %8s %12.1f" Total $with_vt "" $vt_area]
 puts $channel [format "%-8s %10d %8s %12.1f" Macros $macro_count "" $macro_area]
 puts $channel ""
-puts $channel [format "SLVT share: %.2f%% of %d instances (limit %s%%)" $slvt_share $with_vt $slvt_limit]
-puts $channel [format "SLVT share without tap, filler and decap cells: %.2f%% of %d instances" $logic_share $logic_total]
-puts $channel [format "SLVT share by area: %.2f%% of %.1f um2, %.2f%% of %.1f um2 without tap, filler and decap cells" \
-    $slvt_area_share $vt_area $logic_area_share $logic_area]
-puts $channel "The limit applies to the share of instances."
+puts $channel [format "SLVT share of logic instances: %.2f%% of %d (limit %s%%, judged)" $logic_share $logic_total $slvt_limit]
+puts $channel [format "SLVT share of all instances: %.2f%% of %d, tap, filler and decap cells included (not judged)" \
+    $slvt_share $with_vt]
+puts $channel [format "SLVT share by area: %.2f%% of %.1f um2 of logic cells, %.2f%% of %.1f um2 of all cells (not judged)" \
+    $logic_area_share $logic_area $slvt_area_share $vt_area]
+puts $channel "The limit applies to the share of logic instances only."
 puts $channel ""
 # Split one kind's figures into its Vt columns and their sum
 # Macros have no Vt, so their columns are dashes and only the sum counts.
@@ -472,10 +483,12 @@ if {[llength $misses]} {
 close $channel
 
 # Verdict
-puts [format "cell_report: %s: %d instances with a Vt, RVT %d, LVT %d, SLVT %d (%.2f%%, %.2f%% without physical cells), %d macros" \
-    $level $with_vt [dict get $by_vt R] [dict get $by_vt L] [dict get $by_vt SL] $slvt_share $logic_share $macro_count]
-puts [format "cell_report: %s: %.1f um2 of instances on a die of %.1f um2, SLVT %.2f%% of the cell area" \
-    $level $total_area $die_area $slvt_area_share]
+puts [format "cell_report: %s: %d instances with a Vt, RVT %d, LVT %d, SLVT %d, %d macros" \
+    $level $with_vt [dict get $by_vt R] [dict get $by_vt L] [dict get $by_vt SL] $macro_count]
+puts [format "cell_report: %s: SLVT %.2f%% of %d logic instances (judged, limit %s%%), %.2f%% of all %d instances" \
+    $level $logic_share $logic_total $slvt_limit $slvt_share $with_vt]
+puts [format "cell_report: %s: %.1f um2 of instances on a die of %.1f um2, SLVT %.2f%% of the logic cell area, %.2f%% of all cell area" \
+    $level $total_area $die_area $logic_area_share $slvt_area_share]
 puts "cell_report: wrote $report_file"
 if {[llength $misses]} {
     puts "cell_report: FAIL, [llength $misses] misses"
