@@ -165,7 +165,7 @@ checks:
 
 checks-fails:
 	$(MAKE) -k scan-sim-fails xcheck-fails xcheck-netlist-fails cell-report-fails bank-targets-fails flat-timing-fails boundary-timing-fails \
-	  pnr-check-final-fails worst-paths-fails power-breakdown-fails phase-sweep-fails drop-bound-fails coupling-report-fails
+	  pnr-check-final-fails worst-paths-fails power-breakdown-fails phase-sweep-fails drop-bound-fails coupling-report-fails path-groups-fails
 
 # Own checks of the top on the ECO'd layout
 .PHONY: eco-checks
@@ -192,6 +192,57 @@ worst-paths-fails:
 	if test $$status -ne 0 && grep -q "^WORST PATHS FAIL: a path of .*func/SS/setup.rpt can't be parsed" $(CHECKS_BUILD)/cases/worst_paths.log; \
 	then echo "PASS: the worst-path list refused a report with a path that has no slack"; \
 	else echo "FAIL: the worst-path list did not refuse the broken report"; exit 1; fi
+
+# Failing endpoints of one level by path group, setup at SS and hold at FF in functional mode
+# The layout and parasitics come from a sign-off run's folder, so PATH_GROUPS_SIGNOFF can name an older run.
+PATH_GROUPS_LEVEL ?= kva_top
+PATH_GROUPS_SIGNOFF ?= $(BUILD)/signoff/$(PATH_GROUPS_LEVEL)
+PATH_GROUPS_BANK_VIEWS ?= $(PNR_BUILD)/kva_bank
+PATH_GROUPS_THRESHOLDS ?= 0 50
+PATH_GROUPS_BUILD ?= $(BUILD)/path_groups
+TIMING_TOOL ?= openroad
+path_groups_design = $(if $(filter kva_bank,$(PATH_GROUPS_LEVEL)),kva_bank,kva_top)
+path_groups_run = PATH_GROUPS_LEVEL=$(PATH_GROUPS_LEVEL) PATH_GROUPS_CHECK=$(1) \
+	PATH_GROUPS_ODB=$(PATH_GROUPS_SIGNOFF)/layout/final.odb PATH_GROUPS_SPEF=$(PATH_GROUPS_SIGNOFF)/parasitics/$(2).spef \
+	PATH_GROUPS_SDC=$(or $(PATH_GROUPS_SDC),constraints/$(path_groups_design).func.sdc) \
+	PATH_GROUPS_BANK_VIEWS=$(PATH_GROUPS_BANK_VIEWS) PATH_GROUPS_THRESHOLDS="$(PATH_GROUPS_THRESHOLDS)" \
+	PATH_GROUPS_REPORT=$(PATH_GROUPS_BUILD)/$(PATH_GROUPS_LEVEL)_$(1).rpt \
+	$(TIMING_TOOL) -no_init -exit scripts/path_groups.tcl > $(PATH_GROUPS_BUILD)/$(PATH_GROUPS_LEVEL)_$(1).log 2>&1; \
+	status=$$?; grep -E '^(Path groups|Read |Parasitics|Timing|Timed|Under|PATH GROUPS)' $(PATH_GROUPS_BUILD)/$(PATH_GROUPS_LEVEL)_$(1).log; \
+	if test $$status -ne 0 || ! grep -q '^PATH GROUPS DONE' $(PATH_GROUPS_BUILD)/$(PATH_GROUPS_LEVEL)_$(1).log; \
+	then tail -5 $(PATH_GROUPS_BUILD)/$(PATH_GROUPS_LEVEL)_$(1).log; \
+	echo "FAIL: path groups of $(PATH_GROUPS_LEVEL), $(1) at $(2), exit $$status"; exit 1; fi
+
+.PHONY: path-groups path-groups-fails
+path-groups: scripts/path_groups.tcl
+	@mkdir -p $(BUILD) $(PATH_GROUPS_BUILD)
+	start=$$SECONDS; $(call path_groups_run,setup,SS); echo "Setup session took $$((SECONDS - start)) s"
+	start=$$SECONDS; $(call path_groups_run,hold,FF); echo "Hold session took $$((SECONDS - start)) s"
+	cat $(PATH_GROUPS_BUILD)/$(PATH_GROUPS_LEVEL)_setup.rpt <(echo) $(PATH_GROUPS_BUILD)/$(PATH_GROUPS_LEVEL)_hold.rpt \
+	  > $(BUILD)/path_groups_$(PATH_GROUPS_LEVEL).rpt
+	@echo "PASS: path groups of $(PATH_GROUPS_LEVEL) in $(BUILD)/path_groups_$(PATH_GROUPS_LEVEL).rpt"
+
+# The report must fail on missing parasitics and on constraints that time no path
+path_groups_cases = $(CHECKS_BUILD)/cases/path_groups
+path_groups_case = $(MAKE) --no-print-directory path-groups PATH_GROUPS_LEVEL=kva_bank PATH_GROUPS_BUILD=$(path_groups_cases) \
+	BUILD=$(path_groups_cases) $(1) > $(path_groups_cases)/$(2).log 2>&1; status=$$?; \
+	grep -E '^(PATH GROUPS|FAIL)' $(path_groups_cases)/$(2).log; \
+	if test $$status -ne 0 && grep -q -- '$(3)' $(path_groups_cases)/$(2).log; \
+	then echo "PASS: path groups refused $(4)"; \
+	else echo "FAIL: path groups did not refuse $(4)"; exit 1; fi
+
+# A virtual clock alone times no path
+PATH_GROUPS_BANK_SIGNOFF ?= $(BUILD)/signoff/kva_bank
+path_groups_no_path_sdc = $(path_groups_cases)/virtual_clock.sdc
+
+path-groups-fails:
+	rm -rf $(path_groups_cases)
+	mkdir -p $(path_groups_cases)/signoff/kva_bank/parasitics
+	ln -s $(abspath $(PATH_GROUPS_BANK_SIGNOFF)/layout) $(path_groups_cases)/signoff/kva_bank/layout
+	$(call path_groups_case,PATH_GROUPS_SIGNOFF=$(path_groups_cases)/signoff/kva_bank,missing_spef,^PATH GROUPS FAIL: parasitics .*SS.spef can.t be read,missing parasitics)
+	ln -s $(abspath $(PATH_GROUPS_BANK_SIGNOFF)/parasitics/SS.spef) $(path_groups_cases)/signoff/kva_bank/parasitics/SS.spef
+	printf 'create_clock -name virtual_clk -period 1000\n' > $(path_groups_no_path_sdc)
+	$(call path_groups_case,PATH_GROUPS_SIGNOFF=$(path_groups_cases)/signoff/kva_bank PATH_GROUPS_SDC=$(path_groups_no_path_sdc),no_path,^PATH GROUPS FAIL: no setup path was timed,constraints that time no path)
 
 # Power and area of each level by cell group, from its sign-off run's per-instance power
 BREAKDOWN_LEFS := $(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef \

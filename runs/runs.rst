@@ -39,6 +39,9 @@ R17    f45ba08     ECO'd top  sign-off     +79.8     0         +5.1       -     
 R18    120e10a     kva_bank   release      +145.7    0         +5.5       0         0          14,855         2,204
 R18    120e10a     kva_top    release      +103.0    0         +3.1       0         0          28,534         4,076
 R18    120e10a     ECO'd top  release      +79.8     0         +5.1       -         0          28,897         4,118
+R19    75e28ed     kva_bank   retime       +34.7     0         +5.5       0         0          14,855         2,204
+R19    75e28ed     kva_top    retime       -8.0      -30.3     +3.1       0         0          28,534         4,076
+R19    75e28ed     ECO'd top  retime       -31.2     -92.7     +5.1       -         0          28,897         4,118
 =====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
 
 R06 moved the top's bump lattices and took its VDD drop from 2.38% to
@@ -61,7 +64,8 @@ release run of 1.1, which rebuilt and signed off the bank, the 1.0 top and
 the ECO'd top from a clean checkout. R16 rebuilt 1.1 from a clean checkout
 with its figures and broke its power and area down by cell group, and R17
 signed off the recovery flow of release 1.2 with ``--record``. R18 is the
-release run of 1.2. The cell
+release run of 1.2. R19 retimed the R18 layouts at 1,000 ps with the
+constraints of release 2.0 and nothing else changed. The cell
 counts of R12 and R13 are placed cells without fill, decap and taps, and
 their area is those cells' area, as the sign-off command counts them. R05 rebuilt both levels from a clean checkout with ``make signoff`` and
 gave the figures and verdicts of R03 and R04. R03 and R04 take slack from the sign-off run (extracted parasitics, both
