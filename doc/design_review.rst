@@ -5,7 +5,7 @@ The plan was read against the requirements before design work, in
 independent reads that started from the requirements and the plan alone
 and worked concrete cases through it. It was read again later, a third time
 for the clock balance of the banks and the M7 straps of the top, and once
-each for the changes of releases 1.1 and 1.2. Each row gives the failing case, its
+each for the changes of releases 1.1, 1.2 and 2.0. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Bench runs are named by their ``+test`` argument.
 
@@ -158,4 +158,45 @@ P-5     medium    East-going bus bits spill from M6 to M4     Estimates follow t
                   model leaves them unbuffered                Each idea was judged after global route. A   buses on M4 to M7 gave 355 more repair
                                                               layer range on the buses was tried and       buffers than without it (R16)
                                                               dropped
+======  ========  ==========================================  ===========================================  ==========================================
+
+Change review, release 2.0
+--------------------------
+
+The plan for the 1 GHz grade was read once against the requirements, the
+locked limits, the release 1.2 records and constraints, and the sign-off
+command's help.
+
+======  ========  ==========================================  ===========================================  ==========================================
+Ref     Severity  Failing case                                Fix                                          Covered by
+======  ========  ==========================================  ===========================================  ==========================================
+S-1     high      The first drop goal held each level's       Each level's sign-off drop stays within its  Sign-off ``ir`` on every level, and ``make
+                  drop, times 1000/900, within its share.     share. The bank's and the top's drops, each  drop-bound`` with its refused bad inputs
+                  Sign-off at 1 GHz already scales the        times 1000/900, add up to under 3% per rail  (R20, R21)
+                  logic, so the top's 1.8% became about 2.0%  (``make drop-bound``). Cells moved into the
+                  against 1.9%, which no unchanged grid       east memory column are judged against the
+                  passes                                      top's drop
+S-2     medium    With only ``target_ns`` moved, the bench    ``period_ns`` and ``target_ns`` are 1.0 in   Sign-off ``power`` and ``bench`` on every
+                  ran the workload at 1.111 ns, and the       both design files, which the ECO's copy      level (R20, R21)
+                  power check refuses a workload over 1% off  takes over
+                  the constraints' period
+S-3     medium    The SLVT share divided by all instances,    The share is counted on logic instances      The cell report in the release run, and
+                  fill and taps included, so at the top 32%   without tap, fill and decap cells, and the   ``cell-report-fails``, whose SLVT case is
+                  was more than all placed logic cells        cell report fails on it. It still gives the  over 32% on logic instances only
+                                                              share of all instances
+S-4     medium    A missed target would stop ``make           On a miss after three well-founded           The release run R21, which met every
+                  release`` before the hand-off views, and    attempts, 2.0 is built with ``make           target, so this path was not taken
+                  leave no release                            signoff`` and ``make handoff`` from the
+                                                              best routed layouts, the miss stays in the
+                                                              pending list, and the README names 1.2 as
+                                                              the last release signed off
+S-5     low       At 1.000 ns every ``reg_clk`` edge of a     The five crossing and reset runs use         ``make phase-sweep`` on the top's bench
+                  bench run lands at one offset in the        ``clk`` at 1.005 or 0.995 ns, and an extra   runs: each test swept with a largest gap
+                  ``clk`` cycle                               bench runs them at 1.000 ns and at the       of 0.5% of the period (R20, R21)
+                                                              other step. The workload keeps the
+                                                              constraints' period
+S-6     medium    Registering ``emit_ready`` or               No ready input is registered. The rebuilt    Sign-off setup on the egress paths (R20,
+                  ``spill_ready`` at the east edge makes the  flow closed both paths at 1 GHz, so the RTL  R21), and the bench's back-pressure runs
+                  queue learn of a transfer a cycle late and  is unchanged                                 on the unchanged RTL
+                  send the word again
 ======  ========  ==========================================  ===========================================  ==========================================

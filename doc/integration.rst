@@ -150,10 +150,10 @@ Ports                      ``func``          ``shift``         Clock
 ``pair0_*``, ``pair1_*``   500 ps in, out    3.0 ns in, out    ``clk``
 ``spill_*``, ``emit_*``    560 ps in, out    3.0 ns in, out    ``clk``
 ``reg_*``                  1.6 ns in, out    3.0 ns in, out    ``reg_clk``
-``scan_in``, ``scan_out``  at most 1,111 ps  3.0 ns in, out    ``clk`` or
+``scan_in``, ``scan_out``  at most 1,000 ps  3.0 ns in, out    ``clk`` or
                            between port and                    ``reg_clk``
                            flop, no hold
-``rst_n``, ``reg_rst_n``   at most 1,111 ps  at most 1,111 ps  asynchronous
+``rst_n``, ``reg_rst_n``   at most 1,000 ps  at most 1,000 ps  asynchronous
                            port to           port to
                            synchronizer      synchronizer
 =========================  ================  ================  ==============

@@ -13,7 +13,7 @@ Clocks and resets
 =============  =========  =======================================================
 Port           Direction  Function
 =============  =========  =======================================================
-``clk``        in         Core clock, 1.111 ns (900 MHz)
+``clk``        in         Core clock, 1.0 ns (1 GHz)
 ``rst_n``      in         Core reset, active low, asynchronous assertion
 ``reg_clk``    in         Register-port clock, 4.0 ns, asynchronous to ``clk``
 ``reg_rst_n``  in         Register-port reset, active low, asynchronous assertion
@@ -33,7 +33,7 @@ Reset          Minimum low time      Why
                                      reset of every register behind them
 ``reg_rst_n``  4 ``reg_clk`` cycles  two synchronizer stages on ``reg_clk``,
                                      and two stages of its copy on ``clk``
-                                     (8 ns against 2.2 ns)
+                                     (8 ns against 2.0 ns)
 =============  ====================  ============================================
 
 Streams

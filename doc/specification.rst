@@ -6,9 +6,12 @@ four BF16 values, a worker ID and a job ID arrive on two ingress streams.
 The engine adds the values of pairs with equal index and job into four FP32
 sums, counts the contributors, and emits the entry once every worker of the
 job has contributed. Pairs that find no room leave on a spill stream. The
-engine is closed on ASAP7 at 900 MHz on the approved cell list, in two
+engine is closed on ASAP7 at 1 GHz on the approved cell list, in two
 levels: the bank partition ``kva_bank``, hardened once and placed four
-times, and the top ``kva_top``.
+times, and the top ``kva_top``. Releases 1.0 to 1.2 were closed at 900 MHz.
+Release 2.0 is the same engine at 1 GHz, and because the longest ``clk``
+period that the limits allow is 1.111 ns, its layout also serves the 900 MHz
+grade.
 
 What you see at the ports and registers is in the interface specification.
 This page gives the structure, the pipeline, the clocks, the floorplan and
@@ -100,7 +103,7 @@ port. An idle bank reads in the first cycle its head is ready. While a pair
 is in flight, a read issues only an even number of cycles after the previous
 one, so reads and writes keep opposite parities and a write never takes a
 waiting read's slot. A bank therefore takes one pair every two cycles, and
-four banks take two pairs per cycle, 1.8 G pairs/s at 900 MHz.
+four banks take two pairs per cycle, 2.0 G pairs/s at 1 GHz.
 
 Set hazard. A pair whose set equals that of a pair between its read and its
 write waits until that write is done. The check compares one 8-bit set
@@ -146,7 +149,7 @@ Clocks and resets
 =============  ========  ==================================================
 Clock          Period    Use
 =============  ========  ==================================================
-``clk``        1.111 ns  core, both levels; modes ``func``
+``clk``        1.0 ns    core, both levels; modes ``func``
 ``reg_clk``    4.0 ns    register port, asynchronous to ``clk``
 both           10 ns     scan shift (mode ``shift``, ``scan_en`` = 1)
 =============  ========  ==================================================
@@ -157,6 +160,12 @@ The address, write flag and write data are held in ``reg_clk`` flops while
 the request level is high, and the read data in a ``clk`` register while the
 acknowledge level is high, so both are sampled only when stable. Each
 crossing has a bounded delay in the constraints of one ``clk`` period.
+
+At 1.0 ns a ``reg_clk`` cycle is exactly four ``clk`` cycles, so every
+``reg_clk`` edge of a simulation lands at one offset in the ``clk`` cycle.
+The crossing and reset runs of the testbench therefore use a ``clk`` 0.5%
+slower or faster, which moves the ``reg_clk`` edge through the whole ``clk``
+cycle.
 
 Each reset has a synchronizer with asynchronous assertion in its own domain,
 and ``reg_rst_n`` has a second one in ``clk`` for the core's acknowledge
@@ -272,9 +281,17 @@ A level's logic power is the sign-off run's ``power_mw`` less its
 ``macro_power_mw``. In the bank, ``macro_power_mw`` holds the six memories.
 At the top it holds the five queue memories and the four banks, each bank
 counted at the ``power_mw`` of its own sign-off run, so the top's logic
-power is its own cells' alone. Release 1.2 holds the shipping top's logic
-power at least 10% below release 1.1's 9.870 mW, and its cell area at most
-4,400 um2, as goals of its sign-off configuration.
+power is its own cells' alone. Release 2.0 may spend power and area for
+speed, but not past release 1.1: each level's cell area stays at most its
+release 1.1 figure, and its power and logic power at most the release 1.1
+figure times 1000/900, which is the same energy per cycle. These are goals
+of the sign-off configurations.
+
+Sign-off takes the memories at the figures above, which are those of
+900 MHz, and the logic at the 1 GHz workload's activity. Static drop is
+linear in current, so sign-off's drop times 1000/900 bounds the drop with
+the memories at 1 GHz too. The bank's and the top's drops, each scaled so,
+must add up to less than 3% on each rail (``make drop-bound``).
 
 Cells
 -----
@@ -283,7 +300,9 @@ Every level uses only the approved cell list, which a script derives from
 the installed Liberty files at build time. It removes the full-adder,
 half-adder and majority cells, the AND-OR-invert and OR-AND-invert cells of
 more than four inputs, and the two weakest drives of the two-input XOR and
-XNOR, in every Vt. SLVT is at most 32% of each level's instances.
+XNOR, in every Vt. SLVT is at most 32% of each level's logic instances,
+counted without tap, fill and decap cells, which would dilute the share and
+draw little leakage.
 
 Budgets
 -------
@@ -291,19 +310,29 @@ Budgets
 =================================  ==============================================
 Path                               Budget at SS
 =================================  ==============================================
-Flop to flop                       1,111 ps less 33 ps uncertainty, about 30 ps
+Flop to flop                       1,000 ps less 33 ps uncertainty, about 30 ps
                                    skew, 140 ps scan-flop overhead and 5%
-                                   derate: about 865 ps
+                                   derate: about 760 ps
 Memory read to select register     240 ps read, 40 ps wire, 130 ps compare,
                                    60 ps way choice, 90 ps fan-out, 50 ps
                                    select: about 610 ps
 FP32 add stage                     normalize is the longest, about 500 ps
 Last FP register to write data     round increment about 265 ps plus 50 ps
                                    memory setup
-Ingress port to first flop         611 ps
-Flop to spill or emit port         551 ps
+Ingress port to first flop         500 ps
+Flop to spill or emit port         440 ps
+Bank port, each side               350 ps (35% of the period)
 Bank boundary, flop to flop        about 200 ps (120 um of M7 and buffers)
 =================================  ==============================================
+
+The port budgets stay in absolute time at 1 GHz, because the wire to the
+egress and the neighbours' logic do not get faster with this block. The
+ingress streams get 500 ps from outside and the egress streams 560 ps, so a
+path from an ingress port has 500 ps to its first flop, and a spill or emit
+output has 440 ps from its clock, both before uncertainty and derate. The
+111 ps that the period loses all come out of the inside of these paths,
+while a flop-to-flop path loses them against 865 ps at 900 MHz. Each side
+of a bank port keeps 35% of the period in the bank's own constraints.
 
 Size
 ----
