@@ -42,6 +42,9 @@ R18    120e10a     ECO'd top  release      +79.8     0         +5.1       -     
 R19    75e28ed     kva_bank   retime       +34.7     0         +5.5       0         0          14,855         2,204
 R19    75e28ed     kva_top    retime       -8.0      -30.3     +3.1       0         0          28,534         4,076
 R19    75e28ed     ECO'd top  retime       -31.2     -92.7     +5.1       -         0          28,897         4,118
+R20    8379eb7     kva_bank   sign-off     +117.7    0         +7.5       0         0          15,136         2,211
+R20    8379eb7     kva_top    sign-off     +18.2     0         +5.9       0         0          28,863         4,104
+R20    8379eb7     ECO'd top  sign-off     +19.1     0         +5.9       -         0          29,264         4,147
 =====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
 
 R06 moved the top's bump lattices and took its VDD drop from 2.38% to
@@ -65,7 +68,9 @@ the ECO'd top from a clean checkout. R16 rebuilt 1.1 from a clean checkout
 with its figures and broke its power and area down by cell group, and R17
 signed off the recovery flow of release 1.2 with ``--record``. R18 is the
 release run of 1.2. R19 retimed the R18 layouts at 1,000 ps with the
-constraints of release 2.0 and nothing else changed. The cell
+constraints of release 2.0 and nothing else changed. R20 rebuilt every level at
+1,000 ps, with the ECO repaired on its extracted routes, and signed off
+all three with ``--record``. The cell
 counts of R12 and R13 are placed cells without fill, decap and taps, and
 their area is those cells' area, as the sign-off command counts them. R05 rebuilt both levels from a clean checkout with ``make signoff`` and
 gave the figures and verdicts of R03 and R04. R03 and R04 take slack from the sign-off run (extracted parasitics, both
