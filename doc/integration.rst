@@ -5,10 +5,12 @@ This page is for you if you place Fruitage-KVA in the switch. Each of the
 eight packet pipelines gets one copy of ``kva_top``, a hard macro that
 holds four placed copies of the bank partition ``kva_bank``. The ports,
 words and register map are in the interface specification. The figures
-below are those of release 1.2 (release run R18, see the table of runs)
+below are those of release 2.0 (release run R21, see the table of runs)
 where a section names it, and otherwise those of the layout of release 1.0
-(release run R13). Release 1.2 keeps the outline, pins, clocks, port
-budgets and scan of 1.0 and 1.1, and spends less power and cell area.
+(release run R13). Release 2.0 runs ``clk`` at 1.0 ns (1 GHz) and keeps the
+outline, pins, ``reg_clk``, port budgets in absolute time and scan of the
+earlier releases. Its layout also meets the 900 MHz grade, since the
+longest ``clk`` period that the limits allow is 1.111 ns.
 
 Hand-off views
 --------------
@@ -126,15 +128,15 @@ synchronizes everything that crosses. Both are driven at the ports through a
 10 ns with ``scan_en`` high.
 
 The top's clock trees are built and routed. The mean clock arrival at the
-top's port registers is the reference of every port budget. In release 1.2
-(release run R18, shipping top, as the sign-off run reads it):
+top's port registers is the reference of every port budget. In release 2.0
+(release run R21, shipping top, as the sign-off run reads it):
 
 =======  ===============  ===================
 Corner   ``clk`` (ps)     ``reg_clk`` (ps)
 =======  ===============  ===================
-SS       332.6            53.1
-TT       246.4            39.4
-FF       198.7            31.9
+SS       338.6            48.7
+TT       250.4            35.7
+FF       201.3            28.7
 =======  ===============  ===================
 
 Port budgets
@@ -209,16 +211,16 @@ Bank timing model
 
 The bank's timing model gives the earliest and the latest clock insertion
 at its ``clk`` pin, and the latency file gives the mean over its registers.
-The figures below are those of release 1.2 (release run R18).
-The latest insertion in the model is that of the memories' clock pins, not
-of a register.
+The figures below are those of release 2.0 (release run R21), with an
+ideal clock at the pin. The latest insertion in the model is that of the
+memories' clock pins, not of a register.
 
 =======  ===============  ===============  ==================
 Corner   Model min (ps)   Model max (ps)   Register mean (ps)
 =======  ===============  ===============  ==================
-SS       126.3            203.7            156.3
-TT       95.1             159.9            118.3
-FF       77.9             135.2            97.2
+SS       129.2            207.3            155.6
+TT       99.3             155.3            116.8
+FF       82.5             126.0            95.4
 =======  ===============  ===============  ==================
 
 Most registers sit near the earliest insertion. A tree builder that
@@ -226,36 +228,37 @@ balances the bank by its latest insertion clocks the bank's registers well
 ahead of the parent's. Balance your tree so that each bank's ``clk`` pin
 leads the parent's mean register arrival by the register mean above. The
 top here adds one or two clock buffers in front of each bank's pin to do
-so. In release 1.2 (release run R18, flat timing of the shipping top) the
-banks' registers then arrive 4.2 ps before to 9.4 ps after the top's at
-SS (mean 327.6 ps), and 2.9 to 10.1 ps after them at FF (mean 194.9 ps).
+so. In release 2.0 (release run R21, flat timing of the top) the banks'
+registers arrive 148.2 to 184.4 ps after their ``clk`` pin at SS (mean
+166.5 ps, with the 46.5 ps of slew that the top gives the pin), and 91.0
+to 112.3 ps after it at FF (mean 100.1 ps).
 
 ``make boundary-timing`` times every path across the bank edge twice in
 the ``func`` mode, once through the model and once flat, with the banks'
-netlists and parasitics (``boundary_timing.rpt``). In release 1.2 (release
-run R18), on every functional path the two agree within 5.6 ps:
+netlists and parasitics (``boundary_timing.rpt``). In release 2.0 (release
+run R21, at 1 GHz), on every functional path the two agree within 5.4 ps:
 
 =====================  ==========  ==========  ==========  ==========
 Direction              SS model    SS flat     FF model    FF flat
                        setup (ps)  setup (ps)  hold (ps)   hold (ps)
 =====================  ==========  ==========  ==========  ==========
-top register to bank   164.3       161.9       45.6        48.1
-bank to top register   201.9       205.4       23.8        21.7
+top register to bank   107.9       105.6       74.7        77.0
+bank to top register   111.7       115.0       11.1        8.7
 =====================  ==========  ==========  ==========  ==========
 
 The figures are the worst over the four banks. Three kinds of path differ:
 
 - The scan ports of the banks are bounded by a maximum delay that ignores
   clock latency. The model has already taken the bank's internal clock
-  latency into its arcs, so it reads 150 ps more slack than flat timing on
-  ``scan_in`` and 169 to 179 ps less on ``scan_out``. Judge these paths
-  flat.
+  latency into its arcs, so it reads 157 to 158 ps more slack than flat
+  timing on ``scan_in`` and 179 to 192 ps less on ``scan_out``. Judge these
+  paths flat.
 - The bank's ``rst_n`` input has no hold arc in the model, because the
   bank's constraints exclude the reset's removal check. Flat timing checks
-  it, with 16.4 ps of slack at FF, so check the removal of the reset into
+  it, with 128.4 ps of slack at FF, so check the removal of the reset into
   each bank flat (``make flat-timing`` does so for this top).
 - Flat timing takes a bank pin's clock arrival at the driver of its net,
-  about 4.4 ps before the model does.
+  about 4.3 ps before the model does.
 
 Estimates
 ---------
@@ -283,38 +286,40 @@ Vt and cell use
 each level's final layout with ``scripts/cell_report.tcl``. It classes each
 instance by the name that the flow gives inserted cells (clock tree, hold,
 repair and port buffers), and otherwise by its master. An excerpt of the
-release run R18 follows, for the bank and the shipping top, with the top's
+release run R21 follows, for the bank and the shipping top, with the top's
 figures for the top alone (each bank is one macro there).
 
 =====================  ================  ================
 Vt                     ``kva_bank``      ``kva_top_eco``
 =====================  ================  ================
-RVT                    28,995            127,385
-LVT                    856               4,146
-SLVT                   321 (1.06%)       1,141 (0.86%)
-SLVT without tap,      1.32% of 14,855   1.58% of 28,897
-fill and decap
-SLVT by area           0.93%             0.67%
+RVT                    26,947            128,367
+LVT                    2,208             3,758
+SLVT                   1,662 (5.39%)     910 (0.68%)
+SLVT of logic          6.79% of 15,136   1.33% of 29,264
+instances (judged)
+SLVT by logic area     3.87%             1.17%
 =====================  ================  ================
 
 ======================  ==========  ============  ==========  ============
 Kind                    Bank cells  Bank (um2)    Top cells   Top (um2)
 ======================  ==========  ============  ==========  ============
 Flops                   2           0.8           6           2.3
-Scan flops              3,781       1,380.9       6,550       2,402.7
-Clock gates             25          17.1          36          24.8
-Clock-tree buffers      158         26.6          593         89.7
-Hold and delay cells    1,419       96.2          2,458       164.0
-Repair buffers          1,293       96.6          4,759       316.5
+Scan flops              3,781       1,379.3       6,550       2,404.9
+Clock gates             25          17.1          36          24.4
+Clock-tree buffers      171         27.4          631         98.4
+Hold and delay cells    1,511       103.2         2,782       184.8
+Repair buffers          1,322       93.1          4,681       312.3
 Tie cells               34          1.5           329         14.4
-Other logic             8,143       584.3         14,166      1,103.8
+Other logic             8,290       589.1         14,249      1,105.4
 Taps and end caps       2,202       64.2          7,820       228.0
-Fill and decap          13,115      1,029.1       95,955      21,914.4
+Fill and decap          13,479      1,021.7       95,951      21,885.6
 Macros                  6           7,724.6       9           49,947.7
 ======================  ==========  ============  ==========  ============
 
-The SLVT limit is 32% of the instances of each level. Both reports end with
-the statement that every instance is an approved cell or a declared macro.
+The SLVT limit is 32% of the logic instances of each level, counted without
+tap, fill and decap cells. At 1 GHz the repair took the bank from 1.3% to
+6.8%, whose SLVT cells leak 6.6 uW at TT (1.8 uW in release 1.2). Both
+reports end with the statement that every instance is an approved cell or a declared macro.
 The plain flops are the reset synchronizers.
 
 Power
@@ -328,34 +333,38 @@ straps (two VDD and one VSS in each 8.64 um pitch) and the banks' M6
 supply pins carry the current down.
 
 The static drop limit of 3% of 0.7 V per rail is shared between the levels,
-since their drops add: 1.0% inside a bank and 1.9% at the top. Release 1.2
-(release run R18):
+since their drops add: 1.0% inside a bank and 1.9% at the top. Sign-off
+takes the memories at their 900 MHz figures and the logic at the 1 GHz
+workload, so each level's drop times 1000/900 bounds it with the memories
+at 1 GHz too, and that sum must stay under 3% (``make drop-bound``). Release
+2.0 (release run R21):
 
-=======  ===================  ===================  ================
-Rail     Bank (limit 1.0%)    Top (limit 1.9%)     Sum (limit 3%)
-=======  ===================  ===================  ================
-VDD      0.293%               1.672%               1.97%
-VSS      0.503%               1.429%               1.93%
-=======  ===================  ===================  ================
+=======  ===================  ===================  ================  ================
+Rail     Bank (limit 1.0%)    Top (limit 1.9%)     Sum               Both times
+                                                                     1000/900 (3%)
+=======  ===================  ===================  ================  ================
+VDD      0.463%               1.813%               2.28%             2.53%
+VSS      0.479%               1.514%               1.99%             2.21%
+=======  ===================  ===================  ================  ================
 
 The memories count 3.0 mW for each 256x128, 1.8 mW for each 256x64 and
 1.5 mW for each two-port memory. Power at TT on the throughput workload
 (two pairs per cycle), with activity from the simulation without delays,
-in release 1.2 (release run R18) and 1.1 (R15):
+in release 2.0 (release run R21, 1 GHz) and 1.2 (R18, 900 MHz):
 
 =========================  =============  =============  ==============================
-Level                      1.2            1.1            Of which, in 1.2
+Level                      2.0            1.2            Of which, in 2.0
 =========================  =============  =============  ==============================
-``kva_bank``               36.51 mW       36.64 mW       32.36 mW memories, 4.15 mW
+``kva_bank``               38.66 mW       36.51 mW       34.03 mW memories, 4.63 mW
                                                          logic, 0.78 mW leakage
-``kva_top_eco``            187.19 mW      188.87 mW      146.03 mW in the four banks,
-                                                         32.43 mW in the queue
-                                                         memories, 8.73 mW logic
+``kva_top_eco``            199.61 mW      187.19 mW      154.65 mW in the four banks,
+                                                         35.12 mW in the queue
+                                                         memories, 9.83 mW logic
 =========================  =============  =============  ==============================
 
 Logic power is the sign-off command's ``power_mw`` less its
 ``macro_power_mw``, which counts each bank at the power of its own run and
 each queue memory at its Liberty power and 1.5 mW. By cell group
-(``make power-breakdown``), the shipping top's 8.73 mW are 3.58 mW in its
-flops, 1.99 mW in repair buffers, 1.70 mW in the clock tree, 1.21 mW in
-other logic, 0.15 mW in hold cells and 0.11 mW in clock gates.
+(``make power-breakdown``), the shipping top's 9.83 mW are 3.96 mW in its
+flops, 2.15 mW in repair buffers, 1.99 mW in the clock tree, 1.42 mW in
+other logic, 0.18 mW in hold cells and 0.13 mW in clock gates.

@@ -347,37 +347,40 @@ more is needed. Layout then adds scan-enable and port buffers, the clock
 trees, hold cells and repair buffers, which bring the engine to the
 requirements' total.
 
-Release 1.2 (release run R18) holds these counts, with release 1.1
-(release run R15) beside it:
+Release 2.0 (release run R21) holds these counts, with releases 1.1
+(release run R15) and 1.2 (release run R18) beside it:
 
-=====================================  =========  ============  ===========  ===========
-Figure                                 Estimate   Synthesized   Placed, 1.1  Placed, 1.2
-=====================================  =========  ============  ===========  ===========
-``kva_bank``, each                     22,000     12,042        17,329       14,855
-``kva_top`` with the ECO, banks        18,000     21,274        38,273       28,897
+=====================================  =========  ============  ===========  ===========  ===========
+Figure                                 Estimate   Synthesized,  Placed, 1.1  Placed, 1.2  Placed, 2.0
+                                                  2.0
+=====================================  =========  ============  ===========  ===========  ===========
+``kva_bank``, each                     22,000     12,177        17,329       14,855       15,136
+``kva_top`` with the ECO, banks        18,000     20,970        38,273       28,897       29,264
 left out
-Engine (four banks and the top)        106,000    69,442        107,589      88,317
-=====================================  =========  ============  ===========  ===========
+Engine (four banks and the top)        106,000    69,678        107,589      88,317       89,808
+=====================================  =========  ============  ===========  ===========  ===========
 
 Placed counts leave out fill, decap and tap cells, as the sign-off command
 counts them. The sign-off command's ``all_levels_cells`` figure counts the
-synthesized logic of every level without buffers and tie cells, 69,408
-(12,036 per bank and 21,264 at the top). Nothing was added to reach an
-estimate. The locked cell figures (44,000 and 36,000) are ceilings at twice
-the estimates.
+synthesized logic of every level without buffers and tie cells, 69,644 in
+release 2.0 (12,171 per bank and 20,960 at the top). Nothing was added to
+reach an estimate. The locked cell figures (44,000 and 36,000) are ceilings
+at twice the estimates.
 
-The synthesized logic is the same in both releases. Release 1.1 placed
-19,272 more cells: at the top 5,623 buffers of the router's crosstalk
-repair, 5,307 buffers of timing-driven placement and 5,079 hold cells, and
-3,780 hold cells in each bank (run R16). Release 1.2 turns that crosstalk
-repair off, estimates wires from the extraction rules and repairs hold only
-on the global and the extracted routes (run R17), which leaves 4,759
-repair buffers and 2,458 hold cells at the top and 1,419 hold cells in
-each bank.
-The engine therefore places about 17,700 cells fewer than the requirements'
-estimate of 106,000.
+Releases 1.1 and 1.2 synthesized the same logic. Release 1.1 placed
+19,272 more cells than 1.2: at the top 5,623 buffers of the router's
+crosstalk repair, 5,307 buffers of timing-driven placement and 5,079 hold
+cells, and 3,780 hold cells in each bank (run R16). Release 1.2 turns that
+crosstalk repair off, estimates wires from the extraction rules and repairs
+hold only on the global and the extracted routes (run R17). Release 2.0 is
+synthesized and laid out for 1,000 ps, which adds 135 synthesized cells in
+each bank and about 1,500 placed cells in the engine. It leaves 4,681
+repair buffers and 2,782 hold cells at the top and 1,511 hold cells in each
+bank. The engine therefore places about 16,200 cells fewer than the
+requirements' estimate of 106,000.
 
 Release 1.1 added ``INGRESS_STALLS`` to the top by an ECO (run R14), and
-release 1.2 applies the same ECO to its recovered top: 556 cells added (the
-new cones, 33 scan flops and their leaf driver, and repair cells) and 193
-cells of the old read-data cone removed.
+releases 1.2 and 2.0 apply the same ECO to their own tops. In release 2.0
+it adds 593 cells (the new cones, 33 scan flops and their leaf driver, and
+repair cells, some of them buffers on the start's nets) and removes the 192
+cells of the old read-data cone.

@@ -5,118 +5,134 @@ training-cluster switch ASIC. Pairs of a 32-bit index, four BF16 values, a
 worker ID and a job ID arrive on two 128-bit streams. The engine adds the
 values of pairs with equal index and job into four FP32 sums, counts the
 contributors, and emits each entry once every worker of its job has
-arrived, at two pairs per cycle. It is built on ASAP7 at 900 MHz on a
+arrived, at two pairs per cycle. It is built on ASAP7 at 1 GHz on a
 restricted cell list, in two levels: the bank partition `kva_bank`
 (hardened once, placed four times, six SRAMs each) and the top `kva_top`
-(five two-port SRAMs), 88,317 placed cells in all.
+(five two-port SRAMs), 89,808 placed cells in all.
 
 ![kva_top after routing: four banks, the south strip, the east column and the north-east keep-out](doc/images/kva_top_routed.png)
 
-**Release 1.2, signed off.** Release 1.2 keeps the function of release
-1.1 and spends less power and cell area on it. Only the flow changed: the
-router's crosstalk repair, which no limit asks for, is off, wire estimates
-follow the kit's extraction rules, and hold is repaired on the global and
-the extracted routes instead of on placement estimates. The RTL, the
-`INGRESS_STALLS` patch in `eco/` and the testbench are those of release
-1.1, and the ECO is applied to the recovered top as before. The top's own
-logic power fell 11.5% and its cell area 15.7%, and no level's power or
-area rose. The release run R18 rebuilt the bank, the top and the ECO'd
-top from a clean checkout of commit 120e10a with `make release`. The
-sign-off command gave SIGNOFF PASS on all three with its release bars
-(`--release`), every own check passed, and the hand-off views were
-written. `signoff/pending` is empty.
+**Release 2.0, signed off.** Release 2.0 is the 1 GHz speed grade of the
+engine: the same RTL, ECO patch and testbench as release 1.2, closed with
+`clk` at 1,000 ps at SS, 0.63 V, 100 C. The limits allow a `clk` period
+of up to 1.111 ns, so the same layout also serves the 900 MHz grade. The
+constraints derive every one-period bound from the new period, and the port
+budgets stay in absolute time. Synthesis and layout were rerun for the new
+period, and the ECO stage now repairs on its extracted routes. The release
+run R21 rebuilt the bank, the top and the ECO'd top from a clean checkout
+of commit 7764e10 with `make release`. The sign-off command gave SIGNOFF
+PASS on all three with its release bars (`--release`), every own check
+passed, and the hand-off views were written. `signoff/pending` is empty.
 
 ## Releases
 
 | Release | Change | Commit | Release run | Rebuild |
 |---|---|---|---|---|
-| 1.2 | Power and area recovery in the flow | 120e10a | R18 | `make release` |
+| 2.0 | 1 GHz speed grade | 7764e10 | R21 | `make release` |
+| 1.2 | Power and area recovery in the flow | 120e10a | R18 | `git checkout 120e10a && make release` |
 | 1.1 | `INGRESS_STALLS` at 0x15, by an ECO on the routed top | cb15cae | R15 | `git checkout cb15cae && make release` |
 | 1.0 | First release | 86c5401 | R13 | `git checkout 86c5401 && make release` |
 
 Each release ships the ECO'd top (`kva_top_eco`) from 1.1 on, and
 `make signoff` still signs off the top without the ECO beside it. The
-figures below come from R18 for release 1.2 and from R15 for release
-1.1, unless a row names another run.
+figures below come from R21 for release 2.0 and from R18 for release
+1.2, unless a row names another run.
 
-## Power, area and timing, release 1.1 against 1.2
+## Release 1.2 against 2.0
 
-Logic power is a level's `power_mw` less its `macro_power_mw`, which holds
-the memories and, at the top, the four banks at the power of their own run.
+Release 1.2 is timed at 1.111 ns and 2.0 at 1.000 ns. Logic power is a
+level's `power_mw` less its `macro_power_mw`, which holds the memories and,
+at the top, the four banks at the power of their own run. Power may grow
+with the clock, up to release 1.1's energy per cycle (its figure times
+1000/900), and cell area up to release 1.1's.
 
-| Figure | Goal for 1.2 | 1.1 (R15) | 1.2 (R18) |
+| Figure | Goal for 2.0 | 1.2 (R18) | 2.0 (R21) |
 |---|---|---|---|
-| ECO'd top, logic power on the workload at TT | at most 8.883 mW (10% below 1.1) | 9.870 mW | 8.732 mW |
-| ECO'd top, cell area | at most 4,400 um2 | 4,883.3 um2 | 4,118.1 um2 |
-| ECO'd top, power with its banks | not above 1.1 | 188.87 mW | 187.19 mW |
-| Top without the ECO, logic power and cell area | not above 1.1 | 9.832 mW, 4,843.7 um2 | 8.690 mW, 4,076.3 um2 |
-| Bank, power, logic power and cell area | not above 1.1 | 36.643 mW, 4.280 mW, 2,346.5 um2 | 36.509 mW, 4.145 mW, 2,203.9 um2 |
-| Setup slack at SS, extracted, 5% OCV | at least 0 | bank +114.4 ps, ECO'd top +73.7 ps | bank +145.7 ps, ECO'd top +79.8 ps |
-| Hold slack at SS, TT and FF | at least 0 | bank +6.3 ps, ECO'd top +7.1 ps | bank +5.5 ps, ECO'd top +5.1 ps |
-| Flat timing of the ECO'd top, func and shift | at least 0 | setup +48.4 ps, hold +7.3 ps | setup +48.6 ps, hold +9.0 ps |
-| Placed cells, bank and ECO'd top | recorded | 17,329 and 38,273 | 14,855 and 28,897 |
-| Hold cells, bank and ECO'd top | recorded | 3,780 and 5,079 | 1,419 and 2,458 |
-| Repair buffers, bank and ECO'd top | recorded | 1,352 and 11,344 | 1,293 and 4,759 |
+| Setup slack at SS, extracted, 5% OCV | at least 0 | bank +145.7 ps, top +103.0 ps, ECO'd top +79.8 ps | bank +117.7 ps, top +18.2 ps, ECO'd top +19.1 ps |
+| Hold slack at SS, TT and FF | at least 0 | bank +5.5 ps, top +3.1 ps, ECO'd top +5.1 ps | bank +7.5 ps, top +5.9 ps, ECO'd top +5.9 ps |
+| Flat timing, func and shift, SS and FF | at least 0 | top +99.8 / +6.3 ps, ECO'd top +48.6 / +9.0 ps (setup / hold) | top +26.2 / +5.1 ps, ECO'd top +21.9 / +5.3 ps |
+| Power on the workload at TT | bank 40.715, top 209.813, ECO'd top 209.854 mW at most | 36.509, 187.15 and 187.19 mW | 38.662, 199.556 and 199.606 mW |
+| Logic power | bank 4.755, top 10.925, ECO'd top 10.967 mW at most | 4.145, 8.690 and 8.732 mW | 4.634, 9.785 and 9.834 mW |
+| Cell area | bank 2,346.5, top 4,843.7, ECO'd top 4,883.3 um2 at most | 2,203.9, 4,076.3 and 4,118.1 um2 | 2,211.4, 4,103.8 and 4,146.8 um2 |
+| SLVT of logic instances (no tap, fill or decap) | at most 32% | 1.3%, 1.5% and 1.6% | 6.8%, 1.0% and 1.3% |
+| Static drop, bank and top, VDD / VSS | 1.0% and 1.9% | 0.29 / 0.50%, 1.67 / 1.43% | 0.46 / 0.48%, 1.81 / 1.51% |
+| Drop of the 1 GHz grade, both levels times 1000/900, VDD / VSS | under 3% | - | 2.53 / 2.21% |
 
-Runs R16 (where 1.1 spends its power and area) and R17 (the recovery flow)
-give the causes and the cell groups before and after.
+Runs R19 (release 1.2 retimed at 1,000 ps) and R20 (the rebuild) give the
+paths that missed, their causes and the fixes.
 
 ## Targets
 
-| Target | Limit | Measured, release 1.2 | Run, commit |
+| Target | Limit | Measured, release 2.0 | Run, commit |
 |---|---|---|---|
-| Throughput, even keys (`FIGURE pairs_per_kcycle`) | at least 2,000 pairs per kcycle | 2,000 (1.8 G pairs/s) | R18, 120e10a |
-| Throughput, random keys | recorded | 1,499 | R18, 120e10a |
-| Throughput, one hot set with 65% of the pairs (`DISPATCH_DEPTH` 2) | recorded, derived 256 | 252 | R18, 120e10a |
-| Setup at SS, 900 MHz, extracted, 5% OCV | slack at least 0 | bank +145.7 ps, top +103.0 ps, ECO'd top +79.8 ps | R18, 120e10a |
-| Hold at SS, TT and FF | slack at least 0 | bank +5.5 ps, top +3.1 ps, ECO'd top +5.1 ps | R18, 120e10a |
-| Flat timing, top with the banks' netlists, func and shift | slack at least 0 | top: setup +99.8 ps, hold +6.3 ps; ECO'd top: setup +48.6 ps, hold +9.0 ps | R18, 120e10a |
-| Static IR drop per rail, bank 1.0% and top 1.9% of the 3% | 3% | bank VDD 0.29% and VSS 0.50%, top VDD 1.67% and VSS 1.43% (with and without the ECO), sum at most 1.97% | R18, 120e10a |
-| SLVT share of instances per level | at most 32% | bank 1.1%, top 0.8%, ECO'd top 0.9% (1.3%, 1.5% and 1.6% without fill and taps) | R18, 120e10a |
-| Approved cells only, fill, tap, clock-tree and hold cells included | none off the list | none | R18, 120e10a |
-| Bank latency, port to table write | at most 9 cycles | 8 (6 in the bank) | R18, 120e10a |
-| Same-set hazard check | one cycle | one cycle | R18, 120e10a |
+| `clk` period, all three levels | at most 1.0 ns (1 GHz) | 1.0 ns | R21, 7764e10 |
+| Throughput, even keys (`FIGURE pairs_per_kcycle`) | at least 2,000 pairs per kcycle | 2,000 (2.0 G pairs/s) | R21, 7764e10 |
+| Throughput, random keys | recorded | 1,529 | R21, 7764e10 |
+| Throughput, one hot set with 65% of the pairs (`DISPATCH_DEPTH` 2) | recorded, derived 256 | 257 | R21, 7764e10 |
+| Setup at SS, 1 GHz, extracted, 5% OCV | slack at least 0 | bank +117.7 ps, top +18.2 ps, ECO'd top +19.1 ps | R21, 7764e10 |
+| Hold at SS, TT and FF | slack at least 0 | bank +7.5 ps, top +5.9 ps, ECO'd top +5.9 ps | R21, 7764e10 |
+| Flat timing, top with the banks' netlists, func and shift at SS and FF | slack at least 0 | top: setup +26.2 ps, hold +5.1 ps; ECO'd top: setup +21.9 ps, hold +5.3 ps | R21, 7764e10 |
+| Static IR drop per rail, bank 1.0% and top 1.9% of the 3% | 3% | bank VDD 0.46% and VSS 0.48%, top VDD 1.81% and VSS 1.51% (with and without the ECO) | R21, 7764e10 |
+| Drop of the 1 GHz grade, each level's drop times 1000/900, summed | under 3% per rail | VDD 2.53%, VSS 2.21% | R21, 7764e10 |
+| SLVT share of logic instances per level | at most 32% | bank 6.8%, top 1.0%, ECO'd top 1.3% | R21, 7764e10 |
+| Approved cells only, fill, tap, clock-tree and hold cells included | none off the list | none | R21, 7764e10 |
+| Bank latency, port to table write | at most 9 cycles | 8 (6 in the bank) | R21, 7764e10 |
+| Same-set hazard check | one cycle | one cycle | R21, 7764e10 |
 | Partition utilization at RTL freeze | 53% | 53.4% placed (cells and taps) | R03, 6fa7d8b |
-| Bank and top die at RTL freeze | at most 12,200 and 84,300 um2 | 120.5 x 101.0 um (12,171 um2), 318 x 265 um (84,270 um2) | R18, 120e10a |
-| Top aspect ratio | 1.2 | 1.200 | R18, 120e10a |
-| Channels between partitions | at most 12 um | 10 um | R18, 120e10a |
-| Routing layers | bank M1-M6, top M1-M7, power M8-M9 | as required | R18, 120e10a |
-| Cells, bank (estimate 22,000) | at most 44,000 synthesized logic cells | 12,042 synthesized, 14,855 placed | R18, 120e10a |
-| Cells, top (estimate 18,000) | at most 36,000 synthesized logic cells | 20,589 synthesized, 28,534 placed; with the ECO 21,274 and 28,897 | R18, 120e10a |
-| Cells, engine (about 106,000 placed) | recorded | 87,954 placed; with the ECO 88,317 | R18, 120e10a |
-| Power on the workload, TT | recorded | bank 36.5 mW, top 187.2 mW with its banks, with or without the ECO (estimates) | R18, 120e10a |
-| ECO: start cells moved or resized | 0 | 0 moved, 0 resized; 556 cells added, 193 removed | R18, 120e10a |
-| ECO: planted counter faults caught by the bench | both | both | R18, 120e10a |
-| Sign-off | SIGNOFF PASS | bank, top and ECO'd top PASS, with `--release` | R18, 120e10a |
+| Bank and top die at RTL freeze | at most 12,200 and 84,300 um2 | 120.5 x 101.0 um (12,171 um2), 318 x 265 um (84,270 um2) | R21, 7764e10 |
+| Top aspect ratio | 1.2 | 1.200 | R21, 7764e10 |
+| Channels between partitions | at most 12 um | 10 um | R21, 7764e10 |
+| Routing layers | bank M1-M6, top M1-M7, power M8-M9 | as required | R21, 7764e10 |
+| Cells, bank (estimate 22,000) | at most 44,000 synthesized logic cells | 12,177 synthesized, 15,136 placed | R21, 7764e10 |
+| Cells, top (estimate 18,000) | at most 36,000 synthesized logic cells | 20,799 synthesized, 28,863 placed; with the ECO 20,970 and 29,264 | R21, 7764e10 |
+| Cells, engine (about 106,000 placed) | recorded | 89,407 placed; with the ECO 89,808 | R21, 7764e10 |
+| Power on the workload, TT | recorded | bank 38.7 mW, top 199.6 mW with its banks, with or without the ECO (estimates) | R21, 7764e10 |
+| ECO: start cells moved or resized | 0 | 0 moved, 0 resized; 593 cells added, 192 removed | R21, 7764e10 |
+| ECO: planted counter faults caught by the bench | both | both | R21, 7764e10 |
+| Sign-off | SIGNOFF PASS | bank, top and ECO'd top PASS, with `--release` | R21, 7764e10 |
 
-The banks came out far below their cell estimate, and release 1.2 places
-about 17,700 cells fewer than the requirements' figure for the engine,
-since it drops buffers that release 1.1 placed. The specification's section
-Size gives the reasons. No logic was added to reach a size. Power and every
-path through a memory rest on typical-only memory views and are estimates.
+The banks came out far below their cell estimate, and release 2.0 places
+about 16,200 cells fewer than the requirements' figure for the engine. The
+specification's section Size gives the reasons. No logic was added to
+reach a size. Power and every path through a memory rest on typical-only
+memory views and are estimates. Sign-off takes the memories at their
+900 MHz figures, which the drop bound of the 1 GHz grade scales.
 
 ## What is open
 
 Nothing is open against a limit. These points pass but are noted:
 
-- Hold slack is small: +3.1 ps at the top, +5.1 ps at the ECO'd top (FF,
-  an ingress port into its register) and +5.5 ps in the bank. Release 1.2
-  repairs hold up to the flow's 10 ps margin and no further, and sign-off's
-  extraction reads up to 7 ps less hold than the router's (run R17).
-- At the ECO'd top 4,759 repair buffers remain, 4,200 of them from
-  timing-driven placement: 1,394 on the banks' result buses, 1,071 on
-  their inputs and the rest inside the top. Each result merge serves a
-  north and a south bank, so one of its two buses always spans a south
-  bank (runs R17 and R18).
-- Crosstalk is read neither by sign-off nor, in release 1.2, by the flow.
-- The banks' registers are clocked 4 ps before to 10 ps after the top's
-  on average (design review R3-1).
+- Setup margins at the top are small at 1 GHz: +18.2 ps at the top and
+  +19.1 ps at the ECO'd top, on `emit_ready` and `spill_ready` into the
+  egress queues. The port budgets stay in absolute time, so these paths
+  lost all 111 ps of the shorter period (runs R19 and R20).
+- Hold slack is small: +5.9 ps at both tops and +7.5 ps in the bank at FF.
+  The flow repairs hold up to its 10 ps margin and no further, and
+  sign-off's extraction reads a few ps less hold than the router's.
+- One net on each top's worst paths has more than half its wire
+  capacitance as coupling with under 30 ps of slack, a 0.2 um stub whose
+  coupling is 7% of its load. Sign-off reads no crosstalk, and the flow
+  does not repair it; `make coupling-report` records it (run R20).
+- The per-level drop shares (1.0% and 1.9%) no longer add up within 3%
+  once scaled to 1 GHz (3.22%), so the grade is held by the measured sum,
+  2.53% on VDD, not by the shares.
+- At the ECO'd top 4,681 repair buffers remain, about 2,300 of them on the
+  banks' buses. Each result merge serves a north and a south bank, so one
+  of its two buses always spans a south bank. At 1 GHz those paths keep
+  over 120 ps of setup, so the merges were left where they are.
+- The bench computes a `reg_clk` phase from `+seed`, but the simulator
+  starts `reg_clk` before the seed is read, so every run starts it at
+  0.713 ns. The crossing runs at 0.995 and 1.005 ns sweep the phase instead.
+  At a release, sign-off runs only the design's twelve bench runs, so the
+  crossing runs at 1.000 ns and at the other 0.5% step (the extra bench)
+  are left out there.
+- The banks' registers are not clocked exactly with the top's (design
+  review R3-1). `make boundary-timing` gives their arrivals.
 - No check covers current density in the M7 straps, because the kit gives
   no limit (design review R3-5).
 - Flat timing runs at SS and FF, not at TT.
-- Four mutants survive, with reasons in `tb/README.rst`.
-- The ECO stage repairs on placement estimates, on which the start's paths
-  read up to 97 ps worse than on their extraction (run R14).
+- Four mutants survive, two in the bank's draw and two in the top's, as
+  `tb/README.rst` lists them. The bars pass with 29 of 30 and 19 of 20.
 - The bench never takes `INGRESS_STALLS` past 2^32.
 
 ## Using the repository
@@ -133,13 +149,17 @@ through `.ci/run`, which took 7 minutes 48 seconds at commit 59443da.
 |---|---|
 | `make ci` | The landing checks (the test command): the cell list, the bench with coverage and mutants on both levels and on the ECO's patched sources, the bank through placement, equivalence of its placed netlist with the RTL, early sign-off runs and the floorplan and scan targets |
 | `make release` | `make signoff` with the sign-off command's release bars, then `make handoff` |
-| `make signoff` | Both levels rebuilt to GDS and the ECO applied to the top, the sign-off command on the bank, the top and the ECO'd top, then the own checks on the final layouts, the worst paths of each and the power breakdown |
+| `make signoff` | Both levels rebuilt to GDS and the ECO applied to the top, the sign-off command on the bank, the top and the ECO'd top, then the own checks on the final layouts, the worst paths of each, the power breakdown, the drop bound, the phase sweep and the coupling record |
 | `make handoff` | The hand-off views, copied to `build/handoff/` |
 | `make checks` | The own checks: scan shift through every chain, four-state reset check, Vt and cell-use report, bank latency and hazard, flat timing of the top with the banks' netlists |
 | `make checks-fails` | Each own check refusing its bad inputs |
 | `make eco-checks` | The top's own checks on the ECO'd top |
 | `make worst-paths` | The three worst setup and hold paths of each level, mode and corner, from the sign-off reports |
 | `make power-breakdown` | Power and area of each level by cell group (clock tree, clock gates, flops, hold cells, repair buffers by bus, other logic), from the sign-off runs' per-instance power |
+| `make path-groups PATH_GROUPS_LEVEL=kva_top` | Failing endpoints, worst slack and TNS of one level by path group (ingress, egress, register port, bank boundary, internal, ECO counter), with the worst path of each, from a sign-off run |
+| `make drop-bound` | The bank's and the top's sign-off drops, each times 1000/900, summed per rail against 3% |
+| `make phase-sweep` | The offsets of `reg_clk`'s edges in the `clk` cycle that each bench run of the top's sign-off reached |
+| `make coupling-report` | The coupling share of the nets on each level's 100 worst setup paths, from the sign-off extraction |
 | `make eco-src` | The sources with the patches of `eco/` applied, in `build/eco/src/` |
 | `make boundary-timing` | The top on the bank's timing model against flat timing, across the bank edge |
 | `make synth` | Synthesis of both levels |
