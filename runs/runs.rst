@@ -45,6 +45,9 @@ R19    75e28ed     ECO'd top  retime       -31.2     -92.7     +5.1       -     
 R20    8379eb7     kva_bank   sign-off     +117.7    0         +7.5       0         0          15,136         2,211
 R20    8379eb7     kva_top    sign-off     +18.2     0         +5.9       0         0          28,863         4,104
 R20    8379eb7     ECO'd top  sign-off     +19.1     0         +5.9       -         0          29,264         4,147
+R21    7764e10     kva_bank   release      +117.7    0         +7.5       0         0          15,136         2,211
+R21    7764e10     kva_top    release      +18.2     0         +5.9       0         0          28,863         4,104
+R21    7764e10     ECO'd top  release      +19.1     0         +5.9       -         0          29,264         4,147
 =====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
 
 R06 moved the top's bump lattices and took its VDD drop from 2.38% to
@@ -70,7 +73,7 @@ signed off the recovery flow of release 1.2 with ``--record``. R18 is the
 release run of 1.2. R19 retimed the R18 layouts at 1,000 ps with the
 constraints of release 2.0 and nothing else changed. R20 rebuilt every level at
 1,000 ps, with the ECO repaired on its extracted routes, and signed off
-all three with ``--record``. The cell
+all three with ``--record``. R21 is the release run of 2.0. The cell
 counts of R12 and R13 are placed cells without fill, decap and taps, and
 their area is those cells' area, as the sign-off command counts them. R05 rebuilt both levels from a clean checkout with ``make signoff`` and
 gave the figures and verdicts of R03 and R04. R03 and R04 take slack from the sign-off run (extracted parasitics, both
