@@ -9,14 +9,14 @@ file mkdir $out_dir
 
 source [file join [file dirname [info script]] text_files.tcl]
 
-# Run the core clock at 1.0 ns instead of 1.111 ns
-set count [regsub -line {^(create_clock -name clk -period )1111 } [read_text $sdc_file] {\11000 } text]
+# Run the core clock at 0.9 ns instead of 1.0 ns
+set count [regsub -line {^(set clk_period )1000$} [read_text $sdc_file] {\1900} text]
 if {$count != 1} {
-    puts stderr "no 1111 ps clk definition in $sdc_file"
+    puts stderr "no 1000 ps clk period in $sdc_file"
     exit 1
 }
 write_text [file join $out_dir kva_top_fast_clock.sdc] $text
-puts "Wrote kva_top_fast_clock.sdc with clk at 1000 ps"
+puts "Wrote kva_top_fast_clock.sdc with clk at 900 ps"
 
 # Drop the output delays of the spill and emit streams
 set count [regsub -all -line {^set_output_delay .* \$egress_outputs\n} [read_text $sdc_file] {} text]
