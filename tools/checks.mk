@@ -135,7 +135,7 @@ flat_case_run = $(MAKE) --no-print-directory flat-timing-$(1) FLAT_BUILD=$(flat_
 flat-timing-fails: $(PNR_BUILD)/kva_top/spef.done $(PNR_BUILD)/kva_bank/spef.done
 	@mkdir -p $(flat_cases)
 	tclsh tests/cases/flat_timing_bad_inputs.tcl $(FLAT_SDC_func) $(FLAT_BANK_SPEF) $(FLAT_BANK_NETLIST) $(flat_cases)
-	$(call flat_case_run,func-ss,fast_clock,FLAT_SDC_func=$(flat_cases)/kva_top_fast_clock.sdc,^MISS: setup slack is negative,a 1000 ps clk)
+	$(call flat_case_run,func-ss,fast_clock,FLAT_SDC_func=$(flat_cases)/kva_top_fast_clock.sdc,^MISS: setup slack is negative,a 900 ps clk)
 	$(call flat_case_run,func-ss,no_egress_delay,FLAT_SDC_func=$(flat_cases)/kva_top_no_egress_delay.sdc,^FLOW FAIL: untimed endpoint [a-z_]*\[,untimed egress outputs)
 	$(call flat_case_run,func-ss,bank_one_net,FLAT_BANK_SPEF=$(flat_cases)/kva_bank_one_net.spef,^MISS: [1-9][0-9]* unannotated,bank parasitics of one net)
 	$(call flat_case_run,func-ss,missing_spef,FLAT_TOP_SPEF=$(flat_cases)/missing.spef,top parasitics .* can.t be read,a missing top parasitics file)
