@@ -281,28 +281,21 @@ drop-bound:
 	cat $(BUILD)/drop_bound.rpt
 
 # The bound must fail on a top run with no VSS drop, with a VDD drop it cannot parse and with a VDD drop over the bound
+comma := ,
+drop_bound_cases = $(CHECKS_BUILD)/cases/drop_bound
+drop_bound_case = python3 scripts/drop_bound.py $(DROP_BOUND_RUNS)/kva_bank $(drop_bound_cases)/$(1) > $(drop_bound_cases)/$(1).log; \
+	status=$$?; cat $(drop_bound_cases)/$(1).log; \
+	if test $$status -ne 0 && grep -q "$(2)" $(drop_bound_cases)/$(1).log $(3); \
+	then echo "PASS: the drop bound refused $(4)"; \
+	else echo "FAIL: the drop bound did not refuse $(4)"; exit 1; fi
+
 drop-bound-fails:
-	@mkdir -p $(CHECKS_BUILD)/cases/drop_bound
-	python3 tests/cases/drop_bound_bad_runs.py $(DROP_BOUND_RUNS)/kva_top $(CHECKS_BUILD)/cases/drop_bound
-	python3 scripts/drop_bound.py $(DROP_BOUND_RUNS)/kva_bank $(CHECKS_BUILD)/cases/drop_bound/no_vss \
-	  > $(CHECKS_BUILD)/cases/drop_bound/no_vss.log; \
-	status=$$?; cat $(CHECKS_BUILD)/cases/drop_bound/no_vss.log; \
-	if test $$status -ne 0 && grep -q '^DROP BOUND FAIL: kva_top gives no drop for VSS$$' $(CHECKS_BUILD)/cases/drop_bound/no_vss.log; \
-	then echo "PASS: the drop bound refused a top run without its VSS drop"; \
-	else echo "FAIL: the drop bound did not refuse the missing VSS drop"; exit 1; fi
-	python3 scripts/drop_bound.py $(DROP_BOUND_RUNS)/kva_bank $(CHECKS_BUILD)/cases/drop_bound/garbled_vdd \
-	  > $(CHECKS_BUILD)/cases/drop_bound/garbled_vdd.log; \
-	status=$$?; cat $(CHECKS_BUILD)/cases/drop_bound/garbled_vdd.log; \
-	if test $$status -ne 0 && grep -q "^DROP BOUND FAIL: kva_top's drop for VDD can't be parsed" $(CHECKS_BUILD)/cases/drop_bound/garbled_vdd.log; \
-	then echo "PASS: the drop bound refused a top run whose VDD drop has no number"; \
-	else echo "FAIL: the drop bound did not refuse the garbled VDD drop"; exit 1; fi
-	python3 scripts/drop_bound.py $(DROP_BOUND_RUNS)/kva_bank $(CHECKS_BUILD)/cases/drop_bound/high_vdd \
-	  > $(CHECKS_BUILD)/cases/drop_bound/high_vdd.log; \
-	status=$$?; cat $(CHECKS_BUILD)/cases/drop_bound/high_vdd.log; \
-	if test $$status -ne 0 && grep -q '^DROP BOUND FAIL: VDD sums to [0-9.]*%, at or over the limit of 3%$$' $(CHECKS_BUILD)/cases/drop_bound/high_vdd.log \
-	  && ! grep -q '^DROP BOUND FAIL: VSS' $(CHECKS_BUILD)/cases/drop_bound/high_vdd.log; \
-	then echo "PASS: the drop bound refused a top run whose VDD drop breaks the bound"; \
-	else echo "FAIL: the drop bound did not refuse the high VDD drop"; exit 1; fi
+	@mkdir -p $(drop_bound_cases)
+	python3 tests/cases/drop_bound_bad_runs.py $(DROP_BOUND_RUNS)/kva_top $(drop_bound_cases)
+	$(call drop_bound_case,no_vss,^DROP BOUND FAIL: kva_top gives no drop for VSS$$,,a top run without its VSS drop)
+	$(call drop_bound_case,garbled_vdd,^DROP BOUND FAIL: kva_top's drop for VDD can't be parsed,,a top run whose VDD drop has no number)
+	$(call drop_bound_case,high_vdd,^DROP BOUND FAIL: VDD sums to [0-9.]*%$(comma) at or over the limit of 3%$$,\
+	  && ! grep -q '^DROP BOUND FAIL: VSS' $(drop_bound_cases)/high_vdd.log,a top run whose VDD drop breaks the bound)
 
 # Offsets of reg_clk's rising edges in the clk cycle, run by run, from the top's bench runs
 PHASE_SWEEP_SIGNOFF ?= $(BUILD)/signoff/kva_top

@@ -11,6 +11,8 @@ import subprocess
 import sys
 import time
 
+from def_wires import route_lengths
+
 PATH_COUNT = 100
 SHARE_LIMIT = 0.5
 SLACK_LIMIT_PS = 30.0
@@ -220,7 +222,7 @@ def read_def(path, wanted):
                 statement.append(stripped)
             if stripped.endswith(";"):
                 if statement is not False:
-                    found[name] = measure_routes(" ".join(statement))
+                    found[name] = route_lengths(" ".join(statement))
                 statement = None
     if units is None or section is None:
         fail(f"{path} has no units or no nets")
@@ -230,20 +232,6 @@ def read_def(path, wanted):
         for layer in lengths:
             lengths[layer] /= units
     return found
-
-
-def measure_routes(text):
-    lengths = collections.Counter()
-    for layer, body in re.findall(r"(?:ROUTED|NEW) (\w+)((?: \( [^)]*\))+)", text):
-        points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", body)
-        x0 = y0 = None
-        for x, y in points:
-            x1 = x0 if x == "*" else float(x)
-            y1 = y0 if y == "*" else float(y)
-            if x0 is not None:
-                lengths[layer] += abs(x1 - x0) + abs(y1 - y0)
-            x0, y0 = x1, y1
-    return lengths
 
 
 def percentile(values, fraction):

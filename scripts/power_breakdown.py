@@ -7,6 +7,8 @@ import json
 import re
 import sys
 
+from def_wires import route_lengths
+
 GROUPS = ["clock tree", "clock gates", "flops", "hold cells", "repair buffers", "other logic"]
 BUSES = ["bank inputs", "bank results", "ingress", "egress", "register port", "internal"]
 REPAIR_PREFIXES = ("load_slew", "rebuffer", "wire", "split", "port_buffer", "input", "output", "max_length")
@@ -86,17 +88,7 @@ def read_def(path):
                 name = text.split()[1]
                 head = text.split("+ ROUTED")[0]
                 pins = re.findall(r"\( (\S+) (\S+) \)", head)
-                lengths = collections.Counter()
-                for layer, body in re.findall(r"(?:ROUTED|NEW) (\w+)((?: \( [^)]*\))+)", text):
-                    points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", body)
-                    x0 = y0 = None
-                    for x, y in points:
-                        x1 = x0 if x == "*" else float(x)
-                        y1 = y0 if y == "*" else float(y)
-                        if x0 is not None:
-                            lengths[layer] += abs(x1 - x0) + abs(y1 - y0)
-                        x0, y0 = x1, y1
-                nets[name] = {"pins": pins, "lengths": lengths}
+                nets[name] = {"pins": pins, "lengths": route_lengths(text)}
     if units is None or not instances or not nets:
         fail(f"{path} has no units, components or nets")
     for net in nets.values():
@@ -343,7 +335,7 @@ def main():
     print(f"  {'bus':14s} {'nets':>6s} " + " ".join(f"{layer:>8s}" for layer in layers))
     for bus in BUSES:
         sums = collections.Counter()
-        for net in bus_nets[bus]:
+        for net in sorted(bus_nets[bus]):
             sums.update(nets[net]["lengths"])
         print(f"  {bus:14s} {len(bus_nets[bus]):6d} " + " ".join(f"{sums[layer]:8.0f}" for layer in layers))
 
