@@ -55,8 +55,11 @@ ECO'd top's worst hold path is in the emit queue::
     kva_top_eco func FF hold
            5.9 ps  u_emit_queue.write_pointer[3]$_DFFE_PP_ -> u_emit_queue.g_memory[0].u_memory.g_64x64.u_macro
 
-The breakdown's wire table differs from R20's by 1 um in one of 42 cells
-(the top's internal nets on M6), and every other line is equal.
+The breakdown's wire table differed from R20's by 1 um in one of 42 cells
+(the top's internal nets on M6), and every other line was equal. The
+script summed each bus's nets in the order of a Python set, which changes
+from run to run, so a sum near a half rounded either way. It now sums them
+in name order, and gives 23,506 um there in every run.
 
 Not covered by the release: flat timing at TT, current density in the
 power straps (the kit gives no limit), the four surviving mutants listed
