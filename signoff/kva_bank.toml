@@ -51,6 +51,13 @@ plusargs = [
   "+test=reset_xfer +reset=both +seed=3 +period_ns=0.995",
 ]
 
+# Sweep status with the sweep emits of bank 0 held back
+[[extra_bench]]
+top = "kva_sweep_status_tb"
+files = ["rtl/kva_dispatch.sv", "rtl/kva_dispatch_queue.sv", "rtl/kva_emit_queue.sv", "rtl/kva_hash.sv", "rtl/kva_ingress.sv", "rtl/kva_job_table.sv", "rtl/kva_reg_core.sv", "rtl/kva_reg_port.sv", "rtl/kva_result_arbiter.sv", "rtl/kva_result_merge.sv", "rtl/kva_sequencer.sv", "rtl/kva_spill_queue.sv", "rtl/kva_sram_2p.sv", "rtl/kva_top.sv", "tb/kva_model.sv", "tests/mutants/kva_sweep_status_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=sweep_status"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kva_bank.func.sdc"]

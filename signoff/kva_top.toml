@@ -713,6 +713,13 @@ plusargs = [
   "+test=reset_xfer +reset=both +seed=3 +period_ns=0.995",
 ]
 
+# Sweep status with the sweep emits of bank 0 held back
+[[extra_bench]]
+top = "kva_sweep_status_tb"
+files = ["tb/kva_model.sv", "tests/mutants/kva_sweep_status_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=sweep_status"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kva_top.func.sdc"]

@@ -131,8 +131,12 @@ Nothing is open against a limit. These points pass but are noted:
 - No check covers current density in the M7 straps, because the kit gives
   no limit (design review R3-5).
 - Flat timing runs at SS and FF, not at TT.
-- Four mutants survive, two in the bank's draw and two in the top's, as
-  `tb/README.rst` lists them. The bars pass with 29 of 30 and 19 of 20.
+- Two mutants survive in the top's draw (29 of 30 and 19 of 20 caught).
+  Neither changes the ports, by the reasons in `tb/README.rst`, which have
+  not been proved. The bank's two survivors of R21 are caught by an extra
+  bench for the sweep status (`tests/mutants/`), which sign-off runs outside
+  a release, so the bank's own bench alone still catches 29 of 30 and 19 of
+  20 there.
 - The bench never takes `INGRESS_STALLS` past 2^32.
 
 ## Using the repository
