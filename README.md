@@ -147,7 +147,7 @@ project's sign-off. Only SIGNOFF PASS counts as signed off. `build/` holds
 every result and may be a link to a scratch disk. A full rebuild with
 `make release` took 28 minutes 45 seconds on 15 cores (run R21), and the sign-off
 command needs up to 36 GB of memory. CI runs `make ci` from a clean clone
-through `.ci/run`, which took 9 minutes 25 seconds at commit 5c1360e.
+through `.ci/run`, which took 8 minutes 33 seconds at commit 1971ff8.
 
 | Command | What it does |
 |---|---|
