@@ -179,3 +179,121 @@ proc report_corner_timing {label corners} {
   }
   close $channel
 }
+
+# A place beside a pin of a macro, the distance given outside the macro's edge
+# The pin's edge is read from the master and turned by the instance's orientation, so that a cell put
+# there lands outside the macro however it is mirrored.
+proc pin_outer_location {inst_name pin_name distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} {
+    flow_fail "no pin $inst_name/$pin_name"
+  }
+  set master [$inst getMaster]
+  set mbox [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set gaps [dict create \
+    south [$mbox yMin] north [expr {$height - [$mbox yMax]}] \
+    west [$mbox xMin] east [expr {$width - [$mbox xMax]}]]
+  set edge [lindex [lsort -stride 2 -index 1 -real $gaps] 0]
+  set turns {R0 {} MX {south north north south} MY {west east east west} R180 {south north north south west east east west}}
+  if {![dict exists $turns [$inst getOrient]]} {
+    flow_fail "$inst_name is [$inst getOrient], which the clock script does not turn"
+  }
+  set turn [dict get $turns [$inst getOrient]]
+  if {[dict exists $turn $edge]} {
+    set edge [dict get $turn $edge]
+  }
+  set box [$iterm getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  switch $edge {
+    south { set y [expr {double([$box yMin]) / $dbu - $distance}] }
+    north { set y [expr {double([$box yMax]) / $dbu + $distance}] }
+    west { set x [expr {double([$box xMin]) / $dbu - $distance}] }
+    east { set x [expr {double([$box xMax]) / $dbu + $distance}] }
+  }
+  return [list $x $y]
+}
+
+# Clock trees of a top level
+proc build_top_clock_trees {} {
+  global clock_buffers clock_root_buffer
+
+  # Take the queue memories off the macro tree
+  # The banks stay on it: the tree builder balances their clk pins by the insertion delay of their timing model.
+  set memory_clock_pins [detach_clock_pins {fakeregfile_128x64 fakeregfile_64x64} {wclk rclk}]
+
+  # Build the clk and reg_clk trees with bounded skew
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew 25 -max_slew 50
+
+  # Hang the memories on the register tree
+  hang_clock_pins $memory_clock_pins
+
+  # Delay each bank's clock pin until its registers meet the top's on average
+  # The tree builder balances a bank by the latest register in its timing model,
+  # which left the banks' registers 60 to 75 ps ahead of the top's at SS.
+  balance_bank_clocks ss
+}
+
+# Read the mean register clock arrival that the bank's views give for a corner
+proc bank_latency {corner} {
+  global bank_dir
+  set path [file join $bank_dir kva_bank_$corner.latency]
+  if {![file readable $path]} {
+    flow_fail "the bank's clock latency $path can't be read"
+  }
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp {(?n)^clk (-?[0-9.]+)$} $text -> latency]} {
+    flow_fail "no clk latency in $path"
+  }
+  return $latency
+}
+
+proc balance_bank_clocks {corner} {
+  global clock_buffers
+  set delay_cell [lindex $clock_buffers 0]
+  set bank_latency [bank_latency $corner]
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set clock [lindex [get_clocks clk] 0]
+
+  # Take the top's mean as the port budgets do, from the helper that the constraints source
+  set top_mean [mean_clock_arrival clk $corner]
+  set target [expr {$top_mean - $bank_latency}]
+  puts [format "Clock tree: top registers at %.1f ps, bank registers %.1f ps behind the pin, pin target %.1f ps" \
+    $top_mean $bank_latency $target]
+
+  # Add buffers in front of each bank's pin while that brings it nearer its target
+  foreach bank [lsort [lmap cell [get_cells u_bank*] { get_name $cell }]] {
+    set pin [get_pins $bank/clk]
+    set arrival [clock_arrival $pin $clock $corner]
+    set location [pin_outer_location $bank clk 1.0]
+    set start $arrival
+    set step 15.0
+    set added 0
+    while {$target - $arrival > $step / 2} {
+      if {$added == 12} {
+        flow_fail "$bank/clk still arrives at $arrival ps after 12 buffers, against $target ps"
+      }
+      insert_buffer -buffer_cell $delay_cell -load_pins $pin -location $location \
+        -buffer_name bank_clock_delay -net_name bank_clock_delay
+      estimate_parasitics -placement
+      set previous $arrival
+      set arrival [clock_arrival $pin $clock $corner]
+      set step [expr {max($arrival - $previous, 1.0)}]
+      incr added
+    }
+    puts [format "Clock tree: %s/clk from %.1f to %.1f ps with %d buffers" $bank $start $arrival $added]
+
+    # Stop on a pin that the tree already clocks later than its target, since buffers can't take delay away
+    if {$arrival - $target > $step} {
+      flow_fail [format "%s/clk arrives %.1f ps after its target" $bank [expr {$arrival - $target}]]
+    }
+  }
+}

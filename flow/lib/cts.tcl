@@ -5,7 +5,7 @@ source [file join $flow_dir setup.tcl]
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir clocks.tcl]
 source [file join $flow_dir ports.tcl]
-source [file join $flow_dir .. $design setup.tcl]
+source [file join $flow_dir .. $flow_level setup.tcl]
 
 # Read the placed block at both corners
 set corners {ss ff}
@@ -18,7 +18,7 @@ estimate_parasitics -placement
 # Build the trees
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-source [file join $flow_dir .. $design clock.tcl]
+source [file join $flow_dir .. $flow_level clock.tcl]
 build_clock_trees
 report_clock_tree built $corners
 

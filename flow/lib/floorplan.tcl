@@ -4,7 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir setup.tcl]
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir scan.tcl]
-source [file join $flow_dir .. $design setup.tcl]
+source [file join $flow_dir .. $flow_level setup.tcl]
 
 # Read the netlist and the functional constraints
 load_design ss
@@ -14,7 +14,7 @@ set_analysis_conditions
 check_constraints netlist 1
 
 # Lay out the block
-source [file join $flow_dir .. $design floorplan.tcl]
+source [file join $flow_dir .. $flow_level floorplan.tcl]
 
 # Swap flops for scan flops
 swap_scan_flops $scan_enable_port

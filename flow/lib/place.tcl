@@ -4,7 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir setup.tcl]
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir scan.tcl]
-source [file join $flow_dir .. $design setup.tcl]
+source [file join $flow_dir .. $flow_level setup.tcl]
 
 # Read the floorplan
 load_design ss 1_floorplan

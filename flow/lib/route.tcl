@@ -5,8 +5,8 @@ source [file join $flow_dir setup.tcl]
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir clocks.tcl]
 source [file join $flow_dir ports.tcl]
-source [file join $flow_dir .. $design setup.tcl]
-source [file join $flow_dir .. $design clock.tcl]
+source [file join $flow_dir .. $flow_level setup.tcl]
+source [file join $flow_dir .. $flow_level clock.tcl]
 
 # Read the block with its clock tree at both corners
 set corners {ss ff}

@@ -3,6 +3,8 @@
 set project_dir [file normalize [file join [file dirname [info script]] .. ..]]
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
 set design $::env(DESIGN)
+# The level names the flow files; a derivative level lays out the same module with files of its own.
+set flow_level [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : $design}]
 set build_dir [file normalize $::env(PNR_BUILD_DIR)]
 set report_dir [file join $build_dir reports]
 file mkdir $build_dir $report_dir

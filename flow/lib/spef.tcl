@@ -2,7 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir setup.tcl]
-source [file join $flow_dir .. $design setup.tcl]
+source [file join $flow_dir .. $flow_level setup.tcl]
 
 # Extract the routed wires
 # The kit has one set of extraction rules, so one file serves every corner.

@@ -3,7 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir setup.tcl]
 source [file join $flow_dir checks.tcl]
-source [file join $flow_dir .. $design setup.tcl]
+source [file join $flow_dir .. $flow_level setup.tcl]
 set corner $::env(VIEW_CORNER)
 
 # Copy the constraints without input drivers
