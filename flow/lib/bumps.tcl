@@ -17,13 +17,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-# Collect the straps of each supply on the bump layer
-proc straps {net_name} {
+# Collect the straps of each supply on a layer
+proc straps {net_name {layer ""}} {
   global block layer_name
+  if {$layer eq ""} {
+    set layer $layer_name
+  }
   set boxes {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
         lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
@@ -45,16 +48,41 @@ set first [expr {[$die xMin] + ($width - $span) / 2}]
 set columns [dict create VSS $first VDD [expr {$first + $half}]]
 set rows [dict create VDD [expr {[$die yMin] + $half}] VSS [expr {[$die yMin] + $step}]]
 
+# With BUMP_FEED_LAYER set, a bump stands only where its pad covers a strap of its rail on that layer,
+# so that no bump stands over a keep-out that the grid leaves out.
+set feed_layer [expr {[info exists ::env(BUMP_FEED_LAYER)] ? $::env(BUMP_FEED_LAYER) : ""}]
+proc covers_strap {boxes column row} {
+  global pad
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x0 < $column + $pad / 2 && $x1 > $column - $pad / 2 && $y0 < $row + $pad / 2 && $y1 > $row - $pad / 2} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set lines {}
 foreach net {VDD VSS} {
   set boxes [straps $net]
   if {![llength $boxes]} {
     error "$net has no straps on $layer_name"
   }
+  if {$feed_layer ne ""} {
+    set feed_boxes [straps $net $feed_layer]
+    if {![llength $feed_boxes]} {
+      error "$net has no straps on $feed_layer"
+    }
+  }
   set points {}
   set bumps 0
   for {set column [dict get $columns $net]} {$column + $pad / 2 <= [$die xMax]} {incr column $step} {
     for {set row [dict get $rows $net]} {$row + $pad / 2 <= [$die yMax]} {incr row $step} {
+      if {$feed_layer ne "" && ![covers_strap $feed_boxes $column $row]} {
+        puts [format "Bumps: no %s bump at %.1f %.1f um, since its pad covers no %s strap" $net \
+          [expr {double($column) / $dbu}] [expr {double($row) / $dbu}] $feed_layer]
+        continue
+      }
       set fed 0
       foreach box $boxes {
         lassign $box x0 y0 x1 y1
