@@ -28,12 +28,14 @@ pnr-check: pnr-check-kva_bank pnr-check-kva_top
 
 # Floorplan, scan swap and grid
 flow_library := flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/scan.tcl $(PNR_SETTINGS)
+top_flow_library := flow/lib/top_setup.tcl flow/lib/top_floorplan.tcl
 
 $(PNR_BUILD)/%/1_floorplan.odb: $(SYNTH_BUILD)/%/synth.v flow/lib/floorplan.tcl flow/%/floorplan.tcl flow/%/setup.tcl $(flow_library)
 	@mkdir -p $(PNR_BUILD)/$*
 	$(call pnr_run,$*,floorplan)
 
-$(PNR_BUILD)/kva_top/1_floorplan.odb: $(PNR_BUILD)/kva_bank/kva_bank.lef
+$(PNR_BUILD)/kva_top/1_floorplan.odb: $(PNR_BUILD)/kva_bank/kva_bank.lef $(top_flow_library)
+$(PNR_BUILD)/kva_top/2_place.odb $(PNR_BUILD)/kva_top/3_cts.odb $(PNR_BUILD)/kva_top/final.odb: flow/lib/top_setup.tcl
 
 # Placement, stitching and repair
 $(PNR_BUILD)/%/2_place.odb: $(PNR_BUILD)/%/1_floorplan.odb flow/lib/place.tcl $(flow_library)
