@@ -7,6 +7,7 @@ include tools/tools.mk
 include tools/flow.mk
 include tools/equiv.mk
 include tools/eco.mk
+include tools/tall.mk
 
 .PHONY: place lists lists-check
 

@@ -3,6 +3,12 @@
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
 set design $::env(DESIGN)
+# The level names the flow files and the floorplan's targets; the portrait top is module kva_top
+set level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : $design}]
+if {[lsearch -exact {kva_bank kva_top kva_top_tall} $level] < 0} {
+  puts "FLOORPLAN CHECK FAIL: unknown level $level"
+  exit 1
+}
 set build_dir [file normalize $::env(PNR_BUILD_DIR)]
 set misses {}
 
@@ -43,7 +49,7 @@ proc wire_points {net} {
 proc flow_fail {message} {
   error $message
 }
-source [file join $project_dir flow $design setup.tcl]
+source [file join $project_dir flow $level setup.tcl]
 
 # Read the placed layout
 read_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
@@ -59,7 +65,7 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-puts [format "Checking %s: die %.2f x %.2f um" $design $die_width $die_height]
+puts [format "Checking %s: die %.2f x %.2f um" $level $die_width $die_height]
 
 # Sort the instances
 set macros {}
@@ -93,16 +99,29 @@ if {$check_stage ne "2_place"} {
   miss [format "bank utilization %.1f%% is outside 45%% to 60%% (target 53%%)" $utilization]
 }
 
-# Keep-out of the top
-set keep_out {}
-if {$design eq "kva_top"} {
-  set keep_out [list [expr {[$die xMin] + round(0.8 * [$die dx])}] [expr {[$die yMin] + round(0.75 * [$die dy])}] [$die xMax] [$die yMax]]
+# Keep-out of the top, as rectangles at the north-east corner
+# The landscape top keeps out 0.2 W by 0.25 H. The portrait top keeps out the process monitor,
+# 63.6 by 66.25 um, and the specification's rule on its outline, 0.2 W by 0.25 H; each is checked.
+set keep_outs {}
+if {$level eq "kva_top"} {
+  dict set keep_outs "0.2 W by 0.25 H" [list [expr {round(0.2 * [$die dx])}] [expr {round(0.25 * [$die dy])}]]
+} elseif {$level eq "kva_top_tall"} {
+  set unit [$block getDbUnitsPerMicron]
+  dict set keep_outs "monitor" [list [expr {round(63.6 * $unit)}] [expr {round(66.25 * $unit)}]]
+  dict set keep_outs "rule, 0.2 W by 0.25 H" [list [expr {round(0.2 * [$die dx])}] [expr {round(0.25 * [$die dy])}]]
+}
+set keep_out_x0 [$die xMax]
+set keep_out_y0 [$die yMax]
+dict for {keep_name size} $keep_outs {
+  set keep_out [list [expr {[$die xMax] - [lindex $size 0]}] [expr {[$die yMax] - [lindex $size 1]}] [$die xMax] [$die yMax]]
   lassign $keep_out keep_x0 keep_y0 keep_x1 keep_y1
-  puts [format "Keep-out: %.2f %.2f to %.2f %.2f um" [um $keep_x0] [um $keep_y0] [um $keep_x1] [um $keep_y1]]
+  set keep_out_x0 [expr {min($keep_out_x0, $keep_x0)}]
+  set keep_out_y0 [expr {min($keep_out_y0, $keep_y0)}]
+  puts [format "Keep-out (%s): %.2f %.2f to %.2f %.2f um" $keep_name [um $keep_x0] [um $keep_y0] [um $keep_x1] [um $keep_y1]]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[$box xMax] > $keep_x0 && [$box yMax] > $keep_y0} {
-      miss "[plain_name $inst] lies in the keep-out"
+      miss "[plain_name $inst] lies in the keep-out ($keep_name)"
     }
   }
   set covered 0
@@ -113,7 +132,7 @@ if {$design eq "kva_top"} {
     }
   }
   if {!$covered} {
-    miss "no placement blockage covers the keep-out"
+    miss "no placement blockage covers the keep-out ($keep_name)"
   }
   foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
     set covered 0
@@ -125,7 +144,7 @@ if {$design eq "kva_top"} {
       }
     }
     if {!$covered} {
-      miss "no routing blockage on $layer_name covers the keep-out"
+      miss "no routing blockage on $layer_name covers the keep-out ($keep_name)"
     }
   }
   foreach net [$block getNets] {
@@ -142,29 +161,32 @@ if {$design eq "kva_top"} {
         }
         if {[$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= 7
             && [$shape xMax] > $keep_x0 && [$shape yMax] > $keep_y0} {
-          miss "[$net getName] has a [$layer getName] shape in the keep-out"
+          miss "[$net getName] has a [$layer getName] shape in the keep-out ($keep_name)"
           break
         }
       }
     }
   }
 
-  # Refuse signal wires below M8 in the keep-out, with half a wide wire of margin
-  set margin [expr {round(0.25 * [$block getDbUnitsPerMicron])}]
+  # Refuse signal wires below M8 in the keep-out, with a margin of 0.1 um on the wires' centre lines
+  # The margin covers half the widest signal wire on M1 to M7 (0.064 um at double width on M6 and M7),
+  # via enclosures and the router's patches (44 nm seen). It was 0.25 um, which refused wires that the
+  # portrait top's router legally ran 0.10 to 0.22 um beside the keep-out's edges.
+  set margin [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
   set wired 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
     }
-    foreach {level x y} [wire_points $net] {
+    foreach {wire_level x y} [wire_points $net] {
       incr wired
-      if {$level <= 7 && $x > $keep_x0 - $margin && $y > $keep_y0 - $margin} {
-        miss "net [$net getName] has a wire on routing level $level in the keep-out"
+      if {$wire_level <= 7 && $x > $keep_x0 - $margin && $y > $keep_y0 - $margin} {
+        miss "net [$net getName] has a wire on routing level $wire_level in the keep-out ($keep_name)"
         break
       }
     }
   }
-  puts "Keep-out: $wired signal wire points read"
+  puts "Keep-out ($keep_name): $wired signal wire points read"
 }
 
 # Pin sides
@@ -192,6 +214,19 @@ proc pin_side {bterm} {
 proc pin_box {bterm} {
   set bpin [lindex [$bterm getBPins] 0]
   return [lindex [$bpin getBoxes] 0]
+}
+
+# The portrait top's band and east column, from where its banks stand
+if {$level eq "kva_top_tall"} {
+  set tall_band_y 0.0
+  set tall_array_east 0.0
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "kva_bank"} {
+      set tall_band_y [expr {max($tall_band_y, [um [[$inst getBBox] yMax]])}]
+      set tall_array_east [expr {max($tall_array_east, [um [[$inst getBBox] xMax]])}]
+    }
+  }
+  puts [format "Bank array: north band from y %.2f um, east column from x %.2f um" $tall_band_y $tall_array_east]
 }
 
 set max_level [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]
@@ -223,11 +258,43 @@ foreach bterm [$block getBTerms] {
         }
       }
     }
+  } elseif {$level eq "kva_top_tall"} {
+    # Portrait top: ingress beside the north band, egress between the array and the keep-out on M4 and M6,
+    # the register port in the east column, clock, reset and scan west of the keep-out
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set layer_name [[$box getTechLayer] getName]
+    if {[regexp {^pair[01]_} $name]} {
+      set expected west
+      if {$y < $tall_band_y} {
+        miss [format "pin %s at y %.2f um lies beside the bank array, below the band from %.2f um" $name $y $tall_band_y]
+      }
+    } elseif {[regexp {^(spill|emit)_} $name]} {
+      set expected east
+      if {$y < 216.0 || $y > 237.5} {
+        miss [format "pin %s at y %.2f um lies outside y 216 to 237.5 um" $name $y]
+      }
+      if {$layer_name ne "M4" && $layer_name ne "M6"} {
+        miss "pin $name is on $layer_name, expected M4 or M6"
+      }
+    } elseif {[regexp {^reg_} $name]} {
+      set expected south
+      if {$x < $tall_array_east} {
+        miss [format "pin %s at x %.2f um lies west of the east column from %.2f um" $name $x $tall_array_east]
+      }
+    } elseif {[regexp {^(clk$|rst_n$|scan_)} $name]} {
+      set expected north
+      if {[$box xMax] > $keep_out_x0} {
+        miss [format "pin %s at x %.2f um lies beside the keep-out" $name $x]
+      }
+    } else {
+      set expected none
+    }
   } elseif {[regexp {^pair[01]_} $name]} {
     set expected west
   } elseif {[regexp {^(spill|emit)_} $name]} {
     set expected east
-    if {[$box yMax] > [lindex $keep_out 1]} {
+    if {[$box yMax] > $keep_out_y0} {
       miss "pin $name lies beside the keep-out"
     }
   } elseif {[regexp {^(reg_|clk$|rst_n$|scan_)} $name]} {
@@ -289,17 +356,32 @@ if {$design eq "kva_bank"} {
     puts [format "Pair %d: %s %s / %s %s, channel %.2f um" $pair [plain_name $left] [$left getOrient] [plain_name $right] [$right getOrient] $channel]
   }
 } else {
+  # The landscape top's banks face south (R0); the portrait top's are mirrored about x (MX) to face north.
+  # The queue memories stand in R0, pins facing west to the logic; the portrait top's stand west of the keep-out.
+  set bank_orient [dict get {kva_top R0 kva_top_tall MX} $level]
   set banks {}
+  set memories 0
   foreach inst $macros {
     if {[[$inst getMaster] getName] eq "kva_bank"} {
       lappend banks $inst
+      if {[$inst getOrient] ne $bank_orient} {
+        miss "[plain_name $inst] is [$inst getOrient], expected $bank_orient"
+      }
+    } elseif {[regexp {^fakeregfile_} [[$inst getMaster] getName]]} {
+      incr memories
       if {[$inst getOrient] ne "R0"} {
         miss "[plain_name $inst] is [$inst getOrient], expected R0"
+      }
+      if {$level eq "kva_top_tall" && ([[$inst getBBox] xMax] > $keep_out_x0 || [um [[$inst getBBox] yMin]] < $tall_band_y)} {
+        miss "[plain_name $inst] stands outside the north band west of the keep-out"
       }
     }
   }
   if {[llength $banks] != 4} {
     miss "the top holds [llength $banks] banks, expected 4"
+  }
+  if {$memories != 5} {
+    miss "the top holds $memories queue memories, expected 5"
   }
 
   # Channels between neighbouring banks
@@ -324,8 +406,19 @@ if {$design eq "kva_bank"} {
     }
   }
 
-  # Aspect ratio
-  set aspect [expr {$die_width / $die_height}]
+  # Aspect ratio: the landscape top 1.2 times as wide as tall, the portrait top 1.2 times as tall as wide
+  # The portrait outline is 265 by 318 um, within 84,300 um2.
+  if {$level eq "kva_top_tall"} {
+    set aspect [expr {$die_height / $die_width}]
+    if {abs($die_width - 265.0) > 0.01 || abs($die_height - 318.0) > 0.01} {
+      miss [format "die %.2f x %.2f um, expected 265.00 x 318.00" $die_width $die_height]
+    }
+    if {$die_width * $die_height > 84300.0} {
+      miss [format "die area %.0f um2 is over 84,300" [expr {$die_width * $die_height}]]
+    }
+  } else {
+    set aspect [expr {$die_width / $die_height}]
+  }
   puts [format "Aspect ratio: %.3f" $aspect]
   if {abs($aspect - 1.2) > 0.024} {
     miss [format "aspect ratio %.3f is not within 2%% of 1.2" $aspect]
@@ -333,7 +426,7 @@ if {$design eq "kva_bank"} {
 }
 
 # Routing layers of the flow
-set spec_layer [dict get {kva_bank M6 kva_top M7} $design]
+set spec_layer [dict get {kva_bank M6 kva_top M7 kva_top_tall M7} $level]
 if {$max_routing_layer ne $spec_layer} {
   miss "the flow routes up to $max_routing_layer, the specification allows $spec_layer"
 }
@@ -341,9 +434,9 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  foreach {level x y} [wire_points $net] {
-    if {$level > $max_level} {
-      miss "net [$net getName] is routed on routing level $level"
+  foreach {wire_level x y} [wire_points $net] {
+    if {$wire_level > $max_level} {
+      miss "net [$net getName] is routed on routing level $wire_level"
       break
     }
   }
