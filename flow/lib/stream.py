@@ -3,6 +3,7 @@
 import os
 import re
 import sys
+import tempfile
 
 import klayout.db as db
 
@@ -16,15 +17,31 @@ out_file = globals()["out"]
 # Memories have no layout, so they stay empty cells and sign-off takes them as black boxes
 empty_allowed = re.compile(r"^fake(ram|regfile)_")
 
-lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
-lefs += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
-lefs += extra_lefs
-kit_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("R", "L", "SL")]
-
 
 def fail(message):
     print(f"STREAM FAIL: {message}")
     sys.exit(1)
+
+
+# The layout reader skips every MACRO of a LEF that holds a UNITS section, as the bank's abstract
+# does, and makes an empty cell of it, which places a mirrored bank a bank height off. The reader
+# gets a copy of such a LEF without the section; the technology LEF gives the units.
+work_dir = tempfile.mkdtemp(prefix="stream_")
+read_lefs = []
+for lef in extra_lefs:
+    with open(lef) as handle:
+        text = handle.read()
+    stripped = re.sub(r"^\s*UNITS\b.*?^\s*END\s+UNITS\b[^\n]*\n", "", text, flags=re.M | re.S)
+    if stripped != text:
+        lef = os.path.join(work_dir, os.path.basename(lef))
+        with open(lef, "w") as handle:
+            handle.write(stripped)
+    read_lefs.append(lef)
+
+lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+lefs += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
+lefs += read_lefs
+kit_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("R", "L", "SL")]
 
 
 # Collect the masters that the LEF files define
@@ -45,6 +62,12 @@ top = layout.cell(design)
 if top is None:
     fail(f"the DEF has no cell {design}")
 print(f"Read {def_file}: {layout.cells()} cells")
+
+# Every master must have come with its size, since an empty cell is placed as if it had none
+unsized = sorted({layout.cell(inst.cell_index).name for inst in top.each_inst()
+                  if layout.cell(inst.cell_index).bbox().empty()})
+if unsized:
+    fail(f"{len(unsized)} masters came with no size from the LEFs, first {unsized[:5]}")
 
 # Turn every master into a ghost cell, to be filled from its GDS
 for cell in layout.each_cell():
