@@ -34,22 +34,27 @@ bench:
 mutants:
 	for level in $(LEVELS); do $(SIGNOFF_CMD) signoff/$$level.toml --only lock,design,bench,coverage,mutants || exit 1; done
 
-# The same on the ECO's patched sources
-.PHONY: eco-mutants
+# The same on the ECO's patched sources, and on the portrait top, which lays out the same sources
+.PHONY: eco-mutants tall-mutants
 eco-mutants: $(ECO_SRC)/applied
 	$(SIGNOFF_CMD) signoff/kva_top_eco.toml --only lock,design,bench,coverage,mutants
 
+tall-mutants: $(ECO_SRC)/applied
+	$(SIGNOFF_CMD) signoff/kva_top_tall.toml --only lock,design,bench,coverage,mutants
+
 # Constraints and taps: the bank on its placed DEF, the top on its synthesized netlist
 # The top is placed on the routed bank's views, which CI does not build.
-early: $(PNR_BUILD)/kva_bank/2_place.odb $(BUILD)/kva_top/synth.v
+early: $(PNR_BUILD)/kva_bank/2_place.odb $(BUILD)/kva_top/synth.v $(TALL_DIR)/synth.v
 	$(SIGNOFF_CMD) signoff/kva_bank.toml --early $(PNR_BUILD)/kva_bank/2_place.def
 	$(SIGNOFF_CMD) signoff/kva_top.toml --early $(BUILD)/kva_top/synth.v
+	$(SIGNOFF_CMD) signoff/kva_top_tall.toml --early $(TALL_DIR)/synth.v
 
 # Landing checks: the bench with mutants on both levels, the bank through placement,
 # its equivalence with the RTL, early sign-off runs and the floorplan and scan targets
 ci: lists-check
 	$(MAKE) mutants
 	$(MAKE) eco-mutants
+	$(MAKE) tall-mutants
 	$(MAKE) $(PNR_BUILD)/kva_bank/2_place.odb
 	$(MAKE) equiv-kva_bank
 	$(MAKE) early
@@ -60,6 +65,11 @@ doc/images/kva_top_routed.png: $(PNR_BUILD)/kva_top/final.odb flow/lib/image.tcl
 	QT_QPA_PLATFORM=offscreen DESIGN=kva_top PNR_BUILD_DIR=$(PNR_BUILD)/kva_top IMAGE_STAGE=final IMAGE_RESOLUTION=0.25 \
 	  IMAGE_LEFS="$(image_lefs_kva_top)" $(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/lib/image.tcl
 	convert $(PNR_BUILD)/kva_top/final.png -resize 560x $@
+
+# Layout picture of the routed portrait top
+doc/images/kva_top_tall_routed.png: $(TALL_DIR)/final.odb flow/lib/image.tcl
+	$(MAKE) --no-print-directory $(TALL_DIR)/final.png
+	convert $(TALL_DIR)/final.png -resize 480x $@
 
 # Picture of the ECO's area on the ECO'd top, each added cell framed
 runs/images/eco_cells.png: $(ECO_BUILD)/kva_top/final.odb flow/lib/eco_image.tcl
@@ -166,7 +176,8 @@ checks:
 
 checks-fails:
 	$(MAKE) -k scan-sim-fails xcheck-fails xcheck-netlist-fails cell-report-fails bank-targets-fails flat-timing-fails boundary-timing-fails \
-	  pnr-check-final-fails worst-paths-fails power-breakdown-fails phase-sweep-fails drop-bound-fails coupling-report-fails path-groups-fails
+	  pnr-check-final-fails worst-paths-fails power-breakdown-fails phase-sweep-fails drop-bound-fails coupling-report-fails path-groups-fails \
+	  tall-check-fails
 
 # Own checks of the top on the ECO'd layout
 .PHONY: eco-checks
@@ -174,10 +185,17 @@ eco-checks:
 	$(MAKE) -k scan-sim-kva_top xcheck-kva_top xcheck-netlist-kva_top cell-report-kva_top flat-timing pnr-check-final-kva_top CHECK_STAGE=final \
 	  PNR_BUILD=$(ECO_BUILD) CHECKS_BUILD=$(ECO_BUILD)/checks FLAT_BUILD=$(ECO_BUILD)/flat XCHECK_RTL=$(ECO_SRC)/rtl
 
+# Own checks of the portrait top on its routed layout, on the patched sources
+.PHONY: tall-checks
+tall-checks:
+	$(MAKE) -k scan-sim-kva_top xcheck-kva_top xcheck-netlist-kva_top cell-report-kva_top flat-timing tall-check-final CHECK_STAGE=final \
+	  PNR_BUILD=$(TALL_BUILD) CHECKS_BUILD=$(TALL_BUILD)/checks FLAT_BUILD=$(TALL_BUILD)/flat XCHECK_RTL=$(ECO_SRC)/rtl
+
 # Three worst setup and hold paths of each level, mode and corner, from the sign-off reports
 .PHONY: worst-paths
 worst-paths:
 	tclsh scripts/worst_paths.tcl 3 $(BUILD)/signoff/kva_bank $(BUILD)/signoff/kva_top $(BUILD)/signoff/kva_top_eco \
+	  $(BUILD)/signoff/kva_top_tall \
 	  > $(BUILD)/worst_paths.rpt || { cat $(BUILD)/worst_paths.rpt; exit 1; }
 	cat $(BUILD)/worst_paths.rpt
 
@@ -254,7 +272,8 @@ breakdown_run = python3 scripts/power_breakdown.py --level $(1) --def $(2) --sig
 power-breakdown:
 	{ $(call breakdown_run,kva_bank,$(PNR_BUILD)/kva_bank/final.def,kva_bank) && echo && \
 	  $(call breakdown_run,kva_top,$(PNR_BUILD)/kva_top/final.def,kva_top) && echo && \
-	  $(call breakdown_run,kva_top,$(ECO_BUILD)/kva_top/final.def,kva_top_eco); } > $(BUILD)/power_breakdown.rpt \
+	  $(call breakdown_run,kva_top,$(ECO_BUILD)/kva_top/final.def,kva_top_eco) && echo && \
+	  $(call breakdown_run,kva_top,$(TALL_DIR)/final.def,kva_top_tall); } > $(BUILD)/power_breakdown.rpt \
 	  || { cat $(BUILD)/power_breakdown.rpt; exit 1; }
 	cat $(BUILD)/power_breakdown.rpt
 
@@ -271,15 +290,17 @@ power-breakdown-fails:
 	then echo "PASS: the breakdown refused a power table without the hold cells"; \
 	else echo "FAIL: the breakdown did not refuse the incomplete power table"; exit 1; fi
 
-# Static drop bound of the 1 GHz grade from the bank's and the top's sign-off runs
+# Static drop bound of the 1 GHz grade from the bank's and each top's sign-off runs
 DROP_BOUND_RUNS ?= $(BUILD)/signoff
+DROP_BOUND_TOPS := kva_top kva_top_tall
 
 .PHONY: drop-bound drop-bound-fails
 drop-bound:
 	@mkdir -p $(BUILD)
-	python3 scripts/drop_bound.py $(DROP_BOUND_RUNS)/kva_bank $(DROP_BOUND_RUNS)/kva_top > $(BUILD)/drop_bound.rpt \
-	  || { cat $(BUILD)/drop_bound.rpt; exit 1; }
-	cat $(BUILD)/drop_bound.rpt
+	status=0; for top in $(DROP_BOUND_TOPS); do \
+	  python3 scripts/drop_bound.py $(DROP_BOUND_RUNS)/kva_bank $(DROP_BOUND_RUNS)/$$top > $(BUILD)/drop_bound_$$top.rpt || status=1; \
+	  cat $(BUILD)/drop_bound_$$top.rpt; echo; \
+	done; exit $$status
 
 # The bound must fail on a top run with no VSS drop, with a VDD drop it cannot parse and with a VDD drop over the bound
 comma := ,
@@ -332,15 +353,18 @@ phase-sweep-fails:
 # The levels run one after another, because each loads its own layout into the timer.
 COUPLING_SIGNOFF ?= $(BUILD)/signoff
 COUPLING_TIMER ?= openroad
-COUPLING_LEVELS := kva_bank kva_top kva_top_eco
+COUPLING_LEVELS := kva_bank kva_top kva_top_eco kva_top_tall
 coupling_layout_kva_bank := $(PNR_BUILD)/kva_bank/final.def
 coupling_layout_kva_top := $(PNR_BUILD)/kva_top/final.def
 coupling_layout_kva_top_eco := $(ECO_BUILD)/kva_top/final.def
+coupling_layout_kva_top_tall := $(TALL_DIR)/final.def
 coupling_sdc_kva_bank := constraints/kva_bank.func.sdc
 coupling_sdc_kva_top := constraints/kva_top.func.sdc
 coupling_sdc_kva_top_eco := constraints/kva_top.func.sdc
+coupling_sdc_kva_top_tall := constraints/kva_top.func.sdc
 coupling_libs_kva_top := $(PNR_BUILD)/kva_bank/kva_bank_ss.lib
 coupling_libs_kva_top_eco := $(PNR_BUILD)/kva_bank/kva_bank_ss.lib
+coupling_libs_kva_top_tall := $(PNR_BUILD)/kva_bank/kva_bank_ss.lib
 coupling_run = python3 scripts/coupling_report.py --level $(1) --signoff $(2) --def $(coupling_layout_$(1)) \
 	--sdc $(coupling_sdc_$(1)) --lib $(coupling_libs_$(1)) --timer "$(COUPLING_TIMER)" --work $(3) --output $(4)
 coupling_level_run = $(call coupling_run,$(1),$(COUPLING_SIGNOFF)/$(1),$(BUILD)/coupling/$(1),$(BUILD)/coupling_$(1).rpt)
@@ -373,10 +397,11 @@ coupling-report-fails:
 	$(call coupling_case_run,no_coupling,^COUPLING FAIL: .*SS.spef holds no coupling capacitance,parasitics without coupling)
 	$(call coupling_case_run,truncated,^COUPLING FAIL: .*SS.spef line [0-9]* can't be parsed,a truncated parasitics file)
 
-# Rebuild both levels to GDS and the ECO'd top, sign each off in turn, then run the own checks and records
+# Rebuild both levels to GDS, the ECO'd top and the portrait top, sign each off in turn, then run the
+# own checks and records
 # The routed database also writes final.def and final.v beside it.
 SIGNOFF_FINAL_FILES ?= $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.odb $(PNR_BUILD)/$(level)/final.gds) \
-	$(ECO_BUILD)/kva_top/final.gds $(ECO_BUILD)/kva_top/spef.done
+	$(ECO_BUILD)/kva_top/final.gds $(ECO_BUILD)/kva_top/spef.done $(TALL_DIR)/final.gds $(TALL_DIR)/spef.done
 
 .PHONY: signoff release
 signoff: $(SIGNOFF_FINAL_FILES)
@@ -384,8 +409,10 @@ signoff: $(SIGNOFF_FINAL_FILES)
 	$(SIGNOFF_CMD) signoff/kva_bank.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_CMD) signoff/kva_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_CMD) signoff/kva_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_CMD) signoff/kva_top_tall.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) tall-checks || status=1; \
 	$(MAKE) eco-kva_bank || status=1; \
 	$(MAKE) worst-paths || status=1; \
 	$(MAKE) power-breakdown || status=1; \
@@ -399,15 +426,18 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
 
-# Hand-off views of both levels
+# Hand-off views of both levels, the ECO'd top and the portrait top
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/$(level)/spef.done) \
-  $(PNR_BUILD)/kva_bank/kva_bank.lef $(ECO_BUILD)/kva_top/final.gds $(ECO_BUILD)/kva_top/spef.done
+  $(PNR_BUILD)/kva_bank/kva_bank.lef $(ECO_BUILD)/kva_top/final.gds $(ECO_BUILD)/kva_top/spef.done \
+  $(TALL_DIR)/final.gds $(TALL_DIR)/spef.done
 	$(MAKE) cell-report CHECK_STAGE=final
 	$(MAKE) cell-report-kva_top CHECK_STAGE=final PNR_BUILD=$(ECO_BUILD)
+	$(MAKE) cell-report-kva_top CHECK_STAGE=final PNR_BUILD=$(TALL_BUILD)
 	$(MAKE) boundary-timing
+	$(MAKE) boundary-timing PNR_BUILD=$(TALL_BUILD) BOUNDARY_BUILD=$(TALL_BUILD)/boundary
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
@@ -427,4 +457,11 @@ handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/
 	cp $(ECO_BUILD)/kva_top/kva_top.spef $(HANDOFF)/kva_top_eco.spef
 	cp $(ECO_BUILD)/kva_top/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_top_eco.rpt
 	cp $(ECO_BUILD)/kva_top/reports/eco_changes.rpt $(HANDOFF)/
+	cp $(TALL_DIR)/final.gds $(HANDOFF)/kva_top_tall.gds
+	cp $(TALL_DIR)/final.v $(HANDOFF)/kva_top_tall.v
+	cp $(TALL_DIR)/kva_top.spef $(HANDOFF)/kva_top_tall.spef
+	cp constraints/kva_top.func.sdc $(HANDOFF)/kva_top_tall.func.sdc
+	cp constraints/kva_top.shift.sdc $(HANDOFF)/kva_top_tall.shift.sdc
+	cp $(TALL_DIR)/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_top_tall.rpt
+	cp $(TALL_BUILD)/boundary/boundary_timing.rpt $(HANDOFF)/boundary_timing_kva_top_tall.rpt
 	ls -l $(HANDOFF)

@@ -22,8 +22,8 @@ if {![dict exists $sessions $check]} {
   fail "check $check is neither setup nor hold"
 }
 lassign [dict get $sessions $check] corner path_delay bank_corner
-if {$level ni {kva_bank kva_top kva_top_eco}} {
-  fail "level $level is none of kva_bank, kva_top and kva_top_eco"
+if {$level ni {kva_bank kva_top kva_top_eco kva_top_tall}} {
+  fail "level $level is none of kva_bank, kva_top, kva_top_eco and kva_top_tall"
 }
 set on_bank [expr {$level eq "kva_bank"}]
 foreach threshold $thresholds {

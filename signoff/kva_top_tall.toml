@@ -4,13 +4,15 @@ include = ["signoff/kva_top_tall.limits.toml", "signoff/kva_top_tall_bumps.toml"
 design = "build/eco/src/design.json"
 patience = 4
 
-# The routed bank's views
+# The routed bank's views, and the portrait top's layout stage: final, or 2_place to read the
+# power and drop of the placed floorplan with -D stage=2_place before routing
 [vars]
 bank = "build/kva_bank"
+stage = "final"
 
 [files]
 synth = "build/tall/kva_top/synth.v"
-def = "build/tall/kva_top/final.def"
+def = "build/tall/kva_top/$stage.def"
 gds = "build/tall/kva_top/final.gds"
 
 # Speed, power and area of release 3.0: those of release 2.0's ECO'd top
