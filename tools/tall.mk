@@ -86,3 +86,15 @@ tall-check-fails: $(TALL_DIR)/2_place.odb
 	  && ! grep -q "lies in the keep-out (monitor)" $(TALL_DIR)/strip_cell.log; \
 	then echo "PASS: the floorplan check refused a cell in the strip that only the rule's rectangle covers"; \
 	else echo "FAIL: the floorplan check did not refuse the cell in the strip"; exit 1; fi
+
+# Static drop of the portrait top's placed floorplan before routing, with the banks and memories at
+# the power that sign-off counts for them
+DROP_STAGE ?= 2_place
+.PHONY: tall-floorplan-drop
+tall-floorplan-drop: $(TALL_DIR)/$(DROP_STAGE).odb flow/lib/floorplan_drop.tcl
+	DROP_BANK_MW=$$(python3 -c "import json; print(json.load(open('$(BUILD)/signoff/kva_bank/report.json'))['figures']['power_mw'])") \
+	DROP_MEMORY_MW=1.5 DROP_BUMPS=signoff/kva_top_tall_bumps.toml DROP_STAGE=$(DROP_STAGE) \
+	DESIGN=kva_top FLOW_LEVEL=kva_top_tall PNR_BUILD_DIR=$(TALL_DIR) PNR_SETTINGS=$(PNR_SETTINGS) \
+	$(PLACE_TOOL) -threads $(PNR_THREADS) -log $(TALL_DIR)/drop_$(DROP_STAGE).log -exit flow/lib/floorplan_drop.tcl \
+	  > /dev/null 2>&1; status=$$?; grep -E '^(Drop|DROP|FLOW FAIL)|Total ' $(TALL_DIR)/drop_$(DROP_STAGE).log; \
+	test $$status -eq 0 && grep -q '^DROP DONE' $(TALL_DIR)/drop_$(DROP_STAGE).log
