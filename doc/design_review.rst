@@ -5,7 +5,7 @@ The plan was read against the requirements before design work, in
 independent reads that started from the requirements and the plan alone
 and worked concrete cases through it. It was read again later, a third time
 for the clock balance of the banks and the M7 straps of the top, and once
-each for the changes of releases 1.1, 1.2 and 2.0. Each row gives the failing case, its
+each for the changes of releases 1.1, 1.2, 2.0 and 3.0. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Bench runs are named by their ``+test`` argument.
 
@@ -199,4 +199,35 @@ S-6     medium    Registering ``emit_ready`` or               No ready input is 
                   ``spill_ready`` at the east edge makes the  flow closed both paths at 1 GHz, so the RTL  R21), and the bench's back-pressure runs
                   queue learn of a transfer a cycle late and  is unchanged                                 on the unchanged RTL
                   send the word again
+======  ========  ==========================================  ===========================================  ==========================================
+
+Change review, release 3.0
+--------------------------
+
+The plan for the portrait top was read once against the requirements, the
+locked limits, the landscape top's floorplan, clock and bump scripts, its
+1 GHz records and the kit's LEF files.
+
+======  ========  ==========================================  ===========================================  ==========================================
+Ref     Severity  Failing case                                Fix                                          Covered by
+======  ========  ==========================================  ===========================================  ==========================================
+T-1     medium    The corridor under the keep-out got more    The memories stand west of x 201.4 um and    Overflow and the congestion map at the
+                  wires than it has tracks: bank 1's 160      above the corridor, none over bank 1's east  first global route and after each fix, in
+                  east pins, bank 3's matching wires on M7,   pins. M7 is kept off bank 1 east of x        R22; the corridor's track count in the
+                  the register port and the queue write       201.4 um, so bank 3's wires run west in the  specification
+                  wires met a memory that blocked M1 to M4    channel between the rows first. The
+                                                              corridor is sized by a track count (about
+                                                              920 tracks for about 565 wires)
+T-2     medium    A keep-out of the monitor's 63.6 by         The keep-out holds both, 63.6 by 79.5 um     The floorplan check on the placed and the
+                  66.25 um missed the rule's 53.0 by 79.5 um  from x 201.4 and y 238.5 um. The egress      routed portrait top, and
+                  on the new outline, and a check written to  pins lie between y 216 and 237.5 um on M4    ``tall-check-fails``, which moves a cell
+                  the plan's rectangle could not fail on the  and M6. The floorplan check tests both       into the strip and is refused on the
+                  rule's                                      rectangles                                   rule's rectangle alone
+T-3     medium    No VSS bump column stood near the queue     The grid has a second VSS M7 strap in each   Sign-off ``ir`` on the portrait top, and
+                  memories on the 265 um die, and bumps       8.64 um pitch. The bump script leaves out    the drop of the placed floorplan before
+                  stood over the keep-out                     any bump whose pad covers no M7 strap of     routing, in R22
+                                                              its rail (three over the keep-out)
+T-4     low       The clock script's delay buffers, put 1 um  The script finds the pin's outer side from   The clock arrivals at the banks' ``clk``
+                  below each bank's ``clk`` pin, would land   the bank's orientation and puts the buffers  pins in the portrait top's boundary timing
+                  inside a mirrored bank                      there, north of an MX bank                   report (R22)
 ======  ========  ==========================================  ===========================================  ==========================================

@@ -56,6 +56,14 @@ File                           Content
 ``kva_top_eco.spef``
 ``vt_cells_kva_top_eco.rpt``   the Vt and cell-use report of the shipping top
 ``eco_changes.rpt``            the cells, nets and slack that the ECO changed
+``kva_top_tall.gds``,          the portrait top (release 3.0): layout with
+``kva_top_tall.v``,            its four banks, final netlist, parasitics,
+``kva_top_tall.spef``,         constraints by mode (the same as the
+``kva_top_tall.func.sdc``,     landscape top's) and Vt and cell-use report
+``kva_top_tall.shift.sdc``,
+``vt_cells_kva_top_tall.rpt``
+``boundary_timing_kva_top_``   the portrait top's boundary timing and the
+``tall.rpt``                   clock arrivals at its banks' ``clk`` pins
 =============================  ===============================================
 
 The kit has one set of extraction rules for every corner, so one SPEF of
@@ -368,3 +376,100 @@ each queue memory at its Liberty power and 1.5 mW. By cell group
 (``make power-breakdown``), the shipping top's 9.83 mW are 3.96 mW in its
 flops, 2.15 mW in repair buffers, 1.99 mW in the clock tree, 1.42 mW in
 other logic, 0.18 mW in hold cells and 0.13 mW in clock gates.
+
+Portrait top
+------------
+
+Release 3.0 adds ``kva_top_tall`` for a slot 1.2 times as tall as wide. It
+has the shipping top's function (``kva_top`` with ``INGRESS_STALLS``), the
+same ports, register map, constraints, clocks and scan, and the released
+bank unchanged. Take its files from the hand-off views above. The figures
+in this section come from the portrait top's sign-off run in R22.
+
+Outline, keep-out and macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The portrait top is 265.0 by 318.0 um (84,270 um2) with its origin at the
+south-west corner. The keep-out is x 201.4 to 265.0 um and y 238.5 to
+318.0 um (63.6 by 79.5 um): it holds the process monitor (63.6 by 66.25 um)
+and the rule's fifth of the width by a quarter of the height (53.0 by
+79.5 um). A placement blockage and routing blockages on M1 to M7 cover it;
+only the M8 and M9 straps and their vias cross it.
+
+=========================  ====================  ===========  ===========  ======
+Macro                      Instances             x (um)       y (um)       Orient
+=========================  ====================  ===========  ===========  ======
+``kva_bank``, north row    ``u_bank0``,          3.02,        113.98       MX
+                           ``u_bank1``           133.54
+``kva_bank``, south row    ``u_bank2``,          3.02,        3.00         MX
+                           ``u_bank3``           133.54
+``fakeregfile_64x64``      emit queue, three     191.94,      239.62,      R0
+                                                 191.94,      269.76,
+                                                 171.54       239.62
+``fakeregfile_128x64``     spill queue, two      151.14       239.62,      R0
+                                                              275.38
+=========================  ====================  ===========  ===========  ======
+
+The positions are the lower-left corners of the placed boxes. The banks
+are mirrored about x, so their ports and ``clk`` pins face north. The
+top's logic lies in the band above the array (y 215.0 um up), the egress
+registers in and beside the corridor under the keep-out, and the register
+port's wires in the 9.8 um east column.
+
+Pins by edge
+~~~~~~~~~~~~
+
+==================================  =====  =======  ===================================
+Ports                               Edge   Layer    Position
+==================================  =====  =======  ===================================
+``pair0_*``, ``pair1_*``            west   M4       y = 217.2 to 315.8 um, beside the
+                                                    band
+``spill_*``, ``emit_*``             east   M4, M6   y = 216.1 to 237.5 um, between the
+                                                    array and the keep-out, the layers
+                                                    alternating
+``reg_*``, ``reg_clk``,             south  M5, M3   x = 254.7 to 263.3 um, the east
+``reg_rst_n``                                       column, the layers alternating
+``clk``, ``rst_n``                  north  M5       x = 97.0 and 99.5 um
+``scan_en``, ``scan_in[23:0]``,     north  M5       x = 106.0 to 135.4 um
+``scan_out[23:0]``
+==================================  =====  =======  ===================================
+
+Within a row the pins keep the landscape top's order: ingress valid, data
+and ready of stream 0 then stream 1 from the south; spill then emit from
+the south, each port given the next position and the layers alternating;
+the register port from the west.
+
+Bumps
+~~~~~
+
+Supply bumps on M9 at a 50 um pitch for each rail, each a 16 um pad: VSS
+columns at x 20 to 220 um and VDD columns at 45 to 245 um, VDD rows from
+y 25 um and VSS rows from y 50 um. Bumps whose pad covers no M7 strap of
+their rail are left out: VDD at (245, 275) and VSS at (220, 250) and (220,
+300), over the keep-out. 29 VDD and 28 VSS bumps remain, listed in the
+portrait top's sign-off configuration. The grid has two VDD and two VSS
+M7 straps in each 8.64 um pitch. Sign-off read a static drop of 1.85% on
+the worse rail, within the top's 1.9% share.
+
+Clocks and boundary timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mean register arrival that the port budgets count from is 350.8 ps on
+``clk`` at SS and 209.6 ps at FF, and 111.6 and 75.3 ps on ``reg_clk``
+(the bank's model view). The clock arrives at the banks' ``clk`` pins,
+midway between early and late:
+
+=======  ===========  ===========  ===========  ===========
+Bank     SS model     SS flat      FF model     FF flat
+=======  ===========  ===========  ===========  ===========
+u_bank0  196.8 ps     192.4 ps     120.0 ps     115.7 ps
+u_bank1  197.5 ps     193.2 ps     119.4 ps     115.2 ps
+u_bank2  191.3 ps     187.1 ps     122.1 ps     117.9 ps
+u_bank3  190.8 ps     186.6 ps     121.7 ps     117.6 ps
+=======  ===========  ===========  ===========  ===========
+
+The worst setup slack across a bank edge at SS is +124.4 ps (bank 3 to the
+scan outputs in the model view) and the worst hold at FF +27.2 ps (bank 1
+to a top register, flat). ``boundary_timing_kva_top_tall.rpt`` gives every
+bank and pin group in both views.
+

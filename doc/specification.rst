@@ -260,6 +260,99 @@ the result arbiter, the five two-port memories and the egress, with the
 spill and emit pins on the east edge below the keep-out. The register port
 sits at the middle of the south edge, with the clocks, resets and scan.
 
+Portrait top
+~~~~~~~~~~~~
+
+Release 3.0 adds ``kva_top_tall``, the same top (module ``kva_top`` with the
+``INGRESS_STALLS`` patch) for an engine slot 1.2 times as tall as wide. It
+reads the same constraints and places the released bank unchanged.
+
+The die is 265.0 by 318.0 um (84,270 um2). The keep-out at the north-east
+corner must hold the process monitor, 63.6 by 66.25 um, and meet this
+rule on the new outline: a fifth of the width by a quarter of the height,
+53.0 by 79.5 um. It is the rectangle that holds both, 63.6 by 79.5 um from
+x 201.4 and y 238.5 um, with a placement blockage and routing blockages on
+M1 to M7. M8 and M9 pass over it. The floorplan check tests both
+rectangles.
+
+The four banks form a 2 by 2 array from x 3 and y 3 um with 10 um
+channels, numbered as in the landscape top. All four are mirrored about x
+(MX), so that their port edges face north. The array takes 251.1 by
+212.0 um. Above it lies the north band, from y 215.0 um to the north edge,
+about 200 by 102 um west of the keep-out, which holds all of the top's
+logic and its five memories. The north banks' ports face the band
+directly. The south banks' ports face the channel between the rows, and
+their buses run north over the north banks on M7, about 110 um. Rows exist
+only where the router reaches a cell: none beside the bank rows, in the
+channel between the columns or below the array, except in the east column.
+Buffers in the channel between the columns drew the south banks' buses off
+M7 into the channel, and a detour there cost 280 ps (run R22).
+
+The memories stand at the band's east end, above the corridor, in three
+columns in R0 with their pins facing west: two emit memories next to the
+keep-out, the third emit memory 12 um west of them and the two spill
+memories 12 um further west, all from y 239.6 um. Each column is placed so
+that an M5 track runs through the middle of its pins.
+
+Bank 1's port edge reaches past x 201.4 um with about 160 of its 369 pins
+(``result_data[185:57]``, ``result_credit``, the sweep group, ``clk``,
+``rst_n`` and scan). Under the keep-out the corridor, x 201.4 to 263.9 um
+and y 215.0 to 238.5 um, carries those wires, the egress buses to their
+pins and the register port's wires from the east column. The placer put
+all 192 emit output registers in it, and 24 of the 128 spill output
+registers; the other spill output registers stand just west of its
+entrance, between y 227 and 238 um (run R22). M7 is kept off bank 1 east of x 201.4 um, so bank 3's
+wires to that end run west along the channel between the rows and turn
+north west of the corridor.
+
+=================================  ===============================================  ==========
+Track count                        Derivation                                       Value
+=================================  ===============================================  ==========
+Corridor, horizontal tracks        23.5 um of M2 (7 tracks a 0.27 um row, one on    about 920
+                                   the rail), M4 (48 nm) and M6 (64 nm, 18% under
+                                   straps): about 1,310, derated by 0.7
+Corridor, wires through its west   bank 1's pins east of x 201.4 (160), the queue   about 565
+entrance                           read data and controls to the egress registers
+                                   (about 330), the register port (75)
+Channel between the rows,          10 um of M2, M4 and M6 as above: about 560,      about 390
+horizontal tracks                  derated by 0.7
+Channel between the rows, wires    bank 3's pins east of x 201.4 um                 about 160
+running west
+M7 over bank 1 west of x 201.4     67.9 um at 64 nm, 69% free of straps             about 730
+Wires over it                      bank 3's port pins                               369
+=================================  ===============================================  ==========
+
+Pins, by edge and edge length:
+
+=====  ======  =======================================  =====================================
+Edge   Length  Ports                                    Span and layers
+=====  ======  =======================================  =====================================
+West   318 um  ingress, 260 pins                        y 217.2 to 315.8 um, beside the band,
+                                                        M4
+East   318 um  spill and emit, 324 pins                 y 216.1 to 237.5 um, between the
+                                                        array and the keep-out, M4 and M6
+                                                        alternately
+South  265 um  register port, 75 pins                   x 254.7 to 263.3 um, the east column,
+                                                        M5 and M3 alternately
+North  265 um  ``clk``, ``rst_n``, ``scan_en``, 24      x 97.0 to 135.4 um, west of the
+               scan inputs and 24 scan outputs          keep-out, M5
+=====  ======  =======================================  =====================================
+
+The east column, 9.8 um wide between the array and the east edge, carries
+the register port from its pins to the band; its paths keep their
+one-period bound on ``reg_clk``. Each bank's ``clk`` pin is on its north
+edge. The tree drives the pins from the band and balances the banks'
+registers against the top's as in the landscape top; the clock script puts
+each balancing buffer on the pin's outer side, which it finds from the
+bank's orientation (north of an MX bank).
+
+The bump columns move with the 265 um width: VSS at x 20 to 220 um and VDD
+at 45 to 245 um, 50 um apart in each rail. No bump stands where its pad
+covers no M7 strap of its rail, so the three bumps over the keep-out are
+left out: 29 VDD and 28 VSS bumps remain. The east emit memories stand
+about 22 um from the nearest VSS column, so the grid has a second VSS M7
+strap in each 8.64 um pitch.
+
 Power
 -----
 
