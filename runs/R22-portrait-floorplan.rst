@@ -104,6 +104,21 @@ channel between the bank rows, 1.4% of the die above 100%. Usage by layer:
 M2 8.9%, M3 13.2%, M4 17.2%, M5 10.7%, M6 16.6%, M7 6.5%. Detailed route:
 no violation. Placed cells 31,564 against 33,757 in the second floorplan.
 
+.. image:: images/R22-congestion.png
+
+The congestion map (``make tall-congestion-map``) draws, for each 5 um
+tile, the larger of the horizontal and the vertical share of tracks that
+the global route's guides use, blue at 0%, green at 50%, yellow at 80% and
+red at 100% or more; macros are outlined. It leaves the supply straps in
+the capacity. The red tiles (14 of 3,392, up to 153%) straddle the north
+banks' port edge and the south banks' port edge in the channel between the
+rows, where a tile is mostly bank, whose M1 to M6 it takes off the
+capacity, while the wires to the bank pins along its edge count in full;
+the router, which counts per gcell, read no overflow and 118% at its
+tightest gcell. The vertical share peaks at 97% at the foot of the channel
+between the bank columns (x 125, y 110 um), where the south banks' buses
+turn north; 6 tiles are over 80% on vertical layers and 32 on horizontal.
+
 Track counts
 ------------
 
