@@ -98,3 +98,13 @@ tall-floorplan-drop: $(TALL_DIR)/$(DROP_STAGE).odb flow/lib/floorplan_drop.tcl
 	$(PLACE_TOOL) -threads $(PNR_THREADS) -log $(TALL_DIR)/drop_$(DROP_STAGE).log -exit flow/lib/floorplan_drop.tcl \
 	  > /dev/null 2>&1; status=$$?; grep -E '^(Drop|DROP|FLOW FAIL)|Total ' $(TALL_DIR)/drop_$(DROP_STAGE).log; \
 	test $$status -eq 0 && grep -q '^DROP DONE' $(TALL_DIR)/drop_$(DROP_STAGE).log
+
+# Congestion map of the portrait top's global route: the router writes its guides from the
+# clock-tree stage, and scripts/congestion_map.py draws the share of tracks used per 5 um tile
+.PHONY: tall-congestion-map
+tall-congestion-map: $(TALL_DIR)/3_cts.odb flow/lib/guides.tcl scripts/congestion_map.py
+	DESIGN=kva_top FLOW_LEVEL=kva_top_tall PNR_BUILD_DIR=$(TALL_DIR) PNR_SETTINGS=$(PNR_SETTINGS) \
+	$(PLACE_TOOL) -threads $(PNR_THREADS) -log $(TALL_DIR)/guides.log -exit flow/lib/guides.tcl > /dev/null 2>&1; \
+	status=$$?; grep -E '^(Global route|GUIDES|FLOW FAIL)' $(TALL_DIR)/guides.log; test $$status -eq 0
+	python3 scripts/congestion_map.py --guides $(TALL_DIR)/3_cts.guides --def $(TALL_DIR)/3_cts.def \
+	  --lef $(image_lefs_kva_top) --output $(TALL_DIR)/congestion_map.png
