@@ -48,6 +48,10 @@ R20    8379eb7     ECO'd top  sign-off     +19.1     0         +5.9       -     
 R21    7764e10     kva_bank   release      +117.7    0         +7.5       0         0          15,136         2,211
 R21    7764e10     kva_top    release      +18.2     0         +5.9       0         0          28,863         4,104
 R21    7764e10     ECO'd top  release      +19.1     0         +5.9       -         0          29,264         4,147
+R22    see R22     tall top   placement    +56.5     0         -          yes       -          33,532         4,039
+R22    see R22     tall top   route        +26.8     0         +6.0       0         318        36,487         4,362
+R22    see R22     tall top   route        -280.3    -2,173.9  +7.7       0         0          36,640         4,325
+R22    af8bc2f     tall top   sign-off     +46.9     0         +7.1       0         0          29,055         4,132
 =====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
 
 R06 moved the top's bump lattices and took its VDD drop from 2.38% to
@@ -73,7 +77,13 @@ signed off the recovery flow of release 1.2 with ``--record``. R18 is the
 release run of 1.2. R19 retimed the R18 layouts at 1,000 ps with the
 constraints of release 2.0 and nothing else changed. R20 rebuilt every level at
 1,000 ps, with the ECO repaired on its extracted routes, and signed off
-all three with ``--record``. R21 is the release run of 2.0. The cell
+all three with ``--record``. R21 is the release run of 2.0. R22 built the
+portrait top of release 3.0: the first three rows are its first three
+floorplans, which were never committed (memories in the corridor's height,
+whose global route overflowed; then above it off the M5 grid; then on it
+with rows in the column channel), and the last is its fourth, signed off
+with ``--record``. The flow rows count flow cells with taps, the sign-off
+row placed cells as sign-off counts them. The cell
 counts of R12 and R13 are placed cells without fill, decap and taps, and
 their area is those cells' area, as the sign-off command counts them. R05 rebuilt both levels from a clean checkout with ``make signoff`` and
 gave the figures and verdicts of R03 and R04. R03 and R04 take slack from the sign-off run (extracted parasitics, both
