@@ -139,12 +139,14 @@ layout (``--only power,ir -D stage=2_place`` stopped with "extraction found
 no routed net"). ``make tall-floorplan-drop`` reads the placed grid from the
 sign-off bump points at TT, with each bank at its own sign-off power
 (38.66 mW) and each memory at 1.5 mW, the standard cells at the default
-activity (220 mW in all, against sign-off's 199.6 mW):
+activity (220 mW in all, against sign-off's 199.6 mW). It ran on the
+fourth floorplan, the first that routed, placed and before routing; the
+first three floorplans were not read for drop:
 
 ======================================  ==========  ==========
 Layout                                  VDD         VSS
 ======================================  ==========  ==========
-Placed floorplan, estimate              1.714%      1.671%
+Placed fourth floorplan, estimate       1.714%      1.671%
 Routed layout, same estimate            1.500%      1.686%
 Routed layout, sign-off ``ir``          1.626%      1.849%
 ======================================  ==========  ==========
@@ -191,6 +193,10 @@ landscape top), bank results 1,430 (1,294), ingress 270 (261), egress 213
 (42), register port 219 (75), internal 2,011 (2,002). The egress and
 register-port buses run 60 to 250 um here, against 20 um and 30 um at the
 landscape top. Hold cells: 2,109.
+
+The coupling record (``make coupling-report``) read 303 nets on the 100
+worst setup paths (slack 46.9 to 106.2 ps): median coupling share 39.7%,
+largest 79.0%, and no net over 50% with under 30 ps of slack.
 
 The placer put all 192 emit output registers in the corridor and 24 of the
 128 spill output registers; the others stand just west of its entrance,
