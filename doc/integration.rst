@@ -10,7 +10,9 @@ where a section names it, and otherwise those of the layout of release 1.0
 (release run R13). Release 2.0 runs ``clk`` at 1.0 ns (1 GHz) and keeps the
 outline, pins, ``reg_clk``, port budgets in absolute time and scan of the
 earlier releases. Its layout also meets the 900 MHz grade, since the
-longest ``clk`` period that the limits allow is 1.111 ns.
+longest ``clk`` period that the limits allow is 1.111 ns. Release 3.0 adds
+the portrait top ``kva_top_tall`` for a slot 1.2 times as tall as wide; its
+section at the end of this page gives what differs.
 
 Hand-off views
 --------------
@@ -19,7 +21,7 @@ Hand-off views
 ``build/handoff/``. It needs the routed layouts, so it runs the flow first
 where they are missing. ``make release`` runs the sign-off first, with the
 sign-off command's release bars, and writes the views only if the bank,
-the top and the ECO'd top pass.
+the top, the ECO'd top and the portrait top pass.
 
 The shipping top is ``kva_top_eco``: the top with the ``INGRESS_STALLS``
 counter added by an ECO on its routed layout, which keeps the top's
