@@ -453,6 +453,9 @@ left out
 Engine (four banks and the top)        106,000    69,678        107,589      88,317       89,808
 =====================================  =========  ============  ===========  ===========  ===========
 
+The portrait top of release 3.0 places 29,055 cells from the same
+synthesis (20,970), so its engine holds 89,599 placed cells (run R22).
+
 Placed counts leave out fill, decap and tap cells, as the sign-off command
 counts them. The sign-off command's ``all_levels_cells`` figure counts the
 synthesized logic of every level without buffers and tie cells, 69,644 in
