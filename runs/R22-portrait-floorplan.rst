@@ -185,7 +185,8 @@ Grade bound VDD / VSS              2.53 / 2.21%          2.32 / 2.59%
 
 The egress group has the least setup, +46.9 ps on ``emit_ready`` into the
 third emit memory's read enable, against +18.2 ps at the landscape top
-(``make path-groups PATH_GROUPS_LEVEL=kva_top_tall``): the ready pins now
+(``make path-groups PATH_GROUPS_LEVEL=kva_top_tall``, tables in
+``R22-path-groups.rpt``): the ready pins now
 lie about 70 um from the memories, and repair reached the read enables
 through SLVT gates. Every group meets with at least +46.9 ps. Repair
 buffers by bus, from the power breakdown: bank inputs 1,138 (1,007 at the
