@@ -52,6 +52,10 @@ R22    see R22     tall top   placement    +56.5     0         -          yes   
 R22    see R22     tall top   route        +26.8     0         +6.0       0         318        36,487         4,362
 R22    see R22     tall top   route        -280.3    -2,173.9  +7.7       0         0          36,640         4,325
 R22    af8bc2f     tall top   sign-off     +46.9     0         +7.1       0         0          29,055         4,132
+R23    c173dcf     kva_bank   release      +117.7    0         +7.5       0         0          15,136         2,211
+R23    c173dcf     kva_top    release      +18.2     0         +5.9       0         0          28,863         4,104
+R23    c173dcf     ECO'd top  release      +19.1     0         +5.9       -         0          29,264         4,147
+R23    c173dcf     tall top   release      +46.9     0         +7.1       0         0          29,055         4,132
 =====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
 
 R06 moved the top's bump lattices and took its VDD drop from 2.38% to
@@ -83,7 +87,9 @@ floorplans, which were never committed (memories in the corridor's height,
 whose global route overflowed; then above it off the M5 grid; then on it
 with rows in the column channel), and the last is its fourth, signed off
 with ``--record``. The flow rows count flow cells with taps, the sign-off
-row placed cells as sign-off counts them. The cell
+row placed cells as sign-off counts them. R23 is the release run of 3.0, which rebuilt
+and signed off the bank, the top, the ECO'd top and the portrait top from a
+clean checkout. The cell
 counts of R12 and R13 are placed cells without fill, decap and taps, and
 their area is those cells' area, as the sign-off command counts them. R05 rebuilt both levels from a clean checkout with ``make signoff`` and
 gave the figures and verdicts of R03 and R04. R03 and R04 take slack from the sign-off run (extracted parasitics, both
