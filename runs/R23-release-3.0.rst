@@ -1,7 +1,7 @@
 R23: release 3.0
 ================
 
-A clean clone of commit c173dcf, with ``../shared`` beside it, an empty
+A clean clone of commit c173dcf, with the locked limits beside it, an empty
 build folder and an empty HOME, ran ``make release``. It took 39 min 20 s on
 15 cores and exited 0:
 
