@@ -209,7 +209,7 @@ command needs up to 36 GB of memory. Keep about 30 GB of disk free for a
 release: the build folder grows to about 11 GB, and the sign-off command
 copies the project with it once for each planted fault of the ECO'd top
 (R23's first attempt stopped there on a full disk). CI runs `make ci` from a clean clone
-through `.ci/run`, which took 11 minutes 55 seconds at commit af8bc2f.
+through `.ci/run`, which took 11 minutes 2 seconds at commit 3c4a265.
 
 | Command | What it does |
 |---|---|
