@@ -121,9 +121,9 @@ set middle [expr {$keep_out_x / 2}]
 place_pin_row {clk rst_n} M5 north [expr {$middle - 5.0}] $middle
 place_pin_row $scan_ports M5 north [expr {$middle + 5.0}] [expr {$middle + 35.0}]
 
-# Build the power grid with a second VSS strap in each M7 pitch
+# Build the power grid with a second VSS strap in each M7 pitch, and dense M5 straps over the emit memories
 # The bump columns of this outline leave the emit memories about 22 um from the nearest VSS column.
-build_top_grid $macro_halo 1
+build_top_grid $macro_halo 1 fakeregfile_64x64
 
 # Bank 3's wires to the east end of bank 1 run west along the channel between the rows
 # M7 is the only layer over a bank. Kept off bank 1 east of the keep-out's x, the south banks' buses

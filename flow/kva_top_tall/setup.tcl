@@ -25,3 +25,46 @@ set egress_pin_span {216.0 237.5}
 
 # Placement
 set place_density 0.5
+
+# Spare-cell islands, one about every 25 um over the north band, the corridor and the east column
+# Each island holds a gate of each common kind, a buffer and two scan flops, with one tie cell for
+# every input.
+set spare_pitch 25.0
+set spare_cells {
+  {inv INVx2_ASAP7_75t_R} {nand2 NAND2xp5_ASAP7_75t_R} {nor2 NOR2xp33_ASAP7_75t_R}
+  {and2 AND2x2_ASAP7_75t_R} {or2 OR2x2_ASAP7_75t_R} {aoi22 AOI22xp5_ASAP7_75t_R}
+  {oai22 OAI22xp5_ASAP7_75t_R} {xor2 XOR2x2_ASAP7_75t_R} {xnor2 XNOR2x2_ASAP7_75t_R}
+  {buf BUFx4_ASAP7_75t_R} {flop0 SDFHx1_ASAP7_75t_R} {flop1 SDFHx1_ASAP7_75t_R} {tielo TIELOx1_ASAP7_75t_R}
+}
+
+# Find the three regions of islands from the placed banks and the keep-out
+# The channels between the banks have none: the one between the bank rows holds only port and
+# balancing buffers under the layout's tightest routing.
+proc spare_regions {} {
+  global die_width die_height monitor_size keep_out_rule
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "kva_bank"} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set array_east [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] / double($dbu)}]
+  set array_north [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] / double($dbu)}]
+  set keep_out_x [expr {$die_width - max([lindex $monitor_size 0], [lindex $keep_out_rule 0] * $die_width)}]
+  set keep_out_y [expr {$die_height - max([lindex $monitor_size 1], [lindex $keep_out_rule 1] * $die_height)}]
+  set core_x0 [expr {[$core xMin] / double($dbu)}]
+  set core_y0 [expr {[$core yMin] / double($dbu)}]
+  set core_x1 [expr {[$core xMax] / double($dbu)}]
+  set core_y1 [expr {[$core yMax] / double($dbu)}]
+  return [list \
+    [list band $core_x0 $array_north $keep_out_x $core_y1] \
+    [list corridor $keep_out_x $array_north $core_x1 $keep_out_y] \
+    [list east $array_east $core_y0 $core_x1 $array_north]]
+}
+
+# End no scan chain on a spare flop, whose output would meet the scan port with no buffer
+lappend scan_avoid_last spare_*

@@ -14,6 +14,12 @@ set_analysis_conditions
 
 # Place once to stitch the chains by location
 global_placement -density $place_density
+
+# Make the level's spare-cell islands, so that their flops join the chains
+if {[info exists spare_cells]} {
+  source [file join $flow_dir spares.tcl]
+  place_spare_islands [spare_regions] $spare_pitch $spare_cells $scan_enable_port [file join $build_dir spare_islands.txt]
+}
 stitch_scan_chains $scan_chain_ports $scan_avoid_last
 check_constraints stitched 1
 

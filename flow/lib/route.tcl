@@ -61,6 +61,61 @@ for {set call 1} {$call <= 3} {incr call} {
   set violations $left
 }
 
+# Set the cells of any violation that is left a site apart from their neighbours, and route their nets
+# anew, once
+# A fault between a pin's way in and a neighbouring cell's shapes stays through every round of repair.
+if {$violations > 0} {
+  set block [ord::get_db_block]
+  set channel [open $drc_report]
+  set cells {}
+  foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $channel]] {
+    foreach source $sources {
+      if {[regexp {^inst:(.*)$} $source -> name]} {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+          dict set cells [$inst getName] $inst
+        }
+      }
+    }
+  }
+  close $channel
+  if {[dict size $cells]} {
+    set places {}
+    foreach inst [$block getInsts] {
+      dict set places $inst [$inst getLocation]
+    }
+    global_route -start_incremental
+    remove_fillers
+    set_placement_padding -instances [get_cells [dict keys $cells]] -left 1 -right 1
+    detailed_placement
+    set_placement_padding -instances [get_cells [dict keys $cells]] -left 0 -right 0
+    filler_placement $fillers
+    global_connect
+    set moved 0
+    set nets {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $places $inst] && [dict get $places $inst] ne [$inst getLocation]} {
+        incr moved
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            dict set nets [$iterm getNet] 1
+          }
+        }
+      }
+    }
+    foreach net [dict keys $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    puts "Detailed route: [dict size $cells] cells of the violations left set apart, $moved cells moved, [dict size $nets] nets routed anew"
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    detailed_route -check_only -output_drc $drc_report -verbose 0
+    set violations [count_route_violations $drc_report]
+  }
+}
+
 # Repair the hold and slew that the extracted routes still miss, with the scan paths timed as in shift
 # Hold repaired on the global routes meets the margin there, and some ends lose up to 10 ps once routed.
 if {$violations == 0} {

@@ -170,14 +170,20 @@ proc stitch_scan_chains {chain_ports avoid_last_patterns} {
     set chains [order_scan_flops $insts [llength $indices] 2160]
     foreach index $indices chain $chains {
 
-      # Keep a synchronizer's first stage off the end of the chain
-      set tail [lindex $chain end]
-      foreach pattern $avoid_last_patterns {
-        if {[string match $pattern [string map {\\ ""} [$tail getName]]]} {
-          set chain [linsert [lrange $chain 0 end-1] end-1 $tail]
+      # Keep a synchronizer's first stage or a spare flop off the end of the chain: the last flop that
+      # matches no pattern moves to the end
+      for {set last [expr {[llength $chain] - 1}]} {$last > 0} {incr last -1} {
+        set avoided 0
+        foreach pattern $avoid_last_patterns {
+          if {[string match $pattern [string map {\\ ""} [[lindex $chain $last] getName]]]} {
+            set avoided 1
+          }
+        }
+        if {!$avoided} {
           break
         }
       }
+      set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
 
       set scan_in [$block findBTerm "scan_in\[$index\]"]
       if {[$scan_in getNet] eq "NULL"} {

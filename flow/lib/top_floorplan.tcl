@@ -148,7 +148,7 @@ set scan_ports [concat scan_en [bus_bits scan_in 24] [bus_bits scan_out 24]]
 # Build the power grid
 # M8 and M9 carry the supply. M7 straps cross the banks and drop onto their M6 supply pins.
 # Each M7 pitch has one VSS strap and two VDD straps; extra_vss_m7 adds a second VSS strap in each pitch.
-proc build_top_grid {macro_halo {extra_vss_m7 0}} {
+proc build_top_grid {macro_halo {extra_vss_m7 0} {dense_memories {}}} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
@@ -176,6 +176,16 @@ proc build_top_grid {macro_halo {extra_vss_m7 0}} {
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
   define_pdn_grid -name banks -macro -cells kva_bank -halo {0 0 0 0} -voltage_domains CORE
   add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+  # Give the named memories M5 straps of both rails at twice the core's density
+  # Over the portrait top's emit memories the core's two straps of each rail fed a memory through too
+  # few vias from its M4 rails, which set the worst VSS drop.
+  if {[llength $dense_memories]} {
+    define_pdn_grid -name dense_memories -macro -cells $dense_memories -grid_over_boundary \
+      -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -voltage_domains CORE
+    add_pdn_stripe -grid dense_memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+    add_pdn_connect -grid dense_memories -layers {M4 M5}
+    add_pdn_connect -grid dense_memories -layers {M5 M6}
+  }
   define_pdn_grid -name memories -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -voltage_domains CORE
   add_pdn_connect -grid memories -layers {M4 M5}
