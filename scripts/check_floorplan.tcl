@@ -482,6 +482,8 @@ foreach inst $cells {
   }
 }
 set chain_count 0
+set flop_chain {}
+set flop_clock {}
 dict for {clock indices} $scan_chain_ports {
   foreach index $indices {
     lassign [trace_scan_chain $index] entries fault
@@ -504,7 +506,9 @@ dict for {clock indices} $scan_chain_ports {
         miss "[plain_name $inst] is on two chains"
       }
       dict set scan_flops $inst 1
-      dict set clocks [clock_source [$inst findITerm CLK]] 1
+      dict set flop_chain $inst $index
+      dict set flop_clock $inst [clock_source [$inst findITerm CLK]]
+      dict set clocks [dict get $flop_clock $inst] 1
       incr length
       set last $inst
     }
@@ -538,6 +542,391 @@ if {$off_chain > 5} {
   miss "[expr {$off_chain - 5}] further scan flops are on no chain"
 }
 puts "Scan: [dict size $scan_flops] scan flops on $chain_count chains"
+
+# Spare-cell islands of the portrait top
+# An island stands about every 25 um over the north band, the corridor under the keep-out and the
+# east column, and every logic cell there must have an island centre within 20 um.
+proc island_grid {name x0 y0 x1 y1 pitch} {
+  # Round the count on each side half down, in whole database units
+  # The corridor, exactly 2.5 pitches wide (62.5 um), takes 2 columns 31.25 um apart. That is the grid
+  # that the placement stage made there.
+  set columns [expr {max(1, int(ceil(double($x1 - $x0) / $pitch - 0.5)))}]
+  set rows [expr {max(1, int(ceil(double($y1 - $y0) / $pitch - 0.5)))}]
+  set points {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      lappend points [list "$name row $row column $column" \
+        [expr {$x0 + ($column + 0.5) * ($x1 - $x0) / $columns}] \
+        [expr {$y0 + ($row + 0.5) * ($y1 - $y0) / $rows}]]
+    }
+  }
+  return [list $columns $rows $points]
+}
+
+proc boxes_overlap {first second} {
+  lassign $first ax0 ay0 ax1 ay1
+  lassign $second bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# Follow a clock pin back through buffers and inverters alone to a port, counting the inversions
+proc clock_branch_root {iterm} {
+  set net [$iterm getNet]
+  set inversions 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [list [plain_name $bterm] $inversions [$iterm getNet]]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return [list "" $inversions [$iterm getNet]]
+    }
+    incr inversions [regexp {^(INV|CKINV)} [[$driver getMaster] getName]]
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list "" $inversions [$iterm getNet]]
+}
+
+if {$level eq "kva_top_tall"} {
+  set unit [$block getDbUnitsPerMicron]
+  set island_pitch [expr {round(25.0 * $unit)}]
+  set island_reach 20.0
+  set island_tolerance 2.0
+  set halo [expr {round(1.08 * $unit)}]
+  set island_roles {inv nand2 nor2 and2 or2 aoi22 oai22 xor2 xnor2 buf flop0 flop1 tielo}
+
+  # Take the mix from the level's settings, held to the roles, flops and tie cell of the plan
+  set island_masters {}
+  if {![info exists spare_cells]} {
+    miss "the level's settings give no spare-cell mix"
+  } else {
+    foreach entry $spare_cells {
+      dict set island_masters {*}$entry
+    }
+  }
+  if {[lsort [dict keys $island_masters]] ne [lsort $island_roles]} {
+    miss "the spare-cell mix has the roles '[dict keys $island_masters]', expected '$island_roles'"
+  }
+  foreach {role pattern} {flop0 SDFHx1_* flop1 SDFHx1_* tielo TIELOx1_*} {
+    if {[dict exists $island_masters $role] && ![string match $pattern [dict get $island_masters $role]]} {
+      miss "the spare-cell mix makes $role a [dict get $island_masters $role], expected $pattern"
+    }
+  }
+
+  # Lay the grid over the three regions from the core, the bank array and the keep-out
+  set bank_boxes {}
+  set halo_boxes {}
+  foreach inst $macros {
+    lassign [box_of $inst] x0 y0 x1 y1
+    if {[[$inst getMaster] getName] eq "kva_bank"} {
+      dict set bank_boxes [plain_name $inst] [list $x0 $y0 $x1 $y1]
+    }
+    dict set halo_boxes [plain_name $inst] [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+  }
+  set array_x0 [tcl::mathfunc::min {*}[lmap box [dict values $bank_boxes] {lindex $box 0}]]
+  set array_y0 [tcl::mathfunc::min {*}[lmap box [dict values $bank_boxes] {lindex $box 1}]]
+  set array_x1 [tcl::mathfunc::max {*}[lmap box [dict values $bank_boxes] {lindex $box 2}]]
+  set array_y1 [tcl::mathfunc::max {*}[lmap box [dict values $bank_boxes] {lindex $box 3}]]
+  set regions [dict create \
+    band [list [$core xMin] $array_y1 $keep_out_x0 [$core yMax]] \
+    corridor [list $keep_out_x0 $array_y1 [$core xMax] $keep_out_y0] \
+    east [list $array_x1 [$core yMin] [$core xMax] $array_y1]]
+  set grid_points {}
+  set grid_shapes {}
+  dict for {region box} $regions {
+    lassign [island_grid $region {*}$box $island_pitch] columns rows points
+    lappend grid_shapes "$region $columns x $rows"
+    set grid_points [concat $grid_points $points]
+  }
+  puts "Spare grid: [join $grid_shapes {, }], [llength $grid_points] points at 25 um nominal"
+
+  # Gather the islands by name
+  set islands {}
+  foreach inst $cells {
+    if {[regexp {^spare_(\d+)_(.*)$} [plain_name $inst] -> number role]} {
+      dict set islands spare_$number $role $inst
+    }
+  }
+  set island_cells 0
+  dict for {island members} $islands {
+    incr island_cells [dict size $members]
+  }
+  set placed_cells [llength $cells]
+
+  # Check each island's mix, placement and place
+  set island_centres {}
+  dict for {island members} $islands {
+    set roles [dict keys $members]
+    if {[lsort $roles] ne [lsort $island_roles]} {
+      miss "$island holds '[lsort $roles]', expected one of each of '[lsort $island_roles]'"
+    }
+    set boxes {}
+    dict for {role inst} $members {
+      set master_name [[$inst getMaster] getName]
+      if {[dict exists $island_masters $role] && $master_name ne [dict get $island_masters $role]} {
+        miss "${island}_$role is a $master_name, expected [dict get $island_masters $role]"
+      }
+      if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED}} {
+        miss "${island}_$role is [$inst getPlacementStatus], expected FIXED"
+      }
+      set box [box_of $inst]
+      lappend boxes $box
+      dict for {keep_name size} $keep_outs {
+        if {[boxes_overlap $box [list [expr {[$die xMax] - [lindex $size 0]}] [expr {[$die yMax] - [lindex $size 1]}] [$die xMax] [$die yMax]]]} {
+          miss "spare cell ${island}_$role lies in the keep-out ($keep_name)"
+        }
+      }
+      set over_bank 0
+      dict for {bank bank_box} $bank_boxes {
+        if {[boxes_overlap $box $bank_box]} {
+          miss "${island}_$role lies over $bank"
+          set over_bank 1
+        }
+      }
+      if {!$over_bank && [boxes_overlap $box [list $array_x0 $array_y0 $array_x1 $array_y1]]} {
+        miss "${island}_$role lies in a channel between the banks"
+      }
+      dict for {macro halo_box} $halo_boxes {
+        if {[boxes_overlap $box $halo_box]} {
+          miss "${island}_$role lies over the 1.08 um halo of $macro"
+        }
+      }
+    }
+    set x [expr {([tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] + [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]) / 2.0}]
+    set y [expr {([tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] + [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]) / 2.0}]
+    dict set island_centres $island [list [um $x] [um $y]]
+  }
+
+  # Count the islands against the grid and the limits
+  # Placed cells are every standard cell but fill and decap, taps included, the count that the
+  # placement stage's utilization report gives. The share of logic cells alone is printed beside it.
+  set island_count [dict size $islands]
+  if {$island_count != [llength $grid_points]} {
+    miss "$island_count spare islands, expected one on each of the [llength $grid_points] grid points"
+  }
+  if {$island_cells >= 600} {
+    miss "the spare islands hold $island_cells cells, 600 or more"
+  }
+  if {100.0 * $island_cells / $placed_cells >= 2.0} {
+    miss [format "the spare islands hold %.2f%% of the %d placed cells, 2%% or more" [expr {100.0 * $island_cells / $placed_cells}] $placed_cells]
+  }
+
+  # Stand exactly one island on each grid point, within 2 um of it, and none elsewhere
+  set matched {}
+  foreach point $grid_points {
+    lassign $point label grid_x grid_y
+    set grid_x [um $grid_x]
+    set grid_y [um $grid_y]
+    set near {}
+    dict for {island centre} $island_centres {
+      lassign $centre x y
+      if {hypot($x - $grid_x, $y - $grid_y) <= $island_tolerance} {
+        lappend near $island
+        dict set matched $island 1
+      }
+    }
+    if {[llength $near] == 0} {
+      miss [format "no spare island within %.1f um of grid point %s at %.2f %.2f um" $island_tolerance $label $grid_x $grid_y]
+    } elseif {[llength $near] > 1} {
+      miss [format "islands %s share grid point %s at %.2f %.2f um" [join $near ,] $label $grid_x $grid_y]
+    }
+  }
+  dict for {island centre} $island_centres {
+    if {![dict exists $matched $island]} {
+      miss [format "%s at %.2f %.2f um stands on no grid point" $island {*}$centre]
+    }
+  }
+
+  # Measure each logic cell in the regions to its nearest island
+  # Fill, decap, taps, end caps and antenna diodes carry no logic that an ECO would change, and the
+  # taps stand in every row at a fixed pitch, so they are left out. The spare cells are too.
+  set logic_cells 0
+  set region_cells 0
+  set far_cells 0
+  set worst 0.0
+  set worst_cell ""
+  foreach inst $cells {
+    set type [[$inst getMaster] getType]
+    if {$type in {CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* $type]} {
+      continue
+    }
+    incr logic_cells
+    if {[regexp {^spare_\d+_} [plain_name $inst]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set inside 0
+    dict for {region region_box} $regions {
+      lassign $region_box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      continue
+    }
+    incr region_cells
+    set x [um $x]
+    set y [um $y]
+    set nearest ""
+    dict for {island centre} $island_centres {
+      set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest eq ""} {
+      set nearest Inf
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_cell [format "%s at %.2f %.2f um" [plain_name $inst] $x $y]
+    }
+    if {$nearest > $island_reach} {
+      incr far_cells
+      if {$far_cells <= 5} {
+        miss [format "%s at %.2f %.2f um has no spare island within %.0f um (nearest %.2f um)" [plain_name $inst] $x $y $island_reach $nearest]
+      }
+    }
+  }
+  if {$far_cells > 5} {
+    miss "[expr {$far_cells - 5}] further logic cells in the island regions have no spare island within 20 um"
+  }
+  if {$region_cells == 0} {
+    miss "no logic cell lies in the island regions"
+  }
+
+  # Hang each island's flops on one clock, that of the logic around it, and on that clock's chains
+  # A spare flop's clock is followed through buffers and inverters alone and must arrive uninverted.
+  # The logic's clock is the one of most of the other scan flops within 25 um of the island. An island
+  # with none so near is not judged on it, and is named in the summary: the east column's south part
+  # holds no scan flop at all.
+  set others {}
+  dict for {inst clock} $flop_clock {
+    if {![regexp {^spare_\d+_} [plain_name $inst]]} {
+      set box [$inst getBBox]
+      lappend others [list $clock [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+  set island_clocks {}
+  set unjudged {}
+  dict for {island members} $islands {
+    set roots {}
+    foreach role {flop0 flop1} {
+      if {![dict exists $members $role]} {
+        continue
+      }
+      set flop [dict get $members $role]
+      lassign [clock_branch_root [$flop findITerm CLK]] root inversions net
+      if {$root ni {clk reg_clk}} {
+        set net_name [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}]
+        miss "${island}_$role has its clock on $net_name, which no buffered branch of clk or reg_clk reaches"
+        continue
+      }
+      if {$inversions % 2} {
+        miss "${island}_$role hangs on an inverted branch of $root ($inversions inverters)"
+      }
+      dict set roots $root 1
+      if {![dict exists $flop_chain $flop]} {
+        miss "${island}_$role is on no scan chain"
+      } elseif {[dict get $flop_chain $flop] ni [dict get $scan_chain_ports $root]} {
+        miss "${island}_$role is on chain [dict get $flop_chain $flop], not on a chain of $root"
+      }
+    }
+    if {[dict size $roots] > 1} {
+      miss "$island has its flops on [join [dict keys $roots] { and }]"
+    }
+    if {[dict size $roots] != 1} {
+      continue
+    }
+    set clock [lindex [dict keys $roots] 0]
+    dict incr island_clocks $clock
+    lassign [dict get $island_centres $island] x y
+    set votes {}
+    foreach entry $others {
+      lassign $entry other_clock other_x other_y
+      if {hypot($other_x - $x, $other_y - $y) <= 25.0} {
+        dict incr votes $other_clock
+      }
+    }
+    if {[dict size $votes] == 0} {
+      lappend unjudged $island
+      continue
+    }
+    set logic_clock ""
+    dict for {candidate total} $votes {
+      if {$logic_clock eq "" || $total > [dict get $votes $logic_clock]} {
+        set logic_clock $candidate
+      }
+    }
+    if {$logic_clock ne $clock} {
+      miss "$island has its flops on $clock, while most scan flops around it are on '$logic_clock' ([join [lmap {name total} $votes {format %s:%d $name $total}] {, }])"
+    }
+  }
+
+  # Tie every spare gate input and flop D to the island's tie cell and leave every gate output open
+  # A spare that a metal-only change has taken is listed in CHECK_SPARES_USED and left out.
+  set used {}
+  if {[info exists ::env(CHECK_SPARES_USED)]} {
+    foreach name [split [string map {, " "} $::env(CHECK_SPARES_USED)]] {
+      if {$name eq ""} {
+        continue
+      }
+      if {![regexp {^(spare_\d+)_(.*)$} $name -> island role] || ![dict exists $islands $island $role]} {
+        miss "used spare $name is no spare cell of this layout"
+        continue
+      }
+      dict set used $name 1
+    }
+    puts "Spares used, held to no tie rule: [expr {[dict size $used] ? [join [dict keys $used] { }] : {none}}]"
+  }
+  dict for {island members} $islands {
+    set tie_net [$block findNet ${island}_tie]
+    if {$tie_net eq "NULL"} {
+      miss "$island has no tie net ${island}_tie"
+      continue
+    }
+    dict for {role inst} $members {
+      if {[dict exists $used ${island}_$role]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
+        set pin [$mterm getName]
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "nothing" : [$net getName]}]
+        if {$role eq "tielo"} {
+          set expected [expr {$pin eq "L" ? "tie" : "open"}]
+        } elseif {$role in {flop0 flop1}} {
+          set expected [expr {$pin eq "D" ? "tie" : "any"}]
+        } else {
+          set expected [expr {[$mterm getIoType] eq "INPUT" ? "tie" : "open"}]
+        }
+        if {$expected eq "tie" && $net ne $tie_net} {
+          miss "${island}_$role/$pin is on $net_name, expected ${island}_tie"
+        } elseif {$expected eq "open" && $net ne "NULL"} {
+          miss "${island}_$role/$pin drives $net_name, expected unconnected"
+        }
+      }
+    }
+  }
+
+  puts [format "Spare islands: %d islands, %d cells (%.2f%% of %d placed cells, %.2f%% of %d logic cells), clocks %s (%s with no scan flop within 25 um), worst distance %.2f um over %d logic cells in the regions (%s)" \
+    $island_count $island_cells [expr {100.0 * $island_cells / $placed_cells}] $placed_cells \
+    [expr {100.0 * $island_cells / max(1, $logic_cells)}] $logic_cells \
+    [join [lmap {name total} $island_clocks {format %s:%d $name $total}] { }] \
+    [expr {[llength $unjudged] ? [join $unjudged ,] : "none"}] $worst $region_cells $worst_cell]
+}
 
 # Verdict
 if {[llength $misses]} {

@@ -141,6 +141,33 @@ proc follow {net wanted} {
 set chains [read_chains $chain_file]
 puts "scan_expect: [dict size $chains] chains in $chain_file"
 
+# Count the spare flops on each chain and in the netlist
+set chain_spares {}
+set channel [open $chain_file]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^chain (\d+) } $line -> index]} {
+        continue
+    }
+    if {[regexp {^\s+(spare_\d+_flop[01]) \d+$} $line]} {
+        dict incr chain_spares $index
+    }
+}
+close $channel
+set channel [open $netlist_file]
+set netlist_spares [regexp -all -line {^\s*SDFH\S*\s+\\?spare_\d+_flop[01]\s*\(} [read $channel]]
+close $channel
+set chain_spare_total 0
+dict for {index count} $chain_spares {
+    puts "scan_expect: chain $index holds $count spare flops"
+    incr chain_spare_total $count
+}
+if {$chain_spare_total || $netlist_spares} {
+    puts "scan_expect: $chain_spare_total spare flops on the chains, $netlist_spares SDFH spare flops in $netlist_file"
+}
+if {$chain_spare_total != $netlist_spares} {
+    miss "the chains hold $chain_spare_total spare flops, the netlist $netlist_spares"
+}
+
 # Chains through the banks at the top
 if {$bank_chain_file ne ""} {
     set bank_chains [read_chains $bank_chain_file]
