@@ -1,0 +1,535 @@
+# Metal-only ECO stage on spare cells
+
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir setup.tcl]
+source [file join $flow_dir checks.tcl]
+source [file join $flow_dir .. $flow_level setup.tcl]
+source [file join $flow_dir .. $flow_level $::env(ECO_CHANGE).tcl]
+
+set start_dir [file normalize $::env(ECO_START_DIR)]
+set phase $::env(ECO_PHASE)
+set change_report [file join $report_dir eco_spares.rpt]
+set routed_def [file join $build_dir eco_routed.def]
+set nets_file [file join $build_dir eco_nets.txt]
+
+# The sign-off goal on rerouted nets, which the connection list must meet exactly
+set channel [open $::env(ECO_SIGNOFF_CONFIG)]
+set config [read $channel]
+close $channel
+if {![regexp {figure = "nets_rerouted"\s*\nmax = (\d+)} $config -> eco_nets_named]} {
+  flow_fail "$::env(ECO_SIGNOFF_CONFIG) has no nets_rerouted goal"
+}
+
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
+# Find an instance of the design, or a cell of the ECO's island
+proc eco_inst {reference} {
+  global eco_island
+  set block [ord::get_db_block]
+  lassign $reference kind name
+  set full [expr {$kind eq "spare" ? "${eco_island}_$name" : $name}]
+  set inst [$block findInst $full]
+  if {$inst eq "NULL"} {
+    foreach candidate [$block getInsts] {
+      if {[plain [$candidate getName]] eq $full} {
+        return $candidate
+      }
+    }
+    flow_fail "no instance $full"
+  }
+  return $inst
+}
+
+proc eco_iterm {reference pin} {
+  set inst [eco_inst $reference]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    flow_fail "[plain [$inst getName]] has no pin $pin"
+  }
+  return $iterm
+}
+
+# List the layers and vias of a net's wiring
+proc wire_layers {net} {
+  set layers {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $layers
+  }
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      foreach box [$via getBoxes] {
+        dict set layers [[$box getTechLayer] getName] 1
+      }
+    } else {
+      dict set layers [[$shape getTechLayer] getName] 1
+    }
+  }
+  return [lsort -dictionary [dict keys $layers]]
+}
+
+# Copy a net's wiring into special wires of the same net, so that the router keeps it
+proc hold_wiring {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set count 0
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+    incr count
+  }
+  odb::dbWire_destroy $wire
+  return $count
+}
+
+# The layers that a metal-only change may touch: routing layers up to the held top and their vias
+proc allowed_layer {name} {
+  global eco_top_layer
+  set tech [ord::get_db_tech]
+  set top [[$tech findLayer $eco_top_layer] getRoutingLevel]
+  set layer [$tech findLayer $name]
+  if {[$layer getType] eq "ROUTING"} {
+    return [expr {[$layer getRoutingLevel] <= $top}]
+  }
+  set upper [$layer getUpperLayer]
+  return [expr {$upper ne "NULL" && [$upper getRoutingLevel] <= $top}]
+}
+
+# Take the island of the change's clock nearest to the cell that the change names
+proc nearest_island {clock anchor} {
+  global start_dir
+  set channel [open [file join $start_dir spare_islands.txt]]
+  set lines [split [read $channel] \n]
+  close $channel
+  set box [[eco_inst $anchor] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  set best {}
+  foreach line $lines {
+    if {[regexp {^#} $line] || [llength $line] != 8} {
+      continue
+    }
+    lassign $line island - - - island_x island_y island_clock
+    set distance [expr {hypot($island_x - $x, $island_y - $y)}]
+    if {$island_clock eq $clock && ($best eq "" || $distance < [lindex $best 1])} {
+      set best [list $island $distance]
+    }
+  }
+  if {$best eq ""} {
+    flow_fail "no spare island on $clock"
+  }
+  puts [format "ECO: island %s on %s, %.1f um from %s" [lindex $best 0] $clock [lindex $best 1] [lindex $anchor 1]]
+  return [lindex $best 0]
+}
+
+if {$phase ne "route"} {
+  set channel [open [file join $build_dir eco_island.txt]]
+  set eco_island [string trim [read $channel]]
+  close $channel
+}
+
+if {$phase eq "route"} {
+  read_physical_views
+  read_def [file join $start_dir final.def]
+  set block [ord::get_db_block]
+  set eco_island [nearest_island $eco_island_clock $eco_island_anchor]
+  set channel [open [file join $build_dir eco_island.txt] w]
+  puts $channel $eco_island
+  close $channel
+  set island_tie [$block findNet ${eco_island}_tie]
+  if {$island_tie eq "NULL"} {
+    flow_fail "island $eco_island has no tie net"
+  }
+
+  # Resolve every connection against the start before changing any
+  set changes {}
+  set new_nets {}
+  foreach connection $eco_connections {
+    lassign $connection reference pin target
+    set iterm [eco_iterm $reference $pin]
+    set old [$iterm getNet]
+    lassign $target kind name detail
+    switch $kind {
+      new { dict set new_nets $name 1; set net "new:$name" }
+      net {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          flow_fail "no net $name"
+        }
+      }
+      pin {
+        set net [[eco_iterm $name $detail] getNet]
+        if {$net eq "NULL"} {
+          flow_fail "[plain [[[eco_iterm $name $detail] getInst] getName]]/$detail has no net"
+        }
+      }
+      default { flow_fail "unknown target $target" }
+    }
+    if {[lindex $reference 0] eq "spare"} {
+      set input [expr {[[$iterm getMTerm] getIoType] eq "INPUT"}]
+      if {$input && $old ne $island_tie} {
+        flow_fail "spare input [plain [[$iterm getInst] getName]]/$pin is not on its tie"
+      }
+      if {!$input && $old ne "NULL"} {
+        flow_fail "spare output [plain [[$iterm getInst] getName]]/$pin is not open"
+      }
+    }
+    lappend changes [list $iterm $old $net]
+  }
+
+  # Name the nets that change: the targets and the nets that lose a pin
+  set gaining {}
+  set losing {}
+  foreach change $changes {
+    lassign $change iterm old net
+    if {![string match new:* $net]} {
+      dict set gaining [$net getName] $net
+    }
+    if {$old ne "NULL"} {
+      dict set losing [$old getName] $old
+    }
+  }
+  set touched [lsort -unique [concat [dict keys $gaining] [dict keys $losing] [dict keys $new_nets]]]
+  set named [llength $touched]
+  if {$named != $eco_nets_named} {
+    flow_fail "the connections name $named nets, not the $eco_nets_named that the sign-off goal allows"
+  }
+
+  # A net that loses a pin is routed anew, so it must lie on the layers that may change
+  dict for {name net} $losing {
+    foreach layer [wire_layers $net] {
+      if {![allowed_layer $layer]} {
+        flow_fail "net [plain $name] loses a pin and has wires on $layer"
+      }
+    }
+  }
+
+  # Name the spares that the change takes
+  set used {}
+  foreach connection $eco_connections {
+    if {[lindex $connection 0 0] eq "spare"} {
+      dict set used [plain [[eco_inst [lindex $connection 0]] getName]] 1
+    }
+  }
+  set channel [open [file join $build_dir eco_spares_used.txt] w]
+  puts $channel [join [dict keys $used] " "]
+  close $channel
+
+  # Report the start of each touched net
+  set channel [open $change_report w]
+  puts $channel "Metal-only ECO on the spares of $eco_island (written by the ECO stage)"
+  puts $channel ""
+  puts $channel "Spare cells used:"
+  foreach cell [lsort -unique [lmap connection $eco_connections {
+    expr {[lindex $connection 0 0] eq "spare" ? [lindex $connection 0 1] : [continue]}
+  }]] {
+    set inst [eco_inst [list spare $cell]]
+    set box [$inst getBBox]
+    puts $channel [format "  %-24s %-22s at %.3f %.3f" [plain [$inst getName]] [[$inst getMaster] getName] \
+      [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+  }
+  puts $channel ""
+  puts $channel "Connections:"
+  foreach change $changes {
+    lassign $change iterm old net
+    set pin "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    set from [expr {$old eq "NULL" ? "open" : [plain [$old getName]]}]
+    set to [expr {[string match new:* $net] ? "[string range $net 4 end] (new)" : [plain [$net getName]]}]
+    puts $channel [format "  %-40s %s -> %s" $pin $from $to]
+  }
+  puts $channel ""
+  puts $channel "Nets named ($named):"
+  foreach name $touched {
+    if {[dict exists $new_nets $name]} {
+      puts $channel "  [plain $name]: new"
+    } else {
+      set net [$block findNet $name]
+      set how [expr {[dict exists $losing $name] ? "loses a pin, routed anew" : "gains a pin, its wiring held"}]
+      puts $channel "  [plain $name]: $how; start wiring on [join [wire_layers $net] {, }]"
+    }
+  }
+  close $channel
+
+  # Change the connections
+  foreach change $changes {
+    lassign $change iterm old net
+    if {[string match new:* $net]} {
+      set name [string range $net 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+      }
+    }
+    [$iterm getInst] setDoNotTouch 0
+    if {$old ne "NULL"} {
+      $old setDoNotTouch 0
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
+
+  # Note the points of each gaining net's wiring, where a new wire can join it
+  set min_layer [[ord::get_db_tech] findLayer $min_routing_layer]
+  set wire_points {}
+  dict for {name net} $gaining {
+    set points {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lappend points [concat [list [$decoder getLayer]] [lrange [$decoder getPoint] 0 1]]
+      }
+    }
+    dict set wire_points $name $points
+  }
+
+  # Hold every other net's wiring as special wires, and a gaining net's start wiring in its own
+  # special wires
+  # The router keeps special wiring as it stands, and reroutes and moves any regular wire.
+  set held 0
+  set shapes 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [lsearch -exact $touched $name] >= 0 && ![dict exists $gaining $name]} {
+      continue
+    }
+    if {[dict exists $losing $name]} {
+      continue
+    }
+    incr shapes [hold_wiring $net]
+    if {[lsearch -exact $touched $name] < 0} {
+      $net setSpecial
+      incr held
+    }
+  }
+  dict for {name net} $losing {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO: $held nets held with $shapes shapes; $named nets to route"
+
+  # Route a gaining net only from its new pins to the nearest wire that it has on a layer that may
+  # change: the start pins leave the net while it is routed, and a pin on that wire stands in for them
+  # The router connects every pin of a net anew and does not count the net's held wiring as joined.
+  set taps {}
+  dict for {name net} $gaining {
+    if {[dict exists $losing $name]} {
+      continue
+    }
+    set new_pins {}
+    foreach change $changes {
+      lassign $change iterm old target
+      if {$target eq $net} {
+        lappend new_pins $iterm
+      }
+    }
+    set start_pins {}
+    foreach iterm [$net getITerms] {
+      if {[lsearch -exact $new_pins $iterm] < 0} {
+        lappend start_pins $iterm
+      }
+    }
+    set x 0
+    set y 0
+    foreach iterm $new_pins {
+      set box [$iterm getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $new_pins]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $new_pins]}]
+    }
+    set nearest {}
+    foreach point [dict get $wire_points $name] {
+      lassign $point layer point_x point_y
+      if {![allowed_layer [$layer getName]] || [$layer getRoutingLevel] < [$min_layer getRoutingLevel]} {
+        continue
+      }
+      set distance [expr {hypot($point_x - $x, $point_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $layer $point_x $point_y [expr {[$layer getWidth] / 2}]]
+      }
+    }
+    if {$nearest eq ""} {
+      flow_fail "net [plain $name] has no held wire on a layer that may change"
+    }
+    foreach iterm $start_pins {
+      $iterm disconnect
+    }
+    set tap [odb::dbBTerm_create $net "eco_tap_[llength $taps]"]
+    $tap setIoType INPUT
+    # Make the stand-in pin a square of the layer's width on the point, so that the new wire ends where
+    # the held wire has a point
+    lassign $nearest distance layer end_x end_y half
+    set tap_pin [odb::dbBPin_create $tap]
+    odb::dbBox_create $tap_pin $layer [expr {$end_x - $half}] [expr {$end_y - $half}] [expr {$end_x + $half}] [expr {$end_y + $half}]
+    $tap_pin setPlacementStatus PLACED
+    lappend taps [list $net $tap $start_pins]
+    puts [format "ECO: net %s joins its %s wire at %.3f %.3f, %.2f um from its new pins" [plain $name] \
+      [$layer getName] [expr {$end_x / 1000.0}] [expr {$end_y / 1000.0}] [expr {$distance / 1000.0}]]
+  }
+
+  # Route the touched nets on the layers that may change
+  set_routing_layers -signal $min_routing_layer-$eco_top_layer
+  global_route -verbose
+  set drc_report [file join $report_dir eco_drc.rpt]
+  detailed_route -output_drc [file join $report_dir eco_drc_routing.rpt] -droute_end_iter 64 -verbose 1
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} {
+      flow_fail "net [plain $name] has no wiring"
+    }
+    foreach layer [wire_layers $net] {
+      if {![allowed_layer $layer]} {
+        flow_fail "the ECO routed net [plain $name] on $layer"
+      }
+    }
+  }
+  # Give the gaining nets their start pins back, and check the wiring with them
+  # While the start pins were off their nets, their held wires read as shorts to them. The router
+  # still reads a gaining net's new wire as a dead end and the net as open, since its held wiring is
+  # special here: those two kinds are left to the check of the spliced layout.
+  foreach entry $taps {
+    lassign $entry net tap start_pins
+    odb::dbBTerm_destroy $tap
+    foreach iterm $start_pins {
+      $iterm connect $net
+    }
+  }
+  detailed_route -check_only -output_drc $drc_report -verbose 0
+  count_route_violations $drc_report
+  set channel [open $drc_report]
+  set text [read $channel]
+  close $channel
+  # Shapes of held nets are judged as special wires here, so a fault among held shapes and cells alone
+  # is left to that check as well
+  set violations 0
+  set deferred 0
+  set held_only 0
+  foreach {- kind sources} [regexp -all -inline -line {^violation type: (.*)\n\s*srcs: (.*)$} $text] {
+    set gaining_only 1
+    set touching 0
+    foreach source $sources {
+      set name ""
+      regexp {^net:(.*)$} $source -> name
+      if {$name eq "" || ![dict exists $gaining $name] || [dict exists $losing $name]} {
+        set gaining_only 0
+      }
+      if {$name ne "" && [lsearch -exact $touched $name] >= 0} {
+        set touching 1
+      }
+    }
+    if {!$touching} {
+      incr held_only
+    } elseif {$gaining_only && $kind in {DeadEnd Open}} {
+      incr deferred
+    } else {
+      incr violations
+    }
+  }
+  if {$violations + $deferred + $held_only != [regexp -all -line {^\s*violation type} $text]} {
+    flow_fail "can't read every violation in $drc_report"
+  }
+  if {$violations} {
+    flow_fail "$violations routing violations on the ECO's nets, in $drc_report"
+  }
+  puts "ECO: left to the check of the spliced layout: $deferred dead ends and opens of gaining nets, $held_only faults among held shapes"
+  write_def $routed_def
+  set channel [open $nets_file w]
+  foreach name $touched {
+    puts $channel "$name [expr {[dict exists $new_nets $name] ? "new" : [dict exists $losing $name] ? "anew" : "held"}]"
+  }
+  close $channel
+  puts "ECO ROUTED: $named nets, $violations violations"
+}
+
+# Save the spliced layout as the stage's database, DEF and netlist
+if {$phase eq "save"} {
+  read_physical_views
+  read_def [file join $build_dir spliced.def]
+  set block [ord::get_db_block]
+  set channel [open $nets_file]
+  set named [llength [split [string trim [read $channel]] \n]]
+  close $channel
+  check_placement -verbose -report_file_name [file join $report_dir check_placement_eco.rpt]
+
+  # Check the routing of the whole spliced layout
+  set drc_report [file join $report_dir eco_drc_spliced.rpt]
+  detailed_route -check_only -output_drc $drc_report -verbose 0
+  set violations [count_route_violations $drc_report]
+  if {$violations} {
+    flow_fail "$violations routing violations in the spliced layout, in $drc_report"
+  }
+  write_db [file join $build_dir final.odb]
+  write_def [file join $build_dir final.def]
+  write_verilog [file join $build_dir final.v]
+
+  # Keep the start's scan chains and islands beside the layout, which the change leaves as they are
+  foreach name {scan_chains.txt spare_islands.txt} {
+    file copy -force [file join $start_dir $name] [file join $build_dir $name]
+  }
+  puts "ECO SAVED: [llength [$block getInsts]] cells, $named nets named"
+}
+
+# Time the new paths at both corners on the extracted layout
+if {$phase eq "timing"} {
+  set corners {ss ff}
+  read_physical_views
+  read_timing_views $corners
+  read_db [file join $build_dir final.odb]
+  set ::clock_tree_built 1
+  read_constraints $sdc_func
+  set_propagated_clock [all_clocks]
+  set_analysis_conditions
+  foreach corner $corners {
+    read_spef -corner $corner [file join $build_dir $design.spef]
+  }
+  set stall [eco_inst $eco_stall_register]
+  set flop [eco_inst {spare flop0}]
+  set channel [open $change_report a]
+  puts $channel ""
+  puts $channel "New paths on the extracted layout (func mode):"
+  foreach corner $corners {
+    foreach {kind delay} {setup max hold min} {
+      foreach endpoint [list [plain [$flop getName]]/D [plain [$stall getName]]/D] {
+        set path [find_timing_paths -to [get_pins $endpoint] -path_delay $delay -corner $corner]
+        if {![llength $path]} {
+          close $channel
+          flow_fail "no $kind path to $endpoint at $corner"
+        }
+        set slack [get_property [lindex $path 0] slack]
+        set line [format "  %-4s %-5s %-40s slack %7.1f ps" [string toupper $corner] $kind $endpoint $slack]
+        puts $line
+        puts $channel $line
+      }
+    }
+  }
+  set clock_pins [list [plain [$flop getName]]/CLK [plain [$stall getName]]/CLK]
+  foreach pin $clock_pins {
+    set net [[[eco_inst [list cell [file dirname $pin]]] findITerm CLK] getNet]
+    puts $channel "  clock leaf of $pin: [plain [$net getName]]"
+  }
+  close $channel
+  puts "ECO TIMED"
+}
