@@ -130,7 +130,8 @@ Address    Name                    Access  Function
 0x13       ``PAIRS_SPILLED``       RO      words moved on the spill stream
 0x14       ``ENTRIES_EMITTED``     RO      words moved on the emit stream
 0x15       ``INGRESS_STALLS``      RO      ``clk`` cycles in which a stream is
-                                           refused (release 1.1 on)
+                                           refused (release 1.1 on, without
+                                           closed cycles from release 3.1)
 =========  ======================  ======  =========================================
 
 Unused bits and other addresses read as zero, and writes to them are
@@ -169,6 +170,47 @@ its own acknowledge is low. Reads are served during initialization, so
   synchronized reset. A read returns every stall cycle that ended before
   ``reg_req`` rose and none after ``reg_ack`` is seen (see Where requests
   meet).
+
+  Release 3.1 leaves out the stall cycles that the core itself causes, so
+  that the count shows only back-pressure from the engine (skewed keys, a
+  held spill or emit stream). The core holds the ingress closed from
+  ``rst_n`` until initialization has ended, from the service of a
+  ``JOB_WORKERS`` or ``HASH_SEED`` write until the write is performed, and
+  while a sweep runs. ``pairN_ready`` follows the closure one ``clk`` edge
+  late, and a stall cycle counts exactly when the edge that began it set
+  ``pairN_ready`` from an open ingress. A back-pressure stall inside a
+  closed window therefore never counts. The portrait top's metal-only
+  revision (``kva_top_tall_eco``) has this counter, and the landscape tops
+  keep release 1.1's.
+
+  For a write, number the rising ``clk`` edges after the ``reg_clk`` edge
+  at which the register port takes the request W1, W2 and so on. The port
+  takes a request at the first rising ``reg_clk`` edge at which ``reg_req``
+  is high, but not before the second edge after the one at which you saw
+  the previous ``reg_ack``. The core serves the write at W3 and closes both
+  ``pairN_ready`` at W4. Where the ``reg_clk`` edge falls too close to a
+  ``clk`` edge, the core can see the request one ``clk`` edge later, and W1
+  moves with it. Call the first cycle after a closed window in which
+  ``pairN_ready`` is high cycle R. Both skids are empty when the core
+  reopens, so both ``pairN_ready`` rise together in cycle R, and no stream
+  stalls in cycle R or the cycle after it.
+
+  ==========================  ================================  ============================
+  Closed window               Last cycle counted before it      First cycle counted after it
+  ==========================  ================================  ============================
+  Initialization              none after ``rst_n`` falls        cycle R
+  ``JOB_WORKERS`` write       the cycle from W3 to W4           cycle R
+  ``HASH_SEED`` write         the cycle from W3 to W4           cycle R
+  Sweep                       that of the lowering              cycle R after the sweep
+                              ``JOB_WORKERS`` write
+  ==========================  ================================  ============================
+
+  A stream whose skid is full stalls in the cycle from W3 to W4, and that
+  cycle counts. A stream with room still moves a pair in it. No cycle from
+  W4 to the end of the cycle before R counts. A write served while the
+  ingress is already closed (during initialization or a sweep) extends that
+  window, and a sweep starts inside the window of its own write, so no
+  cycle between the two counts.
 
 ``STATUS``
   [0] is high from ``rst_n`` until every bank has cleared its table.
