@@ -3,19 +3,23 @@
 ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_START := $(BUILD)
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/ingress_stalls.patch
 ECO_COPIED := rtl tb models constraints lists tools design.json
 
 # Copy the sources and apply the patches
 # The copy's design file names the patched files in the copy and every other file where it stands.
+define apply_patches
+rm -rf $(1)
+mkdir -p $(1)
+cp -r $(ECO_COPIED) $(1)/
+for patch in $(2); do echo "Applying $$patch"; patch -p1 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; done
+for file in $$(sed -n 's#^+++ b/\([^\t ]*\).*#\1#p' $(2) | sort -u); do \
+  sed -i -e "s#\"$$file\"#\"$(1)/$$file\"#" $(1)/design.json; done
+touch $(1)/applied
+endef
+
 $(ECO_SRC)/applied: $(ECO_PATCHES) $(RTL_SOURCES) $(wildcard tb/*.sv) design.json tools/synth.tcl
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do echo "Applying $$patch"; patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
-	for file in $$(sed -n 's#^+++ b/\([^\t ]*\).*#\1#p' $(ECO_PATCHES)); do \
-	  sed -i -e "s#\"$$file\"#\"$(ECO_SRC)/$$file\"#" $(ECO_SRC)/design.json; done
-	touch $@
+	$(call apply_patches,$(ECO_SRC),$(ECO_PATCHES))
 
 .PHONY: eco-src
 eco-src:
@@ -58,3 +62,23 @@ eco-kva_bank: $(ECO_START)/kva_bank/final.odb | $(ECO_BUILD)/kva_bank
 	mkdir -p $(ECO_BUILD)/reports
 	DESIGN=kva_bank PNR_BUILD_DIR=$(ECO_BUILD)/reports/kva_bank ECO_START_DIR=$(ECO_START)/kva_bank ECO_NETLIST= \
 	  $(LAYPNR) -threads $(PNR_THREADS) -exit flow/lib/eco.tcl
+
+# Release 3.1's stall counter: release 1.1's patch and then its own, on a copy of its own, so that
+# the landscape tops keep release 1.1's counter
+OPEN_BUILD := $(BUILD)/eco_open
+OPEN_SRC := $(OPEN_BUILD)/src
+OPEN_PATCHES := eco/ingress_stalls.patch eco/ingress_stalls_open.patch
+
+$(OPEN_SRC)/applied: $(OPEN_PATCHES) $(RTL_SOURCES) $(wildcard tb/*.sv) design.json tools/synth.tcl
+	$(call apply_patches,$(OPEN_SRC),$(OPEN_PATCHES))
+
+.PHONY: eco-open-src
+eco-open-src:
+	rm -f $(OPEN_SRC)/applied
+	$(MAKE) --no-print-directory $(OPEN_SRC)/applied
+
+$(OPEN_BUILD)/kva_top/synth.v: $(OPEN_SRC)/applied
+	mkdir -p $(@D)
+	SYNTH_VTS="$(SYNTH_VTS)" SYNTH_EFFORT="$(SYNTH_EFFORT)" BANK_LIB="$(BANK_LIB)" \
+	  $(GATESYN) $(OPEN_SRC)/tools/synth.tcl kva_top $(@D) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -E '^(synth: |Note: \[FLOW-04[0-6]\])' $(@D)/synth.log

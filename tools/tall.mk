@@ -87,6 +87,21 @@ tall-check-fails: $(TALL_DIR)/2_place.odb
 	then echo "PASS: the floorplan check refused a cell in the strip that only the rule's rectangle covers"; \
 	else echo "FAIL: the floorplan check did not refuse the cell in the strip"; exit 1; fi
 
+# The check must fail on a portrait top with the spare-cell island of grid point east row 3 taken out
+# (spare_37), whose point then stands empty and whose neighbours lose their island within 20 um
+ISLAND_CASE_DIR ?= $(TALL_DIR)
+
+.PHONY: tall-check-islands-fails
+tall-check-islands-fails: $(TALL_DIR)/2_place.odb
+	@mkdir -p $(ISLAND_CASE_DIR)
+	tclsh tests/cases/floorplan_missing_island.tcl $(TALL_DIR)/2_place.def $(ISLAND_CASE_DIR)/missing_island.def spare_37
+	$(call tall_check,$(ISLAND_CASE_DIR)/missing_island.def,2_place) > $(ISLAND_CASE_DIR)/missing_island.log 2>&1; status=$$?; \
+	grep -E '^(MISS|Spare|FLOORPLAN)' $(ISLAND_CASE_DIR)/missing_island.log; \
+	if test $$status -ne 0 && grep -q "^MISS: no spare island within 2.0 um of grid point east row 3 column 0 at " $(ISLAND_CASE_DIR)/missing_island.log \
+	  && grep -q "^MISS: .* has no spare island within 20 um" $(ISLAND_CASE_DIR)/missing_island.log; \
+	then echo "PASS: the floorplan check refused a portrait top with an island missing"; \
+	else echo "FAIL: the floorplan check did not refuse the missing island"; exit 1; fi
+
 # Static drop of the portrait top's placed floorplan before routing, with the banks and memories at
 # the power that sign-off counts for them
 DROP_STAGE ?= 2_place
@@ -108,3 +123,52 @@ tall-congestion-map: $(TALL_DIR)/3_cts.odb flow/lib/guides.tcl scripts/congestio
 	status=$$?; grep -E '^(Global route|GUIDES|FLOW FAIL)' $(TALL_DIR)/guides.log; test $$status -eq 0
 	python3 scripts/congestion_map.py --guides $(TALL_DIR)/3_cts.guides --def $(TALL_DIR)/3_cts.def \
 	  --lef $(image_lefs_kva_top) --output $(TALL_DIR)/congestion_map.png
+
+# Metal-only ECO of release 3.1 on the routed portrait base: the stage routes the nets that the
+# connection list names with every other wire held, the splice puts their wiring into the base's DEF,
+# and the spliced layout is saved, extracted, timed and streamed
+TALL_ECO_BUILD := $(BUILD)/tall_eco
+TALL_ECO_DIR := $(TALL_ECO_BUILD)/kva_top
+
+tall_eco_run = DESIGN=kva_top FLOW_LEVEL=kva_top_tall PNR_BUILD_DIR=$(TALL_ECO_DIR) ECO_START_DIR=$(TALL_DIR) \
+	ECO_CHANGE=eco_open ECO_SIGNOFF_CONFIG=signoff/kva_top_tall_eco.toml ECO_PHASE=$(1) PNR_SETTINGS=$(PNR_SETTINGS) \
+	$(PLACE_TOOL) -threads $(PNR_THREADS) -log $(TALL_ECO_DIR)/eco_$(1).log -exit flow/lib/eco_spares.tcl
+
+.PHONY: tall-eco tall-eco-gds
+.PRECIOUS: $(TALL_ECO_DIR)/final.odb
+tall-eco: $(TALL_ECO_DIR)/final.odb
+tall-eco-gds: $(TALL_ECO_DIR)/final.gds
+
+$(TALL_ECO_BUILD)/kva_bank:
+	mkdir -p $(TALL_ECO_BUILD)
+	ln -sfn ../kva_bank $@
+
+$(TALL_ECO_DIR)/final.odb: $(TALL_DIR)/final.odb flow/lib/eco_spares.tcl flow/lib/def_splice.py \
+  flow/kva_top_tall/eco_open.tcl signoff/kva_top_tall_eco.toml $(tall_flow_library) | $(TALL_ECO_BUILD)/kva_bank
+	mkdir -p $(TALL_ECO_DIR)
+	$(call tall_eco_run,route) > /dev/null 2>&1; status=$$?; \
+	grep -E '^(ECO|FLOW FAIL)|Number of violations' $(TALL_ECO_DIR)/eco_route.log | tail -4; test $$status -eq 0
+	python3 flow/lib/def_splice.py --start $(TALL_DIR)/final.def --routed $(TALL_ECO_DIR)/eco_routed.def \
+	  --nets $(TALL_ECO_DIR)/eco_nets.txt --output $(TALL_ECO_DIR)/spliced.def
+	$(call tall_eco_run,save) > /dev/null 2>&1; status=$$?; \
+	grep -E '^(ECO|FLOW FAIL)' $(TALL_ECO_DIR)/eco_save.log; test $$status -eq 0
+
+$(TALL_ECO_DIR)/spef.done: $(TALL_ECO_DIR)/final.odb flow/lib/spef.tcl
+	DESIGN=kva_top FLOW_LEVEL=kva_top_tall PNR_BUILD_DIR=$(TALL_ECO_DIR) PNR_SETTINGS=$(PNR_SETTINGS) \
+	  $(PLACE_TOOL) -threads $(PNR_THREADS) -log $(TALL_ECO_DIR)/spef.log -exit flow/lib/spef.tcl
+	$(call tall_eco_run,timing) > /dev/null 2>&1; status=$$?; \
+	grep -E '^(  (SS|FF)|ECO|FLOW FAIL)' $(TALL_ECO_DIR)/eco_timing.log; test $$status -eq 0
+	touch $@
+
+$(TALL_ECO_DIR)/final.gds: $(TALL_ECO_DIR)/final.odb $(PNR_BUILD)/kva_bank/final.gds flow/lib/stream.py
+	$(STREAM_TOOL) -b -zz -r flow/lib/stream.py -rd design=kva_top -rd def=$(TALL_ECO_DIR)/final.def \
+	  -rd lefs="$(stream_lefs_kva_top)" -rd gds="$(PNR_BUILD)/kva_bank/final.gds" -rd out=$@ > $(TALL_ECO_DIR)/stream.log 2>&1 \
+	  || { tail -20 $(TALL_ECO_DIR)/stream.log; exit 1; }
+	tail -3 $(TALL_ECO_DIR)/stream.log
+
+# Floorplan check of the ECO'd portrait top, with the spares that the ECO took held to no tie rule
+.PHONY: tall-eco-check-final
+tall-eco-check-final: $(TALL_ECO_DIR)/final.odb
+	CHECK_SPARES_USED="$$(cat $(TALL_ECO_DIR)/eco_spares_used.txt)" CHECK_STAGE=final DESIGN=kva_top CHECK_LEVEL=kva_top_tall \
+	  PNR_BUILD_DIR=$(TALL_ECO_DIR) CHECK_DEF=$(TALL_ECO_DIR)/final.def CHECK_LEFS="$(image_lefs_kva_top)" \
+	  $(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit scripts/check_floorplan.tcl
