@@ -35,19 +35,24 @@ mutants:
 	for level in $(LEVELS); do $(SIGNOFF_CMD) signoff/$$level.toml --only lock,design,bench,coverage,mutants || exit 1; done
 
 # The same on the ECO's patched sources, and on the portrait top, which lays out the same sources
-.PHONY: eco-mutants tall-mutants
+.PHONY: eco-mutants tall-mutants tall-eco-mutants
 eco-mutants: $(ECO_SRC)/applied
 	$(SIGNOFF_CMD) signoff/kva_top_eco.toml --only lock,design,bench,coverage,mutants
 
 tall-mutants: $(ECO_SRC)/applied
 	$(SIGNOFF_CMD) signoff/kva_top_tall.toml --only lock,design,bench,coverage,mutants
 
+# The same on the sources with both patches, which the portrait top's metal-only revision carries
+tall-eco-mutants: $(OPEN_SRC)/applied
+	$(SIGNOFF_CMD) signoff/kva_top_tall_eco.toml --only lock,design,bench,coverage,mutants
+
 # Constraints and taps: the bank on its placed DEF, the top on its synthesized netlist
 # The top is placed on the routed bank's views, which CI does not build.
-early: $(PNR_BUILD)/kva_bank/2_place.odb $(BUILD)/kva_top/synth.v $(TALL_DIR)/synth.v
+early: $(PNR_BUILD)/kva_bank/2_place.odb $(BUILD)/kva_top/synth.v $(TALL_DIR)/synth.v $(OPEN_BUILD)/kva_top/synth.v
 	$(SIGNOFF_CMD) signoff/kva_bank.toml --early $(PNR_BUILD)/kva_bank/2_place.def
 	$(SIGNOFF_CMD) signoff/kva_top.toml --early $(BUILD)/kva_top/synth.v
 	$(SIGNOFF_CMD) signoff/kva_top_tall.toml --early $(TALL_DIR)/synth.v
+	$(SIGNOFF_CMD) signoff/kva_top_tall_eco.toml --early $(OPEN_BUILD)/kva_top/synth.v
 
 # Landing checks: the bench with mutants on both levels, the bank through placement,
 # its equivalence with the RTL, early sign-off runs and the floorplan and scan targets
@@ -55,6 +60,7 @@ ci: lists-check
 	$(MAKE) mutants
 	$(MAKE) eco-mutants
 	$(MAKE) tall-mutants
+	$(MAKE) tall-eco-mutants
 	$(MAKE) $(PNR_BUILD)/kva_bank/2_place.odb
 	$(MAKE) equiv-kva_bank
 	$(MAKE) early
@@ -70,6 +76,29 @@ doc/images/kva_top_routed.png: $(PNR_BUILD)/kva_top/final.odb flow/lib/image.tcl
 doc/images/kva_top_tall_routed.png: $(TALL_DIR)/final.odb flow/lib/image.tcl
 	$(MAKE) --no-print-directory $(TALL_DIR)/final.png
 	convert $(TALL_DIR)/final.png -resize 480x $@
+
+# Pictures of the portrait base with its spare-cell islands framed, and of the metal-only ECO's island
+# with the wires of the nets that it names in white, each spare that it took framed
+spares_image = QT_QPA_PLATFORM=offscreen PNR_BUILD_DIR=$(1) IMAGE_CELLS=$(2) IMAGE_NAME=$(3) IMAGE_MARGIN=$(4) \
+	IMAGE_SIGNAL=$(5) IMAGE_RESOLUTION=$(6) IMAGE_LEFS="$(image_lefs_kva_top)" \
+	$(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/lib/eco_image.tcl
+
+doc/images/kva_top_tall_islands.png: $(TALL_DIR)/final.odb flow/lib/eco_image.tcl
+	@mkdir -p $(@D)
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \(spare_[0-9]*_[a-z0-9]*\) .*/\1/p' $(TALL_DIR)/final.def > $(TALL_DIR)/spare_cells.txt
+	$(call spares_image,$(TALL_DIR),$(TALL_DIR)/spare_cells.txt,islands,3,false,0.25)
+	convert $(TALL_DIR)/islands.png -fill none -stroke yellow -strokewidth 3 \
+	  -draw "$$(cat $(TALL_DIR)/islands.draw)" -resize 480x -colors 64 $@
+
+runs/images/tall_eco_island.png: $(TALL_ECO_DIR)/final.odb flow/lib/eco_image.tcl
+	@mkdir -p $(@D)
+	{ tr ' ' '\n' < $(TALL_ECO_DIR)/eco_spares_used.txt; echo 'u_reg_core.stall_seen$$_DFF_P_'; } | grep . \
+	  > $(TALL_ECO_DIR)/eco_image_cells.txt
+	IMAGE_NETS=$(TALL_ECO_DIR)/eco_nets.txt \
+	  $(call spares_image,$(TALL_ECO_DIR),$(TALL_ECO_DIR)/eco_image_cells.txt,eco_island,4,false,0.01)
+	convert $(TALL_ECO_DIR)/eco_island.png -fill none -stroke white -strokewidth 5 \
+	  -draw "$$(cat $(TALL_ECO_DIR)/eco_island.wires)" -fill none -stroke yellow -strokewidth 3 \
+	  -draw "$$(cat $(TALL_ECO_DIR)/eco_island.draw)" -resize 1000x -colors 64 $@
 
 # Picture of the ECO's area on the ECO'd top, each added cell framed
 runs/images/eco_cells.png: $(ECO_BUILD)/kva_top/final.odb flow/lib/eco_image.tcl
@@ -177,7 +206,7 @@ checks:
 checks-fails:
 	$(MAKE) -k scan-sim-fails xcheck-fails xcheck-netlist-fails cell-report-fails bank-targets-fails flat-timing-fails boundary-timing-fails \
 	  pnr-check-final-fails worst-paths-fails power-breakdown-fails phase-sweep-fails drop-bound-fails coupling-report-fails path-groups-fails \
-	  tall-check-fails
+	  tall-check-fails tall-check-islands-fails
 
 # Own checks of the top on the ECO'd layout
 .PHONY: eco-checks
@@ -191,11 +220,17 @@ tall-checks:
 	$(MAKE) -k scan-sim-kva_top xcheck-kva_top xcheck-netlist-kva_top cell-report-kva_top flat-timing tall-check-final CHECK_STAGE=final \
 	  PNR_BUILD=$(TALL_BUILD) CHECKS_BUILD=$(TALL_BUILD)/checks FLAT_BUILD=$(TALL_BUILD)/flat XCHECK_RTL=$(ECO_SRC)/rtl
 
+# Own checks of the portrait top's metal-only revision, on the sources with both patches
+.PHONY: tall-eco-checks
+tall-eco-checks:
+	$(MAKE) -k scan-sim-kva_top xcheck-kva_top xcheck-netlist-kva_top cell-report-kva_top flat-timing tall-eco-check-final CHECK_STAGE=final \
+	  PNR_BUILD=$(TALL_ECO_BUILD) CHECKS_BUILD=$(TALL_ECO_BUILD)/checks FLAT_BUILD=$(TALL_ECO_BUILD)/flat XCHECK_RTL=$(OPEN_SRC)/rtl
+
 # Three worst setup and hold paths of each level, mode and corner, from the sign-off reports
 .PHONY: worst-paths
 worst-paths:
 	tclsh scripts/worst_paths.tcl 3 $(BUILD)/signoff/kva_bank $(BUILD)/signoff/kva_top $(BUILD)/signoff/kva_top_eco \
-	  $(BUILD)/signoff/kva_top_tall \
+	  $(BUILD)/signoff/kva_top_tall $(BUILD)/signoff/kva_top_tall_eco \
 	  > $(BUILD)/worst_paths.rpt || { cat $(BUILD)/worst_paths.rpt; exit 1; }
 	cat $(BUILD)/worst_paths.rpt
 
@@ -273,7 +308,8 @@ power-breakdown:
 	{ $(call breakdown_run,kva_bank,$(PNR_BUILD)/kva_bank/final.def,kva_bank) && echo && \
 	  $(call breakdown_run,kva_top,$(PNR_BUILD)/kva_top/final.def,kva_top) && echo && \
 	  $(call breakdown_run,kva_top,$(ECO_BUILD)/kva_top/final.def,kva_top_eco) && echo && \
-	  $(call breakdown_run,kva_top,$(TALL_DIR)/final.def,kva_top_tall); } > $(BUILD)/power_breakdown.rpt \
+	  $(call breakdown_run,kva_top,$(TALL_DIR)/final.def,kva_top_tall) && echo && \
+	  $(call breakdown_run,kva_top,$(TALL_ECO_DIR)/final.def,kva_top_tall_eco); } > $(BUILD)/power_breakdown.rpt \
 	  || { cat $(BUILD)/power_breakdown.rpt; exit 1; }
 	cat $(BUILD)/power_breakdown.rpt
 
@@ -292,7 +328,7 @@ power-breakdown-fails:
 
 # Static drop bound of the 1 GHz grade from the bank's and each top's sign-off runs
 DROP_BOUND_RUNS ?= $(BUILD)/signoff
-DROP_BOUND_TOPS := kva_top kva_top_tall
+DROP_BOUND_TOPS := kva_top kva_top_tall kva_top_tall_eco
 
 .PHONY: drop-bound drop-bound-fails
 drop-bound:
@@ -353,18 +389,21 @@ phase-sweep-fails:
 # The levels run one after another, because each loads its own layout into the timer.
 COUPLING_SIGNOFF ?= $(BUILD)/signoff
 COUPLING_TIMER ?= openroad
-COUPLING_LEVELS := kva_bank kva_top kva_top_eco kva_top_tall
+COUPLING_LEVELS := kva_bank kva_top kva_top_eco kva_top_tall kva_top_tall_eco
 coupling_layout_kva_bank := $(PNR_BUILD)/kva_bank/final.def
 coupling_layout_kva_top := $(PNR_BUILD)/kva_top/final.def
 coupling_layout_kva_top_eco := $(ECO_BUILD)/kva_top/final.def
 coupling_layout_kva_top_tall := $(TALL_DIR)/final.def
+coupling_layout_kva_top_tall_eco := $(TALL_ECO_DIR)/final.def
 coupling_sdc_kva_bank := constraints/kva_bank.func.sdc
 coupling_sdc_kva_top := constraints/kva_top.func.sdc
 coupling_sdc_kva_top_eco := constraints/kva_top.func.sdc
 coupling_sdc_kva_top_tall := constraints/kva_top.func.sdc
+coupling_sdc_kva_top_tall_eco := constraints/kva_top.func.sdc
 coupling_libs_kva_top := $(PNR_BUILD)/kva_bank/kva_bank_ss.lib
 coupling_libs_kva_top_eco := $(PNR_BUILD)/kva_bank/kva_bank_ss.lib
 coupling_libs_kva_top_tall := $(PNR_BUILD)/kva_bank/kva_bank_ss.lib
+coupling_libs_kva_top_tall_eco := $(PNR_BUILD)/kva_bank/kva_bank_ss.lib
 coupling_run = python3 scripts/coupling_report.py --level $(1) --signoff $(2) --def $(coupling_layout_$(1)) \
 	--sdc $(coupling_sdc_$(1)) --lib $(coupling_libs_$(1)) --timer "$(COUPLING_TIMER)" --work $(3) --output $(4)
 coupling_level_run = $(call coupling_run,$(1),$(COUPLING_SIGNOFF)/$(1),$(BUILD)/coupling/$(1),$(BUILD)/coupling_$(1).rpt)
@@ -397,11 +436,12 @@ coupling-report-fails:
 	$(call coupling_case_run,no_coupling,^COUPLING FAIL: .*SS.spef holds no coupling capacitance,parasitics without coupling)
 	$(call coupling_case_run,truncated,^COUPLING FAIL: .*SS.spef line [0-9]* can't be parsed,a truncated parasitics file)
 
-# Rebuild both levels to GDS, the ECO'd top and the portrait top, sign each off in turn, then run the
-# own checks and records
+# Rebuild both levels to GDS, the ECO'd top, the portrait top and its metal-only revision, sign each off in turn,
+# then run the own checks and records
 # The routed database also writes final.def and final.v beside it.
 SIGNOFF_FINAL_FILES ?= $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.odb $(PNR_BUILD)/$(level)/final.gds) \
-	$(ECO_BUILD)/kva_top/final.gds $(ECO_BUILD)/kva_top/spef.done $(TALL_DIR)/final.gds $(TALL_DIR)/spef.done
+	$(ECO_BUILD)/kva_top/final.gds $(ECO_BUILD)/kva_top/spef.done $(TALL_DIR)/final.gds $(TALL_DIR)/spef.done \
+	$(TALL_ECO_DIR)/final.gds $(TALL_ECO_DIR)/spef.done
 
 .PHONY: signoff release
 signoff: $(SIGNOFF_FINAL_FILES)
@@ -410,9 +450,11 @@ signoff: $(SIGNOFF_FINAL_FILES)
 	$(SIGNOFF_CMD) signoff/kva_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_CMD) signoff/kva_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_CMD) signoff/kva_top_tall.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_CMD) signoff/kva_top_tall_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) tall-checks || status=1; \
+	$(MAKE) tall-eco-checks || status=1; \
 	$(MAKE) eco-kva_bank || status=1; \
 	$(MAKE) worst-paths || status=1; \
 	$(MAKE) power-breakdown || status=1; \
@@ -426,16 +468,17 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
 
-# Hand-off views of both levels, the ECO'd top and the portrait top
+# Hand-off views of both levels, the ECO'd top, the portrait top and its metal-only revision
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/$(level)/spef.done) \
   $(PNR_BUILD)/kva_bank/kva_bank.lef $(ECO_BUILD)/kva_top/final.gds $(ECO_BUILD)/kva_top/spef.done \
-  $(TALL_DIR)/final.gds $(TALL_DIR)/spef.done
+  $(TALL_DIR)/final.gds $(TALL_DIR)/spef.done $(TALL_ECO_DIR)/final.gds $(TALL_ECO_DIR)/spef.done
 	$(MAKE) cell-report CHECK_STAGE=final
 	$(MAKE) cell-report-kva_top CHECK_STAGE=final PNR_BUILD=$(ECO_BUILD)
 	$(MAKE) cell-report-kva_top CHECK_STAGE=final PNR_BUILD=$(TALL_BUILD)
+	$(MAKE) cell-report-kva_top CHECK_STAGE=final PNR_BUILD=$(TALL_ECO_BUILD)
 	$(MAKE) boundary-timing
 	$(MAKE) boundary-timing PNR_BUILD=$(TALL_BUILD) BOUNDARY_BUILD=$(TALL_BUILD)/boundary
 	rm -rf $(HANDOFF)
@@ -464,4 +507,11 @@ handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/
 	cp constraints/kva_top.shift.sdc $(HANDOFF)/kva_top_tall.shift.sdc
 	cp $(TALL_DIR)/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_top_tall.rpt
 	cp $(TALL_BUILD)/boundary/boundary_timing.rpt $(HANDOFF)/boundary_timing_kva_top_tall.rpt
+	cp $(TALL_ECO_DIR)/final.gds $(HANDOFF)/kva_top_tall_eco.gds
+	cp $(TALL_ECO_DIR)/final.v $(HANDOFF)/kva_top_tall_eco.v
+	cp $(TALL_ECO_DIR)/kva_top.spef $(HANDOFF)/kva_top_tall_eco.spef
+	cp constraints/kva_top.func.sdc $(HANDOFF)/kva_top_tall_eco.func.sdc
+	cp constraints/kva_top.shift.sdc $(HANDOFF)/kva_top_tall_eco.shift.sdc
+	cp $(TALL_ECO_DIR)/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_top_tall_eco.rpt
+	cp $(TALL_ECO_DIR)/reports/eco_spares.rpt $(HANDOFF)/
 	ls -l $(HANDOFF)
