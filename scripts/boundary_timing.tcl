@@ -3,6 +3,7 @@
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir .. flow lib setup.tcl]
 source [file join $script_dir .. flow lib clocks.tcl]
+source [file join $script_dir annotation.tcl]
 
 set view $::env(BOUNDARY_VIEW)
 set corner $::env(BOUNDARY_CORNER)
@@ -103,15 +104,11 @@ if {$view eq "flat"} {
     read_spef -path $instance $::env(BOUNDARY_BANK_SPEF)
   }
 }
-tee -variable annotation_log -quiet "report_parasitic_annotation"
-if {![regexp {Found (\d+) unannotated drivers} $annotation_log -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation_log -> partial]} {
-  flow_fail "parasitic annotation report not understood: [string range $annotation_log 0 200]"
-}
+lassign [count_unannotated_drivers] unannotated partial open_outputs
 if {$unannotated > 0 || $partial > 0} {
   flow_fail "$unannotated drivers have no parasitics and $partial have only part"
 }
-puts "Parasitics: every driver annotated"
+puts "Parasitics: every driver annotated, $open_outputs open outputs left out"
 
 # Read the constraints with the clock trees built
 set ::clock_tree_built 1

@@ -3,6 +3,7 @@
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir .. flow lib setup.tcl]
 source [file join $script_dir .. flow lib clocks.tcl]
+source [file join $script_dir annotation.tcl]
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -107,30 +108,8 @@ foreach line [split $setup_log \n] {
 }
 puts "Constraints: no untimed endpoint but $chain_heads chain heads, no unclocked register or loop"
 
-# Count drivers without parasitics
-tee -variable annotation_log "report_parasitic_annotation -report_unannotated"
-if {![regexp {Found (\d+) unannotated drivers} $annotation_log -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation_log -> partial]} {
-  flow_fail "parasitic annotation report not understood: [string range $annotation_log 0 200]"
-}
-
-# Leave out outputs that drive no net, such as those of the spare cells
-if {![regexp {Found \d+ unannotated drivers\.?\n(.*?)Found \d+ partially} $annotation_log -> listed]} {
-  flow_fail "parasitic annotation report lists no unannotated drivers: [string range $annotation_log 0 200]"
-}
-set listed [lmap line [split [string trim $listed] \n] {string trim $line}]
-set listed [lsearch -all -inline -not -exact $listed ""]
-if {[llength $listed] != $unannotated} {
-  flow_fail "parasitic annotation report lists [llength $listed] of its $unannotated unannotated drivers"
-}
-set open_outputs 0
-foreach name $listed {
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] == 1 && ![llength [get_nets -quiet -of_objects $pin]]} {
-    incr open_outputs
-  }
-}
-set unannotated [expr {$unannotated - $open_outputs}]
+# Count drivers without parasitics, leaving out outputs that drive no net
+lassign [count_unannotated_drivers] unannotated partial open_outputs
 puts "Parasitics: $unannotated unannotated drivers, $partial partly annotated, $open_outputs open outputs left out"
 if {$unannotated > 0 || $partial > 0} {
   lappend failures "$unannotated unannotated and $partial partly annotated drivers"
