@@ -110,7 +110,7 @@ FLAT_SESSIONS := func-ss func-ff shift-ss shift-ff
 flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
 
 # Setup at SS and hold at FF, in each mode
-$(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%: $(PNR_BUILD)/kva_top/spef.done $(PNR_BUILD)/kva_bank/spef.done scripts/flat_timing.tcl
+$(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%: $(PNR_BUILD)/kva_top/spef.done $(PNR_BUILD)/kva_bank/spef.done scripts/flat_timing.tcl scripts/annotation.tcl
 	@mkdir -p $(FLAT_BUILD)/$*
 	mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); start=$$SECONDS; \
 	DESIGN=kva_top PNR_BUILD_DIR=$(FLAT_BUILD)/$* FLAT_MODE=$$mode FLAT_CORNER=$$corner \
@@ -160,7 +160,7 @@ boundary-timing: $(addprefix boundary-timing-,$(BOUNDARY_SESSIONS)) scripts/boun
 
 # Setup at SS and hold at FF, in each view
 $(addprefix boundary-timing-,$(BOUNDARY_SESSIONS)): boundary-timing-%: $(PNR_BUILD)/kva_top/spef.done \
-  $(PNR_BUILD)/kva_bank/spef.done $(PNR_BUILD)/kva_bank/kva_bank.lef scripts/boundary_timing.tcl
+  $(PNR_BUILD)/kva_bank/spef.done $(PNR_BUILD)/kva_bank/kva_bank.lef scripts/boundary_timing.tcl scripts/annotation.tcl
 	@mkdir -p $(BOUNDARY_BUILD)/$*
 	view=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); start=$$SECONDS; \
 	DESIGN=kva_top PNR_BUILD_DIR=$(BOUNDARY_BUILD)/$* BOUNDARY_VIEW=$$view BOUNDARY_CORNER=$$corner \
