@@ -77,6 +77,17 @@ doc/images/kva_top_tall_routed.png: $(TALL_DIR)/final.odb flow/lib/image.tcl
 	$(MAKE) --no-print-directory $(TALL_DIR)/final.png
 	convert $(TALL_DIR)/final.png -resize 480x $@
 
+# Masks that the metal-only revision changes, as sign-off's frozen check reads them from a copy of the
+# revision's configuration that also holds M1 to M4 and V0 to V3: this is a record, and its failures on
+# those layers are what it lists
+.PHONY: tall-eco-masks
+tall-eco-masks: $(TALL_ECO_DIR)/final.gds
+	sed -e 's/^layers = .*/layers = ["M1", "M2", "M3", "M4", "V0", "V1", "V2", "V3"]/' -e 's/^keep = .*/keep = ["base_layers"]/' \
+	  signoff/kva_top_tall_eco.toml > $(BUILD)/tall_eco_masks.toml
+	$(SIGNOFF_CMD) $(BUILD)/tall_eco_masks.toml --only frozen --out $(BUILD)/signoff_masks > $(BUILD)/tall_eco_masks.log 2>&1; \
+	grep -E '^(PASS|FAIL|ERROR) +frozen|layer/|base_layers' $(BUILD)/tall_eco_masks.log | cut -c1-160; \
+	grep -q '^FAIL  frozen' $(BUILD)/tall_eco_masks.log
+
 # Pictures of the portrait base with its spare-cell islands framed, and of the metal-only ECO's island
 # with the wires of the nets that it names in white, each spare that it took framed
 spares_image = QT_QPA_PLATFORM=offscreen PNR_BUILD_DIR=$(1) IMAGE_CELLS=$(2) IMAGE_NAME=$(3) IMAGE_MARGIN=$(4) \

@@ -231,3 +231,35 @@ T-4     low       The clock script's delay buffers, put 1 um  The script finds t
                   below each bank's ``clk`` pin, would land   the bank's orientation and puts the buffers  pins in the portrait top's boundary timing
                   inside a mirrored bank                      there, north of an MX bank                   report (R22)
 ======  ========  ==========================================  ===========================================  ==========================================
+
+Change review, release 3.1
+--------------------------
+
+The plan for the spare cells and the first metal-only change was read once
+against the requirements, the portrait top's layout scripts and its R22
+record, the ``INGRESS_STALLS`` RTL and release 1.1's patch, the sign-off
+command's notes on ECOs and frozen layouts, and the kit's LEF files.
+
+======  ========  ==========================================  ===========================================  ==========================================
+Ref     Severity  Failing case                                Fix                                          Covered by
+======  ========  ==========================================  ===========================================  ==========================================
+M-1     medium    The rule that every standard cell has an    The rule covers the north band, the          The floorplan check on the routed base
+                  island within about 20 um could not hold:   corridor and the east column; the channel    (worst 18.67 um, R24), and
+                  the channel between the bank rows keeps     between the bank rows has no island and is   ``tall-check-islands-fails``, which takes
+                  cells about 110 um from the band            named out of reach of a metal-only change    island ``spare_37`` out and is refused
+M-2     high      Islands made after the scan stitch join no  The placement stage makes the islands        The island check on the placed and routed
+                  chain, and islands that are only placed     between its first global placement and       base (every cell fixed, each island on its
+                  move in the next placement, since           the stitch and fixes every cell. Gates and   grid point); the scan shift check with the
+                  dont_touch binds the resizer alone          tie nets are dont_touch, the flops are not   86 spare flops counted (R24)
+M-3     high      Release 3.0's VSS drop sat 0.051 points     The emit memories get M5 straps of both      Sign-off ``ir`` of the base (VSS 1.686%,
+                  under the share at the east emit memory,    rails at twice the core's density; the       VDD 1.515%, R24) and of the ECO'd
+                  and the placed estimate was off by more     drop is judged by sign-off on the routed     portrait top (R25)
+                  than that margin                            base
+M-4     low       A rerouted-nets bound taken from the        The goal is the 7 nets that the change's     The ``nets_rerouted`` goal of
+                  stage's own difference would rise with      connection list names, and the ECO stage     ``kva_top_tall_eco`` (7 measured, R25)
+                  any neighbour that the router moved         stops if the list names another number
+M-5     low       ``pairN_ready`` follows the core's open     The counter is masked by a ``clk`` flop of   The patched bench's exact reads at each
+                  signal one cycle late, so a mask taken      the open signal, as the ports see it, and    edge of a count write, a seed write and a
+                  from the signal itself counts the last      the interface document states the cycles     sweep with back-pressure, and the two
+                  closed cycle and loses the first open one   that count at each edge                      fault patches (R25)
+======  ========  ==========================================  ===========================================  ==========================================

@@ -21,7 +21,9 @@ Hand-off views
 ``build/handoff/``. It needs the routed layouts, so it runs the flow first
 where they are missing. ``make release`` runs the sign-off first, with the
 sign-off command's release bars, and writes the views only if the bank,
-the top, the ECO'd top and the portrait top pass.
+the top, the ECO'd top, the portrait top and its metal-only revision pass.
+From release 3.1 the ``kva_top_tall`` files are the portrait base with its
+spare-cell islands.
 
 The shipping top is ``kva_top_eco``: the top with the ``INGRESS_STALLS``
 counter added by an ECO on its routed layout, which keeps the top's
@@ -66,6 +68,14 @@ File                           Content
 ``vt_cells_kva_top_tall.rpt``
 ``boundary_timing_kva_top_``   the portrait top's boundary timing and the
 ``tall.rpt``                   clock arrivals at its banks' ``clk`` pins
+``kva_top_tall_eco.*``,        the portrait top's metal-only revision
+``vt_cells_kva_top_tall_``     (release 3.1): layout (``.gds``), final
+``eco.rpt``                    netlist (``.v``), parasitics (``.spef``),
+                               constraints by mode (``.func.sdc``,
+                               ``.shift.sdc``) and Vt and cell-use report
+``eco_spares.rpt``             the spares, connections and nets of the
+                               metal-only change, and the slack of its
+                               new paths
 =============================  ===============================================
 
 The kit has one set of extraction rules for every corner, so one SPEF of
@@ -386,7 +396,8 @@ Release 3.0 adds ``kva_top_tall`` for a slot 1.2 times as tall as wide. It
 has the shipping top's function (``kva_top`` with ``INGRESS_STALLS``), the
 same ports, register map, constraints, clocks and scan, and the released
 bank unchanged. Take its files from the hand-off views above. The figures
-in this section come from the portrait top's sign-off run in R22.
+in this section come from the portrait top's sign-off run in R22 unless a
+subsection names another run.
 
 Outline, keep-out and macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -450,28 +461,59 @@ y 25 um and VSS rows from y 50 um. Bumps whose pad covers no M7 strap of
 their rail are left out: VDD at (245, 275) and VSS at (220, 250) and (220,
 300), over the keep-out. 29 VDD and 28 VSS bumps remain, listed in the
 portrait top's sign-off configuration. The grid has two VDD and two VSS
-M7 straps in each 8.64 um pitch. Sign-off read a static drop of 1.85% on
-the worse rail, within the top's 1.9% share.
+M7 straps in each 8.64 um pitch, and the emit memories have M5 straps of
+both rails at a 2.16 um pitch. Sign-off read a static drop of 1.69% on the
+worse rail (VSS) in release 3.1 (R24), within the top's 1.9% share, and
+1.85% in release 3.0.
 
 Clocks and boundary timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mean register arrival that the port budgets count from is 350.8 ps on
-``clk`` at SS and 209.6 ps at FF, and 111.6 and 75.3 ps on ``reg_clk``
+The figures of this section come from the release 3.1 base (R24). The
+mean register arrival that the port budgets count from is 379.2 ps on
+``clk`` at SS and 222.1 ps at FF, and 126.8 and 76.8 ps on ``reg_clk``
 (the bank's model view). The clock arrives at the banks' ``clk`` pins,
 midway between early and late:
 
 =======  ===========  ===========  ===========  ===========
 Bank     SS model     SS flat      FF model     FF flat
 =======  ===========  ===========  ===========  ===========
-u_bank0  196.8 ps     192.4 ps     120.0 ps     115.7 ps
-u_bank1  197.5 ps     193.2 ps     119.4 ps     115.2 ps
-u_bank2  191.3 ps     187.1 ps     122.1 ps     117.9 ps
-u_bank3  190.8 ps     186.6 ps     121.7 ps     117.6 ps
+u_bank0  215.2 ps     210.9 ps     126.6 ps     122.4 ps
+u_bank1  213.5 ps     209.3 ps     134.0 ps     129.9 ps
+u_bank2  216.6 ps     212.4 ps     132.3 ps     128.2 ps
+u_bank3  214.4 ps     210.1 ps     134.8 ps     130.7 ps
 =======  ===========  ===========  ===========  ===========
 
 The worst setup slack across a bank edge at SS is +124.4 ps (bank 3 to the
 scan outputs in the model view) and the worst hold at FF +27.2 ps (bank 1
-to a top register, flat). ``boundary_timing_kva_top_tall.rpt`` gives every
+to a top register, flat), as in release 3.0. ``boundary_timing_kva_top_tall.rpt`` gives every
 bank and pin group in both views.
+
+Metal-only revision
+~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 rebuilds the portrait top as a base with 43 islands of spare
+cells (see the specification), and ``kva_top_tall_eco`` makes release
+3.1's ``INGRESS_STALLS`` change on that base in metal alone: stall cycles
+in which the core holds the ingress closed no longer count (see the
+interface document). Both share the outline, pins, bumps, banks, memory
+places, constraints and clocks above. The revision takes four spares of
+island ``spare_04`` (an inverter, a NOR2 with one input left tied, an AND2
+and a scan flop), 6.2 um from the stall register, and joins them to seven
+nets, listed in ``eco_spares.rpt``.
+
+No cell is added, removed, moved or resized, and the fill stays as it is,
+so the masks of the cell layers and of V0 are those of the base. Sign-off's
+frozen check of the revision holds M5 to M9 and V4 to V9 unchanged
+against the routed base, with placement, the clock tree and the base
+layers. Run with M1 to M4 and V0 to V3 in its place (``make
+tall-eco-masks``), it finds changes on M1 (6 nets), M2 (7), M3 (6), M4
+(3), V1 (6), V2 (6) and V3 (3), and none on V0 or the base layers (run
+R25). A revision of a part built from the base therefore needs new M1 to
+M4 and V1 to V3 masks only.
+
+Take the revision's own files for the layout, netlist and parasitics. Its
+constraints are the base's. The change lengthens one path from a port,
+``pairN_valid`` into the stall register, which keeps +51.6 ps of setup at
+SS in the ECO stage's own timing (R25).
 

@@ -351,7 +351,75 @@ at 45 to 245 um, 50 um apart in each rail. No bump stands where its pad
 covers no M7 strap of its rail, so the three bumps over the keep-out are
 left out: 29 VDD and 28 VSS bumps remain. The east emit memories stand
 about 22 um from the nearest VSS column, so the grid has a second VSS M7
-strap in each 8.64 um pitch.
+strap in each 8.64 um pitch. Release 3.0's worst VSS drop, 1.849% against
+the top's 1.9% share, was still at the east emit memory, and most of it lay
+between the memory's M4 supply rails and the grid above them, which reached
+them through only two M5 straps of each rail. Release 3.1 gives the three
+emit memories M5 straps of both rails at twice the core's density (a 2.16 um
+pitch), which puts more vias on their rails. Sign-off then reads 1.686% on
+VSS and 1.515% on VDD, both at the banks, and no memory is the worst point
+any longer (run R24).
+
+Spare cells
+~~~~~~~~~~~
+
+Release 3.1 gives the portrait top islands of spare cells, so that a
+later change to its logic can be made in metal alone. Every island holds
+the same 13 cells, all from the approved list in RVT:
+
+==========================  =====  ===========================================
+Cell                        Count  Use in a change
+==========================  =====  ===========================================
+``INVx2``                   1      inversion, or a small repeater
+``NAND2xp5``, ``NOR2xp33``  1, 1   any two-input function; with one input
+                                   left tied, an inverter (NOR2) or a constant
+``AND2x2``, ``OR2x2``       1, 1   masks and enables without a second gate
+``AOI22xp5``, ``OAI22xp5``  1, 1   a two-way select or a masked compare
+``XOR2x2``, ``XNOR2x2``     1, 1   parity, compare and count bits; ``x2`` is
+                                   the weakest approved drive
+``BUFx4``                   1      a repeater for a wire that a change
+                                   lengthens
+``SDFHx1``                  2      new state, in the scan chains
+``TIELOx1``                 1      holds every spare input low
+==========================  =====  ===========================================
+
+Every input of an island, the flops' ``D`` included, is tied to its
+``TIELOx1``, and every gate output is left open. The flops' outputs feed
+their scan chains.
+
+The islands stand on a grid of about 25 um over the three regions of the
+top that hold its logic: the north band (west of the keep-out, 8 by 4
+points), the corridor under the keep-out (2 by 1) and the east column (1 by
+9). That gives 43 islands and 559 cells, 1.62% of the base's 34,463
+placed cells (taps counted, fill and decap not), and every logic cell of
+the three regions lies within 20 um of an island (18.7 um at worst on the
+routed base, run R24). No island stands in the keep-out, in a channel
+between the banks or over a memory's halo. The channel between the bank
+rows has none, so a change to its cells is out of reach of a metal-only
+change. It holds the south banks' port and balancing buffers under the
+top's tightest routing, but the placer also put 3,455 logic cells of the
+top there, 494 of them scan flops, some of the register core's among them
+(run R24).
+
+An island's flops hang on the clock of the 16 scan flops nearest to it:
+``clk`` for 36 islands and ``reg_clk`` for the 7 in the east column
+below y 160 um, where the register port's logic lies. They are stitched into the chains
+of that clock, and no chain ends on a spare flop, whose output would meet
+its scan port with no buffer. The 86 spare flops are counted in the scan
+shift check.
+
+The placement stage makes the islands after its first global placement
+and before the chains are stitched. Each cell is placed on the free sites
+nearest to its grid point and fixed, because the timing-driven placement,
+detailed placement, repair and the tree's legalization that follow move any
+cell that is only placed. The gates and tie nets are also marked
+dont_touch, and the flops are not, because the tree builder stops on a
+dont_touch flop. The floorplan check recomputes the grid and holds the
+count, the mix, the fixed status, the regions and the 20 um rule.
+
+The first metal-only change, ``kva_top_tall_eco``, uses four spares of
+the ``clk`` island nearest to the stall register (see the integration
+notes).
 
 Power
 -----
