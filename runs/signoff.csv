@@ -57,17 +57,35 @@ kva_top_tall,bench_cycles,11023
 kva_top_tall,bench_hotset_pairs_per_kcycle,257
 kva_top_tall,bench_pairs_per_kcycle,2000
 kva_top_tall,bench_random_pairs_per_kcycle,1529
-kva_top_tall,cell_area_um2,4132.09
+kva_top_tall,cell_area_um2,4184.11
 kva_top_tall,core_area_um2,82953.2
 kva_top_tall,die_area_um2,84270
 kva_top_tall,excepted_endpoints,420
 kva_top_tall,exceptions,18
-kva_top_tall,hold_slack_ns,0.007078
-kva_top_tall,logic_power_mw,9.74441
+kva_top_tall,hold_slack_ns,0.00567
+kva_top_tall,logic_power_mw,9.76353
 kva_top_tall,max_delays_ns,11
 kva_top_tall,period_ns,1
-kva_top_tall,power_mw,199.636
-kva_top_tall,setup_slack_ns,0.046898
+kva_top_tall,power_mw,199.642
+kva_top_tall,setup_slack_ns,0.029221
 kva_top_tall,synth_cells,20970
-kva_top_tall,timed_endpoints,29208
-kva_top_tall,wire_length_um,422381
+kva_top_tall,timed_endpoints,29380
+kva_top_tall,wire_length_um,424316
+kva_top_tall_eco,bench_cycles,11023
+kva_top_tall_eco,bench_hotset_pairs_per_kcycle,257
+kva_top_tall_eco,bench_pairs_per_kcycle,2000
+kva_top_tall_eco,bench_random_pairs_per_kcycle,1529
+kva_top_tall_eco,cell_area_um2,4184.11
+kva_top_tall_eco,core_area_um2,82953.2
+kva_top_tall_eco,die_area_um2,84270
+kva_top_tall_eco,excepted_endpoints,420
+kva_top_tall_eco,exceptions,18
+kva_top_tall_eco,hold_slack_ns,0.00567
+kva_top_tall_eco,logic_power_mw,9.76361
+kva_top_tall_eco,max_delays_ns,11
+kva_top_tall_eco,period_ns,1
+kva_top_tall_eco,power_mw,199.642
+kva_top_tall_eco,setup_slack_ns,0.028203
+kva_top_tall_eco,synth_cells,20890
+kva_top_tall_eco,timed_endpoints,29382
+kva_top_tall_eco,wire_length_um,424356
