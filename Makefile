@@ -452,7 +452,7 @@ coupling-report-fails:
 # The routed database also writes final.def and final.v beside it.
 SIGNOFF_FINAL_FILES ?= $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.odb $(PNR_BUILD)/$(level)/final.gds) \
 	$(ECO_BUILD)/kva_top/final.gds $(ECO_BUILD)/kva_top/spef.done $(TALL_DIR)/final.gds $(TALL_DIR)/spef.done \
-	$(TALL_ECO_DIR)/final.gds $(TALL_ECO_DIR)/spef.done
+	$(TALL_ECO_DIR)/final.gds $(TALL_ECO_DIR)/spef.done $(OPEN_BUILD)/kva_top/synth.v
 
 .PHONY: signoff release
 signoff: $(SIGNOFF_FINAL_FILES)
