@@ -390,8 +390,8 @@ their scan chains.
 The islands stand on a grid of about 25 um over the three regions of the
 top that hold its logic: the north band (west of the keep-out, 8 by 4
 points), the corridor under the keep-out (2 by 1) and the east column (1 by
-9). That gives 43 islands and 559 cells, 1.62% of the base's 34,463
-placed cells (taps counted, fill and decap not), and every logic cell of
+9). That gives 43 islands and 559 cells, 1.90% of the base's 29,444
+placed cells as sign-off counts them (1.62% with the taps), and every logic cell of
 the three regions lies within 20 um of an island (18.7 um at worst on the
 routed base, run R24). No island stands in the keep-out, in a channel
 between the banks or over a memory's halo. The channel between the bank
@@ -523,6 +523,8 @@ Engine (four banks and the top)        106,000    69,678        107,589      88,
 
 The portrait top of release 3.0 places 29,055 cells from the same
 synthesis (20,970), so its engine holds 89,599 placed cells (run R22).
+Release 3.1's portrait base places 29,444, the 559 spare cells among them,
+so its engine holds 89,988 (run R24).
 
 Placed counts leave out fill, decap and tap cells, as the sign-off command
 counts them. The sign-off command's ``all_levels_cells`` figure counts the

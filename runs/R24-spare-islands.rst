@@ -106,7 +106,8 @@ put on it. The islands in the band and the corridor move the cells around
 them, so placement and repair differ from release 3.0's throughout.
 
 The floorplan check (``make tall-check-final``) passes with the islands:
-43 islands, 559 cells, 1.62% of 34,463 placed cells (taps counted), every
+43 islands, 559 cells, 1.62% of 34,463 placed cells with the taps (1.90%
+of sign-off's 29,444 without them), every
 logic cell of the three regions within 18.67 um of an island. It refuses
 the base with island ``spare_37`` taken out (``make
 tall-check-islands-fails``, 22 misses). The scan shift check passes on the

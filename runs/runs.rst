@@ -58,6 +58,11 @@ R23    c173dcf     ECO'd top  release      +19.1     0         +5.9       -     
 R23    c173dcf     tall top   release      +46.9     0         +7.1       0         0          29,055         4,132
 R24    88108c0     tall top   sign-off     +29.2     0         +5.7       0         0          29,444         4,184
 R25    see R25     tall ECO   sign-off     +28.2     0         +5.7       -         0          29,444         4,184
+R26    d0a1bca     kva_bank   release      +117.7    0         +7.5       0         0          15,136         2,211
+R26    d0a1bca     kva_top    release      +18.2     0         +5.9       0         0          28,863         4,104
+R26    d0a1bca     ECO'd top  release      +19.1     0         +5.9       -         0          29,264         4,147
+R26    d0a1bca     tall top   release      +29.2     0         +5.7       0         0          29,444         4,184
+R26    d0a1bca     tall ECO   release      +28.2     0         +5.7       -         0          29,444         4,184
 =====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
 
 R06 moved the top's bump lattices and took its VDD drop from 2.38% to
@@ -94,7 +99,8 @@ and signed off the bank, the top, the ECO'd top and the portrait top from a
 clean checkout. R24 rebuilt the portrait top as release 3.1's base with
 spare-cell islands and denser straps over the emit memories, and R25 made
 the metal-only revision on it; both were signed off with ``--record``, and
-the revision's overflow is a dash because only its seven nets were routed. The cell
+the revision's overflow is a dash because only its seven nets were routed. R26 is the release run of 3.1, which rebuilt and signed off all
+five levels from a clean checkout. The cell
 counts of R12 and R13 are placed cells without fill, decap and taps, and
 their area is those cells' area, as the sign-off command counts them. R05 rebuilt both levels from a clean checkout with ``make signoff`` and
 gave the figures and verdicts of R03 and R04. R03 and R04 take slack from the sign-off run (extracted parasitics, both

@@ -8,30 +8,36 @@ contributors, and emits each entry once every worker of its job has
 arrived, at two pairs per cycle. It is built on ASAP7 at 1 GHz on a
 restricted cell list: the bank partition `kva_bank` (hardened once, placed
 four times, six SRAMs each) and a top with five two-port SRAMs, in two
-outlines. `kva_top_eco` is the landscape top (318 by 265 um) and
-`kva_top_tall` the portrait top (265 by 318 um), 89,808 and 89,599 placed
-cells with their banks.
+outlines. `kva_top_eco` is the landscape top (318 by 265 um), and
+`kva_top_tall` the portrait top (265 by 318 um) with spare cells for
+metal-only changes, 89,808 and 89,988 placed cells with their banks.
+`kva_top_tall_eco` is the portrait top's first metal-only revision.
 
-![kva_top_tall after routing: four mirrored banks, the north band with the memories, the corridor under the north-east keep-out](doc/images/kva_top_tall_routed.png)
+![kva_top_tall, the release 3.1 base, after routing: four mirrored banks, the north band with the memories, the corridor under the north-east keep-out, and the 43 spare-cell islands framed in yellow](doc/images/kva_top_tall_islands.png)
 
-**Release 3.0, signed off.** Release 3.0 adds the portrait top
-`kva_top_tall` for a switch die whose engine slot is 1.2 times as tall as
-wide. It has the shipping part's function (`kva_top` with
-`INGRESS_STALLS`) at release 2.0's speed grade, reads the same constraints,
-and places the released bank unchanged, mirrored so that its ports face
-the north band that holds the top's logic and memories. It was laid out at
-1,000 ps from the start, with nothing added by ECO. The release run R23
-rebuilt the bank, the landscape top, the ECO'd top and the portrait top
-from a clean checkout of commit c173dcf with `make release`. The
-sign-off command gave SIGNOFF PASS on all four with its release bars
-(`--release`), every own check passed, and the hand-off views were
-written. `signoff/pending` is empty.
+**Release 3.1, signed off.** Release 3.1 gives the portrait top `kva_top_tall` a base
+that can take metal-only changes: 43 islands of 13 spare cells each (559
+cells, 1.90% of its 29,444 placed cells) on a 25 um grid over the regions that
+hold its logic, fixed in place, tied off and scan-stitched. It regains the
+drop margin at the emit memories with denser M5 straps over them (VSS
+1.686% against the top's 1.9% share, 1.849% in release 3.0). On that base,
+`kva_top_tall_eco` makes a first functional change in metal alone:
+`INGRESS_STALLS` leaves out the cycles in which the core itself holds the
+ingress closed. It takes four spares of one island and reroutes the seven
+nets that the change names, on M1 to M4 and V1 to V3 only; no cell is
+added, removed, moved or resized. The landscape tops keep release 1.1's
+counter. The release run R26 rebuilt the bank, both landscape
+tops, the portrait base and the revision from a clean checkout of commit
+d0a1bca with `make release`. The sign-off command gave SIGNOFF PASS on all
+five with its release bars (`--release`), every own check passed, and the
+hand-off views were written. `signoff/pending` is empty.
 
 ## Releases
 
 | Release | Change | Commit | Release run | Rebuild |
 |---|---|---|---|---|
-| 3.0 | Portrait top `kva_top_tall`, 265 by 318 um | c173dcf | R23 | `make release` |
+| 3.1 | Spare-cell islands in the portrait base, and the metal-only revision `kva_top_tall_eco` | d0a1bca | R26 | `make release` |
+| 3.0 | Portrait top `kva_top_tall`, 265 by 318 um | c173dcf | R23 | `git checkout c173dcf && make release` |
 | 2.0 | 1 GHz speed grade | 7764e10 | R21 | `git checkout 7764e10 && make release` |
 | 1.2 | Power and area recovery in the flow | 120e10a | R18 | `git checkout 120e10a && make release` |
 | 1.1 | `INGRESS_STALLS` at 0x15, by an ECO on the routed top | cb15cae | R15 | `git checkout cb15cae && make release` |
@@ -39,9 +45,38 @@ written. `signoff/pending` is empty.
 
 Each release ships the ECO'd top (`kva_top_eco`) from 1.1 on, and
 `make signoff` still signs off the top without the ECO beside it. Release
-3.0 ships the portrait top beside it. The landscape levels keep the
-layouts and figures of release 2.0 (R21); the portrait top's figures come
-from R23 unless a row names another run.
+3.0 ships the portrait top beside it, and release 3.1 the portrait base
+with spare cells and its metal-only revision. The landscape levels keep the
+layouts and figures of release 2.0 (R21); the portrait levels' figures come
+from R24 and R25 unless a row names another run.
+
+## The portrait top of 3.0, the 3.1 base and its metal-only revision
+
+All three are timed at 1.000 ns with the same constraints and bank. Logic
+power is a level's `power_mw` less its `macro_power_mw` (the memories and
+the four banks at the power of their own run).
+
+| Figure | Goal | Portrait top, 3.0 (R23) | Base, 3.1 (R24) | `kva_top_tall_eco` (R25) |
+|---|---|---|---|---|
+| Setup slack at SS, extracted, 5% OCV | at least 0 | +46.9 ps | +29.2 ps | +28.2 ps |
+| Hold slack at SS, TT and FF | at least 0 | +7.1 ps | +5.7 ps | +5.7 ps |
+| Flat timing with the banks' netlists, setup / hold | at least 0 | +40.5 / +10.1 ps | +31.6 / +10.1 ps | +29.4 / +8.6 ps |
+| Power on the workload at TT | at most 209.854 mW | 199.636 mW | 199.64 mW | 199.64 mW |
+| Logic power | at most 10.967 mW | 9.744 mW | 9.764 mW | 9.764 mW |
+| Cell area | at most 4,883.3 um2 | 4,132.1 um2 | 4,184.1 um2 | 4,184.1 um2 |
+| Placed cells (without the banks) | recorded | 29,055 | 29,444 | 29,444 |
+| Spare cells (islands) | under 2% of placed cells | none | 559 (43), 1.90% | 559, 4 of them taken |
+| Static drop VDD / VSS | 1.9% each | 1.626 / 1.849% | 1.515 / 1.686% | 1.515 / 1.686% |
+| Drop of the 1 GHz grade, VDD / VSS | under 3% | 2.32 / 2.59% | 2.20 / 2.41% | 2.20 / 2.41% |
+| Cells added, removed, moved, resized | 0 | - | - | 0, 0, 0, 0 |
+| Nets rerouted | at most the 7 that the change names | - | - | 7 |
+| Changed masks | M1 to M4 and V1 to V3 | - | - | M1 to M4, V1 to V3 |
+
+The base's least setup is on `emit_ready` into an emit memory, as in
+release 3.0, and fell from +46.9 to +29.2 ps: the islands move the cells
+around them, and hold repair put a delay cell of 86 ps on that path. The
+revision's least hold, +5.7 ps, is the base's; its new paths keep +51.6 ps
+of setup at SS and +55.5 ps of hold at FF into the stall register (R25).
 
 ## The landscape top of 2.0 against the portrait top
 
@@ -74,8 +109,8 @@ map.
 ## Targets
 
 The bank, the landscape top and the ECO'd top keep the layouts and figures
-of release 2.0 (R21, rebuilt in R23). The portrait top's targets follow the
-first table.
+of release 2.0 (R21, rebuilt in R23 and R26). The portrait levels' targets
+follow the first table.
 
 | Target | Limit | Measured, release 2.0 | Run, commit |
 |---|---|---|---|
@@ -105,30 +140,33 @@ first table.
 | ECO: planted counter faults caught by the bench | both | both | R21, 7764e10 |
 | Sign-off | SIGNOFF PASS | bank, top and ECO'd top PASS, with `--release` | R21, 7764e10 |
 
-Portrait top, `kva_top_tall`:
+Portrait base `kva_top_tall` and its metal-only revision `kva_top_tall_eco`, release 3.1:
 
-| Target | Limit | Measured, release 3.0 | Run, commit |
-|---|---|---|---|
-| `clk` period | at most 1.0 ns (1 GHz) | 1.0 ns | R23, c173dcf |
-| Throughput, even keys, random keys, hot set | at least 2,000; recorded | 2,000; 1,529; 257 | R23, c173dcf |
-| Setup at SS, extracted, 5% OCV | slack at least 0 | +46.9 ps (`emit_ready` into the emit memories) | R23, c173dcf |
-| Hold at SS, TT and FF | slack at least 0 | +7.1 ps | R23, c173dcf |
-| Flat timing with the banks' netlists, func and shift at SS and FF | slack at least 0 | setup +40.5 ps, hold +10.1 ps | R23, c173dcf |
-| Static IR drop per rail, the top's share | 1.9% | VDD 1.63%, VSS 1.85% | R23, c173dcf |
-| Drop of the 1 GHz grade, bank and portrait top times 1000/900, summed | under 3% per rail | VDD 2.32%, VSS 2.59% | R23, c173dcf |
-| Drop of the placed floorplan before routing (own estimate) | recorded | VDD 1.71%, VSS 1.67% | R22, af8bc2f |
-| SLVT share of logic instances | at most 32% | 4.67% | R23, c173dcf |
-| Approved cells only | none off the list | none | R23, c173dcf |
-| Die | 265 x 318 um, at most 84,300 um2, 1.2 times as tall as wide | 265 x 318 um (84,270 um2), 1.200 | R23, c173dcf |
-| Keep-out | the monitor (63.6 x 66.25 um) and 0.2 W x 0.25 H (53.0 x 79.5 um) | 63.6 x 79.5 um from x 201.4, y 238.5 um; both rectangles checked | R23, c173dcf |
-| Banks | MX, port edges north, channels at most 12 um | MX, 10 um | R23, c173dcf |
-| Pins | ingress west by the band, egress east at y 216 to 237.5 um on M4 and M6, register port south in the east column, clock, reset and scan north west of the keep-out | as required | R23, c173dcf |
-| Routing layers | M1-M7, power M8-M9 | as required | R23, c173dcf |
-| Global route of the placed floorplan | no overflow | none (tightest gcell 118%) | R22, af8bc2f |
-| Cells | at most 36,000 synthesized logic cells | 20,970 synthesized, 29,055 placed | R23, c173dcf |
-| Power on the workload, TT, and logic power | at most 209.854 and 10.967 mW | 199.636 and 9.744 mW | R23, c173dcf |
-| Cell area | at most 4,883.3 um2 | 4,132.1 um2 | R23, c173dcf |
-| Sign-off | SIGNOFF PASS | PASS, with `--release` | R23, c173dcf |
+| Target | Limit | Measured, base | Measured, revision | Run, commit |
+|---|---|---|---|---|
+| `clk` period | at most 1.0 ns (1 GHz) | 1.0 ns | 1.0 ns | R24, R25 |
+| Throughput, even keys, random keys, hot set | at least 2,000; recorded | 2,000; 1,529; 257 | 2,000; 1,529; 257 | R24, R25 |
+| Setup at SS, extracted, 5% OCV | slack at least 0 | +29.2 ps (`emit_ready` into an emit memory) | +28.2 ps | R24, R25 |
+| Hold at SS, TT and FF | slack at least 0 | +5.7 ps | +5.7 ps | R24, R25 |
+| Flat timing with the banks' netlists, func and shift at SS and FF | slack at least 0 | setup +31.6 ps, hold +10.1 ps | setup +29.4 ps, hold +8.6 ps | R24, R25 |
+| Static IR drop per rail, the top's share | 1.9% | VDD 1.51%, VSS 1.69% | VDD 1.51%, VSS 1.69% | R24, R25 |
+| Drop of the 1 GHz grade, bank and top times 1000/900, summed | under 3% per rail | VDD 2.20%, VSS 2.41% | the same drops | R24 |
+| SLVT share of logic instances | at most 32% | 4.00% | 4.00% | R24, R25 |
+| Approved cells only | none off the list | none | none | R24, R25 |
+| Spare-cell islands | about 40 on a 25 um grid, under 2% of placed cells, every logic cell of the band, corridor and east column within about 20 um | 43 islands, 559 cells, 1.90%, worst 18.67 um | 4 spares taken, the rest held | R24, R25 |
+| Floorplan check with the islands | passes, and refuses a base with an island taken out | passes; refuses `spare_37` taken out | passes | R24, R25 |
+| Cells added, removed, moved, resized | 0 | - | 0, 0, 0, 0 | R25 |
+| Nets rerouted | at most the 7 that the change names | - | 7 | R25 |
+| Layers changed | none from M5 and V4 up | - | M1 to M4 and V1 to V3 only | R25 |
+| Planted counter faults caught by the bench | both | - | both | R25 |
+| Die, keep-out, banks, pins, routing layers | those of release 3.0 | as in release 3.0 | the base's, frozen | R24, R25 |
+| Cells | at most 36,000 synthesized logic cells | 20,970 synthesized, 29,444 placed | 29,444 placed | R24, R25 |
+| Power on the workload, TT, and logic power | at most 209.854 and 10.967 mW | 199.64 and 9.764 mW | 199.64 and 9.764 mW | R24, R25 |
+| Cell area | at most 4,883.3 um2 | 4,184.1 um2 | 4,184.1 um2 | R24, R25 |
+| Sign-off | SIGNOFF PASS | PASS, with `--release` | PASS, with `--release` | R26, d0a1bca |
+
+The portrait top of release 3.0 is rebuilt from commit c173dcf; its figures
+are in the first comparison table.
 
 The banks came out far below their cell estimate, and the engine places
 about 16,200 cells fewer than the requirements' figure with the landscape
@@ -142,25 +180,38 @@ memory views and are estimates. Sign-off takes the memories at their
 
 Nothing is open against a limit. These points pass but are noted:
 
-- The portrait top's VSS drop, 1.849%, is 0.05 points under the top's
-  1.9% share, at the east emit memory 22 um from the nearest VSS bump
-  column; the second VSS M7 strap in each pitch holds it there (R22).
-- Sign-off's drop check needs routed nets, so the drop before routing is
-  the project's own estimate (`make tall-floorplan-drop`), which read the
-  routed portrait top's VSS drop 0.16 points below sign-off (R22).
+- The landscape tops have no spare cells, so release 3.1's stall counter
+  reaches them only by a change to their base layers; they keep release
+  1.1's counter.
+- The channel between the bank rows of the portrait base has no island, so
+  a change to its cells is out of reach of a metal-only revision. Besides
+  the south banks' port and balancing buffers it holds 3,455 logic cells,
+  494 of them scan flops (R24).
+- The base's setup slack fell from release 3.0's +46.9 to +29.2 ps, on
+  `emit_ready` into an emit memory across an 86 ps hold cell (R24).
+- The flow's own drop estimate of the placed base reads VDD 2.51% and VSS
+  1.87% at register-core flops before the clock tree, above sign-off's
+  routed 1.51% and 1.69%, so it no longer serves as a difference against
+  release 3.0's placed 1.671% (R24).
+- The ECO stage holds every net but the changed ones as special wiring.
+  While a gaining net's wiring is special the router reads its new branch
+  as a dead end, so that check is left to the whole spliced layout, which
+  passes (R25).
+- The bench takes a write's closing edge from its own model of the request
+  timing, which no port shows while the egress holds the streams (R25).
 - The placer put all 192 emit output registers of the portrait top in the
   corridor under the keep-out, but only 24 of the 128 spill output
-  registers; the others stand just west of its entrance (R22).
+  registers in release 3.0 (R22); this was not read again on the base.
 - The rule that no bump stands where its pad covers no M7 strap applies to
   the portrait top. The landscape top's bump list keeps release 2.0's
   bumps, some of whose pads lie over its keep-out, so that its figures stay
   those of release 2.0.
-- The congestion map counts tiles of 5 um with the supply straps left in
-  the capacity; its 14 tiles over 100% straddle the banks' port edges,
-  where the router, counting per gcell, read no overflow (R22).
 - CI does not build the bank's routed views, so neither top is placed
-  there, and the portrait top's floorplan check runs in `make signoff`
-  (on the routed layout) and `make tall-check-fails`, not in CI.
+  there, and the portrait top's floorplan checks run in `make signoff` and
+  `make checks-fails`, not in CI.
+- The congestion map of release 3.0's portrait top (R22) showed 14 tiles
+  of 5 um over 100% at the banks' port edges, where the router read no
+  overflow; the base's map was not drawn again.
 - Setup margins at the landscape tops are small at 1 GHz: +18.2 ps at the
   top and +19.1 ps at the ECO'd top, on `emit_ready` and `spill_ready` into the
   egress queues. The port budgets stay in absolute time, so these paths
@@ -190,7 +241,9 @@ Nothing is open against a limit. These points pass but are noted:
 - No check covers current density in the M7 straps, because the kit gives
   no limit (design review R3-5).
 - Flat timing runs at SS and FF, not at TT.
-- Two mutants survive in the top's draw (29 of 30 and 19 of 20 caught).
+- Two mutants survive in the top's draw (29 of 30 and 19 of 20 caught),
+  and two in the revision's (29 of 30 and 18 of 20, one more proved
+  equivalent; R25).
   Neither changes the ports, by the reasons in `tb/README.rst`, which have
   not been proved. The bank's two survivors of R21 are caught by an extra
   bench for the sweep status (`tests/mutants/`), which sign-off runs outside
@@ -204,19 +257,26 @@ You need the installed tools named in `tools/README.rst` (synthesis, place
 and route, simulation, equivalence) and the `signoff` command, which is the
 project's sign-off. Only SIGNOFF PASS counts as signed off. `build/` holds
 every result and may be a link to a scratch disk. A full rebuild with
-`make release` took 39 minutes 20 seconds on 15 cores (run R23), and the sign-off
+`make release` took 58 minutes 15 seconds on 15 cores (run R26), and the sign-off
 command needs up to 36 GB of memory. Keep about 30 GB of disk free for a
-release: the build folder grows to about 11 GB, and the sign-off command
-copies the project with it once for each planted fault of the ECO'd top
-(R23's first attempt stopped there on a full disk). CI runs `make ci` from a clean clone
-through `.ci/run`, which took 11 minutes 2 seconds at commit 3c4a265.
+release: the build folder grows to about 14 GB, and the sign-off command
+copies the project with it (leaving out its built files over 1 MB) once for
+each planted fault of the ECO'd top and of the portrait revision (R23's first
+attempt stopped there on a full disk). CI runs `make ci` from a clean clone
+through `.ci/run`, which took 18 minutes 23 seconds at commit d0a1bca while a
+release run shared the machine.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks (the test command): the cell list, the bench with coverage and mutants on both levels, on the ECO's patched sources and on the portrait top, the bank through placement, equivalence of its placed netlist with the RTL, early sign-off runs (the portrait top's on its synthesized netlist) and the floorplan and scan targets |
+| `make ci` | The landing checks (the test command): the cell list, the bench with coverage and mutants on both levels, on the ECO's patched sources, on the portrait top and on the sources with both stall-counter patches, the bank through placement, equivalence of its placed netlist with the RTL, early sign-off runs (the tops' on their synthesized netlists) and the floorplan and scan targets |
 | `make release` | `make signoff` with the sign-off command's release bars, then `make handoff` |
-| `make signoff` | Both levels rebuilt to GDS, the ECO applied to the top and the portrait top built, the sign-off command on the bank, the top, the ECO'd top and the portrait top, then the own checks on the final layouts, the worst paths of each, the power breakdown, the drop bound of each top, the phase sweep and the coupling record |
-| `make tall-route tall-gds` | The portrait top to GDS, on the same build's bank |
+| `make signoff` | Both levels rebuilt to GDS, the ECO applied to the top, the portrait base built and its metal-only revision made, the sign-off command on the bank, the top, the ECO'd top, the portrait base and the revision, then the own checks on the final layouts, the worst paths of each, the power breakdown, the drop bound of each top, the phase sweep and the coupling record |
+| `make tall-route tall-gds` | The portrait base, with its spare-cell islands, to GDS, on the same build's bank |
+| `make tall-eco tall-eco-gds` | The metal-only revision on the routed base: the change's nets routed on M2 to M4 with every other wire held, spliced into the base, checked, saved, extracted, timed and streamed |
+| `make tall-eco-checks` | The top's own checks on the revision, with its floorplan check |
+| `make tall-eco-masks` | The masks that the revision changes, from sign-off's frozen check with M1 to M4 and V0 to V3 held |
+| `make tall-check-islands-fails` | The floorplan check refusing the base with one island taken out |
+| `make eco-open-src` | The sources with release 1.1's and release 3.1's stall-counter patches, in `build/eco_open/src/` |
 | `make tall-checks` | The top's own checks on the portrait top, with its routed floorplan check |
 | `make tall-check-fails` | The portrait top's floorplan check refusing a cell in the strip that only the keep-out rule's rectangle covers |
 | `make tall-floorplan-drop` | The static drop of the portrait top's placed floorplan before routing, an own estimate (`DROP_STAGE=final` for the routed layout) |
@@ -248,8 +308,11 @@ cell-list script with its approved and removed lists, the Vt and cell-use
 report of each level and the boundary timing report. The shipping top, with
 the `INGRESS_STALLS` ECO, comes as `kva_top_eco.gds`, `.v` and `.spef`,
 with its own Vt and cell-use report and the ECO's change report. The
-portrait top comes as `kva_top_tall.gds`, `.v`, `.spef`, `.func.sdc` and
-`.shift.sdc`, with its Vt and cell-use report and boundary timing. The integration notes
+portrait base comes as `kva_top_tall.gds`, `.v`, `.spef`, `.func.sdc` and
+`.shift.sdc`, with its Vt and cell-use report and boundary timing, and its
+metal-only revision as `kva_top_tall_eco.gds`, `.v`, `.spef`, `.func.sdc`
+and `.shift.sdc`, with its Vt and cell-use report and the ECO's report
+`eco_spares.rpt`. The integration notes
 describe each file and what you need to place the engine.
 
 ## Documents
