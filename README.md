@@ -263,8 +263,8 @@ release: the build folder grows to about 14 GB, and the sign-off command
 copies the project with it (leaving out its built files over 1 MB) once for
 each planted fault of the ECO'd top and of the portrait revision (R23's first
 attempt stopped there on a full disk). CI runs `make ci` from a clean clone
-through `.ci/run`, which took 18 minutes 23 seconds at commit d0a1bca while a
-release run shared the machine.
+through `.ci/run`, which took 16 minutes 7 seconds at commit 895b8b6 (and 18
+minutes 23 seconds at d0a1bca while a release run shared the machine).
 
 | Command | What it does |
 |---|---|
