@@ -26,12 +26,16 @@ eco-src:
 	rm -f $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory $(ECO_SRC)/applied
 
-# Synthesize the patched top as the top is synthesized
+# Synthesize a patched copy's top as the top is synthesized
+define synth_patched
+mkdir -p $(@D)
+SYNTH_VTS="$(SYNTH_VTS)" SYNTH_EFFORT="$(SYNTH_EFFORT)" BANK_LIB="$(BANK_LIB)" \
+  $(GATESYN) $(1)/tools/synth.tcl kva_top $(@D) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+grep -E '^(synth: |Note: \[FLOW-04[0-6]\])' $(@D)/synth.log
+endef
+
 $(ECO_BUILD)/kva_top/synth.v: $(ECO_SRC)/applied
-	mkdir -p $(@D)
-	SYNTH_VTS="$(SYNTH_VTS)" SYNTH_EFFORT="$(SYNTH_EFFORT)" BANK_LIB="$(BANK_LIB)" \
-	  $(GATESYN) $(ECO_SRC)/tools/synth.tcl kva_top $(@D) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
-	grep -E '^(synth: |Note: \[FLOW-04[0-6]\])' $(@D)/synth.log
+	$(call synth_patched,$(ECO_SRC))
 
 # The bank is not patched, so the ECO build sees the same bank
 $(ECO_BUILD)/kva_bank:
@@ -78,7 +82,4 @@ eco-open-src:
 	$(MAKE) --no-print-directory $(OPEN_SRC)/applied
 
 $(OPEN_BUILD)/kva_top/synth.v: $(OPEN_SRC)/applied
-	mkdir -p $(@D)
-	SYNTH_VTS="$(SYNTH_VTS)" SYNTH_EFFORT="$(SYNTH_EFFORT)" BANK_LIB="$(BANK_LIB)" \
-	  $(GATESYN) $(OPEN_SRC)/tools/synth.tcl kva_top $(@D) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
-	grep -E '^(synth: |Note: \[FLOW-04[0-6]\])' $(@D)/synth.log
+	$(call synth_patched,$(OPEN_SRC))
