@@ -71,7 +71,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True)
     parser.add_argument("--routed", required=True)
-    parser.add_argument("--nets", required=True, help="file of net names, one a line")
+    parser.add_argument("--nets", required=True, help="file of the named nets, each with its kind: new, anew or held")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
