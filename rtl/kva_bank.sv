@@ -1,6 +1,10 @@
 // Bank partition
 
+`ifdef KVA_WIDE_ACCUMULATORS
+module kva_bank_wide (
+`else
 module kva_bank (
+`endif
     input  logic         clk,
     input  logic         rst_n,
     input  logic         pair_valid,
@@ -162,7 +166,11 @@ module kva_bank (
 
     // Instantiate the table memories
     logic [3:0]   accumulator_write;
+`ifdef KVA_WIDE_ACCUMULATORS
+    logic [255:0] accumulator_data;
+`else
     logic [127:0] accumulator_data;
+`endif
     logic [127:0] accumulator_word [4];
     logic         meta_write;
     logic [63:0]  meta_data;
@@ -195,6 +203,24 @@ module kva_bank (
         .read_data  (meta_word)
     );
 
+`ifdef KVA_WIDE_ACCUMULATORS
+    // Keep two ways to a word, the lower way in the low half
+    // The memories have no bit write enable, so each write carries the
+    // partner way's sums from the read.
+    for (genvar pair = 0; pair < 2; pair++) begin : g_accumulator
+        kva_sram_1p #(
+            .WORDS (256),
+            .BITS  (256)
+        ) u_accumulator (
+            .clk        (clk),
+            .enable     (read_enable || accumulator_write[2 * pair] || accumulator_write[2 * pair + 1]),
+            .write      (accumulator_write[2 * pair] || accumulator_write[2 * pair + 1]),
+            .address    (address),
+            .write_data (accumulator_data),
+            .read_data  ({accumulator_word[2 * pair + 1], accumulator_word[2 * pair]})
+        );
+    end
+`else
     for (genvar way = 0; way < 4; way++) begin : g_accumulator
         kva_sram_1p #(
             .WORDS (256),
@@ -208,6 +234,7 @@ module kva_bank (
             .read_data  (accumulator_word[way])
         );
     end
+`endif
 
     // Compare tags
     logic         tag_valid;
@@ -223,6 +250,9 @@ module kva_bank (
     logic [11:0]  tag_count;
     logic [127:0] tag_key_word;
     logic [63:0]  tag_meta_word;
+`ifdef KVA_WIDE_ACCUMULATORS
+    logic [127:0] tag_partner;
+`endif
 
     kva_bank_tag u_tag (
         .clk              (clk),
@@ -249,7 +279,12 @@ module kva_bank (
         .tag_sums         (tag_sums),
         .tag_count        (tag_count),
         .tag_key_word     (tag_key_word),
+`ifdef KVA_WIDE_ACCUMULATORS
+        .tag_meta_word    (tag_meta_word),
+        .tag_partner      (tag_partner)
+`else
         .tag_meta_word    (tag_meta_word)
+`endif
     );
 
     // Add, count and write back
@@ -277,6 +312,9 @@ module kva_bank (
         .tag_count         (tag_count),
         .tag_key_word      (tag_key_word),
         .tag_meta_word     (tag_meta_word),
+`ifdef KVA_WIDE_ACCUMULATORS
+        .tag_partner       (tag_partner),
+`endif
         .stage_valid       (update_valid),
         .stage_set         (update_set),
         .stage_result      (later_result),

@@ -25,7 +25,12 @@ module kva_bank_tag (
     output logic [127:0] tag_sums,
     output logic [11:0]  tag_count,
     output logic [127:0] tag_key_word,
+`ifdef KVA_WIDE_ACCUMULATORS
+    output logic [63:0]  tag_meta_word,
+    output logic [127:0] tag_partner
+`else
     output logic [63:0]  tag_meta_word
+`endif
 );
 
     // Compare the four ways
@@ -97,6 +102,19 @@ module kva_bank_tag (
         end
     end
 
+`ifdef KVA_WIDE_ACCUMULATORS
+    // Select the sums of the chosen way's partner
+    // The partner shares the chosen way's memory word, and its sums go back
+    // unchanged in the other half of the write.
+    logic [1:0]   chosen_way;
+    logic [1:0]   partner_way;
+    logic [127:0] partner;
+
+    assign chosen_way = read_sweep ? read_way : (any_hit ? hit_number : free_number);
+    assign partner_way = chosen_way ^ 2'd1;
+    assign partner = accumulator_word[partner_way];
+`endif
+
     // Register the tag stage
     logic tag_clk;
 
@@ -128,6 +146,9 @@ module kva_bank_tag (
         tag_count <= count;
         tag_key_word <= key_word;
         tag_meta_word <= meta_word;
+`ifdef KVA_WIDE_ACCUMULATORS
+        tag_partner <= partner;
+`endif
     end
 
 endmodule

@@ -18,13 +18,20 @@ module kva_bank_update (
     input  logic [11:0]  tag_count,
     input  logic [127:0] tag_key_word,
     input  logic [63:0]  tag_meta_word,
+`ifdef KVA_WIDE_ACCUMULATORS
+    input  logic [127:0] tag_partner,
+`endif
     output logic [2:0]   stage_valid,
     output logic [7:0]   stage_set [3],
     output logic [3:0]   stage_result,
     output logic         write_slot,
     output logic [7:0]   write_set,
     output logic [3:0]   accumulator_write,
+`ifdef KVA_WIDE_ACCUMULATORS
+    output logic [255:0] accumulator_data,
+`else
     output logic [127:0] accumulator_data,
+`endif
     output logic         meta_write,
     output logic [63:0]  meta_data,
     output logic         key_write,
@@ -114,6 +121,17 @@ module kva_bank_update (
         count_meta_word <= tag_meta_word;
     end
 
+`ifdef KVA_WIDE_ACCUMULATORS
+    // Carry the partner's sums to the write
+    logic [127:0] count_partner;
+    logic [127:0] word_partner;
+    logic [127:0] write_partner;
+
+    always_ff @(posedge count_clk) begin
+        count_partner <= tag_partner;
+    end
+`endif
+
     // Build the write words
     // The whole meta and key words are written back, so the other ways are
     // carried from the read. No other pair can write this set in between.
@@ -189,6 +207,12 @@ module kva_bank_update (
         word_frame <= frame;
     end
 
+`ifdef KVA_WIDE_ACCUMULATORS
+    always_ff @(posedge word_clk) begin
+        word_partner <= count_partner;
+    end
+`endif
+
     // Register the write stage
     logic         write_valid;
     logic         write_accumulator;
@@ -234,6 +258,12 @@ module kva_bank_update (
         write_frame <= word_frame;
     end
 
+`ifdef KVA_WIDE_ACCUMULATORS
+    always_ff @(posedge write_clk) begin
+        write_partner <= word_partner;
+    end
+`endif
+
     // Drive the writes
     logic [127:0] sums;
 
@@ -244,7 +274,12 @@ module kva_bank_update (
     end
 
     assign write_slot = write_valid;
+`ifdef KVA_WIDE_ACCUMULATORS
+    // Put the new sums in the way's half and the partner's in the other
+    assign accumulator_data = write_way[0] ? {sums, write_partner} : {write_partner, sums};
+`else
     assign accumulator_data = sums;
+`endif
     assign meta_write = write_valid && write_meta;
     assign meta_data = write_meta_word;
     assign key_write = write_valid && write_key;

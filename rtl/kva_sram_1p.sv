@@ -31,6 +31,15 @@ module kva_sram_1p #(
             .wd_in   (write_data),
             .rd_out  (read_data)
         );
+    end else if (WORDS == 256 && BITS == 256) begin : g_256x256
+        fakeram7_256x256 u_macro (
+            .clk     (clk),
+            .ce_in   (enable),
+            .we_in   (write),
+            .addr_in (address),
+            .wd_in   (write_data),
+            .rd_out  (read_data)
+        );
     end else begin : g_unsupported
         $error("kva_sram_1p: no macro for %0d words of %0d bits", WORDS, BITS);
     end

@@ -172,7 +172,14 @@ module kva_top #(
     logic [3:0]   bank_idle;
     logic [3:0]   bank_table_empty;
 
-    kva_bank u_bank0 (
+    // Pick the bank partition of the build
+`ifdef KVA_WIDE_ACCUMULATORS
+`define KVA_BANK kva_bank_wide
+`else
+`define KVA_BANK kva_bank
+`endif
+
+    `KVA_BANK u_bank0 (
         .clk          (clk),
         .rst_n        (core_rst_n),
         .pair_valid   (pair_valid[0]),
@@ -194,7 +201,7 @@ module kva_top #(
         .scan_out     (scan_out[3:0])
     );
 
-    kva_bank u_bank1 (
+    `KVA_BANK u_bank1 (
         .clk          (clk),
         .rst_n        (core_rst_n),
         .pair_valid   (pair_valid[1]),
@@ -216,7 +223,7 @@ module kva_top #(
         .scan_out     (scan_out[7:4])
     );
 
-    kva_bank u_bank2 (
+    `KVA_BANK u_bank2 (
         .clk          (clk),
         .rst_n        (core_rst_n),
         .pair_valid   (pair_valid[2]),
@@ -238,7 +245,7 @@ module kva_top #(
         .scan_out     (scan_out[11:8])
     );
 
-    kva_bank u_bank3 (
+    `KVA_BANK u_bank3 (
         .clk          (clk),
         .rst_n        (core_rst_n),
         .pair_valid   (pair_valid[3]),
@@ -259,6 +266,8 @@ module kva_top #(
         .scan_in      (scan_in[15:12]),
         .scan_out     (scan_out[15:12])
     );
+
+`undef KVA_BANK
 
     // Top chains are stitched in layout
     assign scan_out[23:16] = '0;
