@@ -36,6 +36,7 @@ $(PNR_BUILD)/%/1_floorplan.odb: $(SYNTH_BUILD)/%/synth.v flow/lib/floorplan.tcl 
 
 $(PNR_BUILD)/kva_top/1_floorplan.odb: $(PNR_BUILD)/kva_bank/kva_bank.lef $(top_flow_library)
 $(PNR_BUILD)/kva_top/2_place.odb $(PNR_BUILD)/kva_top/3_cts.odb $(PNR_BUILD)/kva_top/final.odb: flow/lib/top_setup.tcl
+$(PNR_BUILD)/kva_bank/1_floorplan.odb: flow/lib/bank_floorplan.tcl
 
 # Placement, stitching and repair
 $(PNR_BUILD)/%/2_place.odb: $(PNR_BUILD)/%/1_floorplan.odb flow/lib/place.tcl $(flow_library)

@@ -19,7 +19,11 @@ proc setting {name default} {
     return $default
 }
 
-# Pick the macros of the level
+# Pick the module, macros and defines of the level
+# The wide-accumulator levels are built from the same sources with one define.
+set top $level
+set defines {}
+set sdc_level $level
 switch -- $level {
     kva_bank {
         set macros {fakeram_256x128 fakeram_256x64}
@@ -28,6 +32,19 @@ switch -- $level {
     kva_top {
         set macros {fakeregfile_128x64 fakeregfile_64x64}
         set boxes {kva_bank}
+    }
+    kva_bank_wide {
+        set macros {fakeram_256x128 fakeram_256x64 fakeram7_256x256}
+        set boxes {}
+        set defines {KVA_WIDE_ACCUMULATORS}
+        set sdc_level kva_bank
+    }
+    kva_top_wide {
+        set macros {fakeregfile_128x64 fakeregfile_64x64}
+        set boxes {kva_bank_wide}
+        set defines {KVA_WIDE_ACCUMULATORS}
+        set top kva_top
+        set sdc_level kva_top
     }
     default {
         puts stderr "synth: unknown level $level"
@@ -57,9 +74,9 @@ foreach macro $macros {
 
 # Read the bank's timing model once it exists
 set bank_liberty [setting BANK_LIB ""]
-if {$level eq "kva_top" && $bank_liberty ne ""} {
+if {[llength $boxes] && $bank_liberty ne ""} {
     read_liberty $bank_liberty
-    puts "synth: kva_bank timed by $bank_liberty"
+    puts "synth: [lindex $boxes 0] timed by $bank_liberty"
 }
 
 # Give the wires of the process
@@ -87,7 +104,7 @@ if {![dict size $approved]} {
 set barred {}
 foreach cell [get_lib_cells *] {
     set name [get_name $cell]
-    if {![dict exists $approved $name] && $name ni $macros && $name ne "kva_bank"} {
+    if {![dict exists $approved $name] && $name ni $macros && $name ni $boxes} {
         lappend barred $name
     }
 }
@@ -107,14 +124,17 @@ set_design_rules -same_polarity
 
 # Read the RTL
 set sources [lsort [glob -directory [file join $root rtl] *.sv]]
-if {[llength $boxes]} {
-    read_rtl -top $level -blackbox kva_bank $sources
-} else {
-    read_rtl -top $level $sources
+set options {}
+foreach define $defines {
+    lappend options -define $define
 }
+foreach box $boxes {
+    lappend options -blackbox $box
+}
+read_rtl -top $top {*}$options $sources
 
 # Read the functional constraints
-read_sdc -read_dir /opt/signoff [file join $root constraints $level.func.sdc]
+read_sdc -read_dir /opt/signoff [file join $root constraints $sdc_level.func.sdc]
 
 # Count port delays from the registers' clock edge.
 # The constraints name a reference pin once the tree is built, so a zero
