@@ -8,6 +8,7 @@ include tools/flow.mk
 include tools/equiv.mk
 include tools/eco.mk
 include tools/tall.mk
+include tools/wide.mk
 
 .PHONY: place lists lists-check
 

@@ -76,6 +76,8 @@ def main():
     parser.add_argument("--tile", type=float, default=5.0)
     parser.add_argument("--output", required=True)
     parser.add_argument("--scale", type=int, default=8)
+    parser.add_argument("--channels", action="store_true",
+                        help="also report each channel between macros that stand side by side")
     args = parser.parse_args()
 
     macros = read_lef_macros(args.lef)
@@ -141,6 +143,31 @@ def main():
               f"y {index_d[0] * tile:.0f} um, {int((share[direction] > 0.8).sum())} tiles over 80%")
     print(f"CONGESTION MAP: worst tile {100 * worst.max():.0f}% at x {index[1] * tile:.0f} y {index[0] * tile:.0f} um, "
           f"{over} tiles over 100%")
+
+    # Channels: the gap between two macros side by side, up to 20 um wide, over the height they share
+    if args.channels:
+        boxes = sorted(box for _, box, master in blocked if master != "blockage")
+        found = 0
+        for west in boxes:
+            for east in boxes:
+                gap = east[0] - west[2]
+                low, high = max(west[1], east[1]), min(west[3], east[3])
+                if not 1.0 <= gap <= 20.0 or high - low < 10.0:
+                    continue
+                if any(other[0] < east[0] and other[2] > west[2] and other[1] < high and other[3] > low
+                       for other in boxes if other not in (west, east)):
+                    continue
+                inside = [(row, column) for row in range(rows) for column in range(columns)
+                          if west[2] <= (column + 0.5) * tile <= east[0] and low <= (row + 0.5) * tile <= high]
+                if not inside:
+                    fail(f"the channel x {west[2]:.2f} to {east[0]:.2f} um holds no tile centre; use a smaller --tile")
+                for direction, name in (("H", "horizontal"), ("V", "vertical")):
+                    values = numpy.array([share[direction][cell] for cell in inside])
+                    print(f"channel x {west[2]:.2f} to {east[0]:.2f} um ({gap:.2f} um wide), y {low:.1f} to {high:.1f}: "
+                          f"{name} worst {100 * values.max():.0f}%, mean {100 * values.mean():.0f}% over {len(inside)} tiles")
+                found += 1
+        if not found:
+            fail("no channel between macros side by side")
 
     # Picture: blue at 0%, green at 50%, yellow at 80%, red at 100% and over; macros outlined in grey
     stops = [(0.0, (20, 20, 120)), (0.5, (30, 160, 60)), (0.8, (230, 220, 40)), (1.0, (220, 30, 30))]

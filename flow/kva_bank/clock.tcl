@@ -8,10 +8,10 @@ set hold_margin 10
 set scan_input_clock ""
 
 proc build_clock_trees {} {
-  global clock_buffers clock_root_buffer
+  global clock_buffers clock_root_buffer memory_masters
 
   # Take the memories off the macro tree
-  set memory_clock_pins [detach_clock_pins {fakeram_256x128 fakeram_256x64} {clk}]
+  set memory_clock_pins [detach_clock_pins $memory_masters {clk}]
 
   # Build the clk tree with bounded skew
   clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew 25 -max_slew 50

@@ -1,112 +1,13 @@
 # Bank floorplan
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+# Set the memories as three facing pairs, west to east, with the gap after each
+# Key and meta form the middle pair, so the tag compare sits by their channel.
+set memory_row [list \
+  [list fakeram_256x128 {g_accumulator\[0\]\.} MY $channel_width] \
+  [list fakeram_256x128 {g_accumulator\[1\]\.} R0 0] \
+  [list fakeram_256x128 {(^|\.)u_key\.} MY $channel_width] \
+  [list fakeram_256x64 {(^|\.)u_meta\.} R0 0] \
+  [list fakeram_256x128 {g_accumulator\[2\]\.} MY $channel_width] \
+  [list fakeram_256x128 {g_accumulator\[3\]\.} R0 0]]
 
-# Find the memories by master and instance path
-proc find_macro {master_name pattern} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [string map {\\ ""} [$inst getName]]
-    if {[[$inst getMaster] getName] eq $master_name && [regexp $pattern $name]} {
-      lappend found $inst
-    }
-  }
-  if {[llength $found] != 1} {
-    flow_fail "expected one $master_name matching $pattern, found [llength $found]"
-  }
-  return [lindex $found 0]
-}
-
-set key [find_macro fakeram_256x128 {(^|\.)u_key\.}]
-set meta [find_macro fakeram_256x64 {(^|\.)u_meta\.}]
-foreach way {0 1 2 3} {
-  set accumulator($way) [find_macro fakeram_256x128 "g_accumulator\\\[$way\\\]\\."]
-}
-
-# Size the outline from the macro row and the south band
-set macro_width [expr {double([[$key getMaster] getWidth]) / $dbu}]
-set macro_height [expr {double([[$key getMaster] getHeight]) / $dbu}]
-set site_width 0.054
-set row_height 0.27
-set core_width [expr {6 * $macro_width + 3 * $channel_width}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil(($macro_height + $band_height) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
-puts [format "Bank outline: %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
-
-# Make tracks and set routing layers
-source [file join $platform_dir openRoad make_tracks.tcl]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-
-# Place the memories as facing pairs along the north edge
-# The left memory of each pair is mirrored so that both pin edges face the channel.
-# place_macro puts the pins on the routing tracks, which the router needs to reach them.
-set macro_top [expr {$core_margin + $core_height}]
-set pair_order [list $accumulator(0) $accumulator(1) $key $meta $accumulator(2) $accumulator(3)]
-set macro_orient {}
-set x $core_margin
-foreach {left right} $pair_order {
-  foreach inst [list $left $right] orient {MY R0} {
-    set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-    place_macro -macro_name [$inst getName] -location [list $x [expr {$macro_top - $height}]] -orientation $orient
-    $inst setPlacementStatus FIRM
-    dict set macro_orient [$inst getName] $orient
-    set x [expr {$x + $macro_width + ($orient eq "MY" ? $channel_width : 0)}]
-  }
-}
-
-# Cut rows at the macros and insert taps
-set macro_halo 1.08
-tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -distance 20 -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# Place the ports along the south edge in data-flow order
-proc bus_bits {name width} {
-  set bits {}
-  for {set bit 0} {$bit < $width} {incr bit} {
-    lappend bits "$name\[$bit\]"
-  }
-  return $bits
-}
-
-proc place_south_pins {ports layer from to} {
-  set step [expr {($to - $from) / [llength $ports]}]
-  set position [expr {$from + $step / 2}]
-  foreach port $ports {
-    place_pin -pin_name $port -layer $layer -location [list $position 0] -force_to_die_boundary
-    set position [expr {$position + $step}]
-  }
-}
-
-set south_ports [concat \
-  pair_valid [bus_bits pair_data 128] [bus_bits pair_set 8] [bus_bits pair_workers 12] pair_credit \
-  result_valid result_emit [bus_bits result_data 186] result_credit \
-  sweep_valid [bus_bits sweep_job 4] [bus_bits sweep_workers 12] idle table_empty \
-  clk rst_n \
-  scan_en [bus_bits scan_in 4] [bus_bits scan_out 4]]
-set pin_margin 2.0
-place_south_pins $south_ports M5 $pin_margin [expr {$die_width - $pin_margin}]
-
-# Build the power grid
-# Straps of M5 cross the memories, which block only M1 to M4, and pick up their M4 supply pins.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
-add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.0
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeram_256x64} \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -voltage_domains CORE
-add_pdn_connect -grid memories -layers {M4 M5}
-pdngen
+source [file join $project_dir flow lib bank_floorplan.tcl]

@@ -8,6 +8,7 @@ set sram_libs [list \
   [file join $platform_dir lib NLDM fakeram_256x128.lib] \
   [file join $platform_dir lib NLDM fakeram_256x64.lib]]
 set macro_libs [dict create ss $sram_libs tt $sram_libs ff $sram_libs]
+set memory_masters {fakeram_256x128 fakeram_256x64}
 
 # Constraints by mode
 set sdc_func [file join $project_dir constraints kva_bank.func.sdc]
