@@ -218,7 +218,7 @@ checks:
 checks-fails:
 	$(MAKE) -k scan-sim-fails xcheck-fails xcheck-netlist-fails cell-report-fails bank-targets-fails flat-timing-fails boundary-timing-fails \
 	  pnr-check-final-fails worst-paths-fails power-breakdown-fails phase-sweep-fails drop-bound-fails coupling-report-fails path-groups-fails \
-	  tall-check-fails tall-check-islands-fails
+	  tall-check-fails tall-check-islands-fails splice-fails
 
 # Own checks of the top on the ECO'd layout
 .PHONY: eco-checks
@@ -447,6 +447,30 @@ coupling-report-fails:
 	$(call coupling_case_run,no_cap,^COUPLING FAIL: net .* on the worst paths has no \*CAP section,a net on the worst paths without a *CAP section)
 	$(call coupling_case_run,no_coupling,^COUPLING FAIL: .*SS.spef holds no coupling capacitance,parasitics without coupling)
 	$(call coupling_case_run,truncated,^COUPLING FAIL: .*SS.spef line [0-9]* can't be parsed,a truncated parasitics file)
+
+# The DEF splice must take a small ECO of the same shape, and refuse a net that the ECO's routing lacks and a
+# new net that the start already has
+splice_cases = $(CHECKS_BUILD)/cases/splice
+splice_run = python3 flow/lib/def_splice.py --start tests/cases/splice_start.def --routed tests/cases/splice_routed.def \
+	--nets tests/cases/splice_nets_$(1).txt --output $(splice_cases)/$(1).def > $(splice_cases)/$(1).log; \
+	status=$$?; cat $(splice_cases)/$(1).log
+splice_case = $(call splice_run,$(1)); \
+	if test $$status -ne 0 && grep -q "$(2)" $(splice_cases)/$(1).log; \
+	then echo "PASS: the splice refused $(3)"; \
+	else echo "FAIL: the splice did not refuse $(3)"; exit 1; fi
+
+.PHONY: splice-fails
+splice-fails:
+	rm -rf $(splice_cases)
+	mkdir -p $(splice_cases)
+	$(call splice_run,good); \
+	if test $$status -eq 0 && grep -q '^Spliced 3 nets (1 new) and 1 via definitions' $(splice_cases)/good.log \
+	  && grep -q '^NETS 4 ;' $(splice_cases)/good.def && grep -q '^VIAS 2 ;' $(splice_cases)/good.def \
+	  && grep -q '^ *- n_spare ( u_spare Y ) ( u_buf A )' $(splice_cases)/good.def; \
+	then echo "PASS: the splice took a good ECO of the same shape"; \
+	else echo "FAIL: the splice did not take the good ECO"; exit 1; fi
+	$(call splice_case,unknown,^SPLICE FAIL: net n_fix is not a routed net of tests/cases/splice_routed.def$$,a net that the ECO's routing lacks)
+	$(call splice_case,new_in_start,^SPLICE FAIL: net n_and is new$(comma) but is in tests/cases/splice_start.def$$,a new net that the start has)
 
 # Rebuild both levels to GDS, the ECO'd top, the portrait top and its metal-only revision, sign each off in turn,
 # then run the own checks and records
