@@ -11,7 +11,8 @@ equiv_run = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) \
 equiv: equiv-kva_bank equiv-kva_top
 
 # Prove one placed level, with kva_bank a black box in the top
-equiv-kva_bank equiv-kva_top: equiv-%: $(PNR_BUILD)/%/2_place.odb $(RTL_SOURCES) tools/equiv.tcl
+.PHONY: equiv-kva_bank_wide
+equiv-kva_bank equiv-kva_top equiv-kva_bank_wide: equiv-%: $(PNR_BUILD)/%/2_place.odb $(RTL_SOURCES) tools/equiv.tcl
 	$(call equiv_run,$*,$(PNR_BUILD)/$*/2_place.v,$*)
 
 # The check must find a difference in a bank with one XOR turned into an XNOR

@@ -42,7 +42,15 @@ proc quoted {items} {
 }
 
 # Pick the settings of the level
+set defines {}
 switch -- $level {
+    kva_bank_wide {
+        set macros {fakeram_256x128 fakeram_256x64 fakeram7_256x256}
+        set boxes {}
+        set clocks {clk}
+        set defines {KVA_WIDE_ACCUMULATORS}
+        set job_mode [join {{mode: replace} {golden_x: free}} \n]
+    }
     kva_bank {
         set macros {fakeram_256x128 fakeram_256x64}
         set boxes {}
@@ -102,6 +110,9 @@ foreach library $libraries {
 }
 foreach box $boxes {
     lappend reference_command --blackbox $box
+}
+foreach define $defines {
+    lappend reference_command -D $define
 }
 lappend reference_command {*}[lsort [glob -directory [file join $root rtl] *.sv]]
 if {[catch {exec {*}$reference_command > reference.log 2>@1} message]} {

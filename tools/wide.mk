@@ -45,3 +45,62 @@ $(PNR_BUILD)/kva_bank_wide/kva_bank_wide.lef: $(PNR_BUILD)/kva_bank_wide/final.o
 	VIEW_CORNER=ff $(call pnr_run,kva_bank_wide,views,_ff)
 	VIEW_CORNER=tt $(call pnr_run,kva_bank_wide,views,_tt)
 	VIEW_CORNER=ss $(call pnr_run,kva_bank_wide,views,_ss)
+
+# Layout of the top on the same build's wide banks, with the portrait top's flow files
+wide_run = DESIGN=kva_top FLOW_LEVEL=kva_top_wide PNR_BUILD_DIR=$(WIDE_DIR) NETLIST=$(WIDE_DIR)/synth.v \
+	PNR_SETTINGS=$(PNR_SETTINGS) $(PLACE_TOOL) -threads $(PNR_THREADS) -log $(WIDE_DIR)/$(1)$(2).log -exit flow/lib/$(1).tcl
+
+wide_flow_library := $(tall_flow_library) flow/kva_top_wide/setup.tcl
+image_lefs_kva_top_wide := $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef \
+	$(PNR_BUILD)/kva_bank_wide/kva_bank_wide.lef
+
+.PHONY: wide-place wide-cts wide-route wide-gds
+.PRECIOUS: $(WIDE_DIR)/1_floorplan.odb $(WIDE_DIR)/2_place.odb $(WIDE_DIR)/3_cts.odb $(WIDE_DIR)/final.odb
+wide-place: $(WIDE_DIR)/2_place.odb
+wide-cts: $(WIDE_DIR)/3_cts.odb
+wide-route: $(WIDE_DIR)/final.odb
+wide-gds: $(WIDE_DIR)/final.gds
+
+$(WIDE_BUILD)/kva_bank_wide:
+	mkdir -p $(WIDE_BUILD)
+	ln -sfn ../kva_bank_wide $@
+
+$(WIDE_DIR)/1_floorplan.odb: $(WIDE_DIR)/synth.v $(PNR_BUILD)/kva_bank_wide/kva_bank_wide.lef flow/lib/floorplan.tcl \
+  flow/lib/top_floorplan.tcl flow/kva_top_tall/floorplan.tcl flow/kva_top_wide/floorplan.tcl $(wide_flow_library) \
+  | $(WIDE_BUILD)/kva_bank_wide
+	$(call wide_run,floorplan)
+
+$(WIDE_DIR)/2_place.odb: $(WIDE_DIR)/1_floorplan.odb flow/lib/place.tcl flow/lib/spares.tcl $(wide_flow_library)
+	$(call wide_run,place)
+
+$(WIDE_DIR)/3_cts.odb: $(WIDE_DIR)/2_place.odb flow/lib/cts.tcl flow/lib/clocks.tcl flow/lib/ports.tcl \
+  flow/kva_top_tall/clock.tcl flow/kva_top_wide/clock.tcl $(wide_flow_library)
+	$(call wide_run,cts)
+
+$(WIDE_DIR)/final.odb: $(WIDE_DIR)/3_cts.odb flow/lib/route.tcl flow/lib/clocks.tcl flow/lib/ports.tcl \
+  flow/kva_top_tall/clock.tcl flow/kva_top_wide/clock.tcl $(wide_flow_library)
+	$(call wide_run,route)
+
+$(WIDE_DIR)/spef.done: $(WIDE_DIR)/final.odb flow/lib/spef.tcl
+	$(call wide_run,spef)
+	touch $@
+
+$(WIDE_DIR)/final.gds: $(WIDE_DIR)/final.odb $(PNR_BUILD)/kva_bank_wide/final.gds flow/lib/stream.py
+	$(STREAM_TOOL) -b -zz -r flow/lib/stream.py -rd design=kva_top -rd def=$(WIDE_DIR)/final.def \
+	  -rd lefs="$(image_lefs_kva_top_wide)" -rd gds="$(PNR_BUILD)/kva_bank_wide/final.gds" -rd out=$@ > $(WIDE_DIR)/stream.log 2>&1 \
+	  || { tail -20 $(WIDE_DIR)/stream.log; exit 1; }
+	tail -3 $(WIDE_DIR)/stream.log
+
+# Congestion map of the top's global route from the clock-tree stage, with the channels between banks
+.PHONY: wide-congestion-map
+wide-congestion-map: $(WIDE_DIR)/3_cts.odb flow/lib/guides.tcl scripts/congestion_map.py
+	DESIGN=kva_top FLOW_LEVEL=kva_top_wide PNR_BUILD_DIR=$(WIDE_DIR) PNR_SETTINGS=$(PNR_SETTINGS) \
+	$(PLACE_TOOL) -threads $(PNR_THREADS) -log $(WIDE_DIR)/guides.log -exit flow/lib/guides.tcl > /dev/null 2>&1; \
+	status=$$?; grep -E '^(Global route|GUIDES|FLOW FAIL)' $(WIDE_DIR)/guides.log; test $$status -eq 0
+	python3 scripts/congestion_map.py --guides $(WIDE_DIR)/3_cts.guides --def $(WIDE_DIR)/3_cts.def \
+	  --lef $(image_lefs_kva_top_wide) --output $(WIDE_DIR)/congestion_map.png --channels
+
+# Layout pictures
+$(WIDE_DIR)/%.png: $(WIDE_DIR)/%.odb flow/lib/image.tcl
+	QT_QPA_PLATFORM=offscreen DESIGN=kva_top PNR_BUILD_DIR=$(WIDE_DIR) IMAGE_STAGE=$* IMAGE_RESOLUTION=0.25 \
+	IMAGE_LEFS="$(image_lefs_kva_top_wide)" $(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/lib/image.tcl
