@@ -76,6 +76,8 @@ def main():
     parser.add_argument("--tile", type=float, default=5.0)
     parser.add_argument("--output", required=True)
     parser.add_argument("--scale", type=int, default=8)
+    parser.add_argument("--region", action="append", default=[], metavar="NAME:X0,Y0,X1,Y1",
+                        help="also report a named rectangle of the die, in um")
     parser.add_argument("--channels", action="store_true",
                         help="also report each channel between macros that stand side by side")
     args = parser.parse_args()
@@ -168,6 +170,22 @@ def main():
                 found += 1
         if not found:
             fail("no channel between macros side by side")
+
+    # Named regions: the tiles whose centre lies inside
+    for region in args.region:
+        match = re.fullmatch(r"(\w+):(-?[0-9.]+),(-?[0-9.]+),(-?[0-9.]+),(-?[0-9.]+)", region)
+        if not match:
+            fail(f"can't read the region '{region}'")
+        name = match.group(1)
+        x0, y0, x1, y1 = (float(v) for v in match.groups()[1:])
+        inside = [(row, column) for row in range(rows) for column in range(columns)
+                  if x0 <= (column + 0.5) * tile <= x1 and y0 <= (row + 0.5) * tile <= y1]
+        if not inside:
+            fail(f"region {name} holds no tile centre; use a smaller --tile")
+        for direction, label in (("H", "horizontal"), ("V", "vertical")):
+            values = numpy.array([share[direction][cell] for cell in inside])
+            print(f"region {name} x {x0:.2f} to {x1:.2f}, y {y0:.2f} to {y1:.2f} um: {label} worst "
+                  f"{100 * values.max():.0f}%, mean {100 * values.mean():.0f}% over {len(inside)} tiles")
 
     # Picture: blue at 0%, green at 50%, yellow at 80%, red at 100% and over; macros outlined in grey
     stops = [(0.0, (20, 20, 120)), (0.5, (30, 160, 60)), (0.8, (230, 220, 40)), (1.0, (220, 30, 30))]

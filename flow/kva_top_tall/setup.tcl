@@ -41,13 +41,13 @@ set spare_cells {
 # The channels between the banks have none: the one between the bank rows holds only port and
 # balancing buffers under the layout's tightest routing.
 proc spare_regions {} {
-  global die_width die_height monitor_size keep_out_rule
+  global die_width die_height monitor_size keep_out_rule bank_cell spare_row_channel
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set boxes {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "kva_bank"} {
+    if {[[$inst getMaster] getName] eq $bank_cell} {
       set box [$inst getBBox]
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
@@ -60,10 +60,19 @@ proc spare_regions {} {
   set core_y0 [expr {[$core yMin] / double($dbu)}]
   set core_x1 [expr {[$core xMax] / double($dbu)}]
   set core_y1 [expr {[$core yMax] / double($dbu)}]
-  return [list \
+  set regions [list \
     [list band $core_x0 $array_north $keep_out_x $core_y1] \
     [list corridor $keep_out_x $array_north $core_x1 $keep_out_y] \
     [list east $array_east $core_y0 $core_x1 $array_north]]
+
+  # Add the channel between the bank rows where a level asks for it
+  if {[info exists spare_row_channel] && $spare_row_channel} {
+    set array_west [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] / double($dbu)}]
+    set south_top [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 3}]] / double($dbu)}]
+    set north_bottom [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 1}]] / double($dbu)}]
+    lappend regions [list rows $array_west $south_top $array_east $north_bottom]
+  }
+  return $regions
 }
 
 # End no scan chain on a spare flop, whose output would meet the scan port with no buffer

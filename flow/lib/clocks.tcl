@@ -240,8 +240,8 @@ proc build_top_clock_trees {} {
 
 # Read the mean register clock arrival that the bank's views give for a corner
 proc bank_latency {corner} {
-  global bank_dir
-  set path [file join $bank_dir kva_bank_$corner.latency]
+  global bank_dir bank_cell
+  set path [file join $bank_dir ${bank_cell}_$corner.latency]
   if {![file readable $path]} {
     flow_fail "the bank's clock latency $path can't be read"
   }

@@ -15,7 +15,7 @@ extra_gds = globals().get("gds", "").split()
 out_file = globals()["out"]
 
 # Memories have no layout, so they stay empty cells and sign-off takes them as black boxes
-empty_allowed = re.compile(r"^fake(ram|regfile)_")
+empty_allowed = re.compile(r"^fake(ram7?|regfile)_")
 
 
 def fail(message):

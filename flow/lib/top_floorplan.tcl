@@ -23,8 +23,8 @@ proc find_macros {master_name pattern} {
 
 # Find the four banks and the five queue memories, or stop
 proc find_top_macros {} {
-  global banks spill_memories emit_memories
-  set banks [find_macros kva_bank {^u_bank[0-3]$}]
+  global banks spill_memories emit_memories bank_cell
+  set banks [find_macros $bank_cell {^u_bank[0-3]$}]
   set spill_memories [find_macros fakeregfile_128x64 {u_spill_queue\.}]
   set emit_memories [find_macros fakeregfile_64x64 {u_emit_queue\.}]
   if {[llength $banks] != 4 || [llength $spill_memories] != 2 || [llength $emit_memories] != 3} {
@@ -149,6 +149,7 @@ set scan_ports [concat scan_en [bus_bits scan_in 24] [bus_bits scan_out 24]]
 # M8 and M9 carry the supply. M7 straps cross the banks and drop onto their M6 supply pins.
 # Each M7 pitch has one VSS strap and two VDD straps; extra_vss_m7 adds a second VSS strap in each pitch.
 proc build_top_grid {macro_halo {extra_vss_m7 0} {dense_memories {}}} {
+  global bank_cell
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
@@ -174,7 +175,7 @@ proc build_top_grid {macro_halo {extra_vss_m7 0} {dense_memories {}}} {
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-  define_pdn_grid -name banks -macro -cells kva_bank -halo {0 0 0 0} -voltage_domains CORE
+  define_pdn_grid -name banks -macro -cells $bank_cell -halo {0 0 0 0} -voltage_domains CORE
   add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
   # Give the named memories M5 straps of both rails at twice the core's density
   # Over the portrait top's emit memories the core's two straps of each rail fed a memory through too

@@ -1,18 +1,22 @@
 # Settings of both top levels
 
 # Macro views, the bank's from its placed layout
-set bank_dir [file join [file dirname $build_dir] kva_bank]
+# A derivative top names its bank's cell before this file is read.
+if {![info exists bank_cell]} {
+  set bank_cell kva_bank
+}
+set bank_dir [file join [file dirname $build_dir] $bank_cell]
 set macro_lefs [list \
   [file join $platform_dir lef fakeregfile_128x64.lef] \
   [file join $platform_dir lef fakeregfile_64x64.lef] \
-  [file join $bank_dir kva_bank.lef]]
+  [file join $bank_dir $bank_cell.lef]]
 set regfile_libs [list \
   [file join $platform_dir lib NLDM fakeregfile_128x64.lib] \
   [file join $platform_dir lib NLDM fakeregfile_64x64.lib]]
 set macro_libs [dict create \
-  ss [concat $regfile_libs [list [file join $bank_dir kva_bank_ss.lib]]] \
-  tt [concat $regfile_libs [list [file join $bank_dir kva_bank_tt.lib]]] \
-  ff [concat $regfile_libs [list [file join $bank_dir kva_bank_ff.lib]]]]
+  ss [concat $regfile_libs [list [file join $bank_dir ${bank_cell}_ss.lib]]] \
+  tt [concat $regfile_libs [list [file join $bank_dir ${bank_cell}_tt.lib]]] \
+  ff [concat $regfile_libs [list [file join $bank_dir ${bank_cell}_ff.lib]]]]
 
 # Constraints by mode
 set sdc_func [file join $project_dir constraints kva_top.func.sdc]

@@ -1,0 +1,11 @@
+# Wide-accumulator portrait top settings: those of the portrait top, on kva_bank_wide
+
+set bank_cell kva_bank_wide
+source [file join $project_dir flow kva_top_tall setup.tcl]
+
+# Egress pins on the east edge, from just above the taller bank array to the keep-out
+# The array ends at y 223.06 um, so the span holds 162 pins a layer at 87 nm.
+set egress_pin_span {223.5 237.5}
+
+# Islands also in the channel between the bank rows
+set spare_row_channel 1
