@@ -10,8 +10,8 @@ def = "build/kva_bank_wide/final.def"
 gds = "build/kva_bank_wide/final.gds"
 
 # Speed and power of the released bank
-# Cell area and logic power are the released bank's goals times 1.1246, the ratio of synthesized
-# standard-cell area at the first synthesis (1,910.90 um2 against 1,699.26 um2).
+# Cell area and logic power are the released bank's goals times 1.12455, the ratio of synthesized
+# standard-cell area at the first synthesis (1,910.90 um2 against 1,699.26 um2), rounded down.
 # Logic power is the level's own: the total less its memories.
 [[goal]]
 figure = "period_ns"
@@ -24,11 +24,16 @@ max = 40.7149  # the released bank's goal
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
-max = 5.3478  # 4.7554 x 1.1246
+max = 5.3476  # 4.7554 x 1.12455
 
 [[goal]]
 figure = "cell_area_um2"
-max = 2638.8  # 2346.48 x 1.1246
+max = 2638.7  # 2346.48 x 1.12455
+
+# Outline at the derivative's RTL freeze: 53.0% utilization at placement, 120.53 by 105.03 um
+[[goal]]
+figure = "die_area_um2"
+max = 12660  # R29: 12,659 um2
 
 # Crossing and reset runs at the clk period and at the other 0.5% step.
 # At four clk cycles per reg_clk cycle every reg_clk edge of a run at 1.000 ns

@@ -18,7 +18,7 @@ set band_height 18.7
 set key_channel 10.2
 set meta_channel 8.18
 
-# Spare-cell islands, about every 25 um over the band and in both memory channels
+# Spare-cell islands, about every 25 um over the band, in both memory channels and under the meta memory
 set spare_pitch 25.0
 set spare_cells {
   {inv INVx2_ASAP7_75t_R} {nand2 NAND2xp5_ASAP7_75t_R} {nor2 NOR2xp33_ASAP7_75t_R}
@@ -27,7 +27,7 @@ set spare_cells {
   {buf BUFx4_ASAP7_75t_R} {flop0 SDFHx1_ASAP7_75t_R} {flop1 SDFHx1_ASAP7_75t_R} {tielo TIELOx1_ASAP7_75t_R}
 }
 
-# Find the band and the two channels from the placed memories
+# Find the band, the two channels and the space under the meta memory from the placed memories
 # A channel runs from the pin edge of its mirrored memory to the pin edge of the memory east of it.
 proc spare_regions {} {
   set block [ord::get_db_block]
@@ -52,6 +52,17 @@ proc spare_regions {} {
     if {[lindex $west 4] eq "MY" && [lindex $east 4] eq "R0"} {
       lappend regions [list channel$number [expr {[lindex $west 2] / double($dbu)}] $memory_bottom \
         [expr {[lindex $east 0] / double($dbu)}] $core_y1]
+      incr number
+    }
+  }
+
+  # Add the space under a memory shorter than the row, which the band and the channels do not reach
+  set number 0
+  foreach memory $memories {
+    set bottom [expr {[lindex $memory 1] / double($dbu)}]
+    if {$bottom > $memory_bottom + 1.0} {
+      lappend regions [list under$number [expr {[lindex $memory 0] / double($dbu)}] $memory_bottom \
+        [expr {[lindex $memory 2] / double($dbu)}] $bottom]
       incr number
     }
   }

@@ -9,3 +9,7 @@ set egress_pin_span {223.5 237.5}
 
 # Islands also in the channel between the bank rows
 set spare_row_channel 1
+
+# Make the islands after the timing-driven placement, so that each takes the clock of the flops that
+# stay around it
+set spares_after_timing_placement 1

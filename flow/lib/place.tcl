@@ -15,6 +15,14 @@ set_analysis_conditions
 # Place once to stitch the chains by location
 global_placement -density $place_density
 
+# Place for timing before the islands where the level asks for it
+# The timing-driven placement moved the register port's flops by up to 100 um on the portrait top, so
+# islands made before it took the clock of flops that then left.
+set late_spares [expr {[info exists spares_after_timing_placement] && $spares_after_timing_placement}]
+if {$late_spares} {
+  global_placement -skip_initial_place -timing_driven -density $place_density
+}
+
 # Make the level's spare-cell islands, so that their flops join the chains
 if {[info exists spare_cells]} {
   source [file join $flow_dir spares.tcl]
@@ -24,7 +32,9 @@ stitch_scan_chains $scan_chain_ports $scan_avoid_last
 check_constraints stitched 1
 
 # Place for timing
-global_placement -skip_initial_place -timing_driven -density $place_density
+if {!$late_spares} {
+  global_placement -skip_initial_place -timing_driven -density $place_density
+}
 
 # Repair slew and load, scan enable included
 # The functional mode holds the scan enable at 0, which would leave its net unbuffered.
