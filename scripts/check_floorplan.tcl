@@ -3,12 +3,14 @@
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
 set design $::env(DESIGN)
-# The level names the flow files and the floorplan's targets; the portrait top is module kva_top
+# The level names the flow files and the floorplan's targets; both portrait tops are module kva_top
 set level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : $design}]
-if {[lsearch -exact {kva_bank kva_top kva_top_tall} $level] < 0} {
+if {[lsearch -exact {kva_bank kva_bank_wide kva_top kva_top_tall kva_top_wide} $level] < 0} {
   puts "FLOORPLAN CHECK FAIL: unknown level $level"
   exit 1
 }
+set portrait [expr {$level in {kva_top_tall kva_top_wide}}]
+set bank_master [expr {$level eq "kva_top_wide" ? "kva_bank_wide" : "kva_bank"}]
 set build_dir [file normalize $::env(PNR_BUILD_DIR)]
 set misses {}
 
@@ -95,7 +97,7 @@ puts [format "Utilization: %.1f%% (%.0f um2 of cells and taps over %.0f um2 of c
 set check_stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "2_place"}]
 if {$check_stage ne "2_place"} {
   puts "Utilization target not judged at stage $check_stage, because it holds at placement"
-} elseif {$design eq "kva_bank" && ($utilization > 60.0 || $utilization < 45.0)} {
+} elseif {$level in {kva_bank kva_bank_wide} && ($utilization > 60.0 || $utilization < 45.0)} {
   miss [format "bank utilization %.1f%% is outside 45%% to 60%% (target 53%%)" $utilization]
 }
 
@@ -105,7 +107,7 @@ if {$check_stage ne "2_place"} {
 set keep_outs {}
 if {$level eq "kva_top"} {
   dict set keep_outs "0.2 W by 0.25 H" [list [expr {round(0.2 * [$die dx])}] [expr {round(0.25 * [$die dy])}]]
-} elseif {$level eq "kva_top_tall"} {
+} elseif {$portrait} {
   set unit [$block getDbUnitsPerMicron]
   dict set keep_outs "monitor" [list [expr {round(63.6 * $unit)}] [expr {round(66.25 * $unit)}]]
   dict set keep_outs "rule, 0.2 W by 0.25 H" [list [expr {round(0.2 * [$die dx])}] [expr {round(0.25 * [$die dy])}]]
@@ -217,16 +219,19 @@ proc pin_box {bterm} {
 }
 
 # The portrait top's band and east column, from where its banks stand
-if {$level eq "kva_top_tall"} {
-  set tall_band_y 0.0
-  set tall_array_east 0.0
+if {$portrait} {
+  set portrait_band_y 0.0
+  set portrait_array_east 0.0
   foreach inst $macros {
-    if {[[$inst getMaster] getName] eq "kva_bank"} {
-      set tall_band_y [expr {max($tall_band_y, [um [[$inst getBBox] yMax]])}]
-      set tall_array_east [expr {max($tall_array_east, [um [[$inst getBBox] xMax]])}]
+    if {[[$inst getMaster] getName] eq $bank_master} {
+      set portrait_band_y [expr {max($portrait_band_y, [um [[$inst getBBox] yMax]])}]
+      set portrait_array_east [expr {max($portrait_array_east, [um [[$inst getBBox] xMax]])}]
     }
   }
-  puts [format "Bank array: north band from y %.2f um, east column from x %.2f um" $tall_band_y $tall_array_east]
+  puts [format "Bank array: north band from y %.2f um, east column from x %.2f um" $portrait_band_y $portrait_array_east]
+
+  # Egress span on the east edge, from above the bank array to the keep-out
+  lassign [dict get {kva_top_tall {216.0 237.5} kva_top_wide {223.5 237.5}} $level] egress_low egress_high
 }
 
 set max_level [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]
@@ -245,7 +250,7 @@ foreach bterm [$block getBTerms] {
   if {[[$box getTechLayer] getRoutingLevel] > $max_level} {
     miss "pin $name is on [[$box getTechLayer] getName], above $max_routing_layer"
   }
-  if {$design eq "kva_bank"} {
+  if {$level in {kva_bank kva_bank_wide}} {
     set expected south
     foreach {group pattern} {pair {^pair_} result {^result_} sweep {^(sweep_|idle|table_empty)} scan {^scan_}} {
       if {[regexp $pattern $name]} {
@@ -258,7 +263,7 @@ foreach bterm [$block getBTerms] {
         }
       }
     }
-  } elseif {$level eq "kva_top_tall"} {
+  } elseif {$portrait} {
     # Portrait top: ingress beside the north band, egress between the array and the keep-out on M4 and M6,
     # the register port in the east column, clock, reset and scan west of the keep-out
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
@@ -266,21 +271,21 @@ foreach bterm [$block getBTerms] {
     set layer_name [[$box getTechLayer] getName]
     if {[regexp {^pair[01]_} $name]} {
       set expected west
-      if {$y < $tall_band_y} {
-        miss [format "pin %s at y %.2f um lies beside the bank array, below the band from %.2f um" $name $y $tall_band_y]
+      if {$y < $portrait_band_y} {
+        miss [format "pin %s at y %.2f um lies beside the bank array, below the band from %.2f um" $name $y $portrait_band_y]
       }
     } elseif {[regexp {^(spill|emit)_} $name]} {
       set expected east
-      if {$y < 216.0 || $y > 237.5} {
-        miss [format "pin %s at y %.2f um lies outside y 216 to 237.5 um" $name $y]
+      if {$y < $egress_low || $y > $egress_high} {
+        miss [format "pin %s at y %.2f um lies outside y %g to %g um" $name $y $egress_low $egress_high]
       }
       if {$layer_name ne "M4" && $layer_name ne "M6"} {
         miss "pin $name is on $layer_name, expected M4 or M6"
       }
     } elseif {[regexp {^reg_} $name]} {
       set expected south
-      if {$x < $tall_array_east} {
-        miss [format "pin %s at x %.2f um lies west of the east column from %.2f um" $name $x $tall_array_east]
+      if {$x < $portrait_array_east} {
+        miss [format "pin %s at x %.2f um lies west of the east column from %.2f um" $name $x $portrait_array_east]
       }
     } elseif {[regexp {^(clk$|rst_n$|scan_)} $name]} {
       set expected north
@@ -308,7 +313,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # Bank ports in data-flow order from west to east
-if {$design eq "kva_bank"} {
+if {$level in {kva_bank kva_bank_wide}} {
   set previous ""
   foreach group {pair result sweep scan} {
     if {![dict exists $group_spans $group]} {
@@ -355,14 +360,63 @@ if {$design eq "kva_bank"} {
     }
     puts [format "Pair %d: %s %s / %s %s, channel %.2f um" $pair [plain_name $left] [$left getOrient] [plain_name $right] [$right getOrient] $channel]
   }
+} elseif {$level eq "kva_bank_wide"} {
+  # Hold the die to the width of the bank
+  if {abs($die_width - 120.53) > 0.06} {
+    miss [format "die width %.2f um, expected that of the bank, 120.53" $die_width]
+  }
+
+  # Hold the row to memory A, key, meta and memory B, west to east, all on the north edge
+  set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
+  if {[llength $row] != 4} {
+    miss "the bank holds [llength $row] macros, expected 4"
+  }
+  set expected_row {
+    {A fakeram7_256x256 {^g_accumulator\[0\]\.} MY}
+    {key fakeram_256x128 {^u_key\.} R0}
+    {meta fakeram_256x64 {^u_meta\.} MY}
+    {B fakeram7_256x256 {^g_accumulator\[1\]\.} R0}
+  }
+  foreach inst $row expected $expected_row {
+    if {$inst eq "" || $expected eq ""} {
+      break
+    }
+    lassign $expected memory master_name pattern orient
+    set name [plain_name $inst]
+    if {[[$inst getMaster] getName] ne $master_name || ![regexp $pattern $name]} {
+      miss "[[$inst getMaster] getName] $name stands where memory $memory ($master_name) belongs"
+    }
+    if {[$inst getOrient] ne $orient} {
+      miss "$name is [$inst getOrient], expected $orient"
+    }
+    # The pin snap onto routing tracks may move a memory by less than a track.
+    if {abs([um [expr {[[$inst getBBox] yMax] - [$core yMax]}]]) > 0.1} {
+      miss "$name does not stand on the north edge of the core"
+    }
+  }
+
+  # Measure each channel from a mirrored memory to the one east of it, and abut the others
+  foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+    set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+    if {[$west getOrient] eq "MY" && [$east getOrient] eq "R0"} {
+      puts [format "Channel %s to %s: %.2f um" [plain_name $west] [plain_name $east] $gap]
+      if {$gap > 12.0} {
+        miss [format "channel between %s and %s is %.2f um, over 12" [plain_name $west] [plain_name $east] $gap]
+      } elseif {$gap <= 0.0} {
+        miss [format "%s and %s leave no channel for their pins (%.2f um)" [plain_name $west] [plain_name $east] $gap]
+      }
+    } elseif {$gap < 0.0 || $gap > 0.1} {
+      miss [format "%s and %s do not abut (%.2f um apart)" [plain_name $west] [plain_name $east] $gap]
+    }
+  }
 } else {
   # The landscape top's banks face south (R0); the portrait top's are mirrored about x (MX) to face north.
   # The queue memories stand in R0, pins facing west to the logic; the portrait top's stand west of the keep-out.
-  set bank_orient [dict get {kva_top R0 kva_top_tall MX} $level]
+  set bank_orient [dict get {kva_top R0 kva_top_tall MX kva_top_wide MX} $level]
   set banks {}
   set memories 0
   foreach inst $macros {
-    if {[[$inst getMaster] getName] eq "kva_bank"} {
+    if {[[$inst getMaster] getName] eq $bank_master} {
       lappend banks $inst
       if {[$inst getOrient] ne $bank_orient} {
         miss "[plain_name $inst] is [$inst getOrient], expected $bank_orient"
@@ -372,7 +426,7 @@ if {$design eq "kva_bank"} {
       if {[$inst getOrient] ne "R0"} {
         miss "[plain_name $inst] is [$inst getOrient], expected R0"
       }
-      if {$level eq "kva_top_tall" && ([[$inst getBBox] xMax] > $keep_out_x0 || [um [[$inst getBBox] yMin]] < $tall_band_y)} {
+      if {$portrait && ([[$inst getBBox] xMax] > $keep_out_x0 || [um [[$inst getBBox] yMin]] < $portrait_band_y)} {
         miss "[plain_name $inst] stands outside the north band west of the keep-out"
       }
     }
@@ -408,7 +462,7 @@ if {$design eq "kva_bank"} {
 
   # Aspect ratio: the landscape top 1.2 times as wide as tall, the portrait top 1.2 times as tall as wide
   # The portrait outline is 265 by 318 um, within 84,300 um2.
-  if {$level eq "kva_top_tall"} {
+  if {$portrait} {
     set aspect [expr {$die_height / $die_width}]
     if {abs($die_width - 265.0) > 0.01 || abs($die_height - 318.0) > 0.01} {
       miss [format "die %.2f x %.2f um, expected 265.00 x 318.00" $die_width $die_height]
@@ -426,7 +480,7 @@ if {$design eq "kva_bank"} {
 }
 
 # Routing layers of the flow
-set spec_layer [dict get {kva_bank M6 kva_top M7 kva_top_tall M7} $level]
+set spec_layer [dict get {kva_bank M6 kva_bank_wide M6 kva_top M7 kva_top_tall M7 kva_top_wide M7} $level]
 if {$max_routing_layer ne $spec_layer} {
   miss "the flow routes up to $max_routing_layer, the specification allows $spec_layer"
 }
@@ -481,6 +535,7 @@ foreach inst $cells {
     miss "[plain_name $inst] ($master_name) is a plain flop with no reset, so it must be scanned"
   }
 }
+set chain_limit [dict get {kva_bank 1000 kva_bank_wide 1100 kva_top 1000 kva_top_tall 1000 kva_top_wide 1000} $level]
 set chain_count 0
 set flop_chain {}
 set flop_clock {}
@@ -512,8 +567,8 @@ dict for {clock indices} $scan_chain_ports {
       incr length
       set last $inst
     }
-    if {$length > 1000} {
-      miss "chain $index holds $length flops, over 1,000"
+    if {$length > $chain_limit} {
+      miss "chain $index holds $length flops, over [regsub {(\d)(\d{3})$} $chain_limit {\1,\2}]"
     }
     if {[dict keys $clocks] ne [list $clock]} {
       miss "chain $index is clocked by '[join [dict keys $clocks] ,]', expected $clock alone"
@@ -543,9 +598,11 @@ if {$off_chain > 5} {
 }
 puts "Scan: [dict size $scan_flops] scan flops on $chain_count chains"
 
-# Spare-cell islands of the portrait top
-# An island stands about every 25 um over the north band, the corridor under the keep-out and the
-# east column, and every logic cell there must have an island centre within 20 um.
+# Spare-cell islands of the portrait tops and the wide bank
+# An island stands about every 25 um over the level's regions, and every logic cell there must have
+# an island centre within 20 um. The portrait tops' regions are the north band, the corridor under
+# the keep-out and the east column, and on kva_top_wide also the channel between the bank rows. The
+# wide bank's are the south band, its two memory channels and the space under the meta memory.
 proc island_grid {name x0 y0 x1 y1 pitch} {
   # Round the count on each side half down, in whole database units
   # The corridor, exactly 2.5 pitches wide (62.5 um), takes 2 columns 31.25 um apart. That is the grid
@@ -567,6 +624,12 @@ proc boxes_overlap {first second} {
   lassign $first ax0 ay0 ax1 ay1
   lassign $second bx0 by0 bx1 by1
   return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc box_inside {box outer} {
+  lassign $box x0 y0 x1 y1
+  lassign $outer outer_x0 outer_y0 outer_x1 outer_y1
+  return [expr {$x0 >= $outer_x0 && $y0 >= $outer_y0 && $x1 <= $outer_x1 && $y1 <= $outer_y1}]
 }
 
 # Follow a clock pin back through buffers and inverters alone to a port, counting the inversions
@@ -592,7 +655,12 @@ proc clock_branch_root {iterm} {
   return [list "" $inversions [$iterm getNet]]
 }
 
-if {$level eq "kva_top_tall"} {
+if {$level in {kva_top_tall kva_top_wide kva_bank_wide}} {
+  # Hold the released portrait top to its released rules, where the island clock is judged on the
+  # scan flops within 25 um alone. Its layout stays, and under the nearest-16 rule its spare_40 (east
+  # column, on reg_clk, voted at the first global placement) has 16 clk flops nearest at the end of
+  # placement.
+  set released [expr {$level eq "kva_top_tall"}]
   set unit [$block getDbUnitsPerMicron]
   set island_pitch [expr {round(25.0 * $unit)}]
   set island_reach 20.0
@@ -618,12 +686,12 @@ if {$level eq "kva_top_tall"} {
     }
   }
 
-  # Lay the grid over the three regions from the core, the bank array and the keep-out
+  # Find the boxes that no island may cover, and the halos of every macro
   set bank_boxes {}
   set halo_boxes {}
   foreach inst $macros {
     lassign [box_of $inst] x0 y0 x1 y1
-    if {[[$inst getMaster] getName] eq "kva_bank"} {
+    if {$level eq "kva_bank_wide" || [[$inst getMaster] getName] eq $bank_master} {
       dict set bank_boxes [plain_name $inst] [list $x0 $y0 $x1 $y1]
     }
     dict set halo_boxes [plain_name $inst] [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
@@ -632,10 +700,38 @@ if {$level eq "kva_top_tall"} {
   set array_y0 [tcl::mathfunc::min {*}[lmap box [dict values $bank_boxes] {lindex $box 1}]]
   set array_x1 [tcl::mathfunc::max {*}[lmap box [dict values $bank_boxes] {lindex $box 2}]]
   set array_y1 [tcl::mathfunc::max {*}[lmap box [dict values $bank_boxes] {lindex $box 3}]]
-  set regions [dict create \
-    band [list [$core xMin] $array_y1 $keep_out_x0 [$core yMax]] \
-    corridor [list $keep_out_x0 $array_y1 [$core xMax] $keep_out_y0] \
-    east [list $array_x1 [$core yMin] [$core xMax] $array_y1]]
+
+  # Lay the grid over the regions, found as the placement stage found them
+  if {$portrait} {
+    set regions [dict create \
+      band [list [$core xMin] $array_y1 $keep_out_x0 [$core yMax]] \
+      corridor [list $keep_out_x0 $array_y1 [$core xMax] $keep_out_y0] \
+      east [list $array_x1 [$core yMin] [$core xMax] $array_y1]]
+    if {$level eq "kva_top_wide"} {
+      set south_top [tcl::mathfunc::min {*}[lmap box [dict values $bank_boxes] {lindex $box 3}]]
+      set north_bottom [tcl::mathfunc::max {*}[lmap box [dict values $bank_boxes] {lindex $box 1}]]
+      dict set regions rows [list $array_x0 $south_top $array_x1 $north_bottom]
+    }
+  } else {
+    set regions [dict create band [list [$core xMin] [$core yMin] [$core xMax] $array_y0]]
+    set channel_number 0
+    foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+      if {[$west getOrient] eq "MY" && [$east getOrient] eq "R0"} {
+        dict set regions channel$channel_number [list [[$west getBBox] xMax] $array_y0 [[$east getBBox] xMin] [$core yMax]]
+        incr channel_number
+      }
+    }
+
+    # Add the space under each memory whose bottom stands over 1 um above the row's lowest
+    set under_number 0
+    foreach inst $row {
+      lassign [box_of $inst] x0 y0 x1 y1
+      if {$y0 - $array_y0 > $unit} {
+        dict set regions under$under_number [list $x0 $array_y0 $x1 $y0]
+        incr under_number
+      }
+    }
+  }
   set grid_points {}
   set grid_shapes {}
   dict for {region box} $regions {
@@ -688,7 +784,8 @@ if {$level eq "kva_top_tall"} {
           set over_bank 1
         }
       }
-      if {!$over_bank && [boxes_overlap $box [list $array_x0 $array_y0 $array_x1 $array_y1]]} {
+      if {$portrait && !$over_bank && [boxes_overlap $box [list $array_x0 $array_y0 $array_x1 $array_y1]]
+          && !([dict exists $regions rows] && [box_inside $box [dict get $regions rows]])} {
         miss "${island}_$role lies in a channel between the banks"
       }
       dict for {macro halo_box} $halo_boxes {
@@ -697,6 +794,24 @@ if {$level eq "kva_top_tall"} {
         }
       }
     }
+
+    # Keep every cell of the island inside one region
+    set outside 0
+    foreach box $boxes {
+      set inside 0
+      dict for {region region_box} $regions {
+        if {[box_inside $box $region_box]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        incr outside
+      }
+    }
+    if {$outside && !$released} {
+      miss "$island has $outside of its [llength $boxes] cells outside the island regions"
+    }
+
     set x [expr {([tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] + [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]) / 2.0}]
     set y [expr {([tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] + [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]) / 2.0}]
     dict set island_centres $island [list [um $x] [um $y]]
@@ -705,15 +820,17 @@ if {$level eq "kva_top_tall"} {
   # Count the islands against the grid and the limits
   # Placed cells are every standard cell but fill and decap, taps included, the count that the
   # placement stage's utilization report gives. The share of logic cells alone is printed beside it.
+  # The wide bank has no cap on the cell count, since its grid is far smaller than the tops'.
+  lassign [dict get {kva_top_tall {600 2.0} kva_top_wide {700 2.5} kva_bank_wide {{} 2.0}} $level] cell_cap share_cap
   set island_count [dict size $islands]
   if {$island_count != [llength $grid_points]} {
     miss "$island_count spare islands, expected one on each of the [llength $grid_points] grid points"
   }
-  if {$island_cells >= 600} {
-    miss "the spare islands hold $island_cells cells, 600 or more"
+  if {$cell_cap ne "" && $island_cells >= $cell_cap} {
+    miss "the spare islands hold $island_cells cells, $cell_cap or more"
   }
-  if {100.0 * $island_cells / $placed_cells >= 2.0} {
-    miss [format "the spare islands hold %.2f%% of the %d placed cells, 2%% or more" [expr {100.0 * $island_cells / $placed_cells}] $placed_cells]
+  if {100.0 * $island_cells / $placed_cells >= $share_cap} {
+    miss [format "the spare islands hold %.2f%% of the %d placed cells, %g%% or more" [expr {100.0 * $island_cells / $placed_cells}] $placed_cells $share_cap]
   }
 
   # Stand exactly one island on each grid point, within 2 um of it, and none elsewhere
@@ -747,6 +864,7 @@ if {$level eq "kva_top_tall"} {
   # taps stand in every row at a fixed pitch, so they are left out. The spare cells are too.
   set logic_cells 0
   set region_cells 0
+  set outside_cells 0
   set far_cells 0
   set worst 0.0
   set worst_cell ""
@@ -770,6 +888,7 @@ if {$level eq "kva_top_tall"} {
       }
     }
     if {!$inside} {
+      incr outside_cells
       continue
     }
     incr region_cells
@@ -805,16 +924,24 @@ if {$level eq "kva_top_tall"} {
 
   # Hang each island's flops on one clock, that of the logic around it, and on that clock's chains
   # A spare flop's clock is followed through buffers and inverters alone and must arrive uninverted.
-  # The logic's clock is the one of most of the other scan flops within 25 um of the island. An island
-  # with none so near is not judged on it, and is named in the summary: the east column's south part
-  # holds no scan flop at all.
+  # The logic's clock is the one of most of the 16 other scan flops nearest to the island, at any
+  # distance, a tie going to the clock of the nearer flops, as the placement stage chose it. The
+  # released portrait top takes the flops on chains within 25 um instead, and an island with none so
+  # near is not judged on it but named in the summary. Its east column's south part holds no scan flop.
+  # Elsewhere flops that no chain reached are traced too, so that a broken chain leaves the vote whole.
   set others {}
-  dict for {inst clock} $flop_clock {
-    if {![regexp {^spare_\d+_} [plain_name $inst]]} {
-      set box [$inst getBBox]
-      lappend others [list $clock [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  foreach inst [dict keys [expr {$released ? $flop_clock : $scan_flops}]] {
+    if {[regexp {^spare_\d+_} [plain_name $inst]]} {
+      continue
     }
+    set clock [expr {[dict exists $flop_clock $inst] ? [dict get $flop_clock $inst] : [clock_source [$inst findITerm CLK]]}]
+    set box [$inst getBBox]
+    lappend others [list $clock [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
   }
+  if {!$released && [llength $others] == 0} {
+    miss "no scan flop outside the islands to take their clock from"
+  }
+  set chain_clocks [dict keys $scan_chain_ports]
   set island_clocks {}
   set unjudged {}
   dict for {island members} $islands {
@@ -825,9 +952,9 @@ if {$level eq "kva_top_tall"} {
       }
       set flop [dict get $members $role]
       lassign [clock_branch_root [$flop findITerm CLK]] root inversions net
-      if {$root ni {clk reg_clk}} {
+      if {$root ni $chain_clocks} {
         set net_name [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}]
-        miss "${island}_$role has its clock on $net_name, which no buffered branch of clk or reg_clk reaches"
+        miss "${island}_$role has its clock on $net_name, which no buffered branch of [join $chain_clocks { or }] reaches"
         continue
       }
       if {$inversions % 2} {
@@ -849,12 +976,23 @@ if {$level eq "kva_top_tall"} {
     set clock [lindex [dict keys $roots] 0]
     dict incr island_clocks $clock
     lassign [dict get $island_centres $island] x y
-    set votes {}
-    foreach entry $others {
+    set distances [lmap entry $others {
       lassign $entry other_clock other_x other_y
-      if {hypot($other_x - $x, $other_y - $y) <= 25.0} {
-        dict incr votes $other_clock
-      }
+      list [expr {hypot($other_x - $x, $other_y - $y)}] $other_clock
+    }]
+    if {$released} {
+      set voters [lmap entry $distances {
+        if {[lindex $entry 0] > 25.0} {
+          continue
+        }
+        set entry
+      }]
+    } else {
+      set voters [lrange [lsort -real -index 0 $distances] 0 15]
+    }
+    set votes {}
+    foreach entry $voters {
+      dict incr votes [lindex $entry 1]
     }
     if {[dict size $votes] == 0} {
       lappend unjudged $island
@@ -866,8 +1004,9 @@ if {$level eq "kva_top_tall"} {
         set logic_clock $candidate
       }
     }
+    set voter_text [expr {$released ? "most scan flops around it" : "most of the 16 scan flops nearest to it"}]
     if {$logic_clock ne $clock} {
-      miss "$island has its flops on $clock, while most scan flops around it are on '$logic_clock' ([join [lmap {name total} $votes {format %s:%d $name $total}] {, }])"
+      miss "$island has its flops on $clock, while $voter_text are on '$logic_clock' ([join [lmap {name total} $votes {format %s:%d $name $total}] {, }])"
     }
   }
 
@@ -921,11 +1060,18 @@ if {$level eq "kva_top_tall"} {
     }
   }
 
-  puts [format "Spare islands: %d islands, %d cells (%.2f%% of %d placed cells, %.2f%% of %d logic cells), clocks %s (%s with no scan flop within 25 um), worst distance %.2f um over %d logic cells in the regions (%s)" \
+  set summary [format "Spare islands: %d islands, %d cells (%.2f%% of %d placed cells, %.2f%% of %d logic cells), clocks %s" \
     $island_count $island_cells [expr {100.0 * $island_cells / $placed_cells}] $placed_cells \
     [expr {100.0 * $island_cells / max(1, $logic_cells)}] $logic_cells \
-    [join [lmap {name total} $island_clocks {format %s:%d $name $total}] { }] \
-    [expr {[llength $unjudged] ? [join $unjudged ,] : "none"}] $worst $region_cells $worst_cell]
+    [join [lmap {name total} $island_clocks {format %s:%d $name $total}] { }]]
+  if {$released} {
+    append summary [format " (%s with no scan flop within 25 um), worst distance %.2f um over %d logic cells in the regions (%s)" \
+      [expr {[llength $unjudged] ? [join $unjudged ,] : "none"}] $worst $region_cells $worst_cell]
+  } else {
+    append summary [format ", worst distance %.2f um over %d logic cells in the regions (%s), %d logic cells outside the regions" \
+      $worst $region_cells $worst_cell $outside_cells]
+  }
+  puts $summary
 }
 
 # Verdict
