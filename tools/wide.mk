@@ -104,3 +104,76 @@ wide-congestion-map: $(WIDE_DIR)/3_cts.odb flow/lib/guides.tcl scripts/congestio
 $(WIDE_DIR)/%.png: $(WIDE_DIR)/%.odb flow/lib/image.tcl
 	QT_QPA_PLATFORM=offscreen DESIGN=kva_top PNR_BUILD_DIR=$(WIDE_DIR) IMAGE_STAGE=$* IMAGE_RESOLUTION=0.25 \
 	IMAGE_LEFS="$(image_lefs_kva_top_wide)" $(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/lib/image.tcl
+
+# Floorplan, scan and spare-island targets of the bank, on its placed and its routed DEF
+.PHONY: wide-bank-check wide-bank-check-final wide-bank-check-islands-fails wide-bank-check-chain-fails
+wide_bank_check = CHECK_STAGE=$(2) DESIGN=kva_bank_wide CHECK_LEVEL=kva_bank_wide PNR_BUILD_DIR=$(PNR_BUILD)/kva_bank_wide \
+	CHECK_DEF=$(1) CHECK_LEFS="$(image_lefs_kva_bank_wide)" $(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit scripts/check_floorplan.tcl
+
+wide-bank-check: $(PNR_BUILD)/kva_bank_wide/2_place.odb
+	$(call wide_bank_check,$(PNR_BUILD)/kva_bank_wide/2_place.def,2_place)
+
+wide-bank-check-final: $(PNR_BUILD)/kva_bank_wide/final.odb
+	$(call wide_bank_check,$(PNR_BUILD)/kva_bank_wide/final.def,final)
+
+# The check must fail on a bank with the island of grid point band row 0 column 2 taken out (spare_02),
+# whose point then stands empty and whose cells lose their island within 20 um
+WIDE_CASE_DIR ?= $(PNR_BUILD)/kva_bank_wide
+
+wide-bank-check-islands-fails: $(PNR_BUILD)/kva_bank_wide/2_place.odb
+	@mkdir -p $(WIDE_CASE_DIR)
+	tclsh tests/cases/floorplan_missing_island.tcl $(PNR_BUILD)/kva_bank_wide/2_place.def $(WIDE_CASE_DIR)/missing_island.def spare_02
+	$(call wide_bank_check,$(WIDE_CASE_DIR)/missing_island.def,2_place) > $(WIDE_CASE_DIR)/missing_island.log 2>&1; status=$$?; \
+	grep -E '^(MISS|Spare|FLOORPLAN)' $(WIDE_CASE_DIR)/missing_island.log; \
+	if test $$status -ne 0 && grep -q "^MISS: no spare island within 2.0 um of grid point band row 0 column 2 at " $(WIDE_CASE_DIR)/missing_island.log \
+	  && grep -q "^MISS: 12 spare islands, expected one on each of the 13 grid points$$" $(WIDE_CASE_DIR)/missing_island.log \
+	  && grep -q "^MISS: .* has no spare island within 20 um" $(WIDE_CASE_DIR)/missing_island.log; \
+	then echo "PASS: the floorplan check refused a wide bank with an island missing"; \
+	else echo "FAIL: the floorplan check did not refuse the missing island"; exit 1; fi
+
+# The check must take chain 0 at 1,100 flops and refuse it at 1,101, each made by moving a run of
+# chain 1 onto its end
+wide_chain_case = CHAIN_CASE_DEF=$(PNR_BUILD)/kva_bank_wide/2_place.def CHAIN_CASE_OUT=$(WIDE_CASE_DIR)/chain_$(1).def \
+	CHAIN_CASE_LENGTH=$(1) CHECK_LEFS="$(image_lefs_kva_bank_wide)" \
+	$(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit tests/cases/floorplan_long_chain.tcl > $(WIDE_CASE_DIR)/chain_$(1)_case.log 2>&1 \
+	|| { tail -5 $(WIDE_CASE_DIR)/chain_$(1)_case.log; exit 1; }; grep -E '^(Chain|Wrote)' $(WIDE_CASE_DIR)/chain_$(1)_case.log
+
+wide-bank-check-chain-fails: $(PNR_BUILD)/kva_bank_wide/2_place.odb
+	@mkdir -p $(WIDE_CASE_DIR)
+	$(call wide_chain_case,1100)
+	$(call wide_chain_case,1101)
+	$(call wide_bank_check,$(WIDE_CASE_DIR)/chain_1100.def,2_place) > $(WIDE_CASE_DIR)/chain_1100.log 2>&1; status_1100=$$?; \
+	$(call wide_bank_check,$(WIDE_CASE_DIR)/chain_1101.def,2_place) > $(WIDE_CASE_DIR)/chain_1101.log 2>&1; status_1101=$$?; \
+	grep -E '^(MISS|Chain|FLOORPLAN)' $(WIDE_CASE_DIR)/chain_1100.log $(WIDE_CASE_DIR)/chain_1101.log; \
+	if test $$status_1100 -eq 0 && test $$status_1101 -ne 0 \
+	  && grep -q "^MISS: chain 0 holds 1101 flops, over 1,100$$" $(WIDE_CASE_DIR)/chain_1101.log \
+	  && test $$(grep -c '^MISS' $(WIDE_CASE_DIR)/chain_1101.log) -eq 1; \
+	then echo "PASS: the floorplan check took a chain of 1,100 flops and refused one of 1,101"; \
+	else echo "FAIL: the floorplan check did not hold the wide bank's chains to 1,100 flops"; exit 1; fi
+
+# Floorplan, scan and spare-island targets of the wide portrait top, on its placed and its routed DEF
+.PHONY: wide-check wide-check-final wide-check-islands-fails
+wide_check = CHECK_STAGE=$(2) DESIGN=kva_top CHECK_LEVEL=kva_top_wide PNR_BUILD_DIR=$(WIDE_DIR) \
+	CHECK_DEF=$(1) CHECK_LEFS="$(image_lefs_kva_top_wide)" $(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit scripts/check_floorplan.tcl
+
+wide-check: $(WIDE_DIR)/2_place.odb
+	$(call wide_check,$(WIDE_DIR)/2_place.def,2_place)
+
+wide-check-final: $(WIDE_DIR)/final.odb
+	$(call wide_check,$(WIDE_DIR)/final.def,final)
+
+# The check must fail on the top with the island of grid point rows row 0 column 2 taken out (spare_45),
+# whose point in the channel between the bank rows then stands empty and whose cells lose their island
+# within 20 um
+WIDE_TOP_CASE_DIR ?= $(WIDE_DIR)
+
+wide-check-islands-fails: $(WIDE_DIR)/2_place.odb
+	@mkdir -p $(WIDE_TOP_CASE_DIR)
+	tclsh tests/cases/floorplan_missing_island.tcl $(WIDE_DIR)/2_place.def $(WIDE_TOP_CASE_DIR)/missing_island.def spare_45
+	$(call wide_check,$(WIDE_TOP_CASE_DIR)/missing_island.def,2_place) > $(WIDE_TOP_CASE_DIR)/missing_island.log 2>&1; status=$$?; \
+	grep -E '^(MISS|Spare|FLOORPLAN)' $(WIDE_TOP_CASE_DIR)/missing_island.log; \
+	if test $$status -ne 0 && grep -q "^MISS: no spare island within 2.0 um of grid point rows row 0 column 2 at " $(WIDE_TOP_CASE_DIR)/missing_island.log \
+	  && grep -q "^MISS: 52 spare islands, expected one on each of the 53 grid points$$" $(WIDE_TOP_CASE_DIR)/missing_island.log \
+	  && grep -q "^MISS: .* has no spare island within 20 um" $(WIDE_TOP_CASE_DIR)/missing_island.log; \
+	then echo "PASS: the floorplan check refused a wide portrait top with an island of the rows channel missing"; \
+	else echo "FAIL: the floorplan check did not refuse the missing island"; exit 1; fi
