@@ -49,15 +49,17 @@ proc initialize_top_floorplan {} {
 # Keep the north-east corner free for the process monitor, from x0 y0 to the die's corner
 # A placement blockage and routing obstructions on M1 to M7. Rows are cut 1.08 um short of it,
 # so that no tap lands in it and every rail keeps its vias.
+# A level may widen the routing obstructions by keep_out_route_margin beyond the keep-out's edges.
 proc keep_out_north_east {x0 y0} {
-  global die_width die_height
+  global die_width die_height keep_out_route_margin
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   puts [format "Top outline: %.2f x %.2f um, keep-out from %.2f %.2f um" $die_width $die_height $x0 $y0]
   odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $die_width] [dbu $die_height]
+  set margin [expr {[info exists keep_out_route_margin] ? $keep_out_route_margin : 0.0}]
   foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
     odb::dbObstruction_create $block [$tech findLayer $layer_name] \
-      [dbu $x0] [dbu $y0] [dbu $die_width] [dbu $die_height]
+      [dbu [expr {$x0 - $margin}]] [dbu [expr {$y0 - $margin}]] [dbu $die_width] [dbu $die_height]
   }
   set row_end_x [dbu [expr {$x0 - 1.08}]]
   set row_end_y [dbu [expr {$y0 - 1.08}]]
