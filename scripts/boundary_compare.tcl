@@ -9,6 +9,10 @@ if {$argc != 3} {
   fail "usage: tclsh boundary_compare.tcl BUILD_DIR BANK_LIB BANK_LATENCY (file names with CORNER for the corner)"
 }
 lassign $argv build_dir liberty_pattern latency_pattern
+set bank_module kva_bank
+if {[info exists ::env(BOUNDARY_BANK_MODULE)]} {
+  set bank_module $::env(BOUNDARY_BANK_MODULE)
+}
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 set directions {{register to bank} {port to bank} {bank to bank} {bank to register} {bank to port}}
 set sessions {model ss setup model ff hold flat ss setup flat ff hold}
@@ -167,10 +171,10 @@ foreach corner {ss tt ff} {
   if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
     fail "$path is not in picoseconds"
   }
-  set cell_at [string first {cell ("kva_bank")} $text]
+  set cell_at [string first "cell (\"$bank_module\")" $text]
   set pin_at [expr {$cell_at < 0 ? -1 : [string first {pin("clk")} $text $cell_at]}]
   if {$pin_at < 0} {
-    fail "$path has no clock pin clk on a cell kva_bank"
+    fail "$path has no clock pin clk on a cell $bank_module"
   }
   set next_pin [string first {pin(} $text [expr {$pin_at + 1}]]
   set clock_text [string range $text $pin_at [expr {$next_pin < 0 ? "end" : $next_pin - 1}]]

@@ -9,6 +9,14 @@ set view $::env(BOUNDARY_VIEW)
 set corner $::env(BOUNDARY_CORNER)
 set bank_instances {u_bank0 u_bank1 u_bank2 u_bank3}
 set bank_name {^u_bank\d+(/|$)}
+set bank_module kva_bank
+set bank_memories {fakeram_256x128 fakeram_256x64}
+if {[info exists ::env(BOUNDARY_BANK_MODULE)]} {
+  set bank_module $::env(BOUNDARY_BANK_MODULE)
+}
+if {[info exists ::env(BOUNDARY_BANK_MEMORIES)]} {
+  set bank_memories $::env(BOUNDARY_BANK_MEMORIES)
+}
 
 # Judge setup at the slow corner and hold at the fast one
 set checks {ss max ff min}
@@ -46,14 +54,15 @@ set macro_libs [list \
 if {$view eq "model"} {
   lappend macro_libs $::env(BOUNDARY_BANK_LIB)
 } else {
-  lappend macro_libs [file join $platform_dir lib NLDM fakeram_256x128.lib] \
-    [file join $platform_dir lib NLDM fakeram_256x64.lib]
+  foreach memory $bank_memories {
+    lappend macro_libs [file join $platform_dir lib NLDM $memory.lib]
+  }
 }
 set macro_libs [dict create $corner $macro_libs]
 read_timing_views [list $corner]
 
 # Link the top on the bank's model or on its netlist
-set model_cell kva_bank_$corner/kva_bank
+set model_cell ${bank_module}_$corner/$bank_module
 if {$view eq "model"} {
   if {![llength [get_lib_cells -quiet $model_cell]]} {
     flow_fail "bank timing model $::env(BOUNDARY_BANK_LIB) holds no cell $model_cell"
@@ -67,8 +76,8 @@ link_design kva_top
 # Refuse a bank that is not linked as the view intends
 foreach instance $bank_instances {
   set cell [get_cells -quiet $instance]
-  if {![llength $cell] || [get_property $cell ref_name] ne "kva_bank"} {
-    flow_fail "$instance is not an instance of kva_bank"
+  if {![llength $cell] || [get_property $cell ref_name] ne $bank_module} {
+    flow_fail "$instance is not an instance of $bank_module"
   }
   set children [llength [get_cells -quiet $instance/*]]
   if {$view eq "model"} {

@@ -8,6 +8,14 @@ source [file join $script_dir annotation.tcl]
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set bank_instances {u_bank0 u_bank1 u_bank2 u_bank3}
+set bank_module kva_bank
+set bank_memories {fakeram_256x128 fakeram_256x64}
+if {[info exists ::env(FLAT_BANK_MODULE)]} {
+  set bank_module $::env(FLAT_BANK_MODULE)
+}
+if {[info exists ::env(FLAT_BANK_MEMORIES)]} {
+  set bank_memories $::env(FLAT_BANK_MEMORIES)
+}
 set failures {}
 
 # Judge setup at the slow corner and hold at the fast one
@@ -34,11 +42,9 @@ puts "Flat timing: $mode mode, $corner corner, $check_name check"
 
 # Read the cells of every Vt and the memories of both levels
 # The bank's own timing model stays out, so that its netlist is linked instead.
-set macro_libs [dict create $corner [list \
-  [file join $platform_dir lib NLDM fakeregfile_128x64.lib] \
-  [file join $platform_dir lib NLDM fakeregfile_64x64.lib] \
-  [file join $platform_dir lib NLDM fakeram_256x128.lib] \
-  [file join $platform_dir lib NLDM fakeram_256x64.lib]]]
+set macro_libs [dict create $corner [lmap memory [concat {fakeregfile_128x64 fakeregfile_64x64} $bank_memories] {
+  file join $platform_dir lib NLDM $memory.lib
+}]]
 read_timing_views [list $corner]
 
 # Link the top with the bank's netlist under it
@@ -54,7 +60,7 @@ foreach instance [get_cells -hierarchical *] {
 }
 set untimed {}
 foreach master [dict keys $masters] {
-  if {$master eq "kva_bank" || [llength [get_lib_cells -quiet */$master]]} {
+  if {$master eq $bank_module || [llength [get_lib_cells -quiet */$master]]} {
     continue
   }
   if {![regexp $physical_cells $master]} {
@@ -65,8 +71,8 @@ foreach master [dict keys $masters] {
 puts "Linked kva_top, [dict size $masters] cell types, [llength $untimed] of them fillers or taps without timing"
 foreach instance $bank_instances {
   set found [get_cells -quiet $instance]
-  if {![llength $found] || [get_property $found ref_name] ne "kva_bank"} {
-    flow_fail "$instance is not a linked kva_bank"
+  if {![llength $found] || [get_property $found ref_name] ne $bank_module} {
+    flow_fail "$instance is not a linked $bank_module"
   }
 }
 

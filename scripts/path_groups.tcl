@@ -22,10 +22,11 @@ if {![dict exists $sessions $check]} {
   fail "check $check is neither setup nor hold"
 }
 lassign [dict get $sessions $check] corner path_delay bank_corner
-if {$level ni {kva_bank kva_top kva_top_eco kva_top_tall}} {
-  fail "level $level is none of kva_bank, kva_top, kva_top_eco and kva_top_tall"
+if {$level ni {kva_bank kva_top kva_top_eco kva_top_tall kva_top_wide}} {
+  fail "level $level is none of kva_bank, kva_top, kva_top_eco, kva_top_tall and kva_top_wide"
 }
 set on_bank [expr {$level eq "kva_bank"}]
+set bank_cell [expr {$level eq "kva_top_wide" ? "kva_bank_wide" : "kva_bank"}]
 foreach threshold $thresholds {
   if {![string is double -strict $threshold]} {
     fail "threshold $threshold is not a number of ps"
@@ -53,7 +54,7 @@ if {!$on_bank} {
   if {![info exists ::env(PATH_GROUPS_BANK_VIEWS)] || $::env(PATH_GROUPS_BANK_VIEWS) eq ""} {
     fail "PATH_GROUPS_BANK_VIEWS is not set, and the top needs the bank's Liberty view"
   }
-  set bank_library [file join $::env(PATH_GROUPS_BANK_VIEWS) kva_bank_$bank_corner.lib]
+  set bank_library [file join $::env(PATH_GROUPS_BANK_VIEWS) ${bank_cell}_$bank_corner.lib]
   lappend libraries $bank_library
 }
 
@@ -86,7 +87,7 @@ if {!$on_bank} {
   }
   foreach bank $banks {
     set view [get_lib_cells -quiet -of_objects $bank]
-    if {![llength $view] || [get_name $view] ne "kva_bank"} {
+    if {![llength $view] || [get_name $view] ne $bank_cell} {
       fail "[get_full_name $bank] is not linked to the bank's Liberty view"
     }
   }

@@ -83,7 +83,7 @@ proc read_netlist {file_name} {
         foreach {all pin connection} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
             dict set pins $pin [connection_nets $connection]
         }
-        if {$master eq "kva_bank"} {
+        if {$master in {kva_bank kva_bank_wide}} {
             foreach direction {scan_in scan_out} {
                 set nets [dict get $pins $direction]
                 set width [llength $nets]

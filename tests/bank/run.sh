@@ -33,10 +33,19 @@ sources=(
     "$root/tests/bank/kva_bank_tb.sv"
 )
 
-echo "run.sh: building in $build"
+# Build the derivative when its define is given
+defines=(-DBANK_PROBES)
+for define in ${BANK_DEFINES:-}; do
+    defines+=("-D$define")
+done
+if [[ " ${BANK_DEFINES:-} " == *" KVA_WIDE_ACCUMULATORS "* ]]; then
+    sources+=("$root/models/fakeram7_256x256.sv")
+fi
+
+echo "run.sh: building in $build${BANK_DEFINES:+ with $BANK_DEFINES}"
 mkdir -p "$build"
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-    -DBANK_PROBES --top-module kva_bank_tb -Mdir "$build" -o kva_bank_tb \
+    "${defines[@]}" --top-module kva_bank_tb -Mdir "$build" -o kva_bank_tb \
     "${sources[@]}" > "$build/build.log" 2>&1 || {
     tail -n 30 "$build/build.log"
     echo "run.sh: build failed"

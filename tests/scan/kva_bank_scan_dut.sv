@@ -10,7 +10,11 @@ module scan_dut (
 );
 
     // Hold every functional input at zero
+`ifdef KVA_WIDE_ACCUMULATORS
+    kva_bank_wide dut (
+`else
     kva_bank dut (
+`endif
         .clk           (clk),
         .rst_n         (1'b1),
         .pair_valid    (1'b0),

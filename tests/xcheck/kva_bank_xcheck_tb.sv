@@ -27,7 +27,11 @@ module kva_bank_xcheck_tb;
     logic         table_empty;
     logic [3:0]   scan_out;
 
+`ifdef KVA_WIDE_ACCUMULATORS
+    kva_bank_wide dut (
+`else
     kva_bank dut (
+`endif
         .clk           (clk),
         .rst_n         (rst_n),
         .pair_valid    (pair_valid),
