@@ -2,6 +2,8 @@
 
 SIMULATE := tools/simulate
 SIM_SEED ?= 1
+# Defines of the simulation, such as the wide-accumulator derivative's
+SIM_DEFINES ?=
 
 # Scan shift files by level
 scan_files_kva_bank = $(CHECK_CELL_MODELS) models/fakeram_256x128.sv models/fakeram_256x64.sv \
@@ -21,7 +23,7 @@ scan-sim-kva_bank scan-sim-kva_top: scan-sim-%: $(CHECK_CELL_MODELS) scripts/sca
 	tclsh scripts/scan_expect.tcl $(CHECKS_BUILD)/scan_$*/expected.txt $(PNR_BUILD)/$*/scan_chains.txt \
 	  $(CHECK_NETLIST_$*) $(scan_bank_chains_$*)
 	printf '%s\n' $(abspath $(scan_files_$*)) > $(CHECKS_BUILD)/scan_$*/files.f
-	$(SIMULATE) $(abspath $(CHECKS_BUILD)/scan_$*/files.f) scan_shift_tb $(abspath $(CHECKS_BUILD)/scan_$*) $(SIM_SEED) \
+	$(SIMULATE) $(abspath $(CHECKS_BUILD)/scan_$*/files.f) scan_shift_tb $(abspath $(CHECKS_BUILD)/scan_$*) $(SIM_SEED) $(SIM_DEFINES) \
 	  -nospecify +chains=$(abspath $(CHECKS_BUILD)/scan_$*/expected.txt) +chain_count=$(scan_chain_count_$*) \
 	  > $(CHECKS_BUILD)/scan_$*/sim.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/scan_$*/sim.log; \
 	if test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(CHECKS_BUILD)/scan_$*/sim.log; \
@@ -52,7 +54,7 @@ xcheck: xcheck-kva_bank xcheck-kva_top
 xcheck-kva_bank xcheck-kva_top: xcheck-%:
 	@mkdir -p $(CHECKS_BUILD)/xcheck_$*
 	printf '%s\n' $(abspath $(call xcheck_files,$*)) > $(CHECKS_BUILD)/xcheck_$*/files.f
-	$(SIMULATE) $(abspath $(CHECKS_BUILD)/xcheck_$*/files.f) $*_xcheck_tb $(abspath $(CHECKS_BUILD)/xcheck_$*) $(SIM_SEED) \
+	$(SIMULATE) $(abspath $(CHECKS_BUILD)/xcheck_$*/files.f) $*_xcheck_tb $(abspath $(CHECKS_BUILD)/xcheck_$*) $(SIM_SEED) $(SIM_DEFINES) \
 	  > $(CHECKS_BUILD)/xcheck_$*/sim.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/xcheck_$*/sim.log; \
 	if test $$status -eq 0 && grep -q '^XCHECK PASS' $(CHECKS_BUILD)/xcheck_$*/sim.log; \
 	then echo "PASS: no unknown control output of $* after reset"; \
@@ -67,7 +69,7 @@ xcheck-netlist-kva_top: $(CHECK_CELL_MODELS)
 	@mkdir -p $(CHECKS_BUILD)/xcheck_netlist_kva_top
 	printf '%s\n' $(abspath $(xcheck_netlist_files)) > $(CHECKS_BUILD)/xcheck_netlist_kva_top/files.f
 	$(SIMULATE) $(abspath $(CHECKS_BUILD)/xcheck_netlist_kva_top/files.f) kva_top_xcheck_tb \
-	  $(abspath $(CHECKS_BUILD)/xcheck_netlist_kva_top) $(SIM_SEED) -nospecify \
+	  $(abspath $(CHECKS_BUILD)/xcheck_netlist_kva_top) $(SIM_SEED) $(SIM_DEFINES) -nospecify \
 	  > $(CHECKS_BUILD)/xcheck_netlist_kva_top/sim.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/xcheck_netlist_kva_top/sim.log; \
 	if test $$status -eq 0 && grep -q '^XCHECK PASS' $(CHECKS_BUILD)/xcheck_netlist_kva_top/sim.log; \
 	then echo "PASS: no unknown control output of the kva_top netlist after reset ($(CHECK_NETLIST_kva_top))"; \
