@@ -9,6 +9,7 @@ include tools/equiv.mk
 include tools/eco.mk
 include tools/tall.mk
 include tools/wide.mk
+include tools/wide_checks.mk
 
 .PHONY: place lists lists-check
 
@@ -47,13 +48,24 @@ tall-mutants: $(ECO_SRC)/applied
 tall-eco-mutants: $(OPEN_SRC)/applied
 	$(SIGNOFF_CMD) signoff/kva_top_tall_eco.toml --only lock,design,bench,coverage,mutants
 
+# The same on the wide-accumulator bank and top, which run the bench copy with both patches
+.PHONY: wide-mutants wide-top-mutants
+wide-mutants: $(OPEN_SRC)/applied
+	$(SIGNOFF_CMD) signoff/kva_bank_wide.toml --only lock,design,bench,coverage,mutants
+
+wide-top-mutants: $(OPEN_SRC)/applied
+	$(SIGNOFF_CMD) signoff/kva_top_wide.toml --only lock,design,bench,coverage,mutants
+
 # Constraints and taps: the bank on its placed DEF, the top on its synthesized netlist
 # The top is placed on the routed bank's views, which CI does not build.
-early: $(PNR_BUILD)/kva_bank/2_place.odb $(BUILD)/kva_top/synth.v $(TALL_DIR)/synth.v $(OPEN_BUILD)/kva_top/synth.v
+early: $(PNR_BUILD)/kva_bank/2_place.odb $(BUILD)/kva_top/synth.v $(TALL_DIR)/synth.v $(OPEN_BUILD)/kva_top/synth.v \
+  $(PNR_BUILD)/kva_bank_wide/2_place.odb $(WIDE_DIR)/synth.v
 	$(SIGNOFF_CMD) signoff/kva_bank.toml --early $(PNR_BUILD)/kva_bank/2_place.def
 	$(SIGNOFF_CMD) signoff/kva_top.toml --early $(BUILD)/kva_top/synth.v
 	$(SIGNOFF_CMD) signoff/kva_top_tall.toml --early $(TALL_DIR)/synth.v
 	$(SIGNOFF_CMD) signoff/kva_top_tall_eco.toml --early $(OPEN_BUILD)/kva_top/synth.v
+	$(SIGNOFF_CMD) signoff/kva_bank_wide.toml --early $(PNR_BUILD)/kva_bank_wide/2_place.def
+	$(SIGNOFF_CMD) signoff/kva_top_wide.toml --early $(WIDE_DIR)/synth.v
 
 # Landing checks: the bench with mutants on both levels, the bank through placement,
 # its equivalence with the RTL, early sign-off runs and the floorplan and scan targets
@@ -62,10 +74,14 @@ ci: lists-check
 	$(MAKE) eco-mutants
 	$(MAKE) tall-mutants
 	$(MAKE) tall-eco-mutants
+	$(MAKE) wide-mutants
 	$(MAKE) $(PNR_BUILD)/kva_bank/2_place.odb
 	$(MAKE) equiv-kva_bank
+	$(MAKE) $(PNR_BUILD)/kva_bank_wide/2_place.odb
+	$(MAKE) equiv-kva_bank_wide
 	$(MAKE) early
 	$(MAKE) pnr-check-kva_bank
+	$(MAKE) wide-bank-check
 
 # Layout picture of the README
 doc/images/kva_top_routed.png: $(PNR_BUILD)/kva_top/final.odb flow/lib/image.tcl
@@ -218,7 +234,8 @@ checks:
 checks-fails:
 	$(MAKE) -k scan-sim-fails xcheck-fails xcheck-netlist-fails cell-report-fails bank-targets-fails flat-timing-fails boundary-timing-fails \
 	  pnr-check-final-fails worst-paths-fails power-breakdown-fails phase-sweep-fails drop-bound-fails coupling-report-fails path-groups-fails \
-	  tall-check-fails tall-check-islands-fails splice-fails
+	  tall-check-fails tall-check-islands-fails splice-fails wide-checks-fails wide-bank-check-islands-fails \
+	  wide-bank-check-chain-fails wide-check-islands-fails
 
 # Own checks of the top on the ECO'd layout
 .PHONY: eco-checks
@@ -242,7 +259,7 @@ tall-eco-checks:
 .PHONY: worst-paths
 worst-paths:
 	tclsh scripts/worst_paths.tcl 3 $(BUILD)/signoff/kva_bank $(BUILD)/signoff/kva_top $(BUILD)/signoff/kva_top_eco \
-	  $(BUILD)/signoff/kva_top_tall $(BUILD)/signoff/kva_top_tall_eco \
+	  $(BUILD)/signoff/kva_top_tall $(BUILD)/signoff/kva_top_tall_eco $(BUILD)/signoff/kva_bank_wide $(BUILD)/signoff/kva_top_wide \
 	  > $(BUILD)/worst_paths.rpt || { cat $(BUILD)/worst_paths.rpt; exit 1; }
 	cat $(BUILD)/worst_paths.rpt
 
@@ -472,12 +489,13 @@ splice-fails:
 	$(call splice_case,unknown,^SPLICE FAIL: net n_fix is not a routed net of tests/cases/splice_routed.def$$,a net that the ECO's routing lacks)
 	$(call splice_case,new_in_start,^SPLICE FAIL: net n_and is new$(comma) but is in tests/cases/splice_start.def$$,a new net that the start has)
 
-# Rebuild both levels to GDS, the ECO'd top, the portrait top and its metal-only revision, sign each off in turn,
-# then run the own checks and records
+# Rebuild both levels to GDS, the ECO'd top, the portrait top and its metal-only revision, and the two
+# wide-accumulator levels, sign each off in turn, then run the own checks and records
 # The routed database also writes final.def and final.v beside it.
 SIGNOFF_FINAL_FILES ?= $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.odb $(PNR_BUILD)/$(level)/final.gds) \
 	$(ECO_BUILD)/kva_top/final.gds $(ECO_BUILD)/kva_top/spef.done $(TALL_DIR)/final.gds $(TALL_DIR)/spef.done \
-	$(TALL_ECO_DIR)/final.gds $(TALL_ECO_DIR)/spef.done $(OPEN_BUILD)/kva_top/synth.v
+	$(TALL_ECO_DIR)/final.gds $(TALL_ECO_DIR)/spef.done $(OPEN_BUILD)/kva_top/synth.v \
+	$(PNR_BUILD)/kva_bank_wide/final.gds $(PNR_BUILD)/kva_bank_wide/kva_bank_wide.lef $(WIDE_DIR)/final.gds $(WIDE_DIR)/spef.done
 
 .PHONY: signoff release
 signoff: $(SIGNOFF_FINAL_FILES)
@@ -487,10 +505,15 @@ signoff: $(SIGNOFF_FINAL_FILES)
 	$(SIGNOFF_CMD) signoff/kva_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_CMD) signoff/kva_top_tall.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_CMD) signoff/kva_top_tall_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_CMD) signoff/kva_bank_wide.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_CMD) signoff/kva_top_wide.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) tall-checks || status=1; \
 	$(MAKE) tall-eco-checks || status=1; \
+	$(MAKE) wide-checks || status=1; \
+	$(MAKE) wide-bank-check-final || status=1; \
+	$(MAKE) wide-check-final || status=1; \
 	$(MAKE) eco-kva_bank || status=1; \
 	$(MAKE) worst-paths || status=1; \
 	$(MAKE) power-breakdown || status=1; \
@@ -504,17 +527,21 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
 
-# Hand-off views of both levels, the ECO'd top, the portrait top and its metal-only revision
+# Hand-off views of both levels, the ECO'd top, the portrait top and its metal-only revision, and the
+# wide-accumulator bank and top
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/$(level)/spef.done) \
   $(PNR_BUILD)/kva_bank/kva_bank.lef $(ECO_BUILD)/kva_top/final.gds $(ECO_BUILD)/kva_top/spef.done \
-  $(TALL_DIR)/final.gds $(TALL_DIR)/spef.done $(TALL_ECO_DIR)/final.gds $(TALL_ECO_DIR)/spef.done
+  $(TALL_DIR)/final.gds $(TALL_DIR)/spef.done $(TALL_ECO_DIR)/final.gds $(TALL_ECO_DIR)/spef.done \
+  $(PNR_BUILD)/kva_bank_wide/final.gds $(PNR_BUILD)/kva_bank_wide/spef.done $(PNR_BUILD)/kva_bank_wide/kva_bank_wide.lef \
+  $(WIDE_DIR)/final.gds $(WIDE_DIR)/spef.done
 	$(MAKE) cell-report CHECK_STAGE=final
 	$(MAKE) cell-report-kva_top CHECK_STAGE=final PNR_BUILD=$(ECO_BUILD)
 	$(MAKE) cell-report-kva_top CHECK_STAGE=final PNR_BUILD=$(TALL_BUILD)
 	$(MAKE) cell-report-kva_top CHECK_STAGE=final PNR_BUILD=$(TALL_ECO_BUILD)
+	$(MAKE) cell-report-kva_bank_wide cell-report-kva_top_wide
 	$(MAKE) boundary-timing
 	$(MAKE) boundary-timing PNR_BUILD=$(TALL_BUILD) BOUNDARY_BUILD=$(TALL_BUILD)/boundary
 	rm -rf $(HANDOFF)
@@ -550,4 +577,18 @@ handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/
 	cp constraints/kva_top.shift.sdc $(HANDOFF)/kva_top_tall_eco.shift.sdc
 	cp $(TALL_ECO_DIR)/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_top_tall_eco.rpt
 	cp $(TALL_ECO_DIR)/reports/eco_spares.rpt $(HANDOFF)/
+	cp $(PNR_BUILD)/kva_bank_wide/final.gds $(HANDOFF)/kva_bank_wide.gds
+	cp $(PNR_BUILD)/kva_bank_wide/final.v $(HANDOFF)/kva_bank_wide.v
+	cp $(PNR_BUILD)/kva_bank_wide/kva_bank_wide.spef $(HANDOFF)/kva_bank_wide.spef
+	cp $(PNR_BUILD)/kva_bank_wide/kva_bank_wide.lef $(PNR_BUILD)/kva_bank_wide/kva_bank_wide_ss.lib \
+	  $(PNR_BUILD)/kva_bank_wide/kva_bank_wide_tt.lib $(PNR_BUILD)/kva_bank_wide/kva_bank_wide_ff.lib \
+	  $(PNR_BUILD)/kva_bank_wide/kva_bank_wide_ss.latency $(PNR_BUILD)/kva_bank_wide/kva_bank_wide_tt.latency \
+	  $(PNR_BUILD)/kva_bank_wide/kva_bank_wide_ff.latency $(HANDOFF)/
+	cp $(PNR_BUILD)/kva_bank_wide/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_bank_wide.rpt
+	cp $(WIDE_DIR)/final.gds $(HANDOFF)/kva_top_wide.gds
+	cp $(WIDE_DIR)/final.v $(HANDOFF)/kva_top_wide.v
+	cp $(WIDE_DIR)/kva_top.spef $(HANDOFF)/kva_top_wide.spef
+	cp constraints/kva_top.func.sdc $(HANDOFF)/kva_top_wide.func.sdc
+	cp constraints/kva_top.shift.sdc $(HANDOFF)/kva_top_wide.shift.sdc
+	cp $(WIDE_DIR)/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_top_wide.rpt
 	ls -l $(HANDOFF)
