@@ -17,6 +17,24 @@ kva_bank,setup_slack_ns,0.117686
 kva_bank,synth_cells,12177
 kva_bank,timed_endpoints,17034
 kva_bank,wire_length_um,120808
+kva_bank_wide,bench_cycles,11023
+kva_bank_wide,bench_hotset_pairs_per_kcycle,257
+kva_bank_wide,bench_pairs_per_kcycle,2000
+kva_bank_wide,bench_random_pairs_per_kcycle,1529
+kva_bank_wide,cell_area_um2,2483.73
+kva_bank_wide,core_area_um2,12176.5
+kva_bank_wide,die_area_um2,12659.1
+kva_bank_wide,excepted_endpoints,8
+kva_bank_wide,exceptions,6
+kva_bank_wide,hold_slack_ns,0.007605
+kva_bank_wide,logic_power_mw,5.04741
+kva_bank_wide,max_delays_ns,1
+kva_bank_wide,period_ns,1
+kva_bank_wide,power_mw,32.7028
+kva_bank_wide,setup_slack_ns,0.04985
+kva_bank_wide,synth_cells,13566
+kva_bank_wide,timed_endpoints,19094
+kva_bank_wide,wire_length_um,135202
 kva_top,bench_cycles,10999
 kva_top,bench_hotset_pairs_per_kcycle,257
 kva_top,bench_pairs_per_kcycle,2000
@@ -89,3 +107,21 @@ kva_top_tall_eco,setup_slack_ns,0.028203
 kva_top_tall_eco,synth_cells,20890
 kva_top_tall_eco,timed_endpoints,29382
 kva_top_tall_eco,wire_length_um,424356
+kva_top_wide,bench_cycles,11023
+kva_top_wide,bench_hotset_pairs_per_kcycle,257
+kva_top_wide,bench_pairs_per_kcycle,2000
+kva_top_wide,bench_random_pairs_per_kcycle,1529
+kva_top_wide,cell_area_um2,4179.95
+kva_top_wide,core_area_um2,82953.2
+kva_top_wide,die_area_um2,84270
+kva_top_wide,excepted_endpoints,420
+kva_top_wide,exceptions,18
+kva_top_wide,hold_slack_ns,0.006609
+kva_top_wide,logic_power_mw,9.74928
+kva_top_wide,max_delays_ns,11
+kva_top_wide,period_ns,1
+kva_top_wide,power_mw,175.899
+kva_top_wide,setup_slack_ns,0.039508
+kva_top_wide,synth_cells,20890
+kva_top_wide,timed_endpoints,29424
+kva_top_wide,wire_length_um,417272
