@@ -68,6 +68,18 @@ def read_def(path, macros):
     return die, blocked
 
 
+def report_tiles(share, tile, rows, columns, box, label):
+    """Worst and mean share of each direction over the tiles whose centre lies in a box."""
+    x0, y0, x1, y1 = box
+    inside = [(row, column) for row in range(rows) for column in range(columns)
+              if x0 <= (column + 0.5) * tile <= x1 and y0 <= (row + 0.5) * tile <= y1]
+    if not inside:
+        fail(f"{label} holds no tile centre; use a smaller --tile")
+    for direction, name in (("H", "horizontal"), ("V", "vertical")):
+        values = numpy.array([share[direction][cell] for cell in inside])
+        print(f"{label}: {name} worst {100 * values.max():.0f}%, mean {100 * values.mean():.0f}% over {len(inside)} tiles")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--guides", required=True)
@@ -159,14 +171,8 @@ def main():
                 if any(other[0] < east[0] and other[2] > west[2] and other[1] < high and other[3] > low
                        for other in boxes if other not in (west, east)):
                     continue
-                inside = [(row, column) for row in range(rows) for column in range(columns)
-                          if west[2] <= (column + 0.5) * tile <= east[0] and low <= (row + 0.5) * tile <= high]
-                if not inside:
-                    fail(f"the channel x {west[2]:.2f} to {east[0]:.2f} um holds no tile centre; use a smaller --tile")
-                for direction, name in (("H", "horizontal"), ("V", "vertical")):
-                    values = numpy.array([share[direction][cell] for cell in inside])
-                    print(f"channel x {west[2]:.2f} to {east[0]:.2f} um ({gap:.2f} um wide), y {low:.1f} to {high:.1f}: "
-                          f"{name} worst {100 * values.max():.0f}%, mean {100 * values.mean():.0f}% over {len(inside)} tiles")
+                report_tiles(share, tile, rows, columns, (west[2], low, east[0], high),
+                             f"channel x {west[2]:.2f} to {east[0]:.2f} um ({gap:.2f} um wide), y {low:.1f} to {high:.1f}")
                 found += 1
         if not found:
             fail("no channel between macros side by side")
@@ -178,14 +184,8 @@ def main():
             fail(f"can't read the region '{region}'")
         name = match.group(1)
         x0, y0, x1, y1 = (float(v) for v in match.groups()[1:])
-        inside = [(row, column) for row in range(rows) for column in range(columns)
-                  if x0 <= (column + 0.5) * tile <= x1 and y0 <= (row + 0.5) * tile <= y1]
-        if not inside:
-            fail(f"region {name} holds no tile centre; use a smaller --tile")
-        for direction, label in (("H", "horizontal"), ("V", "vertical")):
-            values = numpy.array([share[direction][cell] for cell in inside])
-            print(f"region {name} x {x0:.2f} to {x1:.2f}, y {y0:.2f} to {y1:.2f} um: {label} worst "
-                  f"{100 * values.max():.0f}%, mean {100 * values.mean():.0f}% over {len(inside)} tiles")
+        report_tiles(share, tile, rows, columns, (x0, y0, x1, y1),
+                     f"region {name} x {x0:.2f} to {x1:.2f}, y {y0:.2f} to {y1:.2f} um")
 
     # Picture: blue at 0%, green at 50%, yellow at 80%, red at 100% and over; macros outlined in grey
     stops = [(0.0, (20, 20, 120)), (0.5, (30, 160, 60)), (0.8, (230, 220, 40)), (1.0, (220, 30, 30))]

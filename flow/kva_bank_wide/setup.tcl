@@ -19,13 +19,7 @@ set key_channel 10.2
 set meta_channel 8.18
 
 # Spare-cell islands, about every 25 um over the band, in both memory channels and under the meta memory
-set spare_pitch 25.0
-set spare_cells {
-  {inv INVx2_ASAP7_75t_R} {nand2 NAND2xp5_ASAP7_75t_R} {nor2 NOR2xp33_ASAP7_75t_R}
-  {and2 AND2x2_ASAP7_75t_R} {or2 OR2x2_ASAP7_75t_R} {aoi22 AOI22xp5_ASAP7_75t_R}
-  {oai22 OAI22xp5_ASAP7_75t_R} {xor2 XOR2x2_ASAP7_75t_R} {xnor2 XNOR2x2_ASAP7_75t_R}
-  {buf BUFx4_ASAP7_75t_R} {flop0 SDFHx1_ASAP7_75t_R} {flop1 SDFHx1_ASAP7_75t_R} {tielo TIELOx1_ASAP7_75t_R}
-}
+source [file join $project_dir flow lib spare_mix.tcl]
 
 # Find the band, the two channels and the space under the meta memory from the placed memories
 # A channel runs from the pin edge of its mirrored memory to the pin edge of the memory east of it.
