@@ -7,7 +7,7 @@ TALL_DIR := $(TALL_BUILD)/kva_top
 tall_run = DESIGN=kva_top FLOW_LEVEL=kva_top_tall PNR_BUILD_DIR=$(TALL_DIR) NETLIST=$(TALL_DIR)/synth.v \
 	PNR_SETTINGS=$(PNR_SETTINGS) $(PLACE_TOOL) -threads $(PNR_THREADS) -log $(TALL_DIR)/$(1)$(2).log -exit flow/lib/$(1).tcl
 
-tall_flow_library := $(flow_library) flow/lib/top_setup.tcl flow/kva_top_tall/setup.tcl
+tall_flow_library := $(flow_library) flow/lib/top_setup.tcl flow/kva_top_tall/setup.tcl flow/lib/spare_mix.tcl
 
 .PHONY: tall-place tall-cts tall-route tall-gds
 .PRECIOUS: $(TALL_DIR)/1_floorplan.odb $(TALL_DIR)/2_place.odb $(TALL_DIR)/3_cts.odb $(TALL_DIR)/final.odb
