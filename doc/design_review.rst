@@ -5,7 +5,7 @@ The plan was read against the requirements before design work, in
 independent reads that started from the requirements and the plan alone
 and worked concrete cases through it. It was read again later, a third time
 for the clock balance of the banks and the M7 straps of the top, and once
-each for the changes of releases 1.1, 1.2, 2.0 and 3.0. Each row gives the failing case, its
+each for the changes of releases 1.1, 1.2, 2.0, 3.0, 3.1 and 4.0. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Bench runs are named by their ``+test`` argument.
 
@@ -262,4 +262,28 @@ M-5     low       ``pairN_ready`` follows the core's open     The counter is mas
                   signal one cycle late, so a mask taken      the open signal, as the ports see it, and    edge of a count write, a seed write and a
                   from the signal itself counts the last      the interface document states the cycles     sweep with back-pressure, and the two
                   closed cycle and loses the first open one   that count at each edge                      fault patches (R25)
+======  ========  ==========================================  ===========================================  ==========================================
+
+Change review, release 4.0
+--------------------------
+
+The plan for the wide-accumulator derivative was read once for its scan
+chains, the taller bank array in the portrait outline and the spare-cell
+islands of both levels.
+
+======  ========  ==========================================  ===========================================  ==========================================
+Ref     Severity  Failing case                                Fix                                          Covered by
+======  ========  ==========================================  ===========================================  ==========================================
+W-1     high      The bank's scan chains would pass the       Four chains, so ``kva_bank_wide`` keeps the  The floorplan check's chain count, and the
+                  chain bound: the 512 partner flops and      ports of ``kva_bank``, with a bound of       scan shift simulation on both wide levels
+                  about 24 island flops bring about 4,317     1,100 flops a chain for ``kva_bank_wide``    (chains of 1,079 to 1,080 flops, R29)
+                  flops, about 1,080 a chain                  alone
+W-2     medium    The taller bank array takes its growth      The corridor and the pin span are recounted  The corridor's track count, and overflow
+                  from the corridor under the keep-out and    at the first floorplan and judged at global  at the first global route (R28); the
+                  from the egress pin span                    route. If needed, the egress registers move  egress path group's worst setup
+                                                              to the band's east end, and after that the   (+39.5 ps, R29)
+                                                              outline grows at the 1.2 ratio
+W-3     medium    Islands in the channel between the bank     For this top the bounds are under 700 cells  The floorplan check on ``kva_top_wide``,
+                  rows break the island bounds (600 cells,    and under 2.5%, and the channel is a fourth  seen to fail with one island removed
+                  2.0%)                                       island region                                (R29)
 ======  ========  ==========================================  ===========================================  ==========================================

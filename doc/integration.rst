@@ -12,7 +12,9 @@ outline, pins, ``reg_clk``, port budgets in absolute time and scan of the
 earlier releases. Its layout also meets the 900 MHz grade, since the
 longest ``clk`` period that the limits allow is 1.111 ns. Release 3.0 adds
 the portrait top ``kva_top_tall`` for a slot 1.2 times as tall as wide; its
-section at the end of this page gives what differs.
+section near the end of this page gives what differs. Release 4.0 adds the
+wide-accumulator derivative, ``kva_top_wide`` on four ``kva_bank_wide``,
+in the last section.
 
 Hand-off views
 --------------
@@ -21,7 +23,8 @@ Hand-off views
 ``build/handoff/``. It needs the routed layouts, so it runs the flow first
 where they are missing. ``make release`` runs the sign-off first, with the
 sign-off command's release bars, and writes the views only if the bank,
-the top, the ECO'd top, the portrait top and its metal-only revision pass.
+the top, the ECO'd top, the portrait top, its metal-only revision and the
+two wide-accumulator levels pass.
 From release 3.1 the ``kva_top_tall`` files are the portrait base with its
 spare-cell islands.
 
@@ -517,3 +520,118 @@ constraints are the base's. The change lengthens one path from a port,
 ``pairN_valid`` into the stall register, which keeps +51.6 ps of setup at
 SS in the ECO stage's own timing (R25).
 
+Wide-accumulator derivative
+---------------------------
+
+Release 4.0 adds ``kva_top_wide``, the portrait top of release 3.1 on four
+copies of the bank partition ``kva_bank_wide``. Each bank keeps its sums in
+two ``fakeram7_256x256`` memories instead of four ``fakeram_256x128``, so
+the engine holds 21 SRAM macros instead of 29. The function is that of
+``kva_top_tall_eco`` (both stall-counter patches), made in the base layers.
+The ports, register map, constraints, clocks, scan ports, keep-out and
+bumps are the portrait top's. This section gives what differs. The
+sign-off figures of both levels, drop and power among them, are in the run
+record R29.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The top's cell is ``kva_top``, as in the portrait top, and its four banks
+are instances of ``kva_bank_wide``. The bank's module and views carry that
+cell name.
+
+==================================  ============================================
+File                                Content
+==================================  ============================================
+``kva_top_wide.gds``                the top, with its four banks merged in
+``kva_top_wide.v``                  the top's final netlist, banks as instances
+``kva_top_wide.spef``               the top's parasitics, banks as instances
+``kva_top_wide.func.sdc``,          the top's constraints by mode (those of the
+``kva_top_wide.shift.sdc``          landscape and portrait tops)
+``kva_bank_wide.gds``               the bank partition
+``kva_bank_wide.lef``               the bank's abstract
+``kva_bank_wide_ss.lib``,           the bank's timing model at each corner
+``kva_bank_wide_tt.lib``,
+``kva_bank_wide_ff.lib``
+``kva_bank_wide_CORNER.latency``    the mean clock latency of the bank's
+                                    registers at each corner
+``kva_bank_wide.v``                 the bank's final netlist
+``kva_bank_wide.spef``              the bank's parasitics
+``vt_cells_kva_bank_wide.rpt``,     the Vt and cell-use report of each level
+``vt_cells_kva_top_wide.rpt``
+==================================  ============================================
+
+The bank reads the constraints of ``kva_bank``, whose files are in the
+hand-off views above. Balance your tree with the latency files of
+``kva_bank_wide``, not those of ``kva_bank``.
+
+Bank
+~~~~
+
+``kva_bank_wide`` keeps the released bank's 369 ports, all on its south
+edge on M5 at the same positions, its routing on M1 to M6 and its supply
+pins on M6. It is 120.53 by 105.03 um, 4.05 um taller than ``kva_bank``
+(120.53 by 100.98 um), and holds four memories in its north row.
+
+Scan
+~~~~
+
+Each bank keeps four chains, so the top's 24 chains and their numbering
+are as in the landscape top. The chains through the banks are longer:
+
+==========================  ==========================  ==========================
+Item                        ``kva_bank``                ``kva_bank_wide``
+==========================  ==========================  ==========================
+Scan flops in a bank        3,781                       4,293, and 26 spare flops
+Longest chain in a bank     946 flops                   1,080 flops
+One load of that chain      9.46 us                     10.80 us
+==========================  ==========================  ==========================
+
+The figures of ``kva_bank_wide`` are those of the routed bank in R29. The
+spare flops belong to the bank's 13 islands of spare cells and are stitched
+into its chains on ``clk``.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The top's outline (265.0 by 318.0 um), keep-out and memory places are those
+of the portrait top. The banks stand as there, mirrored about x from (3, 3)
+with 10 um channels, but the taller banks end the array at y 223.06 um
+instead of 215.0 um. The band above the array and the corridor under the
+keep-out start there, so the corridor is 15.44 um tall instead of 23.5 um.
+
+Every pin but the egress pins is where the portrait top has it:
+
+====================  =====  =======  ================================  ================================
+Ports                 Edge   Layer    ``kva_top_wide``                  ``kva_top_tall``
+====================  =====  =======  ================================  ================================
+``spill_*``,          east   M4, M6   y = 223.5 to 237.5 um, 162 pins   y = 216.1 to 237.5 um
+``emit_*``                            a layer at about 86 nm
+====================  =====  =======  ================================  ================================
+
+The layers alternate and the pins keep their order, as in the portrait
+top.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The kit's ``fakeram7_256x256`` has a typical timing view only, like the
+other memories, so the section Estimates applies to it. Its power figure is
+5.4 mW, which the specification derives from the requirements' two 256-word
+figures (linear in word width). The memories of one bank then count:
+
+============================  ====================================  ==========
+Level                         Memories                              Figure
+============================  ====================================  ==========
+``kva_bank``                  4 x 3.0 mW accumulators, 3.0 mW key,  16.8 mW
+                              1.8 mW meta
+``kva_bank_wide``             2 x 5.4 mW accumulators, 3.0 mW key,  15.6 mW
+                              1.8 mW meta
+============================  ====================================  ==========
+
+The difference comes from the linear figure, not from a measurement. The
+memories' Liberty files give every fakeram the same access energy whatever
+its width, so any power difference from the Liberty part is a property of
+those models, and you should not read it as a saving. The static drop
+shares of 1.0% in the bank and 1.9% at the top are unchanged. For the
+sign-off drop and power of both levels, see the run record R29.

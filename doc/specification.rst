@@ -11,7 +11,9 @@ levels: the bank partition ``kva_bank``, hardened once and placed four
 times, and the top ``kva_top``. Releases 1.0 to 1.2 were closed at 900 MHz.
 Release 2.0 is the same engine at 1 GHz, and because the longest ``clk``
 period that the limits allow is 1.111 ns, its layout also serves the 900 MHz
-grade.
+grade. Release 4.0 is a derivative on wider accumulator memories, with the
+levels ``kva_bank_wide`` and ``kva_top_wide`` (see Wide-accumulator
+derivative).
 
 What you see at the ports and registers is in the interface specification.
 This page gives the structure, the pipeline, the clocks, the floorplan and
@@ -192,7 +194,9 @@ Scan
 Every flop but the reset synchronizers is a scan flop (``SDFHx*``). The
 flops are swapped after the floorplan, and the chains are stitched by
 location after a first global placement, one clock per chain, at most
-about 1,000 flops each.
+about 1,000 flops each. That bound holds for every released level and for
+the top's own chains in ``kva_top_wide``. The chains of ``kva_bank_wide``
+may hold up to 1,100 flops (see Wide-accumulator derivative).
 
 =========  ====================================  ==========================
 Level      Chains                                Ports
@@ -394,12 +398,14 @@ points), the corridor under the keep-out (2 by 1) and the east column (1 by
 placed cells as sign-off counts them (1.62% with the taps), and every logic cell of
 the three regions lies within 20 um of an island (18.7 um at worst on the
 routed base, run R24). No island stands in the keep-out, in a channel
-between the banks or over a memory's halo. The channel between the bank
-rows has none, so a change to its cells is out of reach of a metal-only
-change. It holds the south banks' port and balancing buffers under the
-top's tightest routing, but the placer also put 3,455 logic cells of the
-top there, 494 of them scan flops, some of the register core's among them
-(run R24).
+between the banks or over a memory's halo. The islands of this top must
+hold under 600 cells and under 2.0% of its placed cells. The channel
+between the bank rows has none, so a change to its cells is out of reach
+of a metal-only change. It holds the south banks' port and balancing
+buffers under the top's tightest routing, but the placer also put 3,455
+logic cells of the top there, 494 of them scan flops, some of the register
+core's among them (run R24). The derivative's top gives that channel
+islands, under bounds of its own (see Wide-accumulator derivative).
 
 An island's flops hang on the clock of the 16 scan flops nearest to it:
 ``clk`` for 36 islands and ``reg_clk`` for the 7 in the east column
@@ -550,3 +556,281 @@ releases 1.2 and 2.0 apply the same ECO to their own tops. In release 2.0
 it adds 593 cells (the new cones, 33 scan flops and their leaf driver, and
 repair cells, some of them buffers on the start's nets) and removes the 192
 cells of the old read-data cone.
+
+Wide-accumulator derivative
+---------------------------
+
+Release 4.0 is a derivative of the engine on other memories. Each bank keeps
+the sums of its four ways in two ``fakeram7_256x256`` memories, two ways to
+a word, instead of four ``fakeram_256x128``. The engine then has 21 SRAM
+macros instead of 29 (four in each bank and five at the top), in about the
+same memory area. The derivative has two levels of its own:
+
+=================  ==========================================================
+Level              Content
+=================  ==========================================================
+``kva_bank_wide``  the bank on the wide memories; the module and its views
+                   carry this cell name
+``kva_top_wide``   the portrait top of release 3.1 (module ``kva_top``) on
+                   four ``kva_bank_wide``
+=================  ==========================================================
+
+Its function is that of the portrait top's metal-only revision, with both
+stall-counter patches, made in the base layers. Both levels are built from
+the one source tree. The define ``KVA_WIDE_ACCUMULATORS`` selects the
+derivative, and it is set in each level's design file and by the synthesis
+script for these two levels. Without it the sources elaborate as before:
+the synthesized netlists of ``kva_bank``, ``kva_top`` and both patched tops
+were byte-identical to those of release 3.1's commit when compared with
+``cmp``.
+
+Memories
+~~~~~~~~
+
+==========================  =====================  ===========================================
+Memory                      Macro                  Word
+==========================  =====================  ===========================================
+key                         ``fakeram_256x128``    as in ``kva_bank``
+meta                        ``fakeram_256x64``     as in ``kva_bank``
+A (``g_accumulator[0]``)    ``fakeram7_256x256``   way 0 sums at [127:0], way 1 at [255:128]
+B (``g_accumulator[1]``)    ``fakeram7_256x256``   way 2 sums at [127:0], way 3 at [255:128]
+==========================  =====================  ===========================================
+
+======================  ==========================================================
+Figure                  ``fakeram7_256x256``
+======================  ==========================================================
+Size                    33.25 by 84.0 um (2,793 um2)
+Words                   256 of 256 bits, one port
+Clock to output         218 ps
+Setup and pin layer     those of ``fakeram_256x128`` (M4, pins on one edge)
+Pins                    525 on one 84 um edge, against 269 on the
+                        ``fakeram_256x128``
+Write                   no bit write enable, so every write writes all 256 bits
+======================  ==========================================================
+
+The bank's memory area is 2 x 2,793 + 1,404.5 + 702.2 = 7,692.7 um2,
+against 7,724.6 um2 in the released bank.
+
+The requirements give no power figure for the ``fakeram7_256x256``. The
+specification's figure is linear in word width through the requirements'
+two 256-word figures (3.0 mW at 128 bits and 1.8 mW at 64 bits), which is
+0.6 mW plus 18.75 uW per bit, and so 5.4 mW at 256 bits. The level's limits
+take this figure for the power estimate and the drop. The memories' Liberty
+files give every fakeram the same access energy whatever its width, so any
+difference in power that comes from the Liberty part is a property of those
+models. No saving is claimed from it.
+
+Partner write
+~~~~~~~~~~~~~
+
+The read slot reads all four memories at the set, as in ``kva_bank``. The
+tag stage selects the chosen way's sums as before, and also the sums of its
+partner, way (chosen way XOR 1), which is the other half of the same word.
+The chosen way is the hit way, the allocated (free) way or the sweep's way.
+The partner's 128 bits ride the tag, count, word and write stages under
+those stages' clock gates, which takes 4 x 128 = 512 flops in each bank.
+The write word holds the new sums in the way's half and the partner's sums
+from the read in the other half. Memory A is written for ways 0 and 1, and
+memory B for ways 2 and 3.
+
+The partner's sums are still current at the write. The set hazard check
+(``later_valid`` and ``later_set`` in the issue stage, over the tag, count,
+word and write stages) holds any pair to the set until the write of the
+earlier pair is done, so no pair writes the word between the read and the
+write. Only pair writes touch the accumulators. The clear writes the meta
+memory alone, a sweep writes the meta word alone (``word_accumulator_write``
+is set only for a pair that is not spilled), and a spilled pair writes
+nothing.
+
+The sign-off configuration of ``kva_bank_wide`` plants two faults of the
+partner write, one that drops the partner's half and one that takes the
+partner from the other memory, and the bench must fail on both.
+
+Flops and scan
+~~~~~~~~~~~~~~
+
+=============================  ======================  ==================================
+Figure                         ``kva_bank``, released  ``kva_bank_wide``
+=============================  ======================  ==================================
+Registers at synthesis         3,783                   4,295
+Scan flops, placed             3,781                   4,293
+Spare-island flops             none                    26
+Chains                         four, up to 946 flops   four, of 1,079, 1,080, 1,080 and
+                                                       1,080 flops
+Bound per chain                1,000 flops             1,100 flops
+One load at the 10 ns shift    9.46 us                 10.80 us (11 us at the bound)
+=============================  ======================  ==================================
+
+The placed figures of ``kva_bank_wide`` are those of R29. The derivative
+keeps four chains, so the ports of ``kva_bank_wide`` are those of
+``kva_bank``. The bound of 1,100 flops a chain is for ``kva_bank_wide``
+alone, and the top's own chains keep the bound of 1,000.
+
+Bank floorplan
+~~~~~~~~~~~~~~
+
+The four memories stand in one row along the north edge, west to east: A
+(MY), a 10.2 um channel, key (R0), meta (MY, abutting the key), an 8.18 um
+channel and B (R0). Each wide memory faces a narrow one:
+
+=========  =======  ==========  ============================
+Channel    Width    Pins        Memories
+=========  =======  ==========  ============================
+first      10.2 um  about 794   A (525) and key (269)
+second     8.18 um  about 666   meta (141) and B (525)
+=========  =======  ==========  ============================
+
+Facing A with B would put 1,050 pins in one channel, twice the densest
+channel of ``kva_bank`` (538). Because key and meta now face different
+channels, the tag compare spans both.
+
+Both arrangements were judged at global route in R27, and both had a router
+overflow of 0. The channel figures are the share of vertical tracks (M3 and
+M5) used in each channel, on a congestion map with 2 um tiles:
+
+=======================  ===================  =======  ======  ======
+Arrangement              Channel              Width    Worst   Mean
+=======================  ===================  =======  ======  ======
+A, key, meta, B          A and key            10.2 um  98%     51%
+A, key, meta, B          meta and B           8.18 um  95%     43%
+A facing B               key and meta         6.38 um  77%     39%
+A facing B               A and B              12 um    110%    57%
+=======================  ===================  =======  ======  ======
+
+==============================================  ===============  ===========
+Figure (R27)                                    A, key, meta, B  A facing B
+==============================================  ===============  ===========
+Worst tile of the whole map, 5 um tiles         80%              92%
+Setup after the tree's repair at SS             +164.3 ps        +112.4 ps
+==============================================  ===============  ===========
+
+The first arrangement is kept. Its worst channel tile stays under 100% and
+it has 51.9 ps more setup, while facing A with B takes the worst tile of the
+A and B channel to 110%.
+
+The outline keeps the released width and the pin positions on the south
+edge. The band under the memories grows from 14.8 to 18.7 um for the cell
+area, so the bank is 4.05 um taller than the released 120.53 by 100.98 um:
+
+=======================  ==============================================  ===================
+Figure                   Derivation                                      Value
+=======================  ==============================================  ===================
+Row width                2 x 33.25 + 2 x 16.72 um memories, 10.2 and     118.32 um
+                         8.18 um channels
+Core width               the row on the 0.054 um site grid               118.37 um
+Core height              84 um memories + 18.7 um band, on 0.27 um rows  102.87 um
+Die                      core + 2 x 1.08 um margin                       120.53 x 105.03 um
+                                                                         (12,659 um2)
+Memory area              2 x 2,793 + 1,404.5 + 702.2 um2                 7,692.7 um2
+Free area                118.37 x 102.87 - 7,693 um2                     about 4,484 um2
+Cell area at 53%         0.53 x free area                                about 2,377 um2
+=======================  ==============================================  ===================
+
+Utilization, counted as in the released bank, is 53.0% at placement (2,377
+um2 over 12,177 - 7,693 um2, R27), and 52.9% once the space under the meta
+memory holds islands too (R29).
+
+Top on the wide banks
+~~~~~~~~~~~~~~~~~~~~~
+
+``kva_top_wide`` is the portrait top of release 3.1 on the wide banks. It
+keeps the 265.0 by 318.0 um outline, the 63.6 by 79.5 um keep-out at the
+north-east corner, the pins but for the egress span, the bumps (the same 29
+VDD and 28 VSS), the MX banks from (3, 3) with 10 um channels, the north
+band, the corridor and the east column. The taller banks end the array at
+y 223.06 um instead of 215.0 um, so the corridor under the keep-out (x
+201.4 to 263.9 um, up to the keep-out at y 238.5 um) is 15.44 um tall
+instead of 23.5 um. The egress pin span moves to y 223.5 to 237.5 um, with
+162 pins on each of M4 and M6 at about 86 nm.
+
+=================================  ===============================================  ==========
+Track count                        Derivation                                       Value
+=================================  ===============================================  ==========
+Corridor, horizontal tracks        15.44 um of M2 (7 tracks a 0.27 um row, one on   about 604
+                                   the rail), M4 (48 nm) and M6 (64 nm, 18% under
+                                   straps): about 863, derated by 0.7
+Corridor, wires through its west   as in the portrait top                           about 565
+entrance
+Share of the corridor's tracks     565 / 604, against 565 / 920 (61%) in the        93%
+                                   portrait top
+=================================  ===============================================  ==========
+
+The corridor was judged at global route in R28, which had a router overflow
+of 0. The shares are horizontal, on a congestion map with 2.5 um tiles:
+
+=========================================  ================  =================
+Figure                                     ``kva_top_wide``  Release 3.1's
+                                           (R28)             portrait top
+=========================================  ================  =================
+Corridor, mean share                       77%               50%
+Corridor, worst tile                       99%               90%
+Channel between the rows, mean share       30%               38%
+Channel between the rows, worst tile       113%              124%
+Setup after the tree's repair at SS        +21.7 ps          +24.4 ps
+=========================================  ================  =================
+
+The egress output registers were left where the placer put them (160 of
+the 192 emit output registers and 13 of the 128 spill output registers
+stand in the corridor), and the outline did not grow. In so narrow a
+corridor the router ran wires with their centre lines within 0.1 um of the
+keep-out's south edge, so the keep-out's routing obstructions of this top
+reach 0.1 um beyond its edges.
+
+Spare cells of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels take release 3.1's 13-cell mix (see Spare cells) on a grid of
+about 25 um. The islands are made before the chains are stitched, and every
+cell is fixed, as in the portrait top. The floorplan check holds the
+islands of both levels and judges each island's clock by the 16 scan flops
+nearest to it, at any distance.
+
+In ``kva_bank_wide`` the grid covers the band (5 by 1), both memory
+channels (1 by 3 each) and the space under the meta memory, which is 42 um
+tall (1 by 2), which gives 13 islands and 169 cells. Their flops are on
+``clk`` in the bank's four chains, and every logic cell has an island
+within 15.1 um (R29).
+
+In ``kva_top_wide`` the islands are made after the timing-driven
+placement. That placement moves the register port's flops by up to 100 um,
+so islands made before it took the clock of flops that then left (R28).
+46 islands are on ``clk`` and 7 on ``reg_clk``.
+
+In ``kva_top_wide`` the channel between the bank rows is a fourth region,
+and the only channel between banks that holds islands, so its cells are in
+reach of a metal-only change in this top:
+
+=================================  ========  =======  =====
+Region                             Grid      Islands  Cells
+=================================  ========  =======  =====
+North band                         8 by 4    32       416
+Corridor                           2 by 1    2        26
+East column                        1 by 9    9        117
+Channel between the bank rows      10 by 1   10       130
+All                                          53       689
+=================================  ========  =======  =====
+
+The islands of this top must hold under 700 cells and under 2.5% of its
+placed cells. They hold 2.36% of sign-off's 29,242 placed cells (R29), and
+every logic cell of the four regions has an island within 17.1 um.
+
+Goals of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``kva_bank_wide`` keeps the released bank's period and power goals. Its
+cell area and logic power goals are the released bank's times 1.12455, the
+ratio of synthesized standard-cell area, derivative to released, at the
+first synthesis (1,910.90 against 1,699.26 um2, macros excluded). Each
+product is rounded down:
+
+====================  =============  =================================
+Goal                  Limit          Derivation
+====================  =============  =================================
+``period_ns``         1.0            the released bank's
+``power_mw``          40.7149 mW     the released bank's
+``logic_power_mw``    5.3476 mW      4.7554 mW x 1.12455
+``cell_area_um2``     2,638.7 um2    2,346.48 um2 x 1.12455
+====================  =============  =================================
+
+Each limit is a maximum. The bank's ``macro_power_mw`` holds its four
+memories. ``kva_top_wide`` keeps the goals of the portrait top.

@@ -63,6 +63,12 @@ R26    d0a1bca     kva_top    release      +18.2     0         +5.9       0     
 R26    d0a1bca     ECO'd top  release      +19.1     0         +5.9       -         0          29,264         4,147
 R26    d0a1bca     tall top   release      +29.2     0         +5.7       0         0          29,444         4,184
 R26    d0a1bca     tall ECO   release      +28.2     0         +5.7       -         0          29,444         4,184
+R27    1bab658     wide bank  synthesis    (+1)      -         -          -         -          13,566         1,911
+R27    1bab658     wide bank  global rte   +164.3    0         -25.7      0         -          16,396         2,375
+R27    1bab658     wide bank  global rte   +112.4    0         -20.0      0         -          -              -
+R28    322c4a2     wide top   global rte   +21.7     0         -42.1      0         -          -              -
+R29    87b330e     wide bank  sign-off     +49.9     0         +7.6       0         0          16,550         2,484
+R29    87b330e     wide top   sign-off     +39.5     0         +6.6       0         0          29,242         4,180
 =====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
 
 R06 moved the top's bump lattices and took its VDD drop from 2.38% to
@@ -100,7 +106,13 @@ clean checkout. R24 rebuilt the portrait top as release 3.1's base with
 spare-cell islands and denser straps over the emit memories, and R25 made
 the metal-only revision on it; both were signed off with ``--record``, and
 the revision's overflow is a dash because only its seven nets were routed. R26 is the release run of 3.1, which rebuilt and signed off all
-five levels from a clean checkout. The cell
+five levels from a clean checkout. R27 synthesized the wide-accumulator
+bank and judged its two memory arrangements at global route (the first row
+of each is the kept arrangement, the second faces A with B; their slack is
+after the tree's repair, before hold repair). R28 judged the wide top's
+corridor at global route, with the islands made after the timing-driven
+placement. R29 is the first full pass of both wide levels, signed off with
+``--record``. The cell
 counts of R12 and R13 are placed cells without fill, decap and taps, and
 their area is those cells' area, as the sign-off command counts them. R05 rebuilt both levels from a clean checkout with ``make signoff`` and
 gave the figures and verdicts of R03 and R04. R03 and R04 take slack from the sign-off run (extracted parasitics, both

@@ -10,33 +10,33 @@ restricted cell list: the bank partition `kva_bank` (hardened once, placed
 four times, six SRAMs each) and a top with five two-port SRAMs, in two
 outlines. `kva_top_eco` is the landscape top (318 by 265 um), and
 `kva_top_tall` the portrait top (265 by 318 um) with spare cells for
-metal-only changes, 89,808 and 89,988 placed cells with their banks.
-`kva_top_tall_eco` is the portrait top's first metal-only revision.
+metal-only changes; `kva_top_tall_eco` is its first metal-only revision.
+Release 4.0 adds a derivative on wider accumulator memories: the bank
+`kva_bank_wide` keeps its four ways' sums in two 256x256 memories instead
+of four 256x128, and `kva_top_wide` is the portrait top on four of them,
+with 21 SRAMs instead of 29.
 
-![kva_top_tall, the release 3.1 base, after routing: four mirrored banks, the north band with the memories, the corridor under the north-east keep-out, and the 43 spare-cell islands framed in yellow](doc/images/kva_top_tall_islands.png)
+![kva_top_wide after routing: four mirrored kva_bank_wide banks, the north band with the queue memories, and the corridor under the north-east keep-out](doc/images/kva_top_wide_routed.png)
 
-**Release 3.1, signed off.** Release 3.1 gives the portrait top `kva_top_tall` a base
-that can take metal-only changes: 43 islands of 13 spare cells each (559
-cells, 1.90% of its 29,444 placed cells) on a 25 um grid over the regions that
-hold its logic, fixed in place, tied off and scan-stitched. It regains the
-drop margin at the emit memories with denser M5 straps over them (VSS
-1.686% against the top's 1.9% share, 1.849% in release 3.0). On that base,
-`kva_top_tall_eco` makes a first functional change in metal alone:
-`INGRESS_STALLS` leaves out the cycles in which the core itself holds the
-ingress closed. It takes four spares of one island and reroutes the seven
-nets that the change names, on M1 to M4 and V1 to V3 only; no cell is
-added, removed, moved or resized. The landscape tops keep release 1.1's
-counter. The release run R26 rebuilt the bank, both landscape
-tops, the portrait base and the revision from a clean checkout of commit
-d0a1bca with `make release`. The sign-off command gave SIGNOFF PASS on all
-five with its release bars (`--release`), every own check passed, and the
-hand-off views were written. `signoff/pending` is empty.
+**Release 4.0.** The derivative ships beside the released parts as two new
+levels, both bases with spare cells from their first placement. Its
+function is that of `kva_top_tall_eco`, made in the base layers. One source
+tree serves both banks: the define `KVA_WIDE_ACCUMULATORS`, set in the
+derivative's design files and synthesis script, selects it, and without it
+the released levels' synthesized netlists are byte-identical to release
+3.1's. The wide bank writes each way's new sums with its partner way's
+sums from the read into the other half of the 256-bit word, carried in 512
+stage flops; the same-set hazard check keeps the partner current. Its four
+chains hold up to 1,080 flops, within the 1,100 that this level alone may
+have. Both levels gave SIGNOFF PASS at their first full pass (R29), with
+every own check. The release run is described under Releases.
 
 ## Releases
 
 | Release | Change | Commit | Release run | Rebuild |
 |---|---|---|---|---|
-| 3.1 | Spare-cell islands in the portrait base, and the metal-only revision `kva_top_tall_eco` | d0a1bca | R26 | `make release` |
+| 4.0 | Derivative on wide accumulator memories: `kva_bank_wide` and `kva_top_wide` | see R30 | R30 | `make release` |
+| 3.1 | Spare-cell islands in the portrait base, and the metal-only revision `kva_top_tall_eco` | d0a1bca | R26 | `git checkout d0a1bca && make release` |
 | 3.0 | Portrait top `kva_top_tall`, 265 by 318 um | c173dcf | R23 | `git checkout c173dcf && make release` |
 | 2.0 | 1 GHz speed grade | 7764e10 | R21 | `git checkout 7764e10 && make release` |
 | 1.2 | Power and area recovery in the flow | 120e10a | R18 | `git checkout 120e10a && make release` |
@@ -46,9 +46,40 @@ hand-off views were written. `signoff/pending` is empty.
 Each release ships the ECO'd top (`kva_top_eco`) from 1.1 on, and
 `make signoff` still signs off the top without the ECO beside it. Release
 3.0 ships the portrait top beside it, and release 3.1 the portrait base
-with spare cells and its metal-only revision. The landscape levels keep the
+with spare cells and its metal-only revision, and release 4.0 the
+wide-accumulator bank and top beside them. The landscape levels keep the
 layouts and figures of release 2.0 (R21); the portrait levels' figures come
 from R24 and R25 unless a row names another run.
+
+## The derivative beside the portrait part
+
+Both tops are timed at 1.000 ns with the same constraints, on the portrait
+outline, and have the same function (the portrait part through its
+metal-only revision). Logic power is a level's `power_mw` less its
+`macro_power_mw`, and a top counts each bank at the power of the bank's own
+run. The memories' Liberty files give every fakeram the same access energy
+whatever its width, so the power difference that comes from the memories
+is a property of those models, and no saving is claimed from it.
+
+| Figure | Portrait part, 3.1 (`kva_bank`, R21; `kva_top_tall`, R24) | Derivative, 4.0 (`kva_bank_wide`, `kva_top_wide`, R29) |
+|---|---|---|
+| SRAM macros | 29: six in each bank, five at the top | 21: four in each bank, five at the top |
+| Setup slack at SS, bank / top | +117.7 / +29.2 ps | +49.9 / +39.5 ps |
+| Hold slack, bank / top | +7.5 / +5.7 ps | +7.6 / +6.6 ps |
+| Flat timing with the banks' netlists, setup / hold | +31.6 / +10.1 ps | +36.5 / +10.1 ps |
+| Power on the workload at TT, bank / top | 38.66 / 199.64 mW | 32.70 / 175.90 mW |
+| Logic power, bank / top | 4.634 / 9.764 mW | 5.047 / 9.749 mW |
+| Cell area, bank / top | 2,211.4 / 4,184.1 um2 | 2,483.7 / 4,180.0 um2 |
+| Placed cells, bank / top | 15,136 / 29,444 | 16,550 / 29,242 |
+| Scan flops, bank / top's own chains | 3,781 / 6,636 | 4,319 / 6,657 |
+| Spare cells, bank / top | none / 559 in 43 islands (1.90%) | 169 in 13 islands / 689 in 53 islands (2.36%) |
+| Static drop VDD / VSS, bank and top | 0.46 / 0.48% and 1.515 / 1.686% | 0.199 / 0.197% and 1.281 / 1.767% |
+| Grade bound, VDD / VSS | 2.20 / 2.41% | 1.64 / 2.18% |
+| Outline, bank and top | 120.53 x 100.98 um, 265.0 x 318.0 um | 120.53 x 105.03 um, 265.0 x 318.0 um |
+
+The taller banks leave the corridor under the keep-out 15.44 um tall
+instead of 23.5; it carries the same wires with no overflow (R28), and the
+egress group keeps the top's least setup. The outline did not grow.
 
 ## The portrait top of 3.0, the 3.1 base and its metal-only revision
 
@@ -165,6 +196,33 @@ Portrait base `kva_top_tall` and its metal-only revision `kva_top_tall_eco`, rel
 | Cell area | at most 4,883.3 um2 | 4,184.1 um2 | 4,184.1 um2 | R24, R25 |
 | Sign-off | SIGNOFF PASS | PASS, with `--release` | PASS, with `--release` | R26, d0a1bca |
 
+Wide-accumulator bank `kva_bank_wide` and top `kva_top_wide`, release 4.0:
+
+| Target | Limit | Measured, bank | Measured, top | Run, commit |
+|---|---|---|---|---|
+| `clk` period | at most 1.0 ns (1 GHz) | 1.0 ns | 1.0 ns | R29, 87b330e |
+| Throughput, even keys, random keys, hot set | at least 2,000; recorded | 2,000; 1,529; 257 | 2,000; 1,529; 257 | R29, 87b330e |
+| Setup at SS, extracted, 5% OCV | slack at least 0 | +49.9 ps | +39.5 ps (egress) | R29, 87b330e |
+| Hold at SS, TT and FF | slack at least 0 | +7.6 ps | +6.6 ps | R29, 87b330e |
+| Flat timing with the banks' netlists, func and shift at SS and FF | slack at least 0 | - | setup +36.5 ps, hold +10.1 ps | R29, 87b330e |
+| Static IR drop per rail | bank 1.0%, top 1.9% | VDD 0.20%, VSS 0.20% | VDD 1.28%, VSS 1.77% | R29, 87b330e |
+| Grade bound, each level's drop times 1000/900, summed | under 3% per rail | VDD 1.64%, VSS 2.18% | (both levels) | R29, 87b330e |
+| SLVT share of logic instances | at most 32% | 0.27% | 3.34% | R29, 87b330e |
+| Approved cells only | none off the list | none | none | R29, 87b330e |
+| Bank latency, port to table write | at most 9 cycles | 8 (6 in the bank) | - | R29, 87b330e |
+| Same-set hazard check | one cycle | one cycle | - | R29, 87b330e |
+| Utilization at RTL freeze | 53% | 53.0% placed (52.9% with the islands under the meta memory) | - | R27, R29 |
+| Die at RTL freeze | at most 12,660 and 84,300 um2 (the level's goals) | 120.53 x 105.03 um (12,659 um2) | 265.0 x 318.0 um (84,270 um2) | R29, 87b330e |
+| Channels | at most 12 um | 10.2 and 8.18 um between memories | 10 um between banks | R29, 87b330e |
+| Scan chains | at most 1,100 flops in the bank, 1,000 at the top | 1,079 to 1,080 | up to 939 | R29, 87b330e |
+| Spare-cell islands | every logic cell within about 20 um; top under 700 cells and 2.5% | 13 islands, 169 cells, worst 15.1 um | 53 islands, 689 cells, 2.36%, worst 17.1 um | R29, 87b330e |
+| Floorplan check with the islands | passes, and refuses an island taken out | passes; refuses `spare_02` taken out | passes; refuses `spare_45` taken out | R29, 87b330e |
+| Power on the workload, TT | bank at most 40.7149 mW; top at most 209.854 mW | 32.70 mW | 175.90 mW | R29, 87b330e |
+| Logic power | bank at most 5.3476 mW; top at most 10.967 mW | 5.047 mW | 9.749 mW | R29, 87b330e |
+| Cell area | bank at most 2,638.7 um2; top at most 4,883.3 um2 | 2,483.7 um2 | 4,180.0 um2 | R29, 87b330e |
+| Planted faults of the partner write caught by the bench | both | both | - | R29, 87b330e |
+| Sign-off | SIGNOFF PASS | PASS | PASS | R29, 87b330e |
+
 The portrait top of release 3.0 is rebuilt from commit c173dcf; its figures
 are in the first comparison table.
 
@@ -179,6 +237,28 @@ memory views and are estimates. Sign-off takes the memories at their
 ## What is open
 
 Nothing is open against a limit. These points pass but are noted:
+
+- The derivative's top keeps the released top's two surviving mutants in
+  its draw (29 of 30 and 19 of 20), `u_bank0.u_update.word_frame[149]`
+  stuck at 1 and the inverted `sweep_valid` condition of the sweep's
+  operation registers; `tb/README.rst` gives why neither shows at the
+  ports, and neither has been proved. The wide bank's own draw catches 30
+  of 30 and 20 of 20.
+- The wide bank's setup margin at SS is +49.9 ps against the released
+  bank's +117.7 ps, on an FP32 lane's add stage, and flat timing of the wide
+  top reads +36.5 ps on the same kind of path inside a bank (R29).
+- The corridor of the wide top carries about 93% of its derated tracks by
+  the specification's count, and its horizontal tracks read 77% on average
+  at global route (R28). It routed clean with the keep-out's obstructions
+  widened by 0.1 um, but a change that adds wires to it has little room.
+- Each wide bank counts 32.7 mW against `kva_bank`'s 38.7 mW. Most of the
+  difference comes from the kit's memory Liberty, which gives every
+  fakeram the same access energy whatever its width; no saving is claimed.
+- The island check judges each island's clock by its 16 nearest scan flops
+  on both wide levels, but keeps the 25 um rule on the released portrait
+  base, whose `spare_40` (on `reg_clk` since its first global placement)
+  has 16 `clk` flops nearest at the end of placement. The base's layout
+  stays as released.
 
 - The landscape tops have no spare cells, so release 3.1's stall counter
   reaches them only by a change to their base layers; they keep release
@@ -206,9 +286,11 @@ Nothing is open against a limit. These points pass but are noted:
   the portrait top. The landscape top's bump list keeps release 2.0's
   bumps, some of whose pads lie over its keep-out, so that its figures stay
   those of release 2.0.
-- CI does not build the bank's routed views, so neither top is placed
-  there, and the portrait top's floorplan checks run in `make signoff` and
-  `make checks-fails`, not in CI.
+- CI does not build the banks' routed views, so no top is placed there,
+  and the tops' floorplan checks run in `make signoff` and `make
+  checks-fails`, not in CI. CI places `kva_bank_wide` and runs its
+  floorplan check, but not the wide top's bench, coverage and mutants,
+  which `make wide-top-mutants` and the sign-off run.
 - The congestion map of release 3.0's portrait top (R22) showed 14 tiles
   of 5 um over 100% at the banks' port edges, where the router read no
   overflow; the base's map was not drawn again.
@@ -268,9 +350,14 @@ minutes 23 seconds at d0a1bca while a release run shared the machine).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks (the test command): the cell list, the bench with coverage and mutants on both levels, on the ECO's patched sources, on the portrait top and on the sources with both stall-counter patches, the bank through placement, equivalence of its placed netlist with the RTL, early sign-off runs (the tops' on their synthesized netlists) and the floorplan and scan targets |
+| `make ci` | The landing checks (the test command): the cell list, the bench with coverage and mutants on both levels, on the ECO's patched sources, on the portrait top, on the sources with both stall-counter patches and on the wide bank, both banks through placement, equivalence of their placed netlists with the RTL, early sign-off runs (the tops' on their synthesized netlists) and both banks' floorplan and scan targets |
 | `make release` | `make signoff` with the sign-off command's release bars, then `make handoff` |
-| `make signoff` | Both levels rebuilt to GDS, the ECO applied to the top, the portrait base built and its metal-only revision made, the sign-off command on the bank, the top, the ECO'd top, the portrait base and the revision, then the own checks on the final layouts, the worst paths of each, the power breakdown, the drop bound of each top, the phase sweep and the coupling record |
+| `make signoff` | Both levels rebuilt to GDS, the ECO applied to the top, the portrait base built and its metal-only revision made, the wide bank and top built, the sign-off command on the bank, the top, the ECO'd top, the portrait base, the revision, the wide bank and the wide top, then the own checks on the final layouts, the worst paths of each, the power breakdown, the drop bound of each top, the phase sweep and the coupling record |
+| `make wide-bank-route wide-route wide-gds` | The wide-accumulator bank and the wide top on its views, to GDS |
+| `make wide-checks` | The own checks on both wide levels: scan shift, unknown outputs after reset, Vt and cell-use reports, latency and hazard, flat and boundary timing, the grade bound |
+| `make wide-bank-check wide-check` | The floorplan, scan and island targets of the wide bank and the wide top (`-final` for the routed layouts) |
+| `make wide-bank-congestion-map wide-congestion-map` | The congestion maps of the wide levels' global routes, with each channel between memories or banks |
+| `make wide-mutants wide-top-mutants` | The bench with coverage and mutants on the wide bank and the wide top |
 | `make tall-route tall-gds` | The portrait base, with its spare-cell islands, to GDS, on the same build's bank |
 | `make tall-eco tall-eco-gds` | The metal-only revision on the routed base: the change's nets routed on M2 to M4 with every other wire held, spliced into the base, checked, saved, extracted, timed and streamed |
 | `make tall-eco-checks` | The top's own checks on the revision, with its floorplan check |
@@ -312,7 +399,11 @@ portrait base comes as `kva_top_tall.gds`, `.v`, `.spef`, `.func.sdc` and
 `.shift.sdc`, with its Vt and cell-use report and boundary timing, and its
 metal-only revision as `kva_top_tall_eco.gds`, `.v`, `.spef`, `.func.sdc`
 and `.shift.sdc`, with its Vt and cell-use report and the ECO's report
-`eco_spares.rpt`. The integration notes
+`eco_spares.rpt`. The wide-accumulator bank comes as `kva_bank_wide.gds`,
+`.lef`, `.v`, `.spef`, its Liberty models and mean clock latency at SS, TT
+and FF, and its Vt and cell-use report, and the wide top as
+`kva_top_wide.gds`, `.v`, `.spef`, `.func.sdc` and `.shift.sdc` with its Vt
+and cell-use report. The integration notes
 describe each file and what you need to place the engine.
 
 ## Documents
