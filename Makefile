@@ -94,6 +94,16 @@ doc/images/kva_top_tall_routed.png: $(TALL_DIR)/final.odb flow/lib/image.tcl
 	$(MAKE) --no-print-directory $(TALL_DIR)/final.png
 	convert $(TALL_DIR)/final.png -resize 480x $@
 
+# Layout pictures of the wide-accumulator bank and top
+doc/images/kva_bank_wide_routed.png: $(PNR_BUILD)/kva_bank_wide/final.odb flow/lib/image.tcl
+	QT_QPA_PLATFORM=offscreen DESIGN=kva_bank_wide PNR_BUILD_DIR=$(PNR_BUILD)/kva_bank_wide IMAGE_STAGE=final IMAGE_RESOLUTION=0.1 \
+	  IMAGE_LEFS="$(image_lefs_kva_bank_wide)" $(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/lib/image.tcl
+	convert $(PNR_BUILD)/kva_bank_wide/final.png -resize 480x $@
+
+doc/images/kva_top_wide_routed.png: $(WIDE_DIR)/final.odb flow/lib/image.tcl
+	$(MAKE) --no-print-directory $(WIDE_DIR)/final.png
+	convert $(WIDE_DIR)/final.png -resize 480x $@
+
 # Masks that the metal-only revision changes, as sign-off's frozen check reads them from a copy of the
 # revision's configuration that also holds M1 to M4 and V0 to V3: this is a record, and its failures on
 # those layers are what it lists
