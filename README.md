@@ -345,8 +345,11 @@ release: the build folder grows to about 14 GB, and the sign-off command
 copies the project with it (leaving out its built files over 1 MB) once for
 each planted fault of the ECO'd top and of the portrait revision (R23's first
 attempt stopped there on a full disk). CI runs `make ci` from a clean clone
-through `.ci/run`, which took 16 minutes 7 seconds at commit 895b8b6 (and 18
-minutes 23 seconds at d0a1bca while a release run shared the machine).
+through `.ci/run`, which took 18 minutes 23 seconds at commit 3681aa9 with
+the wide bank's bench, coverage and mutants, its placement, equivalence and
+floorplan check and the early runs of both wide levels added. To stay
+within 20 minutes it leaves out the wide top's bench, coverage and mutants,
+which `make wide-top-mutants`, `make signoff` and the release run.
 
 | Command | What it does |
 |---|---|
