@@ -69,6 +69,13 @@ R27    1bab658     wide bank  global rte   +112.4    0         -20.0      0     
 R28    322c4a2     wide top   global rte   +21.7     0         -42.1      0         -          -              -
 R29    87b330e     wide bank  sign-off     +49.9     0         +7.6       0         0          16,550         2,484
 R29    87b330e     wide top   sign-off     +39.5     0         +6.6       0         0          29,242         4,180
+R30    d1c80be     kva_bank   release      +117.7    0         +7.5       0         0          15,136         2,211
+R30    d1c80be     kva_top    release      +18.2     0         +5.9       0         0          28,863         4,104
+R30    d1c80be     ECO'd top  release      +19.1     0         +5.9       -         0          29,264         4,147
+R30    d1c80be     tall top   release      +29.2     0         +5.7       0         0          29,444         4,184
+R30    d1c80be     tall ECO   release      +28.2     0         +5.7       -         0          29,444         4,184
+R30    d1c80be     wide bank  release      +49.9     0         +7.6       0         0          16,550         2,484
+R30    d1c80be     wide top   release      +39.5     0         +6.6       0         0          29,242         4,180
 =====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
 
 R06 moved the top's bump lattices and took its VDD drop from 2.38% to
@@ -112,7 +119,8 @@ of each is the kept arrangement, the second faces A with B; their slack is
 after the tree's repair, before hold repair). R28 judged the wide top's
 corridor at global route, with the islands made after the timing-driven
 placement. R29 is the first full pass of both wide levels, signed off with
-``--record``. The cell
+``--record``. R30 is the release run of 4.0, which rebuilt and signed off
+all seven levels from a clean checkout. The cell
 counts of R12 and R13 are placed cells without fill, decap and taps, and
 their area is those cells' area, as the sign-off command counts them. R05 rebuilt both levels from a clean checkout with ``make signoff`` and
 gave the figures and verdicts of R03 and R04. R03 and R04 take slack from the sign-off run (extracted parasitics, both

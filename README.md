@@ -29,13 +29,18 @@ sums from the read into the other half of the 256-bit word, carried in 512
 stage flops; the same-set hazard check keeps the partner current. Its four
 chains hold up to 1,080 flops, within the 1,100 that this level alone may
 have. Both levels gave SIGNOFF PASS at their first full pass (R29), with
-every own check. The release run is described under Releases.
+every own check. The release run R30 rebuilt all seven levels (the bank,
+both landscape tops, the portrait base and its revision, and the two
+derivative levels) from a clean checkout of commit d1c80be with `make
+release`. The sign-off command gave SIGNOFF PASS on all seven with its
+release bars (`--release`), every own check passed, and the hand-off views
+were written. `signoff/pending` is empty.
 
 ## Releases
 
 | Release | Change | Commit | Release run | Rebuild |
 |---|---|---|---|---|
-| 4.0 | Derivative on wide accumulator memories: `kva_bank_wide` and `kva_top_wide` | see R30 | R30 | `make release` |
+| 4.0 | Derivative on wide accumulator memories: `kva_bank_wide` and `kva_top_wide` | d1c80be | R30 | `make release` |
 | 3.1 | Spare-cell islands in the portrait base, and the metal-only revision `kva_top_tall_eco` | d0a1bca | R26 | `git checkout d0a1bca && make release` |
 | 3.0 | Portrait top `kva_top_tall`, 265 by 318 um | c173dcf | R23 | `git checkout c173dcf && make release` |
 | 2.0 | 1 GHz speed grade | 7764e10 | R21 | `git checkout 7764e10 && make release` |
@@ -221,7 +226,7 @@ Wide-accumulator bank `kva_bank_wide` and top `kva_top_wide`, release 4.0:
 | Logic power | bank at most 5.3476 mW; top at most 10.967 mW | 5.047 mW | 9.749 mW | R29, 87b330e |
 | Cell area | bank at most 2,638.7 um2; top at most 4,883.3 um2 | 2,483.7 um2 | 4,180.0 um2 | R29, 87b330e |
 | Planted faults of the partner write caught by the bench | both | both | - | R29, 87b330e |
-| Sign-off | SIGNOFF PASS | PASS | PASS | R29, 87b330e |
+| Sign-off | SIGNOFF PASS | PASS, with `--release` | PASS, with `--release` | R30, d1c80be |
 
 The portrait top of release 3.0 is rebuilt from commit c173dcf; its figures
 are in the first comparison table.
@@ -339,12 +344,12 @@ You need the installed tools named in `tools/README.rst` (synthesis, place
 and route, simulation, equivalence) and the `signoff` command, which is the
 project's sign-off. Only SIGNOFF PASS counts as signed off. `build/` holds
 every result and may be a link to a scratch disk. A full rebuild with
-`make release` took 58 minutes 15 seconds on 15 cores (run R26), and the sign-off
+`make release` took 73 minutes 25 seconds on 15 cores (run R30), and the sign-off
 command needs up to 36 GB of memory. Keep about 30 GB of disk free for a
-release: the build folder grows to about 14 GB, and the sign-off command
+release: the build folder grows to about 19 GB, and the sign-off command
 copies the project with it (leaving out its built files over 1 MB) once for
-each planted fault of the ECO'd top and of the portrait revision (R23's first
-attempt stopped there on a full disk). CI runs `make ci` from a clean clone
+each planted fault of the ECO'd top, the portrait revision and the wide bank
+(R23's first attempt stopped there on a full disk). CI runs `make ci` from a clean clone
 through `.ci/run`, which took 18 minutes 23 seconds at commit 3681aa9 with
 the wide bank's bench, coverage and mutants, its placement, equivalence and
 floorplan check and the early runs of both wide levels added. To stay
