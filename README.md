@@ -350,7 +350,7 @@ release: the build folder grows to about 19 GB, and the sign-off command
 copies the project with it (leaving out its built files over 1 MB) once for
 each planted fault of the ECO'd top, the portrait revision and the wide bank
 (R23's first attempt stopped there on a full disk). CI runs `make ci` from a clean clone
-through `.ci/run`, which took 18 minutes 23 seconds at commit 3681aa9 with
+through `.ci/run`, which took 18 minutes 13 seconds at commit 7bc5cd8 with
 the wide bank's bench, coverage and mutants, its placement, equivalence and
 floorplan check and the early runs of both wide levels added. To stay
 within 20 minutes it leaves out the wide top's bench, coverage and mutants,
