@@ -9,14 +9,8 @@ set view $::env(BOUNDARY_VIEW)
 set corner $::env(BOUNDARY_CORNER)
 set bank_instances {u_bank0 u_bank1 u_bank2 u_bank3}
 set bank_name {^u_bank\d+(/|$)}
-set bank_module kva_bank
-set bank_memories {fakeram_256x128 fakeram_256x64}
-if {[info exists ::env(BOUNDARY_BANK_MODULE)]} {
-  set bank_module $::env(BOUNDARY_BANK_MODULE)
-}
-if {[info exists ::env(BOUNDARY_BANK_MEMORIES)]} {
-  set bank_memories $::env(BOUNDARY_BANK_MEMORIES)
-}
+set bank_module [expr {[info exists ::env(BOUNDARY_BANK_MODULE)] ? $::env(BOUNDARY_BANK_MODULE) : "kva_bank"}]
+set bank_memories [expr {[info exists ::env(BOUNDARY_BANK_MEMORIES)] ? $::env(BOUNDARY_BANK_MEMORIES) : "fakeram_256x128 fakeram_256x64"}]
 
 # Judge setup at the slow corner and hold at the fast one
 set checks {ss max ff min}

@@ -8,14 +8,8 @@ source [file join $script_dir annotation.tcl]
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set bank_instances {u_bank0 u_bank1 u_bank2 u_bank3}
-set bank_module kva_bank
-set bank_memories {fakeram_256x128 fakeram_256x64}
-if {[info exists ::env(FLAT_BANK_MODULE)]} {
-  set bank_module $::env(FLAT_BANK_MODULE)
-}
-if {[info exists ::env(FLAT_BANK_MEMORIES)]} {
-  set bank_memories $::env(FLAT_BANK_MEMORIES)
-}
+set bank_module [expr {[info exists ::env(FLAT_BANK_MODULE)] ? $::env(FLAT_BANK_MODULE) : "kva_bank"}]
+set bank_memories [expr {[info exists ::env(FLAT_BANK_MEMORIES)] ? $::env(FLAT_BANK_MEMORIES) : "fakeram_256x128 fakeram_256x64"}]
 set failures {}
 
 # Judge setup at the slow corner and hold at the fast one
