@@ -730,6 +730,12 @@ Utilization, counted as in the released bank, is 53.0% at placement (2,377
 um2 over 12,177 - 7,693 um2, R27), and 52.9% once the space under the meta
 memory holds islands too (R29).
 
+Both outlines of the derivative are goals of the locked limits from its RTL
+freeze: ``die_area_um2`` at most 12,660 um2 for ``kva_bank_wide`` (R29
+measured 12,659 um2) and at most 84,300 um2 for ``kva_top_wide`` (R29
+measured 84,270 um2, the portrait top's 265.0 by 318.0 um, which the
+corridor's count and global route left unchanged).
+
 Top on the wide banks
 ~~~~~~~~~~~~~~~~~~~~~
 

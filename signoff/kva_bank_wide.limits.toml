@@ -28,3 +28,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at the derivative's RTL freeze: 53% utilization in the partition, 120.53 by 105.03 um
+[[goal]]
+figure = "die_area_um2"
+max = 12660

@@ -30,11 +30,6 @@ max = 5.3476  # 4.7554 x 1.12455
 figure = "cell_area_um2"
 max = 2638.7  # 2346.48 x 1.12455
 
-# Outline at the derivative's RTL freeze: 53.0% utilization at placement, 120.53 by 105.03 um
-[[goal]]
-figure = "die_area_um2"
-max = 12660  # R29: 12,659 um2
-
 # Crossing and reset runs at the clk period and at the other 0.5% step.
 # At four clk cycles per reg_clk cycle every reg_clk edge of a run at 1.000 ns
 # lands at one offset in the clk cycle, so the bench's own runs of these tests

@@ -76,3 +76,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_pairs_per_kcycle"
 min = 2000
+
+# Outline at the derivative's RTL freeze: 265 by 318 um, 1.2 times as tall as wide, as the portrait top
+[[goal]]
+figure = "die_area_um2"
+max = 84300

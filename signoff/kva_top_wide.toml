@@ -34,12 +34,6 @@ max = 10.967  # release 2.0's goal for the ECO'd top, R15's 9.8702 times 1000/90
 figure = "cell_area_um2"
 max = 4883.3  # R15: 4883.29
 
-# Outline at the derivative's RTL freeze: the portrait top's 265.0 by 318.0 um, which the corridor's
-# count and global route left unchanged
-[[goal]]
-figure = "die_area_um2"
-max = 84300  # R29: 84,270 um2
-
 [[mode]]
 name = "func"
 sdc = ["constraints/kva_top.func.sdc"]
