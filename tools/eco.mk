@@ -83,3 +83,17 @@ eco-open-src:
 
 $(OPEN_BUILD)/kva_top/synth.v: $(OPEN_SRC)/applied
 	$(call synth_patched,$(OPEN_SRC))
+
+# Release 4.1's NaN sum: both stall-counter patches and then the NaN patch, on a copy of its own that
+# only the wide bank's revision and the top on it read
+NAN_BUILD := $(BUILD)/eco_nan
+NAN_SRC := $(NAN_BUILD)/src
+NAN_PATCHES := $(OPEN_PATCHES) eco/nan_sign.patch
+
+$(NAN_SRC)/applied: $(NAN_PATCHES) $(RTL_SOURCES) $(wildcard tb/*.sv) design.json tools/synth.tcl
+	$(call apply_patches,$(NAN_SRC),$(NAN_PATCHES))
+
+.PHONY: eco-nan-src
+eco-nan-src:
+	rm -f $(NAN_SRC)/applied
+	$(MAKE) --no-print-directory $(NAN_SRC)/applied
