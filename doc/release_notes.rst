@@ -1,0 +1,391 @@
+Release notes
+=============
+
+Fruitage-KVA ships as the bank partition ``kva_bank`` under a landscape and
+a portrait top, and from release 4.0 also as the wide-accumulator bank
+``kva_bank_wide`` under its own top. You rebuild any release from its
+commit with ``make release``. Every figure here names the run that made
+it, and the table of runs gives each run's commit.
+
+Release 4.0
+-----------
+
+Release 4.0 (commit d1c80be, release run R30) adds a derivative on wider
+accumulator memories. It ships beside the released parts as two new levels,
+both bases with spare cells from their first placement. The bank
+``kva_bank_wide`` keeps its four ways' sums in two 256x256 memories
+instead of four 256x128, and ``kva_top_wide`` is the portrait top on four
+of them, with 21 SRAMs instead of 29. The function is that of
+``kva_top_tall_eco``, made in the base layers.
+
+One source tree serves both banks. The define ``KVA_WIDE_ACCUMULATORS``,
+set in the derivative's design files and synthesis script, selects the
+wide bank. Without it the released levels' synthesized netlists are
+byte-identical to release 3.1's. The wide bank writes each way's new sums
+into one half of the 256-bit word together with its partner way's sums from
+the read in the other half, which 512 stage flops carry. The same-set
+hazard check keeps the partner current. The bank's four chains hold up to
+1,080 flops, within the 1,100 that this level alone may have.
+
+Both levels gave SIGNOFF PASS at their first full pass (R29), with every
+own check. The release run R30 rebuilt all seven levels (the bank, both
+landscape tops, the portrait base and its revision, and the two derivative
+levels) from a clean checkout of commit d1c80be with ``make release``. The
+sign-off command gave SIGNOFF PASS on all seven with its release bars
+(``--release``), every own check passed, the hand-off views were written,
+and ``signoff/pending`` was empty. The run took 73 minutes 25 seconds on 15
+cores.
+
+The wide top's least setup slack, +39.5 ps, is in the egress group (R29).
+Beside the specification's targets the derivative has these goals of its
+own, all met in R29 at commit 87b330e:
+
+=======================================================  ========================  ======================  ======================
+Goal                                                     Limit                     Bank                    Top
+=======================================================  ========================  ======================  ======================
+Spare-cell islands                                       every logic cell within   13 islands, 169 cells,  53 islands, 689 cells,
+                                                         about 20 um, top under    worst 15.1 um           2.36%, worst 17.1 um
+                                                         700 cells and 2.5%
+Floorplan check with the islands                         passes, and refuses an    passes, refuses         passes, refuses
+                                                         island taken out          ``spare_02`` taken out  ``spare_45`` taken out
+Planted faults of the partner write caught by the bench  both                      both                    \-
+=======================================================  ========================  ======================  ======================
+
+The derivative beside the portrait part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both tops are timed at 1.000 ns with the same constraints, on the portrait
+outline, and have the same function (the portrait part through its
+metal-only revision). Logic power is a level's ``power_mw`` less its
+``macro_power_mw``, and a top counts each bank at the power of the bank's
+own run. The memories' Liberty files give every fakeram the same access
+energy whatever its width, so the power difference that comes from the
+memories is a property of those models, and no saving is claimed from it.
+
+==================================================  ==============================  ==============================
+Figure                                              Portrait part, 3.1              Derivative, 4.0
+                                                    (``kva_bank``, R21,             (``kva_bank_wide``,
+                                                    ``kva_top_tall``, R24)          ``kva_top_wide``, R29)
+==================================================  ==============================  ==============================
+SRAM macros                                         29: six in each bank, five at   21: four in each bank, five at
+                                                    the top                         the top
+Setup slack at SS, bank / top                       +117.7 / +29.2 ps               +49.9 / +39.5 ps
+Hold slack, bank / top                              +7.5 / +5.7 ps                  +7.6 / +6.6 ps
+Flat timing with the banks' netlists, setup / hold  +31.6 / +10.1 ps                +36.5 / +10.1 ps
+Power on the workload at TT, bank / top             38.66 / 199.64 mW               32.70 / 175.90 mW
+Logic power, bank / top                             4.634 / 9.764 mW                5.047 / 9.749 mW
+Cell area, bank / top                               2,211.4 / 4,184.1 um2           2,483.7 / 4,180.0 um2
+Placed cells, bank / top                            15,136 / 29,444                 16,550 / 29,242
+Scan flops, bank / top's own chains                 3,781 / 6,636                   4,319 / 6,657
+Spare cells, bank / top                             none / 559 in 43 islands        169 in 13 islands / 689 in 53
+                                                    (1.90%)                         islands (2.36%)
+Static drop VDD / VSS, bank and top                 0.46 / 0.48% and 1.515 /        0.199 / 0.197% and 1.281 /
+                                                    1.686%                          1.767%
+Grade bound, VDD / VSS                              2.20 / 2.41%                    1.64 / 2.18%
+Outline, bank and top                               120.53 x 100.98 um, 265.0 x     120.53 x 105.03 um, 265.0 x
+                                                    318.0 um                        318.0 um
+==================================================  ==============================  ==============================
+
+The taller banks leave the corridor under the keep-out 15.44 um tall
+instead of 23.5. It carries the same wires with no overflow (R28), and the
+egress group keeps the top's least setup. The outline did not grow.
+
+Noted in release 4.0
+~~~~~~~~~~~~~~~~~~~~
+
+- The derivative's top keeps the released top's two surviving mutants in
+  its draw (29 of 30 and 19 of 20 caught). They are
+  ``u_bank0.u_update.word_frame[149]`` stuck at 1 and the inverted
+  ``sweep_valid`` condition of the sweep's operation registers. The notes
+  of the top-level testbench give why neither shows at the ports, and
+  neither has been proved. The wide bank's own draw catches 30 of 30 and 20 of 20.
+- The wide bank's setup margin at SS is +49.9 ps against the released
+  bank's +117.7 ps, on an FP32 lane's add stage. Flat timing of the wide
+  top reads +36.5 ps on the same kind of path inside a bank (R29).
+- The corridor of the wide top carries about 93% of its derated tracks by
+  the specification's count, and its horizontal tracks read 77% on average
+  at global route (R28). It routed clean with the keep-out's obstructions
+  widened by 0.1 um, but a change that adds wires to it has little room.
+- Each wide bank counts 32.7 mW against ``kva_bank``'s 38.7 mW. Most of the
+  difference comes from the kit's memory Liberty, which gives every fakeram
+  the same access energy whatever its width, and no saving is claimed.
+- The island check judges each island's clock by its 16 nearest scan flops
+  on both wide levels. It keeps the 25 um rule on the released portrait
+  base, whose ``spare_40`` (on ``reg_clk`` since its first global
+  placement) has 16 ``clk`` flops nearest at the end of placement. The
+  base's layout stays as released.
+- CI places ``kva_bank_wide`` and runs its floorplan check, its bench,
+  coverage and mutants, its equivalence and the early runs of both wide
+  levels. With these added, CI took 18 minutes 13 seconds at commit
+  7bc5cd8. To stay within 20 minutes it leaves out the wide top's bench,
+  coverage and mutants, which ``make wide-top-mutants``, ``make signoff``
+  and the release run.
+
+``make wide-bank-route wide-route wide-gds`` builds the wide bank and the
+wide top on its views, to GDS. ``make wide-checks`` runs the own checks on
+both wide levels (scan shift, unknown outputs after reset, Vt and cell-use
+reports, latency and hazard, flat and boundary timing, the grade bound).
+``make wide-bank-check wide-check`` holds both to their floorplan, scan and
+island targets (``-final`` for the routed layouts), and ``make
+wide-bank-congestion-map wide-congestion-map`` draws the congestion maps of
+their global routes with each channel between memories or banks.
+
+Release 3.1
+-----------
+
+Release 3.1 (commit d0a1bca, release run R26) rebuilds the portrait top as
+a base with spare-cell islands and denser straps over the emit memories
+(R24), and makes the metal-only revision ``kva_top_tall_eco`` on it (R25).
+The revision holds every cell of the base and changes only M1 to M4 and V1
+to V3. R26 rebuilt and signed off all five levels from a clean checkout.
+The portrait top of release 3.0 is rebuilt from commit c173dcf.
+
+The portrait top of 3.0, the 3.1 base and its metal-only revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All three are timed at 1.000 ns with the same constraints and bank. Logic
+power is a level's ``power_mw`` less its ``macro_power_mw`` (the memories
+and the four banks at the power of their own run).
+
+==================================================  ====================  ================  ================  ====================
+Figure                                              Goal                  Portrait top,     Base, 3.1 (R24)   ``kva_top_tall_eco``
+                                                                          3.0 (R23)                           (R25)
+==================================================  ====================  ================  ================  ====================
+Setup slack at SS, extracted, 5% OCV                at least 0            +46.9 ps          +29.2 ps          +28.2 ps
+Hold slack at SS, TT and FF                         at least 0            +7.1 ps           +5.7 ps           +5.7 ps
+Flat timing with the banks' netlists, setup / hold  at least 0            +40.5 / +10.1 ps  +31.6 / +10.1 ps  +29.4 / +8.6 ps
+Power on the workload at TT                         at most 209.854 mW    199.636 mW        199.64 mW         199.64 mW
+Logic power                                         at most 10.967 mW     9.744 mW          9.764 mW          9.764 mW
+Cell area                                           at most 4,883.3 um2   4,132.1 um2       4,184.1 um2       4,184.1 um2
+Placed cells (without the banks)                    recorded              29,055            29,444            29,444
+Spare cells (islands)                               under 2% of placed    none              559 (43), 1.90%   559, 4 of them taken
+                                                    cells
+Static drop VDD / VSS                               1.9% each             1.626 / 1.849%    1.515 / 1.686%    1.515 / 1.686%
+Drop of the 1 GHz grade, VDD / VSS                  under 3%              2.32 / 2.59%      2.20 / 2.41%      2.20 / 2.41%
+Cells added, removed, moved, resized                0                     \-                \-                0, 0, 0, 0
+Nets rerouted                                       at most the 7 that    \-                \-                7
+                                                    the change names
+Changed masks                                       M1 to M4 and V1 to    \-                \-                M1 to M4, V1 to V3
+                                                    V3
+==================================================  ====================  ================  ================  ====================
+
+The base's least setup is on ``emit_ready`` into an emit memory, as in
+release 3.0, and fell from +46.9 to +29.2 ps. The islands move the cells
+around them, and hold repair put a delay cell of 86 ps on that path. The
+revision's least hold, +5.7 ps, is the base's. Its new paths keep +51.6 ps
+of setup at SS and +55.5 ps of hold at FF into the stall register (R25).
+
+The other goals of the base and the revision are these. The runs are R24
+for the base and R25 for the revision.
+
+==========================================  ==============================  ======================  ====================
+Goal                                        Limit                           Base                    Revision
+==========================================  ==============================  ======================  ====================
+Spare-cell islands                          about 40 on a 25 um grid,       43 islands, 559 cells,  4 spares taken, the
+                                            under 2% of placed cells,       1.90%, worst 18.67 um   rest held
+                                            every logic cell of the band,
+                                            corridor and east column
+                                            within about 20 um
+Floorplan check with the islands            passes, and refuses a base      passes, refuses         passes
+                                            with an island taken out        ``spare_37`` taken out
+Layers changed                              none from M5 and V4 up          \-                      M1 to M4 and V1 to
+                                                                                                    V3 only
+Planted counter faults caught by the bench  both                            \-                      both
+Die, keep-out, banks, pins, routing layers  those of release 3.0            as in release 3.0       the base's, frozen
+==========================================  ==============================  ======================  ====================
+
+Noted in release 3.1
+~~~~~~~~~~~~~~~~~~~~
+
+- The landscape tops have no spare cells, so release 3.1's stall counter
+  reaches them only by a change to their base layers. They keep release
+  1.1's counter.
+- The channel between the bank rows of the portrait base has no island, so
+  a change to its cells is out of reach of a metal-only revision. Besides
+  the south banks' port and balancing buffers it holds 3,455 logic cells,
+  494 of them scan flops (R24).
+- The base's setup slack fell from release 3.0's +46.9 to +29.2 ps, on
+  ``emit_ready`` into an emit memory across an 86 ps hold cell (R24).
+- The flow's own drop estimate of the placed base reads VDD 2.51% and VSS
+  1.87% at register-core flops before the clock tree, above sign-off's
+  routed 1.51% and 1.69%. It no longer serves as a difference against
+  release 3.0's placed 1.671% (R24).
+- The ECO stage holds every net but the changed ones as special wiring.
+  While a gaining net's wiring is special the router reads its new branch
+  as a dead end, so that check is left to the whole spliced layout, which
+  passes (R25).
+- The bench takes a write's closing edge from its own model of the request
+  timing, which no port shows while the egress holds the streams (R25).
+- Two mutants survive in the revision's draw (29 of 30 and 18 of 20
+  caught, one more proved equivalent, R25). The notes of the top-level
+  testbench give why neither changes the ports, which has not been proved.
+
+``make tall-route tall-gds`` builds the portrait base with its spare-cell
+islands to GDS, on the same build's bank. ``make tall-eco tall-eco-gds``
+makes the metal-only revision on the routed base. The change's nets are
+routed on M2 to M4 with every other wire held, spliced into the base,
+checked, saved, extracted, timed and streamed. ``make tall-eco-checks``
+runs the top's own checks on the revision with its floorplan check, and
+``make tall-eco-masks`` lists the masks that the revision changes, from
+sign-off's frozen check with M1 to M4 and V0 to V3 held. ``make
+tall-check-islands-fails`` shows the floorplan check refusing the base with
+one island taken out. ``make eco-open-src`` writes the sources with release
+1.1's and release 3.1's stall-counter patches to ``build/eco_open/src/``.
+
+Release 3.0
+-----------
+
+Release 3.0 (commit c173dcf, release run R23) adds the portrait top
+``kva_top_tall``, 265 by 318 um, for a slot 1.2 times as tall as wide,
+beside the landscape top. R22 gives its four floorplans, the track counts,
+the drop before routing and the congestion map. R23 rebuilt and signed off
+the bank, the top, the ECO'd top and the portrait top from a clean
+checkout. Its first attempt stopped on a full disk while the sign-off
+command copied the project for the planted faults.
+
+The landscape top of 2.0 against the portrait top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both are timed at 1.000 ns with the same constraints and bank. Logic power
+is a level's ``power_mw`` less its ``macro_power_mw`` (the memories and the
+four banks at the power of their own run). The goals are those of release
+2.0's ECO'd top.
+
+===============================================================  ====================  ================  ================
+Figure                                                           Goal                  ECO'd landscape   Portrait top
+                                                                                       top (R21)         (R23)
+===============================================================  ====================  ================  ================
+Setup slack at SS, extracted, 5% OCV                             at least 0            +19.1 ps          +46.9 ps
+Hold slack at SS, TT and FF                                      at least 0            +5.9 ps           +7.1 ps
+Flat timing with the banks' netlists, setup / hold               at least 0            +21.9 / +5.3 ps   +40.5 / +10.1 ps
+Power on the workload at TT                                      at most 209.854 mW    199.606 mW        199.636 mW
+Logic power                                                      at most 10.967 mW     9.834 mW          9.744 mW
+Cell area                                                        at most 4,883.3 um2   4,146.8 um2       4,132.1 um2
+Placed cells (without the banks)                                 recorded              29,264            29,055
+Repair buffers (on the banks' buses)                             recorded              4,681 (2,301)     5,281 (2,568)
+SLVT of logic instances                                          at most 32%           1.33%             4.67%
+Static drop VDD / VSS                                            1.9% each             1.813 / 1.514%    1.626 / 1.849%
+Drop of the 1 GHz grade, bank and top times 1000/900, VDD / VSS  under 3%              2.53 / 2.21%      2.32 / 2.59%
+===============================================================  ====================  ================  ================
+
+The portrait top's least setup is still on ``emit_ready`` into the emit
+queue's memories, +46.9 ps against +18.2 ps at the landscape top. Its
+repair buffers grew on the egress (213 against 42) and the register port
+(219 against 75), whose wires run 60 to 250 um here.
+
+Noted in release 3.0
+~~~~~~~~~~~~~~~~~~~~
+
+- The placer put all 192 emit output registers of the portrait top in the
+  corridor under the keep-out, but only 24 of the 128 spill output
+  registers (R22). This was not read again on the base.
+- The rule that no bump stands where its pad covers no M7 strap applies to
+  the portrait top. The landscape top's bump list keeps release 2.0's
+  bumps, some of whose pads lie over its keep-out, so that its figures stay
+  those of release 2.0.
+- The congestion map of the portrait top (R22) showed 14 tiles of 5 um
+  over 100% at the banks' port edges, where the router read no overflow.
+  The base's map was not drawn again.
+- CI does not build the banks' routed views, so no top is placed there,
+  and the tops' floorplan checks run in ``make signoff`` and ``make
+  checks-fails``, not in CI.
+
+``make tall-checks`` runs the top's own checks on the portrait top with
+its routed floorplan check. ``make tall-check-fails`` shows that check
+refusing a cell in the strip that only the keep-out rule's rectangle
+covers. ``make tall-floorplan-drop`` gives the static drop of the placed
+floorplan before routing, an own estimate (``DROP_STAGE=final`` for the
+routed layout), and ``make tall-congestion-map`` draws the congestion map
+of the global route from the router's guides. R22 read the portrait top
+with ``make path-groups PATH_GROUPS_LEVEL=kva_top_tall``, which gives the
+failing endpoints, worst slack and TNS of one level by path group (ingress,
+egress, register port, bank boundary, internal, ECO counter), with the
+worst path of each, from a sign-off run.
+
+Release 2.0
+-----------
+
+Release 2.0 (commit 7764e10, release run R21) runs ``clk`` at 1.0 ns
+(1 GHz). R19 retimed the layouts of release 1.2 at 1,000 ps, and R20
+rebuilt every level at that period, with the ECO repaired on its extracted
+routes. The bank, the landscape top and the ECO'd top keep the layouts and
+figures of this release in the later releases. The power, logic power and
+cell-area goals of its ECO'd top (at most 209.854 mW, 10.967 mW and
+4,883.3 um2) also serve the portrait and wide tops.
+
+The ECO on the 1 GHz top met its goals in R21 (commit 7764e10):
+
+===============================================  ============  ==============================
+Goal                                             Limit         Measured
+===============================================  ============  ==============================
+ECO, start cells moved or resized                0             0 moved, 0 resized, 593 cells
+                                                               added, 192 removed
+ECO, planted counter faults caught by the bench  both          both
+===============================================  ============  ==============================
+
+Noted in release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+- Setup margins at the landscape tops are small at 1 GHz: +18.2 ps at the
+  top and +19.1 ps at the ECO'd top, on ``emit_ready`` and ``spill_ready``
+  into the egress queues. The port budgets stay in absolute time, so these
+  paths lost all 111 ps of the shorter period (R19 and R20).
+- Hold slack is small, +5.9 ps at both tops and +7.5 ps in the bank at FF.
+  The flow repairs hold up to its 10 ps margin and no further, and
+  sign-off's extraction reads a few ps less hold than the router's.
+- One net on each top's worst paths has more than half its wire
+  capacitance as coupling with under 30 ps of slack. It is a 0.2 um stub
+  whose coupling is 7% of its load. Sign-off reads no crosstalk, and the
+  flow does not repair it. ``make coupling-report`` records it (R20).
+- The per-level drop shares (1.0% and 1.9%) no longer add up within 3%
+  once scaled to 1 GHz (3.22%), so the grade is held by the measured sum,
+  2.53% on VDD, not by the shares.
+- At the ECO'd top 4,681 repair buffers remain, about 2,300 of them on the
+  banks' buses. Each result merge serves a north and a south bank, so one
+  of its two buses always spans a south bank. At 1 GHz those paths keep
+  over 120 ps of setup, so the merges were left where they are.
+- The bench computes a ``reg_clk`` phase from ``+seed``, but the simulator
+  starts ``reg_clk`` before the seed is read, so every run starts it at
+  0.713 ns. The crossing runs at 0.995 and 1.005 ns sweep the phase
+  instead. At a release, sign-off runs only the design's twelve bench runs,
+  so the crossing runs at 1.000 ns and at the other 0.5% step (the extra
+  bench) are left out there.
+- Two mutants survive in the top's draw (29 of 30 and 19 of 20 caught).
+  The bank's two survivors of R21 are caught by an extra bench for the
+  sweep status (``tests/mutants/``), which sign-off runs outside a release,
+  so at a release the bank's own bench still catches 29 of 30 and 19 of 20.
+
+``make drop-bound`` sums the bank's and each top's sign-off drops, each
+times 1000/900, per rail against 3%. ``make phase-sweep`` lists the offsets
+of ``reg_clk``'s edges in the ``clk`` cycle that each bench run of the
+top's sign-off reached, and ``make coupling-report`` gives the coupling
+share of the nets on each level's 100 worst setup paths from the sign-off
+extraction.
+
+Release 1.2
+-----------
+
+Release 1.2 (commit 120e10a, release run R18) recovers power and area in
+the flow. R16 broke release 1.1's power and area down by cell group, R17
+signed off the recovery flow, and the run record of R18 gives the shipping
+top's figures before and after. ``make power-breakdown`` gives the power
+and area of each level by cell group (clock tree, clock gates, flops, hold
+cells, repair buffers by bus, other logic) from the sign-off runs'
+per-instance power.
+
+Release 1.1
+-----------
+
+Release 1.1 (commit cb15cae, release run R15) adds the ``INGRESS_STALLS``
+counter at register 0x15 by an ECO on the routed top (R14). From this
+release on every release ships the ECO'd top ``kva_top_eco``, and ``make
+signoff`` still signs off the top without the ECO beside it. ``make
+eco-src`` writes the sources with the patches of ``eco/`` applied to
+``build/eco/src/``, and ``make eco-checks`` runs the top's own checks on the
+ECO'd top.
+
+Release 1.0
+-----------
+
+Release 1.0 (commit 86c5401, release run R13) is the first release of the
+bank and the landscape top.
