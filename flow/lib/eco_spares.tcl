@@ -24,12 +24,28 @@ proc plain {name} {
   return [string map {\\ ""} $name]
 }
 
-# Find an instance of the design, or a cell of the ECO's island
+# Islands of the change: one for each group of spares that eco_islands names by its clock and anchor
+# A list of release 3.1 names one island by eco_island_clock and eco_island_anchor, and its spares no group.
+if {![info exists eco_islands]} {
+  set eco_islands {}
+}
+if {[info exists eco_island_anchor]} {
+  dict set eco_islands "" [list $eco_island_clock $eco_island_anchor]
+}
+
+# Find an instance of the design, or a spare of a group's island
 proc eco_inst {reference} {
-  global eco_island
+  global eco_island_of
   set block [ord::get_db_block]
-  lassign $reference kind name
-  set full [expr {$kind eq "spare" ? "${eco_island}_$name" : $name}]
+  lassign $reference kind name group
+  if {$kind eq "spare"} {
+    if {![dict exists $eco_island_of $group]} {
+      flow_fail "no island for the spares of group '$group'"
+    }
+    set full "[dict get $eco_island_of $group]_$name"
+  } else {
+    set full $name
+  }
   set inst [$block findInst $full]
   if {$inst eq "NULL"} {
     foreach candidate [$block getInsts] {
@@ -118,8 +134,8 @@ proc allowed_layer {name} {
   return [expr {$upper ne "NULL" && [$upper getRoutingLevel] <= $top}]
 }
 
-# Take the island of the change's clock nearest to the cell that the change names
-proc nearest_island {clock anchor} {
+# Take the island of a clock nearest to the cell that the change names, leaving out those already taken
+proc nearest_island {clock anchor taken} {
   global start_dir
   set channel [open [file join $start_dir spare_islands.txt]]
   set lines [split [read $channel] \n]
@@ -134,6 +150,9 @@ proc nearest_island {clock anchor} {
     }
     lassign $line island - - - island_x island_y island_clock
     set distance [expr {hypot($island_x - $x, $island_y - $y)}]
+    if {[lsearch -exact $taken $island] >= 0} {
+      continue
+    }
     if {$island_clock eq $clock && ($best eq "" || $distance < [lindex $best 1])} {
       set best [list $island $distance]
     }
@@ -141,13 +160,13 @@ proc nearest_island {clock anchor} {
   if {$best eq ""} {
     flow_fail "no spare island on $clock"
   }
-  puts [format "ECO: island %s on %s, %.1f um from %s" [lindex $best 0] $clock [lindex $best 1] [lindex $anchor 1]]
+  puts [format "ECO: island %s on %s, %.1f um from %s" [lindex $best 0] $clock [lindex $best 1] [plain [lindex $anchor 1]]]
   return [lindex $best 0]
 }
 
 if {$phase ne "route"} {
   set channel [open [file join $build_dir eco_island.txt]]
-  set eco_island [string trim [read $channel]]
+  set eco_island_of [string trim [read $channel]]
   close $channel
 }
 
@@ -155,14 +174,21 @@ if {$phase eq "route"} {
   read_physical_views
   read_def [file join $start_dir final.def]
   set block [ord::get_db_block]
-  set eco_island [nearest_island $eco_island_clock $eco_island_anchor]
-  set channel [open [file join $build_dir eco_island.txt] w]
-  puts $channel $eco_island
-  close $channel
-  set island_tie [$block findNet ${eco_island}_tie]
-  if {$island_tie eq "NULL"} {
-    flow_fail "island $eco_island has no tie net"
+  set eco_island_of {}
+  set island_ties {}
+  dict for {group place} $eco_islands {
+    lassign $place clock anchor
+    set island [nearest_island $clock $anchor [dict values $eco_island_of]]
+    dict set eco_island_of $group $island
+    set tie [$block findNet ${island}_tie]
+    if {$tie eq "NULL"} {
+      flow_fail "island $island has no tie net"
+    }
+    dict set island_ties $group $tie
   }
+  set channel [open [file join $build_dir eco_island.txt] w]
+  puts $channel $eco_island_of
+  close $channel
 
   # Resolve every connection against the start before changing any
   set changes {}
@@ -190,7 +216,7 @@ if {$phase eq "route"} {
     }
     if {[lindex $reference 0] eq "spare"} {
       set input [expr {[[$iterm getMTerm] getIoType] eq "INPUT"}]
-      if {$input && $old ne $island_tie} {
+      if {$input && $old ne [dict get $island_ties [lindex $reference 2]]} {
         flow_fail "spare input [plain [[$iterm getInst] getName]]/$pin is not on its tie"
       }
       if {!$input && $old ne "NULL"} {
@@ -240,13 +266,11 @@ if {$phase eq "route"} {
 
   # Report the start of each touched net
   set channel [open $change_report w]
-  puts $channel "Metal-only ECO on the spares of $eco_island (written by the ECO stage)"
+  puts $channel "Metal-only ECO on the spares of [join [dict values $eco_island_of] {, }] (written by the ECO stage)"
   puts $channel ""
   puts $channel "Spare cells used:"
-  foreach cell [lsort -unique [lmap connection $eco_connections {
-    expr {[lindex $connection 0 0] eq "spare" ? [lindex $connection 0 1] : [continue]}
-  }]] {
-    set inst [eco_inst [list spare $cell]]
+  foreach name [lsort [dict keys $used]] {
+    set inst [eco_inst [list cell $name]]
     set box [$inst getBBox]
     puts $channel [format "  %-24s %-22s at %.3f %.3f" [plain [$inst getName]] [[$inst getMaster] getName] \
       [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
@@ -417,51 +441,61 @@ if {$phase eq "route"} {
       $iterm connect $net
     }
   }
-  detailed_route -check_only -output_drc $drc_report -verbose 0
-  count_route_violations $drc_report
-  set channel [open $drc_report]
-  set text [read $channel]
-  close $channel
-  # Shapes of held nets are judged as special wires here, so a fault among held shapes and cells alone
-  # is left to that check as well
-  set violations 0
-  set deferred 0
-  set held_only 0
-  foreach {- kind sources} [regexp -all -inline -line {^violation type: (.*)\n\s*srcs: (.*)$} $text] {
-    set gaining_only 1
-    set touching 0
-    foreach source $sources {
-      set name ""
-      regexp {^net:(.*)$} $source -> name
-      if {$name eq "" || ![dict exists $gaining $name] || [dict exists $losing $name]} {
-        set gaining_only 0
+  # The check can find no access point for a start pin that the held wiring of its neighbours hems in
+  # (DRT-0073), because every held wire is fixed metal here. The check of the spliced layout, where the
+  # wiring is ordinary again, then judges every net.
+  set checked [expr {![catch {detailed_route -check_only -output_drc $drc_report -verbose 0} message]}]
+  if {!$checked} {
+    if {![string match *DRT-0073* $message]} {
+      error $message
+    }
+    puts "ECO: the check with held wiring stopped ($message); the check of the spliced layout judges every net"
+  } else {
+    count_route_violations $drc_report
+    set channel [open $drc_report]
+    set text [read $channel]
+    close $channel
+    # Shapes of held nets are judged as special wires here, so a fault among held shapes and cells alone
+    # is left to that check as well
+    set violations 0
+    set deferred 0
+    set held_only 0
+    foreach {- kind sources} [regexp -all -inline -line {^violation type: (.*)\n\s*srcs: (.*)$} $text] {
+      set gaining_only 1
+      set touching 0
+      foreach source $sources {
+        set name ""
+        regexp {^net:(.*)$} $source -> name
+        if {$name eq "" || ![dict exists $gaining $name] || [dict exists $losing $name]} {
+          set gaining_only 0
+        }
+        if {$name ne "" && [lsearch -exact $touched $name] >= 0} {
+          set touching 1
+        }
       }
-      if {$name ne "" && [lsearch -exact $touched $name] >= 0} {
-        set touching 1
+      if {!$touching} {
+        incr held_only
+      } elseif {$gaining_only && $kind in {DeadEnd Open}} {
+        incr deferred
+      } else {
+        incr violations
       }
     }
-    if {!$touching} {
-      incr held_only
-    } elseif {$gaining_only && $kind in {DeadEnd Open}} {
-      incr deferred
-    } else {
-      incr violations
+    if {$violations + $deferred + $held_only != [regexp -all -line {^\s*violation type} $text]} {
+      flow_fail "can't read every violation in $drc_report"
     }
+    if {$violations} {
+      flow_fail "$violations routing violations on the ECO's nets, in $drc_report"
+    }
+    puts "ECO: left to the check of the spliced layout: $deferred dead ends and opens of gaining nets, $held_only faults among held shapes"
   }
-  if {$violations + $deferred + $held_only != [regexp -all -line {^\s*violation type} $text]} {
-    flow_fail "can't read every violation in $drc_report"
-  }
-  if {$violations} {
-    flow_fail "$violations routing violations on the ECO's nets, in $drc_report"
-  }
-  puts "ECO: left to the check of the spliced layout: $deferred dead ends and opens of gaining nets, $held_only faults among held shapes"
   write_def $routed_def
   set channel [open $nets_file w]
   foreach name $touched {
     puts $channel "$name [expr {[dict exists $new_nets $name] ? "new" : [dict exists $losing $name] ? "anew" : "held"}]"
   }
   close $channel
-  puts "ECO ROUTED: $named nets, $violations violations"
+  puts "ECO ROUTED: $named nets, [expr {$checked ? "$violations violations" : "checked in the spliced layout"}]"
 }
 
 # Save the spliced layout as the stage's database, DEF and netlist
@@ -493,6 +527,7 @@ if {$phase eq "save"} {
 }
 
 # Time the new paths at both corners on the extracted layout
+# The endpoints are the data inputs of the registers whose D pin the connection list names.
 if {$phase eq "timing"} {
   set corners {ss ff}
   read_physical_views
@@ -505,14 +540,23 @@ if {$phase eq "timing"} {
   foreach corner $corners {
     read_spef -corner $corner [file join $build_dir $design.spef]
   }
-  set stall [eco_inst $eco_stall_register]
-  set flop [eco_inst {spare flop0}]
+  set registers {}
+  foreach connection $eco_connections {
+    lassign $connection reference pin
+    set inst [eco_inst $reference]
+    if {$pin eq "D" && [$inst findITerm CLK] ne "NULL" && [lsearch -exact $registers $inst] < 0} {
+      lappend registers $inst
+    }
+  }
+  if {![llength $registers]} {
+    flow_fail "the connection list names no register input to time"
+  }
   set channel [open $change_report a]
   puts $channel ""
   puts $channel "New paths on the extracted layout (func mode):"
   foreach corner $corners {
     foreach {kind delay} {setup max hold min} {
-      foreach endpoint [list [plain [$flop getName]]/D [plain [$stall getName]]/D] {
+      foreach endpoint [lmap inst $registers {expr {"[plain [$inst getName]]/D"}}] {
         set path [find_timing_paths -to [get_pins $endpoint] -path_delay $delay -corner $corner]
         if {![llength $path]} {
           close $channel
@@ -525,10 +569,9 @@ if {$phase eq "timing"} {
       }
     }
   }
-  set clock_pins [list [plain [$flop getName]]/CLK [plain [$stall getName]]/CLK]
-  foreach pin $clock_pins {
-    set net [[[eco_inst [list cell [file dirname $pin]]] findITerm CLK] getNet]
-    puts $channel "  clock leaf of $pin: [plain [$net getName]]"
+  foreach inst $registers {
+    set net [[$inst findITerm CLK] getNet]
+    puts $channel "  clock leaf of [plain [$inst getName]]/CLK: [plain [$net getName]]"
   }
   close $channel
   puts "ECO TIMED"
