@@ -20,7 +20,8 @@ close $input
 close $output
 
 # Read the routed block at one corner with its extracted wires
-load_design $corner 4_route
+# A metal-only revision writes final.odb alone, so the views read that database at every level.
+load_design $corner final
 set ::clock_tree_built 1
 read_constraints $view_sdc
 set_propagated_clock [all_clocks]
@@ -45,6 +46,41 @@ close $channel
 # Write the abstract once, with every routing layer of the block closed above the cells
 if {$corner eq "ss"} {
   set block [ord::get_db_block]
+
+  # Put the supply pins after the signal pins, where the routing flow makes them
+  # A database read back from a DEF holds them first, and the abstract keeps the database's order.
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set net [$bterm getNet]
+    set pins {}
+    foreach bpin [$bterm getBPins] {
+      set boxes [lmap box [$bpin getBoxes] {
+        list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }]
+      lappend pins [list [$bpin getPlacementStatus] $boxes]
+    }
+    set name [$bterm getName]
+    set io_type [$bterm getIoType]
+    set sig_type [$bterm getSigType]
+    set special [$bterm isSpecial]
+    odb::dbBTerm_destroy $bterm
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setIoType $io_type
+    $bterm setSigType $sig_type
+    if {$special} {
+      $bterm setSpecial
+    }
+    foreach pin $pins {
+      lassign $pin status boxes
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box $boxes {
+        odb::dbBox_create $bpin {*}$box
+      }
+      $bpin setPlacementStatus $status
+    }
+  }
   set die [$block getDieArea]
   foreach layer_name [list M1 M2 M3 M4 M5 M6] {
     set layer [[ord::get_db_tech] findLayer $layer_name]
