@@ -1,0 +1,140 @@
+# Fruitage-KVA portrait top of the derivative on four banks of release 4.1's metal-only revision: the
+# routed kva_top_wide, whose own cells, nets and wires stay those of the base, with the revised bank's
+# views and GDS
+include = ["signoff/kva_top_wide.limits.toml", "signoff/kva_top_tall_bumps.toml"]
+design = "designs/kva_top_wide_eco.json"
+patience = 4
+
+# The revised bank's views
+[vars]
+bank = "build/kva_bank_wide_eco"
+
+# The base's layout, streamed afresh with the revised bank, and the synthesis of the patched copy
+[files]
+synth = "build/wide_eco/kva_top/synth.v"
+def = "build/wide/kva_top/final.def"
+gds = "build/wide_eco/kva_top/final.gds"
+
+# The routed kva_top_wide is the start, and every layer of the top is held
+[frozen]
+start = "build/wide/kva_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "release 4.1 changes the wide bank in metal alone; the top keeps every cell, wire and via of kva_top_wide and only its bank's views and GDS are the revision's"
+
+# The top's own layout does not change
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+[[goal]]
+figure = "period_ns"
+max = 1.0  # release 2.0: 1.0
+
+[[goal]]
+figure = "power_mw"
+max = 209.854  # release 2.0's goal for the ECO'd top, R15's 188.869 times 1000/900
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 10.967  # release 2.0's goal for the ECO'd top, R15's 9.8702 times 1000/900
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4883.3  # R15: 4883.29
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kva_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kva_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "kva_bank_wide"
+lef = "$bank/kva_bank_wide.lef"
+gds = "$bank/final.gds"
+lib = { slow = "$bank/kva_bank_wide_ss.lib", fast = "$bank/kva_bank_wide_ff.lib", typical = "$bank/kva_bank_wide_tt.lib" }
+report = "build/signoff/kva_bank_wide_eco/report.json"
+
+# Scan is stitched in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched after placement; the chains are tested by the scan shift simulation"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each synchronized in the domains it resets"
+
+# Register handshake: the request and acknowledge levels each pass a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_reg_core.acknowledge_level"]
+modes = ["func"]
+reason = "four-phase handshake levels between reg_clk and clk"
+
+# The payload is held stable while its level is high and sampled only behind the synchronized level
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_address", "u_reg_port.request_write", "u_reg_port.request_data"]
+to = ["u_reg_core.address", "u_reg_core.data", "u_reg_core.state"]
+modes = ["func"]
+reason = "request payload held in reg_clk flops from before the request level rises until the acknowledge is seen; the core samples it when it serves the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.read_data"]
+to = ["u_reg_port.reg_rdata"]
+modes = ["func"]
+reason = "read data held in a clk register while the acknowledge level is high; the port captures it when the synchronized acknowledge rises"
+
+# Scan inputs in the functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func"]
+reason = "in the functional mode scan_en holds every scan flop on its functional input, so no scan data is captured"
