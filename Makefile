@@ -10,6 +10,7 @@ include tools/eco.mk
 include tools/tall.mk
 include tools/wide.mk
 include tools/wide_checks.mk
+include tools/wide_eco.mk
 
 .PHONY: place lists lists-check
 
