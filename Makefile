@@ -246,7 +246,7 @@ checks-fails:
 	$(MAKE) -k scan-sim-fails xcheck-fails xcheck-netlist-fails cell-report-fails bank-targets-fails flat-timing-fails boundary-timing-fails \
 	  pnr-check-final-fails worst-paths-fails power-breakdown-fails phase-sweep-fails drop-bound-fails coupling-report-fails path-groups-fails \
 	  tall-check-fails tall-check-islands-fails splice-fails wide-checks-fails wide-bank-check-islands-fails \
-	  wide-bank-check-chain-fails wide-check-islands-fails
+	  wide-bank-check-chain-fails wide-check-islands-fails released-layouts-fails wide-eco-checks-fails
 
 # Own checks of the top on the ECO'd layout
 .PHONY: eco-checks
@@ -271,6 +271,7 @@ tall-eco-checks:
 worst-paths:
 	tclsh scripts/worst_paths.tcl 3 $(BUILD)/signoff/kva_bank $(BUILD)/signoff/kva_top $(BUILD)/signoff/kva_top_eco \
 	  $(BUILD)/signoff/kva_top_tall $(BUILD)/signoff/kva_top_tall_eco $(BUILD)/signoff/kva_bank_wide $(BUILD)/signoff/kva_top_wide \
+	  $(BUILD)/signoff/kva_bank_wide_eco $(BUILD)/signoff/kva_top_wide_eco \
 	  > $(BUILD)/worst_paths.rpt || { cat $(BUILD)/worst_paths.rpt; exit 1; }
 	cat $(BUILD)/worst_paths.rpt
 
@@ -500,13 +501,16 @@ splice-fails:
 	$(call splice_case,unknown,^SPLICE FAIL: net n_fix is not a routed net of tests/cases/splice_routed.def$$,a net that the ECO's routing lacks)
 	$(call splice_case,new_in_start,^SPLICE FAIL: net n_and is new$(comma) but is in tests/cases/splice_start.def$$,a new net that the start has)
 
-# Rebuild both levels to GDS, the ECO'd top, the portrait top and its metal-only revision, and the two
-# wide-accumulator levels, sign each off in turn, then run the own checks and records
+# Rebuild both levels to GDS, the ECO'd top, the portrait top and its metal-only revision, the two
+# wide-accumulator levels and their metal-only revisions, sign each off in turn, then run the own checks
+# and records
 # The routed database also writes final.def and final.v beside it.
 SIGNOFF_FINAL_FILES ?= $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.odb $(PNR_BUILD)/$(level)/final.gds) \
 	$(ECO_BUILD)/kva_top/final.gds $(ECO_BUILD)/kva_top/spef.done $(TALL_DIR)/final.gds $(TALL_DIR)/spef.done \
 	$(TALL_ECO_DIR)/final.gds $(TALL_ECO_DIR)/spef.done $(OPEN_BUILD)/kva_top/synth.v \
-	$(PNR_BUILD)/kva_bank_wide/final.gds $(PNR_BUILD)/kva_bank_wide/kva_bank_wide.lef $(WIDE_DIR)/final.gds $(WIDE_DIR)/spef.done
+	$(PNR_BUILD)/kva_bank_wide/final.gds $(PNR_BUILD)/kva_bank_wide/kva_bank_wide.lef $(WIDE_DIR)/final.gds $(WIDE_DIR)/spef.done \
+	$(NAN_BUILD)/kva_bank_wide/synth.v $(WIDE_ECO_BANK_DIR)/final.gds $(WIDE_ECO_BANK_DIR)/spef.done \
+	$(WIDE_ECO_BANK_DIR)/revision_files.txt $(WIDE_ECO_DIR)/synth.v $(WIDE_ECO_DIR)/final.gds
 
 .PHONY: signoff release
 signoff: $(SIGNOFF_FINAL_FILES)
@@ -518,6 +522,8 @@ signoff: $(SIGNOFF_FINAL_FILES)
 	$(SIGNOFF_CMD) signoff/kva_top_tall_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_CMD) signoff/kva_bank_wide.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_CMD) signoff/kva_top_wide.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_CMD) signoff/kva_bank_wide_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_CMD) signoff/kva_top_wide_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) tall-checks || status=1; \
@@ -525,6 +531,7 @@ signoff: $(SIGNOFF_FINAL_FILES)
 	$(MAKE) wide-checks || status=1; \
 	$(MAKE) wide-bank-check-final || status=1; \
 	$(MAKE) wide-check-final || status=1; \
+	$(MAKE) wide-eco-checks || status=1; \
 	$(MAKE) eco-kva_bank || status=1; \
 	$(MAKE) worst-paths || status=1; \
 	$(MAKE) power-breakdown || status=1; \
@@ -533,8 +540,9 @@ signoff: $(SIGNOFF_FINAL_FILES)
 	$(MAKE) coupling-report || status=1; \
 	exit $$status
 
-# Release: the sign-off with its release bars, then the hand-off views
+# Release: the layouts kept from release 4.0, the sign-off with its release bars, then the hand-off views
 release:
+	$(MAKE) released-layouts
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
 
@@ -547,12 +555,14 @@ handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/
   $(PNR_BUILD)/kva_bank/kva_bank.lef $(ECO_BUILD)/kva_top/final.gds $(ECO_BUILD)/kva_top/spef.done \
   $(TALL_DIR)/final.gds $(TALL_DIR)/spef.done $(TALL_ECO_DIR)/final.gds $(TALL_ECO_DIR)/spef.done \
   $(PNR_BUILD)/kva_bank_wide/final.gds $(PNR_BUILD)/kva_bank_wide/spef.done $(PNR_BUILD)/kva_bank_wide/kva_bank_wide.lef \
-  $(WIDE_DIR)/final.gds $(WIDE_DIR)/spef.done
+  $(WIDE_DIR)/final.gds $(WIDE_DIR)/spef.done $(WIDE_ECO_BANK_DIR)/final.gds $(WIDE_ECO_BANK_DIR)/spef.done \
+  $(WIDE_ECO_BANK_DIR)/revision_files.txt $(WIDE_ECO_DIR)/final.gds
 	$(MAKE) cell-report CHECK_STAGE=final
 	$(MAKE) cell-report-kva_top CHECK_STAGE=final PNR_BUILD=$(ECO_BUILD)
 	$(MAKE) cell-report-kva_top CHECK_STAGE=final PNR_BUILD=$(TALL_BUILD)
 	$(MAKE) cell-report-kva_top CHECK_STAGE=final PNR_BUILD=$(TALL_ECO_BUILD)
 	$(MAKE) cell-report-kva_bank_wide cell-report-kva_top_wide
+	$(MAKE) cell-report-kva_bank_wide WIDE_BANK_DIR=$(WIDE_ECO_BANK_DIR)
 	$(MAKE) boundary-timing
 	$(MAKE) boundary-timing PNR_BUILD=$(TALL_BUILD) BOUNDARY_BUILD=$(TALL_BUILD)/boundary
 	rm -rf $(HANDOFF)
@@ -602,4 +612,51 @@ handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/
 	cp constraints/kva_top.func.sdc $(HANDOFF)/kva_top_wide.func.sdc
 	cp constraints/kva_top.shift.sdc $(HANDOFF)/kva_top_wide.shift.sdc
 	cp $(WIDE_DIR)/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_top_wide.rpt
+	cp $(WIDE_ECO_BANK_DIR)/final.gds $(HANDOFF)/kva_bank_wide_eco.gds
+	cp $(WIDE_ECO_BANK_DIR)/final.v $(HANDOFF)/kva_bank_wide_eco.v
+	cp $(WIDE_ECO_BANK_DIR)/kva_bank_wide.spef $(HANDOFF)/kva_bank_wide_eco.spef
+	cp $(WIDE_ECO_BANK_DIR)/kva_bank_wide.lef $(HANDOFF)/kva_bank_wide_eco.lef
+	for corner in ss tt ff; do \
+	  cp $(WIDE_ECO_BANK_DIR)/kva_bank_wide_$$corner.lib $(HANDOFF)/kva_bank_wide_eco_$$corner.lib; \
+	  cp $(WIDE_ECO_BANK_DIR)/kva_bank_wide_$$corner.latency $(HANDOFF)/kva_bank_wide_eco_$$corner.latency; \
+	done
+	cp $(WIDE_ECO_BANK_DIR)/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_bank_wide_eco.rpt
+	cp $(WIDE_ECO_BANK_DIR)/reports/eco_spares.rpt $(HANDOFF)/eco_spares_kva_bank_wide_eco.rpt
+	cp $(WIDE_ECO_BANK_DIR)/revision_files.txt $(HANDOFF)/revision_files_kva_bank_wide_eco.txt
+	cp $(WIDE_ECO_DIR)/final.gds $(HANDOFF)/kva_top_wide_eco.gds
+	cp $(WIDE_DIR)/final.v $(HANDOFF)/kva_top_wide_eco.v
+	cp $(WIDE_DIR)/kva_top.spef $(HANDOFF)/kva_top_wide_eco.spef
+	cp constraints/kva_top.func.sdc $(HANDOFF)/kva_top_wide_eco.func.sdc
+	cp constraints/kva_top.shift.sdc $(HANDOFF)/kva_top_wide_eco.shift.sdc
+	cp $(WIDE_DIR)/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_top_wide_eco.rpt
 	ls -l $(HANDOFF)
+
+# Masks that the bank revision changes, read as the portrait revision's are, by sign-off's frozen check
+# on a copy of the configuration that also holds M1 to M4 and V0 to V3: a record, whose failures on
+# those layers are what it lists
+.PHONY: wide-eco-masks
+wide-eco-masks: $(WIDE_ECO_BANK_DIR)/final.gds
+	sed -e 's/^layers = .*/layers = ["M1", "M2", "M3", "M4", "V0", "V1", "V2", "V3"]/' -e 's/^keep = .*/keep = ["base_layers"]/' \
+	  signoff/kva_bank_wide_eco.toml > $(BUILD)/wide_eco_masks.toml
+	$(SIGNOFF_CMD) $(BUILD)/wide_eco_masks.toml --only frozen --out $(BUILD)/signoff_wide_masks > $(BUILD)/wide_eco_masks.log 2>&1; \
+	grep -E '^(PASS|FAIL|ERROR) +frozen|layer/|base_layers' $(BUILD)/wide_eco_masks.log | cut -c1-160; \
+	grep -q '^FAIL  frozen' $(BUILD)/wide_eco_masks.log
+
+# Routed layouts that release 4.1 keeps from the 4.0 release build (R30): the portrait revision, which
+# the ECO stage rebuilds, and the wide bank and top, the bases of the metal-only revision
+RELEASED_LAYOUTS ?= runs/R30-layout-checksums.txt
+
+.PHONY: released-layouts released-layouts-fails
+released-layouts: $(TALL_ECO_DIR)/final.odb $(PNR_BUILD)/kva_bank_wide/final.odb $(WIDE_DIR)/final.odb
+	if md5sum -c $(RELEASED_LAYOUTS); then echo "PASS: the routed layouts equal the 4.0 release build's"; \
+	else echo "FAIL: a routed layout differs from the 4.0 release build's ($(RELEASED_LAYOUTS))"; exit 1; fi
+
+# The comparison must fail when the portrait revision's line names the portrait base's layout
+released-layouts-fails: $(TALL_DIR)/final.odb
+	@mkdir -p $(CHECKS_BUILD)/cases
+	sed 's#build/tall_eco/kva_top/final.def#$(TALL_DIR)/final.def#' $(RELEASED_LAYOUTS) > $(CHECKS_BUILD)/cases/released_layouts.txt
+	$(MAKE) --no-print-directory released-layouts RELEASED_LAYOUTS=$(CHECKS_BUILD)/cases/released_layouts.txt \
+	  > $(CHECKS_BUILD)/cases/released_layouts.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)|FAILED' $(CHECKS_BUILD)/cases/released_layouts.log; \
+	if test $$status -ne 0 && grep -q "^$(TALL_DIR)/final.def: FAILED" $(CHECKS_BUILD)/cases/released_layouts.log; \
+	then echo "PASS: the release refused a portrait revision that differs from the 4.0 release build's"; \
+	else echo "FAIL: the release did not refuse the changed layout"; exit 1; fi
