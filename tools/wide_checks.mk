@@ -6,6 +6,9 @@ WIDE_BANK_NETLIST ?= $(WIDE_BANK_DIR)/final.v
 WIDE_BANK_CHAINS ?= $(WIDE_BANK_DIR)/scan_chains.txt
 WIDE_BANK_MEMORIES := fakeram_256x128 fakeram_256x64 fakeram7_256x256
 WIDE_SIGNOFF_RUNS ?= $(BUILD)/signoff
+WIDE_TOP_CHECKS_BUILD ?= $(WIDE_BUILD)
+WIDE_TOP_SRC ?= $(OPEN_SRC)
+WIDE_DROP_LEVELS ?= kva_bank_wide kva_top_wide
 
 # The derivative's define for the simulation rules of tools/checks.mk
 WIDE_SIM_DEFINE := +define+KVA_WIDE_ACCUMULATORS
@@ -55,7 +58,7 @@ wide-bank-checks:
 # The timing sessions would otherwise remake a bank named kva_bank in the wide build, so -o holds its
 # targets and the top's parasitics, and the wide bank's parasitics are made before the run.
 wide_top_settings = CHECK_STAGE=final PNR_BUILD=$(WIDE_BUILD) CHECKS_BUILD=$(WIDE_CHECKS_BUILD) \
-	FLAT_BUILD=$(WIDE_BUILD)/flat BOUNDARY_BUILD=$(WIDE_BUILD)/boundary XCHECK_RTL=$(OPEN_SRC)/rtl \
+	FLAT_BUILD=$(WIDE_TOP_CHECKS_BUILD)/flat BOUNDARY_BUILD=$(WIDE_TOP_CHECKS_BUILD)/boundary XCHECK_RTL=$(WIDE_TOP_SRC)/rtl \
 	SIM_DEFINES=$(WIDE_SIM_DEFINE) WIDE_BANK_DIR=$(WIDE_BANK_DIR) \
 	CHECK_NETLIST_kva_bank=$(WIDE_BANK_NETLIST) scan_bank_chains_kva_top=$(WIDE_BANK_CHAINS) \
 	FLAT_BANK_NETLIST=$(WIDE_BANK_NETLIST) FLAT_BANK_SPEF=$(WIDE_BANK_DIR)/kva_bank_wide.spef \
@@ -66,16 +69,16 @@ wide_top_settings = CHECK_STAGE=final PNR_BUILD=$(WIDE_BUILD) CHECKS_BUILD=$(WID
 	-o $(WIDE_DIR)/spef.done -o $(WIDE_BUILD)/kva_bank/spef.done -o $(WIDE_BUILD)/kva_bank/kva_bank.lef
 
 .PHONY: wide-top-checks
-wide-top-checks: $(WIDE_BANK_DIR)/spef.done $(OPEN_SRC)/applied
+wide-top-checks: $(WIDE_BANK_DIR)/spef.done $(WIDE_TOP_SRC)/applied
 	$(MAKE) -k scan-sim-kva_top xcheck-kva_top xcheck-netlist-kva_top cell-report-kva_top_wide flat-timing \
 	  boundary-timing $(wide_top_settings)
 
-# Drop bound of the 1 GHz grade from both wide levels' sign-off runs
+# Drop bound of the 1 GHz grade from the sign-off runs of a wide bank and the top on it
 .PHONY: wide-drop-bound
 wide-drop-bound:
 	@mkdir -p $(BUILD)
-	python3 scripts/drop_bound.py $(WIDE_SIGNOFF_RUNS)/kva_bank_wide $(WIDE_SIGNOFF_RUNS)/kva_top_wide \
-	  > $(BUILD)/drop_bound_kva_top_wide.rpt; status=$$?; cat $(BUILD)/drop_bound_kva_top_wide.rpt; exit $$status
+	python3 scripts/drop_bound.py $(addprefix $(WIDE_SIGNOFF_RUNS)/,$(WIDE_DROP_LEVELS)) \
+	  > $(BUILD)/drop_bound_$(lastword $(WIDE_DROP_LEVELS)).rpt; status=$$?; cat $(BUILD)/drop_bound_$(lastword $(WIDE_DROP_LEVELS)).rpt; exit $$status
 
 .PHONY: wide-checks
 wide-checks:

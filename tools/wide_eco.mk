@@ -83,3 +83,84 @@ $(WIDE_ECO_DIR)/final.gds: $(WIDE_DIR)/final.odb $(WIDE_ECO_BANK_DIR)/final.gds 
 	  -rd lefs="$(image_lefs_kva_top_wide_eco)" -rd gds="$(WIDE_ECO_BANK_DIR)/final.gds" -rd out=$@ > $(WIDE_ECO_DIR)/stream.log 2>&1 \
 	  || { tail -20 $(WIDE_ECO_DIR)/stream.log; exit 1; }
 	tail -3 $(WIDE_ECO_DIR)/stream.log
+
+# Floorplan, scan and island targets of the bank revision on its routed DEF, with the spares that the
+# ECO took held to no tie rule
+.PHONY: wide-eco-bank-check-final
+wide-eco-bank-check-final: $(WIDE_ECO_BANK_DIR)/final.odb
+	CHECK_SPARES_USED="$$(cat $(WIDE_ECO_BANK_DIR)/eco_spares_used.txt)" CHECK_STAGE=final DESIGN=kva_bank_wide \
+	  CHECK_LEVEL=kva_bank_wide PNR_BUILD_DIR=$(WIDE_ECO_BANK_DIR) CHECK_DEF=$(WIDE_ECO_BANK_DIR)/final.def \
+	  CHECK_LEFS="$(image_lefs_kva_bank_wide)" $(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit scripts/check_floorplan.tcl
+
+# Checksums of the revision's files that flat timing and the top's own checks read, written once the
+# views, parasitics and GDS are made
+revision_files = --file netlist=$(1)/final.v --file spef=$(1)/kva_bank_wide.spef \
+	$(foreach corner,ss tt ff,--file lib_$(corner)=$(1)/kva_bank_wide_$(corner).lib --file latency_$(corner)=$(1)/kva_bank_wide_$(corner).latency) \
+	--file lef=$(1)/kva_bank_wide.lef --file gds=$(1)/final.gds
+
+$(WIDE_ECO_BANK_DIR)/revision_files.txt: $(WIDE_ECO_BANK_DIR)/kva_bank_wide.lef $(WIDE_ECO_BANK_DIR)/spef.done \
+  $(WIDE_ECO_BANK_DIR)/final.gds scripts/revision_files.py
+	python3 scripts/revision_files.py write --manifest $@ $(call revision_files,$(WIDE_ECO_BANK_DIR))
+
+# Boundary timing of the revised models against the base's, port by port, at each corner
+.PHONY: wide-eco-liberty-compare
+wide-eco-liberty-compare: $(WIDE_ECO_BANK_DIR)/kva_bank_wide.lef scripts/liberty_compare.py
+	@mkdir -p $(WIDE_ECO_BANK_DIR)/reports
+	status=0; for corner in ss tt ff; do \
+	  python3 scripts/liberty_compare.py $(WIDE_BASE_BANK_DIR)/kva_bank_wide_$$corner.lib $(WIDE_ECO_BANK_DIR)/kva_bank_wide_$$corner.lib \
+	    --output $(WIDE_ECO_BANK_DIR)/reports/liberty_compare_$$corner.rpt > $(WIDE_ECO_BANK_DIR)/reports/liberty_compare_$$corner.log 2>&1 \
+	    || status=1; tail -n 1 $(WIDE_ECO_BANK_DIR)/reports/liberty_compare_$$corner.log; \
+	done; exit $$status
+
+# The bank files that the top revision's own checks read, from the folder that they are given, against
+# the checksums of the revision's build
+WIDE_ECO_TOP_BANK_DIR ?= $(WIDE_ECO_BANK_DIR)
+
+.PHONY: wide-eco-top-files
+wide-eco-top-files: $(WIDE_ECO_BANK_DIR)/revision_files.txt
+	python3 scripts/revision_files.py check --manifest $(WIDE_ECO_BANK_DIR)/revision_files.txt \
+	  $(call revision_files,$(WIDE_ECO_TOP_BANK_DIR))
+
+# The bank cell in the top revision's GDS against the revised bank's GDS, and that against the 4.0 bank's
+WIDE_ECO_TOP_GDS ?= $(WIDE_ECO_DIR)/final.gds
+
+.PHONY: wide-eco-top-gds-check
+wide-eco-top-gds-check: $(WIDE_ECO_TOP_GDS) $(WIDE_ECO_BANK_DIR)/final.gds $(WIDE_BASE_BANK_DIR)/final.gds scripts/gds_cell_check.py
+	python3 scripts/gds_cell_check.py --layout $(WIDE_ECO_TOP_GDS) --cell kva_bank_wide \
+	  --reference $(WIDE_ECO_BANK_DIR)/final.gds --differs $(WIDE_BASE_BANK_DIR)/final.gds
+
+# Own checks of both revision levels: the bank's on the revision, the top's on the base top with the
+# revised bank's files, and the drop bound from both sign-off runs
+wide_eco_top_settings = WIDE_BANK_DIR=$(WIDE_ECO_TOP_BANK_DIR) WIDE_TOP_CHECKS_BUILD=$(WIDE_ECO_BUILD) \
+	WIDE_CHECKS_BUILD=$(WIDE_ECO_BUILD)/checks WIDE_TOP_SRC=$(NAN_SRC) WIDE_DROP_LEVELS="kva_bank_wide_eco kva_top_wide_eco"
+
+.PHONY: wide-eco-checks
+wide-eco-checks:
+	$(MAKE) -k wide-bank-checks wide-eco-bank-check-final wide-eco-liberty-compare WIDE_BANK_DIR=$(WIDE_ECO_BANK_DIR) \
+	  WIDE_CHECKS_BUILD=$(WIDE_ECO_BUILD)/bank_checks XCHECK_RTL=$(NAN_SRC)/rtl
+	$(MAKE) -k wide-eco-top-files wide-eco-top-gds-check wide-top-checks wide-check-final wide-drop-bound $(wide_eco_top_settings)
+
+# The top revision's checks must refuse the 4.0 bank: its files where flat timing reads them, and the
+# base top's GDS, which holds the 4.0 bank
+wide_eco_cases = $(WIDE_ECO_BUILD)/cases
+
+.PHONY: wide-eco-checks-fails
+wide-eco-checks-fails: $(WIDE_ECO_BANK_DIR)/revision_files.txt $(WIDE_DIR)/final.gds
+	@mkdir -p $(wide_eco_cases)
+	$(MAKE) --no-print-directory wide-eco-top-files WIDE_ECO_TOP_BANK_DIR=$(WIDE_BASE_BANK_DIR) > $(wide_eco_cases)/files.log 2>&1; \
+	status=$$?; grep -E '^REVISION FILES' $(wide_eco_cases)/files.log; \
+	if test $$status -ne 0 && grep -q '^REVISION FILES FAIL: ' $(wide_eco_cases)/files.log; \
+	then echo "PASS: the top revision's file check refused the 4.0 bank's files"; \
+	else echo "FAIL: the top revision's file check did not refuse the 4.0 bank's files"; exit 1; fi
+	$(MAKE) --no-print-directory wide-eco-top-gds-check WIDE_ECO_TOP_GDS=$(WIDE_DIR)/final.gds > $(wide_eco_cases)/gds.log 2>&1; \
+	status=$$?; grep -E '^GDS CELL' $(wide_eco_cases)/gds.log; \
+	if test $$status -ne 0 && grep -q '^GDS CELL FAIL: ' $(wide_eco_cases)/gds.log; \
+	then echo "PASS: the top revision's GDS check refused a top GDS with the 4.0 bank"; \
+	else echo "FAIL: the top revision's GDS check did not refuse the 4.0 bank"; exit 1; fi
+	python3 tests/cases/liberty_bad.py $(WIDE_BASE_BANK_DIR)/kva_bank_wide_ss.lib $(wide_eco_cases)/liberty > $(wide_eco_cases)/liberty_cases.log
+	python3 scripts/liberty_compare.py $(WIDE_BASE_BANK_DIR)/kva_bank_wide_ss.lib $(wide_eco_cases)/liberty/arc_removed.lib \
+	  --output $(wide_eco_cases)/liberty_arc_removed.rpt > $(wide_eco_cases)/liberty.log 2>&1; \
+	status=$$?; grep -E '^LIBERTY COMPARE' $(wide_eco_cases)/liberty.log; \
+	if test $$status -ne 0 && grep -q '^LIBERTY COMPARE FAIL: pin .*: arc .* is only in ' $(wide_eco_cases)/liberty.log; \
+	then echo "PASS: the Liberty comparison refused a model with an arc missing"; \
+	else echo "FAIL: the Liberty comparison did not refuse the model with an arc missing"; exit 1; fi
