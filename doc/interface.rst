@@ -287,7 +287,7 @@ FP32 addition of the stored sum and that value, with these rules:
 
 * A subnormal operand is read as zero of its own sign.
 * If either operand is a NaN, or the operands are infinities of opposite
-  sign, the sum is the quiet NaN ``0x7FC00000``.
+  sign, the sum is the quiet NaN of the level (see the table below).
 * An infinity plus a finite value is that infinity.
 * Otherwise the exact sum is rounded to 24 significant bits, to nearest
   with ties to even. A rounded magnitude of 2^128 or more gives the infinity
@@ -299,6 +299,18 @@ FP32 addition of the stored sum and that value, with these rules:
 A newly opened entry starts from -0 plus each value, which leaves every
 value unchanged, -0 included, and flushes a subnormal value to zero of its
 sign.
+
+Release 4.1 sets the sign of the NaN sum in the revision levels of the
+wide-accumulator derivative. Every other sum is the same at every level.
+
+==============  ==================================================================
+NaN sum         Levels
+==============  ==================================================================
+``0x7FC00000``  ``kva_top``, ``kva_top_eco`` and ``kva_bank`` (landscape),
+                ``kva_top_tall`` and ``kva_top_tall_eco`` (portrait),
+                ``kva_bank_wide`` and ``kva_top_wide`` (release 4.0)
+``0xFFC00000``  ``kva_bank_wide_eco`` and ``kva_top_wide_eco`` (release 4.1)
+==============  ==================================================================
 
 Worker counts, sweep and job close
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
