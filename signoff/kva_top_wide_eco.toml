@@ -9,7 +9,8 @@ patience = 4
 [vars]
 bank = "build/kva_bank_wide_eco"
 
-# The base's layout, streamed afresh with the revised bank, and the synthesis of the patched copy
+# The base's routed DEF, its GDS streamed afresh with the revised bank, and the synthesis of the patched
+# copy
 [files]
 synth = "build/wide_eco/kva_top/synth.v"
 def = "build/wide/kva_top/final.def"

@@ -61,7 +61,7 @@ $(WIDE_ECO_BANK_DIR)/final.gds: $(WIDE_ECO_BANK_DIR)/final.odb flow/lib/stream.p
 	  || { tail -20 $(WIDE_ECO_BANK_DIR)/stream.log; exit 1; }
 	tail -3 $(WIDE_ECO_BANK_DIR)/stream.log
 
-# The top revision: the base's DEF, the patched copy's synthesis and a GDS streamed afresh
+# The top revision: the base's DEF, the patched copy's synthesis and a GDS streamed afresh from that DEF
 # A merge into the base top's GDS would keep the 4.0 bank, whose cell has the same name.
 WIDE_ECO_BUILD := $(BUILD)/wide_eco
 WIDE_ECO_DIR := $(WIDE_ECO_BUILD)/kva_top
