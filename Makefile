@@ -57,6 +57,17 @@ wide-mutants: $(OPEN_SRC)/applied
 wide-top-mutants: $(OPEN_SRC)/applied
 	$(SIGNOFF_CMD) signoff/kva_top_wide.toml --only lock,design,bench,coverage,mutants
 
+# The same on the sources with the NaN patch, which the wide bank's revision and the top on it read
+.PHONY: wide-eco-bench wide-eco-mutants wide-eco-top-mutants
+wide-eco-bench: $(NAN_SRC)/applied
+	$(SIGNOFF_CMD) signoff/kva_bank_wide_eco.toml --only lock,design,bench
+
+wide-eco-mutants: $(NAN_SRC)/applied
+	$(SIGNOFF_CMD) signoff/kva_bank_wide_eco.toml --only lock,design,bench,coverage,mutants
+
+wide-eco-top-mutants: $(NAN_SRC)/applied
+	$(SIGNOFF_CMD) signoff/kva_top_wide_eco.toml --only lock,design,bench,coverage,mutants
+
 # Constraints and taps: the bank on its placed DEF, the top on its synthesized netlist
 # The top is placed on the routed bank's views, which CI does not build.
 early: $(PNR_BUILD)/kva_bank/2_place.odb $(BUILD)/kva_top/synth.v $(TALL_DIR)/synth.v $(OPEN_BUILD)/kva_top/synth.v \
@@ -68,14 +79,16 @@ early: $(PNR_BUILD)/kva_bank/2_place.odb $(BUILD)/kva_top/synth.v $(TALL_DIR)/sy
 	$(SIGNOFF_CMD) signoff/kva_bank_wide.toml --early $(PNR_BUILD)/kva_bank_wide/2_place.def
 	$(SIGNOFF_CMD) signoff/kva_top_wide.toml --early $(WIDE_DIR)/synth.v
 
-# Landing checks: the bench with mutants on both levels, the bank through placement,
-# its equivalence with the RTL, early sign-off runs and the floorplan and scan targets
+# Landing checks: the bench with mutants on both levels and the patched copies, the bench on the NaN
+# patch, the bank through placement, its equivalence with the RTL, early sign-off runs and the
+# floorplan and scan targets
 ci: lists-check
 	$(MAKE) mutants
 	$(MAKE) eco-mutants
 	$(MAKE) tall-mutants
 	$(MAKE) tall-eco-mutants
 	$(MAKE) wide-mutants
+	$(MAKE) wide-eco-bench
 	$(MAKE) $(PNR_BUILD)/kva_bank/2_place.odb
 	$(MAKE) equiv-kva_bank
 	$(MAKE) $(PNR_BUILD)/kva_bank_wide/2_place.odb
@@ -660,3 +673,17 @@ released-layouts-fails: $(TALL_DIR)/final.odb
 	if test $$status -ne 0 && grep -q "^$(TALL_DIR)/final.def: FAILED" $(CHECKS_BUILD)/cases/released_layouts.log; \
 	then echo "PASS: the release refused a portrait revision that differs from the 4.0 release build's"; \
 	else echo "FAIL: the release did not refuse the changed layout"; exit 1; fi
+
+# Picture of the bank revision, each spare that it took and each changed register framed, with the
+# wires of the nets that it names in white
+runs/images/wide_eco_spares.png: $(WIDE_ECO_BANK_DIR)/final.odb flow/lib/eco_image.tcl
+	@mkdir -p $(@D)
+	{ tr ' ' '\n' < $(WIDE_ECO_BANK_DIR)/eco_spares_used.txt; \
+	  for lane in 0 1 2 3; do echo "u_update.g_lane[$$lane].u_add.out_trunc[31]\$$_DFF_P_"; \
+	  echo "u_update.g_lane[$$lane].u_add.add_nan\$$_DFF_P_"; done; } | grep . > $(WIDE_ECO_BANK_DIR)/eco_image_cells.txt
+	QT_QPA_PLATFORM=offscreen PNR_BUILD_DIR=$(WIDE_ECO_BANK_DIR) IMAGE_CELLS=$(WIDE_ECO_BANK_DIR)/eco_image_cells.txt \
+	  IMAGE_NAME=eco_spares IMAGE_MARGIN=4 IMAGE_SIGNAL=false IMAGE_RESOLUTION=0.05 IMAGE_NETS=$(WIDE_ECO_BANK_DIR)/eco_nets.txt \
+	  IMAGE_LEFS="$(image_lefs_kva_bank_wide)" $(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/lib/eco_image.tcl
+	convert $(WIDE_ECO_BANK_DIR)/eco_spares.png -fill none -stroke white -strokewidth 3 \
+	  -draw "$$(cat $(WIDE_ECO_BANK_DIR)/eco_spares.wires)" -fill none -stroke yellow -strokewidth 3 \
+	  -draw "$$(cat $(WIDE_ECO_BANK_DIR)/eco_spares.draw)" -resize 1000x -colors 64 $@
