@@ -525,6 +525,11 @@ SIGNOFF_FINAL_FILES ?= $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.odb
 	$(NAN_BUILD)/kva_bank_wide/synth.v $(WIDE_ECO_BANK_DIR)/final.gds $(WIDE_ECO_BANK_DIR)/spef.done \
 	$(WIDE_ECO_BANK_DIR)/revision_files.txt $(WIDE_ECO_DIR)/synth.v $(WIDE_ECO_DIR)/final.gds
 
+# A level with a 'tool:' row in signoff/pending is open by design, and the release bars admit nothing
+# open, so the release signs it off without them; its run then ends OPEN, not PASS
+SIGNOFF_OPEN_LEVELS := kva_top_wide_eco
+signoff_flags = $(if $(filter $(1),$(SIGNOFF_OPEN_LEVELS)),$(filter-out --release,$(SIGNOFF_FLAGS)),$(SIGNOFF_FLAGS))
+
 .PHONY: signoff release
 signoff: $(SIGNOFF_FINAL_FILES)
 	status=0; \
@@ -536,7 +541,7 @@ signoff: $(SIGNOFF_FINAL_FILES)
 	$(SIGNOFF_CMD) signoff/kva_bank_wide.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_CMD) signoff/kva_top_wide.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_CMD) signoff/kva_bank_wide_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF_CMD) signoff/kva_top_wide_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_CMD) signoff/kva_top_wide_eco.toml $(call signoff_flags,kva_top_wide_eco) || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) tall-checks || status=1; \

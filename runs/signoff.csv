@@ -35,6 +35,24 @@ kva_bank_wide,setup_slack_ns,0.04985
 kva_bank_wide,synth_cells,13566
 kva_bank_wide,timed_endpoints,19094
 kva_bank_wide,wire_length_um,135202
+kva_bank_wide_eco,bench_cycles,11023
+kva_bank_wide_eco,bench_hotset_pairs_per_kcycle,257
+kva_bank_wide_eco,bench_pairs_per_kcycle,2000
+kva_bank_wide_eco,bench_random_pairs_per_kcycle,1529
+kva_bank_wide_eco,cell_area_um2,2483.73
+kva_bank_wide_eco,core_area_um2,12176.5
+kva_bank_wide_eco,die_area_um2,12659.1
+kva_bank_wide_eco,excepted_endpoints,8
+kva_bank_wide_eco,exceptions,6
+kva_bank_wide_eco,hold_slack_ns,0.007605
+kva_bank_wide_eco,logic_power_mw,5.04951
+kva_bank_wide_eco,max_delays_ns,1
+kva_bank_wide_eco,period_ns,1
+kva_bank_wide_eco,power_mw,32.7049
+kva_bank_wide_eco,setup_slack_ns,0.049939
+kva_bank_wide_eco,synth_cells,13584
+kva_bank_wide_eco,timed_endpoints,19094
+kva_bank_wide_eco,wire_length_um,135330
 kva_top,bench_cycles,10999
 kva_top,bench_hotset_pairs_per_kcycle,257
 kva_top,bench_pairs_per_kcycle,2000
@@ -125,3 +143,21 @@ kva_top_wide,setup_slack_ns,0.039508
 kva_top_wide,synth_cells,20890
 kva_top_wide,timed_endpoints,29424
 kva_top_wide,wire_length_um,417272
+kva_top_wide_eco,bench_cycles,11023
+kva_top_wide_eco,bench_hotset_pairs_per_kcycle,257
+kva_top_wide_eco,bench_pairs_per_kcycle,2000
+kva_top_wide_eco,bench_random_pairs_per_kcycle,1529
+kva_top_wide_eco,cell_area_um2,4179.95
+kva_top_wide_eco,core_area_um2,82953.2
+kva_top_wide_eco,die_area_um2,84270
+kva_top_wide_eco,excepted_endpoints,420
+kva_top_wide_eco,exceptions,18
+kva_top_wide_eco,hold_slack_ns,0.006609
+kva_top_wide_eco,logic_power_mw,9.74928
+kva_top_wide_eco,max_delays_ns,11
+kva_top_wide_eco,period_ns,1
+kva_top_wide_eco,power_mw,175.907
+kva_top_wide_eco,setup_slack_ns,0.039508
+kva_top_wide_eco,synth_cells,20890
+kva_top_wide_eco,timed_endpoints,29424
+kva_top_wide_eco,wire_length_um,417272
