@@ -287,3 +287,38 @@ W-3     medium    Islands in the channel between the bank     For this top the b
                   rows break the island bounds (600 cells,    and under 2.5%, and the channel is a fourth  seen to fail with one island removed
                   2.0%)                                       island region                                (R29)
 ======  ========  ==========================================  ===========================================  ==========================================
+
+Change review, release 4.1
+--------------------------
+
+The plan for the metal-only revision of the wide bank was read once for
+how the revised bank is told from the 4.0 bank, for the ECO stage that
+both revisions share, and for the views and masks of the revision.
+
+======  ========  ==========================================  ===========================================  ==========================================
+Ref     Severity  Failing case                                Fix                                          Covered by
+======  ========  ==========================================  ===========================================  ==========================================
+N-1     medium    The revised bank keeps the cell name        The top revision's GDS is streamed afresh    ``make wide-eco-checks`` in the sign-off
+                  ``kva_bank_wide``, so a GDS merge into the  from the base DEF with the revised bank's    run: the bank cell's checksum and the
+                  base top's GDS, or any file read from the   GDS. The own checks hold the bank cell in    manifest (R33); ``make
+                  4.0 bank's folder, ships the old bank with  that GDS to the revised bank's GDS by shape  wide-eco-checks-fails`` refuses the 4.0
+                  every check passing                         checksum, and the netlist, parasitics,       top's GDS and the 4.0 bank's files
+                                                              models and latency files that the top's
+                                                              checks read to the revision's manifest.
+                                                              Hand-off names carry the revision
+N-2     medium    The portrait revision's ECO stage takes     The stage takes the nearest free island of   The portrait revision's routed DEF
+                  one island near one anchor and times one    its clock for each group of spares and       rebuilt with the extended stage, with the
+                  spare flop, and an edit to it rebuilds a    times every register input that the list     4.0 release build's checksum (R31); the
+                  released layout                             rewires. ``make release`` first holds the    release run's ``released-layouts`` and the
+                                                              portrait revision's routed DEF, and the      four timed sign registers (R32)
+                                                              wide bank's and top's, to the checksums of
+                                                              the 4.0 release build
+N-3     low       A difference in the revision's abstract     The views are written from the revision's    The byte comparison of the abstracts in
+                  could not be judged after the fact, and     own ``final.odb`` in one session a corner,   the revision's flow, and the port-by-port
+                  views read from the routing stage's         and an abstract that differs from the        comparison of the models at SS, TT and FF
+                  database would be the base's                base's in any byte stops the flow            (R32)
+N-4     low       Without the base layers in its frozen       The frozen table keeps ``base_layers``, and  The frozen check of ``kva_bank_wide_eco``
+                  table, nothing would hold V0 and below,     sign-off's frozen check measures the         and ``make wide-eco-masks`` (R32)
+                  and the mask list would rest on the cell    changed masks on a copy of the
+                  goals alone                                 configuration that also holds M1 to M4
+======  ========  ==========================================  ===========================================  ==========================================

@@ -635,3 +635,57 @@ its width, so any power difference from the Liberty part is a property of
 those models, and you should not read it as a saving. The static drop
 shares of 1.0% in the bank and 1.9% at the top are unchanged. For the
 sign-off drop and power of both levels, see the run record R29.
+
+Metal-only revision of the wide bank
+------------------------------------
+
+Release 4.1 ships ``kva_top_wide_eco``, the top of release 4.0 on four
+copies of ``kva_bank_wide_eco``. The revised bank's NaN sum is
+``0xFFC00000`` (see the Fruitage-KVA interface, section FP32 addition).
+The top's own cells, nets and wires, its netlist, parasitics and
+constraints are those of ``kva_top_wide``. The bank keeps the cell name
+``kva_bank_wide``, its abstract (equal byte for byte to release 4.0's), its
+ports and pins, and its scan chains.
+
+Masks to change
+~~~~~~~~~~~~~~~
+
+Only the banks change, on M1 to M4 and V1 to V3 inside the four bank
+outlines. Every other mask of the engine, the top's own M1 to M9 and every
+layer of the banks from V4 and M5 up and from V0 down, is that of release
+4.0.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The files of the revision carry it in their names, while the cell inside
+stays ``kva_bank_wide``. Take care not to mix them with release 4.0's
+files of the same cell: a GDS merge keeps the first cell of a name.
+
+=========================================  ============================================
+File                                       Content
+=========================================  ============================================
+``kva_top_wide_eco.gds``                   the top, streamed afresh from its DEF with
+                                           the revised bank
+``kva_top_wide_eco.v``, ``.spef``,         the top's netlist, parasitics and
+``.func.sdc``, ``.shift.sdc``              constraints, equal to ``kva_top_wide``'s
+``kva_bank_wide_eco.gds``, ``.lef``,       the revised bank's layout, abstract,
+``.v``, ``.spef``                          netlist and parasitics
+``kva_bank_wide_eco_ss.lib``,              the revised bank's timing models, one a
+``_tt.lib``, ``_ff.lib``                   corner
+``kva_bank_wide_eco_CORNER.latency``       the mean clock latency of its registers
+``revision_files_kva_bank_wide_eco.txt``   the checksums of the revised bank's files
+``eco_spares_kva_bank_wide_eco.rpt``       the spares taken, the connections and the
+                                           timing of the changed registers
+``vt_cells_kva_bank_wide_eco.rpt``,        the Vt and cell-use report of each level
+``vt_cells_kva_top_wide_eco.rpt``
+=========================================  ============================================
+
+Boundary timing
+~~~~~~~~~~~~~~~
+
+The revised timing models keep every pin and arc of release 4.0's. Their
+values differ by at most 2.22 ps at SS (1.30 ps at TT, 0.87 ps at FF), on
+``result_data[166]``, and the latency files are unchanged, so a top
+balanced to release 4.0's bank needs no change. The comparison is in the
+revised bank's reports (``liberty_compare_CORNER.rpt``).

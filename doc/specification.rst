@@ -840,3 +840,92 @@ Goal                  Limit          Derivation
 
 Each limit is a maximum. The bank's ``macro_power_mw`` holds its four
 memories. ``kva_top_wide`` keeps the goals of the portrait top.
+
+Metal-only revision of the wide bank
+------------------------------------
+
+Release 4.1 makes the derivative's NaN sum ``0xFFC00000``, the default NaN
+of the host processors, in place of ``0x7FC00000``. A NaN is made where it
+was made before, and every other sum keeps its value and sign. The change
+is made in metal alone on the routed ``kva_bank_wide``. It gives two
+levels:
+
+======================  ==========================================================
+Level                   What it is
+======================  ==========================================================
+``kva_bank_wide_eco``   the routed ``kva_bank_wide`` with the change in M1 to M4
+                        and V1 to V3; its views keep the cell name
+                        ``kva_bank_wide``
+``kva_top_wide_eco``    the routed ``kva_top_wide``, unchanged, on four banks of
+                        the revision
+======================  ==========================================================
+
+The NaN sum of every level is given in the Fruitage-KVA interface, section
+FP32 addition. The RTL change is ``eco/nan_sign.patch``, which make applies after
+both stall-counter patches to a copy of its own (``make eco-nan-src``).
+The patch also gives the bench copy's model the new value and a directed
+test, ``+nan_lanes``, which runs after the ``order`` test because a level's
+bench holds at most 12 runs.
+
+Change in the netlist
+~~~~~~~~~~~~~~~~~~~~~
+
+Each lane's sign register (``u_update.g_lane[N].u_add.out_trunc[31]``)
+takes its old input XNOR the inverted output of the lane's NaN flag
+(``add_nan``). The old input is low whenever the flag is set, so the gate
+passes it while the flag is clear and gives a set sign for a NaN. Sign-off
+proves the routed netlist equal to the synthesis of the patched copy. Each
+lane takes the XNOR2 of the ``clk`` island nearest its sign register:
+
+======  ========  ========================  =======================
+Lane    Island    Distance to the register  Spare taken
+======  ========  ========================  =======================
+0       spare_00  13.1 um                   ``spare_00_xnor2``
+1       spare_03  9.1 um                    ``spare_03_xnor2``
+2       spare_12  4.8 um                    ``spare_12_xnor2``
+3       spare_04  8.1 um                    ``spare_04_xnor2``
+======  ========  ========================  =======================
+
+The connection list (``flow/kva_bank_wide/eco_nan.tcl``) names 16 nets,
+four a lane: the new input of the sign register, its old input, the NaN
+flag's output and the island's tie net. No cell is added, removed, moved
+or resized, and no flop is taken, so the scan chains stay those of the
+base.
+
+Changed masks
+~~~~~~~~~~~~~
+
+The ECO stage routes only the nets that the list names, on M1 to M4, and
+holds every other wire. The changed masks were measured by sign-off's
+frozen check on a copy of the revision's configuration that also holds M1
+to M4 and V0 to V3 (``make wide-eco-masks``, R32):
+
+=====================  =======================================
+Layers                 Changes against ``kva_bank_wide``
+=====================  =======================================
+M1, V1                 13 each
+M2, M3, V2             16 each
+M4, V3                 11 each
+V0 and below           none (cells and fill, ``base_layers``)
+M5 to M9, V4 to V9     none (held by the revision's frozen check)
+=====================  =======================================
+
+The engine's changed masks are therefore those of the four banks alone, M1
+to M4 and V1 to V3 inside the bank outlines. The top's own layers do not
+change.
+
+Views of the revision
+~~~~~~~~~~~~~~~~~~~~~
+
+Every view of ``kva_bank_wide_eco`` is written from its own routed
+database: the abstract, the timing models and latency files at SS, TT and
+FF (one session a corner), the netlist, the parasitics and the GDS. The
+top revision keeps the base's layout, which sign-off holds to the
+abstract it was laid out with, so the revision's flow stops unless its
+abstract equals the base's byte for byte. It does (R32).
+
+The timing models keep every pin and arc of the base's. The port-by-port
+comparison (``make wide-eco-liberty-compare``) finds 363 of 379 pins with
+a different value, by at most 2.22 ps at SS, 1.30 ps at TT and 0.87 ps at
+FF, in each case on ``result_data[166]``. The mean register clock arrival
+in the latency files is unchanged (165.2, 123.6 and 100.5 ps).
