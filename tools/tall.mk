@@ -143,15 +143,20 @@ $(TALL_ECO_BUILD)/kva_bank:
 	mkdir -p $(TALL_ECO_BUILD)
 	ln -sfn ../kva_bank $@
 
+# Route, splice and save a metal-only ECO, given the stage's run macro, the start's folder and the ECO's
+define eco_spares_layout
+mkdir -p $(3)
+$(call $(1),route) > /dev/null 2>&1; status=$$?; \
+grep -E '^(ECO|FLOW FAIL)|Number of violations' $(3)/eco_route.log | tail -8; test $$status -eq 0
+python3 flow/lib/def_splice.py --start $(2)/final.def --routed $(3)/eco_routed.def \
+  --nets $(3)/eco_nets.txt --output $(3)/spliced.def
+$(call $(1),save) > /dev/null 2>&1; status=$$?; \
+grep -E '^(ECO|FLOW FAIL)' $(3)/eco_save.log; test $$status -eq 0
+endef
+
 $(TALL_ECO_DIR)/final.odb: $(TALL_DIR)/final.odb flow/lib/eco_spares.tcl flow/lib/def_splice.py \
   flow/kva_top_tall/eco_open.tcl signoff/kva_top_tall_eco.toml $(tall_flow_library) | $(TALL_ECO_BUILD)/kva_bank
-	mkdir -p $(TALL_ECO_DIR)
-	$(call tall_eco_run,route) > /dev/null 2>&1; status=$$?; \
-	grep -E '^(ECO|FLOW FAIL)|Number of violations' $(TALL_ECO_DIR)/eco_route.log | tail -4; test $$status -eq 0
-	python3 flow/lib/def_splice.py --start $(TALL_DIR)/final.def --routed $(TALL_ECO_DIR)/eco_routed.def \
-	  --nets $(TALL_ECO_DIR)/eco_nets.txt --output $(TALL_ECO_DIR)/spliced.def
-	$(call tall_eco_run,save) > /dev/null 2>&1; status=$$?; \
-	grep -E '^(ECO|FLOW FAIL)' $(TALL_ECO_DIR)/eco_save.log; test $$status -eq 0
+	$(call eco_spares_layout,tall_eco_run,$(TALL_DIR),$(TALL_ECO_DIR))
 
 $(TALL_ECO_DIR)/spef.done: $(TALL_ECO_DIR)/final.odb flow/lib/spef.tcl
 	DESIGN=kva_top FLOW_LEVEL=kva_top_tall PNR_BUILD_DIR=$(TALL_ECO_DIR) PNR_SETTINGS=$(PNR_SETTINGS) \

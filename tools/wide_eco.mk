@@ -27,13 +27,7 @@ wide-eco-bank-gds: $(WIDE_ECO_BANK_DIR)/final.gds
 
 $(WIDE_ECO_BANK_DIR)/final.odb: $(WIDE_BASE_BANK_DIR)/final.odb flow/lib/eco_spares.tcl flow/lib/def_splice.py \
   flow/kva_bank_wide/eco_nan.tcl signoff/kva_bank_wide_eco.toml flow/kva_bank_wide/setup.tcl $(wide_bank_library) $(flow_library)
-	mkdir -p $(WIDE_ECO_BANK_DIR)
-	$(call wide_eco_run,route) > /dev/null 2>&1; status=$$?; \
-	grep -E '^(ECO|FLOW FAIL)|Number of violations' $(WIDE_ECO_BANK_DIR)/eco_route.log | tail -8; test $$status -eq 0
-	python3 flow/lib/def_splice.py --start $(WIDE_BASE_BANK_DIR)/final.def --routed $(WIDE_ECO_BANK_DIR)/eco_routed.def \
-	  --nets $(WIDE_ECO_BANK_DIR)/eco_nets.txt --output $(WIDE_ECO_BANK_DIR)/spliced.def
-	$(call wide_eco_run,save) > /dev/null 2>&1; status=$$?; \
-	grep -E '^(ECO|FLOW FAIL)' $(WIDE_ECO_BANK_DIR)/eco_save.log; test $$status -eq 0
+	$(call eco_spares_layout,wide_eco_run,$(WIDE_BASE_BANK_DIR),$(WIDE_ECO_BANK_DIR))
 
 # Parasitics of the revision, and the timing of the registers whose inputs the change names
 $(WIDE_ECO_BANK_DIR)/spef.done: $(WIDE_ECO_BANK_DIR)/final.odb flow/lib/spef.tcl
