@@ -118,16 +118,18 @@ doc/images/kva_top_wide_routed.png: $(WIDE_DIR)/final.odb flow/lib/image.tcl
 	$(MAKE) --no-print-directory $(WIDE_DIR)/final.png
 	convert $(WIDE_DIR)/final.png -resize 480x $@
 
-# Masks that the metal-only revision changes, as sign-off's frozen check reads them from a copy of the
+# Masks that a metal-only revision changes, as sign-off's frozen check reads them from a copy of the
 # revision's configuration that also holds M1 to M4 and V0 to V3: this is a record, and its failures on
 # those layers are what it lists
+revision_masks = sed -e 's/^layers = .*/layers = ["M1", "M2", "M3", "M4", "V0", "V1", "V2", "V3"]/' -e 's/^keep = .*/keep = ["base_layers"]/' \
+	  signoff/$(1).toml > $(BUILD)/$(2)_masks.toml; \
+	$(SIGNOFF_CMD) $(BUILD)/$(2)_masks.toml --only frozen --out $(BUILD)/$(3) > $(BUILD)/$(2)_masks.log 2>&1; \
+	grep -E '^(PASS|FAIL|ERROR) +frozen|layer/|base_layers' $(BUILD)/$(2)_masks.log | cut -c1-160; \
+	grep -q '^FAIL  frozen' $(BUILD)/$(2)_masks.log
+
 .PHONY: tall-eco-masks
 tall-eco-masks: $(TALL_ECO_DIR)/final.gds
-	sed -e 's/^layers = .*/layers = ["M1", "M2", "M3", "M4", "V0", "V1", "V2", "V3"]/' -e 's/^keep = .*/keep = ["base_layers"]/' \
-	  signoff/kva_top_tall_eco.toml > $(BUILD)/tall_eco_masks.toml
-	$(SIGNOFF_CMD) $(BUILD)/tall_eco_masks.toml --only frozen --out $(BUILD)/signoff_masks > $(BUILD)/tall_eco_masks.log 2>&1; \
-	grep -E '^(PASS|FAIL|ERROR) +frozen|layer/|base_layers' $(BUILD)/tall_eco_masks.log | cut -c1-160; \
-	grep -q '^FAIL  frozen' $(BUILD)/tall_eco_masks.log
+	$(call revision_masks,kva_top_tall_eco,tall_eco,signoff_masks)
 
 # Pictures of the portrait base with its spare-cell islands framed, and of the metal-only ECO's island
 # with the wires of the nets that it names in white, each spare that it took framed
@@ -649,16 +651,10 @@ handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/
 	cp $(WIDE_DIR)/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_top_wide_eco.rpt
 	ls -l $(HANDOFF)
 
-# Masks that the bank revision changes, read as the portrait revision's are, by sign-off's frozen check
-# on a copy of the configuration that also holds M1 to M4 and V0 to V3: a record, whose failures on
-# those layers are what it lists
+# Masks that the bank revision changes, read as the portrait revision's are
 .PHONY: wide-eco-masks
 wide-eco-masks: $(WIDE_ECO_BANK_DIR)/final.gds
-	sed -e 's/^layers = .*/layers = ["M1", "M2", "M3", "M4", "V0", "V1", "V2", "V3"]/' -e 's/^keep = .*/keep = ["base_layers"]/' \
-	  signoff/kva_bank_wide_eco.toml > $(BUILD)/wide_eco_masks.toml
-	$(SIGNOFF_CMD) $(BUILD)/wide_eco_masks.toml --only frozen --out $(BUILD)/signoff_wide_masks > $(BUILD)/wide_eco_masks.log 2>&1; \
-	grep -E '^(PASS|FAIL|ERROR) +frozen|layer/|base_layers' $(BUILD)/wide_eco_masks.log | cut -c1-160; \
-	grep -q '^FAIL  frozen' $(BUILD)/wide_eco_masks.log
+	$(call revision_masks,kva_bank_wide_eco,wide_eco,signoff_wide_masks)
 
 # Routed layouts that release 4.1 keeps from the 4.0 release build (R30): the portrait revision, which
 # the ECO stage rebuilds, and the wide bank and top, the bases of the metal-only revision
