@@ -647,6 +647,12 @@ constraints are those of ``kva_top_wide``. The bank keeps the cell name
 ``kva_bank_wide``, its abstract (equal byte for byte to release 4.0's), its
 ports and pins, and its scan chains.
 
+``kva_bank_wide_eco`` is signed off with the release bars.
+``kva_top_wide_eco`` is not: sign-off's frozen check cannot run on a layout
+equal to its start, which this level's is by design, so that check and
+its cell and net goals stay open (see the README, section What is open).
+Every other check of the level passes.
+
 Masks to change
 ~~~~~~~~~~~~~~~
 

@@ -7,6 +7,49 @@ a portrait top, and from release 4.0 also as the wide-accumulator bank
 commit with ``make release``. Every figure here names the run that made
 it, and the table of runs gives each run's commit.
 
+Release 4.1
+-----------
+
+Release 4.1 (commit 573c416, release run R34) is the derivative's first
+change after its base layers are made, and the first made inside a
+hardened partition. The derivative's NaN sum becomes ``0xFFC00000``, the
+default NaN of the host processors, in place of ``0x7FC00000``. Every
+other sum keeps its value and sign, and the landscape and portrait parts
+keep the old value. The change is a patch in ``eco/``, applied after both
+stall-counter patches to a copy of its own, and it ships as two levels:
+
+- ``kva_bank_wide_eco``, the routed ``kva_bank_wide`` with one spare XNOR2
+  of the nearest island joined to each lane's sign register, in M1 to M4
+  and V1 to V3. Its views keep the cell name ``kva_bank_wide``, and its
+  abstract equals release 4.0's byte for byte.
+- ``kva_top_wide_eco``, the routed ``kva_top_wide`` on four revised banks.
+  Its own layout is the base's DEF, and its GDS is streamed afresh from it
+  with the revised bank.
+
+The ECO stage of release 3.1 now takes an island for each group of spares
+and times every register input that its list rewires (R31). Rebuilt with
+it, the portrait revision's routed DEF keeps the checksum of the 4.0
+release build, and ``make release`` now starts by holding that DEF and
+the wide bank's and top's to R30's checksums.
+
+The bank revision gave SIGNOFF PASS (R32). The top revision ends SIGNOFF
+OPEN (R33): sign-off's frozen check stops with "frozen.start is the final
+layout itself" whenever its start equals the layout, and this level's
+layout is the base's DEF by design, so the check and its cell and net
+goals stay in ``signoff/pending`` with 'tool:' rows, and the kept-layout
+checksum stands in. The README gives each revision against its base.
+
+Noted in 4.1:
+
+- The wide bank's +49.9 ps of setup, against ``kva_bank``'s +117.7 ps,
+  comes from the placement stage's setup repair, which swapped the wide
+  lanes to RVT while it had no violation to mend. The base is frozen for
+  this release. A copy laid out with that repair making no Vt swap reached
+  +100.9 ps on the flow's extraction (R32), and the next base change of
+  the derivative should take that setting for ``kva_bank_wide`` alone.
+- The revised timing models differ from release 4.0's by at most 2.22 ps
+  at SS, on ``result_data[166]``, with every pin and arc kept (R32).
+
 Release 4.0
 -----------
 

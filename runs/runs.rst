@@ -76,6 +76,9 @@ R30    d1c80be     tall top   release      +29.2     0         +5.7       0     
 R30    d1c80be     tall ECO   release      +28.2     0         +5.7       -         0          29,444         4,184
 R30    d1c80be     wide bank  release      +49.9     0         +7.6       0         0          16,550         2,484
 R30    d1c80be     wide top   release      +39.5     0         +6.6       0         0          29,242         4,180
+R31    c6fa094     tall ECO   ECO stage    -         -         -          -         0          -              -
+R32    d63374e     wide rev.  sign-off     +49.9     0         +7.6       -         0          16,550         2,484
+R33    d63374e     wide top   sign-off     +39.5     0         +6.6       -         0          29,242         4,180
 =====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
 
 R06 moved the top's bump lattices and took its VDD drop from 2.38% to
@@ -120,7 +123,13 @@ after the tree's repair, before hold repair). R28 judged the wide top's
 corridor at global route, with the islands made after the timing-driven
 placement. R29 is the first full pass of both wide levels, signed off with
 ``--record``. R30 is the release run of 4.0, which rebuilt and signed off
-all seven levels from a clean checkout. The cell
+all seven levels from a clean checkout. R31 rebuilt the portrait revision
+with the ECO stage extended for release 4.1 (its routed DEF has R30's
+checksum). R32 made the wide bank's metal-only revision and R33 the top on
+four of it (the ``wide rev.`` row is ``kva_bank_wide_eco``, and R33's row
+``kva_top_wide_eco``, whose sign-off is OPEN on its tool rows); both were
+signed off with ``--record`` on the code of commit d63374e, and their
+overflow is a dash because only the revision's 16 nets were routed. The cell
 counts of R12 and R13 are placed cells without fill, decap and taps, and
 their area is those cells' area, as the sign-off command counts them. R05 rebuilt both levels from a clean checkout with ``make signoff`` and
 gave the figures and verdicts of R03 and R04. R03 and R04 take slack from the sign-off run (extracted parasitics, both
