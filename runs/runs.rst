@@ -79,6 +79,8 @@ R30    d1c80be     wide top   release      +39.5     0         +6.6       0     
 R31    c6fa094     tall ECO   ECO stage    -         -         -          -         0          -              -
 R32    d63374e     wide rev.  sign-off     +49.9     0         +7.6       -         0          16,550         2,484
 R33    d63374e     wide top   sign-off     +39.5     0         +6.6       -         0          29,242         4,180
+R34    573c416     wide rev.  release      +49.9     0         +7.6       -         0          16,550         2,484
+R34    573c416     wide top   release      +39.5     0         +6.6       -         0          29,242         4,180
 =====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
 
 R06 moved the top's bump lattices and took its VDD drop from 2.38% to
@@ -129,7 +131,10 @@ checksum). R32 made the wide bank's metal-only revision and R33 the top on
 four of it (the ``wide rev.`` row is ``kva_bank_wide_eco``, and R33's row
 ``kva_top_wide_eco``, whose sign-off is OPEN on its tool rows); both were
 signed off with ``--record`` on the code of commit d63374e, and their
-overflow is a dash because only the revision's 16 nets were routed. The cell
+overflow is a dash because only the revision's 16 nets were routed. R34 is
+the release run of 4.1, which rebuilt all nine levels from a clean
+checkout; its rows give the revisions, and the other seven levels gave
+R30's figures. The cell
 counts of R12 and R13 are placed cells without fill, decap and taps, and
 their area is those cells' area, as the sign-off command counts them. R05 rebuilt both levels from a clean checkout with ``make signoff`` and
 gave the figures and verdicts of R03 and R04. R03 and R04 take slack from the sign-off run (extracted parasitics, both
