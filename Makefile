@@ -82,10 +82,11 @@ early: $(PNR_BUILD)/kva_bank/2_place.odb $(BUILD)/kva_top/synth.v $(TALL_DIR)/sy
 # Landing checks: the bench with mutants on both levels and the patched copies, the bench on the NaN
 # patch, the bank through placement, its equivalence with the RTL, early sign-off runs and the
 # floorplan and scan targets
+# The portrait top reads the ECO'd top's design file, sources and bench, so eco-mutants stands for
+# tall-mutants here, which keeps CI within 20 minutes.
 ci: lists-check
 	$(MAKE) mutants
 	$(MAKE) eco-mutants
-	$(MAKE) tall-mutants
 	$(MAKE) tall-eco-mutants
 	$(MAKE) wide-mutants
 	$(MAKE) wide-eco-bench
