@@ -192,11 +192,16 @@ to about 23 GB (R34) and the sign-off command copies the project (less built
 files over 1 MB) for each planted fault of the ECO'd top, the portrait
 revision, the wide bank and its revision.
 
-CI runs `make ci` from a clean clone through `.ci/run`, in 18 minutes 13
-seconds at commit 7bc5cd8. To stay within 20 minutes it routes no bank, so
-no top is placed and the tops' floorplan checks run in `make signoff` and
-`make checks-fails`. It also leaves the wide top's bench, coverage and
-mutants to `make wide-top-mutants`, `make signoff` and the release.
+CI runs `make ci` from a clean clone through `.ci/run`, in 18 minutes 56 seconds at
+commit 4a10667. To stay within 20 minutes it routes no bank, so no top is
+placed, the tops' floorplan checks run in `make signoff` and `make
+checks-fails`, and no revision is built, since a revision needs its routed
+base. It also leaves to `make signoff` and the release the wide top's
+bench, coverage and mutants (`make wide-top-mutants`), the revisions'
+coverage and mutants (`make wide-eco-mutants wide-eco-top-mutants`), and
+the portrait top's mutant run (`make tall-mutants`), whose design file,
+sources and bench are the ECO'd landscape top's, which CI runs. With that
+run in, CI took 21 minutes 0 seconds at commit f17101f.
 
 | Command | What it does |
 |---|---|
