@@ -571,6 +571,17 @@ release:
 # wide-accumulator bank and top
 HANDOFF := $(BUILD)/handoff
 
+# Copy a portrait top's GDS, netlist, parasitics, constraints and Vt report under its level's name,
+# given the folder of its GDS, the folder of the rest and the level
+define handoff_top
+cp $(1)/final.gds $(HANDOFF)/$(3).gds
+cp $(2)/final.v $(HANDOFF)/$(3).v
+cp $(2)/kva_top.spef $(HANDOFF)/$(3).spef
+cp constraints/kva_top.func.sdc $(HANDOFF)/$(3).func.sdc
+cp constraints/kva_top.shift.sdc $(HANDOFF)/$(3).shift.sdc
+cp $(2)/reports/vt_cells.rpt $(HANDOFF)/vt_cells_$(3).rpt
+endef
+
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/$(level)/spef.done) \
   $(PNR_BUILD)/kva_bank/kva_bank.lef $(ECO_BUILD)/kva_top/final.gds $(ECO_BUILD)/kva_top/spef.done \
@@ -605,19 +616,9 @@ handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/
 	cp $(ECO_BUILD)/kva_top/kva_top.spef $(HANDOFF)/kva_top_eco.spef
 	cp $(ECO_BUILD)/kva_top/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_top_eco.rpt
 	cp $(ECO_BUILD)/kva_top/reports/eco_changes.rpt $(HANDOFF)/
-	cp $(TALL_DIR)/final.gds $(HANDOFF)/kva_top_tall.gds
-	cp $(TALL_DIR)/final.v $(HANDOFF)/kva_top_tall.v
-	cp $(TALL_DIR)/kva_top.spef $(HANDOFF)/kva_top_tall.spef
-	cp constraints/kva_top.func.sdc $(HANDOFF)/kva_top_tall.func.sdc
-	cp constraints/kva_top.shift.sdc $(HANDOFF)/kva_top_tall.shift.sdc
-	cp $(TALL_DIR)/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_top_tall.rpt
+	$(call handoff_top,$(TALL_DIR),$(TALL_DIR),kva_top_tall)
 	cp $(TALL_BUILD)/boundary/boundary_timing.rpt $(HANDOFF)/boundary_timing_kva_top_tall.rpt
-	cp $(TALL_ECO_DIR)/final.gds $(HANDOFF)/kva_top_tall_eco.gds
-	cp $(TALL_ECO_DIR)/final.v $(HANDOFF)/kva_top_tall_eco.v
-	cp $(TALL_ECO_DIR)/kva_top.spef $(HANDOFF)/kva_top_tall_eco.spef
-	cp constraints/kva_top.func.sdc $(HANDOFF)/kva_top_tall_eco.func.sdc
-	cp constraints/kva_top.shift.sdc $(HANDOFF)/kva_top_tall_eco.shift.sdc
-	cp $(TALL_ECO_DIR)/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_top_tall_eco.rpt
+	$(call handoff_top,$(TALL_ECO_DIR),$(TALL_ECO_DIR),kva_top_tall_eco)
 	cp $(TALL_ECO_DIR)/reports/eco_spares.rpt $(HANDOFF)/
 	cp $(PNR_BUILD)/kva_bank_wide/final.gds $(HANDOFF)/kva_bank_wide.gds
 	cp $(PNR_BUILD)/kva_bank_wide/final.v $(HANDOFF)/kva_bank_wide.v
@@ -627,12 +628,7 @@ handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/
 	  $(PNR_BUILD)/kva_bank_wide/kva_bank_wide_ss.latency $(PNR_BUILD)/kva_bank_wide/kva_bank_wide_tt.latency \
 	  $(PNR_BUILD)/kva_bank_wide/kva_bank_wide_ff.latency $(HANDOFF)/
 	cp $(PNR_BUILD)/kva_bank_wide/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_bank_wide.rpt
-	cp $(WIDE_DIR)/final.gds $(HANDOFF)/kva_top_wide.gds
-	cp $(WIDE_DIR)/final.v $(HANDOFF)/kva_top_wide.v
-	cp $(WIDE_DIR)/kva_top.spef $(HANDOFF)/kva_top_wide.spef
-	cp constraints/kva_top.func.sdc $(HANDOFF)/kva_top_wide.func.sdc
-	cp constraints/kva_top.shift.sdc $(HANDOFF)/kva_top_wide.shift.sdc
-	cp $(WIDE_DIR)/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_top_wide.rpt
+	$(call handoff_top,$(WIDE_DIR),$(WIDE_DIR),kva_top_wide)
 	cp $(WIDE_ECO_BANK_DIR)/final.gds $(HANDOFF)/kva_bank_wide_eco.gds
 	cp $(WIDE_ECO_BANK_DIR)/final.v $(HANDOFF)/kva_bank_wide_eco.v
 	cp $(WIDE_ECO_BANK_DIR)/kva_bank_wide.spef $(HANDOFF)/kva_bank_wide_eco.spef
@@ -644,12 +640,7 @@ handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/
 	cp $(WIDE_ECO_BANK_DIR)/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_bank_wide_eco.rpt
 	cp $(WIDE_ECO_BANK_DIR)/reports/eco_spares.rpt $(HANDOFF)/eco_spares_kva_bank_wide_eco.rpt
 	cp $(WIDE_ECO_BANK_DIR)/revision_files.txt $(HANDOFF)/revision_files_kva_bank_wide_eco.txt
-	cp $(WIDE_ECO_DIR)/final.gds $(HANDOFF)/kva_top_wide_eco.gds
-	cp $(WIDE_DIR)/final.v $(HANDOFF)/kva_top_wide_eco.v
-	cp $(WIDE_DIR)/kva_top.spef $(HANDOFF)/kva_top_wide_eco.spef
-	cp constraints/kva_top.func.sdc $(HANDOFF)/kva_top_wide_eco.func.sdc
-	cp constraints/kva_top.shift.sdc $(HANDOFF)/kva_top_wide_eco.shift.sdc
-	cp $(WIDE_DIR)/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_top_wide_eco.rpt
+	$(call handoff_top,$(WIDE_ECO_DIR),$(WIDE_DIR),kva_top_wide_eco)
 	ls -l $(HANDOFF)
 
 # Masks that the bank revision changes, read as the portrait revision's are
