@@ -598,11 +598,12 @@ if {$off_chain > 5} {
 }
 puts "Scan: [dict size $scan_flops] scan flops on $chain_count chains"
 
-# Spare-cell islands of the portrait tops and the wide bank
+# Spare-cell islands of the portrait tops and the banks
 # An island stands about every 25 um over the level's regions, and every logic cell there must have
 # an island centre within 20 um. The portrait tops' regions are the north band, the corridor under
 # the keep-out and the east column, and on kva_top_wide also the channel between the bank rows. The
-# wide bank's are the south band, its two memory channels and the space under the meta memory.
+# banks' are the south band, the memory channels (three in kva_bank, two in kva_bank_wide) and the
+# space under the meta memory.
 proc island_grid {name x0 y0 x1 y1 pitch} {
   # Round the count on each side half down, in whole database units
   # The corridor, exactly 2.5 pitches wide (62.5 um), takes 2 columns 31.25 um apart. That is the grid
@@ -655,7 +656,7 @@ proc clock_branch_root {iterm} {
   return [list "" $inversions [$iterm getNet]]
 }
 
-if {$level in {kva_top_tall kva_top_wide kva_bank_wide}} {
+if {$level in {kva_top_tall kva_top_wide kva_bank kva_bank_wide}} {
   # Hold the released portrait top to its released rules, where the island clock is judged on the
   # scan flops within 25 um alone. Its layout stays, and under the nearest-16 rule its spare_40 (east
   # column, on reg_clk, voted at the first global placement) has 16 clk flops nearest at the end of
@@ -691,7 +692,7 @@ if {$level in {kva_top_tall kva_top_wide kva_bank_wide}} {
   set halo_boxes {}
   foreach inst $macros {
     lassign [box_of $inst] x0 y0 x1 y1
-    if {$level eq "kva_bank_wide" || [[$inst getMaster] getName] eq $bank_master} {
+    if {$level in {kva_bank kva_bank_wide} || [[$inst getMaster] getName] eq $bank_master} {
       dict set bank_boxes [plain_name $inst] [list $x0 $y0 $x1 $y1]
     }
     dict set halo_boxes [plain_name $inst] [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
@@ -738,6 +739,23 @@ if {$level in {kva_top_tall kva_top_wide kva_bank_wide}} {
     lassign [island_grid $region {*}$box $island_pitch] columns rows points
     lappend grid_shapes "$region $columns x $rows"
     set grid_points [concat $grid_points $points]
+  }
+
+  # Move the grid point of each island that the level's settings offset, by the island's name
+  # The placement stage names the islands spare_00 and up in the order of the grid points.
+  if {[info exists spare_offsets]} {
+    dict for {island offset} $spare_offsets {
+      if {![regexp {^spare_(\d+)$} $island -> number] || [scan $number %d] >= [llength $grid_points]} {
+        miss "the settings offset $island, which no grid point makes"
+        continue
+      }
+      set index [scan $number %d]
+      lassign [lindex $grid_points $index] label grid_x grid_y
+      lassign $offset offset_x offset_y
+      lset grid_points $index [list "$label offset $offset_x $offset_y" \
+        [expr {$grid_x + round($offset_x * $unit)}] [expr {$grid_y + round($offset_y * $unit)}]]
+      puts [format "Spare grid: %s moved by %g %g um" $island $offset_x $offset_y]
+    }
   }
   puts "Spare grid: [join $grid_shapes {, }], [llength $grid_points] points at 25 um nominal"
 
@@ -821,7 +839,7 @@ if {$level in {kva_top_tall kva_top_wide kva_bank_wide}} {
   # Placed cells are every standard cell but fill and decap, taps included, the count that the
   # placement stage's utilization report gives. The share of logic cells alone is printed beside it.
   # The wide bank has no cap on the cell count, since its grid is far smaller than the tops'.
-  lassign [dict get {kva_top_tall {600 2.0} kva_top_wide {700 2.5} kva_bank_wide {{} 2.0}} $level] cell_cap share_cap
+  lassign [dict get {kva_top_tall {600 2.0} kva_top_wide {700 2.5} kva_bank {220 1.5} kva_bank_wide {{} 2.0}} $level] cell_cap share_cap
   set island_count [dict size $islands]
   if {$island_count != [llength $grid_points]} {
     miss "$island_count spare islands, expected one on each of the [llength $grid_points] grid points"

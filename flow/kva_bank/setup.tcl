@@ -32,6 +32,9 @@ set scan_enable_port scan_en
 set scan_chain_ports {clk {0 1 2 3}}
 set scan_avoid_last {*_sync.meta*}
 
+# Spare-cell islands, about every 25 um over the band, in the three memory channels and under the meta memory
+source [file join $project_dir flow lib bank_spares.tcl]
+
 # Port buffers
 # Each output is driven by a flop or a kept buffer, so no output buffer is added.
 set buffer_output_ports 0

@@ -124,8 +124,17 @@ proc place_spare_islands {regions pitch cells scan_enable_port report_file} {
   set index 0
   set total 0
   foreach point $points {
-    lassign $point region_name x y region
+    lassign $point region_name grid_x grid_y region
     set island [format spare_%02d $index]
+
+    # Move an island along its region where the level names an offset for it
+    set x $grid_x
+    set y $grid_y
+    if {[info exists ::spare_offsets] && [dict exists $::spare_offsets $island]} {
+      lassign [dict get $::spare_offsets $island] offset_x offset_y
+      set x [expr {$x + $offset_x}]
+      set y [expr {$y + $offset_y}]
+    }
     set clock [nearest_clock $flops $x $y 16]
     set clock_net [[$block findBTerm $clock] getNet]
     set tie_net [odb::dbNet_create $block ${island}_tie]
@@ -191,7 +200,7 @@ proc place_spare_islands {regions pitch cells scan_enable_port report_file} {
     set highest [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
     set center_x [expr {($left + $right) / 2.0 / $dbu}]
     set center_y [expr {($lowest + $highest) / 2.0 / $dbu}]
-    puts $channel [format "%s %s %.2f %.2f %.2f %.2f %s %d" $island $region_name $x $y $center_x $center_y $clock [llength $cells]]
+    puts $channel [format "%s %s %.2f %.2f %.2f %.2f %s %d" $island $region_name $grid_x $grid_y $center_x $center_y $clock [llength $cells]]
     incr total [llength $cells]
     incr index
   }
