@@ -16,7 +16,7 @@ image_lefs_kva_bank := $(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/faker
 image_lefs_kva_top := $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef \
 	$(PNR_BUILD)/kva_bank/kva_bank.lef
 
-.PHONY: pnr-place pnr-cts pnr-route pnr-gds pnr-views pnr-images pnr-check pnr-check-fails
+.PHONY: pnr-place pnr-cts pnr-route pnr-gds pnr-views pnr-images pnr-check pnr-check-fails bank-check-islands-fails
 .PRECIOUS: $(PNR_BUILD)/%/1_floorplan.odb $(PNR_BUILD)/%/2_place.odb $(PNR_BUILD)/%/3_cts.odb $(PNR_BUILD)/%/final.odb
 pnr-place: $(PNR_BUILD)/kva_bank/2_place.odb $(PNR_BUILD)/kva_top/2_place.odb
 pnr-cts: $(PNR_BUILD)/kva_bank/3_cts.odb $(PNR_BUILD)/kva_top/3_cts.odb
@@ -37,6 +37,7 @@ $(PNR_BUILD)/%/1_floorplan.odb: $(SYNTH_BUILD)/%/synth.v flow/lib/floorplan.tcl 
 $(PNR_BUILD)/kva_top/1_floorplan.odb: $(PNR_BUILD)/kva_bank/kva_bank.lef $(top_flow_library)
 $(PNR_BUILD)/kva_top/2_place.odb $(PNR_BUILD)/kva_top/3_cts.odb $(PNR_BUILD)/kva_top/final.odb: flow/lib/top_setup.tcl
 $(PNR_BUILD)/kva_bank/1_floorplan.odb: flow/lib/bank_floorplan.tcl
+$(PNR_BUILD)/kva_bank/2_place.odb: flow/lib/spares.tcl flow/lib/spare_mix.tcl flow/lib/bank_spares.tcl
 
 # Placement, stitching and repair
 $(PNR_BUILD)/%/2_place.odb: $(PNR_BUILD)/%/1_floorplan.odb flow/lib/place.tcl $(flow_library)
@@ -76,10 +77,40 @@ pnr-bumps: $(PNR_BUILD)/kva_top/final.odb flow/lib/bumps.tcl
 	BUMP_OUT=$(PNR_BUILD)/kva_top/bumps.toml $(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/lib/bumps.tcl
 
 # Bank abstract and one timing model per corner from the routed bank, each in its own session
-$(PNR_BUILD)/kva_bank/kva_bank.lef: $(PNR_BUILD)/kva_bank/final.odb flow/lib/views.tcl
+# Every top is laid out on release 4.0's bank abstract, so an abstract that differs from it by a byte
+# stops the flow and is set aside.
+BANK_ABSTRACT_REFERENCE := runs/R30-bank-abstract.md5
+bank_abstract_check = echo "$$(cut -d ' ' -f 1 $(BANK_ABSTRACT_REFERENCE))  $(1)" | md5sum -c
+
+$(PNR_BUILD)/kva_bank/kva_bank.lef: $(PNR_BUILD)/kva_bank/final.odb flow/lib/views.tcl $(BANK_ABSTRACT_REFERENCE)
 	VIEW_CORNER=ff $(call pnr_run,kva_bank,views,_ff)
 	VIEW_CORNER=tt $(call pnr_run,kva_bank,views,_tt)
 	VIEW_CORNER=ss $(call pnr_run,kva_bank,views,_ss)
+	$(call bank_abstract_check,$@) || { mv $@ $@.differs; echo "FLOW FAIL: the bank abstract differs from release 4.0's, kept as $@.differs"; exit 1; }
+
+# The abstract check must refuse an abstract with one pin moved by a grid step
+.PHONY: bank-abstract-fails
+bank-abstract-fails: $(PNR_BUILD)/kva_bank/kva_bank.lef
+	@mkdir -p $(CHECKS_BUILD)/cases
+	awk '!moved && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.054); moved = 1 } { print }' $< > $(CHECKS_BUILD)/cases/moved_pin.lef
+	cmp -s $< $(CHECKS_BUILD)/cases/moved_pin.lef && { echo "FAIL: the case abstract equals the built one"; exit 1; } || true
+	$(call bank_abstract_check,$(CHECKS_BUILD)/cases/moved_pin.lef) > $(CHECKS_BUILD)/cases/moved_pin.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/cases/moved_pin.log; \
+	if test $$status -ne 0 && grep -q ": FAILED$$" $(CHECKS_BUILD)/cases/moved_pin.log; \
+	then echo "PASS: the abstract check refused an abstract with a pin moved"; \
+	else echo "FAIL: the abstract check took a changed abstract"; exit 1; fi
+
+# The bank's timing models port by port against those of another build, given as BANK_MODEL_REFERENCE
+# (a folder holding kva_bank_{ss,tt,ff}.lib and .latency)
+.PHONY: bank-liberty-compare
+bank-liberty-compare: $(PNR_BUILD)/kva_bank/kva_bank.lef scripts/liberty_compare.py
+	@test -n "$(BANK_MODEL_REFERENCE)" || { echo "FAIL: no BANK_MODEL_REFERENCE folder given"; exit 1; }
+	@mkdir -p $(PNR_BUILD)/kva_bank/reports
+	status=0; for corner in ss tt ff; do \
+	  python3 scripts/liberty_compare.py $(BANK_MODEL_REFERENCE)/kva_bank_$$corner.lib $(PNR_BUILD)/kva_bank/kva_bank_$$corner.lib \
+	    --output $(PNR_BUILD)/kva_bank/reports/liberty_compare_$$corner.rpt > $(PNR_BUILD)/kva_bank/reports/liberty_compare_$$corner.log 2>&1 \
+	    || status=1; tail -n 1 $(PNR_BUILD)/kva_bank/reports/liberty_compare_$$corner.log; \
+	  echo "latency $$corner: $$(cat $(BANK_MODEL_REFERENCE)/kva_bank_$$corner.latency) -> $$(cat $(PNR_BUILD)/kva_bank/kva_bank_$$corner.latency)"; \
+	done; exit $$status
 
 # Layout pictures
 $(PNR_BUILD)/%/2_place.png: $(PNR_BUILD)/%/2_place.odb
@@ -87,11 +118,34 @@ $(PNR_BUILD)/%/2_place.png: $(PNR_BUILD)/%/2_place.odb
 	IMAGE_RESOLUTION=$(if $(filter kva_top,$*),0.25,0.1) IMAGE_LEFS="$(image_lefs_$*)" \
 	$(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/lib/image.tcl
 
+# Congestion map of the bank's global route from the clock-tree stage, with its memory channels
+.PHONY: bank-congestion-map
+bank-congestion-map: $(PNR_BUILD)/kva_bank/3_cts.odb flow/lib/guides.tcl scripts/congestion_map.py
+	DESIGN=kva_bank PNR_BUILD_DIR=$(PNR_BUILD)/kva_bank PNR_SETTINGS=$(PNR_SETTINGS) \
+	$(PLACE_TOOL) -threads $(PNR_THREADS) -log $(PNR_BUILD)/kva_bank/guides.log -exit flow/lib/guides.tcl > /dev/null 2>&1; \
+	status=$$?; grep -E '^(Global route|GUIDES|FLOW FAIL)' $(PNR_BUILD)/kva_bank/guides.log; test $$status -eq 0
+	python3 scripts/congestion_map.py --guides $(PNR_BUILD)/kva_bank/3_cts.guides --def $(PNR_BUILD)/kva_bank/3_cts.def \
+	  --lef $(image_lefs_kva_bank) --output $(PNR_BUILD)/kva_bank/congestion_map.png --channels
+
 # Floorplan and scan targets on the placed DEF
 .PHONY: pnr-check-%
 pnr-check-%: $(PNR_BUILD)/%/2_place.odb
 	DESIGN=$* PNR_BUILD_DIR=$(PNR_BUILD)/$* CHECK_DEF=$(PNR_BUILD)/$*/2_place.def CHECK_LEFS="$(image_lefs_$*)" \
 	$(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit scripts/check_floorplan.tcl
+
+# The check must fail on a bank with the island of grid point channel1 row 1 column 0 taken out
+# (spare_09), whose point then stands empty and whose cells lose their island within 20 um
+bank-check-islands-fails: $(PNR_BUILD)/kva_bank/2_place.odb
+	@mkdir -p $(CHECKS_BUILD)/cases
+	tclsh tests/cases/floorplan_missing_island.tcl $(PNR_BUILD)/kva_bank/2_place.def $(CHECKS_BUILD)/cases/bank_missing_island.def spare_09
+	DESIGN=kva_bank PNR_BUILD_DIR=$(PNR_BUILD)/kva_bank CHECK_DEF=$(CHECKS_BUILD)/cases/bank_missing_island.def CHECK_LEFS="$(image_lefs_kva_bank)" \
+	  $(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit scripts/check_floorplan.tcl > $(CHECKS_BUILD)/cases/bank_missing_island.log 2>&1; status=$$?; \
+	grep -E '^(MISS|Spare|FLOORPLAN)' $(CHECKS_BUILD)/cases/bank_missing_island.log; \
+	if test $$status -ne 0 && grep -q "^MISS: no spare island within 2.0 um of grid point channel1 row 1 column 0 at " $(CHECKS_BUILD)/cases/bank_missing_island.log \
+	  && grep -q "^MISS: 15 spare islands, expected one on each of the 16 grid points$$" $(CHECKS_BUILD)/cases/bank_missing_island.log \
+	  && grep -q "^MISS: .* has no spare island within 20 um" $(CHECKS_BUILD)/cases/bank_missing_island.log; \
+	then echo "PASS: the floorplan check refused a bank with an island missing"; \
+	else echo "FAIL: the floorplan check did not refuse the missing island"; exit 1; fi
 
 # Floorplan, keep-out, routing-layer and scan targets on the routed DEF
 .PHONY: pnr-check-final pnr-check-final-fails

@@ -29,7 +29,7 @@ wide-bank-route: $(PNR_BUILD)/kva_bank_wide/final.odb
 wide-bank-gds: $(PNR_BUILD)/kva_bank_wide/final.gds
 
 $(PNR_BUILD)/kva_bank_wide/1_floorplan.odb: $(wide_bank_library)
-$(PNR_BUILD)/kva_bank_wide/2_place.odb: flow/lib/spares.tcl flow/lib/spare_mix.tcl flow/kva_bank_wide/setup.tcl $(wide_bank_library)
+$(PNR_BUILD)/kva_bank_wide/2_place.odb: flow/lib/spares.tcl flow/lib/spare_mix.tcl flow/lib/bank_spares.tcl flow/kva_bank_wide/setup.tcl $(wide_bank_library)
 $(PNR_BUILD)/kva_bank_wide/3_cts.odb $(PNR_BUILD)/kva_bank_wide/final.odb: flow/kva_bank_wide/setup.tcl $(wide_bank_library)
 
 # Congestion map of the bank's global route from the clock-tree stage
