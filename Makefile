@@ -262,7 +262,8 @@ checks-fails:
 	$(MAKE) -k scan-sim-fails xcheck-fails xcheck-netlist-fails cell-report-fails bank-targets-fails flat-timing-fails boundary-timing-fails \
 	  pnr-check-final-fails worst-paths-fails power-breakdown-fails phase-sweep-fails drop-bound-fails coupling-report-fails path-groups-fails \
 	  tall-check-fails tall-check-islands-fails splice-fails wide-checks-fails wide-bank-check-islands-fails \
-	  wide-bank-check-chain-fails wide-check-islands-fails released-layouts-fails wide-eco-checks-fails
+	  wide-bank-check-chain-fails wide-check-islands-fails released-layouts-fails wide-eco-checks-fails \
+  bank-check-islands-fails bank-abstract-fails
 
 # Own checks of the top on the ECO'd layout
 .PHONY: eco-checks
@@ -561,7 +562,7 @@ signoff: $(SIGNOFF_FINAL_FILES)
 	$(MAKE) coupling-report || status=1; \
 	exit $$status
 
-# Release: the layouts kept from release 4.0, the sign-off with its release bars, then the hand-off views
+# Release: the derivative levels held to the 4.1 build, the sign-off with its release bars, then the hand-off views
 release:
 	$(MAKE) released-layouts
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -648,24 +649,58 @@ handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/
 wide-eco-masks: $(WIDE_ECO_BANK_DIR)/final.gds
 	$(call revision_masks,kva_bank_wide_eco,wide_eco,signoff_wide_masks)
 
-# Routed layouts that release 4.1 keeps from the 4.0 release build (R30): the portrait revision, which
-# the ECO stage rebuilds, and the wide bank and top, the bases of the metal-only revision
-RELEASED_LAYOUTS ?= runs/R30-layout-checksums.txt
+# Layouts of the derivative levels held to the release 4.1 build (R34): the routed DEFs of the wide bank,
+# the wide top and the bank revision by file checksum, and the top revision's GDS by the shape checksum of
+# its top cell
+RELEASED_LAYOUTS ?= runs/R34-layout-checksums.txt
 
 .PHONY: released-layouts released-layouts-fails
-released-layouts: $(TALL_ECO_DIR)/final.odb $(PNR_BUILD)/kva_bank_wide/final.odb $(WIDE_DIR)/final.odb
-	if md5sum -c $(RELEASED_LAYOUTS); then echo "PASS: the routed layouts equal the 4.0 release build's"; \
-	else echo "FAIL: a routed layout differs from the 4.0 release build's ($(RELEASED_LAYOUTS))"; exit 1; fi
+released-layouts: $(PNR_BUILD)/kva_bank_wide/final.odb $(WIDE_DIR)/final.odb $(WIDE_ECO_BANK_DIR)/final.odb \
+  $(WIDE_ECO_DIR)/final.gds scripts/gds_cell_check.py
+	@test -f $(RELEASED_LAYOUTS) || { echo "FAIL: $(RELEASED_LAYOUTS) is missing"; exit 1; }
+	@if grep -nvE '^(#|[0-9a-f]{32}  [^ ]+\.def$$|gds [^ ]+ [0-9a-f]{64}  [^ ]+\.gds$$)' $(RELEASED_LAYOUTS); then \
+	  echo "FAIL: $(RELEASED_LAYOUTS) holds the lines above, which are neither a DEF checksum nor a GDS cell checksum"; exit 1; fi
+	status=0; \
+	grep -E '^[0-9a-f]{32}  ' $(RELEASED_LAYOUTS) | md5sum -c --strict || status=1; \
+	grep '^gds ' $(RELEASED_LAYOUTS) | { failed=0; while read kind cell checksum layout; do \
+	  python3 scripts/gds_cell_check.py --layout $$layout --cell $$cell --top --expect $$checksum || failed=1; \
+	done; exit $$failed; } || status=1; \
+	made=$$(printf '%s\n' $(patsubst %.odb,%.def,$(filter %.odb,$^)) $(filter %.gds,$^) | sort); \
+	held=$$(grep -v '^#' $(RELEASED_LAYOUTS) | awk '{print $$NF}' | sort); \
+	for layout in $$(comm -23 <(echo "$$made") <(echo "$$held")); do \
+	  echo "released-layouts: $(RELEASED_LAYOUTS) holds no checksum for $$layout"; status=1; done; \
+	for layout in $$(comm -13 <(echo "$$made") <(echo "$$held")); do \
+	  echo "released-layouts: $(RELEASED_LAYOUTS) has an extra line for $$layout"; status=1; done; \
+	if test $$status -eq 0; then echo "PASS: the derivative levels' layouts equal the release 4.1 build's"; \
+	else echo "FAIL: a layout of the derivative levels differs from the release 4.1 build's ($(RELEASED_LAYOUTS))"; exit 1; fi
 
-# The comparison must fail when the portrait revision's line names the portrait base's layout
-released-layouts-fails: $(TALL_DIR)/final.odb
+# The release must refuse a list whose bank revision line names the base bank's DEF, a list whose GDS
+# line names the base top's GDS, which holds the unrevised bank cell, and a list with a garbled line
+released_case = $(CHECKS_BUILD)/cases/released_layouts_$(1)
+
+released-layouts-fails: $(PNR_BUILD)/kva_bank_wide/final.odb $(WIDE_DIR)/final.gds
 	@mkdir -p $(CHECKS_BUILD)/cases
-	sed 's#build/tall_eco/kva_top/final.def#$(TALL_DIR)/final.def#' $(RELEASED_LAYOUTS) > $(CHECKS_BUILD)/cases/released_layouts.txt
-	$(MAKE) --no-print-directory released-layouts RELEASED_LAYOUTS=$(CHECKS_BUILD)/cases/released_layouts.txt \
-	  > $(CHECKS_BUILD)/cases/released_layouts.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)|FAILED' $(CHECKS_BUILD)/cases/released_layouts.log; \
-	if test $$status -ne 0 && grep -q "^$(TALL_DIR)/final.def: FAILED" $(CHECKS_BUILD)/cases/released_layouts.log; \
-	then echo "PASS: the release refused a portrait revision that differs from the 4.0 release build's"; \
-	else echo "FAIL: the release did not refuse the changed layout"; exit 1; fi
+	sed 's#  build/kva_bank_wide_eco/final.def$$#  $(PNR_BUILD)/kva_bank_wide/final.def#' $(RELEASED_LAYOUTS) > $(call released_case,def).txt
+	$(MAKE) --no-print-directory released-layouts RELEASED_LAYOUTS=$(call released_case,def).txt \
+	  > $(call released_case,def).log 2>&1; status=$$?; grep -E '^(PASS|FAIL|released-layouts)|FAILED' $(call released_case,def).log; \
+	if test $$status -ne 0 && grep -q "^$(PNR_BUILD)/kva_bank_wide/final.def: FAILED$$" $(call released_case,def).log \
+	  && test $$(grep -c ': FAILED' $(call released_case,def).log) -eq 1 \
+	  && grep -q "^released-layouts: .* holds no checksum for $(WIDE_ECO_BANK_DIR)/final.def$$" $(call released_case,def).log; \
+	then echo "PASS: the release refused the base bank's DEF in the bank revision's place"; \
+	else echo "FAIL: the release did not refuse the base bank's DEF in the bank revision's place"; exit 1; fi
+	sed 's#  build/wide_eco/kva_top/final.gds$$#  $(WIDE_DIR)/final.gds#' $(RELEASED_LAYOUTS) > $(call released_case,gds).txt
+	$(MAKE) --no-print-directory released-layouts RELEASED_LAYOUTS=$(call released_case,gds).txt \
+	  > $(call released_case,gds).log 2>&1; status=$$?; grep -E '^(PASS|FAIL|released-layouts|GDS CELL)|FAILED' $(call released_case,gds).log; \
+	if test $$status -ne 0 && grep -q "^GDS CELL FAIL: kva_top in $(WIDE_DIR)/final.gds has sha256 [0-9a-f]*, not the held " $(call released_case,gds).log \
+	  && ! grep -q ': FAILED' $(call released_case,gds).log; \
+	then echo "PASS: the release refused the base top's GDS in the top revision's place"; \
+	else echo "FAIL: the release did not refuse the base top's GDS in the top revision's place"; exit 1; fi
+	sed 's#^gds kva_top #gds #' $(RELEASED_LAYOUTS) > $(call released_case,garbled).txt
+	$(MAKE) --no-print-directory released-layouts RELEASED_LAYOUTS=$(call released_case,garbled).txt \
+	  > $(call released_case,garbled).log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(call released_case,garbled).log; \
+	if test $$status -ne 0 && grep -q "^FAIL: .* holds the lines above, which are neither " $(call released_case,garbled).log; \
+	then echo "PASS: the release refused a list with a line that it can't read"; \
+	else echo "FAIL: the release did not refuse the garbled list"; exit 1; fi
 
 # Picture of the bank revision, each spare that it took and each changed register framed, with the
 # wires of the nets that it names in white

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-# Shape checksum of a placed cell
+# Shape checksum of a GDS cell
 
 import argparse
 import collections
 import hashlib
 import os
+import re
 import sys
 import time
 
@@ -156,9 +157,29 @@ def digest(shapes, instances):
     return hasher.hexdigest()
 
 
+# Find the cells below a cell, not looking inside the left-out cells
+def cells_below(layout, cell, leave_out):
+    below = set()
+    waiting = [cell.cell_index()]
+    while waiting:
+        index = waiting.pop()
+        if index != cell.cell_index() and layout.cell(index).name in leave_out:
+            continue
+        for child in layout.cell(index).each_child_cell():
+            if child not in below:
+                below.add(child)
+                waiting.append(child)
+    return below
+
+
 # Hash a cell and every cell below it, children first
-def checksum_tree(layout, cell, path):
-    below = set(cell.called_cells())
+# A left-out cell stands in its parents' records under its name alone, so its placements still count.
+def checksum_tree(layout, cell, path, leave_out):
+    below = cells_below(layout, cell, leave_out)
+    placed = {layout.cell(index).name for index in below}
+    absent = sorted(name for name in leave_out if name not in placed)
+    if absent:
+        fail(f"{', '.join(absent)}, which the check leaves out, is not below {cell.name} in {path}")
     checksums = {}
     names = {}
     try:
@@ -166,6 +187,9 @@ def checksum_tree(layout, cell, path):
             if index not in below and index != cell.cell_index():
                 continue
             current = layout.cell(index)
+            if current.name in leave_out:
+                checksums[index] = names[current.name] = "left-out"
+                continue
             shapes = shape_records(layout, current)
             instances = instance_records(layout, current, checksums)
             checksums[index] = digest(shapes, instances)
@@ -191,11 +215,12 @@ def find_top(layout, name, path):
 
 
 # Hash one cell and report its size
-def measure(layout, cell, path):
+def measure(layout, cell, path, leave_out):
     start = time.time()
-    checksum, names, own = checksum_tree(layout, cell, path)
+    checksum, names, own = checksum_tree(layout, cell, path, leave_out)
+    left_out = f", {', '.join(sorted(leave_out))} left out" if leave_out else ""
     progress(f"{cell.name} in {path}: {len(own[0])} shapes and {len(own[1])} instances of its own, "
-             f"{len(names) - 1} cells below it, hashed in {time.time() - start:.1f} s")
+             f"{len(names) - 1} cells below it{left_out}, hashed in {time.time() - start:.1f} s")
     progress(f"  sha256 {checksum}")
     return checksum, names, own
 
@@ -231,43 +256,74 @@ def explain(name, ours, theirs, our_label, their_label):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--layout", required=True, help="GDS that places the cell")
+    parser.add_argument("--layout", required=True, help="GDS that places the cell, or whose top cell it is with --top")
     parser.add_argument("--cell", required=True)
-    parser.add_argument("--reference", required=True, help="GDS whose top cell the placed cell must equal")
+    parser.add_argument("--top", action="store_true", help="the cell is the top cell of the layout")
+    held = parser.add_mutually_exclusive_group(required=True)
+    held.add_argument("--reference", help="GDS whose top cell the cell must equal")
+    held.add_argument("--expect", metavar="SHA256", help="checksum that the cell must have")
+    held.add_argument("--print", action="store_true", help="print the checksum of the cell and hold it to nothing")
     parser.add_argument("--differs", help="GDS whose top cell must differ from the reference")
+    parser.add_argument("--leave-out", action="append", default=[], metavar="CELL",
+                        help="cell below the checked one whose content is left out, its placements kept")
     args = parser.parse_args()
+    if args.differs and not args.reference:
+        parser.error("--differs needs --reference")
+    if args.expect is not None and not re.fullmatch("[0-9a-f]{64}", args.expect):
+        fail(f"the held checksum {args.expect!r} is not a sha256 in lower-case hex")
+    leave_out = set(args.leave_out)
+    if args.cell in leave_out:
+        parser.error(f"--leave-out names the checked cell {args.cell}")
     start = time.time()
     failures = []
-    for path in [args.layout, args.reference] + ([args.differs] if args.differs else []):
+    for path in [args.layout] + [path for path in (args.reference, args.differs) if path]:
         if not os.path.isfile(path):
             fail(f"{path} is missing")
 
     # Read the reference and hash its top cell
-    reference = read_layout(args.reference)
-    reference_cell = find_top(reference, args.cell, args.reference)
-    reference_sum = measure(reference, reference_cell, args.reference)
+    if args.reference:
+        reference = read_layout(args.reference)
+        reference_cell = find_top(reference, args.cell, args.reference)
+        reference_sum = measure(reference, reference_cell, args.reference, leave_out)
 
     # Find the cell in the layout and hash it
     layout = read_layout(args.layout)
-    if abs(layout.dbu - reference.dbu) > 1e-12:
+    if args.reference and abs(layout.dbu - reference.dbu) > 1e-12:
         fail(f"{args.layout} has a database unit of {layout.dbu:g} um and {args.reference} one of {reference.dbu:g} um")
-    cell = layout.cell(args.cell)
-    if cell is None:
-        fail(f"{args.layout} has no cell {args.cell}")
-    placements = collections.Counter()
-    for parent in cell.each_parent_inst():
-        placements[layout.cell(parent.parent_cell_index()).name] += parent.inst().size()
-    if not placements:
-        fail(f"{args.cell} is placed in no cell of {args.layout}")
-    progress(f"{args.cell} is placed {', '.join(f'{count} times in {name}' for name, count in sorted(placements.items()))}")
-    layout_sum = measure(layout, cell, args.layout)
-
-    # Compare the two
-    if layout_sum[0] == reference_sum[0]:
-        progress(f"{args.cell} in {args.layout} has the checksum of the top cell of {args.reference}")
+    if args.top:
+        cell = find_top(layout, args.cell, args.layout)
     else:
-        failures.append(f"{args.cell} in {args.layout} differs from the top cell of {args.reference}: "
-                        + explain(args.cell, layout_sum, reference_sum, "layout", "reference"))
+        cell = layout.cell(args.cell)
+        if cell is None:
+            fail(f"{args.layout} has no cell {args.cell}")
+        placements = collections.Counter()
+        for parent in cell.each_parent_inst():
+            placements[layout.cell(parent.parent_cell_index()).name] += parent.inst().size()
+        if not placements:
+            fail(f"{args.cell} is placed in no cell of {args.layout}")
+        progress(f"{args.cell} is placed {', '.join(f'{count} times in {name}' for name, count in sorted(placements.items()))}")
+    layout_sum = measure(layout, cell, args.layout, leave_out)
+    left_out = f" with {', '.join(sorted(leave_out))} left out" if leave_out else ""
+
+    # Give the checksum alone when asked for it
+    if args.print:
+        print(f"GDS CELL SHA256: {layout_sum[0]} for {args.cell} in {args.layout}{left_out} (database unit {layout.dbu:g} um)")
+        return
+
+    # Compare with the held checksum
+    if args.expect:
+        if layout_sum[0] == args.expect:
+            progress(f"{args.cell} in {args.layout} has the held checksum")
+        else:
+            failures.append(f"{args.cell} in {args.layout}{left_out} has sha256 {layout_sum[0]}, not the held {args.expect}")
+
+    # Compare with the reference
+    if args.reference:
+        if layout_sum[0] == reference_sum[0]:
+            progress(f"{args.cell} in {args.layout} has the checksum of the top cell of {args.reference}")
+        else:
+            failures.append(f"{args.cell} in {args.layout} differs from the top cell of {args.reference}{left_out}: "
+                            + explain(args.cell, layout_sum, reference_sum, "layout", "reference"))
 
     # Show that the reference can be told from another version of the cell
     if args.differs:
@@ -275,7 +331,7 @@ def main():
         if abs(other.dbu - reference.dbu) > 1e-12:
             fail(f"{args.differs} has a database unit of {other.dbu:g} um and {args.reference} one of {reference.dbu:g} um")
         other_cell = find_top(other, args.cell, args.differs)
-        other_sum = measure(other, other_cell, args.differs)
+        other_sum = measure(other, other_cell, args.differs, leave_out)
         if other_sum[0] == reference_sum[0]:
             failures.append(f"the top cell of {args.differs} has the checksum of the top cell of {args.reference}, "
                             f"so the two versions of {args.cell} can't be told apart")
@@ -288,7 +344,11 @@ def main():
         print(f"GDS CELL FAIL: {failure}")
     if failures:
         sys.exit(1)
-    verdict = f"GDS CELL PASS: {args.cell} in {args.layout} equals the top cell of {args.reference} (sha256 {reference_sum[0][:16]})"
+    if args.expect:
+        verdict = f"GDS CELL PASS: {args.cell} in {args.layout}{left_out} has the held checksum (sha256 {args.expect[:16]})"
+    else:
+        verdict = (f"GDS CELL PASS: {args.cell} in {args.layout} equals the top cell of {args.reference}{left_out} "
+                   f"(sha256 {reference_sum[0][:16]})")
     if args.differs:
         verdict += f" and differs from that of {args.differs}"
     print(verdict)
