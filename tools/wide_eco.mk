@@ -123,6 +123,13 @@ wide-eco-top-gds-check: $(WIDE_ECO_TOP_GDS) $(WIDE_ECO_BANK_DIR)/final.gds $(WID
 	python3 scripts/gds_cell_check.py --layout $(WIDE_ECO_TOP_GDS) --cell kva_bank_wide \
 	  --reference $(WIDE_ECO_BANK_DIR)/final.gds --differs $(WIDE_BASE_BANK_DIR)/final.gds
 
+# The top revision's own shapes and instances against the base top's GDS, with the bank cell's content
+# left out and its placements kept
+.PHONY: wide-eco-top-shapes-check
+wide-eco-top-shapes-check: $(WIDE_ECO_TOP_GDS) $(WIDE_DIR)/final.gds scripts/gds_cell_check.py
+	python3 scripts/gds_cell_check.py --layout $(WIDE_ECO_TOP_GDS) --cell kva_top --top --leave-out kva_bank_wide \
+	  --reference $(WIDE_DIR)/final.gds
+
 # Own checks of both revision levels: the bank's on the revision, the top's on the base top with the
 # revised bank's files, and the drop bound from both sign-off runs
 wide_eco_top_settings = WIDE_BANK_DIR=$(WIDE_ECO_TOP_BANK_DIR) WIDE_TOP_CHECKS_BUILD=$(WIDE_ECO_BUILD) \
@@ -132,14 +139,21 @@ wide_eco_top_settings = WIDE_BANK_DIR=$(WIDE_ECO_TOP_BANK_DIR) WIDE_TOP_CHECKS_B
 wide-eco-checks:
 	$(MAKE) -k wide-bank-checks wide-eco-bank-check-final wide-eco-liberty-compare WIDE_BANK_DIR=$(WIDE_ECO_BANK_DIR) \
 	  WIDE_CHECKS_BUILD=$(WIDE_ECO_BUILD)/bank_checks XCHECK_RTL=$(NAN_SRC)/rtl
-	$(MAKE) -k wide-eco-top-files wide-eco-top-gds-check wide-top-checks wide-check-final wide-drop-bound $(wide_eco_top_settings)
+	$(MAKE) -k wide-eco-top-files wide-eco-top-gds-check wide-eco-top-shapes-check wide-top-checks wide-check-final \
+	  wide-drop-bound $(wide_eco_top_settings)
 
 # The top revision's checks must refuse the 4.0 bank: its files where flat timing reads them, and the
 # base top's GDS, which holds the 4.0 bank
+# The comparison with the base top must take the revision's GDS written again, and refuse it with one M3
+# shape of the top cell or one placement of the bank moved by a database unit.
 wide_eco_cases = $(WIDE_ECO_BUILD)/cases
 
+wide_eco_shapes_case = $(MAKE) --no-print-directory wide-eco-top-shapes-check WIDE_ECO_TOP_GDS=$(wide_eco_cases)/top_gds/$(1).gds \
+	> $(wide_eco_cases)/top_gds_$(1).log 2>&1; status=$$?; grep -E '^GDS CELL' $(wide_eco_cases)/top_gds_$(1).log
+wide_eco_shapes_refused = ^GDS CELL FAIL: kva_top in .* differs from the top cell of .* with kva_bank_wide left out: 1
+
 .PHONY: wide-eco-checks-fails
-wide-eco-checks-fails: $(WIDE_ECO_BANK_DIR)/revision_files.txt $(WIDE_DIR)/final.gds
+wide-eco-checks-fails: $(WIDE_ECO_BANK_DIR)/revision_files.txt $(WIDE_DIR)/final.gds $(WIDE_ECO_DIR)/final.gds
 	@mkdir -p $(wide_eco_cases)
 	$(MAKE) --no-print-directory wide-eco-top-files WIDE_ECO_TOP_BANK_DIR=$(WIDE_BASE_BANK_DIR) > $(wide_eco_cases)/files.log 2>&1; \
 	status=$$?; grep -E '^REVISION FILES' $(wide_eco_cases)/files.log; \
@@ -151,6 +165,21 @@ wide-eco-checks-fails: $(WIDE_ECO_BANK_DIR)/revision_files.txt $(WIDE_DIR)/final
 	if test $$status -ne 0 && grep -q '^GDS CELL FAIL: ' $(wide_eco_cases)/gds.log; \
 	then echo "PASS: the top revision's GDS check refused a top GDS with the 4.0 bank"; \
 	else echo "FAIL: the top revision's GDS check did not refuse the 4.0 bank"; exit 1; fi
+	python3 tests/cases/gds_top_changed.py $(WIDE_ECO_DIR)/final.gds kva_top kva_bank_wide $(wide_eco_cases)/top_gds
+	$(call wide_eco_shapes_case,copy); \
+	if test $$status -eq 0 && grep -q '^GDS CELL PASS: ' $(wide_eco_cases)/top_gds_copy.log; \
+	then echo "PASS: the top revision's comparison with the base top took the revision's GDS written again"; \
+	else echo "FAIL: the top revision's comparison with the base top refused the revision's GDS written again"; exit 1; fi
+	$(call wide_eco_shapes_case,shape); \
+	if test $$status -ne 0 && grep -q '$(wide_eco_shapes_refused) shape of its own only in the layout and 1 only in the reference (on 30/0)' \
+	  $(wide_eco_cases)/top_gds_shape.log; \
+	then echo "PASS: the top revision's comparison with the base top refused a moved shape of the top cell"; \
+	else echo "FAIL: the top revision's comparison with the base top did not refuse the moved shape"; exit 1; fi
+	$(call wide_eco_shapes_case,bank); \
+	if test $$status -ne 0 && grep -q '$(wide_eco_shapes_refused) instance of its own only in the layout and 1 only in the reference (of kva_bank_wide)' \
+	  $(wide_eco_cases)/top_gds_bank.log; \
+	then echo "PASS: the top revision's comparison with the base top refused a moved placement of the bank"; \
+	else echo "FAIL: the top revision's comparison with the base top did not refuse the moved bank"; exit 1; fi
 	python3 tests/cases/liberty_bad.py $(WIDE_BASE_BANK_DIR)/kva_bank_wide_ss.lib $(wide_eco_cases)/liberty > $(wide_eco_cases)/liberty_cases.log
 	python3 scripts/liberty_compare.py $(WIDE_BASE_BANK_DIR)/kva_bank_wide_ss.lib $(wide_eco_cases)/liberty/arc_removed.lib \
 	  --output $(wide_eco_cases)/liberty_arc_removed.rpt > $(wide_eco_cases)/liberty.log 2>&1; \
