@@ -604,12 +604,15 @@ puts "Scan: [dict size $scan_flops] scan flops on $chain_count chains"
 # the keep-out and the east column, and on kva_top_wide also the channel between the bank rows. The
 # banks' are the south band, the memory channels (three in kva_bank, two in kva_bank_wide) and the
 # space under the meta memory.
-proc island_grid {name x0 y0 x1 y1 pitch} {
+proc island_grid {name x0 y0 x1 y1 pitch {shape {}}} {
   # Round the count on each side half down, in whole database units
   # The corridor, exactly 2.5 pitches wide (62.5 um), takes 2 columns 31.25 um apart. That is the grid
   # that the placement stage made there.
   set columns [expr {max(1, int(ceil(double($x1 - $x0) / $pitch - 0.5)))}]
   set rows [expr {max(1, int(ceil(double($y1 - $y0) / $pitch - 0.5)))}]
+  if {$shape ne ""} {
+    lassign $shape columns rows
+  }
   set points {}
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
@@ -656,7 +659,7 @@ proc clock_branch_root {iterm} {
   return [list "" $inversions [$iterm getNet]]
 }
 
-if {$level in {kva_top_tall kva_top_wide kva_bank kva_bank_wide}} {
+if {$level in {kva_top kva_top_tall kva_top_wide kva_bank kva_bank_wide}} {
   # Hold the released portrait top to its released rules, where the island clock is judged on the
   # scan flops within 25 um alone. Its layout stays, and under the nearest-16 rule its spare_40 (east
   # column, on reg_clk, voted at the first global placement) has 16 clk flops nearest at the end of
@@ -713,6 +716,25 @@ if {$level in {kva_top_tall kva_top_wide kva_bank kva_bank_wide}} {
       set north_bottom [tcl::mathfunc::max {*}[lmap box [dict values $bank_boxes] {lindex $box 1}]]
       dict set regions rows [list $array_x0 $south_top $array_x1 $north_bottom]
     }
+  } elseif {$level eq "kva_top"} {
+    # The landscape top's strip under the banks, the east column up to the keep-out and the channels
+    # that its settings give islands
+    set west_x1 [tcl::mathfunc::min {*}[lmap box [dict values $bank_boxes] {lindex $box 2}]]
+    set east_x0 [tcl::mathfunc::max {*}[lmap box [dict values $bank_boxes] {lindex $box 0}]]
+    set south_top [tcl::mathfunc::min {*}[lmap box [dict values $bank_boxes] {lindex $box 3}]]
+    set north_bottom [tcl::mathfunc::max {*}[lmap box [dict values $bank_boxes] {lindex $box 1}]]
+    set channels [dict create \
+      rows [list $array_x0 $south_top $array_x1 $north_bottom] \
+      columns_south [list $west_x1 $array_y0 $east_x0 $south_top] \
+      columns_north [list $west_x1 $north_bottom $east_x0 $array_y1]]
+    set regions [dict create \
+      strip [list [$core xMin] [$core yMin] $array_x1 $array_y0] \
+      east [list $array_x1 [$core yMin] [$core xMax] $keep_out_y0]]
+    dict for {channel box} $channels {
+      if {[regsub {_.*} $channel ""] in $spare_channels} {
+        dict set regions $channel $box
+      }
+    }
   } else {
     set regions [dict create band [list [$core xMin] [$core yMin] [$core xMax] $array_y0]]
     set channel_number 0
@@ -735,9 +757,17 @@ if {$level in {kva_top_tall kva_top_wide kva_bank kva_bank_wide}} {
   }
   set grid_points {}
   set grid_shapes {}
+  set by_region [expr {[info exists spare_grid_by_region] && $spare_grid_by_region}]
   dict for {region box} $regions {
-    lassign [island_grid $region {*}$box $island_pitch] columns rows points
-    lappend grid_shapes "$region $columns x $rows"
+    lassign $box x0 y0 x1 y1
+    set shape [expr {$by_region ? [spare_region_grid [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]]] : {}}]
+    lassign [island_grid $region {*}$box $island_pitch $shape] columns rows points
+    if {$by_region} {
+      lappend grid_shapes [format "%s %d x %d (%.2f x %.2f um)" $region $columns $rows \
+        [um [expr {($x1 - $x0) / $columns}]] [um [expr {($y1 - $y0) / $rows}]]]
+    } else {
+      lappend grid_shapes "$region $columns x $rows"
+    }
     set grid_points [concat $grid_points $points]
   }
 
@@ -757,7 +787,7 @@ if {$level in {kva_top_tall kva_top_wide kva_bank kva_bank_wide}} {
       puts [format "Spare grid: %s moved by %g %g um" $island $offset_x $offset_y]
     }
   }
-  puts "Spare grid: [join $grid_shapes {, }], [llength $grid_points] points at 25 um nominal"
+  puts "Spare grid: [join $grid_shapes {, }], [llength $grid_points] points[expr {$by_region ? {} : { at 25 um nominal}}]"
 
   # Gather the islands by name
   set islands {}
@@ -802,8 +832,14 @@ if {$level in {kva_top_tall kva_top_wide kva_bank kva_bank_wide}} {
           set over_bank 1
         }
       }
-      if {$portrait && !$over_bank && [boxes_overlap $box [list $array_x0 $array_y0 $array_x1 $array_y1]]
-          && !([dict exists $regions rows] && [box_inside $box [dict get $regions rows]])} {
+      set in_channel 0
+      foreach channel {rows columns_south columns_north} {
+        if {[dict exists $regions $channel] && [box_inside $box [dict get $regions $channel]]} {
+          set in_channel 1
+        }
+      }
+      if {($portrait || $level eq "kva_top") && !$over_bank && [boxes_overlap $box [list $array_x0 $array_y0 $array_x1 $array_y1]]
+          && !$in_channel} {
         miss "${island}_$role lies in a channel between the banks"
       }
       dict for {macro halo_box} $halo_boxes {
@@ -839,7 +875,7 @@ if {$level in {kva_top_tall kva_top_wide kva_bank kva_bank_wide}} {
   # Placed cells are every standard cell but fill and decap, taps included, the count that the
   # placement stage's utilization report gives. The share of logic cells alone is printed beside it.
   # The wide bank has no cap on the cell count, since its grid is far smaller than the tops'.
-  lassign [dict get {kva_top_tall {600 2.0} kva_top_wide {700 2.5} kva_bank {220 1.5} kva_bank_wide {{} 2.0}} $level] cell_cap share_cap
+  lassign [dict get {kva_top {850 3.0} kva_top_tall {600 2.0} kva_top_wide {700 2.5} kva_bank {220 1.5} kva_bank_wide {{} 2.0}} $level] cell_cap share_cap
   set island_count [dict size $islands]
   if {$island_count != [llength $grid_points]} {
     miss "$island_count spare islands, expected one on each of the [llength $grid_points] grid points"
@@ -938,6 +974,41 @@ if {$level in {kva_top_tall kva_top_wide kva_bank kva_bank_wide}} {
   }
   if {$region_cells == 0} {
     miss "no logic cell lies in the island regions"
+  }
+
+  # Count the logic cells of each channel that its settings leave without islands, and those of them
+  # out of reach
+  if {$level eq "kva_top"} {
+    dict for {channel box} $channels {
+      if {[dict exists $regions $channel]} {
+        continue
+      }
+      lassign $box x0 y0 x1 y1
+      set inside 0
+      set out_of_reach 0
+      foreach inst $cells {
+        set type [[$inst getMaster] getType]
+        if {$type in {CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* $type]} {
+          continue
+        }
+        set cell_box [$inst getBBox]
+        set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2.0}]
+        set y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2.0}]
+        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+          continue
+        }
+        incr inside
+        set nearest Inf
+        dict for {island centre} $island_centres {
+          set nearest [expr {min($nearest, hypot([um $x] - [lindex $centre 0], [um $y] - [lindex $centre 1]))}]
+        }
+        if {$nearest > $island_reach} {
+          incr out_of_reach
+        }
+      }
+      puts [format "Channel %s without islands: %d logic cells, %d of them beyond %.0f um of an island" \
+        $channel $inside $out_of_reach $island_reach]
+    }
   }
 
   # Hang each island's flops on one clock, that of the logic around it, and on that clock's chains

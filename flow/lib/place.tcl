@@ -19,6 +19,12 @@ global_placement -density $place_density
 # The timing-driven placement moved the register port's flops by up to 100 um on the portrait top, so
 # islands made before it took the clock of flops that then left.
 set late_spares [expr {[info exists spares_after_timing_placement] && $spares_after_timing_placement}]
+
+# Stitch the chains before it where the level asks for it, to splice the spare flops in later
+set early_chains [expr {$late_spares && [info exists stitch_before_timing_placement] && $stitch_before_timing_placement}]
+if {$early_chains} {
+  stitch_scan_chains $scan_chain_ports $scan_avoid_last
+}
 if {$late_spares} {
   global_placement -skip_initial_place -timing_driven -density $place_density
 }
@@ -28,7 +34,13 @@ if {[info exists spare_cells]} {
   source [file join $flow_dir spares.tcl]
   place_spare_islands [spare_regions] $spare_pitch $spare_cells $scan_enable_port [file join $build_dir spare_islands.txt]
 }
-stitch_scan_chains $scan_chain_ports $scan_avoid_last
+
+# Stitch the chains, or splice the spare flops into those stitched already
+if {$early_chains} {
+  splice_spare_flops $scan_chain_ports
+} else {
+  stitch_scan_chains $scan_chain_ports $scan_avoid_last
+}
 check_constraints stitched 1
 
 # Place for timing

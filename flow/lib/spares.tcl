@@ -5,6 +5,12 @@ proc spare_grid {region pitch} {
   lassign $region name x0 y0 x1 y1
   set columns [expr {max(1, round(($x1 - $x0) / $pitch))}]
   set rows [expr {max(1, round(($y1 - $y0) / $pitch))}]
+
+  # Take the level's own grid of each region where it derives one
+  if {[info exists ::spare_grid_by_region] && $::spare_grid_by_region} {
+    lassign [spare_region_grid [expr {$x1 - $x0}] [expr {$y1 - $y0}]] columns rows
+  }
+
   set points {}
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
@@ -208,4 +214,67 @@ proc place_spare_islands {regions pitch cells scan_enable_port report_file} {
   global_connect
 
   puts "Spare islands: $index islands, $total cells, written to $report_file"
+}
+
+# Splice each spare flop into a chain of its clock, just before the chained flop nearest to it
+# The chains stay as they were stitched before the timing-driven placement, so that the placement and
+# the repairs after it see the scan nets that they would see without islands. A spare flop never ends
+# a chain this way.
+proc splice_spare_flops {chain_ports} {
+  set block [ord::get_db_block]
+
+  # Note the place and chain of every chained flop
+  set chained {}
+  dict for {clock indices} $chain_ports {
+    foreach index $indices {
+      lassign [trace_scan_chain $index] entries fault
+      if {$fault ne ""} {
+        flow_fail "scan chain $index: $fault"
+      }
+      foreach entry $entries {
+        set inst [lindex $entry 0]
+        if {$inst ne "end"} {
+          set box [$inst getBBox]
+          dict lappend chained $clock [list $inst $index [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+    }
+  }
+
+  set added {}
+  dict for {clock insts} [scan_flops_by_clock] {
+    foreach inst $insts {
+      if {![string match spare_* [$inst getName]]} {
+        continue
+      }
+      if {![dict exists $chained $clock]} {
+        flow_fail "spare flop [$inst getName] is on $clock, which has no chain"
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set best {}
+      foreach entry [dict get $chained $clock] {
+        lassign $entry other index other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $other $index]
+        }
+      }
+      lassign $best - next index
+
+      # Take over the next flop's scan input and drive it from the spare
+      set next_input [$next findITerm SI]
+      set net [$next_input getNet]
+      $next_input disconnect
+      [$inst findITerm SI] connect $net
+      set output [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+      [$inst findITerm QN] connect $output
+      $next_input connect $output
+      dict incr added $index
+    }
+  }
+  dict for {index count} [lsort -stride 2 -integer -index 0 $added] {
+    puts "Scan chain $index: $count spare flops spliced in"
+  }
 }
