@@ -202,3 +202,36 @@ pnr-gds-fails: $(PNR_BUILD)/kva_top/final.odb flow/lib/stream.py
 $(PNR_BUILD)/%/spef.done: $(PNR_BUILD)/%/final.odb flow/lib/spef.tcl
 	$(call pnr_run,$*,spef)
 	touch $@
+
+# Spare-cell islands of the landscape top
+$(PNR_BUILD)/kva_top/2_place.odb: flow/lib/spares.tcl flow/lib/spare_mix.tcl flow/kva_top/setup.tcl
+
+# Congestion map of the top's global route from the clock-tree stage, with the channels between the banks
+# The script finds the channel between the bank columns itself. The one between the bank rows runs
+# from x 3.024 to 254.064 um between the banks' edges at y 149.81 and 159.81 um.
+.PHONY: top-congestion-map
+top-congestion-map: $(PNR_BUILD)/kva_top/3_cts.odb flow/lib/guides.tcl scripts/congestion_map.py
+	DESIGN=kva_top PNR_BUILD_DIR=$(PNR_BUILD)/kva_top PNR_SETTINGS=$(PNR_SETTINGS) \
+	$(PLACE_TOOL) -threads $(PNR_THREADS) -log $(PNR_BUILD)/kva_top/guides.log -exit flow/lib/guides.tcl > /dev/null 2>&1; \
+	status=$$?; grep -E '^(Global route|GUIDES|FLOW FAIL)' $(PNR_BUILD)/kva_top/guides.log; test $$status -eq 0
+	python3 scripts/congestion_map.py --guides $(PNR_BUILD)/kva_top/3_cts.guides --def $(PNR_BUILD)/kva_top/3_cts.def \
+	  --lef $(image_lefs_kva_top) --output $(PNR_BUILD)/kva_top/congestion_map.png --tile 2.5 --channels \
+	  --region rows:3.024,149.81,254.064,159.81
+
+# The check must fail on the placed top with the island of grid point rows row 0 column 4 taken out
+# (spare_45), whose point in the channel between the bank rows then stands empty and whose cells lose
+# their island within 20 um
+TOP_CASE_DIR ?= $(PNR_BUILD)/kva_top
+
+.PHONY: top-check-islands-fails
+top-check-islands-fails: $(PNR_BUILD)/kva_top/2_place.odb
+	@mkdir -p $(TOP_CASE_DIR)
+	tclsh tests/cases/floorplan_missing_island.tcl $(PNR_BUILD)/kva_top/2_place.def $(TOP_CASE_DIR)/missing_island.def spare_45
+	DESIGN=kva_top PNR_BUILD_DIR=$(PNR_BUILD)/kva_top CHECK_DEF=$(TOP_CASE_DIR)/missing_island.def CHECK_LEFS="$(image_lefs_kva_top)" \
+	  $(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit scripts/check_floorplan.tcl > $(TOP_CASE_DIR)/missing_island.log 2>&1; \
+	status=$$?; grep -E '^(MISS|Spare|FLOORPLAN)' $(TOP_CASE_DIR)/missing_island.log; \
+	if test $$status -ne 0 && grep -q "^MISS: no spare island within 2.0 um of grid point rows row 0 column 4 at " $(TOP_CASE_DIR)/missing_island.log \
+	  && grep -q "^MISS: 54 spare islands, expected one on each of the 55 grid points$$" $(TOP_CASE_DIR)/missing_island.log \
+	  && grep -q "^MISS: .* has no spare island within 20 um" $(TOP_CASE_DIR)/missing_island.log; \
+	then echo "PASS: the floorplan check refused a landscape top with an island of the rows channel missing"; \
+	else echo "FAIL: the floorplan check did not refuse the missing island"; exit 1; fi
