@@ -3,20 +3,20 @@ kva_bank,bench_cycles,10999
 kva_bank,bench_hotset_pairs_per_kcycle,257
 kva_bank,bench_pairs_per_kcycle,2000
 kva_bank,bench_random_pairs_per_kcycle,1529
-kva_bank,cell_area_um2,2211.39
+kva_bank,cell_area_um2,2231.63
 kva_bank,core_area_um2,11697.1
 kva_bank,die_area_um2,12170.9
 kva_bank,excepted_endpoints,8
 kva_bank,exceptions,6
-kva_bank,hold_slack_ns,0.007479
-kva_bank,logic_power_mw,4.6344
+kva_bank,hold_slack_ns,0.00414
+kva_bank,logic_power_mw,4.73318
 kva_bank,max_delays_ns,1
 kva_bank,period_ns,1
-kva_bank,power_mw,38.6617
-kva_bank,setup_slack_ns,0.117686
+kva_bank,power_mw,38.8054
+kva_bank,setup_slack_ns,0.148441
 kva_bank,synth_cells,12177
-kva_bank,timed_endpoints,17034
-kva_bank,wire_length_um,120808
+kva_bank,timed_endpoints,17098
+kva_bank,wire_length_um,124262
 kva_bank_wide,bench_cycles,11023
 kva_bank_wide,bench_hotset_pairs_per_kcycle,257
 kva_bank_wide,bench_pairs_per_kcycle,2000
