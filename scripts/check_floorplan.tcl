@@ -660,11 +660,6 @@ proc clock_branch_root {iterm} {
 }
 
 if {$level in {kva_top kva_top_tall kva_top_wide kva_bank kva_bank_wide}} {
-  # Hold the released portrait top to its released rules, where the island clock is judged on the
-  # scan flops within 25 um alone. Its layout stays, and under the nearest-16 rule its spare_40 (east
-  # column, on reg_clk, voted at the first global placement) has 16 clk flops nearest at the end of
-  # placement.
-  set released [expr {$level eq "kva_top_tall"}]
   set unit [$block getDbUnitsPerMicron]
   set island_pitch [expr {round(25.0 * $unit)}]
   set island_reach 20.0
@@ -862,7 +857,7 @@ if {$level in {kva_top kva_top_tall kva_top_wide kva_bank kva_bank_wide}} {
         incr outside
       }
     }
-    if {$outside && !$released} {
+    if {$outside} {
       miss "$island has $outside of its [llength $boxes] cells outside the island regions"
     }
 
@@ -1014,12 +1009,10 @@ if {$level in {kva_top kva_top_tall kva_top_wide kva_bank kva_bank_wide}} {
   # Hang each island's flops on one clock, that of the logic around it, and on that clock's chains
   # A spare flop's clock is followed through buffers and inverters alone and must arrive uninverted.
   # The logic's clock is the one of most of the 16 other scan flops nearest to the island, at any
-  # distance, a tie going to the clock of the nearer flops, as the placement stage chose it. The
-  # released portrait top takes the flops on chains within 25 um instead, and an island with none so
-  # near is not judged on it but named in the summary. Its east column's south part holds no scan flop.
-  # Elsewhere flops that no chain reached are traced too, so that a broken chain leaves the vote whole.
+  # distance, a tie going to the clock of the nearer flops, as the placement stage chose it. Flops
+  # that no chain reached are traced too, so that a broken chain leaves the vote whole.
   set others {}
-  foreach inst [dict keys [expr {$released ? $flop_clock : $scan_flops}]] {
+  foreach inst [dict keys $scan_flops] {
     if {[regexp {^spare_\d+_} [plain_name $inst]]} {
       continue
     }
@@ -1027,12 +1020,11 @@ if {$level in {kva_top kva_top_tall kva_top_wide kva_bank kva_bank_wide}} {
     set box [$inst getBBox]
     lappend others [list $clock [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
   }
-  if {!$released && [llength $others] == 0} {
+  if {[llength $others] == 0} {
     miss "no scan flop outside the islands to take their clock from"
   }
   set chain_clocks [dict keys $scan_chain_ports]
   set island_clocks {}
-  set unjudged {}
   dict for {island members} $islands {
     set roots {}
     foreach role {flop0 flop1} {
@@ -1069,23 +1061,9 @@ if {$level in {kva_top kva_top_tall kva_top_wide kva_bank kva_bank_wide}} {
       lassign $entry other_clock other_x other_y
       list [expr {hypot($other_x - $x, $other_y - $y)}] $other_clock
     }]
-    if {$released} {
-      set voters [lmap entry $distances {
-        if {[lindex $entry 0] > 25.0} {
-          continue
-        }
-        set entry
-      }]
-    } else {
-      set voters [lrange [lsort -real -index 0 $distances] 0 15]
-    }
     set votes {}
-    foreach entry $voters {
+    foreach entry [lrange [lsort -real -index 0 $distances] 0 15] {
       dict incr votes [lindex $entry 1]
-    }
-    if {[dict size $votes] == 0} {
-      lappend unjudged $island
-      continue
     }
     set logic_clock ""
     dict for {candidate total} $votes {
@@ -1093,9 +1071,8 @@ if {$level in {kva_top kva_top_tall kva_top_wide kva_bank kva_bank_wide}} {
         set logic_clock $candidate
       }
     }
-    set voter_text [expr {$released ? "most scan flops around it" : "most of the 16 scan flops nearest to it"}]
     if {$logic_clock ne $clock} {
-      miss "$island has its flops on $clock, while $voter_text are on '$logic_clock' ([join [lmap {name total} $votes {format %s:%d $name $total}] {, }])"
+      miss "$island has its flops on $clock, while most of the 16 scan flops nearest to it are on '$logic_clock' ([join [lmap {name total} $votes {format %s:%d $name $total}] {, }])"
     }
   }
 
@@ -1153,13 +1130,8 @@ if {$level in {kva_top kva_top_tall kva_top_wide kva_bank kva_bank_wide}} {
     $island_count $island_cells [expr {100.0 * $island_cells / $placed_cells}] $placed_cells \
     [expr {100.0 * $island_cells / max(1, $logic_cells)}] $logic_cells \
     [join [lmap {name total} $island_clocks {format %s:%d $name $total}] { }]]
-  if {$released} {
-    append summary [format " (%s with no scan flop within 25 um), worst distance %.2f um over %d logic cells in the regions (%s)" \
-      [expr {[llength $unjudged] ? [join $unjudged ,] : "none"}] $worst $region_cells $worst_cell]
-  } else {
-    append summary [format ", worst distance %.2f um over %d logic cells in the regions (%s), %d logic cells outside the regions" \
-      $worst $region_cells $worst_cell $outside_cells]
-  }
+  append summary [format ", worst distance %.2f um over %d logic cells in the regions (%s), %d logic cells outside the regions" \
+    $worst $region_cells $worst_cell $outside_cells]
   puts $summary
 }
 

@@ -23,6 +23,11 @@ set memory_column_gap 12.0
 # Egress pins on the east edge, between the bank array and the keep-out
 set egress_pin_span {216.0 237.5}
 
+# Keep routing 0.1 um off the keep-out's edges
+# Rebuilt on the bank with islands, the router ran an M3 wire of the emit queue with its centre line
+# 45 nm under the keep-out's south edge, inside the floorplan check's margin, as on kva_top_wide.
+set keep_out_route_margin 0.1
+
 # Placement
 set place_density 0.5
 
@@ -69,3 +74,9 @@ proc spare_regions {} {
 
 # End no scan chain on a spare flop, whose output would meet the scan port with no buffer
 lappend scan_avoid_last spare_*
+
+# Make the islands after the timing-driven placement, so that each takes the clock of the flops that
+# stay around it
+# Made before it, spare_40 took reg_clk from the register port's flops, which that placement then moved
+# away from the east column.
+set spares_after_timing_placement 1
