@@ -107,7 +107,7 @@ proc eco_sweep {net} {
   foreach driver $drivers {
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [$iterm getNet]
+        lappend inputs [[$iterm getNet] getName]
       }
     }
     lappend ::eco_removed [$driver getName]
@@ -115,9 +115,26 @@ proc eco_sweep {net} {
   }
   dict unset ::eco_touched [$net getName]
   odb::dbNet_destroy $net
-  foreach input $inputs {
-    eco_touch $input
-    eco_sweep $input
+  eco_sweep_names $inputs
+}
+
+# Sweep nets by name, each once, passing over those that an earlier sweep removed
+# A gate with two inputs on one net, or two cones that share a net, name it twice, and the first sweep
+# can destroy it.
+proc eco_sweep_names {names} {
+  set block [ord::get_db_block]
+  set seen {}
+  foreach name $names {
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    eco_touch $net
+    eco_sweep $net
   }
 }
 
@@ -315,16 +332,15 @@ proc eco_apply_patch {patch changed_patterns} {
       }
       $iterm disconnect
       $iterm connect $new_net
-      lappend old_nets $old_net
+      if {$old_net ne "NULL"} {
+        lappend old_nets [$old_net getName]
+      }
     }
   }
   if {$reference eq ""} {
     flow_fail "the patch changes no start register, so no clock leaf can be copied"
   }
-  foreach net $old_nets {
-    eco_touch $net
-    eco_sweep $net
-  }
+  eco_sweep_names $old_nets
   puts "ECO: [llength $created] cells created, [llength $::eco_removed] swept, [dict size $::eco_touched] start nets touched"
   return [dict create new_flops $new_flops new_insts $created reference_register $reference]
 }
