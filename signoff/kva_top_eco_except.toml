@@ -3,7 +3,6 @@
 [frozen]
 except = [
   "_23035_",
-  "_23133_",
   "_24031_",
   "_24035_",
   "_24036_",
@@ -157,43 +156,48 @@ except = [
   "_24314_",
   "_24315_",
   "eco_clock_leaf",
-  "rebuffer2562",
-  "rebuffer2646",
-  "rebuffer2648",
-  "rebuffer2649",
-  "rebuffer2650",
-  "rebuffer2651",
-  "rebuffer2713",
-  "rebuffer2723",
-  "rebuffer2914",
-  "rebuffer2915",
-  "rebuffer2916",
-  "rebuffer3176",
-  "rebuffer3177",
-  "rebuffer4656",
-  "rebuffer4713",
-  "rebuffer5801",
-  "rebuffer5802",
-  "rebuffer5803",
-  "rebuffer5804",
-  "rebuffer5805",
-  "rebuffer5806",
-  "rebuffer5807",
-  "rebuffer5808",
-  "rebuffer5809",
-  "rebuffer5812",
-  "rebuffer5813",
-  "rebuffer5814",
-  "rebuffer5815",
-  "rebuffer5820",
-  "rebuffer5821",
-  "rebuffer5822",
-  "rebuffer5823",
-  "rebuffer5824",
-  "rebuffer5825",
-  "rebuffer5826",
-  "rebuffer7991",
-  "rebuffer8029",
+  "rebuffer2571",
+  "rebuffer2655",
+  "rebuffer2657",
+  "rebuffer2658",
+  "rebuffer2659",
+  "rebuffer2660",
+  "rebuffer2720",
+  "rebuffer2721",
+  "rebuffer2722",
+  "rebuffer2732",
+  "rebuffer2924",
+  "rebuffer2925",
+  "rebuffer2926",
+  "rebuffer3187",
+  "rebuffer3188",
+  "rebuffer4764",
+  "rebuffer5880",
+  "rebuffer5891",
+  "rebuffer5892",
+  "rebuffer5893",
+  "rebuffer5894",
+  "rebuffer5895",
+  "rebuffer5896",
+  "rebuffer5897",
+  "rebuffer5898",
+  "rebuffer5899",
+  "rebuffer5900",
+  "rebuffer5901",
+  "rebuffer5902",
+  "rebuffer5903",
+  "rebuffer5904",
+  "rebuffer5905",
+  "rebuffer5906",
+  "rebuffer5910",
+  "rebuffer5911",
+  "rebuffer5912",
+  "rebuffer5913",
+  "rebuffer5914",
+  "rebuffer5915",
+  "rebuffer5916",
+  "rebuffer5917",
+  "rebuffer5918",
   "rebuffer809",
   "u_reg_core.ingress_stalls[0]$_DFF_P_",
   "u_reg_core.ingress_stalls[10]$_DFF_P_",
