@@ -18,8 +18,8 @@ gds = "build/tall_eco/kva_top/final.gds"
 [frozen]
 start = "build/tall/kva_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "release 3.1 changes the INGRESS_STALLS counter on the portrait base in metal alone: spare cells of one island are joined to the counter's nets on M1 to M4 and V1 to V3, and every cell, fill cell, wire and via from M5 and V4 up stays that of the base"
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
+reason = "release 3.1 changes the INGRESS_STALLS counter on the portrait base in metal alone: spare cells of one island are joined to the counter's nets on M1 to M5 and V1 to V4, and every cell, fill cell, wire and via from M6 and V5 up stays that of the base; on the base of release 5.0 the stall register's old input runs on M5, which the change reroutes"
 
 # A metal-only change: no cell added, removed, moved or resized
 [[goal]]

@@ -7,7 +7,12 @@
 set eco_stall_register {cell u_reg_core.stall_seen$_DFF_P_}
 set eco_island_clock clk
 set eco_island_anchor $eco_stall_register
-set eco_top_layer M4
+
+# Let the change reach M5 and V4
+# On the base rebuilt on the bank with islands the stall register's old input (from a repair buffer
+# about 44 um away) runs 16 um on M5, and that net loses the register's D pin, so it must be routed
+# anew. Every layer from M6 and V5 up stays the base's.
+set eco_top_layer M5
 set eco_connections [list \
   [list {spare inv} A {pin {cell _35981_} C}] \
   [list {spare inv} Y {new eco_open_next}] \
