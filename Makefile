@@ -263,7 +263,7 @@ checks-fails:
 	  pnr-check-final-fails worst-paths-fails power-breakdown-fails phase-sweep-fails drop-bound-fails coupling-report-fails path-groups-fails \
 	  tall-check-fails tall-check-islands-fails splice-fails wide-checks-fails wide-bank-check-islands-fails \
 	  wide-bank-check-chain-fails wide-check-islands-fails released-layouts-fails wide-eco-checks-fails \
-	  bank-check-islands-fails bank-abstract-fails
+	  bank-check-islands-fails bank-abstract-fails bank-liberty-compare-fails top-check-islands-fails
 
 # Own checks of the top on the ECO'd layout
 .PHONY: eco-checks

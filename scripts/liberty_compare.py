@@ -2,6 +2,8 @@
 # Boundary timing of two models of one block
 
 import argparse
+import bisect
+import itertools
 import math
 import os
 import re
@@ -13,6 +15,7 @@ COMMENT = re.compile(r"/\*.*?\*/", re.S)
 TIME_UNITS_PS = {"fs": 1e-3, "ps": 1.0, "ns": 1e3, "us": 1e6}
 ARC_KEYS = ("related_pin", "timing_type", "timing_sense", "sdf_cond", "when")
 SHOWN = 20
+KINDS = ("delay", "transition", "setup", "hold", "constraint", "other")
 
 report = []
 output_path = None
@@ -295,7 +298,8 @@ class Model:
             if name in tables:
                 fail(f"{where}: table {name} is given twice")
             tables[name] = read_table(table, self.templates, f"{where}, table {name}")
-        entry["arcs"][label] = {"attributes": attributes, "tables": tables, "timing": group.kind == "timing"}
+        entry["arcs"][label] = {"attributes": attributes, "tables": tables, "timing": group.kind == "timing",
+                               "type": simple.get("timing_type", "")}
 
 
 def as_numbers(value):
@@ -326,12 +330,81 @@ def compare_attributes(where, first, second, names, failures, notes):
             failures.append(f"{where}: {name} is {shown(first[name])} in {names[0]} and {shown(second[name])} in {names[1]}")
 
 
+# Sort a table into delay, transition, setup, hold or other constraint (pulse width, period)
+def table_kind(arc, name):
+    if not arc["timing"]:
+        return "other"
+    if name.startswith("cell_"):
+        return "delay"
+    if name.endswith("_transition"):
+        return "transition"
+    if name.endswith("_constraint"):
+        if arc["type"].startswith(("setup_", "recovery_")):
+            return "setup"
+        if arc["type"].startswith(("hold_", "removal_")):
+            return "hold"
+        return "constraint"
+    return "other"
+
+
+# Evaluate a table at one point, linearly between its index points and beyond its first and last
+def interpolate(axes, values, point):
+    if not axes:
+        return values[0]
+    axis = axes[0]
+    stride = len(values) // len(axis)
+    if len(axis) == 1:
+        return interpolate(axes[1:], values[:stride], point[1:])
+    lower = min(max(bisect.bisect_right(axis, point[0]) - 1, 0), len(axis) - 2)
+    share = (point[0] - axis[lower]) / (axis[lower + 1] - axis[lower])
+    below = interpolate(axes[1:], values[lower * stride:(lower + 1) * stride], point[1:])
+    above = interpolate(axes[1:], values[(lower + 1) * stride:(lower + 2) * stride], point[1:])
+    return below + share * (above - below)
+
+
+# Give the compared table's values at the base table's index points, and which of them lie outside its axes
+def resample(table, axes, where):
+    for number, axis in enumerate(table["axes"]):
+        if any(after <= before for before, after in zip(axis, axis[1:])):
+            fail(f"{where}: index_{number + 1} {','.join(f'{item:g}' for item in axis)} does not rise, "
+                 f"so the table can't be interpolated")
+    values = []
+    outside = []
+    for point in itertools.product(*axes):
+        values.append(interpolate(table["axes"], table["values"], point))
+        outside.append(any(not axis[0] <= item <= axis[-1] for axis, item in zip(table["axes"], point)))
+    return values, outside
+
+
+# Write a pin's attribute differences and the largest difference of each kind of table
+def report_kinds(key, kinds, notes):
+    if notes:
+        emit(f"{key:24s} {'attributes':10s} {'; '.join(notes)}")
+    if not kinds:
+        emit(f"{key:24s} no tables{'' if notes else ', and the attributes match'}")
+    for kind in KINDS:
+        if kind not in kinds:
+            continue
+        record = kinds[kind]
+        worst = record["worst"]
+        counts = f"{record['differ']} of {record['tables']} tables differ, {record['resampled']} resampled"
+        if worst is None:
+            emit(f"{key:24s} {kind:10s} {0:9.2f}     {counts}")
+            continue
+        unit = "ps" if worst[7] else "(library units)"
+        emit(f"{key:24s} {kind:10s} {worst[3]:+9.2f} {unit}  {worst[1]:34s} {worst[2]:16s} at {worst[4]} "
+             f"({worst[5]:g} to {worst[6]:g}{', extrapolated' if worst[8] else ''}), {counts}")
+
+
 def main():
     global output_path
     parser = argparse.ArgumentParser()
     parser.add_argument("base", help="the model to compare against")
     parser.add_argument("other", help="the model compared")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--resample", action="store_true",
+                        help="models of two layouts: evaluate tables whose axes differ at the base's index points, "
+                             "and report the largest difference of each kind of table for every pin")
     args = parser.parse_args()
     output_path = args.output
     if os.path.exists(output_path):
@@ -351,6 +424,9 @@ def main():
         emit(f"{label:9s} {model.path} (library {model.library}, process, voltage, temperature {pvt}, "
              f"area {model.cell.simple().get('area', '-')}, time unit {model.time_unit}, load unit {model.load_unit})")
     emit("A difference is the compared model's value minus the base's, in ps for timing tables.")
+    if args.resample:
+        emit("Where a table's axes differ, the compared table is evaluated at the base's index points, linearly "
+             "between its own points and beyond its first and last.")
     emit()
 
     failures = []
@@ -368,7 +444,10 @@ def main():
 
     differing = {}
     arcs = 0
+    tables = 0
+    resampled = 0
     largest = (0.0, None)
+    largest_kinds = {}
     for key in sorted(set(base.entries) & set(other.entries)):
         ours = base.entries[key]
         theirs = other.entries[key]
@@ -383,6 +462,7 @@ def main():
             failures.append(f"pin {key}: arc {label} is only in {args.other}")
         worst = None
         tables_differing = 0
+        kinds = {}
         for label in sorted(set(ours["arcs"]) & set(theirs["arcs"])):
             arcs += 1
             first_arc = ours["arcs"][label]
@@ -401,29 +481,59 @@ def main():
                 if first["variables"] != second["variables"]:
                     failures.append(f"{table} has variables {first['variables']} and {second['variables']}")
                     continue
-                if [len(axis) for axis in first["axes"]] != [len(axis) for axis in second["axes"]]:
+                compared = second["values"]
+                outside = None
+                if args.resample and first["axes"] != second["axes"]:
+                    if len(first["axes"]) != len(second["axes"]):
+                        failures.append(f"{table} has {len(first['axes'])} and {len(second['axes'])} axes")
+                        continue
+                    compared, outside = resample(second, first["axes"], f"{args.other}, {table}")
+                    resampled += 1
+                elif [len(axis) for axis in first["axes"]] != [len(axis) for axis in second["axes"]]:
                     failures.append(f"{table} has a different shape, axes of "
                                     f"{[len(axis) for axis in first['axes']]} and {[len(axis) for axis in second['axes']]} points")
                     continue
-                if first["axes"] != second["axes"]:
+                elif first["axes"] != second["axes"]:
                     number = next(index for index in range(len(first["axes"])) if first["axes"][index] != second["axes"][index])
                     failures.append(f"{table} has different axes, index_{number + 1} "
                                     f"{','.join(f'{item:g}' for item in first['axes'][number])} and "
                                     f"{','.join(f'{item:g}' for item in second['axes'][number])}")
                     continue
-                deltas = [after - before for before, after in zip(first["values"], second["values"])]
+                tables += 1
+                deltas = [after - before for before, after in zip(first["values"], compared)]
                 index = max(range(len(deltas)), key=lambda item: abs(deltas[item]))
-                if deltas[index] == 0:
-                    continue
-                tables_differing += 1
                 scale = base.to_ps if first_arc["timing"] else 1.0
                 difference = deltas[index] * scale
                 found = (abs(difference), label, name, difference, position(first["axes"], index),
-                         first["values"][index], second["values"][index], first_arc["timing"])
+                         first["values"][index], compared[index], first_arc["timing"],
+                         outside is not None and outside[index])
+
+                # Keep the largest difference of each kind of table
+                if args.resample:
+                    kind = table_kind(first_arc, name)
+                    record = kinds.setdefault(kind, {"worst": None, "tables": 0, "differ": 0, "resampled": 0})
+                    record["tables"] += 1
+                    record["resampled"] += outside is not None
+                    if deltas[index] != 0:
+                        record["differ"] += 1
+                        if record["worst"] is None or found[0] > record["worst"][0]:
+                            record["worst"] = found
+                        if first_arc["timing"] and found[0] > largest_kinds.get(kind, (0.0,))[0]:
+                            largest_kinds[kind] = (found[0], difference, f"pin {key}", found[8])
+
+                if deltas[index] == 0:
+                    continue
+                tables_differing += 1
                 if worst is None or found[0] > worst[0]:
                     worst = found
                 if first_arc["timing"] and abs(difference) > largest[0]:
-                    largest = (abs(difference), f"pin {key}, arc {label}, table {name}")
+                    largest = (abs(difference), f"pin {key}, arc {label}, table {name}", difference, found[8])
+
+        if args.resample:
+            if worst is not None or notes:
+                differing[key] = worst
+            report_kinds(key, kinds, notes)
+            continue
 
         # Write one line for each pin that differs
         if worst is None and not notes:
@@ -452,8 +562,28 @@ def main():
     if not differing:
         emit("No pin differs.")
     emit()
-    emit(f"LIBERTY COMPARE PASS: {pins} pins, {arcs} arcs, {len(differing)} pins differ, largest difference "
-         f"{largest[0]:.2f} ps ({largest[1] or 'no timing table differs'})")
+    if not args.resample:
+        emit(f"LIBERTY COMPARE PASS: {pins} pins, {arcs} arcs, {len(differing)} pins differ, largest difference "
+             f"{largest[0]:.2f} ps ({largest[1] or 'no timing table differs'})")
+        save()
+        return
+
+    # Sum up by kind of table
+    in_tables = sum(1 for worst in differing.values() if worst is not None)
+    beyond = {True: ", extrapolated", False: ""}
+    overall = f"{largest[2]:+.2f} ps ({largest[1]}{beyond[largest[3]]})" if largest[1] else "0.00 ps (no timing table differs)"
+    present = {table_kind(arc, name) for entry in base.entries.values() for arc in entry["arcs"].values()
+               if arc["timing"] for name in arc["tables"]}
+    by_kind = []
+    for kind in KINDS:
+        if kind in largest_kinds:
+            _, difference, pin, outside = largest_kinds[kind]
+            by_kind.append(f"{kind} {difference:+.2f} ps ({pin}{beyond[outside]})")
+        elif kind in present:
+            by_kind.append(f"{kind} 0.00 ps")
+    emit(f"LIBERTY COMPARE PASS: {pins} pins, {arcs} arcs, {tables} tables ({resampled} resampled), "
+         f"{len(differing)} pins differ ({in_tables} in their tables), largest difference {overall}; "
+         f"{', '.join(by_kind)}")
     save()
 
 
