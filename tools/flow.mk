@@ -107,7 +107,7 @@ bank-liberty-compare: $(PNR_BUILD)/kva_bank/kva_bank.lef scripts/liberty_compare
 	@mkdir -p $(PNR_BUILD)/kva_bank/reports
 	status=0; for corner in ss tt ff; do \
 	  python3 scripts/liberty_compare.py $(BANK_MODEL_REFERENCE)/kva_bank_$$corner.lib $(PNR_BUILD)/kva_bank/kva_bank_$$corner.lib \
-	    --output $(PNR_BUILD)/kva_bank/reports/liberty_compare_$$corner.rpt > $(PNR_BUILD)/kva_bank/reports/liberty_compare_$$corner.log 2>&1 \
+	    --resample --output $(PNR_BUILD)/kva_bank/reports/liberty_compare_$$corner.rpt > $(PNR_BUILD)/kva_bank/reports/liberty_compare_$$corner.log 2>&1 \
 	    || status=1; tail -n 1 $(PNR_BUILD)/kva_bank/reports/liberty_compare_$$corner.log; \
 	  echo "latency $$corner: $$(cat $(BANK_MODEL_REFERENCE)/kva_bank_$$corner.latency) -> $$(cat $(PNR_BUILD)/kva_bank/kva_bank_$$corner.latency)"; \
 	done; exit $$status
@@ -117,6 +117,36 @@ $(PNR_BUILD)/%/2_place.png: $(PNR_BUILD)/%/2_place.odb
 	QT_QPA_PLATFORM=offscreen DESIGN=$* PNR_BUILD_DIR=$(PNR_BUILD)/$* IMAGE_STAGE=2_place \
 	IMAGE_RESOLUTION=$(if $(filter kva_top,$*),0.25,0.1) IMAGE_LEFS="$(image_lefs_$*)" \
 	$(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/lib/image.tcl
+
+# The comparison of two layouts' models must refuse a model with an arc removed and an axis that does
+# not rise, and must give the known differences of tables resampled from linear functions
+BANK_MODEL_CASES := $(CHECKS_BUILD)/cases/bank_models
+
+.PHONY: bank-liberty-compare-fails
+bank-liberty-compare-fails: $(PNR_BUILD)/kva_bank/kva_bank.lef scripts/liberty_compare.py
+	@mkdir -p $(BANK_MODEL_CASES)
+	python3 tests/cases/liberty_bad.py $(PNR_BUILD)/kva_bank/kva_bank_ss.lib $(BANK_MODEL_CASES)/bad > $(BANK_MODEL_CASES)/bad.log
+	python3 scripts/liberty_compare.py $(PNR_BUILD)/kva_bank/kva_bank_ss.lib $(BANK_MODEL_CASES)/bad/arc_removed.lib --resample \
+	  --output $(BANK_MODEL_CASES)/arc_removed.rpt > $(BANK_MODEL_CASES)/arc_removed.log 2>&1; status=$$?; \
+	grep -E '^LIBERTY COMPARE' $(BANK_MODEL_CASES)/arc_removed.log; \
+	if test $$status -ne 0 && grep -q '^LIBERTY COMPARE FAIL: pin .*: arc .* is only in ' $(BANK_MODEL_CASES)/arc_removed.log; \
+	then echo "PASS: the resampled comparison refused a model with an arc missing"; \
+	else echo "FAIL: the resampled comparison did not refuse the model with an arc missing"; exit 1; fi
+	python3 tests/cases/liberty_resampled.py $(PNR_BUILD)/kva_bank/kva_bank_ss.lib $(BANK_MODEL_CASES)/linear > $(BANK_MODEL_CASES)/linear_cases.log
+	python3 scripts/liberty_compare.py $(BANK_MODEL_CASES)/linear/linear_base.lib $(BANK_MODEL_CASES)/linear/linear_resampled.lib --resample \
+	  --output $(BANK_MODEL_CASES)/linear.rpt > $(BANK_MODEL_CASES)/linear.log 2>&1; status=$$?; \
+	grep -E '^LIBERTY COMPARE' $(BANK_MODEL_CASES)/linear.log; \
+	if test $$status -eq 0 && grep -q '^LIBERTY COMPARE PASS: .*, 4 pins differ (4 in their tables), largest difference +12\.50 ps (pin idle, arc clk rising_edge, table cell_rise, extrapolated); delay +12\.50 ps (pin idle, extrapolated), transition +4\.25 ps (pin idle), setup +3\.50 ps (pin sweep_valid, extrapolated), hold 0\.00 ps, constraint 0\.00 ps$$' $(BANK_MODEL_CASES)/linear.log \
+	  && grep -q '^pair_credit  *delay  *-9\.75 ps  clk rising_edge  *cell_fall  *at index_1 [0-9.]*, index_2 [0-9.]* (.*, extrapolated)' $(BANK_MODEL_CASES)/linear.rpt \
+	  && grep -q '^result_data\[0\]  *delay  *+7\.25 ps  clk rising_edge  *cell_rise  *at index_1 [0-9.]*, index_2 [0-9.]* (.*, extrapolated)' $(BANK_MODEL_CASES)/linear.rpt; \
+	then echo "PASS: the resampled comparison gave the known differences of the linear tables"; \
+	else echo "FAIL: the resampled comparison did not give the known differences"; exit 1; fi
+	python3 scripts/liberty_compare.py $(BANK_MODEL_CASES)/linear/linear_base.lib $(BANK_MODEL_CASES)/linear/unsorted_axis.lib --resample \
+	  --output $(BANK_MODEL_CASES)/unsorted.rpt > $(BANK_MODEL_CASES)/unsorted.log 2>&1; status=$$?; \
+	grep -E '^LIBERTY COMPARE' $(BANK_MODEL_CASES)/unsorted.log; \
+	if test $$status -ne 0 && grep -q "^LIBERTY COMPARE FAIL: .*index_2 .* does not rise, so the table can't be interpolated" $(BANK_MODEL_CASES)/unsorted.log; \
+	then echo "PASS: the resampled comparison refused an axis that does not rise"; \
+	else echo "FAIL: the resampled comparison took an axis that does not rise"; exit 1; fi
 
 # Congestion map of the bank's global route from the clock-tree stage, with its memory channels
 .PHONY: bank-congestion-map
