@@ -135,8 +135,23 @@ tall-eco-masks: $(TALL_ECO_DIR)/final.gds
 # Pictures of the portrait base with its spare-cell islands framed, and of the metal-only ECO's island
 # with the wires of the nets that it names in white, each spare that it took framed
 spares_image = QT_QPA_PLATFORM=offscreen PNR_BUILD_DIR=$(1) IMAGE_CELLS=$(2) IMAGE_NAME=$(3) IMAGE_MARGIN=$(4) \
-	IMAGE_SIGNAL=$(5) IMAGE_RESOLUTION=$(6) IMAGE_LEFS="$(image_lefs_kva_top)" \
+	IMAGE_SIGNAL=$(5) IMAGE_RESOLUTION=$(6) IMAGE_LEFS="$(if $(7),$(7),$(image_lefs_kva_top))" \
 	$(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/lib/eco_image.tcl
+
+# Pictures of the released bank and the landscape top with their islands framed
+runs/images/kva_bank_islands.png: $(PNR_BUILD)/kva_bank/final.odb flow/lib/eco_image.tcl
+	@mkdir -p $(@D)
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \(spare_[0-9]*_[a-z0-9]*\) .*/\1/p' $(PNR_BUILD)/kva_bank/final.def > $(PNR_BUILD)/kva_bank/spare_cells.txt
+	$(call spares_image,$(PNR_BUILD)/kva_bank,$(PNR_BUILD)/kva_bank/spare_cells.txt,islands,2,false,0.1,$(image_lefs_kva_bank))
+	convert $(PNR_BUILD)/kva_bank/islands.png -fill none -stroke yellow -strokewidth 3 \
+	  -draw "$$(cat $(PNR_BUILD)/kva_bank/islands.draw)" -resize 480x -colors 64 $@
+
+runs/images/kva_top_islands.png: $(PNR_BUILD)/kva_top/final.odb flow/lib/eco_image.tcl
+	@mkdir -p $(@D)
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \(spare_[0-9]*_[a-z0-9]*\) .*/\1/p' $(PNR_BUILD)/kva_top/final.def > $(PNR_BUILD)/kva_top/spare_cells.txt
+	$(call spares_image,$(PNR_BUILD)/kva_top,$(PNR_BUILD)/kva_top/spare_cells.txt,islands,3,false,0.25)
+	convert $(PNR_BUILD)/kva_top/islands.png -fill none -stroke yellow -strokewidth 3 \
+	  -draw "$$(cat $(PNR_BUILD)/kva_top/islands.draw)" -resize 480x -colors 64 $@
 
 doc/images/kva_top_tall_islands.png: $(TALL_DIR)/final.odb flow/lib/eco_image.tcl
 	@mkdir -p $(@D)
