@@ -99,14 +99,6 @@ lappend scan_avoid_last spare_*
 # stay around it
 set spares_after_timing_placement 1
 
-# Keep the spare flops out of the clock tree's balancing, and hang each island's flops behind a buffer
-# Balanced as sinks, the islands' 110 flops, some of them 130 to 200 um from any register leaf in the
-# channels between the banks, made the whole tree 49 ps later (top registers at 371.7 ps at SS against
-# 321.0 without islands). The port budgets' reference moved with it, and flat timing then missed on
-# the egress ports (setup -3.2 ps into the spill memory, hold -3.4 ps at emit_data). Hung after the tree
-# is built, the registers sit at 333.2 ps.
-set spare_flops_off_tree 1
-
 # Stitch the chains before the timing-driven placement and splice the spare flops into them
 # Placed for timing without the chains, this top put part of the emit queue's ready logic east of the
 # memory stack and lost 24 ps on emit_ready at placement, islands or not. Stitching all chains again

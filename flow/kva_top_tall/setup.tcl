@@ -80,6 +80,3 @@ lappend scan_avoid_last spare_*
 # Made before it, spare_40 took reg_clk from the register port's flops, which that placement then moved
 # away from the east column.
 set spares_after_timing_placement 1
-
-# Keep the spare flops out of the clock tree's balancing, as on the landscape top
-set spare_flops_off_tree 1

@@ -18,6 +18,3 @@ set spare_row_channel 1
 # Make the islands after the timing-driven placement, so that each takes the clock of the flops that
 # stay around it
 set spares_after_timing_placement 1
-
-# Balance the spare flops with the rest, as the wide top's released tree does
-set spare_flops_off_tree 0

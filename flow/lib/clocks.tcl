@@ -127,82 +127,6 @@ proc hang_clock_pins {detached} {
   return $count
 }
 
-# Disconnect the clock pins of the spare flops and return {iterm net} pairs
-proc detach_spare_flops {} {
-  set detached {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^spare_\d+_flop\d$} [$inst getName]]} {
-      continue
-    }
-    set iterm [$inst findITerm CLK]
-    if {[$iterm getNet] eq "NULL"} {
-      flow_fail "spare flop [$inst getName] has no clock to take off the tree"
-    }
-    lappend detached [list $iterm [$iterm getNet]]
-    $iterm disconnect
-  }
-  puts "Clock tree: [llength $detached] spare flop clock pins taken off the tree"
-  return $detached
-}
-
-# Give each island's detached flops one small buffer beside them, fed from the tree level above the
-# register leaf nearest to the island
-# An island in a channel between the banks lies up to 200 um from the nearest register leaf, and a leaf
-# that reached so far would slow its own registers.
-proc hang_spare_flops {detached} {
-  global clock_buffers
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set islands {}
-  foreach entry $detached {
-    lassign $entry iterm root_net
-    regexp {^(spare_\d+)_} [[$iterm getInst] getName] -> island
-    dict lappend islands $island $entry
-  }
-  set leaves_by_root {}
-  set worst 0
-  dict for {island entries} $islands {
-    lassign [lindex $entries 0] first_iterm root_net
-    set root_id [$root_net getId]
-    if {![dict exists $leaves_by_root $root_id]} {
-      dict set leaves_by_root $root_id [register_leaf_nets $root_net]
-    }
-    set box [$first_iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_distance 0
-    foreach {net place} [dict get $leaves_by_root $root_id] {
-      lassign $place x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      flow_fail "clock net [$root_net getName] reaches no register leaf for $island"
-    }
-    set feed $best
-    set leaf_driver [[$best getFirstOutput] getInst]
-    if {[regexp {^BUF} [[$leaf_driver getMaster] getName]]} {
-      set feed [[$leaf_driver findITerm A] getNet]
-    }
-    set pins {}
-    foreach entry $entries {
-      set iterm [lindex $entry 0]
-      $iterm connect $feed
-      lappend pins "[[$iterm getInst] getName]/CLK"
-    }
-    insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins $pins] \
-      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-      -buffer_name ${island}_clkbuf -net_name ${island}_clknet
-    set worst [expr {max($worst, $best_distance)}]
-  }
-  puts [format "Clock tree: %d spare flops of %d islands behind a buffer each island, fed from up to %.1f um away" \
-    [llength $detached] [dict size $islands] [expr {double($worst) / $dbu}]]
-}
-
 # Read the rising clock arrival at a pin, midway between early and late, from the clock's edge
 proc clock_arrival {pin clock corner} {
   set head "([get_name $clock] ^) r "
@@ -302,20 +226,11 @@ proc build_top_clock_trees {} {
   # The banks stay on it: the tree builder balances their clk pins by the insertion delay of their timing model.
   set memory_clock_pins [detach_clock_pins {fakeregfile_128x64 fakeregfile_64x64} {wclk rclk}]
 
-  # Take the spare flops off too where the level asks for it
-  set spare_clock_pins {}
-  if {[info exists ::spare_flops_off_tree] && $::spare_flops_off_tree} {
-    set spare_clock_pins [detach_spare_flops]
-  }
-
   # Build the clk and reg_clk trees with bounded skew
   clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew 25 -max_slew 50
 
-  # Hang the memories on the register tree, and each island's flops behind a buffer of its own
+  # Hang the memories on the register tree
   hang_clock_pins $memory_clock_pins
-  if {[llength $spare_clock_pins]} {
-    hang_spare_flops $spare_clock_pins
-  }
 
   # Delay each bank's clock pin until its registers meet the top's on average
   # The tree builder balances a bank by the latest register in its timing model,
