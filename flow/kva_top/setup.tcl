@@ -104,3 +104,10 @@ set spares_after_timing_placement 1
 # memory stack and lost 24 ps on emit_ready at placement, islands or not. Stitching all chains again
 # after the islands lost 23 ps at the first ingress port's ready flop instead.
 set stitch_before_timing_placement 1
+
+# Stop each bank's clock delay below its target
+# The banks' registers sit about 10 ps later in the top than their timing model's mean says, and a last
+# buffer past the target (about 27 ps a buffer) put them up to 32 ps behind the top's registers at SS.
+# Flat timing's port budgets, which take the mean of all registers, then missed on the egress ports by
+# 3.2 ps of setup into the spill memory and 3.4 ps of hold at emit_data.
+set bank_clock_undershoot 1

@@ -80,3 +80,6 @@ lappend scan_avoid_last spare_*
 # Made before it, spare_40 took reg_clk from the register port's flops, which that placement then moved
 # away from the east column.
 set spares_after_timing_placement 1
+
+# Stop each bank's clock delay below its target, as on the landscape top
+set bank_clock_undershoot 1

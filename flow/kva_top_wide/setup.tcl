@@ -18,3 +18,6 @@ set spare_row_channel 1
 # Make the islands after the timing-driven placement, so that each takes the clock of the flops that
 # stay around it
 set spares_after_timing_placement 1
+
+# Let the last bank clock delay pass the target, as the wide top's released tree does
+set bank_clock_undershoot 0

@@ -269,7 +269,8 @@ proc balance_bank_clocks {corner} {
   puts [format "Clock tree: top registers at %.1f ps, bank registers %.1f ps behind the pin, pin target %.1f ps" \
     $top_mean $bank_latency $target]
 
-  # Add buffers in front of each bank's pin while that brings it nearer its target
+  # Add buffers in front of each bank's pin while that brings it nearer its target, or, where the level
+  # asks for it, while a whole buffer still fits under the target
   foreach bank [lsort [lmap cell [get_cells u_bank*] { get_name $cell }]] {
     set pin [get_pins $bank/clk]
     set arrival [clock_arrival $pin $clock $corner]
@@ -277,7 +278,8 @@ proc balance_bank_clocks {corner} {
     set start $arrival
     set step 15.0
     set added 0
-    while {$target - $arrival > $step / 2} {
+    set reach [expr {[info exists ::bank_clock_undershoot] && $::bank_clock_undershoot ? 1.0 : 0.5}]
+    while {$target - $arrival > $step * $reach} {
       if {$added == 12} {
         flow_fail "$bank/clk still arrives at $arrival ps after 12 buffers, against $target ps"
       }
