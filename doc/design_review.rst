@@ -5,9 +5,9 @@ The plan was read against the requirements before design work, in
 independent reads that started from the requirements and the plan alone
 and worked concrete cases through it. It was read again later, a third time
 for the clock balance of the banks and the M7 straps of the top, and once
-each for the changes of releases 1.1, 1.2, 2.0, 3.0, 3.1 and 4.0. Each row gives the failing case, its
-severity, the fix now in the specification, and the test or run that covers
-it. Bench runs are named by their ``+test`` argument.
+each for the changes of releases 1.1, 1.2, 2.0, 3.0, 3.1, 4.0, 4.1 and
+5.0. Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 First review
 ------------
@@ -322,3 +322,57 @@ N-4     low       Without the base layers in its frozen       The frozen table k
                   and the mask list would rest on the cell    changed masks on a copy of the
                   goals alone                                 configuration that also holds M1 to M4
 ======  ========  ==========================================  ===========================================  ==========================================
+
+Change review, release 5.0
+--------------------------
+
+The plan for release 5.0 was read once for the island regions and bounds
+of the released bank and the landscape top, for the levels rebuilt on
+them, and for the release run's hold on the derivative levels.
+
+======  ========  ==========================================  ===========================================  ==========================================
+Ref     Severity  Failing case                                Fix                                          Covered by
+======  ========  ==========================================  ===========================================  ==========================================
+F-1     high      The landscape top's grid broke its own      Each region's grid is derived in the top's   The floorplan check on ``kva_top`` (55
+                  bound. The south strip is 47.8 um tall and  settings from the 20 um reach, with the      islands, 715 cells, 2.13%, R37), and
+                  needs two rows of islands, so the plan's    fewest islands that keep half a grid cell's  ``top-check-islands-fails``, which takes
+                  grid gave 56 to 62 islands and 728 to 806   diagonal within 18 um. The floorplan check   ``spare_45`` out of the channel between
+                  cells against a cap of 700                  calls the same procedure. The bounds are     the bank rows and is refused
+                                                              under 850 cells and under 3% of placed
+                                                              cells
+F-2     high      A file checksum of ``kva_top_wide_eco``'s   The top cell's hierarchical shape checksum   ``released-layouts`` at the start of the
+                  GDS could never hold, because every stream  is held instead, with its reference taken    release run, and
+                  writes a time stamp into the GDS            from a rebuild of release 4.1 (R34's build   ``released-layouts-fails``, which refuses
+                                                              of 573c416). The three DEFs stay held by     the base bank's DEF and the base top's GDS
+                                                              file checksum                                in the revisions' places and an unreadable
+                                                                                                           line
+F-3     medium    The bank's island count and bound were the  The regions are named, and the bounds are    The floorplan check on ``kva_bank`` (1.33%
+                  wide bank's. The released bank has three    under 220 cells and under 1.5% of placed     placed, R35, and 1.19% routed, R36),
+                  memory channels and the space under the     cells. The 32 spare flops bring about 953    ``bank-check-islands-fails`` (``spare_09``
+                  meta memory, which gives 16 islands and     flops a chain, under the bound of 1,000      taken out), and the scan shift simulation
+                  208 cells                                                                                through the four chains (R36)
+F-4     medium    The fallback for a crowded channel broke    An island moves only along its own channel,  R35, in which no channel was crowded and
+                  the grid and named the wrong channel        by an offset named in the level's settings   no offset was needed, and the floorplan
+                                                              (``spare_offsets``), and the check moves     check
+                                                              its grid point by the same offset.
+                                                              Otherwise the check counts the logic cells
+                                                              left out of reach
+F-5     medium    ``kva_top_eco``'s exception list named 38   The ECO stage writes the list again from     ``kva_top_eco``'s sign-off on the new base
+                  repair buffers of the old base, which the   the new base, with the 196 start cells       (R38)
+                  new base does not hold                      removed, the 33 new flops and their clock
+                                                              leaf. A trace of the base netlist from the
+                                                              D pins of the 32 changed read-data
+                                                              registers finds every one of the 196 in
+                                                              that cone
+F-6     low       The portrait base's looser island clock     The rebuilt portrait base makes its islands  The floorplan check on the rebuilt
+                  rule (scan flops within 25 um) lost its     after the timing-driven placement and is     ``kva_top_tall`` (36 islands on ``clk``, 7
+                  reason once the base is laid out again      judged by the derivative top's rule, the 16  on ``reg_clk``)
+                                                              nearest scan flops at any distance
+======  ========  ==========================================  ===========================================  ==========================================
+
+Release 5.0 also widens the cover of N-1. The top revision's own checks
+compare the top cell's own shapes and instances with ``kva_top_wide``'s
+GDS, the bank cell's contents left out (``wide-eco-top-shapes-check``).
+Its fail cases in ``wide-eco-checks-fails`` are a copy with one top-level
+shape moved and one with the bank's placement moved by one database unit,
+and the check refused both on R34's build.

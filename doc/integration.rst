@@ -14,19 +14,23 @@ longest ``clk`` period that the limits allow is 1.111 ns. Release 3.0 adds
 the portrait top ``kva_top_tall`` for a slot 1.2 times as tall as wide; its
 section near the end of this page gives what differs. Release 4.0 adds the
 wide-accumulator derivative, ``kva_top_wide`` on four ``kva_bank_wide``,
-in the last section.
+and release 4.1 its metal-only revision, each in a section of its own.
+Release 5.0 gives ``kva_bank`` and the landscape top islands of spare
+cells, and the last section gives what that changes for you.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every view from a clean checkout and copies it to
 ``build/handoff/``. It needs the routed layouts, so it runs the flow first
-where they are missing. ``make release`` runs the sign-off first, with the
-sign-off command's release bars, and writes the views only if the bank,
-the top, the ECO'd top, the portrait top, its metal-only revision and the
-two wide-accumulator levels pass.
-From release 3.1 the ``kva_top_tall`` files are the portrait base with its
-spare-cell islands.
+where they are missing. ``make release`` first holds the derivative
+levels to the release 4.1 build (see Release 5.0). It then runs the
+sign-off, with the sign-off command's release bars, and writes the views
+only if the bank, the top, the ECO'd top, the portrait top, its metal-only
+revision and the two wide-accumulator levels pass. From release 3.1 the
+``kva_top_tall`` files are the portrait base with its spare-cell islands.
+From release 5.0 the ``kva_bank`` files are the bank with its islands, and
+the landscape and portrait tops are laid out on it.
 
 The shipping top is ``kva_top_eco``: the top with the ``INGRESS_STALLS``
 counter added by an ECO on its routed layout, which keeps the top's
@@ -162,6 +166,9 @@ TT       250.4            35.7
 FF       201.3            28.7
 =======  ===============  ===================
 
+The arrivals of release 5.0's tops, laid out on the bank with islands, are
+in R38.
+
 Port budgets
 ------------
 
@@ -215,11 +222,15 @@ Item                          Value
 Chains                        24: chains 0 to 15 through the banks (chain
                               4b+c is bank b's chain c), 16 to 22 on ``clk``
                               and 23 on ``reg_clk`` at the top
-Longest chain                 946 flops (chain 3 of each bank)
+Longest chain                 967 flops, the ``clk`` chain of
+                              ``kva_top_eco`` that holds the ECO's 33 flops
+                              (release 5.0). The banks' chains hold about
+                              953 flops and the top's other ``clk`` chains
+                              922 to 950 (R35, R37)
 Ports                         ``scan_en``, ``scan_in[23:0]``,
                               ``scan_out[23:0]``
 Shift                         10 ns on both clocks with ``scan_en`` high,
-                              9.46 us for one load of the longest chain
+                              9.67 us for one load of the longest chain
 Off the chains                the reset-synchronizer flops (six at the top,
                               two in each bank), which have asynchronous
                               resets
@@ -250,11 +261,13 @@ Most registers sit near the earliest insertion. A tree builder that
 balances the bank by its latest insertion clocks the bank's registers well
 ahead of the parent's. Balance your tree so that each bank's ``clk`` pin
 leads the parent's mean register arrival by the register mean above. The
-top here adds one or two clock buffers in front of each bank's pin to do
-so. In release 2.0 (release run R21, flat timing of the top) the banks'
-registers arrive 148.2 to 184.4 ps after their ``clk`` pin at SS (mean
-166.5 ps, with the 46.5 ps of slew that the top gives the pin), and 91.0
-to 112.3 ps after it at FF (mean 100.1 ps).
+bank of release 5.0 has a later register mean, so take it from that
+release's latency files (see Release 5.0). The top here adds one or two
+clock buffers in front of each bank's pin to do so. In release 2.0 (release
+run R21, flat timing of the top) the banks' registers arrive 148.2 to 184.4
+ps after their ``clk`` pin at SS (mean 166.5 ps, with the 46.5 ps of slew
+that the top gives the pin), and 91.0 to 112.3 ps after it at FF (mean
+100.1 ps).
 
 ``make boundary-timing`` times every path across the bank edge twice in
 the ``func`` mode, once through the model and once flat, with the banks'
@@ -500,20 +513,24 @@ cells (see the specification), and ``kva_top_tall_eco`` makes release
 3.1's ``INGRESS_STALLS`` change on that base in metal alone: stall cycles
 in which the core holds the ingress closed no longer count (see the
 interface document). Both share the outline, pins, bumps, banks, memory
-places, constraints and clocks above. The revision takes four spares of
-island ``spare_04`` (an inverter, a NOR2 with one input left tied, an AND2
-and a scan flop), 6.2 um from the stall register, and joins them to seven
-nets, listed in ``eco_spares.rpt``.
+places, constraints and clocks above. On release 3.1's base the revision
+takes four spares of island ``spare_04`` (an inverter, a NOR2 with one
+input left tied, an AND2 and a scan flop), 6.2 um from the stall register,
+and joins them to seven nets, listed in ``eco_spares.rpt`` (R25).
 
 No cell is added, removed, moved or resized, and the fill stays as it is,
-so the masks of the cell layers and of V0 are those of the base. Sign-off's
-frozen check of the revision holds M5 to M9 and V4 to V9 unchanged
-against the routed base, with placement, the clock tree and the base
-layers. Run with M1 to M4 and V0 to V3 in its place (``make
-tall-eco-masks``), it finds changes on M1 (6 nets), M2 (7), M3 (6), M4
+so the masks of the cell layers and of V0 are those of the base. In
+release 3.1 sign-off's frozen check of the revision held M5 to M9 and V4
+to V9 unchanged against the routed base, with placement, the clock tree and
+the base layers. Run with M1 to M4 and V0 to V3 in its place (``make
+tall-eco-masks``), it found changes on M1 (6 nets), M2 (7), M3 (6), M4
 (3), V1 (6), V2 (6) and V3 (3), and none on V0 or the base layers (run
-R25). A revision of a part built from the base therefore needs new M1 to
+R25). A revision of a part built from release 3.1's base needs new M1 to
 M4 and V1 to V3 masks only.
+
+On the base rebuilt for release 5.0 the revision may also change M5 and
+V4, so a part built from that base needs new masks from M1 to M5 and V1 to
+V4 at most (see Release 5.0).
 
 Take the revision's own files for the layout, netlist and parasitics. Its
 constraints are the base's. The change lengthens one path from a port,
@@ -580,7 +597,7 @@ Each bank keeps four chains, so the top's 24 chains and their numbering
 are as in the landscape top. The chains through the banks are longer:
 
 ==========================  ==========================  ==========================
-Item                        ``kva_bank``                ``kva_bank_wide``
+Item                        ``kva_bank``, release 4.0   ``kva_bank_wide``
 ==========================  ==========================  ==========================
 Scan flops in a bank        3,781                       4,293, and 26 spare flops
 Longest chain in a bank     946 flops                   1,080 flops
@@ -695,3 +712,139 @@ values differ by at most 2.22 ps at SS (1.30 ps at TT, 0.87 ps at FF), on
 ``result_data[166]``, and the latency files are unchanged, so a top
 balanced to release 4.0's bank needs no change. The comparison is in the
 revised bank's reports (``liberty_compare_CORNER.rpt``).
+
+Release 5.0
+-----------
+
+Release 5.0 gives ``kva_bank`` and the landscape top ``kva_top`` islands of
+spare cells, so that a later change to any shipping level can be made in
+metal alone, in the four bank instances of each top as well as in the
+landscape top's own logic. The function, ports, register map, constraints,
+outlines, pins, memories and clocks are those of release 4.1.
+
+======================  ==========================================================
+Level                   In release 5.0
+======================  ==========================================================
+``kva_bank``            new layout with 16 islands, same abstract
+``kva_top``,            new layout with 55 islands, on the new bank
+``kva_top_eco``
+``kva_top_tall``,       the portrait base and its revision, laid out again on the
+``kva_top_tall_eco``    new bank
+``kva_bank_wide``,      release 4.1's layouts, held by checksum
+``kva_top_wide``,
+``kva_bank_wide_eco``,
+``kva_top_wide_eco``
+======================  ==========================================================
+
+Bank abstract and models
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's abstract is release 4.0's, byte for byte (MD5 beginning
+``909d3d20``), and the flow stops on a bank whose abstract differs. Your
+floorplans, bank pins, channels and port budgets therefore stay as they
+are.
+
+The timing models are written again from the new layout. The model writer
+takes its index points from the layout, so every table has other axes
+than release 4.0's, and a comparison must resample the tables
+(``scripts/liberty_compare.py --resample`` reads each at the older
+model's index points). The register mean in the latency files grows by 4
+to 7 ps:
+
+==========  ==================  ==================
+Corner      Release 4.0         Release 5.0 (R36)
+==========  ==================  ==================
+SS          155.6 ps            162.5 ps
+TT          116.8 ps            122.2 ps
+FF          95.4 ps             99.6 ps
+==========  ==================  ==================
+
+Balance your tree with the 5.0 latency files, so that each bank's ``clk``
+pin leads your mean register arrival by the new register mean. The other
+differences that you must allow for are these:
+
+- Some outputs, ``result_data[29]`` and ``scan_out[3]`` among them, are
+  driven by a weaker cell, an ``INVx1`` where release 4.0 had a ``BUFx2``
+  repair buffer. Their ``max_capacitance`` falls from 92.16 to 46.08 fF,
+  so keep the load that you put on each such pin under 46.08 fF.
+- The largest change of a setup constraint is -145 ps at
+  ``pair_data[62]`` at SS, which makes that check easier.
+- The largest change of a hold constraint is +71 ps at ``pair_valid``. It
+  comes from reading the new table past the ends of its axes, so it is
+  less certain than the others. The tops' sign-off timing on the new bank
+  is in R38.
+
+Spare cells
+~~~~~~~~~~~
+
+Every island holds release 3.1's 13 cells (see the specification, section
+Spare cells). Each island is named ``spare_NN``, numbered from
+``spare_00`` in the order of its level's grid points, and each cell
+``spare_NN_ROLE``:
+
+==========  ===========================  ==========  ===========================
+Role        Cell                         Role        Cell
+==========  ===========================  ==========  ===========================
+``inv``     ``INVx2_ASAP7_75t_R``        ``xor2``    ``XOR2x2_ASAP7_75t_R``
+``nand2``   ``NAND2xp5_ASAP7_75t_R``     ``xnor2``   ``XNOR2x2_ASAP7_75t_R``
+``nor2``    ``NOR2xp33_ASAP7_75t_R``     ``buf``     ``BUFx4_ASAP7_75t_R``
+``and2``    ``AND2x2_ASAP7_75t_R``       ``flop0``   ``SDFHx1_ASAP7_75t_R``
+``or2``     ``OR2x2_ASAP7_75t_R``        ``flop1``   ``SDFHx1_ASAP7_75t_R``
+``aoi22``   ``AOI22xp5_ASAP7_75t_R``     ``tielo``   ``TIELOx1_ASAP7_75t_R``
+``oai22``   ``OAI22xp5_ASAP7_75t_R``
+==========  ===========================  ==========  ===========================
+
+Every input of an island, the flops' ``D`` included, is on its tie net
+``spare_NN_tie``, and every gate output is open. Every cell is fixed. The
+placement stage lists each island's region, grid point, centre and clock
+in ``build/LEVEL/spare_islands.txt``.
+
+=====================  ========  ======  =================  ===================================
+Level                  Islands   Cells   Spare flops        Regions
+=====================  ========  ======  =================  ===================================
+``kva_bank``, each     16        208     32 on ``clk``      the band along the port edge, the
+instance                                                    three memory channels and the space
+                                                            under the meta memory
+``kva_top``,           55        715     108 on ``clk``,    the south strip, the east column
+``kva_top_eco``                          2 on ``reg_clk``   under the keep-out and both channels
+                                                            between the banks
+``kva_top_tall``,      43        559     72 on ``clk``,     the north band, the corridor and
+``kva_top_tall_eco``                     14 on ``reg_clk``  the east column
+=====================  ========  ======  =================  ===================================
+
+The bank's islands lie inside each bank instance, so every one of
+``u_bank0`` to ``u_bank3`` holds its own ``spare_00`` to ``spare_15``, and
+a landscape engine holds 4 x 208 + 715 = 1,547 spare cells. In the bank and
+the tops the spare flops hang on the clock tree like any register. The
+release 1.1 ECO of ``kva_top_eco`` takes no spare, so all 55 islands of the
+shipping top are free.
+
+The spare flops are in the scan chains (see Scan), and
+``build/LEVEL/scan_chains.txt`` lists them in their places.
+
+Portrait revision
+~~~~~~~~~~~~~~~~~
+
+``kva_top_tall_eco`` makes release 3.1's change with the same connection
+list on the rebuilt portrait base. There the stall register's old input,
+a net from a repair buffer about 44 um away, runs 16 um on M5, and the net
+loses the register's D pin, so it is routed again. The revision may
+therefore change M1 to M5 and V1 to V4, and sign-off holds M6 and V5 and
+every layer above them to the base. Its masks and figures against the
+new base are measured again in R38.
+
+Held derivative levels
+~~~~~~~~~~~~~~~~~~~~~~
+
+``kva_bank_wide``, ``kva_top_wide``, ``kva_bank_wide_eco`` and
+``kva_top_wide_eco`` are the layouts of release 4.1, and their sections
+above still apply. ``make release`` holds the routed DEFs of the first
+three by file checksum and the top revision's GDS by the hierarchical shape
+checksum of its top cell, against R34's build of commit 573c416, and stops
+before the sign-off on any difference. A file checksum of a GDS cannot be
+held, because every stream writes a time stamp into it. The top revision's
+own checks also compare its top cell's own shapes and instances with
+``kva_top_wide``'s GDS, the bank cell's contents left out.
+
+The portrait revision's DEF is no longer held to the release 4.0 build,
+because its base is new.

@@ -13,7 +13,9 @@ Release 2.0 is the same engine at 1 GHz, and because the longest ``clk``
 period that the limits allow is 1.111 ns, its layout also serves the 900 MHz
 grade. Release 4.0 is a derivative on wider accumulator memories, with the
 levels ``kva_bank_wide`` and ``kva_top_wide`` (see Wide-accumulator
-derivative).
+derivative). Release 5.0 gives the released bank and the landscape top
+islands of spare cells, so that every shipping level can take a later
+change in metal alone (see Spare cells of release 5.0).
 
 What you see at the ports and registers is in the interface specification.
 This page gives the structure, the pipeline, the clocks, the floorplan and
@@ -201,7 +203,7 @@ may hold up to 1,100 flops (see Wide-accumulator derivative).
 =========  ====================================  ==========================
 Level      Chains                                Ports
 =========  ====================================  ==========================
-bank       four, about 850 flops each            ``scan_in[3:0]``,
+bank       four, about 953 flops each (R35)      ``scan_in[3:0]``,
                                                  ``scan_out[3:0]``
 top        16 through the banks (chain 4b+c is   ``scan_in[23:0]``,
            bank b's chain c), 7 on ``clk``, 1    ``scan_out[23:0]``
@@ -405,23 +407,37 @@ of a metal-only change. It holds the south banks' port and balancing
 buffers under the top's tightest routing, but the placer also put 3,455
 logic cells of the top there, 494 of them scan flops, some of the register
 core's among them (run R24). The derivative's top gives that channel
-islands, under bounds of its own (see Wide-accumulator derivative).
+islands, under bounds of its own (see Wide-accumulator derivative), and so
+does the landscape top from release 5.0 (see Spare cells of release 5.0).
 
-An island's flops hang on the clock of the 16 scan flops nearest to it:
-``clk`` for 36 islands and ``reg_clk`` for the 7 in the east column
-below y 160 um, where the register port's logic lies. They are stitched into the chains
-of that clock, and no chain ends on a spare flop, whose output would meet
-its scan port with no buffer. The 86 spare flops are counted in the scan
-shift check.
+The placement stage hangs an island's flops on the clock of most of the
+16 scan flops nearest to it: ``clk`` for 36 islands and ``reg_clk`` for 7,
+in release 3.1 and in the base rebuilt for release 5.0. In release 3.1 the 7
+on ``reg_clk`` stood in the east column below y 160 um, where the register
+port's logic lies. The flops are stitched into the chains of their clock,
+and no chain ends on a spare flop, whose output would meet its scan port
+with no buffer. The 86 spare flops are counted in the scan shift check.
 
-The placement stage makes the islands after its first global placement
-and before the chains are stitched. Each cell is placed on the free sites
-nearest to its grid point and fixed, because the timing-driven placement,
-detailed placement, repair and the tree's legalization that follow move any
-cell that is only placed. The gates and tie nets are also marked
+Release 5.0 lays the portrait base out again on the bank with islands, and
+its placement stage makes the islands after the timing-driven placement,
+as ``kva_top_wide`` does. That placement moves the register port's flops
+by up to 100 um, so an island made before it can take the clock of flops
+that then leave. The chains are stitched after the islands. Each cell is
+placed on the free sites nearest to its grid point and fixed, because the
+detailed placement, repair and the tree's legalization that follow move
+any cell that is only placed. The gates and tie nets are also marked
 dont_touch, and the flops are not, because the tree builder stops on a
 dont_touch flop. The floorplan check recomputes the grid and holds the
-count, the mix, the fixed status, the regions and the 20 um rule.
+count, the mix, the fixed status, the regions, the 20 um rule and the
+clock rule above. Its spare flops are balanced by the tree like any
+register.
+
+Release 3.1's layout made its islands after the first global placement
+and before the timing-driven placement, which then moved flops away from
+some islands. Its check therefore judged an island's clock by the scan
+flops within 25 um alone. That looser rule held only the released layout
+and is gone with it. The rebuilt base is judged by the 16 nearest scan
+flops at any distance, as the derivative top is.
 
 The first metal-only change, ``kva_top_tall_eco``, uses four spares of
 the ``clk`` island nearest to the stall register (see the integration
@@ -650,7 +666,7 @@ Flops and scan
 ~~~~~~~~~~~~~~
 
 =============================  ======================  ==================================
-Figure                         ``kva_bank``, released  ``kva_bank_wide``
+Figure                         ``kva_bank``, 4.0       ``kva_bank_wide``
 =============================  ======================  ==================================
 Registers at synthesis         3,783                   4,295
 Scan flops, placed             3,781                   4,293
@@ -929,3 +945,312 @@ comparison (``make wide-eco-liberty-compare``) finds 363 of 379 pins with
 a different value, by at most 2.22 ps at SS, 1.30 ps at TT and 0.87 ps at
 FF, in each case on ``result_data[166]``. The mean register clock arrival
 in the latency files is unchanged (165.2, 123.6 and 100.5 ps).
+
+Spare cells of release 5.0
+--------------------------
+
+Release 5.0 gives the released bank ``kva_bank`` and the landscape top
+``kva_top`` islands of spare cells, so that a later change to any shipping
+level can be made in metal alone, in the four bank instances of every top
+as well as in the landscape top's own logic. Every island holds release
+3.1's 13-cell mix (see Spare cells), with each input tied to its
+``TIELOx1``, each gate output open and every cell fixed. The function, the
+RTL, the ECO patches, the constraints, the outlines, the pins, the memories
+and the locked limits are those of release 4.1.
+
+======================  ==========================================================
+Level                   Release 5.0
+======================  ==========================================================
+``kva_bank``            new base with 16 islands
+``kva_top``             new base with 55 islands, on the new bank
+``kva_top_eco``         release 1.1's ECO stage on the new routed ``kva_top``
+``kva_top_tall``        the portrait base, laid out again on the new bank
+``kva_top_tall_eco``    release 3.1's revision on the new portrait base
+``kva_bank_wide``,      held as released in 4.1
+``kva_top_wide``,
+``kva_bank_wide_eco``,
+``kva_top_wide_eco``
+======================  ==========================================================
+
+Bank islands
+~~~~~~~~~~~~
+
+The bank's regions are found from the placed memories by the region finder
+of ``kva_bank_wide``, which both banks now read
+(``flow/lib/bank_spares.tcl``). The grid keeps the shared pitch of about
+25 um:
+
+=================================  =======================  =====  =======  =====
+Region                             Extent                   Grid   Islands  Cells
+=================================  =======================  =====  =======  =====
+Band along the port edge           118.4 by 14.8 um         5x1    5        65
+Channel, accumulators 0 and 1      x 17.8 to 23.8 um        1x3    3        39
+Channel, key and meta              x 57.2 to 63.2 um        1x3    3        39
+Channel, accumulators 2 and 3      x 96.7 to 102.7 um       1x3    3        39
+Under the shorter meta memory                               1x2    2        26
+All                                                                16       208
+=================================  =======================  =====  =======  =====
+
+The 32 spare flops are on ``clk`` and in the bank's four chains. The
+placement stage makes the islands after the first global placement and
+before the chains are stitched, so the chains take the spare flops like any
+other. The floorplan check holds the bank to these bounds:
+
+=======================================  ===============  ==================  ===========================
+Figure                                   Bound            Placed (R35)        Routed (R36)
+=======================================  ===============  ==================  ===========================
+Spare cells                              under 220        208                 208
+Share of placed cells                    under 1.5%       1.33% of 15,633     1.19% of 17,413 with fill
+Worst logic cell to its nearest island   within 20 um     14.0 um             14.0 um
+Flops a chain                            at most 1,000    about 953
+                                                          (3,813 on four)
+=======================================  ===============  ==================  ===========================
+
+Each memory channel was judged at the global route of the clock-tree stage
+with its islands in place (R35). The router's overflow was 0. The shares
+are the worst 5 um tiles of the channel:
+
+=====================================  ======================  ======================
+Channel, vertical / horizontal worst   Release 4.0             Release 5.0 (R35)
+=====================================  ======================  ======================
+Accumulators 0 and 1                   70% / 55%               72% / 60%
+Key and meta                           58% / 49%               56% / 45%
+Accumulators 2 and 3                   58% / 54%               62% / 58%
+=====================================  ======================  ======================
+
+No channel came near its capacity, so every island stands on its grid point
+and no logic cell is out of reach. A level may move an island along its own
+channel by an offset named in its settings (``spare_offsets``), and the
+floorplan check then moves that grid point by the same offset. An island
+never moves into another region. ``kva_bank`` names no offset.
+
+The bank's spare flops are balanced by the clock tree like any register.
+On the placement with islands the tree builder made leaves of 2 to 25
+registers and a tree two levels deeper than release 4.0's, which took the
+bank over its logic power goal. Taken off the balancing, the spare flops
+left the tree at 328 buffers, so they were not the cause. The builder now
+fills each leaf of the bank's tree with up to 32 registers
+(``-sink_clustering_size 32``, for ``kva_bank`` alone):
+
+===================================  ===========  ======================  ======================
+Figure                               Release 4.0  Builder's leaves (R35)  Leaves of 32 (R35, R36)
+===================================  ===========  ======================  ======================
+Clock-tree buffers                   165          332                     192
+Register latency, clock-tree stage   -            221.5 to 232.2 ps       177.4 to 203.1 ps
+Logic power (goal 4.7554 mW)         4.634 mW     4.9866 mW               4.733 mW
+===================================  ===========  ======================  ======================
+
+The bank was signed off with the new tree in R36:
+
+==========================  ======================  ==================
+Figure                      Goal or limit           R36
+==========================  ======================  ==================
+Setup, SS                   at least 0              +148.4 ps
+Hold                        at least 0              +4.1 ps
+Logic power                 at most 4.7554 mW       4.733 mW
+Cell area                   at most 2,346.48 um2    2,231.6 um2
+SLVT of logic instances     at most 32%             7.10%
+==========================  ======================  ==================
+
+The bank's abstract is byte for byte that of release 4.0, whose checksum is
+recorded with R30. The rule that writes the bank's views stops the flow on
+any difference, and ``bank-abstract-fails`` shows it refusing an abstract
+with one pin moved by a grid step. The timing models differ from 4.0's in
+the axes of every table, because the model writer takes its index points
+from the layout. They are compared with ``scripts/liberty_compare.py
+--resample``, which reads each table at 4.0's index points, interpolated
+within the axes and extrapolated past their ends. The mean register clock
+latency moves as follows:
+
+==========  ==================  ==================
+Corner      Release 4.0         Release 5.0 (R36)
+==========  ==================  ==================
+SS          155.6 ps            162.5 ps
+TT          116.8 ps            122.2 ps
+FF          95.4 ps             99.6 ps
+==========  ==================  ==================
+
+Some outputs, ``result_data[29]`` and ``scan_out[3]`` among them, are
+driven by a weaker cell in the new layout, an ``INVx1`` where release 4.0
+had a ``BUFx2`` repair buffer, and their ``max_capacitance`` falls from
+92.16 to 46.08 fF. The largest change of a setup constraint is -145 ps at
+``pair_data[62]`` at SS, which is easier for the top. The largest change of
+a hold constraint is +71 ps at ``pair_valid``, read by extrapolation.
+
+Landscape top islands
+~~~~~~~~~~~~~~~~~~~~~
+
+The landscape top has four regions, found from the placed banks and the
+keep-out. Each region takes the grid with the fewest islands that keeps
+half a grid cell's diagonal within 18 um, which is the 20 um reach less
+the 2 um that an island may stand off its grid point. A tie goes to the
+grid with fewer rows. The top's own settings derive the grid, and the
+floorplan check calls the same procedure on the regions that it finds. The
+portrait and wide tops keep the shared 25 um pitch.
+
+=================================  ============================  =====  ===============  ==========  =======
+Region                             Box (um)                      Grid   Pitch (um)       Worst (um)  Islands
+=================================  ============================  =====  ===============  ==========  =======
+South strip                        1.08-254.06 x 1.08-48.83      10x2   25.30 x 23.88    17.39       20
+East column, under the keep-out    254.06-316.87 x 1.08-198.75   3x7    20.94 x 28.24    17.58       21
+Channel between the bank rows      3.02-254.06 x 149.81-159.81   8x1    31.38 x 10.00    16.47       8
+Channel between the bank columns   two halves, 9.98 x 100.98     1x3    9.98 x 33.66     17.55       6
+=================================  ============================  =====  ===============  ==========  =======
+
+The worst column is half the diagonal of a grid cell. The strip shows the
+derivation. It is 47.75 um tall, so one row would leave points 23.9 um from
+its island. Two rows of 23.88 um leave a half-width of up to
+sqrt(18 x 18 - 11.94 x 11.94) = 13.5 um, so the 252.98 um strip needs 10
+columns. Three rows would need 8 columns, 24 islands against 20.
+
+The east column starts at the core's south edge, so that the strip stops at
+the bank array. A strip out to the core's east edge would put a grid point
+on the queue memories. The column's third grid column stands 0.5 um clear
+of the memory stack's halo, and no island stands in the keep-out or over a
+memory's halo.
+
+==================================  ===============  ==================  ===========================
+Figure                              Bound            Placed (R37)        Routed
+==================================  ===============  ==================  ===========================
+Islands                             -                55                  55
+Spare cells                         under 850        715                 715
+Share of placed cells               under 3%         2.13%               1.94% of 36,893 with fill
+Worst logic cell to its nearest     within 20 um     17.2 um             17.4 um
+island
+==================================  ===============  ==================  ===========================
+
+The routed figures are those of the top signed off in R38.
+
+Both channels between the banks take islands. They were judged at the
+global route of the clock-tree stage, in 2.5 um tiles, first on release
+4.0's bank views (R37):
+
+=============================================  ==============  ==============
+Figure                                         No islands      Islands
+=============================================  ==============  ==============
+Router overflow                                0               0
+Channel between the rows, horizontal mean      44%             39%
+Channel between the columns (south), vertical  65% / 97%       56% / 91%
+mean / worst
+Channel between the columns (north), vertical  3% / 37%        4% / 44%
+mean / worst
+=============================================  ==============  ==============
+
+On R36's bank the channel between the rows reads 39% mean horizontally and
+the south half of the column channel 54% mean and 96% worst vertically,
+with no overflow. No logic cell of the top is out of reach.
+
+Of the 55 islands, 54 hang on ``clk`` and one (``spare_06``, by the
+register port) on ``reg_clk``. The chains hold these flops:
+
+==========================  ==================  ==============================
+Chains                      ``kva_top``         ``kva_top_eco``
+==========================  ==================  ==============================
+``clk``, seven              922 to 950 flops    as ``kva_top``, but one chain
+                                                of 967 with the ECO's 33 flops
+``reg_clk``, one            77 flops            77 flops
+==========================  ==================  ==============================
+
+The placement stage of ``kva_top`` stitches the chains before the
+timing-driven placement and makes the islands after it, as
+``kva_top_wide`` does. Each spare flop is then spliced into a chain of its
+clock, just before the chained flop nearest to it. Made late without the
+early stitch, the islands cost 24 ps on ``emit_ready``, and a placement
+without islands made the same way lost the same, so the order was the
+cause. The timing-driven placement then ran without the scan chains and
+put part of the emit queue's ready logic east of the memory stack.
+Stitching every chain again after the islands lost 23 ps at the first
+ingress port's ready flop instead. Setup at placement (R37):
+
+=========================================================  ====================
+Placement                                                  Setup
+=========================================================  ====================
+4.0's bank views, no islands                               +92.4 ps worst
+4.0's bank views, islands late, chains stitched after      +68.7 ps on
+them                                                       ``emit_ready``
+4.0's bank views, chains early, spare flops spliced in     +93.3 ps worst
+R36's bank, chains early, spare flops spliced in           +69.1 ps worst
+R36's bank, no islands, release 4.0's order                +67.2 ps on the
+                                                           same path
+=========================================================  ====================
+
+On R36's bank the worst path with islands runs from ``emit_ready`` into
+``u_emit_queue.stored[5]``. The islands cost nothing there, and the bank's
+new timing models moved the placement.
+
+Clock trees of the tops
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tops' spare flops are balanced by the tree like any register. Balanced
+as sinks, the landscape top's 110 spare flops, some 130 to 200 um from any
+register leaf in the channels between the banks, make the whole tree about
+49 ps later at SS than without islands (the top's registers at 371.7 ps
+against 321.0 ps). That alone moves nothing, but the port budgets' reference
+is the mean arrival of all ``clk`` registers, and in flat timing the banks'
+registers count. The banks' clock pins are delayed until their registers
+meet the top's on average, by the mean latency of the bank's timing model.
+In the top the banks' registers sit about 10 ps later than that mean says,
+and a last delay buffer of about 27 ps passed the target by 9 ps, so the
+banks' registers ended 14 to 32 ps behind the top's. Flat timing's
+reference then moved later than the one the flow and sign-off time with,
+and flat timing missed on the egress ports (setup -3.2 ps into the spill
+memory, hold -3.4 ps at ``emit_data``), while sign-off passed.
+
+The landscape and portrait tops therefore add a bank clock delay buffer only
+while a whole one still fits under the target. The banks' registers then
+sit at 368 to 383 ps against the top's 376.7 ps at SS, and flat timing
+passes (R38). A trial that took the spare flops off the tree and hung each
+island's pair behind a buffer brought the registers to 333.2 ps, but left
+the egress inputs with +2.1 ps at sign-off and the ECO'd top's new clock
+leaf 41.3 ps from the register core's leaves, over its 30 ps budget, so it
+was not kept. ``kva_top_wide`` keeps its released tree and bank delays.
+
+Levels rebuilt on the new bases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``kva_top_eco`` runs release 1.1's ECO stage on the new routed
+``kva_top``. The stage writes the exception list again from the new base,
+with the 196 start cells that the ECO removes, its 33 new flops and their
+clock leaf. A trace of the base netlist from the D pins of the 32 changed
+read-data registers (``u_reg_core.read_data``) through gates and buffers
+finds every one of the 196 in that cone. The stage now sweeps dead nets by
+name, each once, because a net listed twice stopped it on the new base. The
+ECO's added cells are legalized onto free sites, no start cell moves and
+no spare is taken, and the floorplan check on the ECO'd top holds every
+spare tied.
+
+``kva_top_tall`` is laid out again on the new bank. It keeps its 43
+islands and 559 cells (``clk`` 36, ``reg_clk`` 7), now made after the
+timing-driven placement (see Spare cells). Its routing keeps 0.1 um off
+the keep-out's edges, as ``kva_top_wide`` does, because the rebuilt layout
+put an M3 wire 45 nm under the keep-out's south edge.
+
+``kva_top_tall_eco`` applies release 3.1's connection list as written. On
+the rebuilt base the stall register's old input, a net from a repair
+buffer about 44 um away, runs 16 um on M5, and that net loses the
+register's D pin. The revision may therefore change M1 to M5 and V1 to V4,
+and sign-off holds M6 and V5 and every layer above them to the base. Its
+masks and figures against the new base are measured again in R38.
+
+Levels held from release 4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run first holds the derivative levels to the layouts of
+release 4.1, with references taken once on R34's build of commit 573c416:
+
+=========================  =============================================================
+Level                      Held by
+=========================  =============================================================
+``kva_bank_wide``          file checksum of the routed DEF
+``kva_top_wide``           file checksum of the routed DEF
+``kva_bank_wide_eco``      file checksum of the routed DEF
+``kva_top_wide_eco``       hierarchical shape checksum of the GDS's top cell, because
+                           every stream writes a time stamp into the GDS
+=========================  =============================================================
+
+``released-layouts-fails`` gives the cases that this hold must refuse. The
+top revision's own checks also compare the top cell's own shapes and
+instances with ``kva_top_wide``'s GDS, the bank cell's contents left out
+(``wide-eco-top-shapes-check``). The portrait revision's DEF is no longer
+held, because its base is new. Its checksum in the release 5.0 build
+becomes the reference for later releases.
