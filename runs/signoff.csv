@@ -57,74 +57,74 @@ kva_top,bench_cycles,10999
 kva_top,bench_hotset_pairs_per_kcycle,257
 kva_top,bench_pairs_per_kcycle,2000
 kva_top,bench_random_pairs_per_kcycle,1529
-kva_top,cell_area_um2,4103.83
+kva_top,cell_area_um2,4186.03
 kva_top,core_area_um2,82961.7
 kva_top,die_area_um2,84270
 kva_top,excepted_endpoints,420
 kva_top,exceptions,18
-kva_top,hold_slack_ns,0.005929
-kva_top,logic_power_mw,9.7845
+kva_top,hold_slack_ns,0.003617
+kva_top,logic_power_mw,9.94932
 kva_top,max_delays_ns,11
 kva_top,period_ns,1
-kva_top,power_mw,199.556
-kva_top,setup_slack_ns,0.018189
+kva_top,power_mw,200.298
+kva_top,setup_slack_ns,0.009664
 kva_top,synth_cells,20799
-kva_top,timed_endpoints,29076
-kva_top,wire_length_um,382905
+kva_top,timed_endpoints,29296
+kva_top,wire_length_um,370151
 kva_top_eco,bench_cycles,11023
 kva_top_eco,bench_hotset_pairs_per_kcycle,257
 kva_top_eco,bench_pairs_per_kcycle,2000
 kva_top_eco,bench_random_pairs_per_kcycle,1529
-kva_top_eco,cell_area_um2,4146.84
+kva_top_eco,cell_area_um2,4223.93
 kva_top_eco,core_area_um2,82961.7
 kva_top_eco,die_area_um2,84270
 kva_top_eco,excepted_endpoints,420
 kva_top_eco,exceptions,18
-kva_top_eco,hold_slack_ns,0.005929
-kva_top_eco,logic_power_mw,9.83404
+kva_top_eco,hold_slack_ns,0.003617
+kva_top_eco,logic_power_mw,9.9988
 kva_top_eco,max_delays_ns,11
 kva_top_eco,period_ns,1
-kva_top_eco,power_mw,199.606
-kva_top_eco,setup_slack_ns,0.019126
+kva_top_eco,power_mw,200.347
+kva_top_eco,setup_slack_ns,0.009782
 kva_top_eco,synth_cells,20970
-kva_top_eco,timed_endpoints,29208
-kva_top_eco,wire_length_um,394569
+kva_top_eco,timed_endpoints,29428
+kva_top_eco,wire_length_um,379430
 kva_top_tall,bench_cycles,11023
 kva_top_tall,bench_hotset_pairs_per_kcycle,257
 kva_top_tall,bench_pairs_per_kcycle,2000
 kva_top_tall,bench_random_pairs_per_kcycle,1529
-kva_top_tall,cell_area_um2,4184.11
+kva_top_tall,cell_area_um2,4224.96
 kva_top_tall,core_area_um2,82953.2
 kva_top_tall,die_area_um2,84270
 kva_top_tall,excepted_endpoints,420
 kva_top_tall,exceptions,18
-kva_top_tall,hold_slack_ns,0.00567
-kva_top_tall,logic_power_mw,9.76353
+kva_top_tall,hold_slack_ns,0.007335
+kva_top_tall,logic_power_mw,9.90667
 kva_top_tall,max_delays_ns,11
 kva_top_tall,period_ns,1
-kva_top_tall,power_mw,199.642
-kva_top_tall,setup_slack_ns,0.029221
+kva_top_tall,power_mw,200.299
+kva_top_tall,setup_slack_ns,0.02469
 kva_top_tall,synth_cells,20970
 kva_top_tall,timed_endpoints,29380
-kva_top_tall,wire_length_um,424316
+kva_top_tall,wire_length_um,401916
 kva_top_tall_eco,bench_cycles,11023
 kva_top_tall_eco,bench_hotset_pairs_per_kcycle,257
 kva_top_tall_eco,bench_pairs_per_kcycle,2000
 kva_top_tall_eco,bench_random_pairs_per_kcycle,1529
-kva_top_tall_eco,cell_area_um2,4184.11
+kva_top_tall_eco,cell_area_um2,4224.96
 kva_top_tall_eco,core_area_um2,82953.2
 kva_top_tall_eco,die_area_um2,84270
 kva_top_tall_eco,excepted_endpoints,420
 kva_top_tall_eco,exceptions,18
-kva_top_tall_eco,hold_slack_ns,0.00567
-kva_top_tall_eco,logic_power_mw,9.76361
+kva_top_tall_eco,hold_slack_ns,0.007335
+kva_top_tall_eco,logic_power_mw,9.90679
 kva_top_tall_eco,max_delays_ns,11
 kva_top_tall_eco,period_ns,1
-kva_top_tall_eco,power_mw,199.642
-kva_top_tall_eco,setup_slack_ns,0.028203
+kva_top_tall_eco,power_mw,200.299
+kva_top_tall_eco,setup_slack_ns,0.024688
 kva_top_tall_eco,synth_cells,20890
 kva_top_tall_eco,timed_endpoints,29382
-kva_top_tall_eco,wire_length_um,424356
+kva_top_tall_eco,wire_length_um,401963
 kva_top_wide,bench_cycles,11023
 kva_top_wide,bench_hotset_pairs_per_kcycle,257
 kva_top_wide,bench_pairs_per_kcycle,2000
