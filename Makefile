@@ -120,9 +120,9 @@ doc/images/kva_top_wide_routed.png: $(WIDE_DIR)/final.odb flow/lib/image.tcl
 	convert $(WIDE_DIR)/final.png -resize 480x $@
 
 # Masks that a metal-only revision changes, as sign-off's frozen check reads them from a copy of the
-# revision's configuration that also holds M1 to M4 and V0 to V3: this is a record, and its failures on
+# revision's configuration that also holds M1 to M5 and V0 to V4: this is a record, and its failures on
 # those layers are what it lists
-revision_masks = sed -e 's/^layers = .*/layers = ["M1", "M2", "M3", "M4", "V0", "V1", "V2", "V3"]/' -e 's/^keep = .*/keep = ["base_layers"]/' \
+revision_masks = sed -e 's/^layers = .*/layers = ["M1", "M2", "M3", "M4", "M5", "V0", "V1", "V2", "V3", "V4"]/' -e 's/^keep = .*/keep = ["base_layers"]/' \
 	  signoff/$(1).toml > $(BUILD)/$(2)_masks.toml; \
 	$(SIGNOFF_CMD) $(BUILD)/$(2)_masks.toml --only frozen --out $(BUILD)/$(3) > $(BUILD)/$(2)_masks.log 2>&1; \
 	grep -E '^(PASS|FAIL|ERROR) +frozen|layer/|base_layers' $(BUILD)/$(2)_masks.log | cut -c1-160; \
