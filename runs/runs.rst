@@ -81,6 +81,14 @@ R32    d63374e     wide rev.  sign-off     +49.9     0         +7.6       -     
 R33    d63374e     wide top   sign-off     +39.5     0         +6.6       -         0          29,242         4,180
 R34    573c416     wide rev.  release      +49.9     0         +7.6       -         0          16,550         2,484
 R34    573c416     wide top   release      +39.5     0         +6.6       -         0          29,242         4,180
+R35    1ee60d4     kva_bank   placement    +150.4    0         -          -         -          15,633         2,151
+R35    86227e7     kva_bank   clock tree   +109.4    0         -          0         -          -              -
+R36    86227e7     kva_bank   sign-off     +148.4    0         +4.1       0         0          15,211         2,232
+R37    c035360     kva_top    placement    +69.1     0         -          -         -          33,500         4,073
+R38    b0cdbf0     kva_top    sign-off     +9.7      0         +3.6       0         0          29,089         4,186
+R38    b0cdbf0     ECO'd top  sign-off     +9.8      0         +3.6       -         0          29,384         4,224
+R38    b0cdbf0     tall top   sign-off     +24.7     0         +7.3       0         0          29,577         4,225
+R38    b0cdbf0     tall ECO   sign-off     +24.7     0         +7.3       -         0          29,577         4,225
 =====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
 
 R06 moved the top's bump lattices and took its VDD drop from 2.38% to
@@ -134,7 +142,12 @@ signed off with ``--record`` on the code of commit d63374e, and their
 overflow is a dash because only the revision's 16 nets were routed. R34 is
 the release run of 4.1, which rebuilt all nine levels from a clean
 checkout; its rows give the revisions, and the other seven levels gave
-R30's figures. The cell
+R30's figures. R35 gave the released bank its islands for release 5.0 and
+judged its channels at the global route of the clock-tree stage (its second
+row is the tree with leaves filled to 32 registers, after the tree's
+repair). R36 signed that bank off with ``--record``. R37 is the landscape
+top's first placement with islands, on R36's bank. R38 rebuilt and signed
+off the four tops on the new bank with ``--record``. The cell
 counts of R12 and R13 are placed cells without fill, decap and taps, and
 their area is those cells' area, as the sign-off command counts them. R05 rebuilt both levels from a clean checkout with ``make signoff`` and
 gave the figures and verdicts of R03 and R04. R03 and R04 take slack from the sign-off run (extracted parasitics, both
