@@ -53,4 +53,27 @@ FF          95.4 ps             99.6 ps
 ==========  ==================  ==================
 
 With the builder's own leaves (R35) the SS latency was 196.3 ps, 40.7 ps
-more than 4.0's.
+more than 4.0's. ``make bank-liberty-compare
+BANK_MODEL_REFERENCE=<4.0 build>/kva_bank`` kept every pin and arc (379
+pins, 737 arcs, 2,253 tables, 2,251 of them resampled) and found 369 pins
+that differ. The largest differences by kind:
+
+==========  ====================================  ====================================  ====================================
+Kind        SS                                    TT                                    FF
+==========  ====================================  ====================================  ====================================
+Delay       +318.42 ps, ``scan_out[3]`` (extr.)   +187.68 ps, ``scan_out[3]`` (extr.)   +113.45 ps, ``result_data[29]`` (e.)
+Transition  +676.01 ps, ``scan_out[3]`` (extr.)   +410.42 ps, ``result_data[29]`` (e.)  +269.38 ps, ``result_data[29]`` (e.)
+Setup       -145.45 ps, ``pair_data[62]``         -106.70 ps, ``pair_data[62]``         -80.83 ps, ``pair_data[64]``
+Hold        +71.21 ps, ``pair_valid`` (extr.)     +46.22 ps, ``pair_valid`` (extr.)     +36.18 ps, ``pair_data[6]``
+Clock pin   +15.50 ps tree path, -33.51 ps        +8.75 ps tree path, -20.15 ps         -10.76 ps tree path (extr.),
+            pulse width                           pulse width                           -12.79 ps pulse width
+==========  ====================================  ====================================  ====================================
+
+"extr." marks a value read past the end of the new table's axes. The
+largest delay and transition differences are such: outputs like
+``result_data[29]`` are driven by an ``INVx1`` in this layout where 4.0 had
+a ``BUFx2`` repair buffer, so their ``max_capacitance`` falls from 92.16 to
+46.08 fF and the new tables end there. Inside its own range the new model
+is weaker too (``result_data[29]`` rises in about 710 ps at 46 fF against
+about 371 ps in 4.0). The tops' flows and sign-off time the banks with
+these models, and the tops passed (R38).
