@@ -57,8 +57,11 @@ that was kept. The first tree (below) gave 75/62%, 55/47% and 63/58%.
 The clock tree
 --------------
 
-The first routed bank with islands met timing, but its sign-off read 4.9866
-mW of logic power against the goal of 4.7554. The power breakdown put the
+Logic power was to be read at the first placement with islands, but
+sign-off's power check stops on a layout without wires ("extraction found
+no routed net"), so it was read on the first routed bank. That bank met
+timing, but its sign-off read 4.9866 mW of logic power against the goal of
+4.7554. The power breakdown put the
 difference in the clock tree: 338 cells and 1.251 mW against 171 and
 0.917 mW. The tree builder had made leaves of 2 to 25 registers and a tree
 of depth 5 to 6 with 332 buffers, where release 4.0's leaves drove 6 to 49

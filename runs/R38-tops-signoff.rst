@@ -73,7 +73,12 @@ Levels on the new bases
   sweeping. The sweep now takes each net once by name (0ce2123). The ECO
   takes 33 new registers and sweeps 196 start cells, its new clock leaf is
   1.1 ps from the register core's mean, and its exception list (230 names)
-  was written again from the base.
+  was written again from the base. Its 491 added cells are legalized onto
+  free sites with every start cell locked, so none takes an island's site
+  (sign-off's placement check finds no overlap), and the floorplan check
+  finds every spare still tied. Five of them stand inside the outline of an
+  island, between its cells (three in ``spare_05``, one each in
+  ``spare_03`` and ``spare_14``).
 - ``kva_top_tall``: its islands are made after the timing-driven placement
   and judged by the derivative top's clock rule (36 on ``clk``, 7 on
   ``reg_clk``). Its router ran an M3 wire 45 nm under the keep-out's edge
