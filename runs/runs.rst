@@ -89,6 +89,11 @@ R38    b0cdbf0     kva_top    sign-off     +9.7      0         +3.6       0     
 R38    b0cdbf0     ECO'd top  sign-off     +9.8      0         +3.6       -         0          29,384         4,224
 R38    b0cdbf0     tall top   sign-off     +24.7     0         +7.3       0         0          29,577         4,225
 R38    b0cdbf0     tall ECO   sign-off     +24.7     0         +7.3       -         0          29,577         4,225
+R39    b0cdbf0     kva_bank   release      +148.4    0         +4.1       0         0          15,211         2,232
+R39    b0cdbf0     kva_top    release      +9.7      0         +3.6       0         0          29,089         4,186
+R39    b0cdbf0     ECO'd top  release      +9.8      0         +3.6       -         0          29,384         4,224
+R39    b0cdbf0     tall top   release      +24.7     0         +7.3       0         0          29,577         4,225
+R39    b0cdbf0     tall ECO   release      +24.7     0         +7.3       -         0          29,577         4,225
 =====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
 
 R06 moved the top's bump lattices and took its VDD drop from 2.38% to
@@ -147,7 +152,10 @@ judged its channels at the global route of the clock-tree stage (its second
 row is the tree with leaves filled to 32 registers, after the tree's
 repair). R36 signed that bank off with ``--record``. R37 is the landscape
 top's first placement with islands, on R36's bank. R38 rebuilt and signed
-off the four tops on the new bank with ``--record``. The cell
+off the four tops on the new bank with ``--record``. R39 is the release
+run of 5.0, which rebuilt all nine levels from a clean checkout; its rows
+give the five levels that changed, and the held levels gave R34's figures.
+The cell
 counts of R12 and R13 are placed cells without fill, decap and taps, and
 their area is those cells' area, as the sign-off command counts them. R05 rebuilt both levels from a clean checkout with ``make signoff`` and
 gave the figures and verdicts of R03 and R04. R03 and R04 take slack from the sign-off run (extracted parasitics, both
