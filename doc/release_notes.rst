@@ -3,9 +3,66 @@ Release notes
 
 Fruitage-KVA ships as the bank partition ``kva_bank`` under a landscape and
 a portrait top, and from release 4.0 also as the wide-accumulator bank
-``kva_bank_wide`` under its own top. You rebuild any release from its
+``kva_bank_wide`` under its own top. From release 5.0 every level has spare
+cells. You rebuild any release from its
 commit with ``make release``. Every figure here names the run that made
 it, and the table of runs gives each run's commit.
+
+Release 5.0
+-----------
+
+Release 5.0 (commit b0cdbf0, release run R39) is the next base of the
+released part. The bank ``kva_bank`` and the landscape top ``kva_top`` gain
+islands of spare cells, release 3.1's 13-cell mix, so that every shipping
+level, the four bank instances of every top included, can take a later
+change in metal alone. Function, RTL, ECO patches, constraints, outlines,
+pins, memories and the locked limits are those of 4.1.
+
+- ``kva_bank`` has 16 islands (208 cells, 32 spare flops on ``clk`` in its
+  four chains): five over the band, three in each memory channel and two
+  under the meta memory. No channel was crowded at global route, so no
+  island moved (R35). Its abstract is release 4.0's byte for byte, and its
+  flow stops on any difference. Its timing models differ in every table's
+  axes and were compared with 4.0's by resampling: the clock latency at SS
+  went from 155.6 to 162.5 ps (R36).
+- ``kva_top`` has 55 islands (715 cells) over the south strip, the east
+  column and both channels between the banks, on grids derived in its own
+  settings from the 20 um reach (R37).
+- ``kva_top_eco`` is release 1.1's ECO on the new routed top, with its
+  exception list written again from it. ``kva_top_tall`` and
+  ``kva_top_tall_eco`` are rebuilt on the new bank, the revision from 3.1's
+  connection list as written. The four derivative levels are held to the
+  4.1 build by checksum.
+
+Closing the new bases took three changes to the flow. The bank's tree
+builder made small leaves and a deeper tree on the placement with islands,
+which took the bank over its logic power goal (4.9866 against 4.7554 mW);
+its leaves are now filled to 32 registers (4.733 mW). The tops' flat
+timing missed on the landscape top's egress ports by 3.2 ps of setup and
+3.4 ps of hold, because the banks' registers sat up to 32 ps behind the
+top's and moved flat timing's port reference; the tops now stop each bank
+clock delay below its target. And the rebuilt portrait base routes the
+stall register's old input on M5, so its revision now changes M5 and V4
+as well. R38 records the tops' sign-off and the trial that was not kept.
+
+Every level that changes gave SIGNOFF PASS (R36, R38). The release run R39
+rebuilt all nine levels from a clean checkout of commit b0cdbf0 with
+``make release`` in 98 minutes 2 seconds. It held the derivative levels to
+the 4.1 build, gave SIGNOFF PASS with ``--release`` on eight levels and
+SIGNOFF OPEN on ``kva_top_wide_eco`` on its tool rows, as in 4.1, passed
+every own check and wrote the hand-off views.
+
+Noted in 5.0:
+
+- The landscape top's least setup is +9.7 ps on ``spill_ready`` into spill
+  memory 0, against 4.0's +18.2 ps on ``emit_ready``, because the port
+  reference moved later and the memory's clock earlier; no step balances
+  the queue memories' clocks against the reference (R38).
+- The bank's outputs such as ``result_data[29]`` are driven by an
+  ``INVx1`` where 4.0 had a ``BUFx2``, so their ``max_capacitance`` falls
+  from 92.16 to 46.08 fF (R36).
+- The release 1.1 ECO's sweep stopped on a net listed twice on the new
+  base; it now sweeps each net once by name.
 
 Release 4.1
 -----------
