@@ -34,7 +34,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The nets that the change names, counted from its connection list (flow/kva_bank_wide/eco_nan.tcl) and
+# The nets that the change names, counted from its connection list (flow/lib/eco_nan.tcl) and
 # not from the router's difference; the ECO stage stops if its list names another number
 [[goal]]
 figure = "nets_rerouted"

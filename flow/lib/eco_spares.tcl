@@ -4,9 +4,21 @@ set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir setup.tcl]
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir .. $flow_level setup.tcl]
-source [file join $flow_dir .. $flow_level $::env(ECO_CHANGE).tcl]
+# A level's own connection list, or one that levels share in the flow library
+set change_list [file join $flow_dir .. $flow_level $::env(ECO_CHANGE).tcl]
+if {![file exists $change_list]} {
+  set change_list [file join $flow_dir $::env(ECO_CHANGE).tcl]
+}
+source $change_list
 
 set start_dir [file normalize $::env(ECO_START_DIR)]
+# The island list of the start, or of the layout whose islands the start keeps where the start's own
+# stage wrote none
+if {[info exists ::env(ECO_ISLANDS)] && $::env(ECO_ISLANDS) ne ""} {
+  set islands_file [file normalize $::env(ECO_ISLANDS)]
+} else {
+  set islands_file [file join $start_dir spare_islands.txt]
+}
 set phase $::env(ECO_PHASE)
 set change_report [file join $report_dir eco_spares.rpt]
 set routed_def [file join $build_dir eco_routed.def]
@@ -134,10 +146,45 @@ proc allowed_layer {name} {
   return [expr {$upper ne "NULL" && [$upper getRoutingLevel] <= $top}]
 }
 
+# Whether a net's new wiring runs along its held wiring on one layer for more than two wire widths,
+# which the check of the spliced layout reads as an overlap
+proc overlaps_held {net} {
+  set held {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        lappend held [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    set layer [$shape getTechLayer]
+    set limit [expr {2 * [$layer getWidth]}]
+    foreach box $held {
+      lassign $box name x0 y0 x1 y1
+      if {$name ne [$layer getName]} {
+        continue
+      }
+      set dx [expr {min($x1, [$shape xMax]) - max($x0, [$shape xMin])}]
+      set dy [expr {min($y1, [$shape yMax]) - max($y0, [$shape yMin])}]
+      if {$dx > 0 && $dy > 0 && max($dx, $dy) > $limit} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Take the island of a clock nearest to the cell that the change names, leaving out those already taken
 proc nearest_island {clock anchor taken} {
-  global start_dir
-  set channel [open [file join $start_dir spare_islands.txt]]
+  global islands_file
+  set channel [open $islands_file]
   set lines [split [read $channel] \n]
   close $channel
   set box [[eco_inst $anchor] getBBox]
@@ -174,6 +221,10 @@ if {$phase eq "route"} {
   read_physical_views
   read_def [file join $start_dir final.def]
   set block [ord::get_db_block]
+  # A list that finds its taps by query builds its connections on the start's layout
+  if {[llength [info procs eco_connections_of_layout]]} {
+    set eco_connections [eco_connections_of_layout $block]
+  }
   set eco_island_of {}
   set island_ties {}
   dict for {group place} $eco_islands {
@@ -315,10 +366,28 @@ if {$phase eq "route"} {
     $iterm connect $net
   }
 
-  # Note the points of each gaining net's wiring, where a new wire can join it
+  # Note the points of each gaining net's wiring, where a new wire can join it, and the vias at which
+  # a layer's wire is only a landing between a via below and a via above
   set min_layer [[ord::get_db_tech] findLayer $min_routing_layer]
   set wire_points {}
+  set via_landings {}
   dict for {name net} $gaining {
+    set landings {}
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] via_x via_y
+        lappend landings [list [[$via getBottomLayer] getName] above $via_x $via_y] \
+          [list [[$via getTopLayer] getName] below $via_x $via_y]
+      }
+    }
+    dict set via_landings $name $landings
     set points {}
     set decoder [odb::dbWireDecoder]
     $decoder begin [$net getWire]
@@ -359,71 +428,146 @@ if {$phase eq "route"} {
   # Route a gaining net only from its new pins to the nearest wire that it has on a layer that may
   # change: the start pins leave the net while it is routed, and a pin on that wire stands in for them
   # The router connects every pin of a net anew and does not count the net's held wiring as joined.
-  set taps {}
+  set start_pins_of {}
   dict for {name net} $gaining {
     if {[dict exists $losing $name]} {
       continue
     }
-    set new_pins {}
-    foreach change $changes {
-      lassign $change iterm old target
-      if {$target eq $net} {
-        lappend new_pins $iterm
-      }
-    }
     set start_pins {}
     foreach iterm [$net getITerms] {
-      if {[lsearch -exact $new_pins $iterm] < 0} {
+      set new 0
+      foreach change $changes {
+        lassign $change changed - target
+        if {$changed eq $iterm && $target eq $net} {
+          set new 1
+        }
+      }
+      if {!$new} {
         lappend start_pins $iterm
       }
     }
-    set x 0
-    set y 0
-    foreach iterm $new_pins {
-      set box [$iterm getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $new_pins]}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $new_pins]}]
-    }
-    set nearest {}
-    foreach point [dict get $wire_points $name] {
-      lassign $point layer point_x point_y
-      if {![allowed_layer [$layer getName]] || [$layer getRoutingLevel] < [$min_layer getRoutingLevel]} {
-        continue
-      }
-      set distance [expr {hypot($point_x - $x, $point_y - $y)}]
-      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-        set nearest [list $distance $layer $point_x $point_y [expr {[$layer getWidth] / 2}]]
-      }
-    }
-    if {$nearest eq ""} {
-      flow_fail "net [plain $name] has no held wire on a layer that may change"
-    }
-    foreach iterm $start_pins {
-      $iterm disconnect
-    }
-    set tap [odb::dbBTerm_create $net "eco_tap_[llength $taps]"]
-    $tap setIoType INPUT
-    # Make the stand-in pin a square of the layer's width on the point, so that the new wire ends where
-    # the held wire has a point
-    lassign $nearest distance layer end_x end_y half
-    set tap_pin [odb::dbBPin_create $tap]
-    odb::dbBox_create $tap_pin $layer [expr {$end_x - $half}] [expr {$end_y - $half}] [expr {$end_x + $half}] [expr {$end_y + $half}]
-    $tap_pin setPlacementStatus PLACED
-    lappend taps [list $net $tap $start_pins]
-    puts [format "ECO: net %s joins its %s wire at %.3f %.3f, %.2f um from its new pins" [plain $name] \
-      [$layer getName] [expr {$end_x / 1000.0}] [expr {$end_y / 1000.0}] [expr {$distance / 1000.0}]]
+    dict set start_pins_of $name $start_pins
   }
+  # A net that the router leaves without wiring gets one more route, with its stand-in pin kept off
+  # the landings of stacked vias, where a pin can leave the router no room to join it
+  # A net whose new wire runs along its held wire there gets one more route with that point left out.
+  set off_landings {}
+  set off_points [dict map {name start_pins} $start_pins_of {list}]
+  for {set attempt 1} {1} {incr attempt} {
+    set tap_points {}
+    set taps {}
+    dict for {name start_pins} $start_pins_of {
+      set net [dict get $gaining $name]
+      set new_pins {}
+      foreach change $changes {
+        lassign $change iterm old target
+        if {$target eq $net} {
+          lappend new_pins $iterm
+        }
+      }
+      set x 0
+      set y 0
+      foreach iterm $new_pins {
+        set box [$iterm getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $new_pins]}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $new_pins]}]
+      }
+      set nearest {}
+      foreach point [dict get $wire_points $name] {
+        lassign $point layer point_x point_y
+        if {![allowed_layer [$layer getName]] || [$layer getRoutingLevel] < [$min_layer getRoutingLevel]} {
+          continue
+        }
+        if {[lsearch -exact [dict get $off_points $name] [list [$layer getName] $point_x $point_y]] >= 0} {
+          continue
+        }
+        if {[lsearch -exact $off_landings $name] >= 0} {
+          set sides {}
+          foreach landing [dict get $via_landings $name] {
+            lassign $landing via_layer side via_x via_y
+            if {$via_layer eq [$layer getName] && abs($via_x - $point_x) + abs($via_y - $point_y) <= [$layer getWidth]} {
+              dict set sides $side 1
+            }
+          }
+          if {[dict size $sides] == 2} {
+            continue
+          }
+        }
+        set distance [expr {hypot($point_x - $x, $point_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $layer $point_x $point_y [expr {[$layer getWidth] / 2}]]
+        }
+      }
+      if {$nearest eq ""} {
+        flow_fail "net [plain $name] has no held wire on a layer that may change"
+      }
+      foreach iterm $start_pins {
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+      }
+      set tap [odb::dbBTerm_create $net "eco_tap_[llength $taps]"]
+      $tap setIoType INPUT
+      # Make the stand-in pin a square of the layer's width on the point, so that the new wire ends
+      # where the held wire has a point
+      lassign $nearest distance layer end_x end_y half
+      set tap_pin [odb::dbBPin_create $tap]
+      odb::dbBox_create $tap_pin $layer [expr {$end_x - $half}] [expr {$end_y - $half}] [expr {$end_x + $half}] [expr {$end_y + $half}]
+      $tap_pin setPlacementStatus PLACED
+      lappend taps [list $net $tap $start_pins]
+      dict set tap_points $name [list [$layer getName] $end_x $end_y]
+      puts [format "ECO: net %s joins its %s wire at %.3f %.3f, %.2f um from its new pins" [plain $name] \
+        [$layer getName] [expr {$end_x / 1000.0}] [expr {$end_y / 1000.0}] [expr {$distance / 1000.0}]]
+    }
 
-  # Route the touched nets on the layers that may change
-  set_routing_layers -signal $min_routing_layer-$eco_top_layer
-  global_route -verbose
+    # Route the touched nets on the layers that may change
+    set_routing_layers -signal $min_routing_layer-$eco_top_layer
+    global_route -verbose
+    detailed_route -output_drc [file join $report_dir eco_drc_routing.rpt] -droute_end_iter 64 -verbose 1
+    set unwired {}
+    foreach name $touched {
+      if {[[$block findNet $name] getWire] eq "NULL"} {
+        lappend unwired $name
+      }
+    }
+    set again [lmap name $unwired {expr {[dict exists $start_pins_of $name] && [lsearch -exact $off_landings $name] < 0 ? $name : [continue]}}]
+    if {[llength $again] != [llength $unwired]} {
+      flow_fail "net [plain [lindex $unwired 0]] has no wiring"
+    }
+    set along {}
+    dict for {name start_pins} $start_pins_of {
+      set net [dict get $gaining $name]
+      if {[lsearch -exact $unwired $name] < 0 && [overlaps_held $net]} {
+        if {$attempt > 3} {
+          flow_fail "the new wire of net [plain $name] runs along its held wire after $attempt routes"
+        }
+        lappend along $name
+      }
+    }
+    if {![llength $unwired] && ![llength $along]} {
+      break
+    }
+    if {[llength $again]} {
+      puts "ECO: the router left [join [lmap name $again {plain $name}] {, }] without wiring; route $attempt is undone and its stand-in pin kept off stacked vias"
+    }
+    foreach name $along {
+      dict lappend off_points $name [dict get $tap_points $name]
+      puts "ECO: the new wire of net [plain $name] runs along its held wire from [dict get $tap_points $name]; route $attempt is undone and that point left out"
+    }
+    foreach name $touched {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    foreach entry $taps {
+      odb::dbBTerm_destroy [lindex $entry 1]
+    }
+    set off_landings [concat $off_landings $again]
+  }
   set drc_report [file join $report_dir eco_drc.rpt]
-  detailed_route -output_drc [file join $report_dir eco_drc_routing.rpt] -droute_end_iter 64 -verbose 1
   foreach name $touched {
     set net [$block findNet $name]
-    if {[$net getWire] eq "NULL"} {
-      flow_fail "net [plain $name] has no wiring"
-    }
     foreach layer [wire_layers $net] {
       if {![allowed_layer $layer]} {
         flow_fail "the ECO routed net [plain $name] on $layer"
@@ -520,9 +664,8 @@ if {$phase eq "save"} {
   write_verilog [file join $build_dir final.v]
 
   # Keep the start's scan chains and islands beside the layout, which the change leaves as they are
-  foreach name {scan_chains.txt spare_islands.txt} {
-    file copy -force [file join $start_dir $name] [file join $build_dir $name]
-  }
+  file copy -force [file join $start_dir scan_chains.txt] [file join $build_dir scan_chains.txt]
+  file copy -force $islands_file [file join $build_dir spare_islands.txt]
   puts "ECO SAVED: [llength [$block getInsts]] cells, $named nets named"
 }
 
@@ -533,6 +676,9 @@ if {$phase eq "timing"} {
   read_physical_views
   read_timing_views $corners
   read_db [file join $build_dir final.odb]
+  if {[llength [info procs eco_connections_of_layout]]} {
+    set eco_connections [eco_connections_of_layout [ord::get_db_block]]
+  }
   set ::clock_tree_built 1
   read_constraints $sdc_func
   set_propagated_clock [all_clocks]
@@ -553,12 +699,23 @@ if {$phase eq "timing"} {
   }
   set channel [open $change_report a]
   puts $channel ""
-  puts $channel "New paths on the extracted layout (func mode):"
+  if {[info exists ::env(ECO_TIMING_START)]} {
+    puts $channel "The same endpoints on the start's extracted layout (func mode):"
+  } else {
+    puts $channel "New paths on the extracted layout (func mode):"
+  }
   foreach corner $corners {
     foreach {kind delay} {setup max hold min} {
       foreach endpoint [lmap inst $registers {expr {"[plain [$inst getName]]/D"}}] {
         set path [find_timing_paths -to [get_pins $endpoint] -path_delay $delay -corner $corner]
         if {![llength $path]} {
+          # On the base, a spare's input is still on its tie
+          if {[info exists ::env(ECO_TIMING_START)] && [string match spare_* $endpoint]} {
+            set line [format "  %-4s %-5s %-40s no path on the start" [string toupper $corner] $kind $endpoint]
+            puts $line
+            puts $channel $line
+            continue
+          }
           close $channel
           flow_fail "no $kind path to $endpoint at $corner"
         }

@@ -1,4 +1,4 @@
-# Release 4.1's NaN sum on one XNOR2 spare a lane
+# Release 4.1's NaN sum on one XNOR2 spare a lane, in kva_bank_wide_eco and kva_bank_eco
 # Each lane's sign register takes its old input XNOR the inverted output of the lane's NaN flag. The old
 # input is low whenever the flag is set, so the gate passes it while the flag is clear and gives a set
 # sign for a NaN. Each lane takes the clk island nearest its sign register.
