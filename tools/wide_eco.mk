@@ -26,7 +26,7 @@ wide-eco-bank-views: $(WIDE_ECO_BANK_DIR)/kva_bank_wide.lef
 wide-eco-bank-gds: $(WIDE_ECO_BANK_DIR)/final.gds
 
 $(WIDE_ECO_BANK_DIR)/final.odb: $(WIDE_BASE_BANK_DIR)/final.odb flow/lib/eco_spares.tcl flow/lib/def_splice.py \
-  flow/kva_bank_wide/eco_nan.tcl signoff/kva_bank_wide_eco.toml flow/kva_bank_wide/setup.tcl $(wide_bank_library) $(flow_library)
+  flow/lib/eco_nan.tcl signoff/kva_bank_wide_eco.toml flow/kva_bank_wide/setup.tcl $(wide_bank_library) $(flow_library)
 	$(call eco_spares_layout,wide_eco_run,$(WIDE_BASE_BANK_DIR),$(WIDE_ECO_BANK_DIR))
 
 # Parasitics of the revision, and the timing of the registers whose inputs the change names
