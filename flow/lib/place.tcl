@@ -35,9 +35,12 @@ if {[info exists spare_cells]} {
   place_spare_islands [spare_regions] $spare_pitch $spare_cells $scan_enable_port [file join $build_dir spare_islands.txt]
 }
 
-# Stitch the chains, or splice the spare flops into those stitched already
+# Stitch the chains, or splice the spare flops into those stitched already; a level that stitches
+# early and has no islands keeps its chains as stitched
 if {$early_chains} {
-  splice_spare_flops $scan_chain_ports
+  if {[info exists spare_cells]} {
+    splice_spare_flops $scan_chain_ports
+  }
 } else {
   stitch_scan_chains $scan_chain_ports $scan_avoid_last
 }
