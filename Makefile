@@ -11,6 +11,7 @@ include tools/tall.mk
 include tools/wide.mk
 include tools/wide_checks.mk
 include tools/wide_eco.mk
+include tools/landscape_eco.mk
 
 .PHONY: place lists lists-check
 
@@ -122,7 +123,10 @@ doc/images/kva_top_wide_routed.png: $(WIDE_DIR)/final.odb flow/lib/image.tcl
 # Masks that a metal-only revision changes, as sign-off's frozen check reads them from a copy of the
 # revision's configuration that also holds M1 to M5 and V0 to V4: this is a record, and its failures on
 # those layers are what it lists
-revision_masks = sed -e 's/^layers = .*/layers = ["M1", "M2", "M3", "M4", "M5", "V0", "V1", "V2", "V3", "V4"]/' -e 's/^keep = .*/keep = ["base_layers"]/' \
+# A fourth argument names another list of layers, for a revision that reaches M6.
+masks_layers_m5 := ["M1", "M2", "M3", "M4", "M5", "V0", "V1", "V2", "V3", "V4"]
+masks_layers_m6 := ["M1", "M2", "M3", "M4", "M5", "M6", "V0", "V1", "V2", "V3", "V4", "V5"]
+revision_masks = sed -e 's/^layers = .*/layers = $(or $(4),$(masks_layers_m5))/' -e 's/^keep = .*/keep = ["base_layers"]/' \
 	  signoff/$(1).toml > $(BUILD)/$(2)_masks.toml; \
 	$(SIGNOFF_CMD) $(BUILD)/$(2)_masks.toml --only frozen --out $(BUILD)/$(3) > $(BUILD)/$(2)_masks.log 2>&1; \
 	grep -E '^(PASS|FAIL|ERROR) +frozen|layer/|base_layers' $(BUILD)/$(2)_masks.log | cut -c1-160; \
@@ -278,7 +282,7 @@ checks-fails:
 	  pnr-check-final-fails worst-paths-fails power-breakdown-fails phase-sweep-fails drop-bound-fails coupling-report-fails path-groups-fails \
 	  tall-check-fails tall-check-islands-fails splice-fails wide-checks-fails wide-bank-check-islands-fails \
 	  wide-bank-check-chain-fails wide-check-islands-fails released-layouts-fails wide-eco-checks-fails \
-	  bank-check-islands-fails bank-abstract-fails bank-liberty-compare-fails top-check-islands-fails
+	  bank-check-islands-fails bank-abstract-fails bank-liberty-compare-fails top-check-islands-fails eco2-checks-fails
 
 # Own checks of the top on the ECO'd layout
 .PHONY: eco-checks
@@ -303,7 +307,7 @@ tall-eco-checks:
 worst-paths:
 	tclsh scripts/worst_paths.tcl 3 $(BUILD)/signoff/kva_bank $(BUILD)/signoff/kva_top $(BUILD)/signoff/kva_top_eco \
 	  $(BUILD)/signoff/kva_top_tall $(BUILD)/signoff/kva_top_tall_eco $(BUILD)/signoff/kva_bank_wide $(BUILD)/signoff/kva_top_wide \
-	  $(BUILD)/signoff/kva_bank_wide_eco $(BUILD)/signoff/kva_top_wide_eco \
+	  $(BUILD)/signoff/kva_bank_wide_eco $(BUILD)/signoff/kva_top_wide_eco $(BUILD)/signoff/kva_bank_eco $(BUILD)/signoff/kva_top_eco2 \
 	  > $(BUILD)/worst_paths.rpt || { cat $(BUILD)/worst_paths.rpt; exit 1; }
 	cat $(BUILD)/worst_paths.rpt
 
@@ -534,15 +538,17 @@ splice-fails:
 	$(call splice_case,new_in_start,^SPLICE FAIL: net n_and is new$(comma) but is in tests/cases/splice_start.def$$,a new net that the start has)
 
 # Rebuild both levels to GDS, the ECO'd top, the portrait top and its metal-only revision, the two
-# wide-accumulator levels and their metal-only revisions, sign each off in turn, then run the own checks
-# and records
+# wide-accumulator levels and their metal-only revisions, the landscape part's two metal-only revisions,
+# sign each off in turn, then run the own checks and records
 # The routed database also writes final.def and final.v beside it.
 SIGNOFF_FINAL_FILES ?= $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.odb $(PNR_BUILD)/$(level)/final.gds) \
 	$(ECO_BUILD)/kva_top/final.gds $(ECO_BUILD)/kva_top/spef.done $(TALL_DIR)/final.gds $(TALL_DIR)/spef.done \
 	$(TALL_ECO_DIR)/final.gds $(TALL_ECO_DIR)/spef.done $(OPEN_BUILD)/kva_top/synth.v \
 	$(PNR_BUILD)/kva_bank_wide/final.gds $(PNR_BUILD)/kva_bank_wide/kva_bank_wide.lef $(WIDE_DIR)/final.gds $(WIDE_DIR)/spef.done \
 	$(NAN_BUILD)/kva_bank_wide/synth.v $(WIDE_ECO_BANK_DIR)/final.gds $(WIDE_ECO_BANK_DIR)/spef.done \
-	$(WIDE_ECO_BANK_DIR)/revision_files.txt $(WIDE_ECO_DIR)/synth.v $(WIDE_ECO_DIR)/final.gds
+	$(WIDE_ECO_BANK_DIR)/revision_files.txt $(WIDE_ECO_DIR)/synth.v $(WIDE_ECO_DIR)/final.gds \
+	$(NAN_BUILD)/kva_bank/synth.v $(BANK_ECO_DIR)/final.gds $(BANK_ECO_DIR)/spef.done $(BANK_ECO_DIR)/revision_files.txt \
+	$(NAN_BUILD)/kva_top/synth.v $(ECO2_DIR)/final.gds $(ECO2_DIR)/spef.done $(ECO2_BUILD)/kva_bank/spef.done
 
 # A level with a 'tool:' row in signoff/pending is open by design, and the release bars admit nothing
 # open, so the release signs it off without them; its run then ends OPEN, not PASS
@@ -561,6 +567,8 @@ signoff: $(SIGNOFF_FINAL_FILES)
 	$(SIGNOFF_CMD) signoff/kva_top_wide.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_CMD) signoff/kva_bank_wide_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_CMD) signoff/kva_top_wide_eco.toml $(call signoff_flags,kva_top_wide_eco) || status=1; \
+	$(SIGNOFF_CMD) signoff/kva_bank_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_CMD) signoff/kva_top_eco2.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) tall-checks || status=1; \
@@ -569,6 +577,9 @@ signoff: $(SIGNOFF_FINAL_FILES)
 	$(MAKE) wide-bank-check-final || status=1; \
 	$(MAKE) wide-check-final || status=1; \
 	$(MAKE) wide-eco-checks || status=1; \
+	$(MAKE) bank-eco-checks || status=1; \
+	$(MAKE) eco2-checks || status=1; \
+	$(MAKE) eco-base-timing || status=1; \
 	$(MAKE) eco-kva_bank || status=1; \
 	$(MAKE) worst-paths || status=1; \
 	$(MAKE) power-breakdown || status=1; \
@@ -577,7 +588,7 @@ signoff: $(SIGNOFF_FINAL_FILES)
 	$(MAKE) coupling-report || status=1; \
 	exit $$status
 
-# Release: the derivative levels held to the 4.1 build, the sign-off with its release bars, then the hand-off views
+# Release: the released levels held to their builds, the sign-off with its release bars, then the hand-off views
 release:
 	$(MAKE) released-layouts
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -604,13 +615,16 @@ handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/
   $(TALL_DIR)/final.gds $(TALL_DIR)/spef.done $(TALL_ECO_DIR)/final.gds $(TALL_ECO_DIR)/spef.done \
   $(PNR_BUILD)/kva_bank_wide/final.gds $(PNR_BUILD)/kva_bank_wide/spef.done $(PNR_BUILD)/kva_bank_wide/kva_bank_wide.lef \
   $(WIDE_DIR)/final.gds $(WIDE_DIR)/spef.done $(WIDE_ECO_BANK_DIR)/final.gds $(WIDE_ECO_BANK_DIR)/spef.done \
-  $(WIDE_ECO_BANK_DIR)/revision_files.txt $(WIDE_ECO_DIR)/final.gds
+  $(WIDE_ECO_BANK_DIR)/revision_files.txt $(WIDE_ECO_DIR)/final.gds \
+  $(BANK_ECO_DIR)/final.gds $(BANK_ECO_DIR)/spef.done $(BANK_ECO_DIR)/revision_files.txt $(ECO2_DIR)/final.gds $(ECO2_DIR)/spef.done \
+  $(ECO2_BUILD)/kva_bank/spef.done
 	$(MAKE) cell-report CHECK_STAGE=final
 	$(MAKE) cell-report-kva_top CHECK_STAGE=final PNR_BUILD=$(ECO_BUILD)
 	$(MAKE) cell-report-kva_top CHECK_STAGE=final PNR_BUILD=$(TALL_BUILD)
 	$(MAKE) cell-report-kva_top CHECK_STAGE=final PNR_BUILD=$(TALL_ECO_BUILD)
 	$(MAKE) cell-report-kva_bank_wide cell-report-kva_top_wide
 	$(MAKE) cell-report-kva_bank_wide WIDE_BANK_DIR=$(WIDE_ECO_BANK_DIR)
+	$(MAKE) cell-report CHECK_STAGE=final PNR_BUILD=$(ECO2_BUILD)
 	$(MAKE) boundary-timing
 	$(MAKE) boundary-timing PNR_BUILD=$(TALL_BUILD) BOUNDARY_BUILD=$(TALL_BUILD)/boundary
 	rm -rf $(HANDOFF)
@@ -657,6 +671,19 @@ handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/
 	cp $(WIDE_ECO_BANK_DIR)/reports/eco_spares.rpt $(HANDOFF)/eco_spares_kva_bank_wide_eco.rpt
 	cp $(WIDE_ECO_BANK_DIR)/revision_files.txt $(HANDOFF)/revision_files_kva_bank_wide_eco.txt
 	$(call handoff_top,$(WIDE_ECO_DIR),$(WIDE_DIR),kva_top_wide_eco)
+	cp $(BANK_ECO_DIR)/final.gds $(HANDOFF)/kva_bank_eco.gds
+	cp $(BANK_ECO_DIR)/final.v $(HANDOFF)/kva_bank_eco.v
+	cp $(BANK_ECO_DIR)/kva_bank.spef $(HANDOFF)/kva_bank_eco.spef
+	cp $(BANK_ECO_DIR)/kva_bank.lef $(HANDOFF)/kva_bank_eco.lef
+	for corner in ss tt ff; do \
+	  cp $(BANK_ECO_DIR)/kva_bank_$$corner.lib $(HANDOFF)/kva_bank_eco_$$corner.lib; \
+	  cp $(BANK_ECO_DIR)/kva_bank_$$corner.latency $(HANDOFF)/kva_bank_eco_$$corner.latency; \
+	done
+	cp $(ECO2_BUILD)/kva_bank/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_bank_eco.rpt
+	cp $(BANK_ECO_DIR)/reports/eco_spares.rpt $(HANDOFF)/eco_spares_kva_bank_eco.rpt
+	cp $(BANK_ECO_DIR)/revision_files.txt $(HANDOFF)/revision_files_kva_bank_eco.txt
+	$(call handoff_top,$(ECO2_DIR),$(ECO2_DIR),kva_top_eco2)
+	cp $(ECO2_DIR)/reports/eco_spares.rpt $(HANDOFF)/eco_spares_kva_top_eco2.rpt
 	ls -l $(HANDOFF)
 
 # Masks that the bank revision changes, read as the portrait revision's are
@@ -664,58 +691,76 @@ handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/
 wide-eco-masks: $(WIDE_ECO_BANK_DIR)/final.gds
 	$(call revision_masks,kva_bank_wide_eco,wide_eco,signoff_wide_masks)
 
-# Layouts of the derivative levels held to the release 4.1 build (R34): the routed DEFs of the wide bank,
-# the wide top and the bank revision by file checksum, and the top revision's GDS by the shape checksum of
-# its top cell
-RELEASED_LAYOUTS ?= runs/R34-layout-checksums.txt
+# Layouts held to the builds that released them: the five levels of release 5.0 to R39's build by the
+# checksums of their routed DEFs, and the derivative levels to release 4.1's build (R34), the wide bank, the
+# wide top and the bank revision by DEF checksum and the top revision's GDS by the shape checksum of its
+# top cell; a revision is valid only on the exact base that it was made on
+RELEASED_LAYOUTS ?= runs/R34-layout-checksums.txt runs/R39-layout-checksums.txt
+released_layout_files := $(PNR_BUILD)/kva_bank/final.odb $(PNR_BUILD)/kva_top/final.odb $(ECO_BUILD)/kva_top/final.odb \
+	$(TALL_DIR)/final.odb $(TALL_ECO_DIR)/final.odb $(PNR_BUILD)/kva_bank_wide/final.odb $(WIDE_DIR)/final.odb \
+	$(WIDE_ECO_BANK_DIR)/final.odb $(WIDE_ECO_DIR)/final.gds
 
 .PHONY: released-layouts released-layouts-fails
-released-layouts: $(PNR_BUILD)/kva_bank_wide/final.odb $(WIDE_DIR)/final.odb $(WIDE_ECO_BANK_DIR)/final.odb \
-  $(WIDE_ECO_DIR)/final.gds scripts/gds_cell_check.py
-	@test -f $(RELEASED_LAYOUTS) || { echo "FAIL: $(RELEASED_LAYOUTS) is missing"; exit 1; }
+released-layouts: $(released_layout_files) scripts/gds_cell_check.py
+	@for list in $(RELEASED_LAYOUTS); do test -f $$list || { echo "FAIL: $$list is missing"; exit 1; }; done
 	@if grep -nvE '^(#|[0-9a-f]{32}  [^ ]+\.def$$|gds [^ ]+ [0-9a-f]{64}  [^ ]+\.gds$$)' $(RELEASED_LAYOUTS); then \
-	  echo "FAIL: $(RELEASED_LAYOUTS) holds the lines above, which are neither a DEF checksum nor a GDS cell checksum"; exit 1; fi
+	  echo "FAIL: $(RELEASED_LAYOUTS) hold the lines above, which are neither a DEF checksum nor a GDS cell checksum"; exit 1; fi
 	status=0; \
-	grep -E '^[0-9a-f]{32}  ' $(RELEASED_LAYOUTS) | md5sum -c --strict || status=1; \
-	grep '^gds ' $(RELEASED_LAYOUTS) | { failed=0; while read kind cell checksum layout; do \
+	cat $(RELEASED_LAYOUTS) | grep -E '^[0-9a-f]{32}  ' | md5sum -c --strict || status=1; \
+	cat $(RELEASED_LAYOUTS) | grep '^gds ' | { failed=0; while read kind cell checksum layout; do \
 	  python3 scripts/gds_cell_check.py --layout $$layout --cell $$cell --top --expect $$checksum || failed=1; \
 	done; exit $$failed; } || status=1; \
-	made=$$(printf '%s\n' $(patsubst %.odb,%.def,$(filter %.odb,$^)) $(filter %.gds,$^) | sort); \
-	held=$$(grep -v '^#' $(RELEASED_LAYOUTS) | awk '{print $$NF}' | sort); \
+	made=$$(printf '%s\n' $(patsubst %.odb,%.def,$(filter %.odb,$(released_layout_files))) $(filter %.gds,$(released_layout_files)) | sort); \
+	held=$$(cat $(RELEASED_LAYOUTS) | grep -v '^#' | awk '{print $$NF}' | sort); \
 	for layout in $$(comm -23 <(echo "$$made") <(echo "$$held")); do \
-	  echo "released-layouts: $(RELEASED_LAYOUTS) holds no checksum for $$layout"; status=1; done; \
+	  echo "released-layouts: $(RELEASED_LAYOUTS) hold no checksum for $$layout"; status=1; done; \
 	for layout in $$(comm -13 <(echo "$$made") <(echo "$$held")); do \
-	  echo "released-layouts: $(RELEASED_LAYOUTS) has an extra line for $$layout"; status=1; done; \
-	if test $$status -eq 0; then echo "PASS: the derivative levels' layouts equal the release 4.1 build's"; \
-	else echo "FAIL: a layout of the derivative levels differs from the release 4.1 build's ($(RELEASED_LAYOUTS))"; exit 1; fi
+	  echo "released-layouts: $(RELEASED_LAYOUTS) have an extra line for $$layout"; status=1; done; \
+	if test $$status -eq 0; then echo "PASS: the released levels' layouts equal the builds that released them"; \
+	else echo "FAIL: a released level's layout differs from the build that released it ($(RELEASED_LAYOUTS))"; exit 1; fi
 
 # The release must refuse a list whose bank revision line names the base bank's DEF, a list whose GDS
-# line names the base top's GDS, which holds the unrevised bank cell, and a list with a garbled line
+# line names the base top's GDS, which holds the unrevised bank cell, a list with a garbled line, and
+# lists whose kva_bank or kva_top_eco line names the 5.1 revision's DEF in the base's place
 released_case = $(CHECKS_BUILD)/cases/released_layouts_$(1)
+released_4_1 := runs/R34-layout-checksums.txt
+released_5_0 := runs/R39-layout-checksums.txt
 
-released-layouts-fails: $(PNR_BUILD)/kva_bank_wide/final.odb $(WIDE_DIR)/final.gds
+released-layouts-fails: $(released_layout_files) $(BANK_ECO_DIR)/final.odb $(ECO2_DIR)/final.odb
 	@mkdir -p $(CHECKS_BUILD)/cases
-	sed 's#  build/kva_bank_wide_eco/final.def$$#  $(PNR_BUILD)/kva_bank_wide/final.def#' $(RELEASED_LAYOUTS) > $(call released_case,def).txt
-	$(MAKE) --no-print-directory released-layouts RELEASED_LAYOUTS=$(call released_case,def).txt \
+	sed 's#  build/kva_bank_wide_eco/final.def$$#  $(PNR_BUILD)/kva_bank_wide/final.def#' $(released_4_1) > $(call released_case,def).txt
+	$(MAKE) --no-print-directory released-layouts RELEASED_LAYOUTS="$(call released_case,def).txt $(released_5_0)" \
 	  > $(call released_case,def).log 2>&1; status=$$?; grep -E '^(PASS|FAIL|released-layouts)|FAILED' $(call released_case,def).log; \
 	if test $$status -ne 0 && grep -q "^$(PNR_BUILD)/kva_bank_wide/final.def: FAILED$$" $(call released_case,def).log \
 	  && test $$(grep -c ': FAILED' $(call released_case,def).log) -eq 1 \
-	  && grep -q "^released-layouts: .* holds no checksum for $(WIDE_ECO_BANK_DIR)/final.def$$" $(call released_case,def).log; \
+	  && grep -q "^released-layouts: .* hold no checksum for $(WIDE_ECO_BANK_DIR)/final.def$$" $(call released_case,def).log; \
 	then echo "PASS: the release refused the base bank's DEF in the bank revision's place"; \
 	else echo "FAIL: the release did not refuse the base bank's DEF in the bank revision's place"; exit 1; fi
-	sed 's#  build/wide_eco/kva_top/final.gds$$#  $(WIDE_DIR)/final.gds#' $(RELEASED_LAYOUTS) > $(call released_case,gds).txt
-	$(MAKE) --no-print-directory released-layouts RELEASED_LAYOUTS=$(call released_case,gds).txt \
+	sed 's#  build/wide_eco/kva_top/final.gds$$#  $(WIDE_DIR)/final.gds#' $(released_4_1) > $(call released_case,gds).txt
+	$(MAKE) --no-print-directory released-layouts RELEASED_LAYOUTS="$(call released_case,gds).txt $(released_5_0)" \
 	  > $(call released_case,gds).log 2>&1; status=$$?; grep -E '^(PASS|FAIL|released-layouts|GDS CELL)|FAILED' $(call released_case,gds).log; \
 	if test $$status -ne 0 && grep -q "^GDS CELL FAIL: kva_top in $(WIDE_DIR)/final.gds has sha256 [0-9a-f]*, not the held " $(call released_case,gds).log \
 	  && ! grep -q ': FAILED' $(call released_case,gds).log; \
 	then echo "PASS: the release refused the base top's GDS in the top revision's place"; \
 	else echo "FAIL: the release did not refuse the base top's GDS in the top revision's place"; exit 1; fi
-	sed 's#^gds kva_top #gds #' $(RELEASED_LAYOUTS) > $(call released_case,garbled).txt
-	$(MAKE) --no-print-directory released-layouts RELEASED_LAYOUTS=$(call released_case,garbled).txt \
+	sed 's#^gds kva_top #gds #' $(released_4_1) > $(call released_case,garbled).txt
+	$(MAKE) --no-print-directory released-layouts RELEASED_LAYOUTS="$(call released_case,garbled).txt $(released_5_0)" \
 	  > $(call released_case,garbled).log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(call released_case,garbled).log; \
-	if test $$status -ne 0 && grep -q "^FAIL: .* holds the lines above, which are neither " $(call released_case,garbled).log; \
+	if test $$status -ne 0 && grep -q "^FAIL: .* hold the lines above, which are neither " $(call released_case,garbled).log; \
 	then echo "PASS: the release refused a list with a line that it can't read"; \
 	else echo "FAIL: the release did not refuse the garbled list"; exit 1; fi
+	$(call released_swap_case,bank,build/kva_bank/final.def,$(BANK_ECO_DIR)/final.def,$(PNR_BUILD)/kva_bank/final.def,kva_bank)
+	$(call released_swap_case,eco,build/eco/kva_top/final.def,$(ECO2_DIR)/final.def,$(ECO_BUILD)/kva_top/final.def,kva_top_eco)
+
+# A 5.0 line that names the revision's DEF: the checksum fails on it, and the base's DEF has no line
+released_swap_case = sed 's\#  $(2)$$\#  $(3)\#' $(released_5_0) > $(call released_case,$(1)).txt; \
+	$(MAKE) --no-print-directory released-layouts RELEASED_LAYOUTS="$(released_4_1) $(call released_case,$(1)).txt" \
+	  > $(call released_case,$(1)).log 2>&1; status=$$?; grep -E '^(PASS|FAIL|released-layouts)|FAILED' $(call released_case,$(1)).log; \
+	if test $$status -ne 0 && grep -q "^$(3): FAILED$$" $(call released_case,$(1)).log \
+	  && test $$(grep -c ': FAILED' $(call released_case,$(1)).log) -eq 1 \
+	  && grep -q "^released-layouts: .* hold no checksum for $(4)$$" $(call released_case,$(1)).log; \
+	then echo "PASS: the release refused the revision's DEF in the place of $(5)'s"; \
+	else echo "FAIL: the release did not refuse the revision's DEF in the place of $(5)'s"; exit 1; fi
 
 # Picture of the bank revision, each spare that it took and each changed register framed, with the
 # wires of the nets that it names in white
