@@ -123,8 +123,13 @@ module kva_bank_tb;
         sum_inf = sum[30:23] == 8'hff && sum[22:0] == 0;
         other_nan = other[30:23] == 8'hff && other[22:0] != 0;
         other_inf = other[30:23] == 8'hff && other[22:0] == 0;
+        // The revisions with release 4.1's NaN patch set the sign of the NaN sum
         if (sum_nan || other_nan || (sum_inf && other_inf && sum[31] != other[31])) begin
+`ifdef KVA_NAN_SIGN_SET
+            return 32'hffc0_0000;
+`else
             return 32'h7fc0_0000;
+`endif
         end
         if (sum_inf) begin
             return sum;
