@@ -1,7 +1,7 @@
 # Release 5.1: the landscape part's metal-only revisions, kva_bank_eco on the routed kva_bank and
 # kva_top_eco2 on the routed kva_top_eco with four of it, both from the copy with the NaN patch
 
-BANK_ECO_DIR := $(PNR_BUILD)/kva_bank_eco
+BANK_ECO_DIR := $(BUILD)/kva_bank_eco
 ECO2_BUILD := $(BUILD)/eco2
 ECO2_DIR := $(ECO2_BUILD)/kva_top
 
@@ -16,7 +16,7 @@ $(NAN_BUILD)/kva_top/synth.v: $(NAN_SRC)/applied
 	$(call synth_patched,$(NAN_SRC))
 
 # Metal-only ECO on the routed bank with the wide bank's connection list (flow/lib/eco_nan.tcl)
-bank_eco_run = DESIGN=kva_bank FLOW_LEVEL=kva_bank PNR_BUILD_DIR=$(BANK_ECO_DIR) ECO_START_DIR=$(PNR_BUILD)/kva_bank \
+bank_eco_run = DESIGN=kva_bank FLOW_LEVEL=kva_bank PNR_BUILD_DIR=$(BANK_ECO_DIR) ECO_START_DIR=$(BUILD)/kva_bank \
 	ECO_CHANGE=eco_nan ECO_SIGNOFF_CONFIG=signoff/kva_bank_eco.toml ECO_PHASE=$(1) PNR_SETTINGS=$(PNR_SETTINGS) \
 	$(PLACE_TOOL) -threads $(PNR_THREADS) -log $(BANK_ECO_DIR)/eco_$(1).log -exit flow/lib/eco_spares.tcl
 bank_eco_stage = DESIGN=kva_bank FLOW_LEVEL=kva_bank PNR_BUILD_DIR=$(BANK_ECO_DIR) PNR_SETTINGS=$(PNR_SETTINGS) \
@@ -28,9 +28,9 @@ bank-eco: $(BANK_ECO_DIR)/final.odb
 bank-eco-views: $(BANK_ECO_DIR)/kva_bank.lef
 bank-eco-gds: $(BANK_ECO_DIR)/final.gds
 
-$(BANK_ECO_DIR)/final.odb: $(PNR_BUILD)/kva_bank/final.odb flow/lib/eco_spares.tcl flow/lib/def_splice.py \
+$(BANK_ECO_DIR)/final.odb: $(BUILD)/kva_bank/final.odb flow/lib/eco_spares.tcl flow/lib/def_splice.py \
   flow/lib/eco_nan.tcl signoff/kva_bank_eco.toml flow/kva_bank/setup.tcl $(flow_library)
-	$(call eco_spares_layout,bank_eco_run,$(PNR_BUILD)/kva_bank,$(BANK_ECO_DIR))
+	$(call eco_spares_layout,bank_eco_run,$(BUILD)/kva_bank,$(BANK_ECO_DIR))
 
 # Parasitics of the revision, and the timing of the sign registers whose inputs the change names
 $(BANK_ECO_DIR)/spef.done: $(BANK_ECO_DIR)/final.odb flow/lib/spef.tcl
@@ -57,13 +57,13 @@ $(BANK_ECO_DIR)/final.gds: $(BANK_ECO_DIR)/final.odb flow/lib/stream.py
 # Boundary timing of the revised models against release 5.0's bank, port by port at each corner, with
 # the tables resampled where their axes differ
 .PHONY: bank-eco-liberty-compare
-bank-eco-liberty-compare: $(BANK_ECO_DIR)/kva_bank.lef $(PNR_BUILD)/kva_bank/kva_bank.lef scripts/liberty_compare.py
+bank-eco-liberty-compare: $(BANK_ECO_DIR)/kva_bank.lef $(BUILD)/kva_bank/kva_bank.lef scripts/liberty_compare.py
 	@mkdir -p $(BANK_ECO_DIR)/reports
 	status=0; for corner in ss tt ff; do \
-	  python3 scripts/liberty_compare.py $(PNR_BUILD)/kva_bank/kva_bank_$$corner.lib $(BANK_ECO_DIR)/kva_bank_$$corner.lib \
+	  python3 scripts/liberty_compare.py $(BUILD)/kva_bank/kva_bank_$$corner.lib $(BANK_ECO_DIR)/kva_bank_$$corner.lib \
 	    --resample --output $(BANK_ECO_DIR)/reports/liberty_compare_$$corner.rpt > $(BANK_ECO_DIR)/reports/liberty_compare_$$corner.log 2>&1 \
 	    || status=1; tail -n 1 $(BANK_ECO_DIR)/reports/liberty_compare_$$corner.log; \
-	  echo "latency $$corner: $$(cat $(PNR_BUILD)/kva_bank/kva_bank_$$corner.latency) -> $$(cat $(BANK_ECO_DIR)/kva_bank_$$corner.latency)"; \
+	  echo "latency $$corner: $$(cat $(BUILD)/kva_bank/kva_bank_$$corner.latency) -> $$(cat $(BANK_ECO_DIR)/kva_bank_$$corner.latency)"; \
 	done; exit $$status
 
 # Checksums of the revision's files that flat timing and the top's own checks read
@@ -90,7 +90,7 @@ image_lefs_kva_top_eco2 := $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF
 	$(BANK_ECO_DIR)/kva_bank.lef
 
 eco2_run = DESIGN=kva_top FLOW_LEVEL=kva_top PNR_BUILD_DIR=$(ECO2_DIR) ECO_START_DIR=$(ECO_BUILD)/kva_top \
-	ECO_ISLANDS=$(PNR_BUILD)/kva_top/spare_islands.txt ECO_CHANGE=eco_open ECO_SIGNOFF_CONFIG=signoff/kva_top_eco2.toml \
+	ECO_ISLANDS=$(BUILD)/kva_top/spare_islands.txt ECO_CHANGE=eco_open ECO_SIGNOFF_CONFIG=signoff/kva_top_eco2.toml \
 	ECO_PHASE=$(1) PNR_SETTINGS=$(PNR_SETTINGS) \
 	$(PLACE_TOOL) -threads $(PNR_THREADS) -log $(ECO2_DIR)/eco_$(1).log -exit flow/lib/eco_spares.tcl
 
@@ -103,7 +103,7 @@ $(ECO2_BUILD)/kva_bank:
 	mkdir -p $(ECO2_BUILD)
 	ln -sfn ../kva_bank_eco $@
 
-$(ECO2_DIR)/final.odb: $(ECO_BUILD)/kva_top/final.odb $(PNR_BUILD)/kva_top/final.odb $(BANK_ECO_DIR)/kva_bank.lef \
+$(ECO2_DIR)/final.odb: $(ECO_BUILD)/kva_top/final.odb $(BUILD)/kva_top/final.odb $(BANK_ECO_DIR)/kva_bank.lef \
   flow/lib/eco_spares.tcl flow/lib/def_splice.py flow/kva_top/eco_open.tcl signoff/kva_top_eco2.toml \
   $(flow_library) flow/lib/top_setup.tcl flow/kva_top/setup.tcl | $(ECO2_BUILD)/kva_bank
 	$(call eco_spares_layout,eco2_run,$(ECO_BUILD)/kva_top,$(ECO2_DIR))
@@ -150,12 +150,13 @@ eco2-top-files: $(BANK_ECO_DIR)/revision_files.txt
 ECO2_TOP_GDS ?= $(ECO2_DIR)/final.gds
 
 .PHONY: eco2-top-gds-check
-eco2-top-gds-check: $(ECO2_TOP_GDS) $(BANK_ECO_DIR)/final.gds $(PNR_BUILD)/kva_bank/final.gds scripts/gds_cell_check.py
+eco2-top-gds-check: $(ECO2_TOP_GDS) $(BANK_ECO_DIR)/final.gds $(BUILD)/kva_bank/final.gds scripts/gds_cell_check.py
 	python3 scripts/gds_cell_check.py --layout $(ECO2_TOP_GDS) --cell kva_bank \
-	  --reference $(BANK_ECO_DIR)/final.gds --differs $(PNR_BUILD)/kva_bank/final.gds
+	  --reference $(BANK_ECO_DIR)/final.gds --differs $(BUILD)/kva_bank/final.gds
 
-# Own checks of both revisions: the bank's on its routed netlist and the patched copy, the top's on its
-# routed netlist with the revised banks', and the drop bound of the part from both sign-off runs
+# Own checks of both revisions: the bank's on its routed netlist and the patched copy (the bank bench's
+# model then gives the NaN sum its sign), the top's on its routed netlist with the revised banks', and
+# the drop bound of the part from both sign-off runs
 eco2_checks_settings = PNR_BUILD=$(ECO2_BUILD) CHECKS_BUILD=$(ECO2_BUILD)/checks FLAT_BUILD=$(ECO2_BUILD)/flat \
 	XCHECK_RTL=$(NAN_SRC)/rtl CHECK_STAGE=final
 
@@ -163,7 +164,7 @@ eco2_checks_settings = PNR_BUILD=$(ECO2_BUILD) CHECKS_BUILD=$(ECO2_BUILD)/checks
 bank-eco-checks:
 	$(MAKE) -k scan-sim-kva_bank xcheck-kva_bank cell-report-kva_bank bank-eco-check-final bank-eco-liberty-compare \
 	  $(eco2_checks_settings) CHECKS_BUILD=$(ECO2_BUILD)/bank_checks
-	$(MAKE) bank-targets CHECKS_BUILD=$(ECO2_BUILD)/bank_checks RTL_DIR=$(abspath $(NAN_SRC)/rtl)
+	$(MAKE) bank-targets CHECKS_BUILD=$(ECO2_BUILD)/bank_checks RTL_DIR=$(abspath $(NAN_SRC)/rtl) BANK_DEFINES=KVA_NAN_SIGN_SET
 
 eco2-checks:
 	$(MAKE) -k scan-sim-kva_top xcheck-kva_top xcheck-netlist-kva_top cell-report-kva_top flat-timing eco2-check-final \
@@ -182,7 +183,7 @@ eco2_cases = $(ECO2_BUILD)/cases
 .PHONY: eco2-checks-fails
 eco2-checks-fails: $(BANK_ECO_DIR)/revision_files.txt $(ECO_BUILD)/kva_top/final.gds $(ECO2_DIR)/final.gds
 	@mkdir -p $(eco2_cases)
-	$(MAKE) --no-print-directory eco2-top-files ECO2_TOP_BANK_DIR=$(PNR_BUILD)/kva_bank > $(eco2_cases)/files.log 2>&1; \
+	$(MAKE) --no-print-directory eco2-top-files ECO2_TOP_BANK_DIR=$(BUILD)/kva_bank > $(eco2_cases)/files.log 2>&1; \
 	status=$$?; grep -E '^REVISION FILES' $(eco2_cases)/files.log; \
 	if test $$status -ne 0 && grep -q '^REVISION FILES FAIL: ' $(eco2_cases)/files.log; \
 	then echo "PASS: the top revision's file check refused release 5.0's bank files"; \
@@ -214,10 +215,10 @@ base_timing_run = mkdir -p $(2); ln -sfn $(abspath $(3))/final.odb $(2)/final.od
 
 # The base top is timed on 5.0's bank, which its folder sees as kva_bank
 .PHONY: eco-base-timing
-eco-base-timing: $(PNR_BUILD)/kva_bank/spef.done $(ECO_BUILD)/kva_top/spef.done $(BANK_ECO_DIR)/spef.done $(ECO2_DIR)/spef.done
-	$(call base_timing_run,kva_bank,$(BASE_TIMING_BUILD)/bank/kva_bank,$(PNR_BUILD)/kva_bank,$(BANK_ECO_DIR),,eco_nan,signoff/kva_bank_eco.toml)
-	mkdir -p $(BASE_TIMING_BUILD)/top && ln -sfn $(abspath $(PNR_BUILD)/kva_bank) $(BASE_TIMING_BUILD)/top/kva_bank
-	$(call base_timing_run,kva_top,$(BASE_TIMING_BUILD)/top/kva_top,$(ECO_BUILD)/kva_top,$(ECO2_DIR),ECO_ISLANDS=$(PNR_BUILD)/kva_top/spare_islands.txt,eco_open,signoff/kva_top_eco2.toml)
+eco-base-timing: $(BUILD)/kva_bank/spef.done $(ECO_BUILD)/kva_top/spef.done $(BANK_ECO_DIR)/spef.done $(ECO2_DIR)/spef.done
+	$(call base_timing_run,kva_bank,$(BASE_TIMING_BUILD)/bank/kva_bank,$(BUILD)/kva_bank,$(BANK_ECO_DIR),,eco_nan,signoff/kva_bank_eco.toml)
+	mkdir -p $(BASE_TIMING_BUILD)/top && ln -sfn $(abspath $(BUILD)/kva_bank) $(BASE_TIMING_BUILD)/top/kva_bank
+	$(call base_timing_run,kva_top,$(BASE_TIMING_BUILD)/top/kva_top,$(ECO_BUILD)/kva_top,$(ECO2_DIR),ECO_ISLANDS=$(BUILD)/kva_top/spare_islands.txt,eco_open,signoff/kva_top_eco2.toml)
 
 # Pictures of each revision, each spare that it took and each changed register framed, with the wires
 # of the nets that it names in white
