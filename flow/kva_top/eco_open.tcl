@@ -11,11 +11,12 @@ set eco_ready_registers {{g_ingress[0].u_ingress.ready$_DFF_P_} {g_ingress[1].u_
 set eco_island_clock clk
 set eco_island_anchor $eco_stall_register
 
-# Let the change reach M6 and V5
+# Let the change reach M6 and V5, and lay its new wires on M2 to M4
 # Release 1.1 routed the stall register's old input (eco_net_65) on M2 to M6 with V1 to V5, and that
-# net loses the register's D pin, so it must be routed anew; its M6 wire and V5 vias leave the layout.
-# Every layer from M7 and V6 up stays the base's.
+# net loses the register's D pin, so it must be routed anew; its M5 and M6 wires and V4 and V5 vias
+# leave the layout, and no new wire goes there. Every layer from M7 and V6 up stays the base's.
 set eco_top_layer M6
+set eco_route_top_layer M4
 
 # The input nets of the cell that drives a register's D pin
 proc eco_driver_inputs {block register} {

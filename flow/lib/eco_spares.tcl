@@ -181,6 +181,16 @@ proc overlaps_held {net} {
   return 0
 }
 
+# The layers on which the router lays the change's new wires: those that may change, or fewer where
+# the list names a lower top (eco_route_top_layer), as when a higher layer changes only because a net's
+# old wire leaves it
+proc routable_layer {name} {
+  global eco_top_layer eco_route_top_layer
+  set tech [ord::get_db_tech]
+  set top [expr {[info exists eco_route_top_layer] ? $eco_route_top_layer : $eco_top_layer}]
+  return [expr {[allowed_layer $name] && [[$tech findLayer $name] getRoutingLevel] <= [[$tech findLayer $top] getRoutingLevel]}]
+}
+
 # Take the island of a clock nearest to the cell that the change names, leaving out those already taken
 proc nearest_island {clock anchor taken} {
   global islands_file
@@ -475,7 +485,7 @@ if {$phase eq "route"} {
       set nearest {}
       foreach point [dict get $wire_points $name] {
         lassign $point layer point_x point_y
-        if {![allowed_layer [$layer getName]] || [$layer getRoutingLevel] < [$min_layer getRoutingLevel]} {
+        if {![routable_layer [$layer getName]] || [$layer getRoutingLevel] < [$min_layer getRoutingLevel]} {
           continue
         }
         if {[lsearch -exact [dict get $off_points $name] [list [$layer getName] $point_x $point_y]] >= 0} {
@@ -521,7 +531,7 @@ if {$phase eq "route"} {
     }
 
     # Route the touched nets on the layers that may change
-    set_routing_layers -signal $min_routing_layer-$eco_top_layer
+    set_routing_layers -signal $min_routing_layer-[expr {[info exists eco_route_top_layer] ? $eco_route_top_layer : $eco_top_layer}]
     global_route -verbose
     detailed_route -output_drc [file join $report_dir eco_drc_routing.rpt] -droute_end_iter 64 -verbose 1
     set unwired {}
