@@ -17,6 +17,24 @@ kva_bank,setup_slack_ns,0.148441
 kva_bank,synth_cells,12177
 kva_bank,timed_endpoints,17098
 kva_bank,wire_length_um,124262
+kva_bank_eco,bench_cycles,11023
+kva_bank_eco,bench_hotset_pairs_per_kcycle,257
+kva_bank_eco,bench_pairs_per_kcycle,2000
+kva_bank_eco,bench_random_pairs_per_kcycle,1529
+kva_bank_eco,cell_area_um2,2231.63
+kva_bank_eco,core_area_um2,11697.1
+kva_bank_eco,die_area_um2,12170.9
+kva_bank_eco,excepted_endpoints,8
+kva_bank_eco,exceptions,6
+kva_bank_eco,hold_slack_ns,0.00414
+kva_bank_eco,logic_power_mw,4.72613
+kva_bank_eco,max_delays_ns,1
+kva_bank_eco,period_ns,1
+kva_bank_eco,power_mw,38.7975
+kva_bank_eco,setup_slack_ns,0.148328
+kva_bank_eco,synth_cells,12152
+kva_bank_eco,timed_endpoints,17098
+kva_bank_eco,wire_length_um,124359
 kva_bank_wide,bench_cycles,11023
 kva_bank_wide,bench_hotset_pairs_per_kcycle,257
 kva_bank_wide,bench_pairs_per_kcycle,2000
@@ -89,6 +107,24 @@ kva_top_eco,setup_slack_ns,0.009782
 kva_top_eco,synth_cells,20970
 kva_top_eco,timed_endpoints,29428
 kva_top_eco,wire_length_um,379430
+kva_top_eco2,bench_cycles,11023
+kva_top_eco2,bench_hotset_pairs_per_kcycle,257
+kva_top_eco2,bench_pairs_per_kcycle,2000
+kva_top_eco2,bench_random_pairs_per_kcycle,1529
+kva_top_eco2,cell_area_um2,4223.93
+kva_top_eco2,core_area_um2,82961.7
+kva_top_eco2,die_area_um2,84270
+kva_top_eco2,excepted_endpoints,420
+kva_top_eco2,exceptions,18
+kva_top_eco2,hold_slack_ns,0.003617
+kva_top_eco2,logic_power_mw,9.99891
+kva_top_eco2,max_delays_ns,11
+kva_top_eco2,period_ns,1
+kva_top_eco2,power_mw,200.316
+kva_top_eco2,setup_slack_ns,0.008844
+kva_top_eco2,synth_cells,20890
+kva_top_eco2,timed_endpoints,29430
+kva_top_eco2,wire_length_um,379456
 kva_top_tall,bench_cycles,11023
 kva_top_tall,bench_hotset_pairs_per_kcycle,257
 kva_top_tall,bench_pairs_per_kcycle,2000
