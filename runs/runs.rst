@@ -94,6 +94,8 @@ R39    b0cdbf0     kva_top    release      +9.7      0         +3.6       0     
 R39    b0cdbf0     ECO'd top  release      +9.8      0         +3.6       -         0          29,384         4,224
 R39    b0cdbf0     tall top   release      +24.7     0         +7.3       0         0          29,577         4,225
 R39    b0cdbf0     tall ECO   release      +24.7     0         +7.3       -         0          29,577         4,225
+R40    0d5bd8a     bank rev.  sign-off     +148.3    0         +4.1       -         0          15,211         2,232
+R41    0d5bd8a     top rev.   sign-off     +8.8      0         +3.6       -         0          29,384         4,224
 =====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
 
 R06 moved the top's bump lattices and took its VDD drop from 2.38% to
@@ -155,6 +157,12 @@ top's first placement with islands, on R36's bank. R38 rebuilt and signed
 off the four tops on the new bank with ``--record``. R39 is the release
 run of 5.0, which rebuilt all nine levels from a clean checkout; its rows
 give the five levels that changed, and the held levels gave R34's figures.
+R40 and R41 made the landscape part's metal-only revisions of release 5.1
+on the development build of the 5.0 layouts, ``kva_bank_eco`` (``bank
+rev.``) and ``kva_top_eco2`` on four of it (``top rev.``), and signed both
+off with ``--record`` on the code of commit 0d5bd8a; their overflow is a
+dash because only the revisions' nets were routed, and their cells and area
+are their bases'.
 The cell
 counts of R12 and R13 are placed cells without fill, decap and taps, and
 their area is those cells' area, as the sign-off command counts them. R05 rebuilt both levels from a clean checkout with ``make signoff`` and
