@@ -848,3 +848,64 @@ own checks also compare its top cell's own shapes and instances with
 
 The portrait revision's DEF is no longer held to the release 4.0 build,
 because its base is new.
+
+
+Metal-only revision of the landscape part
+-----------------------------------------
+
+Release 5.1 ships ``kva_top_eco2`` on four copies of ``kva_bank_eco`` as the
+landscape part. Its function is that of ``kva_top_wide_eco`` on the
+landscape memories: the NaN sum ``0xFFC00000`` and release 3.1's
+``INGRESS_STALLS`` rule (see the Fruitage-KVA interface, sections FP32
+addition and Registers). The ports, pins, outlines, clocks, constraints,
+floorplan and scan chains are those of ``kva_top_eco`` and ``kva_bank``.
+The bank keeps the cell name ``kva_bank`` and its abstract, equal byte for
+byte to release 4.0's. The portrait part keeps the NaN sum ``0x7FC00000``
+on its 5.0 banks.
+
+``make release`` holds the routed DEFs of the five 5.0 levels to the
+checksums of R39's build and stops before the sign-off on any difference,
+since a revision is valid only on the exact base that it was made on.
+
+Masks to change
+~~~~~~~~~~~~~~~
+
+Measured by sign-off's frozen check on each revision (R40, R41):
+
+================================  ================================================
+Where                             Changed layers
+================================  ================================================
+Each of the four bank outlines    M1 to M4 and V1 to V3 (``kva_bank_eco``)
+The top's own layout              M1 to M4 and V1 to V3 for the new wires, and
+                                  M5, M6, V4 and V5 where the stall register's
+                                  old input (``eco_net_65``) leaves its release
+                                  1.1 wires
+================================  ================================================
+
+Every other mask of the part, V0 and below, M7 to M9 and V6 to V9 of the
+top, and M5 to M9 and V4 to V9 of the banks, is that of release 5.0.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The revisions' files carry them in their names, while the cells inside stay
+``kva_top`` and ``kva_bank``. Do not mix them with release 5.0's files of
+the same cells: a GDS merge keeps the first cell of a name, so the top's GDS
+is streamed afresh from its DEF with the revised bank's GDS.
+
+============================================  ============================================
+File                                          Content
+============================================  ============================================
+``kva_top_eco2.gds``                          the top with four revised banks
+``kva_top_eco2.v``, ``.spef``,                the top's netlist, parasitics and
+``.func.sdc``, ``.shift.sdc``                 constraints
+``kva_bank_eco.gds``, ``.lef``, ``.v``,       the revised bank's layout, abstract,
+``.spef``                                     netlist and parasitics
+``kva_bank_eco_ss.lib``, ``_tt.lib``,         the revised bank's timing models and the
+``_ff.lib``, ``kva_bank_eco_CORNER.latency``  mean clock latency of its registers
+``revision_files_kva_bank_eco.txt``           the checksums of the revised bank's files
+``eco_spares_kva_bank_eco.rpt``,              the spares taken, the connections and the
+``eco_spares_kva_top_eco2.rpt``               timing of the changed registers
+``vt_cells_kva_bank_eco.rpt``,                the Vt and cell-use report of each level
+``vt_cells_kva_top_eco2.rpt``
+============================================  ============================================

@@ -179,9 +179,19 @@ its own acknowledge is low. Reads are served during initialization, so
   while a sweep runs. ``pairN_ready`` follows the closure one ``clk`` edge
   late, and a stall cycle counts exactly when the edge that began it set
   ``pairN_ready`` from an open ingress. A back-pressure stall inside a
-  closed window therefore never counts. The portrait top's metal-only
-  revision (``kva_top_tall_eco``) has this counter, and the landscape tops
-  keep release 1.1's.
+  closed window therefore never counts.
+
+  The counter rule by level:
+
+  ========================================  ==================================
+  Levels                                    ``INGRESS_STALLS``
+  ========================================  ==================================
+  ``kva_top``                               none: 0x15 reads as zero, as in
+                                            release 1.0
+  ``kva_top_eco``, ``kva_top_tall``         every stall cycle (release 1.1)
+  ``kva_top_tall_eco``, ``kva_top_wide``,   stall cycles begun from an open
+  ``kva_top_wide_eco``, ``kva_top_eco2``    ingress (release 3.1)
+  ========================================  ==================================
 
   For a write, number the rising ``clk`` edges after the ``reg_clk`` edge
   at which the register port takes the request W1, W2 and so on. The port
@@ -301,15 +311,18 @@ value unchanged, -0 included, and flushes a subnormal value to zero of its
 sign.
 
 Release 4.1 sets the sign of the NaN sum in the revision levels of the
-wide-accumulator derivative. Every other sum is the same at every level.
+wide-accumulator derivative, and release 5.1 in the landscape part's
+revision levels. Every other sum is the same at every level. The portrait
+part keeps ``0x7FC00000`` on its 5.0 banks, an open point.
 
 ==============  ==================================================================
 NaN sum         Levels
 ==============  ==================================================================
-``0x7FC00000``  ``kva_top``, ``kva_top_eco`` and ``kva_bank`` (landscape),
+``0x7FC00000``  ``kva_top``, ``kva_top_eco`` and ``kva_bank`` (landscape, 5.0),
                 ``kva_top_tall`` and ``kva_top_tall_eco`` (portrait),
                 ``kva_bank_wide`` and ``kva_top_wide`` (release 4.0)
-``0xFFC00000``  ``kva_bank_wide_eco`` and ``kva_top_wide_eco`` (release 4.1)
+``0xFFC00000``  ``kva_bank_wide_eco`` and ``kva_top_wide_eco`` (release 4.1),
+                ``kva_bank_eco`` and ``kva_top_eco2`` (landscape, release 5.1)
 ==============  ==================================================================
 
 Worker counts, sweep and job close

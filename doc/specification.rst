@@ -902,7 +902,7 @@ Lane    Island    Distance to the register  Spare taken
 3       spare_04  8.1 um                    ``spare_04_xnor2``
 ======  ========  ========================  =======================
 
-The connection list (``flow/kva_bank_wide/eco_nan.tcl``) names 16 nets,
+The connection list (``flow/lib/eco_nan.tcl``) names 16 nets,
 four a lane: the new input of the sign register, its old input, the NaN
 flag's output and the island's tie net. No cell is added, removed, moved
 or resized, and no flop is taken, so the scan chains stay those of the
@@ -1254,3 +1254,96 @@ instances with ``kva_top_wide``'s GDS, the bank cell's contents left out
 (``wide-eco-top-shapes-check``). The portrait revision's DEF is no longer
 held, because its base is new. Its checksum in the release 5.0 build
 becomes the reference for later releases.
+
+Metal-only revision of the landscape part
+-----------------------------------------
+
+Release 5.1 brings the shipping landscape part's function level with the
+portrait and wide parts, in metal alone on the islands of release 5.0:
+release 3.1's ``INGRESS_STALLS`` rule, which leaves out the cycles in which
+the core holds the ingress closed, in the top, and release 4.1's NaN sum
+``0xFFC00000`` in each of the four banks. Every 5.0 and 4.1 level keeps its
+function, netlist and layout.
+
+======================  ==========================================================
+Level                   What it is
+======================  ==========================================================
+``kva_bank_eco``        the routed ``kva_bank`` with the NaN change in M1 to M4 and
+                        V1 to V3; its views keep the cell name ``kva_bank``
+``kva_top_eco2``        the routed ``kva_top_eco`` with the counter change, on
+                        four ``kva_bank_eco``
+======================  ==========================================================
+
+Both levels read the copy that the wide revisions read (``make
+eco-nan-src``: release 1.1's and 3.1's stall-counter patches, then the NaN
+patch), without the wide define, so their function is exactly that of
+``kva_top_wide_eco`` on the landscape memories. Their synthesis is that
+copy's, ``build/eco_nan/kva_bank/synth.v`` and
+``build/eco_nan/kva_top/synth.v``, which sign-off's equivalence holds the
+routed netlists to. The counter rule and the NaN sum of every level are in
+the Fruitage-KVA interface, sections Registers and FP32 addition. The
+portrait part keeps ``0x7FC00000`` on its 5.0 banks, which stays open.
+
+Both revisions plant the same four faults, and the bench catches each: a
+counter that counts a closed cycle, one that loses a back-pressure stall
+next to a closed window, a lane that keeps ``0x7FC00000``, and the sign set
+on an infinity that is not a NaN. Every fault rebuilds the NaN copy, since
+the stall-counter copy alone would leave the bench on unfaulted code.
+
+The bank revision
+~~~~~~~~~~~~~~~~~
+
+The change is that of the wide bank's revision (see Metal-only revision of
+the wide bank), with the same connection list, now ``flow/lib/eco_nan.tcl``,
+since it names its registers by RTL name. Each lane takes the XNOR2 of the
+``clk`` island nearest its sign register (R40):
+
+======  ========  ========================  =======================
+Lane    Island    Distance to the register  Spare taken
+======  ========  ========================  =======================
+0       spare_01  8.8 um                    ``spare_01_xnor2``
+1       spare_06  10.3 um                   ``spare_06_xnor2``
+2       spare_14  11.5 um                   ``spare_14_xnor2``
+3       spare_04  2.1 um                    ``spare_04_xnor2``
+======  ========  ========================  =======================
+
+No cell is added, removed, moved or resized, no flop is taken, and fill
+stays as it is. Only the 16 nets of the list are routed, and M5, M6 and
+every layer above, with V4 and up, are held. The measured changes are M1
+(13), M2 (16), M3 (16), M4 (12), V1 (13), V2 (16) and V3 (12). The views
+are written from the revision's own database. Its abstract equals release
+4.0's byte for byte, and the flow stops on any difference. The models keep
+every pin and arc of 5.0's bank and differ by at most 1.03 ps at SS, 0.64
+ps at TT and 0.42 ps at FF (``result_data[154]``); the register latency is
+162.6, 122.2 and 99.6 ps.
+
+The top revision
+~~~~~~~~~~~~~~~~
+
+``kva_top_eco`` is the unpatched synthesis with release 1.1's ECO cells, so
+release 3.1's list, which taps a cell of the portrait base's patched
+synthesis, cannot serve it. Its own list (``flow/kva_top/eco_open.tcl``)
+finds the tap on the start's layout: the one input net that the gates of
+both stream ready registers share, the core's open signal inverted with
+the core reset folded in (``net5923``). The change takes the inverter, a
+flop, the NOR2 and the AND2 of the ``clk`` island nearest the stall
+register, ``spare_04``, 8.9 um away; the ``reg_clk`` island by the register
+port is never a candidate. The flop stays in its scan chain. The island
+list is the routed ``kva_top``'s, whose FIXED islands release 1.1's ECO
+leaves in place, because ``kva_top_eco``'s folder holds none.
+
+The list names seven nets: three new ones, the tap and the flop's chain
+net, which gain a pin, and the stall register's old input (``eco_net_65``)
+and the island's tie net, which lose one. Release 1.1 routed
+``eco_net_65`` on M2 to M6, so the change may touch M6 and V5, while its
+new wires stay on M2 to M4. The measured changes are M1 (6), M2 (7), M3
+(7), M4 (3), V1 (6), V2 (7), V3 (3), and one each on M5, M6, V4 and V5,
+where ``eco_net_65``'s old vias leave; M7 and up and V6 and up are held by
+the frozen check (R41).
+
+The part's changed masks are therefore the top's M1 to M6 and V1 to V5
+and the banks' M1 to M4 and V1 to V3 inside the four bank outlines.
+
+``make release`` holds the routed DEFs of the five 5.0 levels to R39's
+checksums and the derivative levels to R34's, and stops on any difference,
+because a revision is valid only on the exact base that it was made on.
