@@ -69,13 +69,14 @@ wide-eco-mutants: $(NAN_SRC)/applied
 wide-eco-top-mutants: $(NAN_SRC)/applied
 	$(SIGNOFF_CMD) signoff/kva_top_wide_eco.toml --only lock,design,bench,coverage,mutants
 
-# The same on the landscape part's revisions, which read that copy without the wide define
+# The same on the landscape part's revisions, which read that copy without the wide define, each in a
+# folder of its own, so that the levels' sign-off folders stay as their runs left them
 .PHONY: bank-eco-mutants eco2-mutants
 bank-eco-mutants: $(NAN_SRC)/applied
-	$(SIGNOFF_CMD) signoff/kva_bank_eco.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF_CMD) signoff/kva_bank_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_mutants/kva_bank_eco
 
 eco2-mutants: $(NAN_SRC)/applied
-	$(SIGNOFF_CMD) signoff/kva_top_eco2.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF_CMD) signoff/kva_top_eco2.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_mutants/kva_top_eco2
 
 # Constraints and taps: the bank on its placed DEF, the top on its synthesized netlist
 # The top is placed on the routed bank's views, which CI does not build.
