@@ -106,7 +106,11 @@ registers' next states and 357 outputs equal to the NaN copy's synthesis.
 bench, each rebuilding the NaN copy (G-3): ``nan_lane_keeps_positive``
 (1,000 errors), ``nan_sign_on_infinity`` (1,360),
 ``stall_counter_counts_closed`` (1) and
-``stall_counter_loses_backpressure`` (10).
+``stall_counter_loses_backpressure`` (10). The mutants check caught 29 of
+30 mutants and 18 of 20 control mutants: the top's two known survivors and
+``u_reg_core.seen_low`` stuck at 1, drawn on this level alone, which
+``tb/README.rst`` argues changes no cycle in which a request can be served
+(not proved).
 
 =========================  ======================  ======================
 Figure                     ``kva_top_eco`` (R38)   R41 (revision)

@@ -96,6 +96,8 @@ R39    b0cdbf0     tall top   release      +24.7     0         +7.3       0     
 R39    b0cdbf0     tall ECO   release      +24.7     0         +7.3       -         0          29,577         4,225
 R40    0d5bd8a     bank rev.  sign-off     +148.3    0         +4.1       -         0          15,211         2,232
 R41    0d5bd8a     top rev.   sign-off     +8.8      0         +3.6       -         0          29,384         4,224
+R42    843c4e5     bank rev.  release      +148.3    0         +4.1       -         0          15,211         2,232
+R42    843c4e5     top rev.   release      +8.8      0         +3.6       -         0          29,384         4,224
 =====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
 
 R06 moved the top's bump lattices and took its VDD drop from 2.38% to
@@ -162,7 +164,9 @@ on the development build of the 5.0 layouts, ``kva_bank_eco`` (``bank
 rev.``) and ``kva_top_eco2`` on four of it (``top rev.``), and signed both
 off with ``--record`` on the code of commit 0d5bd8a; their overflow is a
 dash because only the revisions' nets were routed, and their cells and area
-are their bases'.
+are their bases'. R42 is the release run of 5.1, which rebuilt all eleven
+levels from a clean checkout; its rows give the two revisions, and the
+other nine levels gave R39's and R34's figures.
 The cell
 counts of R12 and R13 are placed cells without fill, decap and taps, and
 their area is those cells' area, as the sign-off command counts them. R05 rebuilt both levels from a clean checkout with ``make signoff`` and
