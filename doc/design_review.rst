@@ -376,3 +376,33 @@ GDS, the bank cell's contents left out (``wide-eco-top-shapes-check``).
 Its fail cases in ``wide-eco-checks-fails`` are a copy with one top-level
 shape moved and one with the bank's placement moved by one database unit,
 and the check refused both on R34's build.
+
+Change review, release 5.1
+--------------------------
+
+The plan for release 5.1 was read once for the two revisions of the
+landscape part, ``kva_bank_eco`` and ``kva_top_eco2``, against the ECO stage
+and the lists of releases 3.1 and 4.1.
+
+======  ========  ==========================================  ===========================================  ==========================================
+Ref     Severity  Failing case                                Fix                                          Covered by
+======  ========  ==========================================  ===========================================  ==========================================
+G-1     high      Release 3.1's connection list taps a cell   ``kva_top_eco`` has its own list             The top revision's equivalence and frozen
+                  of the portrait base's patched synthesis,   (``flow/kva_top/eco_open.tcl``): the tap is  checks in its sign-off, and its masks
+                  which names another cell or none in         the one input net that the gates of both     record (R41): M5, M6, V4 and V5 change
+                  ``kva_top_eco``, and sets M5 as the top     stream ready registers share (``net5923``),  only where the stall register's old input
+                  changed layer, while release 1.1 routed     with the core reset folded in. The change    leaves them
+                  the stall register's old input on M2 to M6  may touch M6 and V5, because that input's
+                                                              M5 and M6 wires must leave, and its new
+                                                              wires stay on M2 to M4. The portrait list
+                                                              is as it was
+G-2     medium    The ECO stage opens ``spare_islands.txt``   The stage takes the island list of another   The top revision's build (R41), and the
+                  in its start folder, which ``kva_top_eco``  layout (``ECO_ISLANDS``): ``kva_top_eco2``   release run's holds, which find
+                  lacks, so the route phase would stop        reads the routed ``kva_top``'s, whose FIXED  ``kva_top_tall_eco`` and
+                                                              islands release 1.1 leaves in place          ``kva_bank_wide_eco``, built by the same
+                                                                                                           stage, unchanged (R42)
+G-3     low       The counter faults rebuild only the         Every fault of both revisions rebuilds the   The ``faults`` check of ``kva_bank_eco``
+                  stall-counter copy, so copied as they       NaN copy (``make eco-nan-src``), which       and ``kva_top_eco2``: each catches all
+                  stand they would leave both revisions'      applies the 3.1 patch before the NaN patch   four faults (R40, R41)
+                  bench on unfaulted code
+======  ========  ==========================================  ===========================================  ==========================================

@@ -4,9 +4,72 @@ Release notes
 Fruitage-KVA ships as the bank partition ``kva_bank`` under a landscape and
 a portrait top, and from release 4.0 also as the wide-accumulator bank
 ``kva_bank_wide`` under its own top. From release 5.0 every level has spare
-cells. You rebuild any release from its
+cells, and from release 5.1 the landscape part ships as ``kva_top_eco2`` on
+four ``kva_bank_eco``. You rebuild any release from its
 commit with ``make release``. Every figure here names the run that made
 it, and the table of runs gives each run's commit.
+
+Release 5.1
+-----------
+
+Release 5.1 (commit 843c4e5, release run R42) is the first change to
+the shipping landscape part since its 5.0 base layers. It brings the part's
+function level with the portrait and wide parts, in metal alone on 5.0's
+islands: release 3.1's ``INGRESS_STALLS`` rule in the top, and release
+4.1's NaN sum ``0xFFC00000`` in each of the four banks. Both new levels read
+the NaN copy that the wide revisions read, without the wide define, so
+their function is exactly that of ``kva_top_wide_eco`` on the landscape
+memories. Every 5.0 and 4.1 level keeps its function, netlist and layout.
+
+- ``kva_bank_eco`` is the routed ``kva_bank`` with one spare XNOR2 a lane
+  joined to its sign register, with the wide bank's connection list, now
+  shared (16 nets). Its abstract is release 4.0's byte for byte, and its
+  models differ from 5.0's bank by at most 1.03 ps (R40).
+- ``kva_top_eco2`` is the routed ``kva_top_eco`` with release 3.1's counter
+  change on ``spare_04`` (inverter, flop, NOR2, AND2; 7 nets), on four
+  ``kva_bank_eco``. ``kva_top_eco`` needed a connection list of its own: its
+  tap is the net that the gates of both stream ready registers share, found
+  on the layout. Release 1.1 routed the stall register's old input up to
+  M6, so the revision's masks reach M6 and V5 where that wire leaves, while
+  its new wires stay on M2 to M4 (R41).
+- The release holds the routed DEFs of the five 5.0 levels to R39's build
+  beside the derivative levels' hold to R34's.
+
+Three things were found on the way. The ECO stage's router left one NaN
+flag net unwired with its stand-in pin on a stacked-via landing, and gave
+the top's flop chain net a branch along its own wire; such a net is now
+routed once more with the pin moved, which left every earlier revision's
+DEF as it was. The bank bench's model gave ``0x7FC00000`` and missed every
+NaN sum on the revised RTL; a define now gives it the signed NaN. And the
+revisions' parasitics come from a database read back from DEF, which gave
+four clock nets 5.7 to 31% more resistance than the stage's own database;
+read on that footing, ``kva_top_eco``'s own flat timing is +10.5 / +1.8 ps,
+against +13.2 / +5.6 ps as released and +12.8 / +3.2 ps on the revision
+(R41).
+
+Both revisions gave SIGNOFF PASS (R40, R41), their frozen checks running
+on starts that differ from the layouts. The release run R42 rebuilt all
+eleven levels from a clean checkout of commit 843c4e5 with ``make release``
+in 115 minutes 9 seconds. It held the 5.0 and derivative levels to their
+builds, gave SIGNOFF PASS with ``--release`` on ten levels, the two
+revisions among them, and SIGNOFF OPEN on ``kva_top_wide_eco`` on its tool
+rows, as in 5.0, passed every own check and wrote the hand-off views (98
+files). The revisions' routed DEFs equal those that R40 and R41 signed off.
+
+Noted in 5.1:
+
+- The portrait part keeps the NaN sum ``0x7FC00000`` on its 5.0 banks.
+- ``kva_top_eco2``'s least setup is +8.8 ps on ``spill_ready``, 1.0 ps
+  under ``kva_top_eco``'s, on the same path with equal delays: sign-off's
+  port reference register moved 1.0 ps later (R41).
+- ``kva_top_eco2``'s mutant draw holds a survivor of its own,
+  ``u_reg_core.seen_low`` stuck at 1 (18 of 20 control mutants caught by
+  its own bench); the testbench notes argue that it changes no cycle in
+  which a request can be served, which has not been proved (R41, R42).
+- The bank revision's logic power, 4.7261 mW, is under 5.0's 4.7332 mW
+  although four gates were joined, because the power check takes its
+  activity from the level's own bench, which is another run on the NaN
+  copy (R40).
 
 Release 5.0
 -----------
@@ -94,7 +157,25 @@ OPEN (R33): sign-off's frozen check stops with "frozen.start is the final
 layout itself" whenever its start equals the layout, and this level's
 layout is the base's DEF by design, so the check and its cell and net
 goals stay in ``signoff/pending`` with 'tool:' rows, and the kept-layout
-checksum stands in. The README gives each revision against its base.
+checksum stands in. Each revision against its base:
+
+=======================================  ====================================  ====================================
+Figure                                   ``kva_bank_wide_eco`` (R32 on R30)    ``kva_top_wide_eco`` (R33 on R30)
+=======================================  ====================================  ====================================
+Cells added, removed, moved, resized     0, 0, 0, 0                            the base's DEF itself; open on a
+                                                                               tool row
+Nets rerouted, against the bound         16 of 16                              the base's DEF itself
+Spares taken                             one XNOR2 each of ``spare_00``,       none
+                                         ``spare_03``, ``spare_12``,
+                                         ``spare_04``
+Changed masks                            M1 to M4 (13, 16, 16, 11) and V1 to   none of its own; the banks' M1 to M4
+                                         V3 (13, 16, 11)                       and V1 to V3
+Changed endpoints, setup SS / hold FF    +236.7 / +59.2 ps at worst (base      none of its own
+                                         +346.0 / +37.4 ps)
+Sign-off setup / hold, both              +49.9 / +7.6 ps                       +39.5 / +6.6 ps
+Flat timing, base and revision           -                                     +36.5 / +10.1 and +35.0 / +8.5 ps
+Drop VDD / VSS, both                     0.199 / 0.197%                        1.281 / 1.767%
+=======================================  ====================================  ====================================
 
 Noted in 4.1:
 
