@@ -193,9 +193,9 @@ needs about 40 GB of disk: the build folder grows to about
 30 GB (R42), and the sign-off command copies the project (less
 built files over 1 MB) for each planted fault.
 
-CI runs `make ci` from a clean clone through `.ci/run`, in 19 minutes 3
-seconds at commit 843c4e5 beside the release run R42 (19 minutes 14
-seconds at fb301b6 on a quiet machine). To stay within 20 minutes it routes
+CI runs `make ci` from a clean clone through `.ci/run`, in 16 minutes 48
+seconds at commit 012c965 on a quiet machine (19 minutes 3 seconds at
+843c4e5 beside the release run R42). To stay within 20 minutes it routes
 no bank, so no top is placed and no revision is built; the tops' floorplan
 and island checks and the bank's abstract and model comparisons run in
 `make signoff` and `make checks-fails`. It places the bank with its islands
