@@ -618,6 +618,22 @@ cp constraints/kva_top.shift.sdc $(HANDOFF)/$(3).shift.sdc
 cp $(2)/reports/vt_cells.rpt $(HANDOFF)/vt_cells_$(3).rpt
 endef
 
+# Copy a bank revision's layout, netlist, parasitics, abstract, models, Vt report, spares report and file
+# checksums under its level's name, given its folder, its cell, the level and the folder of its Vt report
+define handoff_bank_revision
+cp $(1)/final.gds $(HANDOFF)/$(3).gds
+cp $(1)/final.v $(HANDOFF)/$(3).v
+cp $(1)/$(2).spef $(HANDOFF)/$(3).spef
+cp $(1)/$(2).lef $(HANDOFF)/$(3).lef
+for corner in ss tt ff; do \
+  cp $(1)/$(2)_$$corner.lib $(HANDOFF)/$(3)_$$corner.lib; \
+  cp $(1)/$(2)_$$corner.latency $(HANDOFF)/$(3)_$$corner.latency; \
+done
+cp $(4)/reports/vt_cells.rpt $(HANDOFF)/vt_cells_$(3).rpt
+cp $(1)/reports/eco_spares.rpt $(HANDOFF)/eco_spares_$(3).rpt
+cp $(1)/revision_files.txt $(HANDOFF)/revision_files_$(3).txt
+endef
+
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/$(level)/spef.done) \
   $(PNR_BUILD)/kva_bank/kva_bank.lef $(ECO_BUILD)/kva_top/final.gds $(ECO_BUILD)/kva_top/spef.done \
@@ -668,29 +684,9 @@ handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/
 	  $(PNR_BUILD)/kva_bank_wide/kva_bank_wide_ff.latency $(HANDOFF)/
 	cp $(PNR_BUILD)/kva_bank_wide/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_bank_wide.rpt
 	$(call handoff_top,$(WIDE_DIR),$(WIDE_DIR),kva_top_wide)
-	cp $(WIDE_ECO_BANK_DIR)/final.gds $(HANDOFF)/kva_bank_wide_eco.gds
-	cp $(WIDE_ECO_BANK_DIR)/final.v $(HANDOFF)/kva_bank_wide_eco.v
-	cp $(WIDE_ECO_BANK_DIR)/kva_bank_wide.spef $(HANDOFF)/kva_bank_wide_eco.spef
-	cp $(WIDE_ECO_BANK_DIR)/kva_bank_wide.lef $(HANDOFF)/kva_bank_wide_eco.lef
-	for corner in ss tt ff; do \
-	  cp $(WIDE_ECO_BANK_DIR)/kva_bank_wide_$$corner.lib $(HANDOFF)/kva_bank_wide_eco_$$corner.lib; \
-	  cp $(WIDE_ECO_BANK_DIR)/kva_bank_wide_$$corner.latency $(HANDOFF)/kva_bank_wide_eco_$$corner.latency; \
-	done
-	cp $(WIDE_ECO_BANK_DIR)/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_bank_wide_eco.rpt
-	cp $(WIDE_ECO_BANK_DIR)/reports/eco_spares.rpt $(HANDOFF)/eco_spares_kva_bank_wide_eco.rpt
-	cp $(WIDE_ECO_BANK_DIR)/revision_files.txt $(HANDOFF)/revision_files_kva_bank_wide_eco.txt
+	$(call handoff_bank_revision,$(WIDE_ECO_BANK_DIR),kva_bank_wide,kva_bank_wide_eco,$(WIDE_ECO_BANK_DIR))
 	$(call handoff_top,$(WIDE_ECO_DIR),$(WIDE_DIR),kva_top_wide_eco)
-	cp $(BANK_ECO_DIR)/final.gds $(HANDOFF)/kva_bank_eco.gds
-	cp $(BANK_ECO_DIR)/final.v $(HANDOFF)/kva_bank_eco.v
-	cp $(BANK_ECO_DIR)/kva_bank.spef $(HANDOFF)/kva_bank_eco.spef
-	cp $(BANK_ECO_DIR)/kva_bank.lef $(HANDOFF)/kva_bank_eco.lef
-	for corner in ss tt ff; do \
-	  cp $(BANK_ECO_DIR)/kva_bank_$$corner.lib $(HANDOFF)/kva_bank_eco_$$corner.lib; \
-	  cp $(BANK_ECO_DIR)/kva_bank_$$corner.latency $(HANDOFF)/kva_bank_eco_$$corner.latency; \
-	done
-	cp $(ECO2_BUILD)/kva_bank/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_bank_eco.rpt
-	cp $(BANK_ECO_DIR)/reports/eco_spares.rpt $(HANDOFF)/eco_spares_kva_bank_eco.rpt
-	cp $(BANK_ECO_DIR)/revision_files.txt $(HANDOFF)/revision_files_kva_bank_eco.txt
+	$(call handoff_bank_revision,$(BANK_ECO_DIR),kva_bank,kva_bank_eco,$(ECO2_BUILD)/kva_bank)
 	$(call handoff_top,$(ECO2_DIR),$(ECO2_DIR),kva_top_eco2)
 	cp $(ECO2_DIR)/reports/eco_spares.rpt $(HANDOFF)/eco_spares_kva_top_eco2.rpt
 	ls -l $(HANDOFF)
