@@ -221,26 +221,21 @@ eco-base-timing: $(BUILD)/kva_bank/spef.done $(ECO_BUILD)/kva_top/spef.done $(BA
 	$(call base_timing_run,kva_top,$(BASE_TIMING_BUILD)/top/kva_top,$(ECO_BUILD)/kva_top,$(ECO2_DIR),ECO_ISLANDS=$(BUILD)/kva_top/spare_islands.txt,eco_open,signoff/kva_top_eco2.toml)
 
 # Pictures of each revision, each spare that it took and each changed register framed, with the wires
-# of the nets that it names in white
+# of the nets that it names in white, given the revision's folder, the picture's name, its resolution, the
+# width of the wires drawn and the LEFs
+revision_picture = IMAGE_NETS=$(1)/eco_nets.txt $(call spares_image,$(1),$(1)/eco_image_cells.txt,$(2),4,false,$(3),$(5)); \
+	convert $(1)/$(2).png -fill none -stroke white -strokewidth $(4) -draw "$$(cat $(1)/$(2).wires)" \
+	  -fill none -stroke yellow -strokewidth 3 -draw "$$(cat $(1)/$(2).draw)" -resize 1000x -colors 64 $@
+
 runs/images/bank_eco_spares.png: $(BANK_ECO_DIR)/final.odb flow/lib/eco_image.tcl
 	@mkdir -p $(@D)
 	{ tr ' ' '\n' < $(BANK_ECO_DIR)/eco_spares_used.txt; \
 	  for lane in 0 1 2 3; do echo "u_update.g_lane[$$lane].u_add.out_trunc[31]\$$_DFF_P_"; \
 	  echo "u_update.g_lane[$$lane].u_add.add_nan\$$_DFF_P_"; done; } | grep . > $(BANK_ECO_DIR)/eco_image_cells.txt
-	QT_QPA_PLATFORM=offscreen PNR_BUILD_DIR=$(BANK_ECO_DIR) IMAGE_CELLS=$(BANK_ECO_DIR)/eco_image_cells.txt \
-	  IMAGE_NAME=eco_spares IMAGE_MARGIN=4 IMAGE_SIGNAL=false IMAGE_RESOLUTION=0.05 IMAGE_NETS=$(BANK_ECO_DIR)/eco_nets.txt \
-	  IMAGE_LEFS="$(image_lefs_kva_bank)" $(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/lib/eco_image.tcl
-	convert $(BANK_ECO_DIR)/eco_spares.png -fill none -stroke white -strokewidth 3 \
-	  -draw "$$(cat $(BANK_ECO_DIR)/eco_spares.wires)" -fill none -stroke yellow -strokewidth 3 \
-	  -draw "$$(cat $(BANK_ECO_DIR)/eco_spares.draw)" -resize 1000x -colors 64 $@
+	$(call revision_picture,$(BANK_ECO_DIR),eco_spares,0.05,3,$(image_lefs_kva_bank))
 
 runs/images/eco2_island.png: $(ECO2_DIR)/final.odb flow/lib/eco_image.tcl
 	@mkdir -p $(@D)
 	{ tr ' ' '\n' < $(ECO2_DIR)/eco_spares_used.txt; echo 'u_reg_core.stall_seen$$_DFF_P_'; } | grep . \
 	  > $(ECO2_DIR)/eco_image_cells.txt
-	QT_QPA_PLATFORM=offscreen PNR_BUILD_DIR=$(ECO2_DIR) IMAGE_CELLS=$(ECO2_DIR)/eco_image_cells.txt \
-	  IMAGE_NAME=eco_island IMAGE_MARGIN=4 IMAGE_SIGNAL=false IMAGE_RESOLUTION=0.01 IMAGE_NETS=$(ECO2_DIR)/eco_nets.txt \
-	  IMAGE_LEFS="$(image_lefs_kva_top_eco2)" $(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/lib/eco_image.tcl
-	convert $(ECO2_DIR)/eco_island.png -fill none -stroke white -strokewidth 5 \
-	  -draw "$$(cat $(ECO2_DIR)/eco_island.wires)" -fill none -stroke yellow -strokewidth 3 \
-	  -draw "$$(cat $(ECO2_DIR)/eco_island.draw)" -resize 1000x -colors 64 $@
+	$(call revision_picture,$(ECO2_DIR),eco_island,0.01,5,$(image_lefs_kva_top_eco2))
