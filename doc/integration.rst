@@ -195,9 +195,10 @@ Hold is checked against a zero minimum delay on every port with a budget.
 Resets
 ------
 
-Both resets are active low, assert asynchronously and must rise with their
-clocks running. After either reset ends, the first pair or register
-request may come in the next cycle.
+Both resets are active low and assert asynchronously. ``reg_rst_n`` must
+rise with both clocks running, and ``rst_n`` with ``clk`` running
+(Fruitage-KVA interface, Clocks and resets). After either reset ends, the
+first pair or register request may come in the next cycle.
 
 =============  ====================  ==============================================
 Reset          Minimum low time      What it clears

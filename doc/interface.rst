@@ -36,6 +36,10 @@ Reset          Minimum low time      Why
                                      (8 ns against 2.0 ns)
 =============  ====================  ============================================
 
+``reg_rst_n`` must last its minimum length and rise with both clocks running.
+``rst_n`` needs only ``clk``, and can end while ``reg_clk`` is stopped and
+``reg_rst_n`` is held low.
+
 Streams
 -------
 
@@ -203,7 +207,8 @@ its own acknowledge is low. Reads are served during initialization, so
   moves with it. Call the first cycle after a closed window in which
   ``pairN_ready`` is high cycle R. Both skids are empty when the core
   reopens, so both ``pairN_ready`` rise together in cycle R, and no stream
-  stalls in cycle R or the cycle after it.
+  stalls in cycle R, nor in the cycle after it unless a write served in
+  cycle R closes the ingress again.
 
   ==========================  ================================  ============================
   Closed window               Last cycle counted before it      First cycle counted after it
@@ -225,9 +230,19 @@ its own acknowledge is low. Reads are served during initialization, so
 ``STATUS``
   [0] is high from ``rst_n`` until every bank has cleared its table.
   [1] is high from a count-lowering write until every bank has finished the
-  sweep and its sweep emits have left the bank for the emit queue. [2] is high while no pair is held anywhere in the engine (skids,
-  dispatch queues, banks, result buffers, spill and emit queues), every
-  table entry is free and no sweep runs.
+  sweep and its sweep emits have left the bank for the emit queue. [2] is
+  high while no pair is held anywhere in the engine (skids, dispatch queues,
+  banks, result buffers, spill and emit queues), every table entry is free
+  and no sweep runs. [3] is described under ``HASH_SEED`` write.
+
+  The bits are registered views of the engine. [0] falls two ``clk``
+  cycles after the last bank's ``idle`` rises at the end of its clear, at
+  E263 after ``rst_n`` (see Table). [1] rises at the edge at which the
+  count-lowering write is performed and falls two cycles after the last
+  bank's ``idle`` rises. [2] follows the skids, dispatch queues, result
+  buffers and output queues one cycle late, and the banks' ``idle`` and
+  ``table_empty`` two cycles late. [3] changes at the edge at which a
+  ``HASH_SEED`` write is performed.
 
 Function
 --------
@@ -246,10 +261,10 @@ parity of ``x & M[i]``, with the mask
 
 With the reset seed of zero, each hash bit folds three or four index bits
 (bit i takes index bits i, i+10, i+20 and i+30 where they exist), and the
-job moves the top four set bits, so that up to four jobs that use the same
-indices share a set. The hash is computed with the seed in force when the pair is
-dispatched, which equals the seed in force when it was accepted, because a
-seed write waits for empty skids.
+job moves the top four set bits, so that the same index of different jobs
+falls in different sets of one bank. The hash is computed with the seed in
+force when the pair is dispatched, which equals the seed in force when it
+was accepted, because a seed write waits for empty skids.
 
 Table
 ~~~~~
@@ -257,8 +272,12 @@ Table
 Each of the four banks has 256 sets of four ways. An entry (one way of one
 set) holds a key (index and job), four FP32 sums and a contributor count.
 A count of zero marks a free way. After ``rst_n`` every bank frees all
-entries (about 260 cycles) while ``STATUS[0]`` is high and both
-``pairN_ready`` are low. The data memories keep their contents through a
+entries while ``STATUS[0]`` is high and both ``pairN_ready`` are low. The
+banks' ``idle`` rise at E261 (edges numbered as under ``INGRESS_STALLS``),
+and both ``pairN_ready`` rise at E264. E1 comes at most two ``clk`` periods
+after ``rst_n`` rises (one, and one more where the synchronizer misses the
+rise), so initialization ends at most 265 ``clk`` periods after the rise
+of ``rst_n``. The data memories keep their contents through a
 reset, but no freed entry is ever read as a sum.
 
 Each pair looks up ``JOB_WORKERS[job]`` (the count ``W``) on its way into a
@@ -307,8 +326,8 @@ FP32 addition of the stored sum and that value, with these rules:
   (Such sums are exact, so no rounding precedes this.)
 
 A newly opened entry starts from -0 plus each value, which leaves every
-value unchanged, -0 included, and flushes a subnormal value to zero of its
-sign.
+value but a NaN unchanged, -0 included, and flushes a subnormal value to zero
+of its sign.
 
 Release 4.1 sets the sign of the NaN sum in the revision levels of the
 wide-accumulator derivative, and release 5.1 in the landscape part's
@@ -338,7 +357,8 @@ set and emits each open entry of job j whose count is ``W'`` or more, and
 frees it. Writing 0 closes job j, so all its entries are emitted and its
 later pairs are spilled. A sweep emit carries the entry's count and sums as
 they stand. Both ``pairN_ready`` stay low until the sweep has ended, so no
-entry opened after the write can be swept. The order of sweep emits is free.
+entry opened after the write can be swept. Sweep emits leave after every
+earlier emit of their bank, in a free order among themselves.
 Raising a count, or writing the same count, starts no sweep. Entries whose
 count is below a raised count stay open and complete on later pairs.
 
@@ -391,18 +411,18 @@ request is never served twice and a changing payload is never sampled.
 
 A register transfer cut by a reset, cycle by cycle:
 
-====================================  ==========================================
-Where the reset lands                 Outcome
-====================================  ==========================================
-``reg_rst_n`` before the core serves  not served, no ``reg_ack``
-``reg_rst_n`` after the core served   performed once, no ``reg_ack``
-``reg_rst_n`` in the ``reg_ack``      performed once, ``reg_ack`` may be cut
-cycle                                 short (the requester reissues a read)
-``rst_n`` before the core serves      served once after the reset
-``rst_n`` after the core served       completes with ``reg_ack``; a write's
-                                      effect is lost with the core reset
-both at once                          not served, no ``reg_ack``
-====================================  ==========================================
+==============================================================  ========================================
+Where the reset lands                                           Outcome
+==============================================================  ========================================
+``reg_rst_n`` before the core serves                            not served, no ``reg_ack``
+``reg_rst_n`` after the core served                             performed once, no ``reg_ack``
+``reg_rst_n`` in the ``reg_ack`` cycle                          performed once, ``reg_ack`` may be cut
+                                                                short (the requester reissues a read)
+``rst_n`` before the core performs a write or answers a read    served once after the reset
+``rst_n`` after that                                            completes with ``reg_ack``; a write's
+                                                                effect is lost with the core reset
+both at once                                                    not served, no ``reg_ack``
+==============================================================  ========================================
 
 After either reset ends, the first access (a pair or a request) may come in
 the next cycle. A pair waits behind ``pairN_ready``; a request waits until
