@@ -35,25 +35,32 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register_side [at_mean_arrival reg_clk]
 
-# Time the streams and the scan ports 3.0 ns in and out on clk
-set core_inputs [get_ports {pair0_valid pair0_data[*] pair1_valid pair1_data[*] spill_ready emit_ready scan_in[*]}]
-set core_outputs [get_ports {pair0_ready pair1_ready spill_valid spill_data[*] emit_valid emit_data[*] scan_out[*]}]
+# Scan chain 23 shifts on reg_clk and every other chain on clk
+set clk_scan_inputs {}
+set clk_scan_outputs {}
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend clk_scan_inputs "scan_in\[$chain\]"
+  lappend clk_scan_outputs "scan_out\[$chain\]"
+}
+
+# Time the streams and the clk chains' scan ports 3.0 ns in and out on clk
+set core_inputs [get_ports [concat {pair0_valid pair0_data[*] pair1_valid pair1_data[*] spill_ready emit_ready} $clk_scan_inputs]]
+set core_outputs [get_ports [concat {pair0_ready pair1_ready spill_valid spill_data[*] emit_valid emit_data[*]} $clk_scan_outputs]]
 set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 3000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-# Time the register port 3.0 ns in and out on reg_clk
-set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+# Time the register port and chain 23's scan ports 3.0 ns in and out on reg_clk
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[23]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[23]}]
 set_input_delay {*}$register_side -max 3000 $register_inputs
 set_input_delay {*}$register_side -min 0 $register_inputs
 set_output_delay {*}$register_side -max 3000 $register_outputs
 set_output_delay {*}$register_side -min 0 $register_outputs
 
-# Bound the clk and reg_clk crossing to one shift period in both directions, and skip hold.
-# The two clocks stay unrelated in shift, and a scan port on clk may feed a
-# chain on reg_clk, so its 3.0 ns input delay has to fit the bound.
+# Bound the clk and reg_clk crossing inside the block to one shift period in both directions, and skip
+# its hold, because the two clocks stay unrelated in shift
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -60,12 +60,24 @@ proc buffer_input_ports {buffer_cell buffer_outputs} {
 # Time the scan paths for hold repair as scan shift does
 # The functional mode holds the scan enable low and may skip hold from the scan inputs, which shift times
 # against the mean clock arrival, so both are lifted for the repair and put back after it.
+# A level that sets scan_inputs_on_chain_clocks times the scan input of a chain on another clock against
+# that clock, as scan shift does.
 proc free_scan_paths {enable_port scan_input_clock} {
+  global scan_chain_ports scan_inputs_on_chain_clocks
   unset_case_analysis [get_ports $enable_port]
   if {$scan_input_clock ne ""} {
     set scan_inputs [get_ports scan_in*]
     unset_path_exceptions -hold -from $scan_inputs
     set_input_delay {*}[at_mean_arrival $scan_input_clock] -min 0 $scan_inputs
+    if {[info exists scan_inputs_on_chain_clocks] && $scan_inputs_on_chain_clocks} {
+      dict for {clock chains} $scan_chain_ports {
+        if {$clock ne $scan_input_clock} {
+          foreach chain $chains {
+            set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports "scan_in\[$chain\]"]
+          }
+        }
+      }
+    }
   }
 }
 
