@@ -100,7 +100,10 @@ def main():
     for name in nets:
         if name not in routed_nets:
             fail(f"net {name} is not a routed net of {args.routed}")
-        if "+ ROUTED" not in "".join(routed_nets[name]):
+        # A net that the change leaves with one pin, its driver, has nothing to route
+        routed_text = "".join(routed_nets[name])
+        pins = len(re.findall(r"\(\s*\S+\s+\S+\s*\)", routed_text.split("+", 1)[0]))
+        if "+ ROUTED" not in routed_text and (kinds[name] != "anew" or pins > 1):
             fail(f"net {name} has no wiring in {args.routed}")
         if (name in start_nets) == (kinds[name] == "new"):
             fail(f"net {name} is {kinds[name]}, but {'is' if name in start_nets else 'is not'} in {args.start}")

@@ -4,12 +4,57 @@ set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir setup.tcl]
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir .. $flow_level setup.tcl]
-# A level's own connection list, or one that levels share in the flow library
-set change_list [file join $flow_dir .. $flow_level $::env(ECO_CHANGE).tcl]
-if {![file exists $change_list]} {
-  set change_list [file join $flow_dir $::env(ECO_CHANGE).tcl]
+# The change's connection lists, each the level's own or one that levels share in the flow library
+# A list gives its connections in eco_connections, or finds them on the start's layout in a proc
+# eco_connections_of_layout, and names its islands in eco_islands, or one island by eco_island_clock and
+# eco_island_anchor as the lists of release 3.1 do. Islands are taken in the order of the lists. A list
+# may also name, in eco_join_layers, the lowest layer on which a net may join its held wiring.
+set listed_islands {}
+set listed_join_layers {}
+set listed_connections {}
+set layout_queries {}
+foreach change $::env(ECO_CHANGE) {
+  set change_list [file join $flow_dir .. $flow_level $change.tcl]
+  if {![file exists $change_list]} {
+    set change_list [file join $flow_dir $change.tcl]
+  }
+  unset -nocomplain eco_islands eco_connections eco_island_clock eco_island_anchor eco_join_layers
+  source $change_list
+  if {[info exists eco_join_layers]} {
+    set listed_join_layers [dict merge $listed_join_layers $eco_join_layers]
+  }
+  if {[info exists eco_island_anchor]} {
+    dict set eco_islands "" [list $eco_island_clock $eco_island_anchor]
+  }
+  if {[info exists eco_islands]} {
+    dict for {group place} $eco_islands {
+      if {[dict exists $listed_islands $group]} {
+        flow_fail "two connection lists name the island group '$group'"
+      }
+      dict set listed_islands $group $place
+    }
+  }
+  if {[info exists eco_connections]} {
+    set listed_connections [concat $listed_connections $eco_connections]
+  }
+  if {[llength [info procs eco_connections_of_layout]]} {
+    set query eco_connections_of_${change}
+    rename eco_connections_of_layout $query
+    lappend layout_queries $query
+  }
 }
-source $change_list
+set eco_islands $listed_islands
+set eco_connections $listed_connections
+
+# Every connection of the change, the listed ones first
+proc eco_all_connections {block} {
+  global listed_connections layout_queries
+  set connections $listed_connections
+  foreach query $layout_queries {
+    set connections [concat $connections [$query $block]]
+  }
+  return $connections
+}
 
 set start_dir [file normalize $::env(ECO_START_DIR)]
 # The island list of the start, or of the layout whose islands the start keeps where the start's own
@@ -34,15 +79,6 @@ if {![regexp {figure = "nets_rerouted"\s*\nmax = (\d+)} $config -> eco_nets_name
 
 proc plain {name} {
   return [string map {\\ ""} $name]
-}
-
-# Islands of the change: one for each group of spares that eco_islands names by its clock and anchor
-# A list of release 3.1 names one island by eco_island_clock and eco_island_anchor, and its spares no group.
-if {![info exists eco_islands]} {
-  set eco_islands {}
-}
-if {[info exists eco_island_anchor]} {
-  dict set eco_islands "" [list $eco_island_clock $eco_island_anchor]
 }
 
 # Find an instance of the design, or a spare of a group's island
@@ -232,14 +268,15 @@ if {$phase eq "route"} {
   read_def [file join $start_dir final.def]
   set block [ord::get_db_block]
   # A list that finds its taps by query builds its connections on the start's layout
-  if {[llength [info procs eco_connections_of_layout]]} {
-    set eco_connections [eco_connections_of_layout $block]
-  }
+  set eco_connections [eco_all_connections $block]
   set eco_island_of {}
   set island_ties {}
+  # A group placed with the word shared may take an island that an earlier group took, for spares
+  # that the earlier group leaves
   dict for {group place} $eco_islands {
-    lassign $place clock anchor
-    set island [nearest_island $clock $anchor [dict values $eco_island_of]]
+    lassign $place clock anchor sharing
+    set taken [expr {$sharing eq "shared" ? {} : [dict values $eco_island_of]}]
+    set island [nearest_island $clock $anchor $taken]
     dict set eco_island_of $group $island
     set tie [$block findNet ${island}_tie]
     if {$tie eq "NULL"} {
@@ -250,6 +287,21 @@ if {$phase eq "route"} {
   set channel [open [file join $build_dir eco_island.txt] w]
   puts $channel $eco_island_of
   close $channel
+
+  # Take each spare for one group only
+  set spare_group {}
+  foreach connection $eco_connections {
+    set reference [lindex $connection 0]
+    if {[lindex $reference 0] ne "spare"} {
+      continue
+    }
+    set spare [plain [[eco_inst $reference] getName]]
+    set group [lindex $reference 2]
+    if {[dict exists $spare_group $spare] && [dict get $spare_group $spare] ne $group} {
+      flow_fail "spare $spare is taken by the groups '[dict get $spare_group $spare]' and '$group'"
+    }
+    dict set spare_group $spare $group
+  }
 
   # Resolve every connection against the start before changing any
   set changes {}
@@ -482,10 +534,16 @@ if {$phase eq "route"} {
         set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $new_pins]}]
         set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $new_pins]}]
       }
+      # Join on the layer that the list names for the net, or above, where a join in a crowded row
+      # ended on a held wire's end
+      set bottom $min_layer
+      if {[dict exists $listed_join_layers [plain $name]]} {
+        set bottom [[ord::get_db_tech] findLayer [dict get $listed_join_layers [plain $name]]]
+      }
       set nearest {}
       foreach point [dict get $wire_points $name] {
         lassign $point layer point_x point_y
-        if {![routable_layer [$layer getName]] || [$layer getRoutingLevel] < [$min_layer getRoutingLevel]} {
+        if {![routable_layer [$layer getName]] || [$layer getRoutingLevel] < [$bottom getRoutingLevel]} {
           continue
         }
         if {[lsearch -exact [dict get $off_points $name] [list [$layer getName] $point_x $point_y]] >= 0} {
@@ -534,9 +592,14 @@ if {$phase eq "route"} {
     set_routing_layers -signal $min_routing_layer-[expr {[info exists eco_route_top_layer] ? $eco_route_top_layer : $eco_top_layer}]
     global_route -verbose
     detailed_route -output_drc [file join $report_dir eco_drc_routing.rpt] -droute_end_iter 64 -verbose 1
+    # A net that the change leaves with its driver alone has nothing to route
     set unwired {}
     foreach name $touched {
-      if {[[$block findNet $name] getWire] eq "NULL"} {
+      set net [$block findNet $name]
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+      }
+      if {[$net getWire] eq "NULL"} {
         lappend unwired $name
       }
     }
@@ -686,9 +749,7 @@ if {$phase eq "timing"} {
   read_physical_views
   read_timing_views $corners
   read_db [file join $build_dir final.odb]
-  if {[llength [info procs eco_connections_of_layout]]} {
-    set eco_connections [eco_connections_of_layout [ord::get_db_block]]
-  }
+  set eco_connections [eco_all_connections [ord::get_db_block]]
   set ::clock_tree_built 1
   read_constraints $sdc_func
   set_propagated_clock [all_clocks]
