@@ -97,3 +97,39 @@ $(NAN_SRC)/applied: $(NAN_PATCHES) $(RTL_SOURCES) $(wildcard tb/*.sv) design.jso
 eco-nan-src:
 	rm -f $(NAN_SRC)/applied
 	$(MAKE) --no-print-directory $(NAN_SRC)/applied
+
+# Release 5.2's register-port reset mend, on copies of its own: after the NaN patch for the landscape
+# and wide tops, and after the stall-counter patches for the portrait top
+RESET_PATCH := eco/reg_reset.patch
+RESET_BUILD := $(BUILD)/eco_reset
+RESET_SRC := $(RESET_BUILD)/src
+OPEN_RESET_BUILD := $(BUILD)/eco_open_reset
+OPEN_RESET_SRC := $(OPEN_RESET_BUILD)/src
+
+$(RESET_SRC)/applied: $(NAN_PATCHES) $(RESET_PATCH) $(RTL_SOURCES) $(wildcard tb/*.sv) design.json tools/synth.tcl
+	$(call apply_patches,$(RESET_SRC),$(NAN_PATCHES) $(RESET_PATCH))
+
+$(OPEN_RESET_SRC)/applied: $(OPEN_PATCHES) $(RESET_PATCH) $(RTL_SOURCES) $(wildcard tb/*.sv) design.json tools/synth.tcl
+	$(call apply_patches,$(OPEN_RESET_SRC),$(OPEN_PATCHES) $(RESET_PATCH))
+
+.PHONY: eco-reset-src eco-open-reset-src
+eco-reset-src:
+	rm -f $(RESET_SRC)/applied
+	$(MAKE) --no-print-directory $(RESET_SRC)/applied
+
+eco-open-reset-src:
+	rm -f $(OPEN_RESET_SRC)/applied
+	$(MAKE) --no-print-directory $(OPEN_RESET_SRC)/applied
+
+# The three tops from them: landscape and portrait as the top is synthesized, the wide one with its define
+$(RESET_BUILD)/kva_top/synth.v: $(RESET_SRC)/applied
+	$(call synth_patched,$(RESET_SRC))
+
+$(OPEN_RESET_BUILD)/kva_top/synth.v: $(OPEN_RESET_SRC)/applied
+	$(call synth_patched,$(OPEN_RESET_SRC))
+
+$(RESET_BUILD)/kva_top_wide/synth.v: $(RESET_SRC)/applied
+	mkdir -p $(@D)
+	SYNTH_VTS="$(SYNTH_VTS)" SYNTH_EFFORT="$(SYNTH_EFFORT)" BANK_LIB="$(BANK_LIB)" \
+	  $(GATESYN) $(RESET_SRC)/tools/synth.tcl kva_top_wide $(@D) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -E '^(synth: |Note: \[FLOW-04[0-6]\])' $(@D)/synth.log

@@ -83,14 +83,15 @@ bank-eco-check-final: $(BANK_ECO_DIR)/final.odb
 	  PNR_BUILD_DIR=$(BANK_ECO_DIR) CHECK_DEF=$(BANK_ECO_DIR)/final.def CHECK_LEFS="$(image_lefs_kva_bank)" \
 	  $(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit scripts/check_floorplan.tcl
 
-# The top revision: release 3.1's counter on the routed kva_top_eco in metal alone, with its own
-# connection list (flow/kva_top/eco_open.tcl) and the routed kva_top's island list, since the release 1.1
-# ECO writes none and leaves those islands in place; the build folder sees the revised bank as kva_bank
+# The top revision: release 3.1's counter and release 5.2's register-port reset mend on the routed
+# kva_top_eco in metal alone, with their own connection lists (flow/kva_top/eco_open.tcl and
+# eco_reset.tcl) and the routed kva_top's island list, since the release 1.1 ECO writes none and leaves
+# those islands in place; the build folder sees the revised bank as kva_bank
 image_lefs_kva_top_eco2 := $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef \
 	$(BANK_ECO_DIR)/kva_bank.lef
 
 eco2_run = DESIGN=kva_top FLOW_LEVEL=kva_top PNR_BUILD_DIR=$(ECO2_DIR) ECO_START_DIR=$(ECO_BUILD)/kva_top \
-	ECO_ISLANDS=$(BUILD)/kva_top/spare_islands.txt ECO_CHANGE=eco_open ECO_SIGNOFF_CONFIG=signoff/kva_top_eco2.toml \
+	ECO_ISLANDS=$(BUILD)/kva_top/spare_islands.txt ECO_CHANGE="eco_open eco_reset" ECO_SIGNOFF_CONFIG=signoff/kva_top_eco2.toml \
 	ECO_PHASE=$(1) PNR_SETTINGS=$(PNR_SETTINGS) \
 	$(PLACE_TOOL) -threads $(PNR_THREADS) -log $(ECO2_DIR)/eco_$(1).log -exit flow/lib/eco_spares.tcl
 
@@ -104,7 +105,7 @@ $(ECO2_BUILD)/kva_bank:
 	ln -sfn ../kva_bank_eco $@
 
 $(ECO2_DIR)/final.odb: $(ECO_BUILD)/kva_top/final.odb $(BUILD)/kva_top/final.odb $(BANK_ECO_DIR)/kva_bank.lef \
-  flow/lib/eco_spares.tcl flow/lib/def_splice.py flow/kva_top/eco_open.tcl signoff/kva_top_eco2.toml \
+  flow/lib/eco_spares.tcl flow/lib/def_splice.py flow/kva_top/eco_open.tcl flow/kva_top/eco_reset.tcl signoff/kva_top_eco2.toml \
   $(flow_library) flow/lib/top_setup.tcl flow/kva_top/setup.tcl | $(ECO2_BUILD)/kva_bank
 	$(call eco_spares_layout,eco2_run,$(ECO_BUILD)/kva_top,$(ECO2_DIR))
 
@@ -158,12 +159,12 @@ eco2-top-gds-check: $(ECO2_TOP_GDS) $(BANK_ECO_DIR)/final.gds $(BUILD)/kva_bank/
 # model then gives the NaN sum its sign), the top's on its routed netlist with the revised banks', and
 # the drop bound of the part from both sign-off runs
 eco2_checks_settings = PNR_BUILD=$(ECO2_BUILD) CHECKS_BUILD=$(ECO2_BUILD)/checks FLAT_BUILD=$(ECO2_BUILD)/flat \
-	XCHECK_RTL=$(NAN_SRC)/rtl CHECK_STAGE=final
+	XCHECK_RTL=$(RESET_SRC)/rtl CHECK_STAGE=final
 
 .PHONY: bank-eco-checks eco2-checks eco2-drop-bound
 bank-eco-checks:
 	$(MAKE) -k scan-sim-kva_bank xcheck-kva_bank cell-report-kva_bank bank-eco-check-final bank-eco-liberty-compare \
-	  $(eco2_checks_settings) CHECKS_BUILD=$(ECO2_BUILD)/bank_checks
+	  $(eco2_checks_settings) CHECKS_BUILD=$(ECO2_BUILD)/bank_checks XCHECK_RTL=$(NAN_SRC)/rtl
 	$(MAKE) bank-targets CHECKS_BUILD=$(ECO2_BUILD)/bank_checks RTL_DIR=$(abspath $(NAN_SRC)/rtl) BANK_DEFINES=KVA_NAN_SIGN_SET
 
 eco2-checks:

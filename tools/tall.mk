@@ -124,25 +124,6 @@ tall-congestion-map: $(TALL_DIR)/3_cts.odb flow/lib/guides.tcl scripts/congestio
 	python3 scripts/congestion_map.py --guides $(TALL_DIR)/3_cts.guides --def $(TALL_DIR)/3_cts.def \
 	  --lef $(image_lefs_kva_top) --output $(TALL_DIR)/congestion_map.png
 
-# Metal-only ECO of release 3.1 on the routed portrait base: the stage routes the nets that the
-# connection list names with every other wire held, the splice puts their wiring into the base's DEF,
-# and the spliced layout is saved, extracted, timed and streamed
-TALL_ECO_BUILD := $(BUILD)/tall_eco
-TALL_ECO_DIR := $(TALL_ECO_BUILD)/kva_top
-
-tall_eco_run = DESIGN=kva_top FLOW_LEVEL=kva_top_tall PNR_BUILD_DIR=$(TALL_ECO_DIR) ECO_START_DIR=$(TALL_DIR) \
-	ECO_CHANGE=eco_open ECO_SIGNOFF_CONFIG=signoff/kva_top_tall_eco.toml ECO_PHASE=$(1) PNR_SETTINGS=$(PNR_SETTINGS) \
-	$(PLACE_TOOL) -threads $(PNR_THREADS) -log $(TALL_ECO_DIR)/eco_$(1).log -exit flow/lib/eco_spares.tcl
-
-.PHONY: tall-eco tall-eco-gds
-.PRECIOUS: $(TALL_ECO_DIR)/final.odb
-tall-eco: $(TALL_ECO_DIR)/final.odb
-tall-eco-gds: $(TALL_ECO_DIR)/final.gds
-
-$(TALL_ECO_BUILD)/kva_bank:
-	mkdir -p $(TALL_ECO_BUILD)
-	ln -sfn ../kva_bank $@
-
 # Route, splice and save a metal-only ECO, given the stage's run macro, the start's folder and the ECO's
 define eco_spares_layout
 mkdir -p $(3)
@@ -154,15 +135,46 @@ $(call $(1),save) > /dev/null 2>&1; status=$$?; \
 grep -E '^(ECO|FLOW FAIL)' $(3)/eco_save.log; test $$status -eq 0
 endef
 
-$(TALL_ECO_DIR)/final.odb: $(TALL_DIR)/final.odb flow/lib/eco_spares.tcl flow/lib/def_splice.py \
-  flow/kva_top_tall/eco_open.tcl signoff/kva_top_tall_eco.toml $(tall_flow_library) | $(TALL_ECO_BUILD)/kva_bank
-	$(call eco_spares_layout,tall_eco_run,$(TALL_DIR),$(TALL_ECO_DIR))
+# The portrait part of release 5.2, kva_top_tall_eco: laid out anew with the flow files of kva_top_tall
+# from the copy with both stall-counter patches and the register-port reset mend, around the same
+# build's banks, since no spare island stands near the portrait base's register core. Release 3.1's
+# metal-only connection list (flow/kva_top_tall/eco_open.tcl) last built this level at 7457dbd.
+TALL_ECO_BUILD := $(BUILD)/tall_eco
+TALL_ECO_DIR := $(TALL_ECO_BUILD)/kva_top
+
+tall_eco_run = DESIGN=kva_top FLOW_LEVEL=kva_top_tall PNR_BUILD_DIR=$(TALL_ECO_DIR) NETLIST=$(TALL_ECO_DIR)/synth.v \
+	PNR_SETTINGS=$(PNR_SETTINGS) $(PLACE_TOOL) -threads $(PNR_THREADS) -log $(TALL_ECO_DIR)/$(1)$(2).log -exit flow/lib/$(1).tcl
+
+.PHONY: tall-eco tall-eco-gds
+.PRECIOUS: $(TALL_ECO_DIR)/1_floorplan.odb $(TALL_ECO_DIR)/2_place.odb $(TALL_ECO_DIR)/3_cts.odb $(TALL_ECO_DIR)/final.odb
+tall-eco: $(TALL_ECO_DIR)/final.odb
+tall-eco-gds: $(TALL_ECO_DIR)/final.gds
+
+$(TALL_ECO_BUILD)/kva_bank:
+	mkdir -p $(TALL_ECO_BUILD)
+	ln -sfn ../kva_bank $@
+
+$(TALL_ECO_DIR)/synth.v: $(OPEN_RESET_BUILD)/kva_top/synth.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TALL_ECO_DIR)/1_floorplan.odb: $(TALL_ECO_DIR)/synth.v $(PNR_BUILD)/kva_bank/kva_bank.lef flow/lib/floorplan.tcl \
+  flow/lib/top_floorplan.tcl flow/kva_top_tall/floorplan.tcl $(tall_flow_library) | $(TALL_ECO_BUILD)/kva_bank
+	$(call tall_eco_run,floorplan)
+
+$(TALL_ECO_DIR)/2_place.odb: $(TALL_ECO_DIR)/1_floorplan.odb flow/lib/place.tcl $(tall_flow_library)
+	$(call tall_eco_run,place)
+
+$(TALL_ECO_DIR)/3_cts.odb: $(TALL_ECO_DIR)/2_place.odb flow/lib/cts.tcl flow/lib/clocks.tcl flow/lib/ports.tcl \
+  flow/kva_top_tall/clock.tcl $(tall_flow_library)
+	$(call tall_eco_run,cts)
+
+$(TALL_ECO_DIR)/final.odb: $(TALL_ECO_DIR)/3_cts.odb flow/lib/route.tcl flow/lib/clocks.tcl flow/lib/ports.tcl \
+  flow/kva_top_tall/clock.tcl $(tall_flow_library)
+	$(call tall_eco_run,route)
 
 $(TALL_ECO_DIR)/spef.done: $(TALL_ECO_DIR)/final.odb flow/lib/spef.tcl
-	DESIGN=kva_top FLOW_LEVEL=kva_top_tall PNR_BUILD_DIR=$(TALL_ECO_DIR) PNR_SETTINGS=$(PNR_SETTINGS) \
-	  $(PLACE_TOOL) -threads $(PNR_THREADS) -log $(TALL_ECO_DIR)/spef.log -exit flow/lib/spef.tcl
-	$(call tall_eco_run,timing) > /dev/null 2>&1; status=$$?; \
-	grep -E '^(  (SS|FF)|ECO|FLOW FAIL)' $(TALL_ECO_DIR)/eco_timing.log; test $$status -eq 0
+	$(call tall_eco_run,spef)
 	touch $@
 
 $(TALL_ECO_DIR)/final.gds: $(TALL_ECO_DIR)/final.odb $(PNR_BUILD)/kva_bank/final.gds flow/lib/stream.py
@@ -171,9 +183,9 @@ $(TALL_ECO_DIR)/final.gds: $(TALL_ECO_DIR)/final.odb $(PNR_BUILD)/kva_bank/final
 	  || { tail -20 $(TALL_ECO_DIR)/stream.log; exit 1; }
 	tail -3 $(TALL_ECO_DIR)/stream.log
 
-# Floorplan check of the ECO'd portrait top, with the spares that the ECO took held to no tie rule
+# Floorplan, keep-out, pin, bank orientation, island and scan targets of the portrait part on its
+# routed DEF
 .PHONY: tall-eco-check-final
 tall-eco-check-final: $(TALL_ECO_DIR)/final.odb
-	CHECK_SPARES_USED="$$(cat $(TALL_ECO_DIR)/eco_spares_used.txt)" CHECK_STAGE=final DESIGN=kva_top CHECK_LEVEL=kva_top_tall \
-	  PNR_BUILD_DIR=$(TALL_ECO_DIR) CHECK_DEF=$(TALL_ECO_DIR)/final.def CHECK_LEFS="$(image_lefs_kva_top)" \
-	  $(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit scripts/check_floorplan.tcl
+	CHECK_STAGE=final DESIGN=kva_top CHECK_LEVEL=kva_top_tall PNR_BUILD_DIR=$(TALL_ECO_DIR) CHECK_DEF=$(TALL_ECO_DIR)/final.def \
+	  CHECK_LEFS="$(image_lefs_kva_top)" $(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit scripts/check_floorplan.tcl

@@ -7,6 +7,7 @@ WIDE_BANK_CHAINS ?= $(WIDE_BANK_DIR)/scan_chains.txt
 WIDE_BANK_MEMORIES := fakeram_256x128 fakeram_256x64 fakeram7_256x256
 WIDE_SIGNOFF_RUNS ?= $(BUILD)/signoff
 WIDE_TOP_CHECKS_BUILD ?= $(WIDE_BUILD)
+WIDE_TOP_BUILD ?= $(WIDE_BUILD)
 WIDE_TOP_SRC ?= $(OPEN_SRC)
 WIDE_DROP_LEVELS ?= kva_bank_wide kva_top_wide
 
@@ -33,9 +34,9 @@ scan-sim-kva_bank_wide: scripts/scan_expect.tcl tests/scan/scan_shift_tb.sv test
 
 # Vt and cell-use report on each wide level's routed layout
 wide_layout_kva_bank_wide = $(WIDE_BANK_DIR)/final.def
-wide_layout_kva_top_wide = $(WIDE_DIR)/final.def
+wide_layout_kva_top_wide = $(WIDE_TOP_BUILD)/kva_top/final.def
 wide_reports_kva_bank_wide = $(WIDE_BANK_DIR)/reports
-wide_reports_kva_top_wide = $(WIDE_DIR)/reports
+wide_reports_kva_top_wide = $(WIDE_TOP_BUILD)/kva_top/reports
 cell_report_lefs_kva_bank_wide = $(CELL_LEFS) $(addprefix $(KIT_LEF)/,$(addsuffix .lef,$(WIDE_BANK_MEMORIES)))
 cell_report_lefs_kva_top_wide = $(CELL_LEFS) $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeregfile_64x64.lef \
 	$(WIDE_BANK_DIR)/kva_bank_wide.lef
@@ -57,7 +58,7 @@ wide-bank-checks:
 # Top: the released top's rules on the wide build, with the wide bank's netlist, chains, parasitics and models
 # The timing sessions would otherwise remake a bank named kva_bank in the wide build, so -o holds its
 # targets and the top's parasitics, and the wide bank's parasitics are made before the run.
-wide_top_settings = CHECK_STAGE=final PNR_BUILD=$(WIDE_BUILD) CHECKS_BUILD=$(WIDE_CHECKS_BUILD) \
+wide_top_settings = CHECK_STAGE=final PNR_BUILD=$(WIDE_TOP_BUILD) CHECKS_BUILD=$(WIDE_CHECKS_BUILD) \
 	FLAT_BUILD=$(WIDE_TOP_CHECKS_BUILD)/flat BOUNDARY_BUILD=$(WIDE_TOP_CHECKS_BUILD)/boundary XCHECK_RTL=$(WIDE_TOP_SRC)/rtl \
 	SIM_DEFINES=$(WIDE_SIM_DEFINE) WIDE_BANK_DIR=$(WIDE_BANK_DIR) \
 	CHECK_NETLIST_kva_bank=$(WIDE_BANK_NETLIST) scan_bank_chains_kva_top=$(WIDE_BANK_CHAINS) \
@@ -66,7 +67,7 @@ wide_top_settings = CHECK_STAGE=final PNR_BUILD=$(WIDE_BUILD) CHECKS_BUILD=$(WID
 	BOUNDARY_BANK_NETLIST=$(WIDE_BANK_NETLIST) BOUNDARY_BANK_SPEF=$(WIDE_BANK_DIR)/kva_bank_wide.spef \
 	BOUNDARY_BANK_LIB=$(WIDE_BANK_DIR)/kva_bank_wide_CORNER.lib BOUNDARY_BANK_LATENCY=$(WIDE_BANK_DIR)/kva_bank_wide_CORNER.latency \
 	BOUNDARY_BANK_MODULE=kva_bank_wide BOUNDARY_BANK_MEMORIES="$(WIDE_BANK_MEMORIES)" \
-	-o $(WIDE_DIR)/spef.done -o $(WIDE_BUILD)/kva_bank/spef.done -o $(WIDE_BUILD)/kva_bank/kva_bank.lef
+	-o $(WIDE_TOP_BUILD)/kva_top/spef.done -o $(WIDE_TOP_BUILD)/kva_bank/spef.done -o $(WIDE_TOP_BUILD)/kva_bank/kva_bank.lef
 
 .PHONY: wide-top-checks
 wide-top-checks: $(WIDE_BANK_DIR)/spef.done $(WIDE_TOP_SRC)/applied

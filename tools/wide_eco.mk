@@ -1,4 +1,5 @@
-# Release 4.1: the wide bank's metal-only revision kva_bank_wide_eco, and kva_top_wide_eco on four of it
+# Release 4.1: the wide bank's metal-only revision kva_bank_wide_eco, and kva_top_wide_eco on four of it with
+# release 5.2's register-port reset mend in metal alone
 
 WIDE_ECO_BANK_DIR := $(PNR_BUILD)/kva_bank_wide_eco
 WIDE_BASE_BANK_DIR := $(PNR_BUILD)/kva_bank_wide
@@ -55,28 +56,59 @@ $(WIDE_ECO_BANK_DIR)/final.gds: $(WIDE_ECO_BANK_DIR)/final.odb flow/lib/stream.p
 	  || { tail -20 $(WIDE_ECO_BANK_DIR)/stream.log; exit 1; }
 	tail -3 $(WIDE_ECO_BANK_DIR)/stream.log
 
-# The top revision: the base's DEF, the patched copy's synthesis and a GDS streamed afresh from that DEF
-# A merge into the base top's GDS would keep the 4.0 bank, whose cell has the same name.
+# The top revision: release 5.2's register-port reset mend on the routed kva_top_wide in metal alone,
+# with its own connection list (flow/kva_top_wide/eco_reset.tcl); the build folder sees the revised
+# bank, whose abstract equals the base bank's, so the stage times the change with the revised models
 WIDE_ECO_BUILD := $(BUILD)/wide_eco
 WIDE_ECO_DIR := $(WIDE_ECO_BUILD)/kva_top
 image_lefs_kva_top_wide_eco := $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef \
 	$(WIDE_ECO_BANK_DIR)/kva_bank_wide.lef
 
-.PHONY: wide-eco-top-gds
+wide_eco_top_run = DESIGN=kva_top FLOW_LEVEL=kva_top_wide PNR_BUILD_DIR=$(WIDE_ECO_DIR) ECO_START_DIR=$(WIDE_DIR) \
+	ECO_CHANGE=eco_reset ECO_SIGNOFF_CONFIG=signoff/kva_top_wide_eco.toml ECO_PHASE=$(1) PNR_SETTINGS=$(PNR_SETTINGS) \
+	$(PLACE_TOOL) -threads $(PNR_THREADS) -log $(WIDE_ECO_DIR)/eco_$(1).log -exit flow/lib/eco_spares.tcl
+
+.PHONY: wide-eco-top wide-eco-top-gds
+.PRECIOUS: $(WIDE_ECO_DIR)/final.odb
+wide-eco-top: $(WIDE_ECO_DIR)/final.odb
 wide-eco-top-gds: $(WIDE_ECO_DIR)/final.gds
 
-$(WIDE_ECO_DIR)/synth.v: $(NAN_SRC)/applied
-	mkdir -p $(@D)
-	SYNTH_VTS="$(SYNTH_VTS)" SYNTH_EFFORT="$(SYNTH_EFFORT)" BANK_LIB="$(BANK_LIB)" \
-	  $(GATESYN) $(NAN_SRC)/tools/synth.tcl kva_top_wide $(@D) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
-	grep -E '^(synth: |Note: \[FLOW-04[0-6]\])' $(@D)/synth.log
+$(WIDE_ECO_BUILD)/kva_bank_wide:
+	mkdir -p $(WIDE_ECO_BUILD)
+	ln -sfn ../kva_bank_wide_eco $@
 
-$(WIDE_ECO_DIR)/final.gds: $(WIDE_DIR)/final.odb $(WIDE_ECO_BANK_DIR)/final.gds $(WIDE_ECO_BANK_DIR)/kva_bank_wide.lef flow/lib/stream.py
+$(WIDE_ECO_DIR)/synth.v: $(RESET_BUILD)/kva_top_wide/synth.v
 	mkdir -p $(@D)
-	$(STREAM_TOOL) -b -zz -r flow/lib/stream.py -rd design=kva_top -rd def=$(WIDE_DIR)/final.def \
+	cp $< $@
+
+$(WIDE_ECO_DIR)/final.odb: $(WIDE_DIR)/final.odb $(WIDE_ECO_BANK_DIR)/kva_bank_wide.lef flow/lib/eco_spares.tcl \
+  flow/lib/def_splice.py flow/kva_top_wide/eco_reset.tcl signoff/kva_top_wide_eco.toml $(wide_flow_library) \
+  | $(WIDE_ECO_BUILD)/kva_bank_wide
+	$(call eco_spares_layout,wide_eco_top_run,$(WIDE_DIR),$(WIDE_ECO_DIR))
+
+# Parasitics of the top revision, and the timing of the registers whose inputs the change names
+$(WIDE_ECO_DIR)/spef.done: $(WIDE_ECO_DIR)/final.odb $(WIDE_ECO_BANK_DIR)/spef.done flow/lib/spef.tcl
+	DESIGN=kva_top FLOW_LEVEL=kva_top_wide PNR_BUILD_DIR=$(WIDE_ECO_DIR) PNR_SETTINGS=$(PNR_SETTINGS) \
+	  $(PLACE_TOOL) -threads $(PNR_THREADS) -log $(WIDE_ECO_DIR)/spef.log -exit flow/lib/spef.tcl
+	$(call wide_eco_top_run,timing) > /dev/null 2>&1; status=$$?; \
+	grep -E '^(  (SS|FF)|ECO|FLOW FAIL)' $(WIDE_ECO_DIR)/eco_timing.log; test $$status -eq 0
+	touch $@
+
+# GDS streamed afresh from the revision's DEF with the revised bank's GDS; a merge into kva_top_wide's GDS
+# would keep the 4.0 bank, whose cell has the same name
+$(WIDE_ECO_DIR)/final.gds: $(WIDE_ECO_DIR)/final.odb $(WIDE_ECO_BANK_DIR)/final.gds $(WIDE_ECO_BANK_DIR)/kva_bank_wide.lef flow/lib/stream.py
+	$(STREAM_TOOL) -b -zz -r flow/lib/stream.py -rd design=kva_top -rd def=$(WIDE_ECO_DIR)/final.def \
 	  -rd lefs="$(image_lefs_kva_top_wide_eco)" -rd gds="$(WIDE_ECO_BANK_DIR)/final.gds" -rd out=$@ > $(WIDE_ECO_DIR)/stream.log 2>&1 \
 	  || { tail -20 $(WIDE_ECO_DIR)/stream.log; exit 1; }
 	tail -3 $(WIDE_ECO_DIR)/stream.log
+
+# Floorplan, scan and island targets of the top revision on its routed DEF, with the spares that the
+# ECO took held to no tie rule
+.PHONY: wide-eco-top-check-final
+wide-eco-top-check-final: $(WIDE_ECO_DIR)/final.odb
+	CHECK_SPARES_USED="$$(cat $(WIDE_ECO_DIR)/eco_spares_used.txt)" CHECK_STAGE=final DESIGN=kva_top CHECK_LEVEL=kva_top_wide \
+	  PNR_BUILD_DIR=$(WIDE_ECO_DIR) CHECK_DEF=$(WIDE_ECO_DIR)/final.def CHECK_LEFS="$(image_lefs_kva_top_wide_eco)" \
+	  $(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit scripts/check_floorplan.tcl
 
 # Floorplan, scan and island targets of the bank revision on its routed DEF, with the spares that the
 # ECO took held to no tie rule
@@ -123,34 +155,21 @@ wide-eco-top-gds-check: $(WIDE_ECO_TOP_GDS) $(WIDE_ECO_BANK_DIR)/final.gds $(WID
 	python3 scripts/gds_cell_check.py --layout $(WIDE_ECO_TOP_GDS) --cell kva_bank_wide \
 	  --reference $(WIDE_ECO_BANK_DIR)/final.gds --differs $(WIDE_BASE_BANK_DIR)/final.gds
 
-# The top revision's own shapes and instances against the base top's GDS, with the bank cell's content
-# left out and its placements kept
-.PHONY: wide-eco-top-shapes-check
-wide-eco-top-shapes-check: $(WIDE_ECO_TOP_GDS) $(WIDE_DIR)/final.gds scripts/gds_cell_check.py
-	python3 scripts/gds_cell_check.py --layout $(WIDE_ECO_TOP_GDS) --cell kva_top --top --leave-out kva_bank_wide \
-	  --reference $(WIDE_DIR)/final.gds
-
-# Own checks of both revision levels: the bank's on the revision, the top's on the base top with the
-# revised bank's files, and the drop bound from both sign-off runs
-wide_eco_top_settings = WIDE_BANK_DIR=$(WIDE_ECO_TOP_BANK_DIR) WIDE_TOP_CHECKS_BUILD=$(WIDE_ECO_BUILD) \
-	WIDE_CHECKS_BUILD=$(WIDE_ECO_BUILD)/checks WIDE_TOP_SRC=$(NAN_SRC) WIDE_DROP_LEVELS="kva_bank_wide_eco kva_top_wide_eco"
+# Own checks of both revision levels: the bank's on the revision, the top's on the top revision with
+# the revised bank's files, and the drop bound from both sign-off runs
+wide_eco_top_settings = WIDE_BANK_DIR=$(WIDE_ECO_TOP_BANK_DIR) WIDE_TOP_BUILD=$(WIDE_ECO_BUILD) WIDE_TOP_CHECKS_BUILD=$(WIDE_ECO_BUILD) \
+	WIDE_CHECKS_BUILD=$(WIDE_ECO_BUILD)/checks WIDE_TOP_SRC=$(RESET_SRC) WIDE_DROP_LEVELS="kva_bank_wide_eco kva_top_wide_eco"
 
 .PHONY: wide-eco-checks
 wide-eco-checks:
 	$(MAKE) -k wide-bank-checks wide-eco-bank-check-final wide-eco-liberty-compare WIDE_BANK_DIR=$(WIDE_ECO_BANK_DIR) \
 	  WIDE_CHECKS_BUILD=$(WIDE_ECO_BUILD)/bank_checks XCHECK_RTL=$(NAN_SRC)/rtl
-	$(MAKE) -k wide-eco-top-files wide-eco-top-gds-check wide-eco-top-shapes-check wide-top-checks wide-check-final \
+	$(MAKE) -k wide-eco-top-files wide-eco-top-gds-check wide-top-checks wide-eco-top-check-final \
 	  wide-drop-bound $(wide_eco_top_settings)
 
 # The top revision's checks must refuse the 4.0 bank: its files where flat timing reads them, and the
 # base top's GDS, which holds the 4.0 bank
-# The comparison with the base top must take the revision's GDS written again, and refuse it with one M3
-# shape of the top cell or one placement of the bank moved by a database unit.
 wide_eco_cases = $(WIDE_ECO_BUILD)/cases
-
-wide_eco_shapes_case = $(MAKE) --no-print-directory wide-eco-top-shapes-check WIDE_ECO_TOP_GDS=$(wide_eco_cases)/top_gds/$(1).gds \
-	> $(wide_eco_cases)/top_gds_$(1).log 2>&1; status=$$?; grep -E '^GDS CELL' $(wide_eco_cases)/top_gds_$(1).log
-wide_eco_shapes_refused = ^GDS CELL FAIL: kva_top in .* differs from the top cell of .* with kva_bank_wide left out: 1
 
 .PHONY: wide-eco-checks-fails
 wide-eco-checks-fails: $(WIDE_ECO_BANK_DIR)/revision_files.txt $(WIDE_DIR)/final.gds $(WIDE_ECO_DIR)/final.gds
@@ -165,21 +184,6 @@ wide-eco-checks-fails: $(WIDE_ECO_BANK_DIR)/revision_files.txt $(WIDE_DIR)/final
 	if test $$status -ne 0 && grep -q '^GDS CELL FAIL: ' $(wide_eco_cases)/gds.log; \
 	then echo "PASS: the top revision's GDS check refused a top GDS with the 4.0 bank"; \
 	else echo "FAIL: the top revision's GDS check did not refuse the 4.0 bank"; exit 1; fi
-	python3 tests/cases/gds_top_changed.py $(WIDE_ECO_DIR)/final.gds kva_top kva_bank_wide $(wide_eco_cases)/top_gds
-	$(call wide_eco_shapes_case,copy); \
-	if test $$status -eq 0 && grep -q '^GDS CELL PASS: ' $(wide_eco_cases)/top_gds_copy.log; \
-	then echo "PASS: the top revision's comparison with the base top took the revision's GDS written again"; \
-	else echo "FAIL: the top revision's comparison with the base top refused the revision's GDS written again"; exit 1; fi
-	$(call wide_eco_shapes_case,shape); \
-	if test $$status -ne 0 && grep -q '$(wide_eco_shapes_refused) shape of its own only in the layout and 1 only in the reference (on 30/0)' \
-	  $(wide_eco_cases)/top_gds_shape.log; \
-	then echo "PASS: the top revision's comparison with the base top refused a moved shape of the top cell"; \
-	else echo "FAIL: the top revision's comparison with the base top did not refuse the moved shape"; exit 1; fi
-	$(call wide_eco_shapes_case,bank); \
-	if test $$status -ne 0 && grep -q '$(wide_eco_shapes_refused) instance of its own only in the layout and 1 only in the reference (of kva_bank_wide)' \
-	  $(wide_eco_cases)/top_gds_bank.log; \
-	then echo "PASS: the top revision's comparison with the base top refused a moved placement of the bank"; \
-	else echo "FAIL: the top revision's comparison with the base top did not refuse the moved bank"; exit 1; fi
 	python3 tests/cases/liberty_bad.py $(WIDE_BASE_BANK_DIR)/kva_bank_wide_ss.lib $(wide_eco_cases)/liberty > $(wide_eco_cases)/liberty_cases.log
 	python3 scripts/liberty_compare.py $(WIDE_BASE_BANK_DIR)/kva_bank_wide_ss.lib $(wide_eco_cases)/liberty/arc_removed.lib \
 	  --output $(wide_eco_cases)/liberty_arc_removed.rpt > $(wide_eco_cases)/liberty.log 2>&1; \
