@@ -47,7 +47,7 @@ tall-mutants: $(ECO_SRC)/applied
 	$(SIGNOFF_CMD) signoff/kva_top_tall.toml --only lock,design,bench,coverage,mutants
 
 # The same on the sources with both patches, which the portrait top's metal-only revision carries
-tall-eco-mutants: $(OPEN_SRC)/applied
+tall-eco-mutants: $(OPEN_RESET_SRC)/applied
 	$(SIGNOFF_CMD) signoff/kva_top_tall_eco.toml --only lock,design,bench,coverage,mutants
 
 # The same on the wide-accumulator bank and top, which run the bench copy with both patches
@@ -66,7 +66,7 @@ wide-eco-bench: $(NAN_SRC)/applied
 wide-eco-mutants: $(NAN_SRC)/applied
 	$(SIGNOFF_CMD) signoff/kva_bank_wide_eco.toml --only lock,design,bench,coverage,mutants
 
-wide-eco-top-mutants: $(NAN_SRC)/applied
+wide-eco-top-mutants: $(RESET_SRC)/applied
 	$(SIGNOFF_CMD) signoff/kva_top_wide_eco.toml --only lock,design,bench,coverage,mutants
 
 # The same on the landscape part's revisions, which read that copy without the wide define, each in a
@@ -75,17 +75,17 @@ wide-eco-top-mutants: $(NAN_SRC)/applied
 bank-eco-mutants: $(NAN_SRC)/applied
 	$(SIGNOFF_CMD) signoff/kva_bank_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_mutants/kva_bank_eco
 
-eco2-mutants: $(NAN_SRC)/applied
+eco2-mutants: $(RESET_SRC)/applied
 	$(SIGNOFF_CMD) signoff/kva_top_eco2.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_mutants/kva_top_eco2
 
 # Constraints and taps: the bank on its placed DEF, the top on its synthesized netlist
 # The top is placed on the routed bank's views, which CI does not build.
-early: $(PNR_BUILD)/kva_bank/2_place.odb $(BUILD)/kva_top/synth.v $(TALL_DIR)/synth.v $(OPEN_BUILD)/kva_top/synth.v \
+early: $(PNR_BUILD)/kva_bank/2_place.odb $(BUILD)/kva_top/synth.v $(TALL_DIR)/synth.v $(OPEN_RESET_BUILD)/kva_top/synth.v \
   $(PNR_BUILD)/kva_bank_wide/2_place.odb $(WIDE_DIR)/synth.v
 	$(SIGNOFF_CMD) signoff/kva_bank.toml --early $(PNR_BUILD)/kva_bank/2_place.def
 	$(SIGNOFF_CMD) signoff/kva_top.toml --early $(BUILD)/kva_top/synth.v
 	$(SIGNOFF_CMD) signoff/kva_top_tall.toml --early $(TALL_DIR)/synth.v
-	$(SIGNOFF_CMD) signoff/kva_top_tall_eco.toml --early $(OPEN_BUILD)/kva_top/synth.v
+	$(SIGNOFF_CMD) signoff/kva_top_tall_eco.toml --early $(OPEN_RESET_BUILD)/kva_top/synth.v
 	$(SIGNOFF_CMD) signoff/kva_bank_wide.toml --early $(PNR_BUILD)/kva_bank_wide/2_place.def
 	$(SIGNOFF_CMD) signoff/kva_top_wide.toml --early $(WIDE_DIR)/synth.v
 
@@ -141,12 +141,12 @@ revision_masks = sed -e 's/^layers = .*/layers = $(or $(4),$(masks_layers_m5))/'
 	grep -E '^(PASS|FAIL|ERROR) +frozen|layer/|base_layers' $(BUILD)/$(2)_masks.log | cut -c1-160; \
 	grep -q '^FAIL  frozen' $(BUILD)/$(2)_masks.log
 
-.PHONY: tall-eco-masks
-tall-eco-masks: $(TALL_ECO_DIR)/final.gds
-	$(call revision_masks,kva_top_tall_eco,tall_eco,signoff_masks)
+.PHONY: wide-eco-top-masks
+wide-eco-top-masks: $(WIDE_ECO_DIR)/final.gds
+	$(call revision_masks,kva_top_wide_eco,wide_eco_top,signoff_wide_eco_top_masks)
 
-# Pictures of the portrait base with its spare-cell islands framed, and of the metal-only ECO's island
-# with the wires of the nets that it names in white, each spare that it took framed
+# Pictures of a layout with its spare-cell islands framed, or of a metal-only ECO's islands with the
+# wires of the nets that it names in white, each spare that it took framed
 spares_image = QT_QPA_PLATFORM=offscreen PNR_BUILD_DIR=$(1) IMAGE_CELLS=$(2) IMAGE_NAME=$(3) IMAGE_MARGIN=$(4) \
 	IMAGE_SIGNAL=$(5) IMAGE_RESOLUTION=$(6) IMAGE_LEFS="$(if $(7),$(7),$(image_lefs_kva_top))" \
 	$(VIEW_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/lib/eco_image.tcl
@@ -172,16 +172,6 @@ doc/images/kva_top_tall_islands.png: $(TALL_DIR)/final.odb flow/lib/eco_image.tc
 	$(call spares_image,$(TALL_DIR),$(TALL_DIR)/spare_cells.txt,islands,3,false,0.25)
 	convert $(TALL_DIR)/islands.png -fill none -stroke yellow -strokewidth 3 \
 	  -draw "$$(cat $(TALL_DIR)/islands.draw)" -resize 480x -colors 64 $@
-
-runs/images/tall_eco_island.png: $(TALL_ECO_DIR)/final.odb flow/lib/eco_image.tcl
-	@mkdir -p $(@D)
-	{ tr ' ' '\n' < $(TALL_ECO_DIR)/eco_spares_used.txt; echo 'u_reg_core.stall_seen$$_DFF_P_'; } | grep . \
-	  > $(TALL_ECO_DIR)/eco_image_cells.txt
-	IMAGE_NETS=$(TALL_ECO_DIR)/eco_nets.txt \
-	  $(call spares_image,$(TALL_ECO_DIR),$(TALL_ECO_DIR)/eco_image_cells.txt,eco_island,4,false,0.01)
-	convert $(TALL_ECO_DIR)/eco_island.png -fill none -stroke white -strokewidth 5 \
-	  -draw "$$(cat $(TALL_ECO_DIR)/eco_island.wires)" -fill none -stroke yellow -strokewidth 3 \
-	  -draw "$$(cat $(TALL_ECO_DIR)/eco_island.draw)" -resize 1000x -colors 64 $@
 
 # Picture of the ECO's area on the ECO'd top, each added cell framed
 runs/images/eco_cells.png: $(ECO_BUILD)/kva_top/final.odb flow/lib/eco_image.tcl
@@ -309,7 +299,7 @@ tall-checks:
 .PHONY: tall-eco-checks
 tall-eco-checks:
 	$(MAKE) -k scan-sim-kva_top xcheck-kva_top xcheck-netlist-kva_top cell-report-kva_top flat-timing tall-eco-check-final CHECK_STAGE=final \
-	  PNR_BUILD=$(TALL_ECO_BUILD) CHECKS_BUILD=$(TALL_ECO_BUILD)/checks FLAT_BUILD=$(TALL_ECO_BUILD)/flat XCHECK_RTL=$(OPEN_SRC)/rtl
+	  PNR_BUILD=$(TALL_ECO_BUILD) CHECKS_BUILD=$(TALL_ECO_BUILD)/checks FLAT_BUILD=$(TALL_ECO_BUILD)/flat XCHECK_RTL=$(OPEN_RESET_SRC)/rtl
 
 # Three worst setup and hold paths of each level, mode and corner, from the sign-off reports
 .PHONY: worst-paths
@@ -545,6 +535,18 @@ splice-fails:
 	else echo "FAIL: the splice did not take the good ECO"; exit 1; fi
 	$(call splice_case,unknown,^SPLICE FAIL: net n_fix is not a routed net of tests/cases/splice_routed.def$$,a net that the ECO's routing lacks)
 	$(call splice_case,new_in_start,^SPLICE FAIL: net n_and is new$(comma) but is in tests/cases/splice_start.def$$,a new net that the start has)
+	python3 flow/lib/def_splice.py --start tests/cases/splice_start.def --routed tests/cases/splice_routed_lone.def \
+	  --nets tests/cases/splice_nets_lone.txt --output $(splice_cases)/lone.def > $(splice_cases)/lone.log; \
+	status=$$?; cat $(splice_cases)/lone.log; \
+	if test $$status -eq 0 && grep -q '^ *- n_buf ( u_buf Y ) + USE SIGNAL ;' $(splice_cases)/lone.def; \
+	then echo "PASS: the splice took a net routed anew that keeps its driver alone, without wiring"; \
+	else echo "FAIL: the splice did not take the net left with its driver alone"; exit 1; fi
+	python3 flow/lib/def_splice.py --start tests/cases/splice_start.def --routed tests/cases/splice_routed_lone.def \
+	  --nets tests/cases/splice_nets_lone_held.txt --output $(splice_cases)/lone_held.def > $(splice_cases)/lone_held.log; \
+	status=$$?; cat $(splice_cases)/lone_held.log; \
+	if test $$status -ne 0 && grep -q '^SPLICE FAIL: net n_buf has no wiring in tests/cases/splice_routed_lone.def$$' $(splice_cases)/lone_held.log; \
+	then echo "PASS: the splice refused a held net without wiring"; \
+	else echo "FAIL: the splice did not refuse the held net without wiring"; exit 1; fi
 
 # Rebuild both levels to GDS, the ECO'd top, the portrait top and its metal-only revision, the two
 # wide-accumulator levels and their metal-only revisions, the landscape part's two metal-only revisions,
@@ -552,17 +554,12 @@ splice-fails:
 # The routed database also writes final.def and final.v beside it.
 SIGNOFF_FINAL_FILES ?= $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.odb $(PNR_BUILD)/$(level)/final.gds) \
 	$(ECO_BUILD)/kva_top/final.gds $(ECO_BUILD)/kva_top/spef.done $(TALL_DIR)/final.gds $(TALL_DIR)/spef.done \
-	$(TALL_ECO_DIR)/final.gds $(TALL_ECO_DIR)/spef.done $(OPEN_BUILD)/kva_top/synth.v \
+	$(TALL_ECO_DIR)/final.gds $(TALL_ECO_DIR)/spef.done $(OPEN_RESET_BUILD)/kva_top/synth.v \
 	$(PNR_BUILD)/kva_bank_wide/final.gds $(PNR_BUILD)/kva_bank_wide/kva_bank_wide.lef $(WIDE_DIR)/final.gds $(WIDE_DIR)/spef.done \
 	$(NAN_BUILD)/kva_bank_wide/synth.v $(WIDE_ECO_BANK_DIR)/final.gds $(WIDE_ECO_BANK_DIR)/spef.done \
-	$(WIDE_ECO_BANK_DIR)/revision_files.txt $(WIDE_ECO_DIR)/synth.v $(WIDE_ECO_DIR)/final.gds \
+	$(WIDE_ECO_BANK_DIR)/revision_files.txt $(WIDE_ECO_DIR)/synth.v $(WIDE_ECO_DIR)/final.gds $(WIDE_ECO_DIR)/spef.done \
 	$(NAN_BUILD)/kva_bank/synth.v $(BANK_ECO_DIR)/final.gds $(BANK_ECO_DIR)/spef.done $(BANK_ECO_DIR)/revision_files.txt \
-	$(NAN_BUILD)/kva_top/synth.v $(ECO2_DIR)/final.gds $(ECO2_DIR)/spef.done $(ECO2_BUILD)/kva_bank/spef.done
-
-# A level with a 'tool:' row in signoff/pending is open by design, and the release bars admit nothing
-# open, so the release signs it off without them; its run then ends OPEN, not PASS
-SIGNOFF_OPEN_LEVELS := kva_top_wide_eco
-signoff_flags = $(if $(filter $(1),$(SIGNOFF_OPEN_LEVELS)),$(filter-out --release,$(SIGNOFF_FLAGS)),$(SIGNOFF_FLAGS))
+	$(RESET_BUILD)/kva_top/synth.v $(ECO2_DIR)/final.gds $(ECO2_DIR)/spef.done $(ECO2_BUILD)/kva_bank/spef.done
 
 .PHONY: signoff release
 signoff: $(SIGNOFF_FINAL_FILES)
@@ -575,7 +572,7 @@ signoff: $(SIGNOFF_FINAL_FILES)
 	$(SIGNOFF_CMD) signoff/kva_bank_wide.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_CMD) signoff/kva_top_wide.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_CMD) signoff/kva_bank_wide_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF_CMD) signoff/kva_top_wide_eco.toml $(call signoff_flags,kva_top_wide_eco) || status=1; \
+	$(SIGNOFF_CMD) signoff/kva_top_wide_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_CMD) signoff/kva_bank_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_CMD) signoff/kva_top_eco2.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
@@ -640,7 +637,7 @@ handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/
   $(TALL_DIR)/final.gds $(TALL_DIR)/spef.done $(TALL_ECO_DIR)/final.gds $(TALL_ECO_DIR)/spef.done \
   $(PNR_BUILD)/kva_bank_wide/final.gds $(PNR_BUILD)/kva_bank_wide/spef.done $(PNR_BUILD)/kva_bank_wide/kva_bank_wide.lef \
   $(WIDE_DIR)/final.gds $(WIDE_DIR)/spef.done $(WIDE_ECO_BANK_DIR)/final.gds $(WIDE_ECO_BANK_DIR)/spef.done \
-  $(WIDE_ECO_BANK_DIR)/revision_files.txt $(WIDE_ECO_DIR)/final.gds \
+  $(WIDE_ECO_BANK_DIR)/revision_files.txt $(WIDE_ECO_DIR)/final.gds $(WIDE_ECO_DIR)/spef.done \
   $(BANK_ECO_DIR)/final.gds $(BANK_ECO_DIR)/spef.done $(BANK_ECO_DIR)/revision_files.txt $(ECO2_DIR)/final.gds $(ECO2_DIR)/spef.done \
   $(ECO2_BUILD)/kva_bank/spef.done
 	$(MAKE) cell-report CHECK_STAGE=final
@@ -649,6 +646,7 @@ handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/
 	$(MAKE) cell-report-kva_top CHECK_STAGE=final PNR_BUILD=$(TALL_ECO_BUILD)
 	$(MAKE) cell-report-kva_bank_wide cell-report-kva_top_wide
 	$(MAKE) cell-report-kva_bank_wide WIDE_BANK_DIR=$(WIDE_ECO_BANK_DIR)
+	$(MAKE) cell-report-kva_top_wide WIDE_TOP_BUILD=$(WIDE_ECO_BUILD) WIDE_BANK_DIR=$(WIDE_ECO_BANK_DIR)
 	$(MAKE) cell-report CHECK_STAGE=final PNR_BUILD=$(ECO2_BUILD)
 	$(MAKE) boundary-timing
 	$(MAKE) boundary-timing PNR_BUILD=$(TALL_BUILD) BOUNDARY_BUILD=$(TALL_BUILD)/boundary
@@ -685,7 +683,7 @@ handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/
 	cp $(PNR_BUILD)/kva_bank_wide/reports/vt_cells.rpt $(HANDOFF)/vt_cells_kva_bank_wide.rpt
 	$(call handoff_top,$(WIDE_DIR),$(WIDE_DIR),kva_top_wide)
 	$(call handoff_bank_revision,$(WIDE_ECO_BANK_DIR),kva_bank_wide,kva_bank_wide_eco,$(WIDE_ECO_BANK_DIR))
-	$(call handoff_top,$(WIDE_ECO_DIR),$(WIDE_DIR),kva_top_wide_eco)
+	$(call handoff_top,$(WIDE_ECO_DIR),$(WIDE_ECO_DIR),kva_top_wide_eco)
 	$(call handoff_bank_revision,$(BANK_ECO_DIR),kva_bank,kva_bank_eco,$(ECO2_BUILD)/kva_bank)
 	$(call handoff_top,$(ECO2_DIR),$(ECO2_DIR),kva_top_eco2)
 	cp $(ECO2_DIR)/reports/eco_spares.rpt $(HANDOFF)/eco_spares_kva_top_eco2.rpt
@@ -696,14 +694,17 @@ handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/
 wide-eco-masks: $(WIDE_ECO_BANK_DIR)/final.gds
 	$(call revision_masks,kva_bank_wide_eco,wide_eco,signoff_wide_masks)
 
-# Layouts held to the builds that released them: the five levels of release 5.0 to R39's build by the
-# checksums of their routed DEFs, and the derivative levels to release 4.1's build (R34), the wide bank, the
-# wide top and the bank revision by DEF checksum and the top revision's GDS by the shape checksum of its
-# top cell; a revision is valid only on the exact base that it was made on
-RELEASED_LAYOUTS ?= runs/R34-layout-checksums.txt runs/R39-layout-checksums.txt
+# Layouts held to the builds that released them: the levels of release 5.0 to R39's build by the
+# checksums of their routed DEFs, the derivative levels to release 4.1's build (R34), and the landscape
+# bank revision to release 5.1's build (R42); a revision is valid only on the exact base that it was
+# made on. Release 5.2 changes the three shipping tops, so their lines in those lists are passed over.
+RELEASED_LAYOUTS ?= runs/R34-layout-checksums.txt runs/R39-layout-checksums.txt runs/R42-layout-checksums.txt
+RELEASED_CHANGED ?= build/tall_eco/kva_top/final.def build/wide_eco/kva_top/final.gds build/eco2/kva_top/final.def
 released_layout_files := $(PNR_BUILD)/kva_bank/final.odb $(PNR_BUILD)/kva_top/final.odb $(ECO_BUILD)/kva_top/final.odb \
-	$(TALL_DIR)/final.odb $(TALL_ECO_DIR)/final.odb $(PNR_BUILD)/kva_bank_wide/final.odb $(WIDE_DIR)/final.odb \
-	$(WIDE_ECO_BANK_DIR)/final.odb $(WIDE_ECO_DIR)/final.gds
+	$(TALL_DIR)/final.odb $(PNR_BUILD)/kva_bank_wide/final.odb $(WIDE_DIR)/final.odb \
+	$(WIDE_ECO_BANK_DIR)/final.odb $(BANK_ECO_DIR)/final.odb
+released_lines = cat $(RELEASED_LAYOUTS) | awk -v changed="$(RELEASED_CHANGED)" \
+	'BEGIN { split(changed, names, " "); for (i in names) skip[names[i]] = 1 } !($$NF in skip)'
 
 .PHONY: released-layouts released-layouts-fails
 released-layouts: $(released_layout_files) scripts/gds_cell_check.py
@@ -711,12 +712,12 @@ released-layouts: $(released_layout_files) scripts/gds_cell_check.py
 	@if grep -nvE '^(#|[0-9a-f]{32}  [^ ]+\.def$$|gds [^ ]+ [0-9a-f]{64}  [^ ]+\.gds$$)' $(RELEASED_LAYOUTS); then \
 	  echo "FAIL: $(RELEASED_LAYOUTS) hold the lines above, which are neither a DEF checksum nor a GDS cell checksum"; exit 1; fi
 	status=0; \
-	cat $(RELEASED_LAYOUTS) | grep -E '^[0-9a-f]{32}  ' | md5sum -c --strict || status=1; \
-	cat $(RELEASED_LAYOUTS) | grep '^gds ' | { failed=0; while read kind cell checksum layout; do \
+	$(released_lines) | grep -E '^[0-9a-f]{32}  ' | md5sum -c --strict || status=1; \
+	$(released_lines) | grep '^gds ' | { failed=0; while read kind cell checksum layout; do \
 	  python3 scripts/gds_cell_check.py --layout $$layout --cell $$cell --top --expect $$checksum || failed=1; \
 	done; exit $$failed; } || status=1; \
 	made=$$(printf '%s\n' $(patsubst %.odb,%.def,$(filter %.odb,$(released_layout_files))) $(filter %.gds,$(released_layout_files)) | sort); \
-	held=$$(cat $(RELEASED_LAYOUTS) | grep -v '^#' | awk '{print $$NF}' | sort); \
+	held=$$($(released_lines) | grep -v '^#' | awk '{print $$NF}' | sort); \
 	for layout in $$(comm -23 <(echo "$$made") <(echo "$$held")); do \
 	  echo "released-layouts: $(RELEASED_LAYOUTS) hold no checksum for $$layout"; status=1; done; \
 	for layout in $$(comm -13 <(echo "$$made") <(echo "$$held")); do \
@@ -730,11 +731,12 @@ released-layouts: $(released_layout_files) scripts/gds_cell_check.py
 released_case = $(CHECKS_BUILD)/cases/released_layouts_$(1)
 released_4_1 := runs/R34-layout-checksums.txt
 released_5_0 := runs/R39-layout-checksums.txt
+released_5_1 := runs/R42-layout-checksums.txt
 
 released-layouts-fails: $(released_layout_files) $(BANK_ECO_DIR)/final.odb $(ECO2_DIR)/final.odb
 	@mkdir -p $(CHECKS_BUILD)/cases
 	sed 's#  build/kva_bank_wide_eco/final.def$$#  $(PNR_BUILD)/kva_bank_wide/final.def#' $(released_4_1) > $(call released_case,def).txt
-	$(MAKE) --no-print-directory released-layouts RELEASED_LAYOUTS="$(call released_case,def).txt $(released_5_0)" \
+	$(MAKE) --no-print-directory released-layouts RELEASED_LAYOUTS="$(call released_case,def).txt $(released_5_0) $(released_5_1)" \
 	  > $(call released_case,def).log 2>&1; status=$$?; grep -E '^(PASS|FAIL|released-layouts)|FAILED' $(call released_case,def).log; \
 	if test $$status -ne 0 && grep -q "^$(PNR_BUILD)/kva_bank_wide/final.def: FAILED$$" $(call released_case,def).log \
 	  && test $$(grep -c ': FAILED' $(call released_case,def).log) -eq 1 \
@@ -742,14 +744,14 @@ released-layouts-fails: $(released_layout_files) $(BANK_ECO_DIR)/final.odb $(ECO
 	then echo "PASS: the release refused the base bank's DEF in the bank revision's place"; \
 	else echo "FAIL: the release did not refuse the base bank's DEF in the bank revision's place"; exit 1; fi
 	sed 's#  build/wide_eco/kva_top/final.gds$$#  $(WIDE_DIR)/final.gds#' $(released_4_1) > $(call released_case,gds).txt
-	$(MAKE) --no-print-directory released-layouts RELEASED_LAYOUTS="$(call released_case,gds).txt $(released_5_0)" \
+	$(MAKE) --no-print-directory released-layouts RELEASED_LAYOUTS="$(call released_case,gds).txt $(released_5_0) $(released_5_1)" \
 	  > $(call released_case,gds).log 2>&1; status=$$?; grep -E '^(PASS|FAIL|released-layouts|GDS CELL)|FAILED' $(call released_case,gds).log; \
 	if test $$status -ne 0 && grep -q "^GDS CELL FAIL: kva_top in $(WIDE_DIR)/final.gds has sha256 [0-9a-f]*, not the held " $(call released_case,gds).log \
 	  && ! grep -q ': FAILED' $(call released_case,gds).log; \
 	then echo "PASS: the release refused the base top's GDS in the top revision's place"; \
 	else echo "FAIL: the release did not refuse the base top's GDS in the top revision's place"; exit 1; fi
 	sed 's#^gds kva_top #gds #' $(released_4_1) > $(call released_case,garbled).txt
-	$(MAKE) --no-print-directory released-layouts RELEASED_LAYOUTS="$(call released_case,garbled).txt $(released_5_0)" \
+	$(MAKE) --no-print-directory released-layouts RELEASED_LAYOUTS="$(call released_case,garbled).txt $(released_5_0) $(released_5_1)" \
 	  > $(call released_case,garbled).log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(call released_case,garbled).log; \
 	if test $$status -ne 0 && grep -q "^FAIL: .* hold the lines above, which are neither " $(call released_case,garbled).log; \
 	then echo "PASS: the release refused a list with a line that it can't read"; \
@@ -757,9 +759,11 @@ released-layouts-fails: $(released_layout_files) $(BANK_ECO_DIR)/final.odb $(ECO
 	$(call released_swap_case,bank,build/kva_bank/final.def,$(BANK_ECO_DIR)/final.def,$(PNR_BUILD)/kva_bank/final.def,kva_bank)
 	$(call released_swap_case,eco,build/eco/kva_top/final.def,$(ECO2_DIR)/final.def,$(ECO_BUILD)/kva_top/final.def,kva_top_eco)
 
-# A 5.0 line that names the revision's DEF: the checksum fails on it, and the base's DEF has no line
+# A 5.0 line that names the revision's DEF: the checksum fails on it, and the base's DEF has no line; the
+# revision's DEF is not passed over as a changed layout here, and release 5.1's list is left out
 released_swap_case = sed 's\#  $(2)$$\#  $(3)\#' $(released_5_0) > $(call released_case,$(1)).txt; \
 	$(MAKE) --no-print-directory released-layouts RELEASED_LAYOUTS="$(released_4_1) $(call released_case,$(1)).txt" \
+	  RELEASED_CHANGED="$(filter-out $(3),$(RELEASED_CHANGED))" \
 	  > $(call released_case,$(1)).log 2>&1; status=$$?; grep -E '^(PASS|FAIL|released-layouts)|FAILED' $(call released_case,$(1)).log; \
 	if test $$status -ne 0 && grep -q "^$(3): FAILED$$" $(call released_case,$(1)).log \
 	  && test $$(grep -c ': FAILED' $(call released_case,$(1)).log) -eq 1 \

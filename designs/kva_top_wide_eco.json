@@ -6,7 +6,7 @@
     "rtl/kva_sync.sv",
     "rtl/kva_reset_sync.sv",
     "rtl/kva_fp_round.sv",
-    "build/eco_nan/src/rtl/kva_fp_add.sv",
+    "build/eco_reset/src/rtl/kva_fp_add.sv",
     "rtl/kva_bank_input.sv",
     "rtl/kva_bank_issue.sv",
     "rtl/kva_bank_tag.sv",
@@ -20,14 +20,14 @@
     "rtl/kva_hash.sv",
     "rtl/kva_ingress.sv",
     "rtl/kva_job_table.sv",
-    "build/eco_nan/src/rtl/kva_reg_core.sv",
-    "rtl/kva_reg_port.sv",
+    "build/eco_reset/src/rtl/kva_reg_core.sv",
+    "build/eco_reset/src/rtl/kva_reg_port.sv",
     "rtl/kva_result_arbiter.sv",
     "rtl/kva_result_merge.sv",
     "rtl/kva_sequencer.sv",
     "rtl/kva_spill_queue.sv",
     "rtl/kva_sram_2p.sv",
-    "build/eco_nan/src/rtl/kva_top.sv"
+    "build/eco_reset/src/rtl/kva_top.sv"
   ],
   "inc": [],
   "defines": [
@@ -60,8 +60,8 @@
   "bench": {
     "top": "kva_tb",
     "files": [
-      "build/eco_nan/src/tb/kva_model.sv",
-      "build/eco_nan/src/tb/kva_tb.sv"
+      "build/eco_reset/src/tb/kva_model.sv",
+      "build/eco_reset/src/tb/kva_tb.sv"
     ],
     "inc": [],
     "defines": [
@@ -86,7 +86,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco_nan/src/tb/kva_model.sv",
+  "model": "build/eco_reset/src/tb/kva_model.sv",
   "macros": [
     "kva_bank_wide",
     "fakeram_256x128",

@@ -11,7 +11,7 @@ bank = "build/kva_bank_eco"
 # The metal-only revision's layout, its GDS streamed with the revised bank, and the synthesis of the
 # copy with the NaN patch that it must equal
 [files]
-synth = "build/eco_nan/kva_top/synth.v"
+synth = "build/eco_reset/kva_top/synth.v"
 def = "build/eco2/kva_top/final.def"
 gds = "build/eco2/kva_top/final.gds"
 
@@ -39,11 +39,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The nets that the change names, counted from its connection list (flow/kva_top/eco_open.tcl) and not
-# from the router's difference; the ECO stage stops if its list names another number
+# The nets that the change names, counted from its connection lists (flow/kva_top/eco_open.tcl and
+# eco_reset.tcl) and not from the router's difference; the ECO stage stops if they name another number
 [[goal]]
 figure = "nets_rerouted"
-max = 7  # the connection list: 3 new nets, 2 that gain a pin, the stall register's old input and the island's tie net
+max = 38  # the counter's 7 (3 new, 2 gaining a pin, the stall register's old input, its island's tie) and 31 more for the reset mend: 11 new, 13 that gain a pin, two more islands' ties and 5 that only lose one
 
 # Speed, power and area of kva_top_eco (release 2.0 at 1 GHz)
 # Logic power is the top's own: the total less its memories and its four banks.
@@ -66,29 +66,49 @@ max = 4883.29  # kva_top_eco's goal
 
 # The bench must catch a counter that counts a closed cycle, one that loses a back-pressure stall next
 # to a closed window, a lane that keeps the old NaN and an infinity that gains the sign; each fault
-# rebuilds the copy with the NaN patch, which this level reads
+# rebuilds the copy with the reset mend, which this level reads
 [[fault]]
 name = "stall_counter_counts_closed"
 patch = "tests/cases/eco_open_counts_closed.patch"
-build = "make eco-nan-src"
+build = "make eco-reset-src"
 fails = "bench"
 
 [[fault]]
 name = "stall_counter_loses_backpressure"
 patch = "tests/cases/eco_open_loses_backpressure.patch"
-build = "make eco-nan-src"
+build = "make eco-reset-src"
 fails = "bench"
 
 [[fault]]
 name = "nan_lane_keeps_positive"
 patch = "tests/cases/nan_lane_keeps_positive.patch"
-build = "make eco-nan-src"
+build = "make eco-reset-src"
 fails = "bench"
 
 [[fault]]
 name = "nan_sign_on_infinity"
 patch = "tests/cases/nan_sign_on_infinity.patch"
-build = "make eco-nan-src"
+build = "make eco-reset-src"
+fails = "bench"
+
+# The bench must catch a register-port reset that drops a served write, a port that takes a request held
+# through its reset, and a cut write that still raises the acknowledge level
+[[fault]]
+name = "reg_reset_drops_served_write"
+patch = "tests/cases/reg_reset_drops_served_write.patch"
+build = "make eco-reset-src"
+fails = "bench"
+
+[[fault]]
+name = "reg_reset_takes_held_request"
+patch = "tests/cases/reg_reset_takes_held_request.patch"
+build = "make eco-reset-src"
+fails = "bench"
+
+[[fault]]
+name = "reg_reset_acknowledges_cut_write"
+patch = "tests/cases/reg_reset_acknowledges_cut_write.patch"
+build = "make eco-reset-src"
 fails = "bench"
 
 [[mode]]
@@ -134,7 +154,7 @@ reason = "scan flops are swapped and chains stitched after placement; the chains
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs, each synchronized in the domains it resets"
+reason = "asynchronous reset inputs, each synchronized in the domains it resets; a synchronized reset enables no register that it does not also clear"
 
 # Register handshake: the request and acknowledge levels each pass a two-flop synchronizer
 [[crossing]]

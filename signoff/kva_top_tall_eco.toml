@@ -1,49 +1,18 @@
-# Fruitage-KVA portrait top with release 3.1's INGRESS_STALLS change, made in metal alone on the spare
-# cells of the routed portrait base
+# Fruitage-KVA portrait top with release 3.1's INGRESS_STALLS change and release 5.2's register-port
+# reset mend, laid out anew with the portrait base's flow files
 include = ["signoff/kva_top_tall.limits.toml", "signoff/kva_top_tall_bumps.toml"]
-design = "build/eco_open/src/design.json"
+design = "build/eco_open_reset/src/design.json"
 patience = 4
 
 # The routed bank's views
 [vars]
 bank = "build/kva_bank"
 
-# The metal-only ECO's layout, and the synthesis of the sources with both patches that it must equal
+# The layout, and the synthesis of the sources with both stall-counter patches and the reset mend
 [files]
-synth = "build/eco_open/kva_top/synth.v"
+synth = "build/eco_open_reset/kva_top/synth.v"
 def = "build/tall_eco/kva_top/final.def"
 gds = "build/tall_eco/kva_top/final.gds"
-
-# The routed portrait base is the start
-[frozen]
-start = "build/tall/kva_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
-reason = "release 3.1 changes the INGRESS_STALLS counter on the portrait base in metal alone: spare cells of one island are joined to the counter's nets on M1 to M5 and V1 to V4, and every cell, fill cell, wire and via from M6 and V5 up stays that of the base; on the base of release 5.0 the stall register's old input runs on M5, which the change reroutes"
-
-# A metal-only change: no cell added, removed, moved or resized
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The nets that the change names, counted from its connection list (flow/kva_top_tall/eco_open.tcl) and
-# not from the router's difference, so that a neighbour rerouted on M1 to M4 fails the goal; the ECO
-# stage stops if its list names another number
-[[goal]]
-figure = "nets_rerouted"
-max = 7  # the connection list: 3 new nets, 2 that gain a pin, the stall register's old input and the island's tie net
 
 # Speed, power and area of the portrait top (release 3.0)
 [[goal]]
@@ -68,13 +37,33 @@ max = 4883.3  # R15: 4883.29
 [[fault]]
 name = "stall_counter_counts_closed"
 patch = "tests/cases/eco_open_counts_closed.patch"
-build = "make eco-open-src"
+build = "make eco-open-reset-src"
 fails = "bench"
 
 [[fault]]
 name = "stall_counter_loses_backpressure"
 patch = "tests/cases/eco_open_loses_backpressure.patch"
-build = "make eco-open-src"
+build = "make eco-open-reset-src"
+fails = "bench"
+
+# The bench must catch a register-port reset that drops a served write, a port that takes a request held
+# through its reset, and a cut write that still raises the acknowledge level
+[[fault]]
+name = "reg_reset_drops_served_write"
+patch = "tests/cases/reg_reset_drops_served_write.patch"
+build = "make eco-open-reset-src"
+fails = "bench"
+
+[[fault]]
+name = "reg_reset_takes_held_request"
+patch = "tests/cases/reg_reset_takes_held_request.patch"
+build = "make eco-open-reset-src"
+fails = "bench"
+
+[[fault]]
+name = "reg_reset_acknowledges_cut_write"
+patch = "tests/cases/reg_reset_acknowledges_cut_write.patch"
+build = "make eco-open-reset-src"
 fails = "bench"
 
 [[mode]]
@@ -119,7 +108,7 @@ reason = "scan flops are swapped and chains stitched after placement; the chains
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs, each synchronized in the domains it resets"
+reason = "asynchronous reset inputs, each synchronized in the domains it resets; a synchronized reset enables no register that it does not also clear"
 
 # Register handshake: the request and acknowledge levels each pass a two-flop synchronizer
 [[crossing]]

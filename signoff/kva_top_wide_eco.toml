@@ -1,6 +1,5 @@
-# Fruitage-KVA portrait top of the derivative on four banks of release 4.1's metal-only revision: the
-# routed kva_top_wide, whose own cells, nets and wires stay those of the base, with the revised bank's
-# views and GDS
+# Fruitage-KVA portrait top of the derivative on four banks of release 4.1's metal-only revision, with
+# release 5.2's register-port reset mend made in metal alone on the spare cells of the routed kva_top_wide
 include = ["signoff/kva_top_wide.limits.toml", "signoff/kva_top_tall_bumps.toml"]
 design = "designs/kva_top_wide_eco.json"
 patience = 4
@@ -9,21 +8,21 @@ patience = 4
 [vars]
 bank = "build/kva_bank_wide_eco"
 
-# The base's routed DEF, its GDS streamed afresh with the revised bank, and the synthesis of the patched
-# copy
+# The metal-only revision's layout, its GDS streamed with the revised bank, and the synthesis of the
+# copy with the reset mend that it must equal
 [files]
 synth = "build/wide_eco/kva_top/synth.v"
-def = "build/wide/kva_top/final.def"
+def = "build/wide_eco/kva_top/final.def"
 gds = "build/wide_eco/kva_top/final.gds"
 
-# The routed kva_top_wide is the start, and every layer of the top is held
+# The routed kva_top_wide is the start
 [frozen]
 start = "build/wide/kva_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "release 4.1 changes the wide bank in metal alone; the top keeps every cell, wire and via of kva_top_wide and only its bank's views and GDS are the revision's"
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "release 5.2 mends the register-port reset in metal alone: spare cells of three islands are joined to the register core's and port's nets on M1 to M4 and V1 to V3, and every cell, fill cell, wire and via from M5 and V4 up stays that of the base"
 
-# The top's own layout does not change
+# A metal-only change: no cell added, removed, moved or resized
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -42,7 +41,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 28  # the reset mend's connection list (flow/kva_top_wide/eco_reset.tcl)
 
 [[goal]]
 figure = "period_ns"
@@ -60,6 +59,26 @@ max = 10.967  # release 2.0's goal for the ECO'd top, R15's 9.8702 times 1000/90
 [[goal]]
 figure = "cell_area_um2"
 max = 4883.3  # R15: 4883.29
+
+# The bench must catch a register-port reset that drops a served write, a port that takes a request held
+# through its reset, and a cut write that still raises the acknowledge level
+[[fault]]
+name = "reg_reset_drops_served_write"
+patch = "tests/cases/reg_reset_drops_served_write.patch"
+build = "make eco-reset-src"
+fails = "bench"
+
+[[fault]]
+name = "reg_reset_takes_held_request"
+patch = "tests/cases/reg_reset_takes_held_request.patch"
+build = "make eco-reset-src"
+fails = "bench"
+
+[[fault]]
+name = "reg_reset_acknowledges_cut_write"
+patch = "tests/cases/reg_reset_acknowledges_cut_write.patch"
+build = "make eco-reset-src"
+fails = "bench"
 
 [[mode]]
 name = "func"
@@ -108,7 +127,7 @@ reason = "scan flops are swapped and chains stitched after placement; the chains
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs, each synchronized in the domains it resets"
+reason = "asynchronous reset inputs, each synchronized in the domains it resets; a synchronized reset enables no register that it does not also clear"
 
 # Register handshake: the request and acknowledge levels each pass a two-flop synchronizer
 [[crossing]]
