@@ -79,8 +79,8 @@
       "+test=seed",
       "+test=order +nan_lanes",
       "+test=reset_core +period_ns=0.995",
-      "+test=reset_xfer +reset=rst_n +period_ns=1.005",
-      "+test=reset_xfer +reset=reg_rst_n +seed=2 +period_ns=0.995",
+      "+test=reset_xfer +reset=rst_n +period_ns=1.005 +reset_held",
+      "+test=reset_xfer +reset=reg_rst_n +seed=2 +period_ns=0.995 +reset_cut",
       "+test=reset_xfer +reset=both +seed=3 +period_ns=1.005"
     ],
     "timescale": "1ns/1ps"
