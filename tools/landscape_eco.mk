@@ -209,17 +209,21 @@ eco2-masks: $(ECO2_DIR)/final.gds
 # Arguments: design, folder of the run, base's folder, revision's folder, more settings, change, configuration
 BASE_TIMING_BUILD := $(BUILD)/eco_base_timing
 base_timing_run = mkdir -p $(2); ln -sfn $(abspath $(3))/final.odb $(2)/final.odb; ln -sfn $(abspath $(3))/$(1).spef $(2)/$(1).spef; \
-	cp $(4)/eco_island.txt $(2)/; DESIGN=$(1) FLOW_LEVEL=$(1) PNR_BUILD_DIR=$(2) ECO_START_DIR=$(3) $(5) ECO_CHANGE=$(6) \
+	cp $(4)/eco_island.txt $(2)/; DESIGN=$(1) FLOW_LEVEL=$(1) PNR_BUILD_DIR=$(2) ECO_START_DIR=$(3) $(5) ECO_CHANGE="$(6)" \
 	ECO_SIGNOFF_CONFIG=$(7) ECO_PHASE=timing ECO_TIMING_START=1 PNR_SETTINGS=$(PNR_SETTINGS) \
 	$(PLACE_TOOL) -threads $(PNR_THREADS) -log $(2)/eco_timing.log -exit flow/lib/eco_spares.tcl \
 	> /dev/null 2>&1; status=$$?; grep -E '^(  (SS|FF)|ECO|FLOW FAIL)' $(2)/eco_timing.log; test $$status -eq 0
 
-# The base top is timed on 5.0's bank, which its folder sees as kva_bank
+# Each base top is timed on its own bank, which its folder sees by the bank's name: the landscape top on
+# 5.0's bank, the wide top on 4.0's
 .PHONY: eco-base-timing
-eco-base-timing: $(BUILD)/kva_bank/spef.done $(ECO_BUILD)/kva_top/spef.done $(BANK_ECO_DIR)/spef.done $(ECO2_DIR)/spef.done
+eco-base-timing: $(BUILD)/kva_bank/spef.done $(ECO_BUILD)/kva_top/spef.done $(BANK_ECO_DIR)/spef.done $(ECO2_DIR)/spef.done \
+  $(WIDE_DIR)/spef.done $(WIDE_ECO_DIR)/spef.done
 	$(call base_timing_run,kva_bank,$(BASE_TIMING_BUILD)/bank/kva_bank,$(BUILD)/kva_bank,$(BANK_ECO_DIR),,eco_nan,signoff/kva_bank_eco.toml)
 	mkdir -p $(BASE_TIMING_BUILD)/top && ln -sfn $(abspath $(BUILD)/kva_bank) $(BASE_TIMING_BUILD)/top/kva_bank
-	$(call base_timing_run,kva_top,$(BASE_TIMING_BUILD)/top/kva_top,$(ECO_BUILD)/kva_top,$(ECO2_DIR),ECO_ISLANDS=$(BUILD)/kva_top/spare_islands.txt,eco_open,signoff/kva_top_eco2.toml)
+	$(call base_timing_run,kva_top,$(BASE_TIMING_BUILD)/top/kva_top,$(ECO_BUILD)/kva_top,$(ECO2_DIR),ECO_ISLANDS=$(BUILD)/kva_top/spare_islands.txt,eco_open eco_reset,signoff/kva_top_eco2.toml)
+	mkdir -p $(BASE_TIMING_BUILD)/wide && ln -sfn $(abspath $(PNR_BUILD)/kva_bank_wide) $(BASE_TIMING_BUILD)/wide/kva_bank_wide
+	$(call base_timing_run,kva_top,$(BASE_TIMING_BUILD)/wide/kva_top,$(WIDE_DIR),$(WIDE_ECO_DIR),FLOW_LEVEL=kva_top_wide,eco_reset,signoff/kva_top_wide_eco.toml)
 
 # Pictures of each revision, each spare that it took and each changed register framed, with the wires
 # of the nets that it names in white, given the revision's folder, the picture's name, its resolution, the
