@@ -600,8 +600,8 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
 
-# Hand-off views of both levels, the ECO'd top, the portrait top and its metal-only revision, and the
-# wide-accumulator bank and top
+# Hand-off views of every level: both 5.0 levels, the ECO'd top, the portrait base and part, the
+# wide-accumulator levels and the landscape revisions
 HANDOFF := $(BUILD)/handoff
 
 # Copy a portrait top's GDS, netlist, parasitics, constraints and Vt report under its level's name,
@@ -672,7 +672,6 @@ handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/
 	$(call handoff_top,$(TALL_DIR),$(TALL_DIR),kva_top_tall)
 	cp $(TALL_BUILD)/boundary/boundary_timing.rpt $(HANDOFF)/boundary_timing_kva_top_tall.rpt
 	$(call handoff_top,$(TALL_ECO_DIR),$(TALL_ECO_DIR),kva_top_tall_eco)
-	cp $(TALL_ECO_DIR)/reports/eco_spares.rpt $(HANDOFF)/
 	cp $(PNR_BUILD)/kva_bank_wide/final.gds $(HANDOFF)/kva_bank_wide.gds
 	cp $(PNR_BUILD)/kva_bank_wide/final.v $(HANDOFF)/kva_bank_wide.v
 	cp $(PNR_BUILD)/kva_bank_wide/kva_bank_wide.spef $(HANDOFF)/kva_bank_wide.spef
@@ -684,6 +683,7 @@ handoff: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/final.gds $(PNR_BUILD)/
 	$(call handoff_top,$(WIDE_DIR),$(WIDE_DIR),kva_top_wide)
 	$(call handoff_bank_revision,$(WIDE_ECO_BANK_DIR),kva_bank_wide,kva_bank_wide_eco,$(WIDE_ECO_BANK_DIR))
 	$(call handoff_top,$(WIDE_ECO_DIR),$(WIDE_ECO_DIR),kva_top_wide_eco)
+	cp $(WIDE_ECO_DIR)/reports/eco_spares.rpt $(HANDOFF)/eco_spares_kva_top_wide_eco.rpt
 	$(call handoff_bank_revision,$(BANK_ECO_DIR),kva_bank,kva_bank_eco,$(ECO2_BUILD)/kva_bank)
 	$(call handoff_top,$(ECO2_DIR),$(ECO2_DIR),kva_top_eco2)
 	cp $(ECO2_DIR)/reports/eco_spares.rpt $(HANDOFF)/eco_spares_kva_top_eco2.rpt
