@@ -5,8 +5,8 @@ The plan was read against the requirements before design work, in
 independent reads that started from the requirements and the plan alone
 and worked concrete cases through it. It was read again later, a third time
 for the clock balance of the banks and the M7 straps of the top, and once
-each for the changes of releases 1.1, 1.2, 2.0, 3.0, 3.1, 4.0, 4.1 and
-5.0. Each row gives the failing case, its severity, the fix now in the
+each for the changes of releases 1.1, 1.2, 2.0, 3.0, 3.1, 4.0, 4.1, 5.0,
+5.1 and 5.2. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 First review
@@ -53,9 +53,9 @@ R2-1    high      A close (write 0) is acknowledged before    Both ``pairN_ready
                   entry open mid-sweep, and the sweep emits   its sweep, and later ``JOB_WORKERS`` writes
                   it as a partial sum                         wait until then
 R2-2    high      ``reg_rst_n`` clears the core's             From the synchronized ``reg_rst_n`` the      ``reset_xfer`` (``reg_rst_n`` while the
-                  acknowledge while the request is still      core serves nothing until the reset has      acknowledge and the request are high)
-                  high, so the core serves the held request   ended and it has seen the request low
-                  again with a changing payload
+                  acknowledge while the request is still      core serves nothing until the reset has      acknowledge and the request are high),
+                  high, so the core serves the held request   ended and it has seen the request low        and ``reset_held`` on the tops of release
+                  again with a changing payload                                                            5.2; the other tops keep the fault (H-3)
 ======  ========  ==========================================  ===========================================  ==========================================
 
 Third review
@@ -406,3 +406,53 @@ G-3     low       The counter faults rebuild only the         Every fault of bot
                   stand they would leave both revisions'      applies the 3.1 patch before the NaN patch   four faults (R40, R41)
                   bench on unfaulted code
 ======  ========  ==========================================  ===========================================  ==========================================
+
+Change review, release 5.2
+--------------------------
+
+Release 5.2 mends faults of the register core and port and of the shift
+constraints that every shipping top had. Their cases, and what the work
+on the mend found, were read against the reset rules of the interface.
+
+======  ========  ==========================================  ===========================================  ==========================================
+Ref     Severity  Failing case                                Fix                                          Covered by
+======  ========  ==========================================  ===========================================  ==========================================
+H-1     high      ``reg_rst_n`` between W4 and the write's    A served write (CORE_WRITE, held neither by  ``reset_cut`` (a count and a seed write
+                  performance returns the core to idle, so    initialization nor by a running sweep) is    cut in each cycle from W3, with empty and
+                  a write of 3 to ``JOB_WORKERS[7]`` reads    performed once through ``reg_rst_n``; an     full skids), and the fault
+                  back 0, and a cut seed write is lost        unserved one is still dropped                ``reg_reset_drops_served_write`` in each
+                                                                                                           top's sign-off
+H-2     high      ``perform`` carries both reset              ``perform`` carries no reset; the            Sign-off's equivalence of each top with the
+                  synchronizers' outputs, which assert        acknowledge level and read data are enabled  patched RTL, and its crossing check, whose
+                  asynchronously, and enables the job         without the core reset; every register that  reset row now says so; a zero-delay
+                  table, the seed and the sweep's registers,  a synchronized reset still enables is        simulation cannot show the case
+                  which ``reg_rst_n`` does not clear; the     cleared by it
+                  acknowledge level and read data are
+                  enabled with ``rst_n``, which does not
+                  clear them
+H-3     high      A request held high through ``reg_rst_n``   The port holds off a request that is high    ``reset_held`` (a read and a seed write
+                  is taken again after it (``reg_ack``        at the edge where its reset begins until it  held through the reset, no ``reg_ack``
+                  26 ns after the reset, a held seed write    has been seen low; the core's seen-low flop  until ``reg_req`` is low, ``STATUS[3]``
+                  then refused although performed)            goes                                         low), and the fault
+                                                                                                           ``reg_reset_takes_held_request``
+H-4     medium    Shift mode times chain 23's scan ports on   Chain 23's ports take the register port's    Sign-off's shift mode at FF on every top,
+                  ``clk`` and cuts hold between the clocks,   3.0 ns budget on ``reg_clk``; the portrait   and the hand-off SDC
+                  so their hold is timed nowhere              flows repair that input on ``reg_clk``, and
+                                                              ``kva_top_eco2`` delays it through a spare
+                                                              buffer
+H-5     high      A first hold-off, set whenever the port's   Only the edge at which the reset begins      Every bench run's power-on read, and
+                  synchronized reset is low with              sets the hold-off (a flop notes the reset    ``reset_held``'s requests raised in the
+                  ``reg_req`` high, never took a request      at the edge before)                          first cycle after four resets
+                  raised in the first ``reg_clk`` cycle
+                  after the reset, the bench's power-on
+                  read among them
+H-6     medium    A cut write's acknowledge, raised when it   A flop marks a served write that the reset   ``reset_cut``'s probe read after each cut,
+                  is performed after the reset, would         cuts, and such a write raises no             and the fault
+                  answer the next request                     acknowledge                                  ``reg_reset_acknowledges_cut_write``
+                                                                                                           (caught on two steps, behind full skids)
+H-7     medium    No spare island stands within 95 um of the  ``kva_top_tall_eco`` is laid out anew from   Its sign-off; the trial is in R43
+                  portrait base's register core; in a         the patched sources with the portrait flow
+                  metal-only trial the spare gates drove 120  files
+                  um wires and missed setup by 1297.6 ps
+======  ========  ==========================================  ===========================================  ==========================================
+

@@ -182,9 +182,9 @@ Ports                      ``func``          ``shift``         Clock
 ``pair0_*``, ``pair1_*``   500 ps in, out    3.0 ns in, out    ``clk``
 ``spill_*``, ``emit_*``    560 ps in, out    3.0 ns in, out    ``clk``
 ``reg_*``                  1.6 ns in, out    3.0 ns in, out    ``reg_clk``
-``scan_in``, ``scan_out``  at most 1,000 ps  3.0 ns in, out    ``clk`` or
-                           between port and                    ``reg_clk``
-                           flop, no hold
+``scan_in``, ``scan_out``  at most 1,000 ps  3.0 ns in, out    ``clk``; chain
+                           between port and                    23's on
+                           flop, no hold                       ``reg_clk``
 ``rst_n``, ``reg_rst_n``   at most 1,000 ps  at most 1,000 ps  asynchronous
                            port to           port to
                            synchronizer      synchronizer
@@ -823,32 +823,24 @@ shipping top are free.
 The spare flops are in the scan chains (see Scan), and
 ``build/LEVEL/scan_chains.txt`` lists them in their places.
 
-Portrait revision
-~~~~~~~~~~~~~~~~~
+Portrait part
+~~~~~~~~~~~~~
 
-``kva_top_tall_eco`` makes release 3.1's change with the same connection
-list on the rebuilt portrait base. There the stall register's old input,
-a net from a repair buffer about 44 um away, runs 16 um on M5, and the net
-loses the register's D pin, so it is routed again. The revision may
-therefore change M1 to M5 and V1 to V4, and sign-off holds M6 and V5 and
-every layer above them to the base. Its masks and figures against the
-new base are measured again in R38.
+From release 5.2 ``kva_top_tall_eco`` is laid out anew with the portrait
+base's flow files from the sources with both stall-counter patches and the
+register-port reset mend (see Release 5.2). Its die, keep-out, banks,
+pins, layers and chains are the base's, and every mask is its own. Its 43
+islands take their clocks from the flops around them: 39 on ``clk`` and 4
+on ``reg_clk`` (the base: 36 and 7).
 
 Held derivative levels
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``kva_bank_wide``, ``kva_top_wide``, ``kva_bank_wide_eco`` and
-``kva_top_wide_eco`` are the layouts of release 4.1, and their sections
-above still apply. ``make release`` holds the routed DEFs of the first
-three by file checksum and the top revision's GDS by the hierarchical shape
-checksum of its top cell, against R34's build of commit 573c416, and stops
-before the sign-off on any difference. A file checksum of a GDS cannot be
-held, because every stream writes a time stamp into it. The top revision's
-own checks also compare its top cell's own shapes and instances with
-``kva_top_wide``'s GDS, the bank cell's contents left out.
-
-The portrait revision's DEF is no longer held to the release 4.0 build,
-because its base is new.
+``kva_bank_wide``, ``kva_top_wide`` and ``kva_bank_wide_eco`` are the
+layouts of release 4.1, and their sections above still apply. ``make
+release`` holds their routed DEFs by file checksum against R34's build of
+commit 573c416, and stops before the sign-off on any difference. Release
+5.2 revises ``kva_top_wide_eco`` in metal (see Release 5.2).
 
 
 Metal-only revision of the landscape part
@@ -910,3 +902,50 @@ File                                          Content
 ``vt_cells_kva_bank_eco.rpt``,                the Vt and cell-use report of each level
 ``vt_cells_kva_top_eco2.rpt``
 ============================================  ============================================
+
+Release 5.2
+-----------
+
+Release 5.2 mends the register core and port of the three shipping tops,
+``kva_top_eco2``, ``kva_top_tall_eco`` and ``kva_top_wide_eco``: a served
+write survives ``reg_rst_n`` and is performed once, and a request that is
+high when the port's reset begins is taken only after ``reg_req`` has been
+low (see the Fruitage-KVA interface, section Resets). The other tops keep
+their releases' register core. The ports, pins, outlines, clocks and
+budgets of every level are as before.
+
+The shift constraints of every top now time ``scan_in[23]`` and
+``scan_out[23]``, chain 23 on ``reg_clk``, with the register port's 3.0 ns
+budget on ``reg_clk``, and cut hold only between the two clocks inside the
+block. Use the hand-off SDC of this release, since earlier ones time that
+chain's ports on ``clk`` and leave their hold untimed.
+
+==============================  ====================================================
+Level                           Change
+==============================  ====================================================
+``kva_top_eco2``                the routed ``kva_top_eco`` with release 3.1's counter
+                                and the mend in metal, on 18 spares of ``spare_04``,
+                                ``spare_05`` and ``spare_06`` (38 nets)
+``kva_top_wide_eco``            the routed ``kva_top_wide`` with the mend in metal,
+                                on 11 spares of ``spare_04``, ``spare_12`` and
+                                ``spare_49`` (28 nets), on four ``kva_bank_wide_eco``
+``kva_top_tall_eco``            laid out anew (see Portrait part)
+==============================  ====================================================
+
+Masks of the metal revisions, measured by sign-off's frozen check against
+their starts:
+
+==============================  ====================================================
+Level                           Changed layers (shapes or vias)
+==============================  ====================================================
+``kva_top_eco2``, against       M1 35, M2 38, M3 38, M4 23, M5 2, M6 1; V1 35,
+``kva_top_eco``                 V2 37, V3 23, V4 2, V5 1; M7 and up and V6 and up
+                                held
+``kva_top_wide_eco``, against   M1 23, M2 28, M3 28, M4 15; V1 23, V2 28, V3 15; M5
+``kva_top_wide``                and up and V4 and up held
+==============================  ====================================================
+
+The hand-off carries ``eco_spares_kva_top_wide_eco.rpt`` beside the
+landscape revisions' reports, and ``kva_top_wide_eco``'s netlist,
+parasitics and Vt report now come from its own layout.
+

@@ -15,7 +15,9 @@ grade. Release 4.0 is a derivative on wider accumulator memories, with the
 levels ``kva_bank_wide`` and ``kva_top_wide`` (see Wide-accumulator
 derivative). Release 5.0 gives the released bank and the landscape top
 islands of spare cells, so that every shipping level can take a later
-change in metal alone (see Spare cells of release 5.0).
+change in metal alone (see Spare cells of release 5.0). Release 5.1 revises
+the landscape part in metal, and release 5.2 mends the register port's
+reset in every shipping top (see Register-port reset mend of release 5.2).
 
 What you see at the ports and registers is in the interface specification.
 This page gives the structure, the pipeline, the clocks, the floorplan and
@@ -1248,12 +1250,11 @@ Level                      Held by
                            every stream writes a time stamp into the GDS
 =========================  =============================================================
 
-``released-layouts-fails`` gives the cases that this hold must refuse. The
-top revision's own checks also compare the top cell's own shapes and
-instances with ``kva_top_wide``'s GDS, the bank cell's contents left out
-(``wide-eco-top-shapes-check``). The portrait revision's DEF is no longer
-held, because its base is new. Its checksum in the release 5.0 build
-becomes the reference for later releases.
+``released-layouts-fails`` gives the cases that this hold must refuse.
+Release 5.2 revises ``kva_top_wide_eco`` in metal and lays
+``kva_top_tall_eco`` out anew, so neither is held from then on, and the
+comparison of the wide top revision's own shapes with ``kva_top_wide``'s
+GDS no longer applies.
 
 Metal-only revision of the landscape part
 -----------------------------------------
@@ -1347,3 +1348,69 @@ and the banks' M1 to M4 and V1 to V3 inside the four bank outlines.
 ``make release`` holds the routed DEFs of the five 5.0 levels to R39's
 checksums and the derivative levels to R34's, and stops on any difference,
 because a revision is valid only on the exact base that it was made on.
+
+Register-port reset mend of release 5.2
+---------------------------------------
+
+Release 5.2 mends three faults of the register core and port that every
+shipping top had, and the shift constraints of every top.
+
+- A ``reg_rst_n`` that fell after the core served a write dropped it. A
+  served write, in CORE_WRITE and held neither by initialization nor, for
+  a count write, by a running sweep, is now performed once through the
+  reset; an unserved one is still dropped.
+- The write's performance was qualified by both reset synchronizers'
+  outputs, which assert asynchronously, and enabled registers that
+  ``reg_rst_n`` does not clear (the job table, the seed, the sweep's job
+  and threshold); the acknowledge level and read data were enabled with
+  ``rst_n``, which does not clear them. The performance now carries no
+  reset, and every register that a synchronized reset still enables is
+  cleared by it, so a reset edge next to a ``clk`` edge can leave no
+  register half written.
+- A request held high through ``reg_rst_n`` was taken again. The port now
+  notes its reset at the edge before (``reset_seen``), and holds off a
+  request that is high at the edge where its reset begins until
+  ``reg_req`` has been low (``request_held``). A request raised later, even
+  while the synchronized reset still runs, is taken once it ends, as the
+  interface allows in the first cycle after a reset. The core's seen-low
+  flop, which the port's hold-off replaces, goes.
+
+A flop (``write_cut``) marks a served write that the reset cuts, and such a
+write raises no acknowledge level, since after the reset it would answer
+the next request. The change is ``eco/reg_reset.patch``, with its bench
+tests ``reset_cut`` and ``reset_held``, on two copies: after the NaN patch
+(``make eco-reset-src``, landscape and wide tops) and after the
+stall-counter patches (``make eco-open-reset-src``, portrait top).
+
+=====================  ==============================================================
+Level                  How it takes the mend
+=====================  ==============================================================
+``kva_top_eco2``       in metal, on the routed ``kva_top_eco``, with release 3.1's
+                       counter (``flow/kva_top/eco_open.tcl`` and ``eco_reset.tcl``)
+``kva_top_wide_eco``   in metal, on the routed ``kva_top_wide``
+                       (``flow/kva_top_wide/eco_reset.tcl``)
+``kva_top_tall_eco``   laid out anew with the portrait base's flow files
+=====================  ==============================================================
+
+In the landscape and wide tops each list feeds a gate's input from a spare,
+or moves it to the net of another input of the same gate, so that no net
+with wires above the layers that may change loses a pin: both resets'
+nets run on M7 in ``kva_top_eco``. The landscape top takes the spares of
+three islands, ``spare_04`` beside the counter's (a group may share an
+island with an earlier one), ``spare_05`` and the ``reg_clk`` island
+``spare_06``; the wide top those of ``spare_04``, ``spare_12`` and
+``spare_49``. Both hold the hold-off in a ``reg_clk`` spare flop and the
+cut mark in a ``clk`` one. The portrait base has no spare island within
+95 um of its register core, and a metal-only trial that drove 120 um wires
+from spare gates missed setup by 1297.6 ps (R43), so the portrait part is
+laid out again from the patched sources.
+
+The shift constraints of every top time ``scan_in[23]`` and
+``scan_out[23]`` on ``reg_clk`` with the register port's budget, since
+chain 23 shifts on ``reg_clk``, and cut hold between the clocks only inside
+the block. The portrait flows' hold repair times that input on ``reg_clk``
+too (``scan_inputs_on_chain_clocks``). The landscape flow keeps timing it
+on ``clk`` in its repair, so that its released layouts rebuild as they
+were; ``kva_top_eco2`` delays the input through a spare buffer, which lifts
+its hold at FF from +2.8 to +23.2 ps (R43).
+
