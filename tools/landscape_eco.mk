@@ -244,3 +244,23 @@ runs/images/eco2_island.png: $(ECO2_DIR)/final.odb flow/lib/eco_image.tcl
 	{ tr ' ' '\n' < $(ECO2_DIR)/eco_spares_used.txt; echo 'u_reg_core.stall_seen$$_DFF_P_'; } | grep . \
 	  > $(ECO2_DIR)/eco_image_cells.txt
 	$(call revision_picture,$(ECO2_DIR),eco_island,0.01,5,$(image_lefs_kva_top_eco2))
+
+# Pictures of release 5.2's register-port reset mend: the landscape and wide top revisions' islands
+# with the wires of every net that their lists name, and the portrait part laid out anew with its
+# islands framed
+runs/images/eco2_reset.png: $(ECO2_DIR)/final.odb flow/lib/eco_image.tcl
+	@mkdir -p $(@D)
+	tr ' ' '\n' < $(ECO2_DIR)/eco_spares_used.txt | grep . > $(ECO2_DIR)/eco_image_cells.txt
+	$(call revision_picture,$(ECO2_DIR),eco_reset,0.05,3,$(image_lefs_kva_top_eco2))
+
+runs/images/wide_eco_reset.png: $(WIDE_ECO_DIR)/final.odb flow/lib/eco_image.tcl
+	@mkdir -p $(@D)
+	tr ' ' '\n' < $(WIDE_ECO_DIR)/eco_spares_used.txt | grep . > $(WIDE_ECO_DIR)/eco_image_cells.txt
+	$(call revision_picture,$(WIDE_ECO_DIR),eco_reset,0.05,3,$(image_lefs_kva_top_wide))
+
+runs/images/tall_eco_islands.png: $(TALL_ECO_DIR)/final.odb flow/lib/eco_image.tcl
+	@mkdir -p $(@D)
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \(spare_[0-9]*_[a-z0-9]*\) .*/\1/p' $(TALL_ECO_DIR)/final.def > $(TALL_ECO_DIR)/spare_cells.txt
+	$(call spares_image,$(TALL_ECO_DIR),$(TALL_ECO_DIR)/spare_cells.txt,islands,3,false,0.25)
+	convert $(TALL_ECO_DIR)/islands.png -fill none -stroke yellow -strokewidth 3 \
+	  -draw "$$(cat $(TALL_ECO_DIR)/islands.draw)" -resize 480x -colors 64 $@
