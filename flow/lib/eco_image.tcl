@@ -54,6 +54,11 @@ if {[info exists ::env(IMAGE_NETS)]} {
   set channel [open $::env(IMAGE_NETS)]
   foreach line [split [string trim [read $channel]] \n] {
     set net [$block findNet [lindex $line 0]]
+    # A net that the list leaves with its driver alone has nothing to draw
+    if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      puts "ECO IMAGE: net [lindex $line 0] has its driver alone and no wires"
+      continue
+    }
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
       puts "ECO IMAGE FAIL: net [lindex $line 0] has no wires in the layout"
       exit 1
