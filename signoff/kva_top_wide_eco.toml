@@ -41,7 +41,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 28  # the reset mend's connection list (flow/kva_top_wide/eco_reset.tcl)
+max = 29  # the reset mend's connection list (flow/kva_top_wide/eco_reset.tcl)
 
 [[goal]]
 figure = "period_ns"

@@ -15,8 +15,9 @@ dict set eco_islands port [list reg_clk {cell u_reg_port.request_level$_DFFE_PP_
 set eco_top_layer M4
 
 # Join these nets on M3 or M4, since their joins on M2 in the state registers' rows ended on held
-# wires' ends
-set eco_join_layers {_10117_ M3 net1007 M3 net4379 M3}
+# wires' ends; net556 joins on M3 alone, since its join on M4 beside the port island ended on its held
+# wire's end too
+set eco_join_layers {_10117_ M3 net1007 M3 net4379 M3 net556 {M3 M3}}
 
 set cut_flop {spare flop0 cut}
 set held_flop {spare flop0 port}
@@ -73,9 +74,12 @@ lappend eco_connections \
   [list {cell _24657_} D {net _06498_}]
 
 # Hold off a request that is high when the port's reset begins until it has been seen low
-# net555 is the request inverted and _06550_ the port's reset, high in reset. One spare flop notes the
-# reset at the edge before, so that only the edge at which the reset begins sets the hold-off, which the
-# other spare flop keeps. The hold-off enters the start gate beside the acknowledge pulse.
+# net556 is the request, from the INVx2 that drives it past the island to the start gate, and _06550_
+# the port's reset, high in reset. The island's inverter gives the request inverted; the INVx1 that
+# drives net555, the request inverted, 89 um from the island, gave its AOI22 0.40 ns of slew at SS.
+# One spare flop notes the reset at the edge before, so that only the edge at which the reset begins
+# sets the hold-off, which the other spare flop keeps. The hold-off enters the start gate beside the
+# acknowledge pulse.
 lappend eco_connections \
   [list $reset_flop D {net _06550_}] \
   [list {spare nand2 port} A {net _06550_}] \
@@ -83,8 +87,10 @@ lappend eco_connections \
   [list {spare nand2 port} Y {new eco_reset_begins_n}] \
   [list {spare aoi22 port} A1 [list pin $held_flop QN]] \
   [list {spare aoi22 port} A2 {new eco_reset_begins_n}] \
-  [list {spare aoi22 port} B1 {net net555}] \
-  [list {spare aoi22 port} B2 {net net555}] \
+  [list {spare inv port} A {net net556}] \
+  [list {spare inv port} Y {new eco_request_low}] \
+  [list {spare aoi22 port} B1 {new eco_request_low}] \
+  [list {spare aoi22 port} B2 {new eco_request_low}] \
   [list {spare aoi22 port} Y {new eco_request_held_next}] \
   [list $held_flop D {new eco_request_held_next}] \
   [list {spare and2 port} A {net _06504_}] \

@@ -8,7 +8,8 @@ source [file join $flow_dir .. $flow_level setup.tcl]
 # A list gives its connections in eco_connections, or finds them on the start's layout in a proc
 # eco_connections_of_layout, and names its islands in eco_islands, or one island by eco_island_clock and
 # eco_island_anchor as the lists of release 3.1 do. Islands are taken in the order of the lists. A list
-# may also name, in eco_join_layers, the lowest layer on which a net may join its held wiring.
+# may also name, in eco_join_layers, the lowest layer on which a net may join its held wiring, or the
+# lowest and the highest.
 set listed_islands {}
 set listed_join_layers {}
 set listed_connections {}
@@ -537,13 +538,21 @@ if {$phase eq "route"} {
       # Join on the layer that the list names for the net, or above, where a join in a crowded row
       # ended on a held wire's end
       set bottom $min_layer
+      set highest ""
       if {[dict exists $listed_join_layers [plain $name]]} {
-        set bottom [[ord::get_db_tech] findLayer [dict get $listed_join_layers [plain $name]]]
+        set join_layers [dict get $listed_join_layers [plain $name]]
+        set bottom [[ord::get_db_tech] findLayer [lindex $join_layers 0]]
+        if {[llength $join_layers] > 1} {
+          set highest [[ord::get_db_tech] findLayer [lindex $join_layers 1]]
+        }
       }
       set nearest {}
       foreach point [dict get $wire_points $name] {
         lassign $point layer point_x point_y
         if {![routable_layer [$layer getName]] || [$layer getRoutingLevel] < [$bottom getRoutingLevel]} {
+          continue
+        }
+        if {$highest ne "" && [$layer getRoutingLevel] > [$highest getRoutingLevel]} {
           continue
         }
         if {[lsearch -exact [dict get $off_points $name] [list [$layer getName] $point_x $point_y]] >= 0} {
