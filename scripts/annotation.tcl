@@ -1,7 +1,8 @@
 # Parasitic annotation count
 
-# Count the drivers without parasitics, leaving out outputs that drive no net, such as the spare cells'
-# Returns the counts of unannotated drivers, partly annotated drivers and open outputs.
+# Count the drivers without parasitics, leaving out outputs that drive no net, such as the spare cells',
+# and outputs whose net holds the driver alone, which a metal-only revision leaves where it moved every
+# load away. Returns the counts of unannotated drivers, partly annotated drivers and open outputs.
 proc count_unannotated_drivers {} {
   tee -variable annotation_log -quiet "report_parasitic_annotation -report_unannotated"
   if {![regexp {Found (\d+) unannotated drivers} $annotation_log -> unannotated]
@@ -22,6 +23,9 @@ proc count_unannotated_drivers {} {
     # The timer gives an empty list or NULL for a pin without a net, as it is loaded
     set nets [expr {[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : "pin"}]
     if {![llength $nets] || $nets eq "NULL"} {
+      incr open_outputs
+    } elseif {$nets ne "pin" && [llength [get_pins -quiet -of_objects $nets]]
+              + [llength [get_ports -quiet -of_objects $nets]] == 1} {
       incr open_outputs
     }
   }
