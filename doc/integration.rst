@@ -927,8 +927,8 @@ Level                           Change
                                 and the mend in metal, on 18 spares of ``spare_04``,
                                 ``spare_05`` and ``spare_06`` (38 nets)
 ``kva_top_wide_eco``            the routed ``kva_top_wide`` with the mend in metal,
-                                on 11 spares of ``spare_04``, ``spare_12`` and
-                                ``spare_49`` (28 nets), on four ``kva_bank_wide_eco``
+                                on 12 spares of ``spare_04``, ``spare_12`` and
+                                ``spare_49`` (29 nets), on four ``kva_bank_wide_eco``
 ``kva_top_tall_eco``            laid out anew (see Portrait part)
 ==============================  ====================================================
 
@@ -941,7 +941,7 @@ Level                           Changed layers (shapes or vias)
 ``kva_top_eco2``, against       M1 35, M2 38, M3 38, M4 23, M5 2, M6 1; V1 35,
 ``kva_top_eco``                 V2 37, V3 23, V4 2, V5 1; M7 and up and V6 and up
                                 held
-``kva_top_wide_eco``, against   M1 23, M2 28, M3 28, M4 15; V1 23, V2 28, V3 15; M5
+``kva_top_wide_eco``, against   M1 24, M2 29, M3 29, M4 14; V1 24, V2 29, V3 14; M5
 ``kva_top_wide``                and up and V4 and up held
 ==============================  ====================================================
 

@@ -9,6 +9,70 @@ four ``kva_bank_eco``. You rebuild any release from its
 commit with ``make release``. Every figure here names the run that made
 it, and the table of runs gives each run's commit.
 
+Release 5.2
+-----------
+
+Release 5.2 (commit @RELCOMMIT@, runs R44 and R45) mends the register port's reset in
+the three shipping tops and the shift constraints of every top. A write
+that the core has served is performed once through ``reg_rst_n``, and no
+acknowledge is raised for it afterwards; a request that is high when the
+port's reset begins is taken only after ``reg_req`` has been low; and no
+register is enabled by a synchronized reset that does not also clear it.
+Shift mode now times chain 23's scan ports on ``reg_clk``, so their hold
+is checked. The change and its bench tests are ``eco/reg_reset.patch``.
+
+- ``kva_top_eco2`` takes the mend in metal after release 3.1's counter on
+  the routed ``kva_top_eco``, on spares of ``spare_04``, ``spare_05`` and
+  the ``reg_clk`` island ``spare_06`` (38 nets in all); a spare buffer
+  delays chain 23's scan input for hold.
+- ``kva_top_wide_eco`` takes it in metal on the routed ``kva_top_wide``
+  (29 nets, M1 to M4). R44 found 0.40 ns of slew at SS on the port
+  island's AOI22, fed from an INVx1 89 um away; the island's inverter now
+  takes the request from the INVx2 that drives it past the island, and R45
+  signed the mended layout off. Its frozen check now has a start that differs from
+  its layout, so it runs, and the level's three tool rows are gone.
+- ``kva_top_tall_eco`` is laid out anew from the patched sources with the
+  portrait base's flow files. No spare island stands within 95 um of the
+  portrait base's register core, and a metal-only trial missed setup by
+  1297.6 ps (R43).
+- The banks and the other tops keep their layouts, which the release holds
+  to the builds that released them; the other tops keep their register
+  core, and the interface lists how they differ at ``reg_rst_n``.
+
+R44 rebuilt all eleven levels from a clean checkout of baf2e8e and signed
+them off with ``--record``: ten passed, and ``kva_top_wide_eco`` failed its
+slew limit on the port island's AOI22. The list was mended at 0289cd0, and
+R45 signed the new layout and its bank off with ``--record`` on the
+development build. ``kva_top_eco2`` reads +9.6 / +3.6 ps (setup at SS /
+hold), 38 of 38 nets rerouted and no cell added, removed, moved or resized;
+``kva_top_tall_eco`` +29.8 / +7.2 ps with 30,535 placed cells and 9.382 mW
+of logic power (the portrait base: +24.7 / +7.3 ps, 29,577 cells, 9.907
+mW); ``kva_top_wide_eco`` +39.0 / +6.6 ps with 29 of 29 nets rerouted
+(R45). The other tops' hold moved with the shift constraints:
+``kva_top`` and ``kva_top_eco`` read +2.05 ps from ``scan_in[23]``. R44's
+``make signoff`` was stopped before eight of its own checks by a command
+meant for a development run; they then ran on R44's build or the
+development build and passed, and ``make release`` has not run on 5.2.
+
+Noted in 5.2:
+
+- The fault that plants a cut write's acknowledge back is caught on two
+  steps of ``reset_cut`` only, behind full skids, where the next request is
+  in flight as the cut write is performed.
+- The new tests leave out a payload that changes during a held request, a
+  held count write and a held write behind full skids, a count write that
+  a running sweep or initialization holds when ``reg_rst_n`` drops it, and
+  ``rst_n`` together with these cases.
+- The landscape flow's hold repair keeps timing chain 23's scan input on
+  ``clk``, so that ``kva_top`` and ``kva_top_eco`` rebuild as released;
+  their hold from ``scan_in[23]`` in shift mode at FF is +2.05 ps in
+  sign-off (R44), the least of either level.
+- The patch's bench hunk applies to the portrait copy with a fuzz of two
+  lines, since the NaN patch changes its neighbourhood in the other copy.
+- Flat timing of ``kva_top_eco2`` reads +0.4 ps of setup at SS, on release
+  1.1's stall counter carry chain, against +9.6 ps in sign-off's timing
+  with the bank models (R45).
+
 Release 5.1
 -----------
 

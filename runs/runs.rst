@@ -98,6 +98,14 @@ R40    0d5bd8a     bank rev.  sign-off     +148.3    0         +4.1       -     
 R41    0d5bd8a     top rev.   sign-off     +8.8      0         +3.6       -         0          29,384         4,224
 R42    843c4e5     bank rev.  release      +148.3    0         +4.1       -         0          15,211         2,232
 R42    843c4e5     top rev.   release      +8.8      0         +3.6       -         0          29,384         4,224
+R43    baf2e8e     top rev.   sign-off     +9.6      0         +3.6       -         0          29,384         4,224
+R43    baf2e8e     tall ECO   route        +28.5     0         +10.1      0         0          -              -
+R44    baf2e8e     kva_top    release      +9.7      0         +2.1       0         0          29,089         4,186
+R44    baf2e8e     ECO'd top  release      +9.8      0         +2.1       -         0          29,384         4,224
+R44    baf2e8e     top rev.   release      +9.6      0         +3.6       -         0          29,384         4,224
+R44    baf2e8e     tall ECO   release      +29.8     0         +7.2       0         0          30,535         4,226
+R44    baf2e8e     wide top   release      +39.0     0         +6.6       -         0          29,242         4,180
+R45    0289cd0     wide top   sign-off     +39.0     0         +6.6       -         0          29,242         4,180
 =====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
 
 R06 moved the top's bump lattices and took its VDD drop from 2.38% to
@@ -166,7 +174,15 @@ off with ``--record`` on the code of commit 0d5bd8a; their overflow is a
 dash because only the revisions' nets were routed, and their cells and area
 are their bases'. R42 is the release run of 5.1, which rebuilt all eleven
 levels from a clean checkout; its rows give the two revisions, and the
-other nine levels gave R39's and R34's figures.
+other nine levels gave R39's and R34's figures. R43 made release 5.2's
+register-port reset mend on the development build of the released layouts:
+the landscape top revision (``top rev.``, its sign-off checks run in parts)
+and the portrait part laid out anew (``tall ECO``, the flow's routed
+timing). R44 rebuilt all eleven levels from a clean checkout of baf2e8e and
+signed them off with ``--record``; its rows give the levels whose figures
+changed (the tops' hold moved with the shift constraints), and the wide
+top revision (``wide top``) failed its slew limit there. R45 signed off
+that revision's mended layout, and its bank, on the development build.
 The cell
 counts of R12 and R13 are placed cells without fill, decap and taps, and
 their area is those cells' area, as the sign-off command counts them. R05 rebuilt both levels from a clean checkout with ``make signoff`` and

@@ -78,9 +78,9 @@ kva_top,bench_random_pairs_per_kcycle,1529
 kva_top,cell_area_um2,4186.03
 kva_top,core_area_um2,82961.7
 kva_top,die_area_um2,84270
-kva_top,excepted_endpoints,420
+kva_top,excepted_endpoints,416
 kva_top,exceptions,18
-kva_top,hold_slack_ns,0.003617
+kva_top,hold_slack_ns,0.002052
 kva_top,logic_power_mw,9.94932
 kva_top,max_delays_ns,11
 kva_top,period_ns,1
@@ -96,9 +96,9 @@ kva_top_eco,bench_random_pairs_per_kcycle,1529
 kva_top_eco,cell_area_um2,4223.93
 kva_top_eco,core_area_um2,82961.7
 kva_top_eco,die_area_um2,84270
-kva_top_eco,excepted_endpoints,420
+kva_top_eco,excepted_endpoints,416
 kva_top_eco,exceptions,18
-kva_top_eco,hold_slack_ns,0.003617
+kva_top_eco,hold_slack_ns,0.00205
 kva_top_eco,logic_power_mw,9.9988
 kva_top_eco,max_delays_ns,11
 kva_top_eco,period_ns,1
@@ -114,17 +114,17 @@ kva_top_eco2,bench_random_pairs_per_kcycle,1529
 kva_top_eco2,cell_area_um2,4223.93
 kva_top_eco2,core_area_um2,82961.7
 kva_top_eco2,die_area_um2,84270
-kva_top_eco2,excepted_endpoints,420
+kva_top_eco2,excepted_endpoints,416
 kva_top_eco2,exceptions,18
 kva_top_eco2,hold_slack_ns,0.003617
-kva_top_eco2,logic_power_mw,9.99891
+kva_top_eco2,logic_power_mw,9.99925
 kva_top_eco2,max_delays_ns,11
 kva_top_eco2,period_ns,1
 kva_top_eco2,power_mw,200.316
-kva_top_eco2,setup_slack_ns,0.008844
-kva_top_eco2,synth_cells,20890
-kva_top_eco2,timed_endpoints,29430
-kva_top_eco2,wire_length_um,379456
+kva_top_eco2,setup_slack_ns,0.009578
+kva_top_eco2,synth_cells,21331
+kva_top_eco2,timed_endpoints,29436
+kva_top_eco2,wire_length_um,379700
 kva_top_tall,bench_cycles,11023
 kva_top_tall,bench_hotset_pairs_per_kcycle,257
 kva_top_tall,bench_pairs_per_kcycle,2000
@@ -132,7 +132,7 @@ kva_top_tall,bench_random_pairs_per_kcycle,1529
 kva_top_tall,cell_area_um2,4224.96
 kva_top_tall,core_area_um2,82953.2
 kva_top_tall,die_area_um2,84270
-kva_top_tall,excepted_endpoints,420
+kva_top_tall,excepted_endpoints,416
 kva_top_tall,exceptions,18
 kva_top_tall,hold_slack_ns,0.007335
 kva_top_tall,logic_power_mw,9.90667
@@ -147,20 +147,20 @@ kva_top_tall_eco,bench_cycles,11023
 kva_top_tall_eco,bench_hotset_pairs_per_kcycle,257
 kva_top_tall_eco,bench_pairs_per_kcycle,2000
 kva_top_tall_eco,bench_random_pairs_per_kcycle,1529
-kva_top_tall_eco,cell_area_um2,4224.96
+kva_top_tall_eco,cell_area_um2,4225.62
 kva_top_tall_eco,core_area_um2,82953.2
 kva_top_tall_eco,die_area_um2,84270
-kva_top_tall_eco,excepted_endpoints,420
+kva_top_tall_eco,excepted_endpoints,416
 kva_top_tall_eco,exceptions,18
-kva_top_tall_eco,hold_slack_ns,0.007335
-kva_top_tall_eco,logic_power_mw,9.90679
+kva_top_tall_eco,hold_slack_ns,0.007194
+kva_top_tall_eco,logic_power_mw,9.38177
 kva_top_tall_eco,max_delays_ns,11
 kva_top_tall_eco,period_ns,1
-kva_top_tall_eco,power_mw,200.299
-kva_top_tall_eco,setup_slack_ns,0.024688
-kva_top_tall_eco,synth_cells,20890
-kva_top_tall_eco,timed_endpoints,29382
-kva_top_tall_eco,wire_length_um,401963
+kva_top_tall_eco,power_mw,199.938
+kva_top_tall_eco,setup_slack_ns,0.029834
+kva_top_tall_eco,synth_cells,21331
+kva_top_tall_eco,timed_endpoints,29392
+kva_top_tall_eco,wire_length_um,401114
 kva_top_wide,bench_cycles,11023
 kva_top_wide,bench_hotset_pairs_per_kcycle,257
 kva_top_wide,bench_pairs_per_kcycle,2000
@@ -168,7 +168,7 @@ kva_top_wide,bench_random_pairs_per_kcycle,1529
 kva_top_wide,cell_area_um2,4179.95
 kva_top_wide,core_area_um2,82953.2
 kva_top_wide,die_area_um2,84270
-kva_top_wide,excepted_endpoints,420
+kva_top_wide,excepted_endpoints,416
 kva_top_wide,exceptions,18
 kva_top_wide,hold_slack_ns,0.006609
 kva_top_wide,logic_power_mw,9.74928
@@ -186,14 +186,14 @@ kva_top_wide_eco,bench_random_pairs_per_kcycle,1529
 kva_top_wide_eco,cell_area_um2,4179.95
 kva_top_wide_eco,core_area_um2,82953.2
 kva_top_wide_eco,die_area_um2,84270
-kva_top_wide_eco,excepted_endpoints,420
+kva_top_wide_eco,excepted_endpoints,416
 kva_top_wide_eco,exceptions,18
 kva_top_wide_eco,hold_slack_ns,0.006609
-kva_top_wide_eco,logic_power_mw,9.74928
+kva_top_wide_eco,logic_power_mw,9.74956
 kva_top_wide_eco,max_delays_ns,11
 kva_top_wide_eco,period_ns,1
-kva_top_wide_eco,power_mw,175.907
-kva_top_wide_eco,setup_slack_ns,0.039508
-kva_top_wide_eco,synth_cells,20890
-kva_top_wide_eco,timed_endpoints,29424
-kva_top_wide_eco,wire_length_um,417272
+kva_top_wide_eco,power_mw,175.908
+kva_top_wide_eco,setup_slack_ns,0.038993
+kva_top_wide_eco,synth_cells,21331
+kva_top_wide_eco,timed_endpoints,29430
+kva_top_wide_eco,wire_length_um,417437

@@ -8,34 +8,37 @@ contributors, and emits each entry once every worker of its job has
 arrived, at two pairs per cycle. It is built on ASAP7 at 1 GHz on a
 restricted cell list, as the bank partition `kva_bank` (placed four times,
 six SRAMs each) and a top with five two-port SRAMs. The landscape top (318
-by 265 um) ships as `kva_top_eco2` on four `kva_bank_eco`, both revised in
-metal alone in release 5.1, and the portrait top `kva_top_tall` (265 by 318
-um) with its metal-only revision `kva_top_tall_eco`. The
+by 265 um) ships as `kva_top_eco2` on four `kva_bank_eco`, revised in metal
+alone in releases 5.1 and 5.2. The portrait top `kva_top_tall` (265 by 318
+um) ships as `kva_top_tall_eco`, laid out anew in release 5.2. The
 derivative's bank `kva_bank_wide` keeps its sums in two 256x256 memories
 instead of four 256x128, and `kva_top_wide` is the portrait top on four of
-them, with 21 SRAMs instead of 29. Release 4.1 revises that bank in metal
-alone, as `kva_bank_wide_eco`, and ships `kva_top_wide_eco` on four of it.
+them, with 21 SRAMs instead of 29. It ships as `kva_top_wide_eco` on four
+`kva_bank_wide_eco`, the bank revised in metal in release 4.1 and the top
+in release 5.2.
 
 ![kva_top with its 55 spare-cell islands framed in yellow: the south strip, the channels between the four banks and the east column beside the queue memories](runs/images/kva_top_islands.png)
 
-**Release 5.1** revises the shipping landscape part in metal alone on
-release 5.0's islands, so that its function equals the portrait and wide
-parts': release 3.1's `INGRESS_STALLS` rule, which leaves out the cycles in
-which the core holds the ingress closed, in the top (`kva_top_eco2`, on
-`kva_top_eco`), and release 4.1's NaN sum `0xFFC00000` in each bank
-(`kva_bank_eco`, on `kva_bank`). Every 5.0 and 4.1 level keeps its
-function, netlist and layout, and the release holds their routed DEFs to
-the builds that released them. Its release run R42 rebuilt all eleven
-levels from a clean checkout of commit 843c4e5 with `make release` in
-115 minutes 9 seconds. The sign-off command gave SIGNOFF PASS with its release bars
-(`--release`) on ten levels, the two revisions among them, and SIGNOFF
-OPEN on `kva_top_wide_eco` on its tool rows (see What is open), as in 5.0
-and 4.1. Every own check passed.
+**Release 5.2** mends the register port's reset in the three shipping
+tops. A write that the core has served is performed once through
+`reg_rst_n` and raises no acknowledge afterwards, a request that is high
+when the port's reset begins is taken only after `reg_req` has been low,
+and no register is enabled by a synchronized reset that does not also clear
+it. Shift mode now times chain 23's scan ports on `reg_clk`. `kva_top_eco2`
+and `kva_top_wide_eco` take the mend in metal on their islands, and
+`kva_top_tall_eco` is laid out anew, since no spare island stands near the
+portrait base's register core. Every bank and every other top keeps its
+layout, which the release holds to the build that released it. R44
+rebuilt all eleven levels from a clean checkout of baf2e8e and signed ten
+off with `--record`; `kva_top_wide_eco` failed its slew limit on one spare
+gate, its list was mended at 0289cd0, and R45 signed it off with
+`--record` on the development build.
 
 ## Releases
 
 | Release | Change | Commit | Release run |
 |---|---|---|---|
+| 5.2 | The register port's reset mended in the three shipping tops, and chain 23's scan ports timed on `reg_clk`: `kva_top_eco2` and `kva_top_wide_eco` in metal, `kva_top_tall_eco` laid out anew | @RELCOMMIT@ | R44, R45 (no `make release` yet) |
 | 5.1 | Release 3.1's stall counter and 4.1's NaN sum in the landscape part, made in metal alone: `kva_bank_eco` and `kva_top_eco2` | 843c4e5 | R42 |
 | 5.0 | Spare-cell islands in `kva_bank` and `kva_top`; the landscape, ECO'd and portrait tops rebuilt on them | b0cdbf0 | R39 |
 | 4.1 | NaN sum `0xFFC00000` in the wide bank, made in metal alone: `kva_bank_wide_eco` and `kva_top_wide_eco` | 573c416 | R34 |
@@ -47,48 +50,57 @@ and 4.1. Every own check passed.
 | 1.1 | `INGRESS_STALLS` at 0x15, by an ECO on the routed top | cb15cae | R15 |
 | 1.0 | First release | 86c5401 | R13 |
 
-You rebuild a release with `git checkout COMMIT && make release`. Releases
-1.1 to 5.0 ship the ECO'd top `kva_top_eco`, and 5.1 `kva_top_eco2` on it;
-`make signoff` still signs off the top without the ECO beside them. The
-[release notes](doc/release_notes.rst) describe each release and compare
-its levels with the parts beside them.
+You rebuild a release with `git checkout COMMIT && make release`. Release
+5.2's runs R44 and R45 signed every level off with `--record`, and its
+commit holds their figures in `runs/signoff.csv`, to which `make release`
+holds a rebuild; no `make release` has run on it yet. Releases 1.1 to 5.0 ship the ECO'd top `kva_top_eco`, and 5.1
+and 5.2 `kva_top_eco2` on it; `make signoff` still signs off the top
+without the ECO beside them. The [release notes](doc/release_notes.rst)
+describe each release and compare its levels with the parts beside them.
 
 ## Revisions against their bases
 
-Each metal-only revision against the routed base it was made on (R40 and
-R41 on the 5.0 layouts, rebuilt in R42 with the same figures). The release
-notes give the wide revisions of 4.1.
+Each metal-only revision of the shipping parts against the routed base it
+was made on: the landscape bank's of release 5.1 (R40, rebuilt in R42 and
+R44 with the same layout) and the two top revisions of release 5.2: the
+landscape top's made in R43 and rebuilt in R44 byte for byte, the wide
+top's as mended at 0289cd0 and signed off in R45. The portrait part was
+laid out anew in release 5.2 and has no base in metal; the release notes
+give release 3.1's portrait revision and the wide bank's of 4.1.
 
-| Figure | `kva_bank_eco` on `kva_bank` (R40) | `kva_top_eco2` on `kva_top_eco` (R41) | `kva_top_tall_eco` on `kva_top_tall` (R38) |
+| Figure | `kva_bank_eco` on `kva_bank` (R40) | `kva_top_eco2` on `kva_top_eco` (R44) | `kva_top_wide_eco` on `kva_top_wide` (R45) |
 |---|---|---|---|
-| Cells added, removed, moved, resized | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
-| Nets rerouted, against the bound | 16 of 16 | 7 of 7 | 7 of 7 |
-| Spares taken | one XNOR2 each of `spare_01`, `spare_06`, `spare_14`, `spare_04` (8.8, 10.3, 11.5, 2.1 um) | `spare_04`: inv, flop0, nor2, and2 (8.9 um) | `spare_05`: inv, flop0, nor2, and2 |
-| Changed masks | M1 13, M2 16, M3 16, M4 12; V1 13, V2 16, V3 12 | M1 6, M2 7, M3 7, M4 3, M5 1, M6 1; V1 6, V2 7, V3 3, V4 1, V5 1 (the old input's vias leave M5 and M6) | M1 7, M2 7, M3 7, M4 4, M5 2; V1 7, V2 7, V3 4, V4 2 |
-| Changed endpoints, setup at SS / hold at FF | four sign registers +217.6 / +39.4 ps at worst (base +316.1 / +25.0 ps) | stall register +117.4 / +49.2 ps (base +135.6 / +42.2 ps), spare flop +467.0 / +68.5 ps | stall register +94.0 / +54.2 ps, spare flop +326.2 / +123.2 ps |
-| Sign-off setup / hold, base and revision | +148.4 / +4.1 and +148.3 / +4.1 ps | +9.8 / +3.6 and +8.8 / +3.6 ps | +24.7 / +7.3 ps on both |
-| Flat timing, setup / hold, base and revision | - | +13.2 / +5.6 and +12.8 / +3.2 ps (base +10.5 / +1.8 ps on the revision's extraction footing) | +26.9 / +10.0 and +24.7 / +8.1 ps |
-| Drop VDD / VSS, base and revision | 0.28 / 0.30% and 0.285 / 0.302% | 1.81 / 1.52% on both; grade bound 2.33 / 2.02% | 1.52 / 1.69% on both |
-| Sign-off | PASS with `--release` (R42) | PASS with `--release` (R42) | PASS with `--release` (R39, R42) |
+| Cells added, removed, moved, resized | 0, 0, 0, 0 | 0, 0, 0, 0 (frozen check ran) | 0, 0, 0, 0 (frozen check ran) |
+| Nets rerouted, against the bound | 16 of 16 | 38 of 38 (the counter's 7 and the reset mend's 31) | 29 of 29 |
+| Spares taken | one XNOR2 each of `spare_01`, `spare_06`, `spare_14`, `spare_04` (8.8, 10.3, 11.5, 2.1 um) | `spare_04`: inv, flop0, nor2, and2 (counter), nand2, aoi22, oai22, flop1; `spare_05`: nor2, inv, aoi22; `spare_06` (`reg_clk`): flop1, nand2, inv, aoi22, flop0, and2, buf | `spare_04`: nor2, and2, or2, aoi22; `spare_12`: aoi22, flop0; `spare_49` (`reg_clk`): flop1, nand2, inv, aoi22, flop0, and2 |
+| Changed masks | M1 13, M2 16, M3 16, M4 12; V1 13, V2 16, V3 12 | M1 35, M2 38, M3 38, M4 23, M5 2, M6 1; V1 35, V2 37, V3 23, V4 2, V5 1 (release 5.1's M5 and M6 where the stall register's old input leaves) | M1 24, M2 29, M3 29, M4 14; V1 24, V2 29, V3 14 |
+| Spare flops, setup at SS / hold at FF (the ECO stage's timing, R43) | - | counter +468.3 / +67.9 ps; cut mark +569.0 / +53.5 ps; `reg_clk` flops +3641.7 / +63.1 and +2140.6 / +20.2 ps | cut mark +532.9 / +53.1 ps; `reg_clk` flops +3648.3 / +53.0 and +1863.8 / +38.0 ps (R45) |
+| Sign-off setup / hold, base and revision | +148.4 / +4.1 and +148.3 / +4.1 ps | +9.8 / +2.1 ps (from `scan_in[23]` in shift mode) and +9.6 / +3.6 ps | +39.5 / +6.6 and +39.0 / +6.6 ps |
+| Flat timing, setup / hold, revision | - | +0.4 / +3.5 ps in `func` (R45) | +35.0 / +8.4 ps in `func` |
+| Drop VDD / VSS, base and revision | 0.28 / 0.30% and 0.285 / 0.302% | 1.81 / 1.52% on both | 1.28 / 1.77% on both |
+| Sign-off | PASS with `--release` (R42), with `--record` (R44) | PASS with `--record` (R44) | PASS with `--record` (R45) |
 
-The whole part's changed masks are the top's M1 to M6 and V1 to V5 and the
-banks' M1 to M4 and V1 to V3 inside the four bank outlines.
+The landscape part's changed masks are the top's M1 to M6 and V1 to V5 and
+the banks' M1 to M4 and V1 to V3 inside the four bank outlines; the wide
+part's the top's M1 to M4 and V1 to V3 and release 4.1's bank masks.
 
 ## Spare cells by level
 
 | Level | Islands | Cells | Share of the routed layout's placed cells / logic cells | Bound | Regions | Clocks |
 |---|---|---|---|---|---|---|
 | `kva_bank`, `kva_bank_eco` | 16 | 208, 4 taken by the revision | 1.19 / 1.37% | under 1.5% and 220 cells | band, three memory channels, under the meta memory | `clk` |
-| `kva_top`, `kva_top_eco`, `kva_top_eco2` | 55 | 715, 4 taken by the revision | 1.94 / 2.46% | under 3% and 850 cells | south strip, east column, both channels between the banks | 54 `clk`, 1 `reg_clk` |
-| `kva_top_tall`, `kva_top_tall_eco` | 43 | 559, 4 taken by the revision | 1.62 / 1.89% | under 2% and 600 cells | north band, corridor, east column | 36 `clk`, 7 `reg_clk` |
+| `kva_top`, `kva_top_eco`, `kva_top_eco2` | 55 | 715, 18 taken by the revision (counter and reset mend) | 1.94 / 2.46% | under 3% and 850 cells | south strip, east column, both channels between the banks | 54 `clk`, 1 `reg_clk` |
+| `kva_top_tall` | 43 | 559 | 1.62 / 1.89% | under 2% and 600 cells | north band, corridor, east column | 36 `clk`, 7 `reg_clk` |
+| `kva_top_tall_eco` (laid out anew in 5.2) | 43 | 559 | 1.57 / 1.83% | under 2% and 600 cells | north band, corridor, east column | 39 `clk`, 4 `reg_clk` |
 | `kva_bank_wide`, `kva_bank_wide_eco` | 13 | 169, 4 taken by the revision | 0.93 / 1.02% | under 2% | band, two memory channels, under the meta memory | `clk` |
-| `kva_top_wide`, `kva_top_wide_eco` | 53 | 689 | 2.02 / 2.36% | under 2.5% and 700 cells | north band, corridor, east column, channel between the bank rows | 46 `clk`, 7 `reg_clk` |
+| `kva_top_wide`, `kva_top_wide_eco` | 53 | 689, 12 taken by the revision (reset mend) | 2.02 / 2.36% | under 2.5% and 700 cells | north band, corridor, east column, channel between the bank rows | 46 `clk`, 7 `reg_clk` |
 
 Placed cells are those that the floorplan check counts (taps included,
 fill left out), logic cells those that sign-off counts. Every logic cell in
 a level's regions has an island within 20 um (at worst 14.0 um in
-`kva_bank`, 17.4 um in `kva_top`, 18.7 um in `kva_top_tall`; R35, R37,
-R38).
+`kva_bank`, 17.4 um in `kva_top`, 18.7 um in `kva_top_tall` and 18.8 um in
+`kva_top_tall_eco`; R35, R37, R38, R43). The portrait tops' register core
+lies outside those regions, 95 um or more from the nearest island.
 
 ## Targets
 
@@ -98,29 +110,29 @@ rebuilt from a clean checkout with the same figures. The wide revisions of
 4.1 give their bases' figures (R34), the bank's power 32.705 mW, and
 `kva_top_wide_eco` ends OPEN without the bars, on its tool rows (R42).
 
-| Target | Limit | Bank (R36, 86227e7) | Landscape top / ECO'd top (R38, b0cdbf0) | Portrait base / revision (R38, b0cdbf0) | Wide bank / top (R29, rebuilt R34) | Landscape revisions, bank / top (R40, R41; R42, 843c4e5) |
-|---|---|---|---|---|---|---|
-| `clk` period | at most 1.0 ns (1 GHz) | 1.0 ns | 1.0 / 1.0 ns | 1.0 / 1.0 ns | 1.0 / 1.0 ns | 1.0 / 1.0 ns |
-| Pairs per kcycle: even keys; random keys; a hot set of 65% | at least 2,000; recorded; recorded | 2,000; 1,529; 257 | the same on both | the same on both | the same on both | the same on both |
-| Setup slack at SS, extracted, 5% OCV | at least 0 | +148.4 ps | +9.7 / +9.8 ps | +24.7 / +24.7 ps | +49.9 / +39.5 ps | +148.3 / +8.8 ps |
-| Hold slack at SS, TT and FF | at least 0 | +4.1 ps | +3.6 / +3.6 ps | +7.3 / +7.3 ps | +7.6 / +6.6 ps | +4.1 / +3.6 ps |
-| Flat timing with the banks' netlists, func and shift at SS and FF, setup / hold | at least 0 | - | +13.5 / +5.7 and +13.2 / +5.6 ps | +26.9 / +10.0 and +24.7 / +8.1 ps | top +36.5 / +10.1 ps | top +12.8 / +3.2 ps |
-| Static IR drop, VDD / VSS | bank 1.0%, top 1.9% | 0.28 / 0.30% | 1.81 / 1.52% on both | 1.52 / 1.69% on both | bank 0.20 / 0.20%, top 1.28 / 1.77% | 0.285 / 0.302%, 1.81 / 1.52% |
-| Drop of the 1 GHz grade, each level's drop times 1000/900, summed, VDD / VSS | under 3% per rail | - | 2.33 / 2.02% on both | 2.01 / 2.22% on both | 1.64 / 2.18% | 2.33 / 2.02% |
-| SLVT share of logic instances | at most 32% | 6.69% | 2.88 / 2.96% | 2.69 / 2.69% | 0.27 / 3.34% | 6.69 / 2.96% |
-| Cells off the approved list, fill, tap, clock-tree and hold cells included | none | none | none | none | none | none |
-| Bank latency, port to table write | at most 9 cycles | 8 (6 in the bank) | - | - | 8 (6 in the bank) | 8 (6 in the bank) |
-| Same-set hazard check | one cycle | one cycle | - | - | one cycle | one cycle |
-| Partition utilization at RTL freeze | 53% | 53.4% placed with taps (R03), 54.1% with the islands (R35) | - | - | 53.0% (R27), 52.9% with the islands (R29) | the base's |
-| Die | at most 12,200 (wide bank 12,660) and 84,300 um2, top aspect 1.2 | 120.5 x 101.0 um (12,171 um2), as 4.0 | 318 x 265 um (84,270 um2), 1.200 | release 3.0's die, keep-out, banks, pins and layers | 120.53 x 105.03 um / 265 x 318 um | the bases' |
-| Channels | at most 12 um | 6 um between memories | 10 um | 10 um | bank 10.2 and 8.18 um, top 10 um | the bases' |
-| Routing layers | bank M1-M6, top M1-M7, power M8-M9 | as required | as required | as required; the revision changes M1 to M5 and V1 to V4 | as required | the bank changes M1 to M4, V1 to V3; the top M1 to M6, V1 to V5 |
-| Scan chain length | at most 1,000 flops (1,100 in the wide bank) | 953 to 954 | up to 950 / 967 | up to 936 | 1,079 to 1,080 / up to 939 | the bases' chains |
-| Cells, synthesized and placed | at most 44,000 and 36,000 synthesized | 12,177 and 15,211 | 20,799 and 29,089 / 20,970 and 29,384 | 20,970 and 29,577 on both | - | 12,152 / 20,890 synthesized; placed, the bases' |
-| Power on the workload at TT | recorded; at most 40.7149 mW a bank, 209.854 mW a top | 38.81 mW | 200.30 / 200.35 mW with the banks | 200.30 / 200.30 mW | 32.70 / 175.90 mW | 38.80 / 200.32 mW |
-| Logic power | at most 4.7554 mW (bank), 10.9248 mW (`kva_top`), 10.967 mW (other tops), 5.3476 mW (wide bank) | 4.733 mW | 9.949 / 9.999 mW | 9.907 / 9.907 mW | 5.047 / 9.749 mW | 4.726 / 9.999 mW |
-| Cell area | at most 2,346.48 um2 (bank), 2,638.7 um2 (wide bank) | 2,231.6 um2 | 4,186.0 / 4,223.9 um2 | 4,225.0 / 4,225.0 um2 | 2,483.7 / 4,180.0 um2 | 2,231.6 / 4,223.9 um2 |
-| Sign-off with `--release` | SIGNOFF PASS | PASS (R39, R42) | PASS / PASS (R39, R42) | PASS / PASS (R39, R42) | PASS / PASS (R39, R42) | PASS / PASS (R42) |
+| Target | Limit | Bank (R36, 86227e7) | Landscape top / ECO'd top (R38, b0cdbf0) | Portrait base (R38, b0cdbf0) | Wide bank / top (R29, rebuilt R34) | Landscape bank revision (R40; R42, 843c4e5) | Release 5.2 tops: `kva_top_eco2` / `kva_top_tall_eco` / `kva_top_wide_eco` (R44, baf2e8e; the wide revision R45, 0289cd0) |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| `clk` period | at most 1.0 ns (1 GHz) | 1.0 ns | 1.0 / 1.0 ns | 1.0 ns | 1.0 / 1.0 ns | 1.0 ns | 1.0 ns on each |
+| Pairs per kcycle: even keys; random keys; a hot set of 65% | at least 2,000; recorded; recorded | 2,000; 1,529; 257 | the same on both | 2,000; 1,529; 257 | the same on both | 2,000; 1,529; 257 | 2,000; 1,529; 257 on each |
+| Setup slack at SS, extracted, 5% OCV | at least 0 | +148.4 ps | +9.7 / +9.8 ps | +24.7 ps | +49.9 / +39.5 ps | +148.3 ps | +9.6 / +29.8 / +39.0 ps |
+| Hold slack at SS, TT and FF | at least 0 | +4.1 ps | +3.6 / +3.6 ps; +2.1 / +2.1 ps with release 5.2's shift constraints (R44) | +7.3 ps | +7.6 / +6.6 ps | +4.1 ps | +3.6 / +7.2 / +6.6 ps |
+| Flat timing with the banks' netlists, func and shift at SS and FF, setup / hold | at least 0 | - | +13.5 / +5.7 and +13.2 / +5.6 ps | +26.9 / +10.0 ps | top +36.5 / +10.1 ps | - | +0.4 / +3.5 (R45), +31.3 / +10.1, +35.0 / +8.4 ps (R45) in func; shift hold +3.5, +10.1, +8.4 ps |
+| Static IR drop, VDD / VSS | bank 1.0%, top 1.9% | 0.28 / 0.30% | 1.81 / 1.52% on both | 1.52 / 1.69% | bank 0.20 / 0.20%, top 1.28 / 1.77% | 0.285 / 0.302% | 1.81 / 1.52%, 1.52 / 1.69%, 1.28 / 1.77% |
+| Drop of the 1 GHz grade, each level's drop times 1000/900, summed, VDD / VSS | under 3% per rail | - | 2.33 / 2.02% on both | 2.01 / 2.22% | 1.64 / 2.18% | - | 2.33 / 2.02%, 2.01 / 2.22%, 1.64 / 2.18% |
+| SLVT share of logic instances | at most 32% | 6.69% | 2.88 / 2.96% | 2.69% | 0.27 / 3.34% | 6.69% | 2.96%, 3.96%, 3.34% |
+| Cells off the approved list, fill, tap, clock-tree and hold cells included | none | none | none | none | none | none | none |
+| Bank latency, port to table write | at most 9 cycles | 8 (6 in the bank) | - | - | 8 (6 in the bank) | 8 (6 in the bank) | the banks' |
+| Same-set hazard check | one cycle | one cycle | - | - | one cycle | one cycle | the banks' |
+| Partition utilization at RTL freeze | 53% | 53.4% placed with taps (R03), 54.1% with the islands (R35) | - | - | 53.0% (R27), 52.9% with the islands (R29) | the base's | the bases' |
+| Die | at most 12,200 (wide bank 12,660) and 84,300 um2, top aspect 1.2 | 120.5 x 101.0 um (12,171 um2), as 4.0 | 318 x 265 um (84,270 um2), 1.200 | release 3.0's die, keep-out, banks, pins and layers | 120.53 x 105.03 um / 265 x 318 um | the bases' | the bases' |
+| Channels | at most 12 um | 6 um between memories | 10 um | 10 um | bank 10.2 and 8.18 um, top 10 um | the bases' | the bases' |
+| Routing layers | bank M1-M6, top M1-M7, power M8-M9 | as required | as required | as required | as required | M1 to M4 and V1 to V3 change | `kva_top_eco2` changes M1 to M6, V1 to V5; the portrait part as required; `kva_top_wide_eco` changes M1 to M4, V1 to V3 |
+| Scan chain length | at most 1,000 flops (1,100 in the wide bank) | 953 to 954 | up to 950 / 967 | up to 936 | 1,079 to 1,080 / up to 939 | the base's chains | the bases' chains; up to 937 in the portrait part |
+| Cells, synthesized and placed | at most 44,000 and 36,000 synthesized | 12,177 and 15,211 | 20,799 and 29,089 / 20,970 and 29,384 | 20,970 and 29,577 | - | 12,152 synthesized; placed, the base's | 21,331 synthesized each; placed, 29,384 / 30,535 / the base's |
+| Power on the workload at TT | recorded; at most 40.7149 mW a bank, 209.854 mW a top | 38.81 mW | 200.30 / 200.35 mW with the banks | 200.30 mW | 32.70 / 175.90 mW | 38.80 mW | 200.32 / 199.94 / 175.91 mW |
+| Logic power | at most 4.7554 mW (bank), 10.9248 mW (`kva_top`), 10.967 mW (other tops), 5.3476 mW (wide bank) | 4.733 mW | 9.949 / 9.999 mW | 9.907 mW | 5.047 / 9.749 mW | 4.726 mW | 9.999 / 9.382 / 9.750 mW |
+| Cell area | at most 2,346.48 um2 (bank), 2,638.7 um2 (wide bank) | 2,231.6 um2 | 4,186.0 / 4,223.9 um2 | 4,225.0 um2 | 2,483.7 / 4,180.0 um2 | 2,231.6 um2 | 4,223.9 / 4,225.6 / 4,180.0 um2 |
+| Sign-off with `--release` | SIGNOFF PASS | PASS (R39, R42) | PASS / PASS (R39, R42) | PASS (R39, R42) | PASS / PASS (R39, R42) | PASS (R42) | with `--record`: PASS (R44) / PASS (R44) / PASS (R45) |
 
 The engine places 89,933 cells with the landscape top (90,228 with the
 ECO), about 16,000 fewer than its estimate of about 106,000; no logic was
@@ -129,21 +141,35 @@ through a memory rest on typical-only memory views and are estimates.
 
 ## What is open
 
-`kva_top_wide_eco` is not signed off: sign-off ends OPEN on its tool rows
-in `signoff/pending`. Its frozen check stops with "frozen.start is the
-final layout itself" whenever the start equals the layout, and this
-level's layout is the base's routed DEF by design, so the check and the
-cell and net goals that it measures stay open (tried again with signoff
-1.6d in 5.0 and 5.1, same error). `make released-layouts` stands in, holding that
-DEF and the revision's GDS top cell to the 4.1 build. Every other check of
-the level passed, and nothing else is open against a limit. The points
-below pass but are noted, and the release notes give more on those that a
-release brought.
+Release 5.2 is signed off with `--record` (R44, R45) and has not been
+rebuilt with `make release`, whose bars would hold it to those figures. R44's
+`make signoff` was stopped before eight of its own checks, which then ran
+on its build or on the development build, and its hand-off holds the views
+of the wide top revision that R45 replaced; `make handoff` has not run
+since (R44 record). The points below pass but are noted, and the release
+notes give more on those that a release brought.
 
+- Flat timing of `kva_top_eco2` reads +0.4 ps of setup at SS, on release
+  1.1's stall counter carry chain in the register core where the reset
+  mend's wires run; sign-off's timing with the bank models reads +9.6 ps,
+  and the revision's parasitics come from a database read back from DEF
+  (R45, below).
+
+- The tops other than the three shipping ones keep their releases'
+  register core: a served write that `reg_rst_n` cuts is dropped, and a
+  request held high through it is taken again (interface, section Resets).
+- Release 5.2's new tests leave out a payload that changes during a held
+  request, a held count write, a held write behind full skids, a count
+  write that a sweep or initialization holds when `reg_rst_n` drops it, and
+  `rst_n` together with these; the fault that acknowledges a cut write is
+  caught on two steps only (R43).
+- The landscape flow's hold repair keeps timing chain 23's scan input on
+  `clk`, so that the released `kva_top` and `kva_top_eco` rebuild as they
+  were; their shift-mode hold from `scan_in[23]` at FF is +2.05 ps in sign-off
+  (R44), the least of either level.
 - The landscape tops' least setup is +9.7 ps, on `spill_ready` into spill
   memory 0: no step balances the queue memories' clocks against the port
-  budgets' reference (R38). On the revision it is +8.8 ps, the same path
-  with equal delays, as that reference moved 1.0 ps (R41).
+  budgets' reference (R38). On the revision it is +9.6 ps on the same path (R44).
 - The tops' bank clock delays are balanced against the bank model's mean
   latency, which reads about 10 ps under what the banks show in the top;
   flat timing holds the result (R38).
@@ -156,7 +182,9 @@ release brought.
 - The ECO stage's check with held wiring can stop on a hemmed-in start
   pin (DRT-0073, on both banks); the check of the spliced layout then
   judges every net alone (R31, R40). A net that the router leaves unwired
-  or running along its own wire is routed once more (R40, R41).
+  or running along its own wire is routed once more (R40, R41), and a join
+  that ends on a held wire's end shows only in the spliced check, so the
+  release 5.2 lists name the layer on which four nets join (R43).
 - The NaN test runs after the `order` test, because a level's bench holds
   at most 12 runs, and a stored NaN can only be tested with the sign set
   (R32).
@@ -167,12 +195,16 @@ release brought.
   timing reads +10.5 / +1.8 ps, against +12.8 / +3.2 ps on the revision
   (R41); R33's unexplained 1.5 ps on the wide top revision may share the
   cause, not rechecked.
-- Mutants survive in the tops' draws (29 of 30 and 19 of 20 caught; 18 of
-  20 on `kva_top_eco2`, whose draw adds `seen_low` stuck at 1, R42) and the
-  portrait revision's; `tb/README.rst` gives why none shows at the ports,
-  which has not been proved. The bank's two survivors of R21 are caught
-  only by an extra bench that a release does not run.
-- The channel between the portrait base's bank rows has no island (R24).
+- Mutants survive in the tops' draws (29 of 30 and 19 of 20 caught, the
+  same two bank-side survivors on the release 5.2 tops; R43);
+  `tb/README.rst` gives why neither shows at the ports, which has not been
+  proved. The bank's two survivors of R21 are caught only by an extra bench
+  that a release does not run.
+- The channel between the portrait base's bank rows has no island (R24),
+  and no island stands near the portrait tops' register core, so a later
+  change there needs a new layout again (R43).
+- The bench patch of release 5.2 applies to the portrait copy with a fuzz
+  of two lines in one hunk.
 - The landscape top keeps release 2.0's bumps, some over its keep-out.
 - Hold slack is small, because the flow repairs hold only up to its 10 ps
   margin.
@@ -195,7 +227,8 @@ built files over 1 MB) for each planted fault.
 
 CI runs `make ci` from a clean clone through `.ci/run`, in 16 minutes 48
 seconds at commit 012c965 on a quiet machine (19 minutes 3 seconds at
-843c4e5 beside the release run R42). To stay within 20 minutes it routes
+843c4e5 beside the release run R42, and 33 minutes 54 seconds at
+baf2e8e beside R44). To stay within 20 minutes it routes
 no bank, so no top is placed and no revision is built; the tops' floorplan
 and island checks and the bank's abstract and model comparisons run in
 `make signoff` and `make checks-fails`. It places the bank with its islands
@@ -211,19 +244,19 @@ tall-mutants`), whose sources and bench are the ECO'd top's, which CI runs.
 |---|---|
 | `make ci` | Landing checks: cell list, bench with coverage and mutants (not the wide top), the bench on the NaN patch, banks placed and proved equal to the RTL, early sign-off, banks' floorplan and scan targets |
 | `make signoff` | All eleven levels to GDS and through the sign-off command, then the own checks and reports |
-| `make release` | The released levels held to the 5.0 and 4.1 builds (`released-layouts`), `make signoff` with the release bars (not on `kva_top_wide_eco`, which has tool rows), then `make handoff` (views in `build/handoff/`) |
+| `make release` | The unchanged levels held to the builds that released them (`released-layouts`), `make signoff` with the release bars, then `make handoff` (views in `build/handoff/`) |
 | `make synth`, `make pnr-route pnr-gds` | Synthesis, then both levels to GDS |
 | `make tall-route tall-gds`, `make wide-bank-route wide-route wide-gds` | The portrait base and the wide levels, to GDS |
-| `make tall-eco tall-eco-gds`, `make tall-eco-masks` | The metal-only revision on the routed base, and the masks it changes |
-| `make wide-eco-bank wide-eco-bank-views wide-eco-bank-gds wide-eco-top-gds`, `make wide-eco-masks` | The wide bank's revision, its views and GDS, the top's GDS on it, and the masks it changes |
+| `make tall-eco tall-eco-gds` | The portrait part, laid out anew in release 5.2, to GDS |
+| `make wide-eco-bank wide-eco-bank-views wide-eco-bank-gds wide-eco-top wide-eco-top-gds`, `make wide-eco-masks wide-eco-top-masks` | The wide bank's revision, its views and GDS, the top revision and its GDS, and the masks each changes |
 | `make bank-eco bank-eco-views bank-eco-gds eco2 eco2-gds`, `bank-eco-masks eco2-masks`, `bank-eco-checks eco2-checks eco2-checks-fails` | The landscape revisions, their views and GDS, the masks they change, their own checks and refusals |
-| `make wide-eco-checks`, `wide-eco-checks-fails`, `released-layouts` | The revisions' own checks (bank cell checksum, the top's own shapes, file manifest, Liberty comparison), their refusals, and the held layouts |
+| `make wide-eco-checks`, `wide-eco-checks-fails`, `released-layouts` | The revisions' own checks (bank cell checksum, file manifest, Liberty comparison), their refusals, and the held layouts |
 | `make bank-liberty-compare BANK_MODEL_REFERENCE=DIR` | The bank's models port by port against another build's, tables resampled |
 | `make bench`, `make wide-mutants wide-top-mutants`, `make wide-eco-bench wide-eco-mutants wide-eco-top-mutants` | The bench on the RTL, and with coverage and mutants on the wide levels and on the NaN patch |
 | `make checks`, `eco-checks`, `tall-checks`, `tall-eco-checks`, `wide-checks` | Own checks: scan shift, four-state reset, Vt and cell use, latency, hazard, flat timing |
 | `make checks-fails`, `tall-check-fails` | The own checks refusing bad inputs, the island, abstract and model comparison cases among them |
 | `make pnr-check`, `wide-bank-check wide-check` | Floorplan, scan and island targets (`-final` on the routed layouts) |
-| `make eco-src`, `eco-open-src`, `eco-nan-src` | The patched sources, in `build/eco/src/`, `build/eco_open/src/` and `build/eco_nan/src/` |
+| `make eco-src`, `eco-open-src`, `eco-nan-src`, `eco-reset-src`, `eco-open-reset-src` | The patched sources, in `build/eco/src/`, `build/eco_open/src/`, `build/eco_nan/src/`, `build/eco_reset/src/` and `build/eco_open_reset/src/` |
 | `make tall-floorplan-drop`, `drop-bound` | Own drop estimate of the placed portrait top, and the grade bound per rail |
 | `make bank-congestion-map top-congestion-map`, `tall-congestion-map`, `wide-bank-congestion-map wide-congestion-map` | Congestion maps of the global routes |
 | `make worst-paths`, `path-groups PATH_GROUPS_LEVEL=LEVEL`, `power-breakdown` | Three worst paths per level, mode and corner, slack by path group, power and area by cell group |
