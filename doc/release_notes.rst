@@ -12,7 +12,7 @@ it, and the table of runs gives each run's commit.
 Release 5.2
 -----------
 
-Release 5.2 (commit @RELCOMMIT@, runs R44 and R45) mends the register port's reset in
+Release 5.2 (commit 86d3376, runs R44 and R45) mends the register port's reset in
 the three shipping tops and the shift constraints of every top. A write
 that the core has served is performed once through ``reg_rst_n``, and no
 acknowledge is raised for it afterwards; a request that is high when the

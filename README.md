@@ -38,7 +38,7 @@ gate, its list was mended at 0289cd0, and R45 signed it off with
 
 | Release | Change | Commit | Release run |
 |---|---|---|---|
-| 5.2 | The register port's reset mended in the three shipping tops, and chain 23's scan ports timed on `reg_clk`: `kva_top_eco2` and `kva_top_wide_eco` in metal, `kva_top_tall_eco` laid out anew | @RELCOMMIT@ | R44, R45 (no `make release` yet) |
+| 5.2 | The register port's reset mended in the three shipping tops, and chain 23's scan ports timed on `reg_clk`: `kva_top_eco2` and `kva_top_wide_eco` in metal, `kva_top_tall_eco` laid out anew | 86d3376 | R44, R45 (no `make release` yet) |
 | 5.1 | Release 3.1's stall counter and 4.1's NaN sum in the landscape part, made in metal alone: `kva_bank_eco` and `kva_top_eco2` | 843c4e5 | R42 |
 | 5.0 | Spare-cell islands in `kva_bank` and `kva_top`; the landscape, ECO'd and portrait tops rebuilt on them | b0cdbf0 | R39 |
 | 4.1 | NaN sum `0xFFC00000` in the wide bank, made in metal alone: `kva_bank_wide_eco` and `kva_top_wide_eco` | 573c416 | R34 |
