@@ -159,19 +159,18 @@ runs/images/kva_bank_islands.png: $(PNR_BUILD)/kva_bank/final.odb flow/lib/eco_i
 	convert $(PNR_BUILD)/kva_bank/islands.png -fill none -stroke yellow -strokewidth 3 \
 	  -draw "$$(cat $(PNR_BUILD)/kva_bank/islands.draw)" -resize 480x -colors 64 $@
 
+# A top's layout with its islands framed, given its folder
+top_islands_picture = sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \(spare_[0-9]*_[a-z0-9]*\) .*/\1/p' $(1)/final.def \
+	  > $(1)/spare_cells.txt && $(call spares_image,$(1),$(1)/spare_cells.txt,islands,3,false,0.25) && \
+	convert $(1)/islands.png -fill none -stroke yellow -strokewidth 3 -draw "$$(cat $(1)/islands.draw)" -resize 480x -colors 64 $@
+
 runs/images/kva_top_islands.png: $(PNR_BUILD)/kva_top/final.odb flow/lib/eco_image.tcl
 	@mkdir -p $(@D)
-	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \(spare_[0-9]*_[a-z0-9]*\) .*/\1/p' $(PNR_BUILD)/kva_top/final.def > $(PNR_BUILD)/kva_top/spare_cells.txt
-	$(call spares_image,$(PNR_BUILD)/kva_top,$(PNR_BUILD)/kva_top/spare_cells.txt,islands,3,false,0.25)
-	convert $(PNR_BUILD)/kva_top/islands.png -fill none -stroke yellow -strokewidth 3 \
-	  -draw "$$(cat $(PNR_BUILD)/kva_top/islands.draw)" -resize 480x -colors 64 $@
+	$(call top_islands_picture,$(PNR_BUILD)/kva_top)
 
 doc/images/kva_top_tall_islands.png: $(TALL_DIR)/final.odb flow/lib/eco_image.tcl
 	@mkdir -p $(@D)
-	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \(spare_[0-9]*_[a-z0-9]*\) .*/\1/p' $(TALL_DIR)/final.def > $(TALL_DIR)/spare_cells.txt
-	$(call spares_image,$(TALL_DIR),$(TALL_DIR)/spare_cells.txt,islands,3,false,0.25)
-	convert $(TALL_DIR)/islands.png -fill none -stroke yellow -strokewidth 3 \
-	  -draw "$$(cat $(TALL_DIR)/islands.draw)" -resize 480x -colors 64 $@
+	$(call top_islands_picture,$(TALL_DIR))
 
 # Picture of the ECO's area on the ECO'd top, each added cell framed
 runs/images/eco_cells.png: $(ECO_BUILD)/kva_top/final.odb flow/lib/eco_image.tcl
