@@ -260,7 +260,4 @@ runs/images/wide_eco_reset.png: $(WIDE_ECO_DIR)/final.odb flow/lib/eco_image.tcl
 
 runs/images/tall_eco_islands.png: $(TALL_ECO_DIR)/final.odb flow/lib/eco_image.tcl
 	@mkdir -p $(@D)
-	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \(spare_[0-9]*_[a-z0-9]*\) .*/\1/p' $(TALL_ECO_DIR)/final.def > $(TALL_ECO_DIR)/spare_cells.txt
-	$(call spares_image,$(TALL_ECO_DIR),$(TALL_ECO_DIR)/spare_cells.txt,islands,3,false,0.25)
-	convert $(TALL_ECO_DIR)/islands.png -fill none -stroke yellow -strokewidth 3 \
-	  -draw "$$(cat $(TALL_ECO_DIR)/islands.draw)" -resize 480x -colors 64 $@
+	$(call top_islands_picture,$(TALL_ECO_DIR))
