@@ -75,8 +75,8 @@ lappend eco_connections \
 
 # Hold off a request that is high when the port's reset begins until it has been seen low
 # net556 is the request, from the INVx2 that drives it past the island to the start gate, and _06550_
-# the port's reset, high in reset. The island's inverter gives the request inverted; the INVx1 that
-# drives net555, the request inverted, 89 um from the island, gave its AOI22 0.40 ns of slew at SS.
+# the port's reset, high in reset. The island's inverter gives the request inverted, since the INVx1
+# that drives net555, the request inverted, stands 89 um from the island, too far for the slew limit.
 # One spare flop notes the reset at the edge before, so that only the edge at which the reset begins
 # sets the hold-off, which the other spare flop keeps. The hold-off enters the start gate beside the
 # acknowledge pulse.
