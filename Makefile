@@ -280,7 +280,8 @@ checks-fails:
 	  pnr-check-final-fails worst-paths-fails power-breakdown-fails phase-sweep-fails drop-bound-fails coupling-report-fails path-groups-fails \
 	  tall-check-fails tall-check-islands-fails splice-fails wide-checks-fails wide-bank-check-islands-fails \
 	  wide-bank-check-chain-fails wide-check-islands-fails released-layouts-fails wide-eco-checks-fails \
-	  bank-check-islands-fails bank-abstract-fails bank-liberty-compare-fails top-check-islands-fails eco2-checks-fails
+	  bank-check-islands-fails bank-abstract-fails bank-liberty-compare-fails top-check-islands-fails eco2-checks-fails \
+	  holdoff-phase-fails
 
 # Own checks of the top on the ECO'd layout
 .PHONY: eco-checks
@@ -459,6 +460,92 @@ phase-sweep-fails:
 	then echo "PASS: the phase sweep refused crossing runs that all keep one reg_clk offset"; \
 	else echo "FAIL: the phase sweep did not refuse the runs at one clk period"; exit 1; fi
 
+# Hold-off phase test: in each shipping top, a timing simulation of the cells that the port's reset reaches,
+# with the reset's assertion stepped in 1 ps across a reg_clk edge and a request held high through it,
+# at each corner
+HOLDOFF_BUILD := $(BUILD)/holdoff
+HOLDOFF_TOPS := kva_top_eco2 kva_top_tall_eco kva_top_wide_eco
+HOLDOFF_CORNERS := ss tt ff
+holdoff_dir_kva_top_eco2 = $(ECO2_DIR)
+holdoff_dir_kva_top_tall_eco = $(TALL_ECO_DIR)
+holdoff_dir_kva_top_wide_eco = $(WIDE_ECO_DIR)
+holdoff_bank_kva_top_eco2 = $(BANK_ECO_DIR)/kva_bank
+holdoff_bank_kva_top_tall_eco = $(PNR_BUILD)/kva_bank/kva_bank
+holdoff_bank_kva_top_wide_eco = $(WIDE_ECO_BANK_DIR)/kva_bank_wide
+holdoff_code_ss := SS
+holdoff_code_tt := TT
+holdoff_code_ff := FF
+holdoff_liberty = $(foreach family,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_$(holdoff_code_$(1))_nldm_2*.lib*)))
+
+# Write a netlist's delays at a corner and step its reset, given the output folder, the corner, the top module,
+# the netlist, its parasitics (or none), the timing models under it and the phase test's own options
+holdoff_run = mkdir -p $(1) && { DESIGN=$(strip $(3)) PNR_BUILD_DIR=$(1) HOLDOFF_CORNER=$(strip $(2)) HOLDOFF_TOP=$(strip $(3)) \
+	HOLDOFF_NETLIST=$(strip $(4)) HOLDOFF_SPEF=$(strip $(5)) HOLDOFF_SDC=$(strip $(6)) HOLDOFF_MODEL_LIBS="$(strip $(7))" HOLDOFF_SDF=$(1)/$(strip $(3)).sdf \
+	$(PLACE_TOOL) -threads 1 -exit scripts/holdoff_sdf.tcl > $(1)/sdf.log 2>&1 || { tail -5 $(1)/sdf.log; false; }; } \
+	&& python3 scripts/holdoff_phase.py --netlist $(strip $(4)) --top $(strip $(3)) --sdf $(1)/$(strip $(3)).sdf --liberty $(call holdoff_liberty,$(strip $(2))) \
+	--request reg_req --clock reg_clk --period 4000 --simulate $(abspath $(SIMULATE)) --work $(1)/simulation $(8) \
+	> $(1)/holdoff.log 2>&1
+
+# The registers that each reset reaches without clearing them, which at any edge must not act on it together:
+# the port's reset, the core's copy of it and the core's reset in each shipping top, the reset in each bank
+holdoff_port_uncleared_kva_top_eco2 := spare_06_flop0 spare_06_flop1
+holdoff_port_uncleared_kva_top_tall_eco := u_reg_port.request_held$$_SDFFE_PP0P_ u_reg_port.reset_seen$$_DFF_P_
+holdoff_port_uncleared_kva_top_wide_eco := spare_49_flop0 spare_49_flop1
+holdoff_core_uncleared_kva_top_eco2 := spare_04_flop1 u_reg_core.state[1]$$_DFFE_PP_
+holdoff_core_uncleared_kva_top_tall_eco := u_reg_core.state[0]$$_DFFE_PP_ u_reg_core.state[1]$$_DFFE_PP_ u_reg_core.write_cut$$_DFF_P_
+holdoff_core_uncleared_kva_top_wide_eco := spare_12_flop0 u_reg_core.state[1]$$_DFFE_PP_
+holdoff_banks := $(PNR_BUILD)/kva_bank/final.v:kva_bank $(BANK_ECO_DIR)/final.v:kva_bank $(WIDE_ECO_BANK_DIR)/final.v:kva_bank_wide
+holdoff_quote = $(foreach name,$(1),'$(name)')
+
+# List one reset's registers, given the log, the netlist, its module, the reset's last flop and the registers
+# that it may reach without clearing them
+holdoff_list = python3 scripts/holdoff_phase.py --netlist $(strip $(2)) --top $(strip $(3)) --liberty $(call holdoff_liberty,ss) \
+	--reset-register '$(strip $(4))' --constant scan_en=0 --list-only --uncleared $(call holdoff_quote,$(5)) > $(1) 2>&1
+
+.PHONY: holdoff-phase holdoff-phase-fails
+holdoff-phase:
+	@mkdir -p $(HOLDOFF_BUILD)
+	status=0; \
+	$(foreach top,$(HOLDOFF_TOPS),$(foreach corner,$(HOLDOFF_CORNERS),\
+	{ $(call holdoff_run,$(HOLDOFF_BUILD)/$(top)_$(corner),$(corner),kva_top,$(holdoff_dir_$(top))/final.v,\
+	  $(holdoff_dir_$(top))/kva_top.spef,constraints/kva_top.func.sdc,$(holdoff_bank_$(top))_$(corner).lib,\
+	  --reset-register 'u_port_reset.rst_n$$_DFF_PN0_' --level-register 'u_reg_port.request_level$$_DFFE_PP_' \
+	  --constant scan_en=0 --uncleared $(call holdoff_quote,$(holdoff_port_uncleared_$(top)))); } || status=1; \
+	echo "$(top) $(corner): $$(grep -E '^(Registers|Steps|HOLDOFF)' $(HOLDOFF_BUILD)/$(top)_$(corner)/holdoff.log | tr '\n' ' ')"; ) \
+	$(call holdoff_list,$(HOLDOFF_BUILD)/$(top)_core_copy.log,$(holdoff_dir_$(top))/final.v,kva_top,\
+	  u_port_core_reset.rst_n$$_DFF_PN0_,$(holdoff_core_uncleared_$(top))) || status=1; \
+	echo "$(top) core's copy of the port reset: $$(grep -E '^(Registers|HOLDOFF)' $(HOLDOFF_BUILD)/$(top)_core_copy.log | tr '\n' ' ')"; \
+	$(call holdoff_list,$(HOLDOFF_BUILD)/$(top)_core.log,$(holdoff_dir_$(top))/final.v,kva_top,u_core_reset.rst_n$$_DFF_PN0_,) \
+	  || status=1; \
+	echo "$(top) core reset: $$(grep -E '^(Registers|HOLDOFF)' $(HOLDOFF_BUILD)/$(top)_core.log | tr '\n' ' ')"; ) \
+	$(foreach bank,$(holdoff_banks),\
+	$(call holdoff_list,$(HOLDOFF_BUILD)/$(notdir $(patsubst %/,%,$(dir $(firstword $(subst :, ,$(bank)))))).log,\
+	  $(firstword $(subst :, ,$(bank))),$(lastword $(subst :, ,$(bank))),u_reset_sync.rst_n$$_DFF_PN0_,) || status=1; \
+	echo "$(bank): $$(grep -E '^(Registers|HOLDOFF)' $(HOLDOFF_BUILD)/$(notdir $(patsubst %/,%,$(dir $(firstword $(subst :, ,$(bank)))))).log | tr '\n' ' ')"; ) \
+	exit $$status
+
+# The test must fail on a hold-off whose two flops both take the reset, and pass the same cells mended
+holdoff_cases := $(CHECKS_BUILD)/cases/holdoff
+
+holdoff-phase-fails:
+	{ $(call holdoff_run,$(holdoff_cases)/split,ss,holdoff_split,tests/cases/holdoff_split.v,,tests/cases/holdoff.sdc,,\
+	  --reset-port port_reset --level-register level_flop --no-wires); }; \
+	status=$$?; grep -E '^(Steps|  held|HOLDOFF)' $(holdoff_cases)/split/holdoff.log; \
+	if test $$status -ne 0 && grep -q '^HOLDOFF FAIL: the hold-off depends on the phase of the reset$$' $(holdoff_cases)/split/holdoff.log; \
+	then echo "PASS: the phase test refused the hold-off whose flops both take the reset"; \
+	else echo "FAIL: the phase test did not refuse the split hold-off"; exit 1; fi
+	{ $(call holdoff_run,$(holdoff_cases)/single,ss,holdoff_single,tests/cases/holdoff_single.v,,tests/cases/holdoff.sdc,,\
+	  --reset-port port_reset --level-register level_flop --no-wires); }; \
+	status=$$?; grep -E '^(Steps|HOLDOFF)' $(holdoff_cases)/single/holdoff.log; \
+	if test $$status -eq 0; then echo "PASS: the phase test passed the mended hold-off"; \
+	else echo "FAIL: the phase test refused the mended hold-off"; exit 1; fi
+	$(call holdoff_list,$(holdoff_cases)/single_list.log,tests/cases/holdoff_single.v,holdoff_single,,held_flop) \
+	  --reset-port port_reset; status=$$?; grep -E '^(Registers|HOLDOFF)' $(holdoff_cases)/single_list.log; \
+	if test $$status -ne 0 && grep -q "^HOLDOFF FAIL: the registers that the reset reaches without clearing them are \['held_flop', 'reset_flop'\], not \['held_flop'\]$$" $(holdoff_cases)/single_list.log; \
+	then echo "PASS: the register list refused a reset flop that takes the reset and is not listed"; \
+	else echo "FAIL: the register list did not refuse the reset flop that is not listed"; exit 1; fi
+
 # Coupling share of the nets on each level's 100 worst setup paths, from its sign-off extraction
 # Sign-off reads no crosstalk, so this is a record: nets over the limits are listed and counted, and fail nothing.
 # The levels run one after another, because each loads its own layout into the timer.
@@ -591,6 +678,7 @@ signoff: $(SIGNOFF_FINAL_FILES)
 	$(MAKE) drop-bound || status=1; \
 	$(MAKE) phase-sweep || status=1; \
 	$(MAKE) coupling-report || status=1; \
+	$(MAKE) holdoff-phase || status=1; \
 	exit $$status
 
 # Release: the released levels held to their builds, the sign-off with its release bars, then the hand-off views
