@@ -88,14 +88,16 @@ Release 5.2: a register-port reset keeps a served write and holds off a request 
      logic ack_pulse;
      logic start;
      logic finish;
-@@ -31,8 +33,19 @@
+@@ -31,8 +33,21 @@
          .q    (acknowledge_seen)
      );
  
 +    // Hold off a request that is high when the port's reset begins until it has been seen low
-+    // A request raised later, even before the synchronized reset ends, is taken after it.
++    // A request raised later, even before the synchronized reset ends, is taken after it. The reset
++    // asserts between edges, so at any edge only one of these flops may take it: reset_seen while the
++    // request is low and request_held while it is high. An edge that misses it is made good at the next.
 +    always_ff @(posedge reg_clk) begin
-+        reset_seen <= !rst_n;
++        reset_seen <= !rst_n && (reset_seen || !reg_req);
 +        if (!reg_req) begin
 +            request_held <= 1'b0;
 +        end else if (!rst_n && !reset_seen) begin

@@ -43,7 +43,7 @@ max = 0
 # eco_reset.tcl) and not from the router's difference; the ECO stage stops if they name another number
 [[goal]]
 figure = "nets_rerouted"
-max = 38  # the counter's 7 (3 new, 2 gaining a pin, the stall register's old input, its island's tie) and 31 more for the reset mend: 11 new, 13 that gain a pin, two more islands' ties and 5 that only lose one
+max = 40  # the counter's 7 (3 new, 2 gaining a pin, the stall register's old input, its island's tie) and 33 more for the reset mend: 13 new, 13 that gain a pin, two more islands' ties and 5 that only lose one
 
 # Speed, power and area of kva_top_eco (release 2.0 at 1 GHz)
 # Logic power is the top's own: the total less its memories and its four banks.
@@ -154,7 +154,7 @@ reason = "scan flops are swapped and chains stitched after placement; the chains
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs, each synchronized in the domains it resets; a synchronized reset enables no register that it does not also clear"
+reason = "asynchronous reset inputs, each synchronized in the domains it resets; of the registers that a synchronized reset reaches without clearing them, at most one depends on it at any edge, and one that misses its assertion at an edge sees it at the next"
 
 # Register handshake: the request and acknowledge levels each pass a two-flop synchronizer
 [[crossing]]

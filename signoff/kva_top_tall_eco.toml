@@ -108,7 +108,7 @@ reason = "scan flops are swapped and chains stitched after placement; the chains
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs, each synchronized in the domains it resets; a synchronized reset enables no register that it does not also clear"
+reason = "asynchronous reset inputs, each synchronized in the domains it resets; of the registers that a synchronized reset reaches without clearing them, at most one depends on it at any edge, and one that misses its assertion at an edge sees it at the next"
 
 # Register handshake: the request and acknowledge levels each pass a two-flop synchronizer
 [[crossing]]

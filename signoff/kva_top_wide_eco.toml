@@ -41,7 +41,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 29  # the reset mend's connection list (flow/kva_top_wide/eco_reset.tcl)
+max = 31  # the reset mend's connection list (flow/kva_top_wide/eco_reset.tcl)
 
 [[goal]]
 figure = "period_ns"
@@ -127,7 +127,7 @@ reason = "scan flops are swapped and chains stitched after placement; the chains
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs, each synchronized in the domains it resets; a synchronized reset enables no register that it does not also clear"
+reason = "asynchronous reset inputs, each synchronized in the domains it resets; of the registers that a synchronized reset reaches without clearing them, at most one depends on it at any edge, and one that misses its assertion at an edge sees it at the next"
 
 # Register handshake: the request and acknowledge levels each pass a two-flop synchronizer
 [[crossing]]

@@ -5,7 +5,7 @@
 # service inverted (_10089_, and _10090_ after an inverter) once its fifth input is held high.
 # The state logic sits by the counter's island, so it takes that island's free spares.
 # Join the service's net on M4, since its join on M3 beside the state island ended on its held wire's end
-set eco_join_layers {_10089_ M4}
+set eco_join_layers {_10089_ M4 spare_06_flop1_scan_qn M4}
 
 set eco_islands {}
 dict set eco_islands state [list clk {cell u_reg_core.state[0]$_DFFE_PP_} shared]
@@ -70,10 +70,18 @@ lappend eco_connections \
   [list {cell _24570_} D $core_tie]
 
 # Hold off a request that is high when the port's reset begins until it has been seen low
-# _06517_ is the port's reset, high in reset. One spare flop notes the reset at the edge before, so
-# that only the edge at which the reset begins sets the hold-off, which the other spare flop keeps.
+# _06517_ is the port's reset, high in reset, and port_net7593 the request. One spare flop notes the
+# reset while the request is low, the other sets the hold-off while it is high, so that only one of
+# them takes the reset at an edge. The NOR2 with its other input tied low gives the reset inverted.
 lappend eco_connections \
-  [list $reset_flop D {net _06517_}] \
+  [list {spare nor2 port} A {net _06517_}] \
+  [list {spare nor2 port} Y {new eco_port_reset_n}] \
+  [list {spare oai22 port} A1 {new eco_port_reset_n}] \
+  [list {spare oai22 port} A2 [list pin $reset_flop QN]] \
+  [list {spare oai22 port} B1 {new eco_port_reset_n}] \
+  [list {spare oai22 port} B2 {net port_net7593}] \
+  [list {spare oai22 port} Y {new eco_reset_seen_next}] \
+  [list $reset_flop D {new eco_reset_seen_next}] \
   [list {spare nand2 port} A {net _06517_}] \
   [list {spare nand2 port} B [list pin $reset_flop QN]] \
   [list {spare nand2 port} Y {new eco_reset_begins_n}] \

@@ -77,11 +77,18 @@ lappend eco_connections \
 # net556 is the request, from the INVx2 that drives it past the island to the start gate, and _06550_
 # the port's reset, high in reset. The island's inverter gives the request inverted, since the INVx1
 # that drives net555, the request inverted, stands 89 um from the island, too far for the slew limit.
-# One spare flop notes the reset at the edge before, so that only the edge at which the reset begins
-# sets the hold-off, which the other spare flop keeps. The hold-off enters the start gate beside the
-# acknowledge pulse.
+# One spare flop notes the reset while the request is low, the other sets the hold-off while it is
+# high, so that only one of them takes the reset at an edge. The NOR2 with its other input tied low
+# gives the reset inverted. The hold-off enters the start gate beside the acknowledge pulse.
 lappend eco_connections \
-  [list $reset_flop D {net _06550_}] \
+  [list {spare nor2 port} A {net _06550_}] \
+  [list {spare nor2 port} Y {new eco_port_reset_n}] \
+  [list {spare oai22 port} A1 {new eco_port_reset_n}] \
+  [list {spare oai22 port} A2 [list pin $reset_flop QN]] \
+  [list {spare oai22 port} B1 {new eco_port_reset_n}] \
+  [list {spare oai22 port} B2 {net net556}] \
+  [list {spare oai22 port} Y {new eco_reset_seen_next}] \
+  [list $reset_flop D {new eco_reset_seen_next}] \
   [list {spare nand2 port} A {net _06550_}] \
   [list {spare nand2 port} B [list pin $reset_flop QN]] \
   [list {spare nand2 port} Y {new eco_reset_begins_n}] \
