@@ -6,7 +6,7 @@ independent reads that started from the requirements and the plan alone
 and worked concrete cases through it. It was read again later, a third time
 for the clock balance of the banks and the M7 straps of the top, and once
 each for the changes of releases 1.1, 1.2, 2.0, 3.0, 3.1, 4.0, 4.1, 5.0,
-5.1 and 5.2. Each row gives the failing case, its severity, the fix now in the
+5.1, 5.2 and 5.3. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 First review
@@ -422,11 +422,11 @@ H-1     high      ``reg_rst_n`` between W4 and the write's    A served write (CO
                   a write of 3 to ``JOB_WORKERS[7]`` reads    performed once through ``reg_rst_n``; an     full skids), and the fault
                   back 0, and a cut seed write is lost        unserved one is still dropped                ``reg_reset_drops_served_write`` in each
                                                                                                            top's sign-off
-H-2     high      ``perform`` carries both reset              ``perform`` carries no reset; the            Sign-off's equivalence of each top with the
-                  synchronizers' outputs, which assert        acknowledge level and read data are enabled  patched RTL, and its crossing check, whose
-                  asynchronously, and enables the job         without the core reset; every register that  reset row now says so; a zero-delay
-                  table, the seed and the sweep's registers,  a synchronized reset still enables is        simulation cannot show the case
-                  which ``reg_rst_n`` does not clear; the     cleared by it
+H-2     high      ``perform`` carries both reset              ``perform`` carries no reset; the            Sign-off's equivalence of each top with
+                  synchronizers' outputs, which assert        acknowledge level and read data are enabled  the patched RTL, and its crossing check,
+                  asynchronously, and enables the job table,  without the core reset                       whose reset row gives the rule of I-1; a
+                  the seed and the sweep's registers, which                                                zero-delay simulation cannot show the case
+                  ``reg_rst_n`` does not clear; the
                   acknowledge level and read data are
                   enabled with ``rst_n``, which does not
                   clear them
@@ -456,3 +456,22 @@ H-7     medium    No spare island stands within 95 um of the  ``kva_top_tall_eco
                   um wires and missed setup by 1297.6 ps
 ======  ========  ==========================================  ===========================================  ==========================================
 
+Change review, release 5.3
+--------------------------
+
+Release 5.3 mends the register port's hold-off in the three shipping tops.
+The case was read against the interface's rule for a request that is high
+when the port's reset begins.
+
+======  ========  ==========================================  ===========================================  ==========================================
+Ref     Severity  Failing case                                Fix                                          Covered by
+======  ========  ==========================================  ===========================================  ==========================================
+I-1     high      Both hold-off flops take the port's reset,  ``reset_seen`` takes the reset only while    ``make holdoff-phase``: the reset stepped
+                  which asserts between ``reg_clk`` edges: a  ``reg_req`` is low and ``request_held``      in 1 ps across an edge in a timing
+                  reset that reaches ``reset_seen`` before    only while it is high, so one flop decides   simulation of each shipping top at SS, TT
+                  an edge and ``request_held`` after it (in   at any edge and a missed edge is made good   and FF, and the list of such registers in
+                  a window of 18 to 41 ps, by top and         at the next; of the registers that a reset   each top and bank; it fails on release
+                  corner) leaves the hold-off clear, and the  reaches without clearing them, at most one   5.2's tops and on the case
+                  port takes the held request again after     depends on it at any edge                    ``holdoff_split`` (R46)
+                  the reset
+======  ========  ==========================================  ===========================================  ==========================================

@@ -828,10 +828,10 @@ Portrait part
 
 From release 5.2 ``kva_top_tall_eco`` is laid out anew with the portrait
 base's flow files from the sources with both stall-counter patches and the
-register-port reset mend (see Release 5.2). Its die, keep-out, banks,
-pins, layers and chains are the base's, and every mask is its own. Its 43
-islands take their clocks from the flops around them: 39 on ``clk`` and 4
-on ``reg_clk`` (the base: 36 and 7).
+register-port reset mend, and again in release 5.3 (see Release 5.3). Its
+die, keep-out, banks, pins, layers and chains are the base's, and every
+mask is its own. Its 43 islands take their clocks from the flops around
+them: 37 on ``clk`` and 6 on ``reg_clk`` (the base: 36 and 7).
 
 Held derivative levels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -839,8 +839,8 @@ Held derivative levels
 ``kva_bank_wide``, ``kva_top_wide`` and ``kva_bank_wide_eco`` are the
 layouts of release 4.1, and their sections above still apply. ``make
 release`` holds their routed DEFs by file checksum against R34's build of
-commit 573c416, and stops before the sign-off on any difference. Release
-5.2 revises ``kva_top_wide_eco`` in metal (see Release 5.2).
+commit 573c416, and stops before the sign-off on any difference. Releases
+5.2 and 5.3 revise ``kva_top_wide_eco`` in metal (see Release 5.3).
 
 
 Metal-only revision of the landscape part
@@ -902,6 +902,41 @@ File                                          Content
 ``vt_cells_kva_bank_eco.rpt``,                the Vt and cell-use report of each level
 ``vt_cells_kva_top_eco2.rpt``
 ============================================  ============================================
+
+Release 5.3
+-----------
+
+Release 5.3 changes the register port's hold-off in the three shipping
+tops, so that a request that is high when the port's reset begins is held
+off whatever the phase at which the reset asserts (see the Fruitage-KVA
+interface, section Resets). The ports, pins, outlines, clocks, budgets and
+constraints of every level are as in release 5.2. Use this release's
+GDS, netlists and parasitics of the three tops.
+
+==============================  ====================================================
+Level                           Change
+==============================  ====================================================
+``kva_top_eco2``                release 5.2's change in metal with the port island's
+                                NOR2 and OAI22 added, on 20 spares of ``spare_04``,
+                                ``spare_05`` and ``spare_06`` (40 nets)
+``kva_top_wide_eco``            the same on 14 spares of ``spare_04``, ``spare_12``
+                                and ``spare_49`` (31 nets), on four
+                                ``kva_bank_wide_eco``
+``kva_top_tall_eco``            laid out anew (see Portrait part)
+==============================  ====================================================
+
+Masks of the metal revisions, measured by sign-off's frozen check against
+their starts (R46):
+
+==============================  ====================================================
+Level                           Changed layers (shapes or vias)
+==============================  ====================================================
+``kva_top_eco2``, against       M1 37, M2 40, M3 40, M4 23, M5 2, M6 1; V1 37,
+``kva_top_eco``                 V2 39, V3 23, V4 2, V5 1; M7 and up and V6 and up
+                                held
+``kva_top_wide_eco``, against   M1 26, M2 31, M3 31, M4 16; V1 26, V2 31, V3 16; M5
+``kva_top_wide``                and up and V4 and up held
+==============================  ====================================================
 
 Release 5.2
 -----------

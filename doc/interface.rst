@@ -427,22 +427,23 @@ both at once                                                    not served, no `
 After either reset ends, the first access (a pair or a request) may come in
 the next cycle. A pair waits behind ``pairN_ready``; a request waits until
 the core is out of reset (writes until initialization ends). A request that
-is high when the register port's reset begins is taken only after ``reg_req``
-has been low. One raised later, while the port's synchronized reset still
-runs, is taken once it ends.
+is high when the register port's reset begins, at the first ``reg_clk`` edge
+that sees the reset, is taken only after ``reg_req`` has been low. One raised
+later, while the port's synchronized reset still runs, is taken once it
+ends.
 
 A write is served from the cycle in which the core takes it, unless
 initialization or, for a ``JOB_WORKERS`` write, a running sweep holds it,
 in which case it is served once that ends.
 
-Release 5.2 brings these rules to the shipping tops. The other tops keep
+Release 5.3 brings these rules to the shipping tops. The other tops keep
 the register core and port of their releases, which differ at the edges of
 ``reg_rst_n``:
 
 ================================================================  ====================================================
 Levels                                                            With ``reg_rst_n``
 ================================================================  ====================================================
-``kva_top_eco2``, ``kva_top_tall_eco``, ``kva_top_wide_eco``      as above (release 5.2)
+``kva_top_eco2``, ``kva_top_tall_eco``, ``kva_top_wide_eco``      as above (release 5.3)
 ``kva_top``, ``kva_top_eco``, ``kva_top_tall``, ``kva_top_wide``  a served write that the reset cuts is dropped, and
                                                                   a request held high through the reset is taken
                                                                   again after it

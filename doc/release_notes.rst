@@ -9,6 +9,61 @@ four ``kva_bank_eco``. You rebuild any release from its
 commit with ``make release``. Every figure here names the run that made
 it, and the table of runs gives each run's commit.
 
+Release 5.3
+-----------
+
+Release 5.3 (runs R46 and R47) mends the register port's
+hold-off in the three shipping tops. The port's reset asserts between
+``reg_clk`` edges. In release 5.2 both of the hold-off's flops took it, so
+a reset that reached them on either side of an edge left the hold-off clear,
+and the port took the held request again. Now ``reset_seen`` takes the
+reset only while ``reg_req`` is low and ``request_held`` only while it is
+high, so one flop decides at any edge, and a flop that misses the reset at
+an edge sees it at the next. The change is one line of
+``eco/reg_reset.patch``, and the bench is as before.
+
+- ``kva_top_eco2`` and ``kva_top_wide_eco`` take it in metal on the islands
+  of release 5.2, with the port island's NOR2 and OAI22 added (40 and 31
+  nets in all).
+- ``kva_top_tall_eco`` is laid out anew from the patched sources.
+- The banks and the other tops keep their layouts.
+
+``make holdoff-phase`` steps the port's reset in 1 ps across a ``reg_clk``
+edge in a timing simulation of each shipping top's cells, with its layout's
+delays at SS, TT and FF and a request held high through the reset. Each of
+release 5.2's tops takes the held request again at 18 to 41 steps, by
+corner; release 5.3's take it at none (R46). The target also lists, in each
+shipping top and bank, the registers that a synchronized reset reaches
+without clearing them, and holds them to the expected ones: at any edge at
+most one of them depends on the reset (specification, section
+Register-port reset mend of releases 5.2 and 5.3).
+
+R46 made the change on the development build, and R47 rebuilt all eleven
+levels from a clean checkout of c399d90 and signed them off with
+``--record``, with the three tops' layouts the same byte for byte.
+``kva_top_eco2`` reads +9.4 / +3.6 ps (setup at SS / hold), 40 of 40 nets
+rerouted and no cell added, removed, moved or resized; ``kva_top_tall_eco``
++6.3 / +7.7 ps with 29,426 placed cells and 9.864 mW of logic power
+(release 5.2: +29.8 / +7.2 ps, 30,535 cells, 9.382 mW); and
+``kva_top_wide_eco`` +39.0 / +6.6 ps with 31 of 31 nets rerouted.
+Every level passed, and with their banks ``kva_top_eco2`` takes 200.32 mW
+and ``kva_top_wide_eco`` 175.91 mW on the workload at TT (R47).
+
+Noted in 5.3:
+
+- The phase test's flops are ideal: they sample at their clock pin with
+  their setup time added to their inputs, and hold time, a flop that
+  resolves late and pulses shorter than a cell's delay are left out. The
+  core's registers that ``reg_rst_n`` reaches without clearing them are
+  listed and argued, not simulated.
+- The portrait part's synthesis from the changed sources gave 20,894 cells
+  against 21,331, and its least setup slack at SS is +6.3 ps against
+  release 5.2's +29.8 ps, on the emit memories' read enable from
+  ``emit_ready``.
+- Flat timing of ``kva_top_eco2`` reads +0.2 ps of setup at SS (release
+  5.2: +0.4 ps), on release 1.1's stall counter carry chain, against +9.4
+  ps in sign-off's timing with the bank models (R46, R47).
+
 Release 5.2
 -----------
 
@@ -16,8 +71,9 @@ Release 5.2 (commit 86d3376, runs R44 and R45) mends the register port's reset i
 the three shipping tops and the shift constraints of every top. A write
 that the core has served is performed once through ``reg_rst_n``, and no
 acknowledge is raised for it afterwards; a request that is high when the
-port's reset begins is taken only after ``reg_req`` has been low; and no
-register is enabled by a synchronized reset that does not also clear it.
+port's reset begins is taken only after ``reg_req`` has been low, unless
+the reset asserts next to a ``reg_clk`` edge (see Release 5.3); and the
+write's performance carries no reset.
 Shift mode now times chain 23's scan ports on ``reg_clk``, so their hold
 is checked. The change and its bench tests are ``eco/reg_reset.patch``.
 

@@ -16,8 +16,9 @@ levels ``kva_bank_wide`` and ``kva_top_wide`` (see Wide-accumulator
 derivative). Release 5.0 gives the released bank and the landscape top
 islands of spare cells, so that every shipping level can take a later
 change in metal alone (see Spare cells of release 5.0). Release 5.1 revises
-the landscape part in metal, and release 5.2 mends the register port's
-reset in every shipping top (see Register-port reset mend of release 5.2).
+the landscape part in metal, and releases 5.2 and 5.3 mend the register
+port's reset in every shipping top (see Register-port reset mend of
+releases 5.2 and 5.3).
 
 What you see at the ports and registers is in the interface specification.
 This page gives the structure, the pipeline, the clocks, the floorplan and
@@ -1349,11 +1350,11 @@ and the banks' M1 to M4 and V1 to V3 inside the four bank outlines.
 checksums and the derivative levels to R34's, and stops on any difference,
 because a revision is valid only on the exact base that it was made on.
 
-Register-port reset mend of release 5.2
----------------------------------------
+Register-port reset mend of releases 5.2 and 5.3
+------------------------------------------------
 
-Release 5.2 mends three faults of the register core and port that every
-shipping top had, and the shift constraints of every top.
+Releases 5.2 and 5.3 mend three faults of the register core and port that
+every shipping top had, and the shift constraints of every top.
 
 - A ``reg_rst_n`` that fell after the core served a write dropped it. A
   served write, in CORE_WRITE and held neither by initialization nor, for
@@ -1364,16 +1365,31 @@ shipping top had, and the shift constraints of every top.
   ``reg_rst_n`` does not clear (the job table, the seed, the sweep's job
   and threshold); the acknowledge level and read data were enabled with
   ``rst_n``, which does not clear them. The performance now carries no
-  reset, and every register that a synchronized reset still enables is
-  cleared by it, so a reset edge next to a ``clk`` edge can leave no
-  register half written.
+  reset, and the acknowledge level and read data are enabled without the
+  core reset.
 - A request held high through ``reg_rst_n`` was taken again. The port now
-  notes its reset at the edge before (``reset_seen``), and holds off a
-  request that is high at the edge where its reset begins until
-  ``reg_req`` has been low (``request_held``). A request raised later, even
-  while the synchronized reset still runs, is taken once it ends, as the
-  interface allows in the first cycle after a reset. The core's seen-low
-  flop, which the port's hold-off replaces, goes.
+  holds off a request that is high at the first ``reg_clk`` edge that sees
+  its reset until ``reg_req`` has been low (``request_held``). A request
+  raised later, even while the synchronized reset still runs, is taken once
+  it ends, as the interface allows in the first cycle after a reset. The
+  core's seen-low flop, which the port's hold-off replaces, goes.
+
+The port's reset asserts between ``reg_clk`` edges and can reach two flops
+on either side of one edge, so only one flop takes it at any edge:
+``reset_seen`` while ``reg_req`` is low, after which it holds until the
+reset ends, and ``request_held`` while ``reg_req`` is high and
+``reset_seen`` is clear. A flop that misses the reset at one edge sees it
+at the next, since the reset lasts longer. Every register that a
+synchronized reset reaches without clearing it follows the same rule: at
+any edge at most one of them depends on the reset. In the core these are
+the state bits, of which at most one depends on ``reg_rst_n`` at an edge
+and only while no write is served, and ``write_cut``, which depends on it
+only while a write is served. ``make holdoff-phase`` lists these registers
+in each shipping top and each bank and holds them to the expected ones, and
+steps the port's reset in 1 ps across a ``reg_clk`` edge in a timing
+simulation of the cells that it reaches, at SS, TT and FF, with a request
+held high through it. The core's registers are argued here and not
+simulated.
 
 A flop (``write_cut``) marks a served write that the reset cuts, and such a
 write raises no acknowledge level, since after the reset it would answer
@@ -1399,11 +1415,13 @@ nets run on M7 in ``kva_top_eco``. The landscape top takes the spares of
 three islands, ``spare_04`` beside the counter's (a group may share an
 island with an earlier one), ``spare_05`` and the ``reg_clk`` island
 ``spare_06``; the wide top those of ``spare_04``, ``spare_12`` and
-``spare_49``. Both hold the hold-off in a ``reg_clk`` spare flop and the
+``spare_49``. Both hold the hold-off and ``reset_seen`` in the two
+``reg_clk`` spare flops of their port island, whose NOR2 with one input
+tied low gives the reset inverted to an OAI22 before ``reset_seen``, and the
 cut mark in a ``clk`` one. The portrait base has no spare island within
 95 um of its register core, and a metal-only trial that drove 120 um wires
 from spare gates missed setup by 1297.6 ps (R43), so the portrait part is
-laid out again from the patched sources.
+laid out again from the patched sources in each release.
 
 The shift constraints of every top time ``scan_in[23]`` and
 ``scan_out[23]`` on ``reg_clk`` with the register port's budget, since

@@ -106,6 +106,12 @@ R44    baf2e8e     top rev.   release      +9.6      0         +3.6       -     
 R44    baf2e8e     tall ECO   release      +29.8     0         +7.2       0         0          30,535         4,226
 R44    baf2e8e     wide top   release      +39.0     0         +6.6       -         0          29,242         4,180
 R45    0289cd0     wide top   sign-off     +39.0     0         +6.6       -         0          29,242         4,180
+R46    4814f77     top rev.   sign-off     +9.4      0         +3.6       -         0          29,384         4,224
+R46    4814f77     tall ECO   sign-off     +6.3      0         +7.7       0         0          29,426         4,204
+R46    4814f77     wide top   sign-off     +39.0     0         +6.6       -         0          29,242         4,180
+R47    c399d90     top rev.   release      +9.4      0         +3.6       -         0          29,384         4,224
+R47    c399d90     tall ECO   release      +6.3      0         +7.7       0         0          29,426         4,204
+R47    c399d90     wide top   release      +39.0     0         +6.6       -         0          29,242         4,180
 =====  ==========  =========  ===========  ========  ========  =========  ========  =========  =============  ============
 
 R06 moved the top's bump lattices and took its VDD drop from 2.38% to
@@ -183,6 +189,15 @@ signed them off with ``--record``; its rows give the levels whose figures
 changed (the tops' hold moved with the shift constraints), and the wide
 top revision (``wide top``) failed its slew limit there. R45 signed off
 that revision's mended layout, and its bank, on the development build.
+R46 made release 5.3's hold-off change on the development build and
+signed the three shipping tops off with ``--record``: the portrait part
+passed, and the two metal revisions failed the check that their banks
+were signed off on the same GDS, since the banks' GDS had been streamed
+again after their sign-offs. The wide revision's equivalence failed against
+the build's synthesis of release 5.2, which had not been redone, and passed
+against the new one. R47 rebuilt all eleven levels from a clean checkout of c399d90 and signed them off
+with ``--record``; its rows give the three tops, whose layouts are R46's
+byte for byte, and the other eight levels gave the figures of R44 and R45.
 The cell
 counts of R12 and R13 are placed cells without fill, decap and taps, and
 their area is those cells' area, as the sign-off command counts them. R05 rebuilt both levels from a clean checkout with ``make signoff`` and

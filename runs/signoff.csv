@@ -117,14 +117,14 @@ kva_top_eco2,die_area_um2,84270
 kva_top_eco2,excepted_endpoints,416
 kva_top_eco2,exceptions,18
 kva_top_eco2,hold_slack_ns,0.003617
-kva_top_eco2,logic_power_mw,9.99925
+kva_top_eco2,logic_power_mw,9.99934
 kva_top_eco2,max_delays_ns,11
 kva_top_eco2,period_ns,1
 kva_top_eco2,power_mw,200.316
-kva_top_eco2,setup_slack_ns,0.009578
-kva_top_eco2,synth_cells,21331
+kva_top_eco2,setup_slack_ns,0.009393
+kva_top_eco2,synth_cells,20894
 kva_top_eco2,timed_endpoints,29436
-kva_top_eco2,wire_length_um,379700
+kva_top_eco2,wire_length_um,379705
 kva_top_tall,bench_cycles,11023
 kva_top_tall,bench_hotset_pairs_per_kcycle,257
 kva_top_tall,bench_pairs_per_kcycle,2000
@@ -147,20 +147,20 @@ kva_top_tall_eco,bench_cycles,11023
 kva_top_tall_eco,bench_hotset_pairs_per_kcycle,257
 kva_top_tall_eco,bench_pairs_per_kcycle,2000
 kva_top_tall_eco,bench_random_pairs_per_kcycle,1529
-kva_top_tall_eco,cell_area_um2,4225.62
+kva_top_tall_eco,cell_area_um2,4203.85
 kva_top_tall_eco,core_area_um2,82953.2
 kva_top_tall_eco,die_area_um2,84270
 kva_top_tall_eco,excepted_endpoints,416
 kva_top_tall_eco,exceptions,18
-kva_top_tall_eco,hold_slack_ns,0.007194
-kva_top_tall_eco,logic_power_mw,9.38177
+kva_top_tall_eco,hold_slack_ns,0.00766
+kva_top_tall_eco,logic_power_mw,9.86411
 kva_top_tall_eco,max_delays_ns,11
 kva_top_tall_eco,period_ns,1
-kva_top_tall_eco,power_mw,199.938
-kva_top_tall_eco,setup_slack_ns,0.029834
-kva_top_tall_eco,synth_cells,21331
+kva_top_tall_eco,power_mw,200.342
+kva_top_tall_eco,setup_slack_ns,0.006253
+kva_top_tall_eco,synth_cells,20894
 kva_top_tall_eco,timed_endpoints,29392
-kva_top_tall_eco,wire_length_um,401114
+kva_top_tall_eco,wire_length_um,416262
 kva_top_wide,bench_cycles,11023
 kva_top_wide,bench_hotset_pairs_per_kcycle,257
 kva_top_wide,bench_pairs_per_kcycle,2000
@@ -189,11 +189,11 @@ kva_top_wide_eco,die_area_um2,84270
 kva_top_wide_eco,excepted_endpoints,416
 kva_top_wide_eco,exceptions,18
 kva_top_wide_eco,hold_slack_ns,0.006609
-kva_top_wide_eco,logic_power_mw,9.74956
+kva_top_wide_eco,logic_power_mw,9.7495
 kva_top_wide_eco,max_delays_ns,11
 kva_top_wide_eco,period_ns,1
 kva_top_wide_eco,power_mw,175.908
 kva_top_wide_eco,setup_slack_ns,0.038993
-kva_top_wide_eco,synth_cells,21331
+kva_top_wide_eco,synth_cells,20894
 kva_top_wide_eco,timed_endpoints,29430
-kva_top_wide_eco,wire_length_um,417437
+kva_top_wide_eco,wire_length_um,417443

@@ -9,35 +9,37 @@ arrived, at two pairs per cycle. It is built on ASAP7 at 1 GHz on a
 restricted cell list, as the bank partition `kva_bank` (placed four times,
 six SRAMs each) and a top with five two-port SRAMs. The landscape top (318
 by 265 um) ships as `kva_top_eco2` on four `kva_bank_eco`, revised in metal
-alone in releases 5.1 and 5.2. The portrait top `kva_top_tall` (265 by 318
-um) ships as `kva_top_tall_eco`, laid out anew in release 5.2. The
+alone in releases 5.1 to 5.3. The portrait top `kva_top_tall` (265 by 318
+um) ships as `kva_top_tall_eco`, laid out anew in releases 5.2 and 5.3. The
 derivative's bank `kva_bank_wide` keeps its sums in two 256x256 memories
 instead of four 256x128, and `kva_top_wide` is the portrait top on four of
 them, with 21 SRAMs instead of 29. It ships as `kva_top_wide_eco` on four
 `kva_bank_wide_eco`, the bank revised in metal in release 4.1 and the top
-in release 5.2.
+in releases 5.2 and 5.3.
 
 ![kva_top with its 55 spare-cell islands framed in yellow: the south strip, the channels between the four banks and the east column beside the queue memories](runs/images/kva_top_islands.png)
 
-**Release 5.2** mends the register port's reset in the three shipping
-tops. A write that the core has served is performed once through
-`reg_rst_n` and raises no acknowledge afterwards, a request that is high
-when the port's reset begins is taken only after `reg_req` has been low,
-and no register is enabled by a synchronized reset that does not also clear
-it. Shift mode now times chain 23's scan ports on `reg_clk`. `kva_top_eco2`
-and `kva_top_wide_eco` take the mend in metal on their islands, and
-`kva_top_tall_eco` is laid out anew, since no spare island stands near the
-portrait base's register core. Every bank and every other top keeps its
-layout, which the release holds to the build that released it. R44
-rebuilt all eleven levels from a clean checkout of baf2e8e and signed ten
-off with `--record`; `kva_top_wide_eco` failed its slew limit on one spare
-gate, its list was mended at 0289cd0, and R45 signed it off with
-`--record` on the development build.
+**Release 5.3** mends the register port's hold-off in the three shipping
+tops. Of the two flops that hold off a request that is high when the
+port's reset begins, only one takes the reset at any `reg_clk` edge, so the
+hold-off no longer depends on the phase at which the reset asserts. `make
+holdoff-phase` steps the reset in 1 ps across an edge in a timing
+simulation of each shipping top's cells at SS, TT and FF, and lists in
+every shipping level the registers that a synchronized reset reaches
+without clearing them (R46). A write that the core has served is performed
+once through `reg_rst_n`, and a request that is high when the port's reset
+begins is taken only after `reg_req` has been low (release 5.2).
+`kva_top_eco2` and `kva_top_wide_eco` take the change in metal on their
+islands, and `kva_top_tall_eco` is laid out anew. Every bank and every
+other top keeps its layout, which the release holds to the build that
+released it. R47 rebuilt all eleven levels from a clean checkout of
+c399d90 and signed every one off with `--record`.
 
 ## Releases
 
 | Release | Change | Commit | Release run |
 |---|---|---|---|
+| 5.3 | The register port's hold-off taken by one flop at an edge in the three shipping tops: `kva_top_eco2` and `kva_top_wide_eco` in metal, `kva_top_tall_eco` laid out anew | this commit | R47 (no `make release` yet) |
 | 5.2 | The register port's reset mended in the three shipping tops, and chain 23's scan ports timed on `reg_clk`: `kva_top_eco2` and `kva_top_wide_eco` in metal, `kva_top_tall_eco` laid out anew | 86d3376 | R44, R45 (no `make release` yet) |
 | 5.1 | Release 3.1's stall counter and 4.1's NaN sum in the landscape part, made in metal alone: `kva_bank_eco` and `kva_top_eco2` | 843c4e5 | R42 |
 | 5.0 | Spare-cell islands in `kva_bank` and `kva_top`; the landscape, ECO'd and portrait tops rebuilt on them | b0cdbf0 | R39 |
@@ -51,34 +53,33 @@ gate, its list was mended at 0289cd0, and R45 signed it off with
 | 1.0 | First release | 86c5401 | R13 |
 
 You rebuild a release with `git checkout COMMIT && make release`. Release
-5.2's runs R44 and R45 signed every level off with `--record`, and its
-commit holds their figures in `runs/signoff.csv`, to which `make release`
-holds a rebuild; no `make release` has run on it yet. Releases 1.1 to 5.0 ship the ECO'd top `kva_top_eco`, and 5.1
-and 5.2 `kva_top_eco2` on it; `make signoff` still signs off the top
-without the ECO beside them. The [release notes](doc/release_notes.rst)
+5.3's run R47 signed every level off with `--record`, and its commit holds
+their figures in `runs/signoff.csv`, to which `make release` holds a
+rebuild; no `make release` has run on release 5.2 or 5.3. Releases 1.1 to
+5.0 ship the ECO'd top `kva_top_eco`, and 5.1 to 5.3 `kva_top_eco2` on
+it; `make signoff` still signs off the top without the ECO beside them. The [release notes](doc/release_notes.rst)
 describe each release and compare its levels with the parts beside them.
 
 ## Revisions against their bases
 
 Each metal-only revision of the shipping parts against the routed base it
-was made on: the landscape bank's of release 5.1 (R40, rebuilt in R42 and
-R44 with the same layout) and the two top revisions of release 5.2: the
-landscape top's made in R43 and rebuilt in R44 byte for byte, the wide
-top's as mended at 0289cd0 and signed off in R45. The portrait part was
-laid out anew in release 5.2 and has no base in metal; the release notes
-give release 3.1's portrait revision and the wide bank's of 4.1.
+was made on: the landscape bank's of release 5.1 (R40, rebuilt in R42, R44
+and R47 with the same layout) and the two top revisions of release 5.3,
+made in R46 and rebuilt in R47. The portrait part was laid out anew in
+release 5.3 and has no base in metal; the release notes give release 3.1's
+portrait revision and the wide bank's of 4.1.
 
-| Figure | `kva_bank_eco` on `kva_bank` (R40) | `kva_top_eco2` on `kva_top_eco` (R44) | `kva_top_wide_eco` on `kva_top_wide` (R45) |
+| Figure | `kva_bank_eco` on `kva_bank` (R40) | `kva_top_eco2` on `kva_top_eco` (R47) | `kva_top_wide_eco` on `kva_top_wide` (R47) |
 |---|---|---|---|
 | Cells added, removed, moved, resized | 0, 0, 0, 0 | 0, 0, 0, 0 (frozen check ran) | 0, 0, 0, 0 (frozen check ran) |
-| Nets rerouted, against the bound | 16 of 16 | 38 of 38 (the counter's 7 and the reset mend's 31) | 29 of 29 |
-| Spares taken | one XNOR2 each of `spare_01`, `spare_06`, `spare_14`, `spare_04` (8.8, 10.3, 11.5, 2.1 um) | `spare_04`: inv, flop0, nor2, and2 (counter), nand2, aoi22, oai22, flop1; `spare_05`: nor2, inv, aoi22; `spare_06` (`reg_clk`): flop1, nand2, inv, aoi22, flop0, and2, buf | `spare_04`: nor2, and2, or2, aoi22; `spare_12`: aoi22, flop0; `spare_49` (`reg_clk`): flop1, nand2, inv, aoi22, flop0, and2 |
-| Changed masks | M1 13, M2 16, M3 16, M4 12; V1 13, V2 16, V3 12 | M1 35, M2 38, M3 38, M4 23, M5 2, M6 1; V1 35, V2 37, V3 23, V4 2, V5 1 (release 5.1's M5 and M6 where the stall register's old input leaves) | M1 24, M2 29, M3 29, M4 14; V1 24, V2 29, V3 14 |
-| Spare flops, setup at SS / hold at FF (the ECO stage's timing, R43) | - | counter +468.3 / +67.9 ps; cut mark +569.0 / +53.5 ps; `reg_clk` flops +3641.7 / +63.1 and +2140.6 / +20.2 ps | cut mark +532.9 / +53.1 ps; `reg_clk` flops +3648.3 / +53.0 and +1863.8 / +38.0 ps (R45) |
-| Sign-off setup / hold, base and revision | +148.4 / +4.1 and +148.3 / +4.1 ps | +9.8 / +2.1 ps (from `scan_in[23]` in shift mode) and +9.6 / +3.6 ps | +39.5 / +6.6 and +39.0 / +6.6 ps |
-| Flat timing, setup / hold, revision | - | +0.4 / +3.5 ps in `func` (R45) | +35.0 / +8.4 ps in `func` |
-| Drop VDD / VSS, base and revision | 0.28 / 0.30% and 0.285 / 0.302% | 1.81 / 1.52% on both | 1.28 / 1.77% on both |
-| Sign-off | PASS with `--release` (R42), with `--record` (R44) | PASS with `--record` (R44) | PASS with `--record` (R45) |
+| Nets rerouted, against the bound | 16 of 16 | 40 of 40 (the counter's 7 and the reset mend's 33) | 31 of 31 |
+| Spares taken | one XNOR2 each of `spare_01`, `spare_06`, `spare_14`, `spare_04` (8.8, 10.3, 11.5, 2.1 um) | `spare_04`: inv, flop0, nor2, and2 (counter), nand2, aoi22, oai22, flop1; `spare_05`: nor2, inv, aoi22; `spare_06` (`reg_clk`): nor2, oai22, flop1, nand2, inv, aoi22, flop0, and2, buf | `spare_04`: nor2, and2, or2, aoi22; `spare_12`: aoi22, flop0; `spare_49` (`reg_clk`): nor2, oai22, flop1, nand2, inv, aoi22, flop0, and2 |
+| Changed masks | M1 13, M2 16, M3 16, M4 12; V1 13, V2 16, V3 12 | M1 37, M2 40, M3 40, M4 23, M5 2, M6 1; V1 37, V2 39, V3 23, V4 2, V5 1 (release 5.1's M5 and M6 where the stall register's old input leaves; R46) | M1 26, M2 31, M3 31, M4 16; V1 26, V2 31, V3 16 (R46) |
+| Spare flops, setup at SS / hold at FF (the ECO stage's timing, R46) | - | counter +468.8 / +67.8 ps; cut mark +571.0 / +52.9 ps; `reset_seen` +2145.5 / +16.2 ps, `request_held` +2135.2 / +22.0 ps | cut mark +532.9 / +53.1 ps; `reset_seen` +1872.2 / +53.7 ps, `request_held` +1859.5 / +38.4 ps |
+| Sign-off setup / hold, base and revision | +148.4 / +4.1 and +148.3 / +4.1 ps | +9.8 / +2.1 ps (from `scan_in[23]` in shift mode) and +9.4 / +3.6 ps | +39.5 / +6.6 and +39.0 / +6.6 ps |
+| Flat timing, setup / hold, revision | - | +0.2 / +3.5 ps in `func` | +35.0 / +8.4 ps in `func` |
+| Drop VDD / VSS, base and revision | 0.28 / 0.30% and 0.285 / 0.302% | 1.81 / 1.52% on both (R47) | 1.28 / 1.77% on both (R47) |
+| Sign-off | PASS with `--release` (R42), with `--record` (R47) | PASS with `--record` (R47) | PASS with `--record` (R47) |
 
 The landscape part's changed masks are the top's M1 to M6 and V1 to V5 and
 the banks' M1 to M4 and V1 to V3 inside the four bank outlines; the wide
@@ -89,17 +90,17 @@ part's the top's M1 to M4 and V1 to V3 and release 4.1's bank masks.
 | Level | Islands | Cells | Share of the routed layout's placed cells / logic cells | Bound | Regions | Clocks |
 |---|---|---|---|---|---|---|
 | `kva_bank`, `kva_bank_eco` | 16 | 208, 4 taken by the revision | 1.19 / 1.37% | under 1.5% and 220 cells | band, three memory channels, under the meta memory | `clk` |
-| `kva_top`, `kva_top_eco`, `kva_top_eco2` | 55 | 715, 18 taken by the revision (counter and reset mend) | 1.94 / 2.46% | under 3% and 850 cells | south strip, east column, both channels between the banks | 54 `clk`, 1 `reg_clk` |
+| `kva_top`, `kva_top_eco`, `kva_top_eco2` | 55 | 715, 20 taken by the revision (counter and reset mend) | 1.94 / 2.46% | under 3% and 850 cells | south strip, east column, both channels between the banks | 54 `clk`, 1 `reg_clk` |
 | `kva_top_tall` | 43 | 559 | 1.62 / 1.89% | under 2% and 600 cells | north band, corridor, east column | 36 `clk`, 7 `reg_clk` |
-| `kva_top_tall_eco` (laid out anew in 5.2) | 43 | 559 | 1.57 / 1.83% | under 2% and 600 cells | north band, corridor, east column | 39 `clk`, 4 `reg_clk` |
+| `kva_top_tall_eco` (laid out anew in 5.3) | 43 | 559 | 1.62 / 1.90% | under 2% and 600 cells | north band, corridor, east column | 37 `clk`, 6 `reg_clk` |
 | `kva_bank_wide`, `kva_bank_wide_eco` | 13 | 169, 4 taken by the revision | 0.93 / 1.02% | under 2% | band, two memory channels, under the meta memory | `clk` |
-| `kva_top_wide`, `kva_top_wide_eco` | 53 | 689, 12 taken by the revision (reset mend) | 2.02 / 2.36% | under 2.5% and 700 cells | north band, corridor, east column, channel between the bank rows | 46 `clk`, 7 `reg_clk` |
+| `kva_top_wide`, `kva_top_wide_eco` | 53 | 689, 14 taken by the revision (reset mend) | 2.02 / 2.36% | under 2.5% and 700 cells | north band, corridor, east column, channel between the bank rows | 46 `clk`, 7 `reg_clk` |
 
 Placed cells are those that the floorplan check counts (taps included,
 fill left out), logic cells those that sign-off counts. Every logic cell in
 a level's regions has an island within 20 um (at worst 14.0 um in
-`kva_bank`, 17.4 um in `kva_top`, 18.7 um in `kva_top_tall` and 18.8 um in
-`kva_top_tall_eco`; R35, R37, R38, R43). The portrait tops' register core
+`kva_bank`, 17.4 um in `kva_top`, 18.7 um in `kva_top_tall` and 18.5 um in
+`kva_top_tall_eco`; R35, R37, R38, R46). The portrait tops' register core
 lies outside those regions, 95 um or more from the nearest island.
 
 ## Targets
@@ -110,16 +111,16 @@ rebuilt from a clean checkout with the same figures. The wide revisions of
 4.1 give their bases' figures (R34), the bank's power 32.705 mW, and
 `kva_top_wide_eco` ends OPEN without the bars, on its tool rows (R42).
 
-| Target | Limit | Bank (R36, 86227e7) | Landscape top / ECO'd top (R38, b0cdbf0) | Portrait base (R38, b0cdbf0) | Wide bank / top (R29, rebuilt R34) | Landscape bank revision (R40; R42, 843c4e5) | Release 5.2 tops: `kva_top_eco2` / `kva_top_tall_eco` / `kva_top_wide_eco` (R44, baf2e8e; the wide revision R45, 0289cd0) |
+| Target | Limit | Bank (R36, 86227e7) | Landscape top / ECO'd top (R38, b0cdbf0) | Portrait base (R38, b0cdbf0) | Wide bank / top (R29, rebuilt R34) | Landscape bank revision (R40; R42, 843c4e5) | Release 5.3 tops: `kva_top_eco2` / `kva_top_tall_eco` / `kva_top_wide_eco` (R47, c399d90) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | `clk` period | at most 1.0 ns (1 GHz) | 1.0 ns | 1.0 / 1.0 ns | 1.0 ns | 1.0 / 1.0 ns | 1.0 ns | 1.0 ns on each |
 | Pairs per kcycle: even keys; random keys; a hot set of 65% | at least 2,000; recorded; recorded | 2,000; 1,529; 257 | the same on both | 2,000; 1,529; 257 | the same on both | 2,000; 1,529; 257 | 2,000; 1,529; 257 on each |
-| Setup slack at SS, extracted, 5% OCV | at least 0 | +148.4 ps | +9.7 / +9.8 ps | +24.7 ps | +49.9 / +39.5 ps | +148.3 ps | +9.6 / +29.8 / +39.0 ps |
-| Hold slack at SS, TT and FF | at least 0 | +4.1 ps | +3.6 / +3.6 ps; +2.1 / +2.1 ps with release 5.2's shift constraints (R44) | +7.3 ps | +7.6 / +6.6 ps | +4.1 ps | +3.6 / +7.2 / +6.6 ps |
-| Flat timing with the banks' netlists, func and shift at SS and FF, setup / hold | at least 0 | - | +13.5 / +5.7 and +13.2 / +5.6 ps | +26.9 / +10.0 ps | top +36.5 / +10.1 ps | - | +0.4 / +3.5 (R45), +31.3 / +10.1, +35.0 / +8.4 ps (R45) in func; shift hold +3.5, +10.1, +8.4 ps |
+| Setup slack at SS, extracted, 5% OCV | at least 0 | +148.4 ps | +9.7 / +9.8 ps | +24.7 ps | +49.9 / +39.5 ps | +148.3 ps | +9.4 / +6.3 / +39.0 ps |
+| Hold slack at SS, TT and FF | at least 0 | +4.1 ps | +3.6 / +3.6 ps; +2.1 / +2.1 ps with release 5.2's shift constraints (R44) | +7.3 ps | +7.6 / +6.6 ps | +4.1 ps | +3.6 / +7.7 / +6.6 ps |
+| Flat timing with the banks' netlists, func and shift at SS and FF, setup / hold | at least 0 | - | +13.5 / +5.7 and +13.2 / +5.6 ps | +26.9 / +10.0 ps | top +36.5 / +10.1 ps | - | +0.2 / +3.5, +15.4 / +5.8, +35.0 / +8.4 ps in func; shift hold +3.5, +5.8, +8.4 ps |
 | Static IR drop, VDD / VSS | bank 1.0%, top 1.9% | 0.28 / 0.30% | 1.81 / 1.52% on both | 1.52 / 1.69% | bank 0.20 / 0.20%, top 1.28 / 1.77% | 0.285 / 0.302% | 1.81 / 1.52%, 1.52 / 1.69%, 1.28 / 1.77% |
 | Drop of the 1 GHz grade, each level's drop times 1000/900, summed, VDD / VSS | under 3% per rail | - | 2.33 / 2.02% on both | 2.01 / 2.22% | 1.64 / 2.18% | - | 2.33 / 2.02%, 2.01 / 2.22%, 1.64 / 2.18% |
-| SLVT share of logic instances | at most 32% | 6.69% | 2.88 / 2.96% | 2.69% | 0.27 / 3.34% | 6.69% | 2.96%, 3.96%, 3.34% |
+| SLVT share of logic instances | at most 32% | 6.69% | 2.88 / 2.96% | 2.69% | 0.27 / 3.34% | 6.69% | 2.96%, 2.29%, 3.34% |
 | Cells off the approved list, fill, tap, clock-tree and hold cells included | none | none | none | none | none | none | none |
 | Bank latency, port to table write | at most 9 cycles | 8 (6 in the bank) | - | - | 8 (6 in the bank) | 8 (6 in the bank) | the banks' |
 | Same-set hazard check | one cycle | one cycle | - | - | one cycle | one cycle | the banks' |
@@ -127,12 +128,12 @@ rebuilt from a clean checkout with the same figures. The wide revisions of
 | Die | at most 12,200 (wide bank 12,660) and 84,300 um2, top aspect 1.2 | 120.5 x 101.0 um (12,171 um2), as 4.0 | 318 x 265 um (84,270 um2), 1.200 | release 3.0's die, keep-out, banks, pins and layers | 120.53 x 105.03 um / 265 x 318 um | the bases' | the bases' |
 | Channels | at most 12 um | 6 um between memories | 10 um | 10 um | bank 10.2 and 8.18 um, top 10 um | the bases' | the bases' |
 | Routing layers | bank M1-M6, top M1-M7, power M8-M9 | as required | as required | as required | as required | M1 to M4 and V1 to V3 change | `kva_top_eco2` changes M1 to M6, V1 to V5; the portrait part as required; `kva_top_wide_eco` changes M1 to M4, V1 to V3 |
-| Scan chain length | at most 1,000 flops (1,100 in the wide bank) | 953 to 954 | up to 950 / 967 | up to 936 | 1,079 to 1,080 / up to 939 | the base's chains | the bases' chains; up to 937 in the portrait part |
-| Cells, synthesized and placed | at most 44,000 and 36,000 synthesized | 12,177 and 15,211 | 20,799 and 29,089 / 20,970 and 29,384 | 20,970 and 29,577 | - | 12,152 synthesized; placed, the base's | 21,331 synthesized each; placed, 29,384 / 30,535 / the base's |
-| Power on the workload at TT | recorded; at most 40.7149 mW a bank, 209.854 mW a top | 38.81 mW | 200.30 / 200.35 mW with the banks | 200.30 mW | 32.70 / 175.90 mW | 38.80 mW | 200.32 / 199.94 / 175.91 mW |
-| Logic power | at most 4.7554 mW (bank), 10.9248 mW (`kva_top`), 10.967 mW (other tops), 5.3476 mW (wide bank) | 4.733 mW | 9.949 / 9.999 mW | 9.907 mW | 5.047 / 9.749 mW | 4.726 mW | 9.999 / 9.382 / 9.750 mW |
-| Cell area | at most 2,346.48 um2 (bank), 2,638.7 um2 (wide bank) | 2,231.6 um2 | 4,186.0 / 4,223.9 um2 | 4,225.0 um2 | 2,483.7 / 4,180.0 um2 | 2,231.6 um2 | 4,223.9 / 4,225.6 / 4,180.0 um2 |
-| Sign-off with `--release` | SIGNOFF PASS | PASS (R39, R42) | PASS / PASS (R39, R42) | PASS (R39, R42) | PASS / PASS (R39, R42) | PASS (R42) | with `--record`: PASS (R44) / PASS (R44) / PASS (R45) |
+| Scan chain length | at most 1,000 flops (1,100 in the wide bank) | 953 to 954 | up to 950 / 967 | up to 936 | 1,079 to 1,080 / up to 939 | the base's chains | the bases' chains; up to 936 in the portrait part |
+| Cells, synthesized and placed | at most 44,000 and 36,000 synthesized | 12,177 and 15,211 | 20,799 and 29,089 / 20,970 and 29,384 | 20,970 and 29,577 | - | 12,152 synthesized; placed, the base's | 20,894 synthesized each; placed, 29,384 / 29,426 / 29,242 |
+| Power on the workload at TT | recorded; at most 40.7149 mW a bank, 209.854 mW a top | 38.81 mW | 200.30 / 200.35 mW with the banks | 200.30 mW | 32.70 / 175.90 mW | 38.80 mW | 200.32 / 200.34 / 175.91 mW |
+| Logic power | at most 4.7554 mW (bank), 10.9248 mW (`kva_top`), 10.967 mW (other tops), 5.3476 mW (wide bank) | 4.733 mW | 9.949 / 9.999 mW | 9.907 mW | 5.047 / 9.749 mW | 4.726 mW | 9.999 / 9.864 / 9.750 mW |
+| Cell area | at most 2,346.48 um2 (bank), 2,638.7 um2 (wide bank) | 2,231.6 um2 | 4,186.0 / 4,223.9 um2 | 4,225.0 um2 | 2,483.7 / 4,180.0 um2 | 2,231.6 um2 | 4,223.9 / 4,203.9 / 4,180.0 um2 |
+| Sign-off with `--release` | SIGNOFF PASS | PASS (R39, R42) | PASS / PASS (R39, R42) | PASS (R39, R42) | PASS / PASS (R39, R42) | PASS (R42) | with `--record`: PASS / PASS / PASS |
 
 The engine places 89,933 cells with the landscape top (90,228 with the
 ECO), about 16,000 fewer than its estimate of about 106,000; no logic was
@@ -141,19 +142,25 @@ through a memory rest on typical-only memory views and are estimates.
 
 ## What is open
 
-Release 5.2 is signed off with `--record` (R44, R45) and has not been
-rebuilt with `make release`, whose bars would hold it to those figures. R44's
-`make signoff` was stopped before eight of its own checks, which then ran
-on its build or on the development build, and its hand-off holds the views
-of the wide top revision that R45 replaced; `make handoff` has not run
-since (R44 record). The points below pass but are noted, and the release
-notes give more on those that a release brought.
+Release 5.3 is signed off with `--record` (R47) and has not been rebuilt
+with `make release`, whose bars would hold it to those figures. The points
+below pass but are noted, and the release notes give more on those that a
+release brought.
 
-- Flat timing of `kva_top_eco2` reads +0.4 ps of setup at SS, on release
-  1.1's stall counter carry chain in the register core where the reset
-  mend's wires run; sign-off's timing with the bank models reads +9.6 ps,
-  and the revision's parasitics come from a database read back from DEF
-  (R45, below).
+- The hold-off phase test models the flops as ideal, sampling at their
+  clock pin with their setup time added to their inputs; hold time, a flop
+  that resolves late and pulses shorter than a cell's delay are left out.
+  It simulates the port's hold-off alone: that at most one of the core's
+  registers that `reg_rst_n` reaches without clearing them depends on it at
+  an edge is argued in the specification, not simulated (R46).
+- `kva_top_tall_eco`, laid out anew, reads +6.3 ps of setup at SS
+  against release 5.2's +29.8 ps; its synthesis gave 20,894 cells against
+  21,331 (R46, R47).
+- Flat timing of `kva_top_eco2` reads +0.2 ps of setup at SS (release
+  5.2: +0.4 ps), on release 1.1's stall counter carry chain in the register
+  core; sign-off's timing with the bank models reads +9.4 ps, and the
+  revision's parasitics come from a database read back from DEF (R47,
+  below).
 
 - The tops other than the three shipping ones keep their releases'
   register core: a served write that `reg_rst_n` cuts is dropped, and a
@@ -184,7 +191,7 @@ notes give more on those that a release brought.
   judges every net alone (R31, R40). A net that the router leaves unwired
   or running along its own wire is routed once more (R40, R41), and a join
   that ends on a held wire's end shows only in the spliced check, so the
-  release 5.2 lists name the layer on which four nets join (R43).
+  top revisions' lists name the layer on which five nets join (R43, R46).
 - The NaN test runs after the `order` test, because a level's bench holds
   at most 12 runs, and a stored NaN can only be tested with the sign set
   (R32).
@@ -227,8 +234,8 @@ built files over 1 MB) for each planted fault.
 
 CI runs `make ci` from a clean clone through `.ci/run`, in 16 minutes 48
 seconds at commit 012c965 on a quiet machine (19 minutes 3 seconds at
-843c4e5 beside the release run R42, and 33 minutes 54 seconds at
-baf2e8e beside R44). To stay within 20 minutes it routes
+843c4e5 beside the release run R42, 33 minutes 54 seconds at baf2e8e
+beside R44, and 27 minutes 39 seconds at c399d90 beside R47). To stay within 20 minutes it routes
 no bank, so no top is placed and no revision is built; the tops' floorplan
 and island checks and the bank's abstract and model comparisons run in
 `make signoff` and `make checks-fails`. It places the bank with its islands
@@ -261,6 +268,7 @@ tall-mutants`), whose sources and bench are the ECO'd top's, which CI runs.
 | `make bank-congestion-map top-congestion-map`, `tall-congestion-map`, `wide-bank-congestion-map wide-congestion-map` | Congestion maps of the global routes |
 | `make worst-paths`, `path-groups PATH_GROUPS_LEVEL=LEVEL`, `power-breakdown` | Three worst paths per level, mode and corner, slack by path group, power and area by cell group |
 | `make phase-sweep`, `coupling-report`, `boundary-timing` | `reg_clk` phases reached, coupling on worst paths, bank model against flat timing |
+| `make holdoff-phase`, `holdoff-phase-fails` | The port's reset stepped across a `reg_clk` edge in a timing simulation of each shipping top, the registers that each reset reaches without clearing them, and the test refusing a two-flop hold-off |
 | `tests/fp_add/run.sh`, `tests/bank/run.sh` | Unit tests of the FP32 lane and the bank pipeline |
 
 The integration notes describe every hand-off view that `make handoff`
