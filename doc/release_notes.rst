@@ -12,7 +12,7 @@ it, and the table of runs gives each run's commit.
 Release 5.3
 -----------
 
-Release 5.3 (runs R46 and R47) mends the register port's
+Release 5.3 (commit 74dc007, runs R46 and R47) mends the register port's
 hold-off in the three shipping tops. The port's reset asserts between
 ``reg_clk`` edges. In release 5.2 both of the hold-off's flops took it, so
 a reset that reached them on either side of an edge left the hold-off clear,

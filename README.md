@@ -39,7 +39,7 @@ c399d90 and signed every one off with `--record`.
 
 | Release | Change | Commit | Release run |
 |---|---|---|---|
-| 5.3 | The register port's hold-off taken by one flop at an edge in the three shipping tops: `kva_top_eco2` and `kva_top_wide_eco` in metal, `kva_top_tall_eco` laid out anew | this commit | R47 (no `make release` yet) |
+| 5.3 | The register port's hold-off taken by one flop at an edge in the three shipping tops: `kva_top_eco2` and `kva_top_wide_eco` in metal, `kva_top_tall_eco` laid out anew | 74dc007 | R47 (no `make release` yet) |
 | 5.2 | The register port's reset mended in the three shipping tops, and chain 23's scan ports timed on `reg_clk`: `kva_top_eco2` and `kva_top_wide_eco` in metal, `kva_top_tall_eco` laid out anew | 86d3376 | R44, R45 (no `make release` yet) |
 | 5.1 | Release 3.1's stall counter and 4.1's NaN sum in the landscape part, made in metal alone: `kva_bank_eco` and `kva_top_eco2` | 843c4e5 | R42 |
 | 5.0 | Spare-cell islands in `kva_bank` and `kva_top`; the landscape, ECO'd and portrait tops rebuilt on them | b0cdbf0 | R39 |
