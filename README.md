@@ -161,7 +161,6 @@ release brought.
   core; sign-off's timing with the bank models reads +9.4 ps, and the
   revision's parasitics come from a database read back from DEF (R47,
   below).
-
 - The tops other than the three shipping ones keep their releases'
   register core: a served write that `reg_rst_n` cuts is dropped, and a
   request held high through it is taken again (interface, section Resets).
@@ -176,7 +175,7 @@ release brought.
   (R44), the least of either level.
 - The landscape tops' least setup is +9.7 ps, on `spill_ready` into spill
   memory 0: no step balances the queue memories' clocks against the port
-  budgets' reference (R38). On the revision it is +9.6 ps on the same path (R44).
+  budgets' reference (R38). On the revision it is +9.4 ps on the same path (R47).
 - The tops' bank clock delays are balanced against the bank model's mean
   latency, which reads about 10 ps under what the banks show in the top;
   flat timing holds the result (R38).
@@ -210,8 +209,8 @@ release brought.
 - The channel between the portrait base's bank rows has no island (R24),
   and no island stands near the portrait tops' register core, so a later
   change there needs a new layout again (R43).
-- The bench patch of release 5.2 applies to the portrait copy with a fuzz
-  of two lines in one hunk.
+- The reset patch applies to the portrait copy with a fuzz of two lines in
+  one hunk of the bench and of one line in one hunk of its README (R47).
 - The landscape top keeps release 2.0's bumps, some over its keep-out.
 - Hold slack is small, because the flow repairs hold only up to its 10 ps
   margin.
