@@ -495,7 +495,13 @@ holdoff_port_uncleared_kva_top_wide_eco := spare_49_flop0 spare_49_flop1
 holdoff_core_uncleared_kva_top_eco2 := spare_04_flop1 u_reg_core.state[1]$$_DFFE_PP_
 holdoff_core_uncleared_kva_top_tall_eco := u_reg_core.state[0]$$_DFFE_PP_ u_reg_core.state[1]$$_DFFE_PP_ u_reg_core.write_cut$$_DFF_P_
 holdoff_core_uncleared_kva_top_wide_eco := spare_12_flop0 u_reg_core.state[1]$$_DFFE_PP_
-holdoff_banks := $(PNR_BUILD)/kva_bank/final.v:kva_bank $(BANK_ECO_DIR)/final.v:kva_bank $(WIDE_ECO_BANK_DIR)/final.v:kva_bank_wide
+holdoff_banks := kva_bank kva_bank_eco kva_bank_wide_eco
+holdoff_bank_dir_kva_bank = $(PNR_BUILD)/kva_bank
+holdoff_bank_dir_kva_bank_eco = $(BANK_ECO_DIR)
+holdoff_bank_dir_kva_bank_wide_eco = $(WIDE_ECO_BANK_DIR)
+holdoff_bank_module_kva_bank := kva_bank
+holdoff_bank_module_kva_bank_eco := kva_bank
+holdoff_bank_module_kva_bank_wide_eco := kva_bank_wide
 holdoff_quote = $(foreach name,$(1),'$(name)')
 
 # List one reset's registers, given the log, the netlist, its module, the reset's last flop and the registers
@@ -520,9 +526,9 @@ holdoff-phase:
 	  || status=1; \
 	echo "$(top) core reset: $$(grep -E '^(Registers|HOLDOFF)' $(HOLDOFF_BUILD)/$(top)_core.log | tr '\n' ' ')"; ) \
 	$(foreach bank,$(holdoff_banks),\
-	$(call holdoff_list,$(HOLDOFF_BUILD)/$(notdir $(patsubst %/,%,$(dir $(firstword $(subst :, ,$(bank)))))).log,\
-	  $(firstword $(subst :, ,$(bank))),$(lastword $(subst :, ,$(bank))),u_reset_sync.rst_n$$_DFF_PN0_,) || status=1; \
-	echo "$(bank): $$(grep -E '^(Registers|HOLDOFF)' $(HOLDOFF_BUILD)/$(notdir $(patsubst %/,%,$(dir $(firstword $(subst :, ,$(bank)))))).log | tr '\n' ' ')"; ) \
+	$(call holdoff_list,$(HOLDOFF_BUILD)/$(bank).log,$(holdoff_bank_dir_$(bank))/final.v,$(holdoff_bank_module_$(bank)),\
+	  u_reset_sync.rst_n$$_DFF_PN0_,) || status=1; \
+	echo "$(bank) reset: $$(grep -E '^(Registers|HOLDOFF)' $(HOLDOFF_BUILD)/$(bank).log | tr '\n' ' ')"; ) \
 	exit $$status
 
 # The test must fail on a hold-off whose two flops both take the reset, and pass the same cells mended

@@ -440,42 +440,33 @@ def main():
         if value not in ("0", "1"):
             fail(f"constant {item} is not PORT=0 or PORT=1")
         constants[root(port)] = int(value)
-    known_values = {}
+
+    # Settle a net from seed values through the logic cells, None where unknown inputs decide it
+    def settle(net, seeds, memo):
+        if net in seeds:
+            return seeds[net]
+        if net in memo:
+            return memo[net]
+        memo[net] = None
+        driver = drivers.get(net)
+        if driver is None or driver[0] is None or kind(driver[0]) != "logic":
+            return None
+        name, pin = driver
+        function = cells[instances[name][0]]["outputs"][pin]
+        memo[net] = function.evaluate_known({input_pin: settle(instances[name][1][input_pin], seeds, memo)
+                                             for input_pin in function.names() if input_pin in instances[name][1]})
+        return memo[net]
+
+    # Nets in reset, and nets that the functional mode's constants and the tie cells hold whatever the reset does
+    in_reset = {**constants, reset_net: reset_high}
+    in_reset_memo = {}
+    fixed_memo = {}
 
     def known(net):
-        if net == reset_net:
-            return reset_high
-        if net in constants:
-            return constants[net]
-        if net in known_values:
-            return known_values[net]
-        known_values[net] = None
-        driver = drivers.get(net)
-        if driver is None or driver[0] is None or kind(driver[0]) != "logic":
-            return None
-        name, pin = driver
-        function = cells[instances[name][0]]["outputs"][pin]
-        value = function.evaluate_known({input_pin: known(instances[name][1][input_pin]) for input_pin in function.names() if input_pin in instances[name][1]})
-        known_values[net] = value
-        return value
-
-    # Nets that the functional mode's constants and the tie cells hold, whatever the reset does
-    fixed_values = {}
+        return settle(net, in_reset, in_reset_memo)
 
     def fixed(net):
-        if net in constants:
-            return constants[net]
-        if net in fixed_values:
-            return fixed_values[net]
-        fixed_values[net] = None
-        driver = drivers.get(net)
-        if driver is None or driver[0] is None or kind(driver[0]) != "logic":
-            return None
-        name, pin = driver
-        function = cells[instances[name][0]]["outputs"][pin]
-        value = function.evaluate_known({input_pin: fixed(instances[name][1][input_pin]) for input_pin in function.names() if input_pin in instances[name][1]})
-        fixed_values[net] = value
-        return value
+        return settle(net, constants, fixed_memo)
 
     uncleared = []
     for name in sorted(reached):
@@ -682,7 +673,7 @@ def main():
     lines.append(f"  assign {net_id(reset_net)} = reset;")
 
     # Clock arrival at the registers and the reset's longest way to them, for the steps' window
-    def longest(net, clocked, memo):
+    def longest(net, memo):
         if net in memo:
             return memo[net]
         if net in (clock_net,) or net not in drivers or drivers[net][0] not in logic:
@@ -692,7 +683,7 @@ def main():
         best = 0.0
         for input_pin in cells[instances[name][0]]["outputs"][pin].names():
             rise, fall = max(((d[2], d[3]) for d in delays_used if d[0] == name and d[1] == input_pin), default=(0.0, 0.0))
-            best = max(best, longest(instances[name][1][input_pin], clocked, memo) + max(rise, fall))
+            best = max(best, longest(instances[name][1][input_pin], memo) + max(rise, fall))
         memo[net] = best
         return best
 
@@ -702,9 +693,9 @@ def main():
         master, pins = instances[name]
         ff = cells[master]["ff"]
         clock_pin = sorted(ff["clocked_on"].names())[0]
-        arrivals.append(longest(pins[clock_pin], True, {}) + max(wire_delay(pins[clock_pin], name, clock_pin)))
+        arrivals.append(longest(pins[clock_pin], {}) + max(wire_delay(pins[clock_pin], name, clock_pin)))
         for pin in ff["next_state"].names():
-            reach.append(longest(pins[pin], False, {}) + max(wire_delay(pins[pin], name, pin)) + max(setups.get((name, pin, "posedge"), 0.0), setups.get((name, pin, "negedge"), 0.0)))
+            reach.append(longest(pins[pin], {}) + max(wire_delay(pins[pin], name, pin)) + max(setups.get((name, pin, "posedge"), 0.0), setups.get((name, pin, "negedge"), 0.0)))
     # A reset port releases 50 ps after the registers' clock, as a synchronizer's flop would
     release = max(arrivals) + 50.0
     if arguments.reset_port is None:
